@@ -1,0 +1,366 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of ``cst_tile``
+and ``cst_cluster``: port lists, frame and word formats, the register map,
+the order of events that can meet on one resource, and the effect of each
+reset. Cycle numbers count rising edges of ``clk``. "At the pin in cycle t"
+means that the value is sampled by the edge that ends cycle t.
+
+Tile
+----
+
+Ports
+~~~~~
+
+Every tile output is driven directly by a flip-flop and every input goes
+straight to one.
+
+====================  ===  =====  ==========================================
+port                  dir  width  meaning
+====================  ===  =====  ==========================================
+``clk``               in   1      core clock (south edge)
+``rst_n``             in   1      reset, active low, synchronous (south edge)
+``scan_en``           in   1      scan shift enable (south edge)
+``w_step_valid``      in   1      step frame beat from the west
+``w_step_data``       in   96     step frame beat
+``e_step_valid``      out  1      forwarded beat to the east
+``e_step_data``       out  96
+``w_res_valid``       in   1      result beat from the west
+``w_res_data``        in   64
+``e_res_valid``       out  1      result beat to the east
+``e_res_data``        out  64
+``w_cfg_valid``       in   1      configuration word from the west
+``w_cfg_data``        in   18
+``e_cfg_valid``       out  1      displaced configuration word to the east
+``e_cfg_data``        out  18
+``w_line_in_valid``   in   1      line history from the west neighbor
+``w_line_in_data``    in   24
+``e_line_out_valid``  out  1      line history to the east neighbor (h_east)
+``e_line_out_data``   out  24
+``w_line_out_valid``  out  1      line history to the west neighbor (h_west)
+``w_line_out_data``   out  24
+``e_line_in_valid``   in   1      line history from the east neighbor
+``e_line_in_data``    in   24
+``w_scan_in``         in   4      scan chain inputs
+``e_scan_out``        out  4      scan chain outputs (tied low in the RTL)
+====================  ===  =====  ==========================================
+
+Step frame beat
+~~~~~~~~~~~~~~~
+
+======  =====================================================
+bits    field
+======  =====================================================
+95      strobe
+94:93   command: 0 step, 1 clear histories and step, 2 hold, 3 hold
+92:89   switch states sw[3:0], 1 = conducting
+88      reserved, 0
+87:64   source sample 0 (node 1)
+63:40   source sample 1 (node 2)
+39:16   source sample 2 (node 3)
+15:0    step number
+======  =====================================================
+
+Result beat
+~~~~~~~~~~~
+
+======  =====================================================
+bits    field
+======  =====================================================
+63:56   step number, low eight bits
+55:48   flags
+47:24   channel 0 value, v[sel0]
+23:0    channel 1 value, v[sel1]
+======  =====================================================
+
+=====  ============================================================
+flag   meaning
+=====  ============================================================
+0      saturation in this step
+1      pivot fault in this step
+2      strobe overrun: a strobe was dropped since the last beat
+3      line-word overrun: a line word was replaced before use
+4      the beat belongs to a hold command
+5      the beat belongs to a clear-and-step command
+6, 7   0
+=====  ============================================================
+
+Flags 2 and 3 are sticky. An event is reported in the next result beat that
+the tile sends, and the flag is cleared when that beat is sent. An event in
+the cycle in which the beat is sent goes into the following beat.
+
+Step frames
+~~~~~~~~~~~
+
+A beat at the W pins in cycle t appears at the E pins in cycle t + 2, the
+same in every instance. A valid beat with the strobe bit set is taken by the
+tile and is not forwarded. The next valid beat that the tile forwards carries
+the strobe bit set, and the others are forwarded unchanged. With eight beats
+on consecutive cycles at column 0, tile c therefore takes beat c, at its W
+pins in cycle 3c after beat 0 reaches column 0.
+
+Cycle 0 of a step is the cycle in which the strobe beat is in the tile's west
+input register, one cycle after it is at the pins. The command of the beat
+decides the step:
+
+- step: the operations of the Specification, with the histories as they
+  stand;
+- clear histories and step: J, the branch injection and both received line
+  histories are set to 0 first, then the step runs;
+- hold: no state, history or received line word changes and no line word is
+  sent. A result beat is still sent with the current node voltages and flag 4.
+
+A strobe that reaches the input register while the tile is busy is dropped.
+It is still consumed and the strobe still moves to the next forwarded beat,
+so the tiles to the east are not disturbed, and flag 2 is set. The tile is
+busy from cycle 0 until its result beat has been sent, at most 150 cycles.
+
+Line links
+~~~~~~~~~~
+
+Each step that is not a hold sends ``h_west`` on ``w_line_out`` and
+``h_east`` on ``e_line_out``, both valid for one cycle and in the same cycle.
+The latency from the strobe beat at the W pins to that cycle is
+``line_latency_cycles``, at most 160.
+
+A received word is held until the tile's next step snapshot. A word that is
+at the pins no later than the strobe beat is used by that step. A word that
+arrives later is used by the next step. If a second word arrives before the
+first has been used, it replaces the first and flag 3 is set. If no word
+arrives between two steps, the previous word is used again.
+
+Result frames
+~~~~~~~~~~~~~
+
+A result beat at the W pins in cycle t appears at the E pins in cycle t + 2.
+Forwarded beats have priority. The tile's own beat is sent in the first cycle
+at or after it is ready in which no forwarded beat leaves. Because a tile's
+own beat is ready 3 cycles later than its west neighbor's, and beats hop in
+2, the beats of a row leave its east end in column order on consecutive
+cycles.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+A word at the W pins in cycle t shifts the whole store by one slot, and the
+word displaced from the last slot appears at the E pins in cycle t + 2. After
+a tile has received W words, ring-order word k is in the slot that the W-th
+push after it would displace last, so the first word pushed into a row ends
+in column 7 and the row's push order is column 7's words in ring order, then
+column 6's, down to column 0's. Pushing a row again returns its previous
+contents at column 7's E pins, in push order.
+
+A configuration word that arrives while the tile is busy shifts the store at
+once. The step in progress then reads a mixture of old and new coefficients
+and its results are not specified, but it completes on schedule. The cluster
+never does this.
+
+Reset
+~~~~~
+
+``rst_n`` goes straight to a register, and the tile's logic is reset
+synchronously from it. While ``rst_n`` is low at the pins, nothing is
+accepted. A beat, word or strobe at the pins in the first cycle in which
+``rst_n`` is high is accepted. Reset clears every valid, the sequencer, the
+flags, the branch histories and injection, the received line words and the
+node voltages. The coefficient store keeps its contents. All outputs are
+invalid from the second cycle in which ``rst_n`` is low at the pins until the
+tile has new data.
+
+Cluster
+-------
+
+Ports
+~~~~~
+
+==================  ===  =====  =====  =============================================
+port                dir  width  edge   meaning
+==================  ===  =====  =====  =============================================
+``pclk``            in   1      north  APB clock, 100 MHz
+``presetn``         in   1      north  APB reset, active low, asynchronous assert
+``apb_psel``        in   1      north
+``apb_penable``     in   1      north
+``apb_pwrite``      in   1      north
+``apb_paddr``       in   12     north  byte address, bits 1:0 ignored
+``apb_pwdata``      in   32     north
+``apb_prdata``      out  32     north
+``apb_pready``      out  1      north
+``apb_pslverr``     out  1      north
+``clk``             in   1      west   core clock, 900 MHz
+``rst_n``           in   1      west   core reset, active low, asynchronous assert
+``scan_en``         in   1      west
+``scan_in``         in   10     west   3:0 row 0 tiles, 7:4 row 1 tiles, 8 core, 9 APB
+``gate_state``      in   64     west   bits 4t+3:4t are tile t's switch states
+``src_valid``       in   1      west
+``src_ready``       out  1      west   low while the core is in reset
+``src_tile``        in   4      west   tile t = 8 x row + column
+``src_data``        in   72     west   71:48 sample 0, 47:24 sample 1, 23:0 sample 2
+``dac_valid``       out  1      east
+``dac_data``        out  32     east
+``scan_out``        out  10     east   as scan_in
+==================  ===  =====  =====  =============================================
+
+Tile t = 8 x row + column is instance ``u_tile_r{row}_c{column}``. Row 0 is the
+south row.
+
+APB registers
+~~~~~~~~~~~~~
+
+APB3 with wait states. Every access to an unmapped address, a write to a
+read-only register and a write of a reserved value ends with PSLVERR and has
+no effect. Reads of write-only registers return 0. Registers marked core live
+in the ``clk`` domain and are reached through the crossing.
+
+=======  ================  ======  =====  ==========================================
+offset   name              access  domain content
+=======  ================  ======  =====  ==========================================
+0x000    ID                RO      APB    0x43535400 + NODES
+0x004    CTRL              RW      core   write: bit 0 start, bit 1 stop; read: bit 0 start pending, bit 1 stop pending
+0x008    STATUS            RO      core   see below
+0x00C    COMMAND           RW      core   bits 1:0 command of launched steps: 0 step, 1 clear and step (once), 2 hold; 3 is reserved
+0x010    CFG_BEGIN         WO      core   bit 0 row 0, bit 1 row 1: begin a load
+0x014    CFG_PUSH0         WO      core   bits 17:0 pushed into row 0
+0x018    CFG_PUSH1         WO      core   bits 17:0 pushed into row 1
+0x01C    CFG_PUSH_BOTH     WO      core   bits 17:0 pushed into both rows
+0x020    CFG_COUNT         RO      core   15:0 row 0 count, 31:16 row 1 count, saturating
+0x024    CFG_RB0           RO      core   17:0 the word that left row 0 at the last push
+0x028    CFG_RB1           RO      core   17:0 the same for row 1
+0x02C    FLAGS             RW1C    core   7:0 OR of the flags of every DAC header since cleared
+=======  ================  ======  =====  ==========================================
+
+STATUS:
+
+=====  ==============================================================
+bit    meaning
+=====  ==============================================================
+0      running
+1      stopped: not running and no start pending
+2      row 0 loaded
+3      row 1 loaded
+4      start pending
+5      stop pending
+31:16  step number of the last launched step
+=====  ==============================================================
+
+Configuration
+~~~~~~~~~~~~~
+
+A row holds ``8 W`` words (904 at ``NODES`` = 8). CFG_BEGIN sets the row's
+count to 0. Each push adds 1 to the count, including pushes beyond 8 W, and
+the row is loaded exactly while its count equals 8 W. A core reset sets both
+counts to 0. CFG_BEGIN and the pushes are refused with PSLVERR unless the
+timer is stopped (STATUS bit 1), as the core sees it when it performs the
+write. A push completes on APB only after the displaced word has left
+column 7 and is held in CFG_RB, so a read of CFG_RB after the push returns it.
+
+Step timer
+~~~~~~~~~~
+
+The timer has a phase counter that runs from the end of the core reset and
+wraps every 180 cycles. Let E0 be the first rising edge of ``clk`` at which
+``rst_n`` is high at the pin. The step boundaries are the edges E0 + 2 + 180k,
+for k = 0, 1, 2 and so on. While running, the timer launches one step at every
+boundary.
+
+- A start write with both rows loaded sets start pending. At the next
+  boundary the start takes effect and that boundary launches the first step,
+  if both rows are still loaded. Otherwise the start is dropped. A start
+  write while a row is not loaded ends with PSLVERR. A start while running
+  has no effect.
+- A stop write sets stop pending, or cancels a pending start. At the next
+  boundary the timer stops and launches nothing. STATUS bit 1 shows when it
+  has stopped, and a host polls it before it configures.
+- The step number starts at 0 after a core reset and counts the launched
+  steps.
+
+Launch
+~~~~~~
+
+At a boundary edge E_B the cluster samples ``gate_state`` and sends each row
+eight beats on consecutive cycles, column 0's beat first with the strobe set,
+carrying the command in COMMAND (a clear is applied to one step and
+COMMAND then returns to 0), tile t's four gate states, its three source
+samples and the step number.
+
+A source beat is taken when ``src_valid`` and ``src_ready`` are both high. It
+writes the sample buffer entry of tile ``src_tile``. A beat taken at edge E
+is carried by tile (r, c)'s frame beat of the step launched at E_B when
+E <= E_B + c. One taken later goes to the next step. Entries keep their value
+until they are written again, and a core reset sets them to 0.
+``src_ready`` is low while the core is in reset and from then until the core
+logic is out of reset, so no beat is lost to the synchronizer's delay.
+
+DAC stream
+~~~~~~~~~~
+
+Each launched step gives one burst of 33 words on consecutive cycles of
+``dac_valid``, with ``dac_valid`` low for at least one cycle before the burst.
+The first word after a low ``dac_valid`` is always a header.
+
+==========  ======  =================================================
+word        bits    field
+==========  ======  =================================================
+header      31:16   step number
+            15:8    0
+            7:0     OR of the result flags of all sixteen tiles
+result      31:28   tile t
+            27      channel
+            26      overrun: flag 2 or flag 3 of the tile
+            25      pivot fault
+            24      saturation
+            23:0    channel value
+==========  ======  =================================================
+
+The 32 result words follow in the order tile 0 channel 0, tile 0 channel 1,
+tile 1 channel 0, and so on to tile 15. The burst starts once all sixteen
+beats of the step have arrived. A core reset ends a burst at once.
+
+Line ring
+~~~~~~~~~
+
+The row ends are joined in the strips through one register each: the west
+line output of one row's column 0 drives the west line input of the other
+row's column 0, and likewise at column 7. The sixteen tiles form one ring of
+line segments.
+
+Crossing and resets
+~~~~~~~~~~~~~~~~~~~
+
+Accesses to core registers cross by a four-phase request and acknowledge
+handshake with two-flop synchronizers, and the request's address, data and
+direction are held while the request is up. Each reset acts on its own domain
+alone.
+
+- While the APB side sees the core in reset, every access to a core register
+  ends at once with PSLVERR. A transfer that is waiting for the core when the
+  core reset begins also ends with PSLVERR.
+- A request that is still up when the core leaves reset is answered with an
+  error acknowledge and does nothing, so a transfer cut by a core reset is
+  never performed later.
+- A core reset stops the timer, clears both counts, the loaded bits, COMMAND,
+  FLAGS, the sample buffer and the packer, and resets every tile.
+- An APB reset during a transfer leaves the core to finish its half of the
+  handshake and return to idle. The write may or may not have been performed.
+- ``apb_pready`` is low while the APB side is in reset. After it, an access
+  that is already waiting with PSEL and PENABLE high is served normally once
+  the handshake is idle.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================================  ==========================================
+case                                                   outcome
+=====================================================  ==========================================
+source beat against the launch of the same tile        E <= E_B + c: this step, else the next
+configuration write against a stop                     refused until STATUS shows stopped
+start against a load begun before the boundary         start dropped at the boundary
+line word against the receiver's snapshot              at the pins with the strobe or earlier: used now
+result insertion against a forwarded beat              forwarded beat first
+strobe while busy                                      dropped, flag 2 in the next beat
+configuration word at a tile mid-step                  shifted at once, that step's results unspecified
+APB access while the core is in reset                  PSLVERR at once
+request up when the core leaves reset                  error acknowledge, no effect
+APB access in the first cycle after presetn rises      served once the handshake is idle
+source beat in the first cycle after rst_n rises       not taken, src_ready is low
+=====================================================  ==========================================

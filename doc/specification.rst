@@ -1,0 +1,242 @@
+Kangravalley-CST specification
+==============================
+
+The compensation-method switching solver tile, ``cst_tile``, solves one linear
+subnetwork of a real-time power-electronics simulation in every time step of
+200 ns (180 cycles of ``clk`` at 900 MHz). The subnetwork has ``NODES`` nodes,
+``2 x NODES`` branch companions, three source injections, two transmission-line
+ends and four ideal switches. The linear part is reduced offline to the
+symmetric inverse conductance matrix R, the Thevenin columns T and the
+symmetric 4 x 4 Thevenin block Zth. The switches are applied each step by the
+compensation method. The tile is hardened once in ASAP7 and placed sixteen
+times in the cluster top, ``cst_cluster``, which adds the APB3 slave, the step
+timer, the gate-state and source capture and the result packer for the DAC
+streamer.
+
+This document fixes the arithmetic and the algorithm bit by bit. Ports,
+frames, registers and the ordering of events are given in the Interface
+document. The reference model in ``model/`` implements both documents, and
+the RTL must match it bit for bit.
+
+Parameters
+----------
+
+================  =====================================================
+name              value
+================  =====================================================
+``NODES``         8 (accepted 6 to 10), a parameter of ``cst_tile``
+branches          ``2 x NODES``
+switches          4
+sources           3, injected at nodes 1, 2 and 3
+line ends         west at node 0, east at node ``NODES - 1``
+step period       180 cycles of ``clk``
+================  =====================================================
+
+Number formats
+--------------
+
+All values are two's complement integers. The physical scaling is a matter of
+the configuration and is not seen by the hardware.
+
+====================  ======  ==================================================
+quantity              bits    format
+====================  ======  ==================================================
+state                 24      node voltages, currents, histories, sources
+coefficient           18      R, T, Zth, switch resistances, gains
+accumulator           48      exact sum of products
+impedance (solver)    24      Q20.4: four fraction bits below the coefficient LSB
+factor L              18      Q2.16
+reciprocal mantissa   18      Q1.17, unsigned value in [0.5, 1)
+====================  ======  ==================================================
+
+The coefficient shift ``s`` (control word bits 4:0) sets the binary point of
+the coefficients: a coefficient c stands for c x 2^-s. Values 20 to 31 are
+treated as 19.
+
+Rounding and saturation
+-----------------------
+
+``rnd(x, k)`` divides x by 2^k and rounds to nearest, ties away from zero::
+
+   rnd(x, 0) = x
+   rnd(x, k) = (x + 2^(k-1)) >> k          for x >= 0
+   rnd(x, k) = -((-x + 2^(k-1)) >> k)      for x < 0
+
+``sat24(x)`` clamps x to [-2^23, 2^23 - 1] and ``sat18(x)`` to [-2^17, 2^17 - 1].
+Every clamp that changes a value sets the step's saturation flag. The write-back
+of a lane is ``wb(x) = sat24(rnd(x, s))``. Every sum in this document is
+formed exactly and rounded once, so the order of its terms does not matter.
+
+Configuration words
+-------------------
+
+The coefficient store holds ``W = NODES(NODES+1)/2 + 7 NODES + 21`` words of 18
+bits (113 at ``NODES`` = 8). In ring order, word 0 first:
+
+=====  ==========================  ==================  ===============================
+group  content                     words               order
+=====  ==========================  ==================  ===============================
+R      inverse conductance matrix  NODES(NODES+1)/2    upper triangle by rows:
+                                                       R[0][0], R[0][1] .. R[0][N-1],
+                                                       R[1][1], ..
+T      Thevenin columns            4 NODES             by node, then switch:
+                                                       T[0][0] .. T[0][3], T[1][0] ..
+Zth    Thevenin block              10                  upper triangle by rows
+Rsw    switch resistances          8                   Ron[0], Roff[0], Ron[1], ..
+g      branch gains                2 NODES             g[0] .. g[2N-1]
+y      line gains                  2                   y_west, y_east
+B      branch words                NODES               word k: branches 2k and 2k+1
+C      control word                1
+=====  ==========================  ==================  ===============================
+
+R and Zth are symmetric, so R[m][n] = R[n][m] is read from the stored upper
+triangle. Branch gains are twice the branch conductance and line gains twice
+the line admittance, both in coefficient units.
+
+Branch word k holds branch 2k in bits 8:0 and branch 2k+1 in bits 17:9. Each
+branch field is:
+
+=====  ================================================================
+bits   meaning
+=====  ================================================================
+3:0    node a (the history J leaves node a)
+7:4    node b (the history J enters node b)
+8      type: 0 inductive (sigma = +1), 1 capacitive (sigma = -1)
+=====  ================================================================
+
+A node code from 0 to ``NODES - 1`` names that node. Any other code is ground,
+whose voltage reads as 0 and which receives no injection.
+
+Control word:
+
+=======  ===========================================================
+bits     meaning
+=======  ===========================================================
+4:0      coefficient shift s
+8:5      result select 0: node whose voltage goes in result channel 0
+12:9     result select 1: node for channel 1
+17:13    reserved, write 0
+=======  ===========================================================
+
+A select of ``NODES`` or more gives a channel value of 0.
+
+Step operations
+---------------
+
+A step command (see the Interface document) starts a step. The inputs of a
+step are the switch states ``sw[3:0]`` (1 = conducting), the source samples
+``src[0..2]``, the line histories received from the west and east neighbors
+(``hw`` and ``he``, the last word received on each side, 0 after reset or a
+clear), and the branch histories ``J[k]`` of the previous step (0 after reset
+or a clear). N below stands for ``NODES``.
+
+1. Injection. For every node n::
+
+      i[n] = sat24( sum over k with b_k = n of J[k]
+                  - sum over k with a_k = n of J[k]
+                  + src[n-1]   (n = 1, 2, 3)
+                  - hw         (n = 0)
+                  - he         (n = N-1) )
+
+   Then the lanes form::
+
+      e[w]  = wb( sum_n T[n][w] * i[n] )        w = 0..3
+      v0[n] = wb( sum_m R[n][m] * i[m] )        n = 0..N-1
+
+2. Impedance. In Q20.4, for 0 <= p <= q <= 3::
+
+      z[p][q] = ( Zth[p][q] + (p == q ? (sw[p] ? Ron[p] : Roff[p]) : 0) ) << 4
+
+3. Factor and solve (see Solver below) give the compensating currents
+   ``ic[0..3]``.
+
+4. Node voltages::
+
+      v[n] = sat24( rnd( (v0[n] << s) - sum_w T[n][w] * ic[w], s ) )
+
+5. Line histories out, then branch histories::
+
+      h_west = sat24( rnd( -(y_west * v[0])   - (hw << s), s ) )
+      h_east = sat24( rnd( -(y_east * v[N-1]) - (he << s), s ) )
+      J'[k]  = sat24( rnd( sigma_k * (g[k] * v[a_k] - g[k] * v[b_k] + (J[k] << s)), s ) )
+
+   ``h_west`` leaves on ``w_line_out`` and ``h_east`` on ``e_line_out``. The new
+   histories J' replace J and feed the injection of the next step.
+
+The result channels carry ``v[sel0]`` and ``v[sel1]``.
+
+Sign conventions
+~~~~~~~~~~~~~~~~
+
+J is the current that leaves node a through the branch's companion source, so
+it is subtracted at a and added at b. For the trapezoidal rule with step dt,
+an inductor L has g = dt/L and sigma = +1, and a capacitor C has g = 4C/dt and
+sigma = -1 (g is twice the companion conductance, which is already part of R).
+A line end sends h, the current that leaves the line-end node into the line,
+and the receiver subtracts it at its own line-end node. y is twice the line
+admittance 1/Zc, whose conductance is part of R at both ends. The model
+checks these conventions in floating point against the circuit solution of a
+series RL circuit, an RC circuit, a floating inductor between two nodes and
+one line segment between two tiles.
+
+Solver
+------
+
+Z is factored as L D L' by right-looking elimination on its upper triangle,
+without pivot search, pivot by pivot for j = 0 to 3::
+
+   d[j]               = z[j][j]
+   (rm[j], p[j])      = recip(d[j])
+   L[q][j]            = sat18( rnd( z[j][q] * rm[j], p[j] + 1 ) )               q > j
+   z[q][r]            = sat24( rnd( (z[q][r] << 16) - L[q][j] * z[j][r], 16 ) ) j < q <= r
+
+Every z on the right is the value before pivot j's update. The solve then
+runs forward, through the diagonal and back::
+
+   y[0]  = e[0]
+   y[q]  = sat24( rnd( (e[q] << 16) - sum_{k<q} L[q][k] * y[k], 16 ) )         q = 1..3
+   x[q]  = sat24( rnd( y[q] * rm[q] * 4, p[q] + 15 - s ) )                       q = 0..3
+   ic[3] = x[3]
+   ic[q] = sat24( rnd( (x[q] << 16) - sum_{k>q} L[k][q] * ic[k], 16 ) )        q = 2, 1, 0
+
+The diagonal step divides by the pivot and applies the coefficient shift, since
+``x = y * 2^s / (d / 16)``. Its shift is at least 0 for every s up to 19.
+
+Pivot reciprocal
+~~~~~~~~~~~~~~~~
+
+``recip(d)`` returns a mantissa rm in Q1.17 and the position p of the
+pivot's leading one, so that 1/d = (rm / 2^17) x 2^-p.
+
+1. Fault. If d < 16 (a pivot below one coefficient LSB, zero or negative), the
+   result is rm = 2^17 - 1 and p = 4, the largest reciprocal, and the step's
+   pivot-fault flag is set. The test is made on the leading-one position
+   (p < 4, or the sign bit set) before any product is formed.
+2. Normalise. p is the position of the leading one of d (4 to 22), and
+   ``m = d << (22 - p)``, so that bit 22 of m is set and m / 2^22 lies in [1, 2).
+3. Seed. ``k = m[21:14]``, the eight bits after the leading one, indexes a
+   256-entry table::
+
+      seed[k] = round(2^26 / (513 + 2k))
+
+   which is the reciprocal of the interval's midpoint in Q1.17 (130816 for k = 0,
+   65600 for k = 255). The division rounds half up; no entry is a tie.
+4. Newton-Raphson step, with truncation written as an arithmetic shift::
+
+      t  = m * seed[k]                      (Q2.39)
+      f  = (2^40 - t) >> 17                 (Q2.22)
+      y1 = (seed[k] * f + 2^21) >> 22       (Q1.17)
+      rm = min(y1, 2^17 - 1)
+
+The relative error of rm is below 2^-16 over the whole range. The review case
+of two parallel switches (Zth entries 1018, Ron 1, Roff 131071) needs 1/1019 to
+better than one part in a thousand to keep the switch voltage's sign; the
+reciprocal gives it to about one part in 100,000.
+
+Flags
+-----
+
+Each step reports, in its result beat, the flags of the Interface document.
+The saturation flag is set by any clamp in steps 1 to 5, the solver included.
+The pivot-fault flag is set when any of the four pivots faults. The step
+still completes on schedule with the clamped values.

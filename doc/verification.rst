@@ -1,0 +1,68 @@
+Verification
+============
+
+The reference model in ``model/`` implements the Specification and the
+Interface documents bit for bit. Its generator writes the benches' cases into
+``tests/cases/``, and the files there are generated: rebuild them with
+``make cases``. The testbenches in ``tb/`` read the cases with ``$readmemh``,
+drive the design and compare every output with them.
+
+Case files
+----------
+
+Every file holds one hexadecimal word a line, with no comments.
+
+Tile case ``NAME``:
+
+=========================  ======================================================
+file                       content
+=========================  ======================================================
+``tile_NAME_meta.hex``     line 0: number of steps S; line 1: NODES; line 2: W
+``tile_NAME_cfg.hex``      W words of 18 bits, ring order (the push order)
+``tile_NAME_in.hex``       S lines of 200 bits, one for each step
+``tile_NAME_out.hex``      S lines of 116 bits, one for each step
+=========================  ======================================================
+
+A step's input line, from the most significant end:
+
+=======  =====  ==========================================================
+bits     hex    field
+=======  =====  ==========================================================
+199:104  24     the tile's strobe beat (strobe bit set)
+103:100  1      bits 1:0 west words before the strobe (0 to 2), bits 3:2 east
+99:96    1      bit 0: one extra strobe while busy; bits 3:1 zero
+95:72    6      first west word
+71:48    6      second west word
+47:24    6      first east word
+23:0     6      second east word
+=======  =====  ==========================================================
+
+The line words of step k are delivered after step k-1's line outputs and
+before step k's strobe. When two words come on one side, the second replaces
+the first and sets flag 3.
+
+A step's output line, from the most significant end:
+
+=======  =====  ==========================================================
+bits     hex    field
+=======  =====  ==========================================================
+115:112  1      bit 0: west line word expected, bit 1: east line word expected
+111:88   6      h_west (w_line_out_data)
+87:64    6      h_east (e_line_out_data)
+63:0     16     the result beat
+=======  =====  ==========================================================
+
+Cluster case ``NAME``:
+
+============================  ======================================================
+file                          content
+============================  ======================================================
+``cluster_NAME_meta.hex``     line 0: number of steps S; line 1: NODES; line 2: W
+``cluster_NAME_cfg.hex``      16 W words: row 0's push order, then row 1's
+``cluster_NAME_in.hex``       S lines of 1220 bits, one for each step
+``cluster_NAME_dac.hex``      33 S words of 32 bits, each step's burst in order
+============================  ======================================================
+
+A step's input line, from the most significant end: the command (4 bits,
+COMMAND's value for the step), ``gate_state`` (64 bits), then the three
+samples of tile 0 (72 bits, as on ``src_data``), tile 1 and so on to tile 15.
