@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second set of cases was worked through it later. Each row gives the failing
+case as it was found, its severity, the fix or the reason for none, and the
+bench run, model check or flow run that covers it. Bench runs are named by
+their ``+test`` plusarg. Rows 12 to 15 come from the second set of cases;
+row 12 changed the reciprocal, and that change was worked through the same
+cases again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - Branches could only be tied to ground, so a filter inductor between a
+       switch node at 400 V and an output node at 200 V saw 400 V and the
+       output node never received its current.
+     - serious
+     - Each branch has configured end nodes a and b, either of which can be
+       ground, and its update uses v_a - v_b.
+     - Model convention check of a floating inductor against the circuit
+       solution; tile run ``case floating``.
+   * - 2
+     - With the histories added to the injection, one node with an inductor
+       companion (G = 1, R = 1, 1 A) gave 1, 3, 9, 27 V. A bit-exact bench
+       could not see it, since the model used the same formulas.
+     - serious
+     - J and h are currents that leave their node and are subtracted there.
+     - Floating-point model checks of RL, RC and a line segment against
+       circuit theory, run in CI; the wrong sign is shown to fail them.
+   * - 3
+     - A core reset one cycle after the acknowledge of a configuration push
+       pushed the word twice, or pushed it and had it retried after PSLVERR,
+       leaving columns 5 to 7 one word off with nothing reported.
+     - serious
+     - Per-row word count and loaded bit, cleared by a core reset. The timer
+       cannot start unless both rows are loaded. A request still up when
+       the core leaves reset gets an error acknowledge. Every core access
+       ends with PSLVERR while the core is in reset.
+     - Cluster run ``core_reset``: a core reset at each handshake phase and
+       during the ring ripple, a one-cycle reset after the acknowledge, and
+       an access in the first cycle after the reset.
+   * - 4
+     - A pivot of 100 LSB overflowed an 18-bit fixed-point reciprocal and
+       came out negative with no flag.
+     - serious
+     - The reciprocal is a mantissa and exponent (see row 12), so a positive
+       pivot at or above one coefficient LSB never overflows. A pivot below
+       that, zero or negative gives the largest reciprocal and sets the
+       pivot-fault flag, decided from the leading-one position.
+     - Tile run ``case pivots`` with pivots of 1, 2, 4, 8, 15, 16 and 17
+       Q20.4 LSBs, zero and negative.
+   * - 5
+     - Hold across abutted tile pins at the fast corner: about -48 ps once
+       52 ps of neighbor skew is allowed, while the tile's own check saw
+       +150 ps because its minimum input delay was 390 ps.
+     - serious
+     - W and E inputs carry a -50 ps minimum input delay against the mean
+       clock arrival, the port registers sit on one balanced branch, and
+       hold repair inside the tile pays for it.
+     - Tile hold at the fast corner in sign-off; the cluster's flat timing
+       at the fast corner on the 14 joints and 4 row-end joins (not run
+       yet).
+   * - 6
+     - The DAC output budget of 555 ps, timed from the clock pin, left
+       -223 ps after 595 ps of insertion.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers, as
+       the sign-off times them. The integration notes state this.
+     - Cluster sign-off timing on the DAC ports in mode func (not run yet).
+   * - 7
+     - The solver rows of the first schedule could not be met: a reciprocal
+       of about nine cycles and the dependent l and d put ic near cycle 83.
+     - minor
+     - The schedule is derived from the dependency chain.
+     - Tile run ``workload`` prints ``line_latency_cycles``.
+   * - 8
+     - A DAC word of tile, channel and value left three bits for eight flags
+       and the step number.
+     - minor
+     - A header word per step carries the step number and the ORed flags;
+       each result word carries three summary flags.
+     - Cluster run ``workload`` checks every header and word.
+   * - 9
+     - A configuration write 50 ns after a stop was refused, because the stop
+       takes effect at the next boundary.
+     - minor
+     - STATUS shows when the timer has stopped, and the host polls it.
+     - Cluster run ``stop_config``.
+   * - 10
+     - A read during a long core reset held PREADY low for the whole reset,
+       and a start written during the reset ran after it.
+     - minor
+     - Covered by the fix of row 3.
+     - Cluster run ``reset_reads``.
+   * - 11
+     - 4,800 scan flops and a datapath of about 7 sites a cell need about
+       56 x 113 um at 60%, not 53 x 106 um.
+     - minor
+     - The outline is sized from the first synthesis.
+     - First synthesis and floorplan records under runs/.
+   * - 12
+     - Two parallel switches (every Zth entry 1018, Ron 1, Roff 131071):
+       with one switch on, an 18-bit fixed-point reciprocal of 1019 came out
+       as 1/1016, and the switch voltage took the wrong sign, so the switch
+       generated energy. A 64-entry seed with one Newton step also left only
+       about 14 bits.
+     - serious
+     - The reciprocal is an 18-bit mantissa with the leading-one position as
+       exponent, seeded from a 256-entry table by eight bits, with one
+       Newton step; the divide by the pivot applies the exponent as a shift.
+       Impedances in the solver carry four fraction bits.
+     - Model check of the fixed-point solve against floating point on this
+       case; tile run ``case pivots``.
+   * - 13
+     - An APB reset cut the last push of a load, the core completed it and
+       set the loaded bit, and the host's repeated push moved every
+       coefficient by one place; a start written before a new load began
+       could also take effect on a partial load.
+     - serious
+     - A row is loaded only while its count equals its word count, extra
+       pushes counted; CFG_BEGIN zeroes the count; the start is checked
+       again at the boundary and dropped if a row is not loaded.
+     - Cluster run ``start_recheck``.
+   * - 14
+     - A core reset cut a DAC burst after word 12, and a streamer outside
+       that reset, counting words, took the next header for a sample.
+     - serious
+     - The 33 words of a burst leave on consecutive cycles, with
+       ``dac_valid`` low at least one cycle before each header.
+     - Cluster run ``dac_cut`` with a monitor that is not reset.
+   * - 15
+     - A source beat in the first cycle after ``rst_n`` rose was ignored by
+       logic still held by the synchronizer, and the APB port had the same
+       gap after ``presetn``.
+     - serious
+     - ``src_ready`` stays low until the core logic is out of reset.
+       ``apb_pready`` is low during the APB reset, and an access already
+       waiting is served once the handshake is idle.
+     - Cluster runs ``sources`` and ``apb_reset``.
