@@ -228,10 +228,18 @@ pivot's leading one, so that 1/d = (rm / 2^17) x 2^-p.
       y1 = (seed[k] * f + 2^21) >> 22       (Q1.17)
       rm = min(y1, 2^17 - 1)
 
-The relative error of rm is below 2^-16 over the whole range. The review case
-of two parallel switches (Zth entries 1018, Ron 1, Roff 131071) needs 1/1019 to
-better than one part in a thousand to keep the switch voltage's sign; the
-reciprocal gives it to about one part in 100,000.
+The relative error of rm is below 2^-16 over the whole range (the model
+measures 8.8e-6 over every mantissa). The clamp to 2^17 - 1 acts only on
+pivots that are exact powers of two and is not a saturation, so it sets no
+flag.
+
+The review case of two parallel switches (every Zth entry 1018, Ron 1,
+Roff 131071) needs 1/1019 to better than one part in a thousand to keep the
+switch voltage's sign, and the reciprocal gives it to about one part in
+100,000. The solve as a whole is less exact there: with switch 0 off and
+another on, a factor of about 0.008 keeps only about nine significant bits in
+Q2.16, and the switch voltage, a difference of two values about 1000 times
+larger, differs from floating point by up to 23% while keeping its sign.
 
 Flags
 -----

@@ -37,9 +37,12 @@ bits     hex    field
 23:0     6      second east word
 =======  =====  ==========================================================
 
-The line words of step k are delivered after step k-1's line outputs and
+The line words of step k are delivered after step k-1's result beat and
 before step k's strobe. When two words come on one side, the second replaces
-the first and sets flag 3.
+the first and sets flag 3. An extra strobe is sent after the step's strobe
+and before its result beat, so flag 2 appears in that step's beat. A clear
+discards words that have not been used, without setting flag 3. For a hold
+step the two expected bits are 0 and both line fields are 0.
 
 A step's output line, from the most significant end:
 

@@ -1,0 +1,180 @@
+Reference model
+===============
+
+The reference model computes, bit for bit, what ``cst_tile`` and
+``cst_cluster`` produce for a given configuration and input sequence. It
+implements the arithmetic of the Kangravalley-CST specification and the frame,
+flag and line-link behaviour of the Interface document. The testbenches compare
+the design with the cases that the model writes into ``tests/cases/``. The
+model needs Python 3.11 and NumPy, and nothing else.
+
+Organisation
+------------
+
+==============================  ==========================================================
+file                            content
+==============================  ==========================================================
+``model/cst_model.py``          rounding and saturation, the pivot reciprocal, the
+                                configuration words, the tile step and the cluster with
+                                its line ring and DAC bursts
+``model/networks.py``           test networks in floating point, their reduction to R, T,
+                                Zth and gains, the choice of the coefficient shift, and
+                                the source samples
+``model/check_conventions.py``  circuit-theory checks of the sign conventions, and the
+                                fixed-point tile against floating point
+``model/gen_cases.py``          the testbench cases
+==============================  ==========================================================
+
+The tile step is written once. An arithmetic object supplies rounding,
+saturation, shifts and the reciprocal. ``FixedArithmetic`` uses Python
+integers of unlimited width, applies ``rnd``, ``sat24`` and ``sat18`` exactly
+as the specification writes them, and records every clamp and every pivot of
+the step. ``FloatArithmetic`` runs the same formulas in real numbers, without
+rounding or clamps and with an exact reciprocal. ``NODES`` is a parameter of
+the tile from 6 to 10. The cases use 8, set by the constant ``NODES`` in
+``model/cst_model.py``.
+
+A tile keeps its branch histories, node voltages, the last west and east line
+words, a pending bit for each side and the two sticky flags. A received word
+sets the pending bit, and a word that arrives while the bit is set raises
+flag 3. A step or a clear-and-step clears both pending bits. A hold leaves
+them set, so a word that arrives after a hold and before the next step raises
+flag 3. A clear-and-step sets the branch histories and both line words to 0
+before the step runs. A dropped strobe raises flag 2. Flags 2 and 3 go into
+the next result beat and are then cleared.
+
+The cluster holds sixteen tiles, tile t = 8 row + column. After each step every
+line word that was sent is delivered to its receiver, to be used at the next
+step. Inside a row, ``e_line_out`` of column c feeds ``w_line_in`` of column
+c + 1, and ``w_line_out`` of column c + 1 feeds ``e_line_in`` of column c. The
+west line outputs of the two column-0 tiles feed each other's west inputs, and
+the east outputs of the two column-7 tiles feed each other's east inputs. Step
+numbers start at 0 and count every launched step, holds included.
+
+Running
+-------
+
+============================================  ==================================================
+command                                       result
+============================================  ==================================================
+``python3 model/gen_cases.py``                rewrites every file in ``tests/cases/``
+``python3 model/gen_cases.py --check``        regenerates into a temporary folder and exits 1
+                                              if ``tests/cases/`` differs, lacks a file or
+                                              holds a file that is not generated
+``python3 model/check_conventions.py``        one PASS or FAIL line for each check, then
+                                              ``CONVENTIONS PASS`` or ``CONVENTIONS FAIL``;
+                                              exits 1 on any failure, including a check that
+                                              could not run
+============================================  ==================================================
+
+Importing ``model/cst_model.py`` asserts the rounding examples
+rnd(-5, 1) = -3, rnd(-4, 1) = -2 and rnd(5, 1) = 3, and the seed entries
+130816 and 65600. Generation takes a few seconds and the checks about one.
+Every random choice comes from a seeded ``numpy.random.Generator``, so the
+cases are the same on every run.
+
+Convention checks
+-----------------
+
+The first checks run the floating-point tile on small six-node networks and
+compare it with the circuit solution. Unused nodes have 1 ohm to ground and
+carry the spare switches. The step is 200 ns.
+
+==================================  =================================================  ==================
+check                               reference                                          limit
+==================================  =================================================  ==================
+series RL                           10 V, 10 ohm, time constant 50 steps: the          2% of the final
+                                    inductor current and voltage                       value
+series RC                           the same with a capacitor                          2%
+floating inductor                   400 V and 200 V nodes, each behind 1 ohm, with     2%, and the output
+                                    an inductor between them: current and both         node must rise
+                                    node voltages
+switch and inductor                 a switch closed for 100 steps, then opened:        2%
+                                    both exponentials
+line segment                        source tile and load tile joined by one line of    1e-9 of the source
+                                    one-step delay: the lattice-diagram voltages at
+                                    both ends
+inductor companion sign             one node with G = 1 from the companion alone       inductor current
+                                    and 1 A injected                                   1 A in every step
+compensation                        the converter network against a direct nodal       1e-9 relative
+                                    solution with the switch resistances in G
+pivot reciprocal                    every mantissa from 2^22 to 2^23 - 1               error below 2^-16
+fixed against floating point        the converter network for 60 steps, both on the    64 LSB, no flag
+                                    same quantised coefficients
+parallel switches                   every Zth entry 1018, Ron 1, Roff 131071, all      sign kept where
+                                    sixteen patterns and five source values            the voltage is two
+                                                                                       LSB or more
+==================================  =================================================  ==================
+
+The trapezoidal rule averages the samples on either side of a switching
+instant, so the switch check takes the switch as acting half a step before
+its first open sample. With the companion sign reversed, the companion check
+gives node voltages of 1, 3, 9 and 27.
+
+Test networks
+-------------
+
+Branch gains are twice the trapezoidal companion conductance: dt/L for an
+inductor and 4C/dt for a capacitor. Line gains are 2/Zc. The companion
+conductances, the line conductances at nodes 0 and ``NODES - 1`` and the
+conductances of the source resistances at nodes 1 to 3 are part of G. The
+source samples are the Norton currents of the source voltages. One state LSB
+is 2^-10 V for a voltage and 2^-10 A for a current. The coefficient shift is
+the largest value up to 19 at which every coefficient, Roff included, fits 18
+bits after rounding.
+
+The converter network has two inverter legs on a 400 V DC link (switches 0 and
+1 on one leg, 2 and 3 on the other), LC filters toward two source nodes and a
+line end at each side. The random networks have a resistor to ground at every
+node, a few resistors between nodes, 2 ``NODES`` inductive or capacitive
+branches, of which a share float between two nodes, and four switches between
+two nodes or a node and ground.
+
+Cases
+-----
+
+The formats are those of the Verification document, section Case files. The
+meta files use eight hex digits a line. The line words listed for a step are
+delivered after the previous step's result beat and before the step's strobe,
+so an overrun that they cause appears in that step's beat. An extra strobe
+arrives while the step is busy and before its result beat.
+
+==============  =====  =================================================================
+case            steps  content
+==============  =====  =================================================================
+workload        60     converter network, a new switch pattern and new source samples
+                       each step, and one west and one east word each step from two
+                       neighbour tiles that close a ring of three
+switches        48     random network, each of the sixteen switch patterns three times
+pivots          48     Zth and Rsw written directly so that the last pivot takes the
+                       values 1, 2, 4, 8, 15, 16, 17, 0 and -1 with the first three
+                       pivots above 16; the fault flag is set exactly in the steps whose
+                       last pivot is below 16, and no step saturates
+parallel        32     four switches across one node, every Zth entry 1018, Ron 1,
+                       Roff 131071; each pattern twice with a new source sample
+saturation      40     configuration with large gains and a Zth whose first pivot is two
+                       LSB when switch 0 conducts; the inputs are chosen so that every
+                       clamp (injection, e, v0, L, elimination, forward, diagonal, back,
+                       node voltage, both line histories, branch histories) occurs, and
+                       most steps have no clamp
+floating        40     every branch between two nodes except three: one with both codes
+                       ground (9 and 12), one to node code 8 and one from code 15;
+                       both branch types
+clear_hold      32     clear and hold commands between steps, command 3 as a hold, two
+                       holds followed by a clear, and line words left unused by a hold
+overrun         24     two words on the west, the east and both sides, extra strobes,
+                       and words that meet an unused word across a hold
+==============  =====  =================================================================
+
+==============  =====  =================================================================
+cluster case    steps  content
+==============  =====  =================================================================
+workload        10     a different random network in every tile, line impedances that
+                       agree on each of the sixteen ring segments, new gate states and
+                       source samples each step, command 0
+short           3      other networks; step, hold, then clear-and-step
+==============  =====  =================================================================
+
+The files in ``tests/cases/`` are written by ``model/gen_cases.py`` and are not
+edited by hand. The generator checks the pivots and saturation cases as it
+writes them and stops with an error if a required pivot or clamp is missing.
