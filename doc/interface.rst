@@ -246,7 +246,7 @@ bit    meaning
 Configuration
 ~~~~~~~~~~~~~
 
-A row holds ``8 W`` words (904 at ``NODES`` = 8). CFG_BEGIN sets the row's
+A row holds ``8 W`` words (672 at ``NODES`` = 6). CFG_BEGIN sets the row's
 count to 0. Each push adds 1 to the count, including pushes beyond 8 W, and
 the row is loaded exactly while its count equals 8 W. A core reset sets both
 counts to 0. CFG_BEGIN and the pushes are refused with PSLVERR unless the

@@ -24,7 +24,7 @@ Parameters
 ================  =====================================================
 name              value
 ================  =====================================================
-``NODES``         8 (accepted 6 to 10), a parameter of ``cst_tile``
+``NODES``         6, chosen from the first synthesis (accepted 6 to 10), a parameter of ``cst_tile``
 branches          ``2 x NODES``
 switches          4
 sources           3, injected at nodes 1, 2 and 3
@@ -71,7 +71,7 @@ Configuration words
 -------------------
 
 The coefficient store holds ``W = NODES(NODES+1)/2 + 7 NODES + 21`` words of 18
-bits (113 at ``NODES`` = 8). In ring order, word 0 first:
+bits (84 at ``NODES`` = 6). In ring order, word 0 first:
 
 =====  ==========================  ==================  ===============================
 group  content                     words               order

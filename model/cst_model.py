@@ -1,6 +1,6 @@
 import dataclasses
 
-NODES = 8
+NODES = 6
 SWITCHES = 4
 SOURCES = 3
 ROWS = 2

@@ -201,10 +201,10 @@ def random_network(rng, nodes=cm.NODES, line_impedance=(None, None),
 
 def converter_network(nodes=cm.NODES):
     """Two inverter legs on a DC link, LC filters toward two source nodes, line ends at 0 and NODES-1."""
-    if nodes != 8:
-        raise ValueError("the converter network is drawn for eight nodes")
-    dc, grid_a, grid_b, leg_a, leg_b, filter_a, east = 1, 2, 3, 4, 5, 6, 7
-    west = 0
+    if nodes < 6:
+        raise ValueError("the converter network needs six nodes or more")
+    west, dc, grid_a, grid_b, leg_a = 0, 1, 2, 3, 4
+    leg_b = nodes - 1
 
     def inductor(a, b, henry):
         return Branch(a, b, False, henry)
@@ -214,28 +214,30 @@ def converter_network(nodes=cm.NODES):
 
     branches = [
         capacitor(dc, None, 0.5e-6),
-        inductor(leg_a, filter_a, 10e-6),
-        capacitor(filter_a, None, 100e-9),
-        inductor(filter_a, grid_a, 20e-6),
-        inductor(leg_b, east, 8e-6),
-        capacitor(east, None, 100e-9),
+        inductor(leg_a, grid_a, 20e-6),
+        capacitor(grid_a, None, 100e-9),
+        inductor(leg_b, grid_b, 15e-6),
+        capacitor(grid_b, None, 100e-9),
         inductor(west, dc, 30e-6),
         capacitor(leg_a, None, 5e-9),
         capacitor(leg_b, None, 5e-9),
         capacitor(west, None, 50e-9),
-        capacitor(grid_a, None, 50e-9),
-        capacitor(grid_b, None, 50e-9),
-        inductor(grid_b, east, 25e-6),
         capacitor(leg_a, leg_b, 2e-9),
         inductor(grid_a, None, 40e-6),
-        capacitor(filter_a, east, 10e-9),
+        inductor(grid_b, grid_a, 25e-6),
     ]
+
+    # nodes beyond six hang between the second leg and ground
+    for node in range(5, nodes - 1):
+        branches.append(capacitor(node, None, 20e-9))
+        branches.append(inductor(node, leg_b, 30e-6))
+
     resistors = [(node, None, 40.0) for node in range(nodes)]
-    resistors += [(leg_a, filter_a, 4.0), (leg_b, east, 4.0), (grid_b, east, 3.0)]
+    resistors += [(leg_a, grid_a, 4.0), (leg_b, grid_b, 4.0)]
     switches = [Switch(dc, leg_a, 0.02, 25.0), Switch(leg_a, None, 0.02, 25.0),
                 Switch(dc, leg_b, 0.02, 25.0), Switch(leg_b, None, 0.02, 25.0)]
     return Network(nodes, resistors, branches, switches, (0.5, 1.0, 1.0),
-                   line_impedance=(20.0, 20.0), select=(filter_a, east))
+                   line_impedance=(20.0, 20.0), select=(grid_a, grid_b))
 
 
 def ring_networks(rng, nodes=cm.NODES):

@@ -1,6 +1,6 @@
 package cst_pkg;
 
-  parameter int NODES = 8;
+  parameter int NODES = 6;
 
   // number formats
   localparam int STATE_WIDTH = 24;
