@@ -1,0 +1,134 @@
+Tile floorplan
+==============
+
+The tile is a tall, narrow strip. Frames enter on the west edge, are registered
+there, and leave on the east edge two cycles later, so that sixteen copies abut
+in two rows with every east pin touching the west pin of the next tile. The
+layout scripts in ``flow/tile`` find every object by query on the netlist and
+take their numbers from ``flow/tile/settings.tcl``, so the outline follows the
+synthesized area.
+
+Outline
+-------
+
+The core is sized from the synthesized cell area. Each plain flop is counted at
+the area of its scan twin, and the four lockup latches are added, because the
+swap to scan flops comes after the floorplan. Taps and end caps are estimated
+per row. The width is the smallest number of placement sites for which cells
+and taps fill at most 60% of the core, and the height is the whole number of
+rows closest to twice the width. The core fills the die, with no margin, so
+that the rows, rails and straps of neighboring tiles meet at the abutted edges.
+
+With the first full synthesis (24,702 cells, 3,514 um2, and 4,934 flops that
+grow from 0.29 to 0.36 um2 each when swapped):
+
+==========================  ==========================
+item                        value
+==========================  ==========================
+cell area after scan swap   3,875 um2
+outline                     57.132 x 114.210 um
+rows                        423 rows of 1,058 sites
+aspect (height / width)     1.999
+utilization at floorplan    60.0% (cells and taps)
+utilization after placement 61.6%
+==========================  ==========================
+
+The aspect may lie between 1.98 and 2.02. One row (0.27 um) changes the aspect
+by about 0.005, so rounding to whole rows and sites stays far inside it.
+Placement adds timing and design repair, which raised the utilization by about
+two points. The check allows three points either side of 60%.
+
+Pins
+----
+
+The west and east edges carry 235 pin pairs. Each west pin and its east partner
+have the same height and layer, so that they connect by abutment. Pins alternate
+between M4 and M6, the two horizontal layers that are free at the edge, and are
+spread evenly from 1 um above the bottom of the edge to 1 um below the top. This
+gives 0.48 um between neighbors, and about 0.95 um between pins on one layer.
+Each pin is moved to the nearest free track of its layer. M6 pins keep 0.1 um
+clear of the M6 supply straps.
+
+The groups run from south to north in the same order on both edges:
+
+==============  ======================================  ======================================  ====
+group           west                                    east                                    pins
+==============  ======================================  ======================================  ====
+step frame      ``w_step_valid``, ``w_step_data``       ``e_step_valid``, ``e_step_data``       97
+configuration   ``w_cfg_valid``, ``w_cfg_data``         ``e_cfg_valid``, ``e_cfg_data``         19
+result frame    ``w_res_valid``, ``w_res_data``         ``e_res_valid``, ``e_res_data``         65
+line, eastward  ``w_line_in_valid``, ``w_line_in_data``  ``e_line_out_valid``, ``e_line_out_data``  25
+line, westward  ``w_line_out_valid``, ``w_line_out_data``  ``e_line_in_valid``, ``e_line_in_data``  25
+scan            ``w_scan_in``                           ``e_scan_out``                          4
+==============  ======================================  ======================================  ====
+
+The configuration ring sits just below the middle of the edge, at the height of
+the coefficient store that it shifts. The step frame, whose switch states and
+strobe feed the solver and sequencer, lies below it, and the result frame and
+line links, which come from the state registers, lie above it.
+
+``clk``, ``rst_n`` and ``scan_en`` are on M5 on the south edge, with ``clk`` in
+the middle and the other two 4 um to either side. In the cluster, row 0 is
+mirrored, so both rows present these pins to the channel between them.
+
+Placement guides
+----------------
+
+The guides are regions that hold the cells of a module and leave room for other
+cells. Their modules are found in the netlist's hierarchy, and each band is as
+tall as the module's area needs at 60% over the width between the port columns.
+
+================  ===============================  ==================================
+guide             content                          place (first synthesis)
+================  ===============================  ==================================
+west ports        registers behind every west pin  west edge, 2 um wide
+east ports        registers behind every east pin  east edge, 2 um wide
+store             ``cst_coef_store``               middle band, y 44.3 to 70.2 um
+upper lane        second ``cst_mac_lane``          above the store, y 70.2 to 82.1 um
+lower lane        first ``cst_mac_lane``           below the store, y 32.4 to 44.3 um
+solver            ``cst_solver``, its reciprocal   below the lower lane, y 3.0 to 32.4
+================  ===============================  ==================================
+
+The port registers are found from the pins, through any port buffer, so each
+one lies at the edge beside its pin. The columns are at least 2 um wide, which
+is wider than their flops need, so that the placer can keep each register close
+to the height of its pin. The state registers and the sequencer have no guide.
+They settle between the lanes and the solver, which read and write them.
+
+Power grid
+----------
+
+==========  ===================  =======  =========  ======================
+layer       use                  width    pitch      note
+==========  ===================  =======  =========  ======================
+M1, M2      rails on every row   0.018    0.54       follow the cell rows
+M5          vertical straps      0.12     5.4        VDD and VSS 0.072 apart
+M6          horizontal straps    0.288    10.8       supply pins of the tile
+==========  ===================  =======  =========  ======================
+
+The M6 straps run across the whole width to the west and east edges and are the
+tile's supply pins. The cluster crosses them with its M7 straps. The tile routes
+signals on M2 to M6 and clock nets on M4 to M6, and uses nothing above M6.
+
+Scan
+----
+
+Every flop is replaced by its scan twin before placement. The scan flops have
+only an inverted output, so each chain inverts at every stage. After global
+placement the flops are sorted by height and cut into four chains of equal
+length, one band each, from south to north. Within a band the chain runs west
+to east through columns 1.5 um wide, down one column and up the next. Each chain
+ends in a DLLx1 lockup latch, transparent while ``clk`` is low, which drives its
+``e_scan_out`` pin and replaces the tie of the netlist. ``scan_en`` reaches the
+scan enable of every flop and the test enable of the clock gate.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the placed DEF and the settings, and fails
+on a miss of the outline aspect, the utilization, a pin's edge, layer or partner
+height, a layer above M6, a cell outside its guide or in a keep-out, a macro, or
+a scan chain that does not run from ``w_scan_in`` through flops to a lockup
+latch and ``e_scan_out``. The stage scripts stop on a constraint that matches
+nothing, an unconstrained endpoint, an illegal placement and a supply pin that
+is not on its net.

@@ -1,0 +1,349 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+import tkinter
+
+
+def read_settings(path):
+    for name, value in (("FLOW_HOME", "/opt/orfs/flow"), ("RESULTS_DIR", "."), ("REPORTS_DIR", "."),
+                        ("NETLIST", ""), ("SDC_FILE", "")):
+        os.environ.setdefault(name, value)
+    tcl = tkinter.Tcl()
+    tcl.eval(f"source {{{path}}}")
+    return tcl
+
+
+def read_lef_masters(paths):
+    masters = {}
+    name = None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"class": "", "size": (0.0, 0.0)}
+                elif name and words[0] == "CLASS":
+                    masters[name]["class"] = words[1]
+                elif name and words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return masters
+
+
+def def_sections(path):
+    sections = {}
+    current = None
+    header = []
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if current is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS",
+                                                 "GROUPS", "BLOCKAGES"):
+                current = words[0]
+                sections[current] = []
+            elif current and words[0] == "END" and words[1] == current:
+                current = None
+            elif current:
+                sections[current].append(line)
+            else:
+                header.append(line)
+    statements = {}
+    for name, lines in sections.items():
+        text = " ".join(lines)
+        statements[name] = [s.split() for s in text.split(";") if s.strip().startswith("-")]
+    return header, statements
+
+
+def bus_bits(names, bus):
+    bits = {}
+    for name in names:
+        match = re.fullmatch(re.escape(bus) + r"\[(\d+)\]", name)
+        if match:
+            bits[int(match.group(1))] = name
+        elif name == bus:
+            bits[0] = name
+    return bits
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the placed tile to its floorplan and scan targets.")
+    parser.add_argument("def_file", nargs="?", default="build/cst_tile/6_place.def")
+    parser.add_argument("--settings", default="flow/tile/settings.tcl")
+    args = parser.parse_args()
+
+    tcl = read_settings(args.settings)
+    setting = tcl.getvar
+    platform = setting("platform_dir")
+    masters = read_lef_masters([setting("tech_lef")] +
+                               sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))))
+    header, sections = def_sections(args.def_file)
+    misses = []
+
+    def miss(text):
+        misses.append(text)
+        print(f"FAIL: {text}")
+
+    def good(text):
+        print(f"ok: {text}")
+
+    dbu = 1000.0
+    die = None
+    rows = []
+    for line in header:
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            dbu = float(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
+            die = [n / dbu for n in numbers[:4]]
+        elif words[0] == "ROW":
+            rows.append(words)
+    if die is None or not rows:
+        miss(f"{args.def_file} has no die area or no rows")
+        return 1
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+
+    # outline
+    aspect = die_height / die_width
+    target_aspect = float(setting("outline_aspect"))
+    if 0.99 * target_aspect <= aspect <= 1.01 * target_aspect:
+        good(f"outline {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.4f}")
+    else:
+        miss(f"outline aspect {aspect:.4f} is outside {0.99 * target_aspect:.2f}..{1.01 * target_aspect:.2f}")
+
+    # utilization of cells and taps over the rows
+    core_area = 0.0
+    for row in rows:
+        count = float(row[row.index("DO") + 1]) * float(row[row.index("BY") + 1])
+        step = float(row[row.index("STEP") + 1]) / dbu
+        core_area += count * step * 0.27
+    components = {}
+    cell_area = 0.0
+    for words in sections.get("COMPONENTS", []):
+        name, master = words[1], words[2]
+        status = next((w for w in words if w in ("PLACED", "FIXED", "COVER", "UNPLACED")), "UNPLACED")
+        location = None
+        if status != "UNPLACED":
+            index = words.index(status)
+            location = (float(words[index + 2]) / dbu, float(words[index + 3]) / dbu)
+        components[name] = (master, location)
+        info = masters.get(master)
+        if info is None:
+            miss(f"cell {name} has master {master}, which no ASAP7 LEF defines")
+            continue
+        if info["class"] == "BLOCK":
+            miss(f"macro {name} ({master}) in the tile, which plans none")
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        cell_area += info["size"][0] * info["size"][1]
+    utilization = cell_area / core_area
+    target = float(setting("target_utilization"))
+    tolerance = float(setting("utilization_tolerance"))
+    if abs(utilization - target) <= tolerance:
+        good(f"utilization {100 * utilization:.1f}% (target {100 * target:.0f} +- {100 * tolerance:.0f})")
+    else:
+        miss(f"utilization {100 * utilization:.1f}% is off the target {100 * target:.0f}% by more than "
+             f"{100 * tolerance:.0f} points")
+    unplaced = [n for n, (m, loc) in components.items() if loc is None]
+    if unplaced:
+        miss(f"{len(unplaced)} cells are unplaced, first {unplaced[0]}")
+
+    # pins
+    pins = {}
+    for words in sections.get("PINS", []):
+        name = words[1]
+        layer = words[words.index("LAYER") + 1] if "LAYER" in words else None
+        status = next((w for w in words if w in ("PLACED", "FIXED", "COVER")), None)
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        if status is None or layer is None:
+            pins[name] = None
+            continue
+        rect = [float(words[words.index("LAYER") + k]) for k in (3, 4, 7, 8)]
+        index = words.index(status)
+        x, y = float(words[index + 2]), float(words[index + 3])
+        box = [(x + rect[0]) / dbu, (y + rect[1]) / dbu, (x + rect[2]) / dbu, (y + rect[3]) / dbu]
+        if box[0] <= die[0]:
+            edge = "W"
+        elif box[2] >= die[2]:
+            edge = "E"
+        elif box[1] <= die[1]:
+            edge = "S"
+        elif box[3] >= die[3]:
+            edge = "N"
+        else:
+            edge = "inside"
+        pins[name] = {"layer": layer, "edge": edge, "x": (box[0] + box[2]) / 2, "y": (box[1] + box[3]) / 2,
+                      "use": use}
+    for name, pin in pins.items():
+        if pin is None:
+            miss(f"pin {name} is not placed")
+    placed = {n: p for n, p in pins.items() if p is not None}
+
+    edge_layers = tcl.splitlist(setting("edge_pin_layers"))
+    planned = set()
+    pairs = 0
+    for group in tcl.splitlist(setting("pin_groups")):
+        label, west_buses, east_buses = tcl.splitlist(group)
+        for west_bus, east_bus in zip(tcl.splitlist(west_buses), tcl.splitlist(east_buses)):
+            west_bits = bus_bits(placed, west_bus)
+            east_bits = bus_bits(placed, east_bus)
+            if not west_bits or set(west_bits) != set(east_bits):
+                miss(f"pin group {label}: {west_bus} and {east_bus} do not have the same bits")
+            for bit, west_name in west_bits.items():
+                planned.add(west_name)
+                west = placed[west_name]
+                if west["edge"] != "W":
+                    miss(f"{west_name} is on the {west['edge']} edge, planned W")
+                if west["layer"] not in edge_layers:
+                    miss(f"{west_name} is on {west['layer']}, planned {' or '.join(edge_layers)}")
+                east_name = east_bits.get(bit)
+                if east_name is None:
+                    continue
+                planned.add(east_name)
+                east = placed[east_name]
+                if east["edge"] != "E":
+                    miss(f"{east_name} is on the {east['edge']} edge, planned E")
+                if east["layer"] != west["layer"] or abs(east["y"] - west["y"]) > 0.0005:
+                    miss(f"{east_name} ({east['layer']}, y {east['y']:.3f}) is not at its partner {west_name} "
+                         f"({west['layer']}, y {west['y']:.3f})")
+                else:
+                    pairs += 1
+    good(f"{pairs} west and east pin pairs checked for height and layer")
+
+    south = tcl.splitlist(setting("south_pins"))
+    south_layer = setting("south_pin_layer")
+    for name in south:
+        planned.add(name)
+        pin = placed.get(name)
+        if pin is None:
+            continue
+        if pin["edge"] != "S":
+            miss(f"{name} is on the {pin['edge']} edge, planned S")
+        if pin["layer"] != south_layer:
+            miss(f"{name} is on {pin['layer']}, planned {south_layer}")
+    if "clk" in placed:
+        others = [placed[n]["x"] for n in south if n != "clk" and n in placed]
+        clock_x = placed["clk"]["x"]
+        spacing = float(setting("south_pin_spacing"))
+        if abs(clock_x - die_width / 2) > spacing or not (min(others) < clock_x < max(others)):
+            miss(f"clk at x {clock_x:.3f} is not in the middle of the south edge")
+        else:
+            good(f"clk at x {clock_x:.3f} in the middle of the south edge")
+    supply_layer = setting("top_routing_layer")
+    for name, pin in placed.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            if pin["layer"] != supply_layer:
+                miss(f"supply pin {name} is on {pin['layer']}, planned {supply_layer}")
+        elif name not in planned:
+            miss(f"pin {name} ({pin['edge']} edge) is in no planned group")
+
+    # routing layers
+    top = int(supply_layer.lstrip("M"))
+    used_layers = set()
+    for section in ("PINS", "SPECIALNETS", "NETS"):
+        for words in sections.get(section, []):
+            used_layers.update(w for w in words if re.fullmatch(r"M\d+", w))
+    high = sorted(layer for layer in used_layers if int(layer[1:]) > top)
+    if high:
+        miss(f"layers above {supply_layer} in use: {' '.join(high)}")
+    else:
+        good(f"layers in use {' '.join(sorted(used_layers))}, none above {supply_layer}")
+
+    # keep-outs and guides
+    blockages = []
+    for words in sections.get("BLOCKAGES", []):
+        if "PLACEMENT" in words:
+            numbers = [float(w) / dbu for w in words if re.fullmatch(r"-?\d+", w)]
+            blockages.extend(numbers[i:i + 4] for i in range(0, len(numbers) - 3, 4))
+    regions = {}
+    for words in sections.get("REGIONS", []):
+        numbers = [float(w) / dbu for w in words if re.fullmatch(r"-?\d+", w)]
+        regions[words[1]] = [numbers[i:i + 4] for i in range(0, len(numbers) - 3, 4)]
+    outside = 0
+    for words in sections.get("GROUPS", []):
+        region = words[words.index("REGION") + 1] if "REGION" in words else None
+        members = words[2:words.index("+")] if "+" in words else words[2:]
+        for member in members:
+            master, location = components.get(member, (None, None))
+            if location is None or region not in regions:
+                continue
+            width, height = masters[master]["size"]
+            if not any(b[0] - 1e-6 <= location[0] and location[0] + width <= b[2] + 1e-6 and
+                       b[1] - 1e-6 <= location[1] and location[1] + height <= b[3] + 1e-6
+                       for b in regions[region]):
+                outside += 1
+                if outside <= 3:
+                    miss(f"{member} lies outside its guide {region}")
+    if outside == 0:
+        good(f"{len(regions)} placement guides hold their cells")
+    blocked = [n for n, (m, loc) in components.items() if loc and any(
+        b[0] <= loc[0] < b[2] and b[1] <= loc[1] < b[3] for b in blockages)]
+    if blocked:
+        miss(f"{len(blocked)} cells lie in placement keep-outs, first {blocked[0]}")
+    else:
+        good(f"{len(blockages)} placement keep-outs, no cell in them")
+
+    # scan chains
+    net_pins = {}
+    cell_nets = {}
+    for words in sections.get("NETS", []):
+        net = words[1]
+        for match in re.finditer(r"\( (\S+) (\S+) \)", " ".join(words)):
+            cell, pin = match.group(1), match.group(2)
+            net_pins.setdefault(net, []).append((cell, pin))
+            cell_nets[(cell, pin)] = net
+    lockup_master = setting("lockup_cell")
+    scan_flops = {n for n, (m, loc) in components.items() if m.startswith("SDFH")}
+    chained = set()
+    lengths = []
+    for chain in range(int(setting("scan_chains"))):
+        start = f"w_scan_in[{chain}]"
+        net = cell_nets.get(("PIN", start))
+        count = 0
+        ended = None
+        while net is not None and count <= len(scan_flops):
+            loads = [(c, p) for c, p in net_pins.get(net, []) if c != "PIN" and p in ("SI", "D")]
+            flops = [c for c, p in loads if p == "SI" and c in scan_flops]
+            latches = [c for c, p in loads if p == "D" and components[c][0] == lockup_master]
+            if len(flops) == 1:
+                chained.add(flops[0])
+                count += 1
+                net = cell_nets.get((flops[0], "QN"))
+            elif latches:
+                ended = latches[0]
+                break
+            else:
+                break
+        end_net = cell_nets.get((ended, "Q")) if ended else None
+        if ended is None:
+            miss(f"scan chain {chain} from {start} ends after {count} flops without a lockup latch")
+        elif ("PIN", f"e_scan_out[{chain}]") not in net_pins.get(end_net, []):
+            miss(f"scan chain {chain}: lockup latch {ended} does not drive e_scan_out[{chain}]")
+        else:
+            lengths.append(count)
+            good(f"scan chain {chain}: {start} through {count} flops and {ended} to e_scan_out[{chain}]")
+    left_out = scan_flops - chained
+    if left_out:
+        miss(f"{len(left_out)} scan flops are on no chain, first {sorted(left_out)[0]}")
+    if lengths and max(lengths) - min(lengths) > 1:
+        miss(f"scan chains are unbalanced: {lengths}")
+
+    if misses:
+        print(f"check_floorplan: {len(misses)} misses in {args.def_file}")
+        return 1
+    print(f"check_floorplan: {args.def_file} meets the floorplan and scan targets")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
