@@ -1,0 +1,41 @@
+include tools/checks.mk
+
+CHECKS_DIR = $(BUILD)/checks
+SCAN_NETLIST ?= $(BUILD)/cst_tile/5_stitch.v
+
+# flops that stay off the scan chains, as glob patterns of instance paths
+SCAN_UNCHAINED ?=
+
+.PHONY: checks xcheck-tile xcheck-tile-netlist xcheck-cluster xcheck-cluster-netlist \
+        slvt-tile slvt-cluster scan-shift-tile
+
+checks: xcheck-tile xcheck-cluster slvt-tile scan-shift-tile
+
+# four-state reset
+xcheck-tile:
+	$(CHECK_SIMULATE) $(CHECKS_DIR)/xcheck_tile xcheck_tile XCHECK $(TILE_RTL) checks/xcheck_tile.sv
+
+xcheck-tile-netlist: $(if $(filter $(TILE_NETLIST),$(NETLIST)),$(TILE_NETLIST))
+	$(CHECK_SIMULATE) $(CHECKS_DIR)/xcheck_tile_netlist xcheck_tile XCHECK -n $(NETLIST) checks/xcheck_tile.sv
+
+xcheck-cluster:
+	$(CHECK_SIMULATE) $(CHECKS_DIR)/xcheck_cluster xcheck_cluster XCHECK $(TILE_RTL) $(CLUSTER_RTL) checks/xcheck_cluster.sv
+
+xcheck-cluster-netlist: $(if $(filter $(TILE_NETLIST),$(NETLIST)),$(TILE_NETLIST)) $(CLUSTER_NETLIST)
+	$(CHECK_SIMULATE) $(CHECKS_DIR)/xcheck_cluster_netlist xcheck_cluster XCHECK -n $(NETLIST) -n $(CLUSTER_NETLIST) \
+	    checks/xcheck_cluster.sv
+
+# threshold voltage mix
+slvt-tile: $(if $(filter $(TILE_NETLIST),$(NETLIST)),$(TILE_NETLIST))
+	python3 checks/slvt_share.py $(NETLIST)
+
+slvt-cluster: $(CLUSTER_NETLIST)
+	python3 checks/slvt_share.py $(CLUSTER_NETLIST)
+
+# scan shift
+scan-shift-tile:
+	@mkdir -p $(CHECKS_DIR)/scan_shift_tile
+	python3 checks/scan_chains.py --chains 4 $(foreach pattern,$(SCAN_UNCHAINED),--unchained '$(pattern)') \
+	    --plusargs $(CHECKS_DIR)/scan_shift_tile/chains.f $(SCAN_NETLIST)
+	$(CHECK_SIMULATE) $(CHECKS_DIR)/scan_shift_tile scan_shift_tile SCAN -n $(SCAN_NETLIST) \
+	    -f $(CHECKS_DIR)/scan_shift_tile/chains.f checks/scan_shift_tile.sv

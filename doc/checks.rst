@@ -1,0 +1,108 @@
+Checks
+======
+
+Besides the testbenches and sign-off, the project has checks of its own for
+targets that neither of them measures. The reset, SLVT and scan checks print
+a line that starts with ``XCHECK``, ``SLVT`` or ``SCAN`` and then ``PASS`` or
+``FAIL``, and like the floorplan check they exit non-zero on a failure. A
+check that cannot run fails as well: a missing netlist, a line it cannot
+read, a crash or a time-out of the simulator. The make targets are defined in
+``checks/checks.mk``, and the simulator's command in ``tools/checks.mk`` and
+``tools/check_sim.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - check
+     - judges
+     - command
+     - does not judge
+   * - reset (``XCHECK``)
+     - After reset, in a four-state simulation with every data input
+       unknown, no control output is X or Z: every ``*_valid`` of the tile
+       for 400 cycles; ``dac_valid`` and ``src_ready`` of the cluster for 900
+       cycles of ``clk``, ``apb_pready`` and ``apb_pslverr`` for 100 of
+       ``pclk``.
+     - ``make xcheck-tile``, ``make xcheck-cluster`` (RTL);
+       ``make xcheck-tile-netlist``, ``make xcheck-cluster-netlist``
+       (``NETLIST=``, by default the synthesized tile)
+     - data outputs and ``apb_prdata``; states that only traffic reaches;
+       timing
+   * - SLVT share (``SLVT``)
+     - SLVT cells are at most 25% of the standard cells of a netlist or a
+       DEF; prints the mix of RVT, LVT and SLVT.
+     - ``make slvt-tile`` (``NETLIST=``, a netlist or a DEF),
+       ``make slvt-cluster``
+     - area and leakage; the cells inside hardened blocks of the level
+   * - scan shift (``SCAN``)
+     - Each chain ``w_scan_in[i]`` to ``e_scan_out[i]`` is whole and shifts
+       a pseudo-random pattern out intact after as many cycles as it has
+       flops, with the polarity that its inverting flops give; every flop is
+       on a chain.
+     - ``make scan-shift-tile`` (``SCAN_NETLIST=``, by default
+       ``build/cst_tile/5_stitch.v``)
+     - capture, shift timing and hold, chain order and balance, fault
+       coverage
+   * - floorplan
+     - Outline and utilization, pins on their edges, layers and partners,
+       placement guides and keep-outs, chains that end in a lockup latch,
+       chain balance.
+     - ``make tile-check-floorplan`` (``build/cst_tile/6_place.def``)
+     - timing, routing, DRC; whether the chains shift
+
+Reset check
+-----------
+
+The benches ``checks/xcheck_tile.sv`` and ``checks/xcheck_cluster.sv`` hold
+the resets low for four cycles (of ``pclk`` in the cluster) with the clocks
+running, the valids, ``apb_psel``, ``apb_penable`` and ``scan_en`` at 0 and
+every other input X, and then release them. Cycle 1 is the cycle after the
+first rising edge at which the reset is high at the pin. A failure names the
+first output that is unknown and its cycle:
+
+.. code-block:: text
+
+   XCHECK FAIL e_line_out_valid is x in cycle 1 after reset
+
+RTL runs take the kit's model of the clock gate cell. Netlists run with all
+the kit's cell models and without timing, from copies in which every LVT and
+SLVT cell is renamed to its RVT twin, since the kit has models of RVT cells
+only. The cluster netlist runs with a tile netlist in place of the black box.
+
+SLVT share
+----------
+
+``checks/slvt_share.py`` counts the instances under the top of a netlist,
+each module as often as it is instantiated, or the components of a DEF. Cell
+names ending in ``_ASAP7_75t_SL`` are SLVT, ``_L`` LVT and ``_R`` RVT. Fill
+(``FILLER*``), tap (``TAPCELL*``) and decap (``DECAP*``) cells are left out of
+the count, and so are instances of anything that is neither a module of the
+netlist nor a kit cell, such as the tiles in the cluster netlist; they are
+listed. The check fails when no standard cell is recognised.
+
+Scan shift
+----------
+
+``checks/scan_chains.py`` traces each chain through the netlist from
+``w_scan_in[i]``, from each scan flop's ``QN`` to the next ``SI``, through
+buffers, inverters and latches, to ``e_scan_out[i]``. A chain that ends, forks,
+meets a flop twice or comes out at another port fails. The number of scan
+flops gives the chain's length and, with the inverters, its polarity; both go
+to the bench ``checks/scan_shift_tile.sv``. The bench holds ``scan_en`` at 1,
+which also turns on the test enable of the clock gate, leaves every
+functional input X, and shifts a different pseudo-random sequence into each
+chain for twice the longest chain and 64 more cycles. The first known bit must
+come out after exactly as many cycles as the chain has flops, and every bit
+after it must match. The bench samples in the low phase of the clock, when
+the lockup latches are transparent.
+
+The trace also counts every flip-flop of the netlist. Flops that are meant to
+stay off the chains are listed in ``SCAN_UNCHAINED`` in ``checks/checks.mk``
+as glob patterns of instance paths, with ``?`` for the brackets of an index
+and ``$$`` for a dollar sign. The list is empty: every flop of the tile is on
+a chain.
+
+Thread counts and seed of the simulator are ``CHECK_THREADS`` (4) and
+``CHECK_SEED`` (1); a run that takes longer than ``CHECK_TIMEOUT`` seconds
+(900) fails.
