@@ -229,6 +229,20 @@ offset   name              access  domain content
 0x02C    FLAGS             RW1C    core   7:0 OR of the flags of every DAC header since cleared
 =======  ================  ======  =====  ==========================================
 
+Accesses to APB-side registers take no wait state. An access to a core
+register takes three wait states, four when it follows another core access
+at once, and a configuration push five. Unmapped addresses, writes to
+read-only registers and the reserved COMMAND value are refused on the APB
+side at once, also while the core is in reset. Reads of write-only
+registers go through the crossing and return 0.
+
+Writes to CTRL follow these rules. A write with both bits set is a stop. A
+stop while stopped does nothing, and a stop that cancels a pending start
+leaves no stop pending. A start while a start is pending or while running
+has no effect and no error. A start or stop performed at a boundary edge
+takes effect at the next boundary. A COMMAND write performed at a launch
+edge is used from the next launch.
+
 STATUS:
 
 =====  ==============================================================
@@ -249,7 +263,7 @@ Configuration
 A row holds ``8 W`` words (672 at ``NODES`` = 6). CFG_BEGIN sets the row's
 count to 0. Each push adds 1 to the count, including pushes beyond 8 W, and
 the row is loaded exactly while its count equals 8 W. A core reset sets both
-counts to 0. CFG_BEGIN and the pushes are refused with PSLVERR unless the
+counts and both CFG_RB registers to 0. CFG_BEGIN (with any value) and the pushes are refused with PSLVERR unless the
 timer is stopped (STATUS bit 1), as the core sees it when it performs the
 write. A push completes on APB only after the displaced word has left
 column 7 and is held in CFG_RB, so a read of CFG_RB after the push returns it.
@@ -288,8 +302,14 @@ writes the sample buffer entry of tile ``src_tile``. A beat taken at edge E
 is carried by tile (r, c)'s frame beat of the step launched at E_B when
 E <= E_B + c. One taken later goes to the next step. Entries keep their value
 until they are written again, and a core reset sets them to 0.
-``src_ready`` is low while the core is in reset and from then until the core
-logic is out of reset, so no beat is lost to the synchronizer's delay.
+``src_ready`` falls as soon as ``rst_n`` falls and rises after edge E0 + 1,
+so the first beat can be taken at E0 + 2 and no beat is lost to the
+synchronizer's delay.
+
+Beat c of both rows is at column 0's pins in the cycle that ends at edge
+E_B + 3 + c, so tile (r, c) takes its strobe beat into its input register at
+E_B + 3 + 3c. The header of a burst leaves four cycles after column 7's last
+beat of both rows is at its pins.
 
 DAC stream
 ~~~~~~~~~~
@@ -312,7 +332,7 @@ result      31:28   tile t
             23:0    channel value
 ==========  ======  =================================================
 
-The 32 result words follow in the order tile 0 channel 0, tile 0 channel 1,
+The header's step number is that of the launched step. The 32 result words follow in the order tile 0 channel 0, tile 0 channel 1,
 tile 1 channel 0, and so on to tile 15. The burst starts once all sixteen
 beats of the step have arrived. A core reset ends a burst at once.
 
