@@ -263,10 +263,11 @@ Configuration
 A row holds ``8 W`` words (672 at ``NODES`` = 6). CFG_BEGIN sets the row's
 count to 0. Each push adds 1 to the count, including pushes beyond 8 W, and
 the row is loaded exactly while its count equals 8 W. A core reset sets both
-counts and both CFG_RB registers to 0. CFG_BEGIN (with any value) and the pushes are refused with PSLVERR unless the
-timer is stopped (STATUS bit 1), as the core sees it when it performs the
-write. A push completes on APB only after the displaced word has left
-column 7 and is held in CFG_RB, so a read of CFG_RB after the push returns it.
+counts and both CFG_RB registers to 0. CFG_BEGIN (with any value) and the
+pushes are refused with PSLVERR unless the timer is stopped (STATUS bit 1), as
+the core sees it when it performs the write. A push completes on APB only
+after the displaced word has left column 7 and is held in CFG_RB, so a read of
+CFG_RB after the push returns it.
 
 Step timer
 ~~~~~~~~~~
