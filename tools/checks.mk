@@ -1,0 +1,9 @@
+# simulations of the project's own checks
+
+CHECK_THREADS ?= 4
+CHECK_SEED ?= 1
+CHECK_TIMEOUT ?= 900
+CELL_MODELS = $(ASAP7_DIR)/verilog/stdcell
+
+CHECK_SIMULATE = POPPY=$(POPPY) CHECK_THREADS=$(CHECK_THREADS) CHECK_SEED=$(CHECK_SEED) CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+    CELL_MODELS=$(CELL_MODELS) sh tools/check_sim.sh
