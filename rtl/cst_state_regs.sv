@@ -165,18 +165,18 @@ module cst_state_regs
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
     always_comb begin
       case (state_source[lane])
-        SOURCE_INJECTION: state_operand[lane] = injection[NODE_BITS'(state_index[lane])];
+        SOURCE_INJECTION: state_operand[lane] = (state_index[lane] < 5'(NODES)) ? injection[NODE_BITS'(state_index[lane])] : '0;
         SOURCE_CURRENT:   state_operand[lane] = ic[state_index[lane][1:0]*STATE_WIDTH +: STATE_WIDTH];
-        SOURCE_VOLTAGE:   state_operand[lane] = voltage[NODE_BITS'(state_index[lane])];
+        SOURCE_VOLTAGE:   state_operand[lane] = (state_index[lane] < 5'(NODES)) ? voltage[NODE_BITS'(state_index[lane])] : '0;
         default:          state_operand[lane] = '0;
       endcase
     end
 
     always_comb begin
       case (preload_source[lane])
-        PRELOAD_OPEN_VOLTAGE: preload_value[lane] = open_voltage[NODE_BITS'(preload_index[lane])];
+        PRELOAD_OPEN_VOLTAGE: preload_value[lane] = (preload_index[lane] < 5'(NODES)) ? open_voltage[NODE_BITS'(preload_index[lane])] : '0;
         PRELOAD_LINE:         preload_value[lane] = preload_index[lane][0] ? east_used : west_used;
-        PRELOAD_HISTORY:      preload_value[lane] = history[BRANCH_BITS'(preload_index[lane])];
+        PRELOAD_HISTORY:      preload_value[lane] = (preload_index[lane] < 5'(BRANCHES)) ? history[BRANCH_BITS'(preload_index[lane])] : '0;
         default:              preload_value[lane] = '0;
       endcase
     end
