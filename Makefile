@@ -1,0 +1,96 @@
+THREADS ?= 4
+BUILD = build
+LIB_DIR = $(BUILD)/lib
+
+TILE_RTL ?= rtl/cst_pkg.sv rtl/cst_clock_gate.sv rtl/cst_mac_lane.sv rtl/cst_solver_multiplier.sv \
+            rtl/cst_pivot_recip.sv rtl/cst_solver.sv rtl/cst_coef_store.sv rtl/cst_state_regs.sv \
+            rtl/cst_sequencer.sv rtl/cst_tile_ports.sv rtl/cst_tile.sv
+CLUSTER_RTL ?= rtl/cst_cluster_pkg.sv rtl/cst_sync.sv rtl/cst_reset_sync.sv rtl/cst_apb_cdc.sv \
+               rtl/cst_apb_slave.sv rtl/cst_cfg_ctrl.sv rtl/cst_core_regs.sv rtl/cst_sample_buffer.sv \
+               rtl/cst_frame_launch.sv rtl/cst_step_timer.sv rtl/cst_line_join.sv rtl/cst_result_packer.sv \
+               rtl/cst_cluster.sv
+TILE_SDC = constraints/cst_tile.sdc
+CLUSTER_SDC = constraints/cst_cluster.sdc
+
+TILE_SYNTH_DIR = $(BUILD)/cst_tile/synth
+CLUSTER_SYNTH_DIR = $(BUILD)/cst_cluster/synth
+TILE_NETLIST = $(TILE_SYNTH_DIR)/cst_tile.v
+CLUSTER_NETLIST = $(CLUSTER_SYNTH_DIR)/cst_cluster.v
+
+# the hardened tile's slow-corner timing view, once the layout has written one
+TILE_LIB ?=
+
+include tools/tools.mk
+
+.PHONY: all synth-tile synth-cluster equivalence-tile cases model-check ci FORCE
+all: synth-tile synth-cluster
+
+# content stamps
+# a stage reruns when the hash of its inputs changes, not when a file is only touched
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -c1-64; echo '$(strip $(2))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(TILE_SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(TILE_RTL) $(TILE_SDC) tools/synth_tile.tcl tools/tools.mk,$(SYNTH_VERSION) $(SLOW_LIBS) $(TILE_RTL))
+
+# each run writes a folder of its own and moves it into place, so that a
+# netlist is never mixed with the stages or reports of another run
+$(TILE_NETLIST): $(TILE_SYNTH_DIR)/inputs.sha256 | $(SLOW_LIBS)
+	@run=$$(mktemp -d $(TILE_SYNTH_DIR)/run.XXXXXX); \
+	echo "synthesis of cst_tile in $$run"; \
+	$(SYNTHESIZE_TILE) || { tail -20 $$run/synth.log; rm -rf $$run; exit 1; }; \
+	rm -rf $(TILE_SYNTH_DIR)/stages; mv $$run/* $(TILE_SYNTH_DIR)/; rmdir $$run
+	@$(SYNTH_SUMMARY) $(TILE_SYNTH_DIR)/synth.log
+
+synth-tile: $(TILE_NETLIST)
+
+$(CLUSTER_SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(TILE_RTL) $(CLUSTER_RTL) $(CLUSTER_SDC) tools/synth_cluster.tcl tools/tools.mk $(TILE_LIB),$(SYNTH_VERSION) $(SLOW_LIBS) $(TILE_RTL) $(CLUSTER_RTL))
+
+$(CLUSTER_NETLIST): $(CLUSTER_SYNTH_DIR)/inputs.sha256 | $(SLOW_LIBS)
+	@run=$$(mktemp -d $(CLUSTER_SYNTH_DIR)/run.XXXXXX); \
+	echo "synthesis of cst_cluster in $$run"; \
+	$(SYNTHESIZE_CLUSTER) || { tail -20 $$run/synth.log; rm -rf $$run; exit 1; }; \
+	mv $$run/* $(CLUSTER_SYNTH_DIR)/; rmdir $$run
+	@$(SYNTH_SUMMARY) $(CLUSTER_SYNTH_DIR)/synth.log
+
+synth-cluster: $(CLUSTER_NETLIST)
+
+# equivalence
+# NETLIST may be the synthesized tile or a later one with scan flops and chains
+NETLIST ?= $(TILE_NETLIST)
+equivalence-tile: $(NETLIST) | $(SLOW_LIBS)
+	$(EQUIVALENCE_TILE) $(NETLIST) $(BUILD)/cst_tile/equivalence $(TILE_SYNTH_DIR)/stages $(TILE_RTL)
+
+# model
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 model/check_conventions.py
+
+include flow/layout.mk
+-include flow/cluster.mk
+include checks/checks.mk
+
+# continuous integration
+# the layout runs through placement and stitching, so that the chains, the
+# floorplan targets and the stitched netlist's equivalence are all judged
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+
+ci:
+	python3 model/check_conventions.py
+	python3 model/gen_cases.py --check
+	signoff run signoff/cst_tile.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_tile
+	signoff run signoff/cst_cluster.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_cluster
+	$(MAKE) tile-layout-ci
+	$(MAKE) equivalence-tile NETLIST=$(BUILD)/cst_tile/5_stitch.v
+	$(MAKE) xcheck-tile xcheck-cluster scan-shift-tile
+	$(MAKE) slvt-tile NETLIST=$(BUILD)/cst_tile/6_place.def
+	signoff run signoff/cst_tile.toml -j $(THREADS) --early $(BUILD)/cst_tile/6_place.def --out $(BUILD)/signoff/ci_tile_early
+	$(MAKE) synth-cluster
+	signoff run signoff/cst_cluster.toml -j $(THREADS) --early $(CLUSTER_NETLIST) --out $(BUILD)/signoff/ci_cluster_early
