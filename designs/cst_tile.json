@@ -39,17 +39,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=case +case=switches",
-      "+test=case +case=pivots",
+      "+test=case +case=switches,parallel",
+      "+test=case +case=pivots,reciprocal",
       "+test=case +case=saturation",
-      "+test=case +case=floating",
+      "+test=case +case=floating,overrun",
       "+test=case +case=clear_hold",
-      "+test=case +case=overrun",
-      "+test=case +case=parallel",
+      "+test=case +case=shifts",
       "+test=reset",
       "+test=frames",
       "+test=config +case=clear_hold",
-      "+test=frames +case=overrun"
+      "+test=frames +case=overrun",
+      "+test=frames +case=shifts,reciprocal"
     ]
   },
   "spec": "doc/specification.rst",

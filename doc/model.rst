@@ -31,7 +31,7 @@ integers of unlimited width, applies ``rnd``, ``sat24`` and ``sat18`` exactly
 as the specification writes them, and records every clamp and every pivot of
 the step. ``FloatArithmetic`` runs the same formulas in real numbers, without
 rounding or clamps and with an exact reciprocal. ``NODES`` is a parameter of
-the tile from 6 to 10. The cases use 8, set by the constant ``NODES`` in
+the tile from 6 to 10. The cases use 6, set by the constant ``NODES`` in
 ``model/cst_model.py``.
 
 A tile keeps its branch histories, node voltages, the last west and east line
@@ -144,19 +144,31 @@ case            steps  content
 ==============  =====  =================================================================
 workload        60     converter network, a new switch pattern and new source samples
                        each step, and one west and one east word each step from two
-                       neighbour tiles that close a ring of three
-switches        48     random network, each of the sixteen switch patterns three times
-pivots          48     Zth and Rsw written directly so that the last pivot takes the
+                       neighbour tiles that close a ring of three; all three tiles
+                       hold in steps 17, 18, 41 and 53 and clear in steps 29 and 42,
+                       so no words come after a hold; extra strobes in steps 9, 18
+                       and 36
+switches        60     random network, each of the sixteen switch patterns three times,
+                       then twelve steps in which a line word of -2^23 drives the
+                       injection at node 0, then at node ``NODES - 1``, just past the
+                       top, and the histories this leaves take a full-scale source at
+                       nodes 1, 2 and 3 past the top too; both line-end nodes are
+                       selected and R there is below one, so the clamped values show
+pivots          60     Zth and Rsw written directly so that the last pivot takes the
                        values 1, 2, 4, 8, 15, 16, 17, 0 and -1 with the first three
                        pivots above 16; the fault flag is set exactly in the steps whose
-                       last pivot is below 16, and no step saturates
+                       last pivot is below 16, and no step saturates; the first twelve
+                       faulting steps are each followed by a hold with the same
+                       switches, whose pivot faults again but whose beat has no flag
 parallel        32     four switches across one node, every Zth entry 1018, Ron 1,
                        Roff 131071; each pattern twice with a new source sample
-saturation      40     configuration with large gains and a Zth whose first pivot is two
+saturation      48     configuration with large gains and a Zth whose first pivot is two
                        LSB when switch 0 conducts; the inputs are chosen so that every
                        clamp (injection, e, v0, L, elimination, forward, diagonal, back,
                        node voltage, both line histories, branch histories) occurs, and
-                       most steps have no clamp
+                       most steps have no clamp; each saturating step is followed by
+                       a hold whose inputs, taken as a step, would clamp
+                       before the node voltages, and whose beat has no flag
 floating        40     every branch between two nodes except three: one with both codes
                        ground (9 and 12), one to node code 8 and one from code 15;
                        both branch types
@@ -164,6 +176,20 @@ clear_hold      32     clear and hold commands between steps, command 3 as a hol
                        holds followed by a clear, and line words left unused by a hold
 overrun         24     two words on the west, the east and both sides, extra strobes,
                        and words that meet an unused word across a hold
+shifts          60     one random network under six configurations, ten steps each,
+                       with the shift field 0, 19, 20, 23, 24 and 31 and result selects
+                       that include ``NODES``, 9, 12 and 15; the gains follow the shift
+                       (0 at shift 0) and the source and line words scale with it;
+                       each configuration starts with a clear and has a hold and an
+                       extra strobe
+reciprocal      48     eight configurations with a diagonal Zth, so that each pivot is
+                       Zth[j][j] plus Ron[j] or Roff[j]; the 64 pivots give
+                       mantissas of exactly 1, just above 1 and just below 2, seed
+                       indexes in each group of eight, pivot positions 4 to 21, and
+                       mantissas
+                       whose products carry into the low bits of the reciprocal's
+                       multiplier; the sources are sized so that each x lies between
+                       2^20 and 2^21.5, and each ic shows in one output
 ==============  =====  =================================================================
 
 ==============  =====  =================================================================
@@ -176,5 +202,6 @@ short           3      other networks; step, hold, then clear-and-step
 ==============  =====  =================================================================
 
 The files in ``tests/cases/`` are written by ``model/gen_cases.py`` and are not
-edited by hand. The generator checks the pivots and saturation cases as it
-writes them and stops with an error if a required pivot or clamp is missing.
+edited by hand. The generator checks the pivots, saturation and reciprocal
+cases as it writes them and stops with an error if a required pivot or clamp
+is missing.

@@ -248,3 +248,43 @@ Each step reports, in its result beat, the flags of the Interface document.
 The saturation flag is set by any clamp in steps 1 to 5, the solver included.
 The pivot-fault flag is set when any of the four pivots faults. The step
 still completes on schedule with the clamped values.
+
+Schedule
+--------
+
+The tile runs one fixed schedule for every step, whatever its data, command
+or configuration: the sequencer counts from the strobe, and the solver's
+currents are ready in a fixed cycle. Cycle 0 is the cycle in which the strobe
+beat is in the west input register (see the Interface document). An op issued
+to a lane in cycle c writes its result in cycle c + 6. At ``NODES`` = 6:
+
+==============  ======================================================================
+cycle           event
+==============  ======================================================================
+0 to 11         e = T' i issued, one node a cycle, e[0] and e[1] first
+1               the solver starts and forms z from the step's switch states
+2, 14, 26, 38   the reciprocals of pivots 0 to 3 start, each ready five cycles later
+12 to 29        v0 = R i issued
+12, 13, 18, 19  e[0], e[1], e[2] and e[3] reach the solver
+32, 35, 38      the forward substitution takes e[1], e[2] and e[3]
+56              ic ready
+56 to 68        v issued; the line histories in cycle 64, at the pins in cycle 71
+73 to 84        branch histories J' issued
+91              result beat ready, at the pins in cycle 92 unless forwarded beats
+                go first
+==============  ======================================================================
+
+Seen from the pins, the line words leave 72 cycles after the strobe beat is at
+the W pins (``line_latency_cycles``), and the result beat 93 cycles after it,
+or later by one cycle for each forwarded beat in its way. The e words reach
+the solver at least 17 cycles before it needs them, so the solver never waits
+for them. A hold runs the same schedule without writing state or sending line
+words, so its beat leaves at the same time as a step's.
+
+For other values of ``NODES``, the e phase takes 2 ``NODES`` cycles, the v0
+phase ``NODES`` x ceil(``NODES`` / 2), the node voltages 4 ceil(``NODES`` / 2) + 1
+and the branch histories 2 ``NODES``. The node voltages start in cycle 56, or in
+cycle 2 ``NODES`` + ``NODES`` x ceil(``NODES`` / 2) + 4 if that is later; the
+line histories are issued 8 cycles after that start, the branch histories
+follow the node voltages after a gap of four cycles, and the result beat is
+ready after a further gap of six cycles.

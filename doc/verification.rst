@@ -17,8 +17,10 @@ Tile case ``NAME``:
 =========================  ======================================================
 file                       content
 =========================  ======================================================
-``tile_NAME_meta.hex``     line 0: number of steps S; line 1: NODES; line 2: W
-``tile_NAME_cfg.hex``      W words of 18 bits, ring order (the push order)
+``tile_NAME_meta.hex``     line 0: number of steps S; line 1: NODES; line 2: W;
+                           line 3: number of configurations C (1 to 8)
+``tile_NAME_cfg.hex``      C W words of 18 bits: each configuration in ring order
+                           (the push order), configuration 0 first
 ``tile_NAME_in.hex``       S lines of 200 bits, one for each step
 ``tile_NAME_out.hex``      S lines of 116 bits, one for each step
 =========================  ======================================================
@@ -30,7 +32,7 @@ bits     hex    field
 =======  =====  ==========================================================
 199:104  24     the tile's strobe beat (strobe bit set)
 103:100  1      bits 1:0 west words before the strobe (0 to 2), bits 3:2 east
-99:96    1      bit 0: one extra strobe while busy; bits 3:1 zero
+99:96    1      bit 0: one extra strobe while busy; bits 3:1 the configuration
 95:72    6      first west word
 71:48    6      second west word
 47:24    6      first east word
@@ -44,6 +46,10 @@ and before its result beat, so flag 2 appears in that step's beat. A clear
 discards words that have not been used, without setting flag 3. For a hold
 step the two expected bits are 0 and both line fields are 0.
 
+A step whose configuration differs from the one in the store is preceded by a
+load of its whole configuration, pushed while the tile is idle. The tile keeps its histories, node voltages, line words and
+flags across the load.
+
 A step's output line, from the most significant end:
 
 =======  =====  ==========================================================
@@ -54,6 +60,14 @@ bits     hex    field
 87:64    6      h_east (e_line_out_data)
 63:0     16     the result beat
 =======  =====  ==========================================================
+
+The tile bench checks the fixed schedule of the Specification: the line
+words at the pins exactly 72 cycles after the strobe beat is at the W pins,
+and the result beat 93 cycles after it, or in the first cycle after that with
+no forwarded beat. A line word or result beat in any other cycle is a
+mismatch. ``+case`` takes one case or several separated by commas; each
+further case starts with a reset and a load, since every case begins from
+reset.
 
 Cluster case ``NAME``:
 

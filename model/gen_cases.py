@@ -24,6 +24,7 @@ class TileStep:
     west: tuple = ()
     east: tuple = ()
     extra_strobe: bool = False
+    configuration: int = 0
 
 
 # file formats
@@ -40,7 +41,7 @@ def input_line(beat, step):
     words = list(step.west) + [0] * (2 - len(step.west)) + list(step.east) + [0] * (2 - len(step.east))
     line = beat.pack() << 104
     line |= (len(step.west) | len(step.east) << 2) << 100
-    line |= (1 if step.extra_strobe else 0) << 96
+    line |= (step.configuration << 1 | (1 if step.extra_strobe else 0)) << 96
     for index, word in enumerate(words):
         line |= cm.to_unsigned(word, cm.STATE_BITS) << (72 - 24 * index)
     return line
@@ -55,11 +56,13 @@ def output_line(result):
     return line
 
 
-def run_tile(coefficients, steps):
-    tile = cm.Tile(coefficients)
+def run_tile(configurations, steps):
+    tile = cm.Tile(configurations[steps[0].configuration])
     inputs, outputs, results = [], [], []
     for number, step in enumerate(steps):
         assert len(step.west) <= 2 and len(step.east) <= 2
+        # a reload between steps keeps every state of the tile
+        tile.c = configurations[step.configuration]
         for word in step.west:
             tile.receive_west(word)
         for word in step.east:
@@ -75,11 +78,16 @@ def run_tile(coefficients, steps):
     return inputs, outputs, results
 
 
-def write_tile_case(folder, name, coefficients, steps):
-    assert len(steps) <= 60
-    words = coefficients.words()
-    inputs, outputs, results = run_tile(coefficients, steps)
-    write(folder, "tile_%s_meta.hex" % name, [len(steps), coefficients.nodes, len(words)], 8)
+def write_tile_case(folder, name, configurations, steps):
+    if isinstance(configurations, cm.Coefficients):
+        configurations = [configurations]
+    assert len(steps) <= 60 and len(configurations) <= 8
+    assert all(0 <= step.configuration < len(configurations) for step in steps)
+    words = [word for c in configurations for word in c.words()]
+    width = cm.word_count(configurations[0].nodes)
+    inputs, outputs, results = run_tile(configurations, steps)
+    write(folder, "tile_%s_meta.hex" % name,
+          [len(steps), configurations[0].nodes, width, len(configurations)], 8)
     write(folder, "tile_%s_cfg.hex" % name, words, 5)
     write(folder, "tile_%s_in.hex" % name, inputs, 50)
     write(folder, "tile_%s_out.hex" % name, outputs, 29)
@@ -143,36 +151,44 @@ def case_workload(rng):
     east_tile = cm.Tile(east_neighbor.coefficients())
     west_tile = cm.Tile(west_neighbor.coefficients())
 
-    # three tiles in a ring; the case tile's words come from the other two
+    # three tiles in a ring; the case tile's words come from the other two, and all
+    # three take the same command, so a hold sends no words for the next step
     legs = [0b1001, 0b0110, 0b1010, 0b0101, 0b0001, 0b1000, 0b0100, 0b0010]
+    commands = {17: cm.COMMAND_HOLD, 18: cm.COMMAND_HOLD, 29: cm.COMMAND_CLEAR,
+                41: cm.COMMAND_HOLD, 42: cm.COMMAND_CLEAR, 53: cm.COMMAND_HOLD}
     steps, own = [], cm.Tile(tile)
-    west_word = east_word = 0
+    west_words = east_words = (0,)
     previous = None
     for number in range(60):
+        command = commands.get(number, cm.COMMAND_STEP)
         switches = previous
         while switches == previous:
             switches = legs[int(rng.integers(len(legs)))]
         previous = switches
-        step = TileStep(switches=switches,
+        step = TileStep(command=command, switches=switches,
                         sources=converter.source_samples(converter_voltages(number, rng)),
-                        west=(west_word,), east=(east_word,))
+                        west=west_words, east=east_words, extra_strobe=number in (9, 18, 36))
         steps.append(step)
 
-        own.receive_west(west_word)
-        own.receive_east(east_word)
-        result = own.step(cm.StepBeat(switches=step.switches, sources=step.sources, number=number))
+        for word in west_words:
+            own.receive_west(word)
+        for word in east_words:
+            own.receive_east(word)
+        result = own.step(cm.StepBeat(command, step.switches, step.sources, number))
         east_result = east_tile.step(cm.StepBeat(
-            switches=int(rng.integers(16)), number=number,
+            command, switches=int(rng.integers(16)), number=number,
             sources=east_neighbor.source_samples(grid_voltages(number, rng))))
         west_result = west_tile.step(cm.StepBeat(
-            switches=int(rng.integers(16)), number=number,
+            command, switches=int(rng.integers(16)), number=number,
             sources=west_neighbor.source_samples(grid_voltages(number, rng))))
-        east_tile.receive_west(result.h_east)
-        east_tile.receive_east(west_result.h_west)
-        west_tile.receive_west(east_result.h_east)
-        west_tile.receive_east(result.h_west)
-        west_word = west_result.h_east
-        east_word = east_result.h_west
+        west_words = east_words = ()
+        if result.sent:
+            east_tile.receive_west(result.h_east)
+            east_tile.receive_east(west_result.h_west)
+            west_tile.receive_west(east_result.h_east)
+            west_tile.receive_east(result.h_west)
+            west_words = (west_result.h_east,)
+            east_words = (east_result.h_west,)
     return tile, steps
 
 
@@ -183,6 +199,19 @@ def case_switches(rng):
     steps = [TileStep(switches=int(pattern),
                       sources=network.source_samples(grid_voltages(number, rng)))
              for number, pattern in enumerate(order)]
+
+    # a line word of -2^23 drives the injection at node 0, then at node N-1, just past
+    # the top; both nodes are selected and R there is below one, so the clamped value
+    # shows; the histories that this leaves carry a full-scale source past the top too
+    full_source = {50: 1, 52: 2, 54: 0, 56: 2, 58: 2, 59: 0}
+    for number in range(48, 60):
+        west = -(1 << 23) if number < 52 else 0
+        east = -(1 << 23) if 52 <= number < 56 else 0
+        sources = list(network.source_samples(grid_voltages(number, rng)))
+        if number in full_source:
+            sources[full_source[number]] = (1 << 23) - 1
+        steps.append(TileStep(switches=int(rng.integers(16)), sources=tuple(sources),
+                              west=(west,), east=(east,)))
     return network.coefficients(), steps
 
 
@@ -213,12 +242,32 @@ def case_pivots(rng):
     steps = [TileStep(switches=int(pattern),
                       sources=tuple(int(x) for x in rng.integers(-3000, 3000, size=3)))
              for pattern in order]
-    return coefficients, steps
+
+    # a hold after each of the first twelve faulting steps, with the same switches:
+    # its solver faults again, and the hold's beat must not show it
+    faulting = {pattern for pattern in range(16)
+                if min(pivots_of(coefficients, pattern)) < cm.PIVOT_MIN}
+    with_holds, holds = [], 0
+    for step in steps:
+        with_holds.append(step)
+        if step.switches in faulting and holds < 12:
+            holds += 1
+            with_holds.append(TileStep(command=cm.COMMAND_HOLD, switches=step.switches,
+                                       sources=tuple(int(x) for x in rng.integers(-3000, 3000, size=3))))
+    return coefficients, with_holds
+
+
+def pivots_of(coefficients, switches):
+    a = cm.FixedArithmetic()
+    cm.factor(a, cm.impedance(a, coefficients, switches))
+    return a.pivots
 
 
 def check_pivots(results):
     found = set()
     for result in results:
+        if result.flags >> cm.FLAG_HOLD & 1:
+            continue
         fault = bool(result.flags >> cm.FLAG_PIVOT & 1)
         if fault != (min(result.pivots) < cm.PIVOT_MIN):
             raise AssertionError("pivot fault flag disagrees with the pivots %s" % result.pivots)
@@ -276,6 +325,10 @@ def saturation_coefficients(rng):
     return c
 
 
+# the clamps that a hold's schedule still makes, though its beat shows none
+HOLD_CLAMPS = {"injection", "e", "v0", "factor", "update", "forward", "diagonal", "back"}
+
+
 def case_saturation(rng):
     coefficients = saturation_coefficients(rng)
     tile = cm.Tile(coefficients)
@@ -302,6 +355,8 @@ def case_saturation(rng):
     # each step adds the candidate that clamps the most kinds not yet seen,
     # preferring one that clamps a single kind, so every clamp is seen alone too
     alone = set()
+    holds = 0
+    spare = np.random.default_rng(4004)
     for number in range(40):
         options = [candidate() for _ in range(150)]
         if number % 4 == 3:
@@ -322,6 +377,18 @@ def case_saturation(rng):
         if len(result.clamps) == 1:
             alone |= result.clamps
         steps.append(best)
+
+        # a hold after a saturating step, with inputs that would clamp again; its own
+        # generator leaves the choice of the steps as it was without the holds
+        if result.clamps and holds < 12:
+            options = [TileStep(switches=int(spare.integers(16)),
+                                sources=tuple(int(x) for x in spare.integers(-full, full, size=3)))
+                       for _ in range(40)]
+            hold = max(options, key=lambda option: len(trial(option).clamps & HOLD_CLAMPS))
+            if not trial(hold).clamps & HOLD_CLAMPS:
+                raise AssertionError("no hold input clamps after step %d" % number)
+            steps.append(dataclasses.replace(hold, command=cm.COMMAND_HOLD))
+            holds += 1
     missing = set(cm.CLAMP_KINDS) - covered
     if missing:
         raise AssertionError("saturation case misses %s" % sorted(missing))
@@ -386,6 +453,124 @@ def case_overrun(rng):
     return network.coefficients(), steps
 
 
+# pivots z = Zth[j][j] + Rsw, each alone on the diagonal, so that 1/z takes
+# mantissas of exactly 1, just above 1 and just below 2, seed indexes in every
+# group of eight at several positions, and the mantissas of 695, 29 and 2629,
+# whose products set carries low in the reciprocal's multiplier that few others do
+RECIPROCAL_SPECIAL = (1, 2, 256, 4096, 131072, 257, 16385, 65537, 3, 255, 511, 8191,
+                      131071, 262142, 695, 5560, 177920, 29, 14848, 2629, 168256)
+
+
+def reciprocal_values(rng):
+    values = list(RECIPROCAL_SPECIAL)
+    for region in range(32):
+        values.append((256 + 8 * region + int(rng.integers(8))) << (region % 10))
+    while len(values) < 64:
+        values.append(int(rng.integers(16, 262143)))
+    order = rng.permutation(len(values))
+    return [values[i] for i in order]
+
+
+def case_reciprocal(rng):
+    base = nw.random_network(rng, NODES).coefficients()
+    base.shift_field = 19
+    base.g = [0] * len(base.g)
+    base.r = [[cm.rnd(x, 3) for x in row] for row in base.r]
+
+    # e[w] follows one injection each, from sources 0 to 2 and the west word, and
+    # each ic shows in one output: ic[0] and ic[1] in the channels, ic[2] in
+    # h_east through node N-1, ic[3] in h_west through node 0
+    path = ((1, 0), (2, 1), (3, 2), (0, 3))
+    gain = (1 << 17) - 1
+    base.t = [[0] * cm.SWITCHES for _ in range(NODES)]
+    for node, w in path:
+        base.t[node][w] = gain if w % 2 else -gain
+    base.t[NODES - 1][2] = gain
+    base.y_west, base.y_east = -gain, gain
+    base.select = (1, 2)
+
+    values = reciprocal_values(rng)
+    configurations, steps = [], []
+    patterns = (0b0000, 0b1111, 0b0101, 0b1010, 0b0011, 0b1100)
+    for index in range(8):
+        c = copy.deepcopy(base)
+        c.zth = [[0] * cm.SWITCHES for _ in range(cm.SWITCHES)]
+        for w in range(cm.SWITCHES):
+            on, off = values[8 * index + 2 * w], values[8 * index + 2 * w + 1]
+            c.zth[w][w] = (1 << 17) - 1
+            c.ron[w] = on - c.zth[w][w]
+            c.roff[w] = off - c.zth[w][w]
+        configurations.append(c)
+
+        # each injection sized so that x, about e 2^s / z, lands between 2^20 and 2^21.5
+        for pattern in patterns:
+            injection = [0] * cm.SWITCHES
+            for node, w in path:
+                z = c.zth[w][w] + (c.ron[w] if pattern >> w & 1 else c.roff[w])
+                target = float(rng.uniform(2 ** 20, 2 ** 21.5)) * (1 if rng.uniform() < 0.5 else -1)
+                injection[w] = int(np.clip(target * z / gain * (1 if w % 2 else -1), -(1 << 23), (1 << 23) - 1))
+            steps.append(TileStep(switches=pattern, sources=tuple(injection[:3]),
+                                  west=(-injection[3],), configuration=index))
+    return configurations, steps
+
+
+def check_reciprocal(results):
+    values = {d >> 4 for result in results for d in result.pivots}
+    regions = {value << (23 - value.bit_length()) >> 17 & 31 for value in values}
+    missing = set(RECIPROCAL_SPECIAL) - values
+    if missing or len(regions) < 32 or flags_seen(results):
+        raise AssertionError("reciprocal case misses %s, has %d seed regions, flags %#x"
+                             % (sorted(missing), len(regions), flags_seen(results)))
+
+
+# the same network at each shift field; the gains follow the shift so that the
+# companion loop gain stays below one, and are 0 at shift 0
+SHIFT_FIELDS = (0, 19, 20, 23, 24, 31)
+SHIFT_SELECTS = ((NODES, 2), (1, 15), (15, 0), (3, 9), (NODES, 4), (5, 12))
+
+
+def rescaled(value, places):
+    if places >= 0:
+        return cm.clamp(value << places, cm.COEF_BITS)
+    return cm.rnd(value, -places)
+
+
+def shift_coefficients(base, field, select):
+    c = copy.deepcopy(base)
+    places = min(field, cm.SHIFT_LIMIT) - base.shift_field
+    if places < 0:
+        c.g = [0] * len(c.g)
+        c.y_west, c.y_east = 1, -1
+    else:
+        c.g = [rescaled(g, places) for g in c.g]
+        c.y_west = rescaled(c.y_west, places)
+        c.y_east = rescaled(c.y_east, places)
+    c.shift_field = field
+    c.select = select
+    return c
+
+
+def case_shifts(rng):
+    base = nw.random_network(rng, NODES, (15.0, 25.0)).coefficients()
+    configurations = [shift_coefficients(base, field, select)
+                      for field, select in zip(SHIFT_FIELDS, SHIFT_SELECTS)]
+    steps = []
+    for index, c in enumerate(configurations):
+        scale = 1 << min(22, 11 + c.shift)
+        for number in range(10):
+            command = cm.COMMAND_CLEAR if number == 0 else cm.COMMAND_STEP
+            if number == 6:
+                command = cm.COMMAND_HOLD
+            words = [tuple(int(x) for x in rng.integers(-scale, scale, size=int(rng.integers(2))))
+                     for _ in range(2)]
+            steps.append(TileStep(
+                command=command, switches=int(rng.integers(16)),
+                sources=tuple(int(x) for x in rng.integers(-scale, scale, size=3)),
+                west=words[0], east=words[1], extra_strobe=number == 4,
+                configuration=index))
+    return configurations, steps
+
+
 # cluster cases
 
 def cluster_steps(rng, networks, commands):
@@ -418,6 +603,8 @@ TILE_CASES = [
     ("floating", case_floating),
     ("clear_hold", case_clear_hold),
     ("overrun", case_overrun),
+    ("shifts", case_shifts),
+    ("reciprocal", case_reciprocal),
 ]
 
 CLUSTER_CASES = [
@@ -434,6 +621,8 @@ def generate(folder, quiet=False):
         results = write_tile_case(folder, name, coefficients, steps)
         if name == "pivots":
             check_pivots(results)
+        if name == "reciprocal":
+            check_reciprocal(results)
         if not quiet:
             print("tile %-10s %2d steps, flags seen %#04x" % (name, len(steps), flags_seen(results)))
     for index, (name, build) in enumerate(CLUSTER_CASES):

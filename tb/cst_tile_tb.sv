@@ -1,10 +1,10 @@
 module cst_tile_tb;
 
   localparam int MAX_WORDS = 146;
+  localparam int MAX_CONFIGURATIONS = 8;
   localparam int MAX_STEPS = 4096;
   localparam int STEP_PERIOD = 180;
-  localparam int LATENCY_MAX = 160;
-  localparam int BUSY_MAX = 150;
+  localparam int IC_CYCLE = 56;
   localparam int HOP = 2;
   localparam int QUIET_FROM = 2;
   localparam int SHOWN = 12;
@@ -36,7 +36,6 @@ module cst_tile_tb;
   typedef struct {
     int index;
     int start;
-    int kind;
     logic [115:0] outcome;
     bit check_data;
   } step_t;
@@ -118,13 +117,15 @@ module cst_tile_tb;
   string case_dir = "tests/cases";
 
   // case
-  logic [31:0] meta [0:2];
-  logic [17:0] config_words [0:MAX_WORDS-1];
+  logic [31:0] meta [0:3];
+  logic [17:0] config_words [0:MAX_CONFIGURATIONS*MAX_WORDS-1];
   logic [199:0] step_in [0:MAX_STEPS-1];
   logic [115:0] step_out [0:MAX_STEPS-1];
   int steps = 0;
   int nodes = 0;
   int words = 0;
+  int configurations = 1;
+  int loaded = 0;
 
   // input plans by cycle
   bit plan_reset [int];
@@ -153,10 +154,8 @@ module cst_tile_tb;
   int reset_low = -10;
   int reset_high = -10;
 
-  int result_latency [0:2];
-  bit result_known [0:2];
+  int result_latency = 0;
   int line_latency = 0;
-  bit line_known = 1'b0;
   int line_latency_max = -1;
   int hop_max = -1;
 
@@ -342,10 +341,9 @@ module cst_tile_tb;
     result_entry_t entry;
     bit forward_due;
     bit own_due;
-    int kind = current.kind;
     while (result_queue.size() > 0 && result_queue[0].arrival + HOP < cycle) void'(result_queue.pop_front());
     forward_due = result_queue.size() > 0 && result_queue[0].arrival + HOP == cycle;
-    own_due = result_pending && result_known[kind] && cycle >= current.start + result_latency[kind] && !forward_due;
+    own_due = result_pending && cycle >= current.start + result_latency && !forward_due;
     if (forward_due) begin
       entry = result_queue.pop_front();
       if (e_res_valid !== 1'b1)
@@ -360,19 +358,7 @@ module cst_tile_tb;
       else
         compare_result(e_res_data);
     end else if (e_res_valid === 1'b1) begin
-      if (result_pending && !result_known[kind]) begin
-        result_pending = 1'b0;
-        result_latency[kind] = cycle - current.start;
-        result_known[kind] = 1'b1;
-        if (result_latency[kind] > BUSY_MAX + 1)
-          mismatch($sformatf("step %0d result beat %0d cycles after the strobe", current.index, result_latency[kind]));
-        compare_result(e_res_data);
-      end else begin
-        mismatch($sformatf("unexpected result beat %h", e_res_data));
-      end
-    end else if (result_pending && !result_known[kind] && cycle - current.start > BUSY_MAX + 1) begin
-      result_pending = 1'b0;
-      mismatch($sformatf("step %0d result beat missing after %0d cycles", current.index, cycle - current.start));
+      mismatch($sformatf("unexpected result beat %h", e_res_data));
     end
   endtask
 
@@ -380,14 +366,7 @@ module cst_tile_tb;
     bit due;
     bit expect_west;
     bit expect_east;
-    due = line_pending && line_known && cycle == current.start + line_latency;
-    if (line_pending && !line_known && (w_line_out_valid === 1'b1 || e_line_out_valid === 1'b1)) begin
-      line_latency = cycle - current.start;
-      line_known = 1'b1;
-      due = 1'b1;
-      if (line_latency > LATENCY_MAX)
-        mismatch($sformatf("step %0d line words %0d cycles after the strobe", current.index, line_latency));
-    end
+    due = line_pending && cycle == current.start + line_latency;
     expect_west = due && current.outcome[112];
     expect_east = due && current.outcome[113];
     if (due) begin
@@ -403,10 +382,6 @@ module cst_tile_tb;
     else if (expect_east && current.check_data && e_line_out_data !== current.outcome[87:64])
       mismatch($sformatf("step %0d h_east: got %h expected %h", current.index, e_line_out_data, current.outcome[87:64]));
     if (due) compared++;
-    if (line_pending && !line_known && cycle - current.start > LATENCY_MAX) begin
-      line_pending = 1'b0;
-      mismatch($sformatf("step %0d line words missing after %0d cycles", current.index, cycle - current.start));
-    end
   endtask
 
   task automatic check_config_ring();
@@ -496,6 +471,20 @@ module cst_tile_tb;
     else plan_west[t] = word;
   endfunction
 
+  function automatic int configuration_of(int index);
+    return int'(step_in[index][99:97]);
+  endfunction
+
+  // a step of another configuration reloads the whole store first, with the tile idle
+  task automatic reconfigure(int index);
+    int t;
+    if (configuration_of(index) == loaded) return;
+    wait_idle();
+    loaded = configuration_of(index);
+    t = plan_config_load(cycle + pick(1, 4), 2);
+    wait_cycle(t);
+  endtask
+
   function automatic int word_count(int index, bit east);
     return east ? int'(step_in[index][103:102]) : int'(step_in[index][101:100]);
   endfunction
@@ -543,24 +532,19 @@ module cst_tile_tb;
   function automatic void plan_strobe(int index, int t, int trailing, bit traffic, bit check_data);
     step_t entry;
     logic [95:0] beat;
-    int kind = kind_of(step_in[index][199:104]);
     int count;
     int drop;
     entry.index = index;
     entry.start = t;
-    entry.kind = kind;
     entry.outcome = step_out[index];
     entry.check_data = check_data;
     step_plan[t] = entry;
     put_step(t, step_in[index][199:104]);
 
-    // the case's extra strobe goes behind the trailing beats when the step is known to last, else right behind the strobe
+    // the case's extra strobe goes right behind the strobe or anywhere behind the trailing beats
     drop = 0;
     if (step_in[index][96]) begin
-      if (result_known[kind] && result_latency[kind] - 4 >= trailing + 2)
-        drop = pick(t + trailing + 2, t + result_latency[kind] - 4);
-      else
-        drop = t + 1;
+      drop = random32() % 4 == 0 ? t + 1 : pick(t + trailing + 2, t + result_latency - 4);
       plan_dropped_strobe(drop);
     end
     for (int i = 1, slot = t + 1; i <= trailing; i++, slot++) begin
@@ -569,9 +553,9 @@ module cst_tile_tb;
       beat[95] = 1'b0;
       put_step(slot, beat);
     end
-    if (traffic && result_known[kind]) begin
+    if (traffic) begin
       count = pick(0, 7);
-      plan_result_burst(t + result_latency[kind] - count + pick(-3, 3), count);
+      plan_result_burst(t + result_latency - count + pick(-3, 3), count);
     end
   endfunction
 
@@ -581,6 +565,10 @@ module cst_tile_tb;
     int next = cycle + 8;
     for (int k = first; k <= last; k++) begin
       wait_idle();
+      if (configuration_of(k) != loaded) begin
+        reconfigure(k);
+        next = cycle + 8;
+      end
       if (spacing == SPACING_PERIOD) begin
         t = next;
         if (t < cycle + 4) begin
@@ -614,22 +602,24 @@ module cst_tile_tb;
 
   function automatic int plan_config_load(int t, int gaps);
     for (int i = 0; i < words; i++) begin
-      plan_config[t] = config_words[i];
+      plan_config[t] = config_words[loaded * words + i];
       t += 1 + (gaps > 0 ? pick(0, gaps) : 0);
     end
     return t;
   endfunction
 
+  // the first case powers up from cycle 0, each further one resets the tile before its load
   function automatic int power_up(int length);
-    plan_reset_cycles(0, length);
-    check_from = length;
-    return length;
+    int t = cycle == 0 ? 0 : cycle + 2;
+    plan_reset_cycles(t, length);
+    if (check_from > t + length) check_from = t + length;
+    return t + length;
   endfunction
 
   // case files
   task automatic read_case();
     string prefix = {case_dir, "/tile_", case_name};
-    for (int i = 0; i < 3; i++) meta[i] = '0;
+    for (int i = 0; i < 4; i++) meta[i] = '0;
     $readmemh({prefix, "_meta.hex"}, meta);
     $readmemh({prefix, "_cfg.hex"}, config_words);
     $readmemh({prefix, "_in.hex"}, step_in);
@@ -637,12 +627,23 @@ module cst_tile_tb;
     steps = int'(meta[0]);
     nodes = int'(meta[1]);
     words = int'(meta[2]);
-    if (steps < 1 || steps > MAX_STEPS || nodes < 6 || nodes > 10 || words != nodes * (nodes + 1) / 2 + 7 * nodes + 21) begin
-      $display("ERROR case %s: %0d steps, NODES %0d, %0d words", prefix, meta[0], meta[1], meta[2]);
+    configurations = int'(meta[3]);
+    if (steps < 1 || steps > MAX_STEPS || nodes < 6 || nodes > 10 || words != nodes * (nodes + 1) / 2 + 7 * nodes + 21
+        || configurations < 1 || configurations > MAX_CONFIGURATIONS) begin
+      $display("ERROR case %s: %0d steps, NODES %0d, %0d words, %0d configurations", prefix, meta[0], meta[1], meta[2], meta[3]);
       $display("BENCH FAIL");
       $finish;
     end
+    loaded = configuration_of(0);
+    line_latency = voltage_start() + 16;
+    result_latency = voltage_start() + 4 * ((nodes + 1) / 2) + 2 * nodes + 13;
   endtask
+
+  // the voltage phase starts when ic is ready, or later if the v0 phase lasts longer
+  function automatic int voltage_start();
+    int open_end = 2 * nodes + nodes * ((nodes + 1) / 2) + 4;
+    return open_end > IC_CYCLE ? open_end : IC_CYCLE;
+  endfunction
 
   function automatic int last_planned();
     int key;
@@ -664,8 +665,8 @@ module cst_tile_tb;
       mismatch("beats still expected at the end of the run");
     if (line_latency_max >= 0) $display("FIGURE line_latency_cycles %0d", line_latency_max);
     if (hop_max >= 0) $display("FIGURE frame_hop_cycles %0d", hop_max);
-    $display("%s: %0d steps started, %0d outputs compared, %0d mismatches; result beat after %0d, %0d and %0d cycles (step, clear, hold)",
-             test_name, started, compared, errors, result_latency[KIND_STEP], result_latency[KIND_CLEAR], result_latency[KIND_HOLD]);
+    $display("%s: %0d steps started, %0d outputs compared, %0d mismatches; line words after %0d and result beat after %0d cycles",
+             test_name, started, compared, errors, line_latency, result_latency);
     if (errors == 0 && compared > 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -674,7 +675,7 @@ module cst_tile_tb;
   // runs
   task automatic test_workload();
     int t;
-    cycle_limit = 2000 + words + (steps + 4) * STEP_PERIOD;
+    cycle_limit = cycle + 2000 + words + (steps + 4) * STEP_PERIOD;
     t = power_up(4);
     t = plan_config_load(t, 0);
     wait_cycle(t);
@@ -683,7 +684,7 @@ module cst_tile_tb;
 
   task automatic test_case();
     int t;
-    cycle_limit = 2000 + words * 4 + steps * (STEP_PERIOD + 20);
+    cycle_limit = cycle + 2000 + configurations * words * 4 + steps * (STEP_PERIOD + 20);
     t = power_up(pick(2, 6));
     t = plan_config_load(t + pick(0, 3), 2);
     wait_cycle(t);
@@ -691,9 +692,8 @@ module cst_tile_tb;
   endtask
 
   function automatic int output_bound(int kind);
-    int bound = 40;
-    if (result_known[kind]) bound = result_latency[kind];
-    if (line_known && kind != KIND_HOLD && line_latency < bound) bound = line_latency;
+    int bound = result_latency;
+    if (kind != KIND_HOLD && line_latency < bound) bound = line_latency;
     return bound;
   endfunction
 
@@ -742,11 +742,11 @@ module cst_tile_tb;
     int pushed;
     for (int k = steps - 1; k >= 0; k--)
       if (kind_of(step_in[k][199:104]) != KIND_HOLD && (probe < 0 || k > last)) probe = k;
-    if (probe < 0) begin
-      mismatch("case has no step to reset in the middle of");
+    if (probe < 0 || configurations > 1) begin
+      mismatch("case has more than one configuration or no step to reset in the middle of");
       return;
     end
-    cycle_limit = 4000 + words * 6 + 6 * (last + 2) * (STEP_PERIOD + 20);
+    cycle_limit = cycle + 4000 + words * 6 + 6 * (last + 2) * (STEP_PERIOD + 20);
 
     // power-up, with a word, a plain beat and a result beat in the first cycle
     t = power_up(5);
@@ -791,7 +791,7 @@ module cst_tile_tb;
     int early_east;
     int count = steps < 40 ? steps : 40;
     logic [95:0] beat;
-    cycle_limit = 4000 + words + count * (STEP_PERIOD + 40);
+    cycle_limit = cycle + 4000 + configurations * words * 4 + count * (STEP_PERIOD + 40);
     t = power_up(3);
     t = plan_config_load(t, 0);
 
@@ -807,6 +807,7 @@ module cst_tile_tb;
     early_east = 0;
     for (int k = 0; k < count; k++) begin
       wait_idle();
+      reconfigure(k);
       t = cycle + pick(2, 6);
       if (early_west == 0) void'(plan_side(k, 1'b0, cycle + 1, t));
       if (early_east == 0) void'(plan_side(k, 1'b1, cycle + 1, t));
@@ -829,7 +830,7 @@ module cst_tile_tb;
       end
 
       // dropped strobes, sometimes two in a row, and plain beats with gaps
-      if (result_known[kind] && bound >= 12) begin
+      if (bound >= 12) begin
         int drop = random32() % 4 == 0 ? t + 1 : pick(t + 1, t + bound - 8);
         if (!plan_step.exists(drop)) begin
           beat = random_beat();
@@ -843,11 +844,9 @@ module cst_tile_tb;
           put_step(t + i, random_beat() & {1'b0, {95{1'b1}}});
       end
 
-      // result beats all through the step once its result time is known
-      if (result_known[kind]) begin
-        for (int i = 1; i < result_latency[kind] + 12; i++) begin
-          if (random32() % 3 != 0 && !plan_result.exists(t + i)) plan_result[t + i] = {random32(), random32()};
-        end
+      // result beats all through the step
+      for (int i = 1; i < result_latency + 12; i++) begin
+        if (random32() % 3 != 0 && !plan_result.exists(t + i)) plan_result[t + i] = {random32(), random32()};
       end
       wait_cycle(t + 1);
     end
@@ -859,7 +858,11 @@ module cst_tile_tb;
     int first = steps < 4 ? steps : 4;
     int probe = -1;
     int resume = -1;
-    cycle_limit = 6000 + words * 20 + 4 * steps * (STEP_PERIOD + 20);
+    if (configurations > 1) begin
+      mismatch("case has more than one configuration");
+      return;
+    end
+    cycle_limit = cycle + 6000 + words * 20 + 4 * steps * (STEP_PERIOD + 20);
     t = power_up(3);
     t = plan_config_load(t, 0);
     wait_cycle(t);
@@ -892,7 +895,7 @@ module cst_tile_tb;
     // reload with select 0 past the last node and select 1 on the case's first channel
     t = plan_config_load(cycle + 2, 0);
     plan_config[t - 1][8:5] = 4'(pick(nodes, 15));
-    plan_config[t - 1][12:9] = config_words[words - 1][8:5];
+    plan_config[t - 1][12:9] = config_words[loaded * words + words - 1][8:5];
     channel_source = '{-1, 0};
     wait_cycle(t);
 
@@ -907,34 +910,53 @@ module cst_tile_tb;
     run_steps(resume, (resume + 8 < steps ? resume + 8 : steps - 1), SPACING_TIGHT, -1, 1'b0);
   endtask
 
-  initial begin
-    for (int i = 0; i < 3; i++) begin
-      result_latency[i] = 0;
-      result_known[i] = 1'b0;
+  // +case takes one name or several separated by commas, run one after the other
+  function automatic void split_names(string list, ref string names [$]);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from) names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
     end
+  endfunction
+
+  initial begin
+    string names [$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0) random_state = 1;
-    read_case();
-    for (int i = 0; i < words; i++) begin
-      store_data.push_back('0);
-      store_known.push_back(1'b0);
-    end
-    case (test_name)
-      "workload": test_workload();
-      "case": test_case();
-      "reset": test_reset();
-      "frames": test_frames();
-      "config": test_config();
-      default: begin
-        $display("ERROR unknown test %s", test_name);
-        $display("BENCH FAIL");
-        $finish;
+    split_names(case_name, names);
+    foreach (names[n]) begin
+      if (n > 0) begin
+        wait_cycle(last_planned() + 8);
+        wait_idle();
       end
-    endcase
+      case_name = names[n];
+      read_case();
+      if (n == 0) begin
+        for (int i = 0; i < words; i++) begin
+          store_data.push_back('0);
+          store_known.push_back(1'b0);
+        end
+      end
+      channel_source = '{0, 1};
+      case (test_name)
+        "workload": test_workload();
+        "case": test_case();
+        "reset": test_reset();
+        "frames": test_frames();
+        "config": test_config();
+        default: begin
+          $display("ERROR unknown test %s", test_name);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+    end
     finish_run();
   end
 
