@@ -60,11 +60,13 @@ suppress_message PPL 70
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # strap keep-outs for pins
+# the grid centres each strap pair's first strap on the offset
 proc strap_spans {offset pitch strap_width spacing extent} {
   set spans {}
   set clearance 0.1
   for {set start $offset} {$start < $extent} {set start [expr {$start + $pitch}]} {
-    lappend spans [list [expr {$start - $clearance}] [expr {$start + 2 * $strap_width + $spacing + $clearance}]]
+    set low [expr {$start - $strap_width / 2.0}]
+    lappend spans [list [expr {$low - $clearance}] [expr {$low + 2 * $strap_width + $spacing + $clearance}]]
   }
   return $spans
 }

@@ -1,6 +1,12 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set_thread_count $::env(THREADS)
+
+# options that only the layout tool of tools/ takes
+set clock_tree_options {}
+set design_repair_options {}
+source [file join [file dirname [info script]] .. .. tools layout_hooks_tile.tcl]
+
 file mkdir $results_dir $reports_dir
 
 proc fail {message} {
@@ -19,12 +25,26 @@ proc netlist_flavours {} {
   return $flavours
 }
 
-proc read_libraries {} {
+proc liberty_files {flavour corner} {
+  set files {}
+  foreach group $::liberty_groups {
+    lassign [split $group :] part release
+    lappend files {*}[glob $::platform_dir/lib/NLDM/asap7sc7p5t_${part}_${flavour}VT_${corner}_nldm_${release}.lib*]
+  }
+  return $files
+}
+
+# one corner, or a list of {name corner} pairs for timing and repair at several
+proc read_libraries {{corners ""}} {
   read_lef $::tech_lef
+  if {$corners ne ""} { define_corners {*}[dict keys $corners] }
   foreach flavour [netlist_flavours] {
     read_lef $::platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-    foreach lib [glob $::platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}VT_$::liberty_corner\_nldm_2*.lib*] {
-      read_liberty $lib
+    if {$corners eq ""} {
+      foreach lib [liberty_files $flavour $::liberty_corner] { read_liberty $lib }
+    }
+    dict for {name corner} $corners {
+      foreach lib [liberty_files $flavour $corner] { read_liberty -corner $name $lib }
     }
   }
 }
@@ -74,8 +94,8 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -layers {M4 M5 M6}
 }
 
-proc load_stage {name} {
-  read_libraries
+proc load_stage {name {corners ""}} {
+  read_libraries $corners
   read_db $::results_dir/$name.odb
   read_constraints
   set_wire_parasitics
@@ -152,4 +172,86 @@ proc report_setup {name} {
 proc report_area {name} {
   report_design_area
   report_design_area > $::reports_dir/$name.area.rpt
+}
+
+# arrival at a register clock pin, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# register clock pins by placement guide, the unguided ones under free
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set group [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getGroup]
+    dict lappend sinks [expr {$group eq "NULL" ? "free" : [$group getName]}] $pin
+  }
+  foreach latch [all_registers -level_sensitive -clock_pins] {
+    dict lappend sinks latches $latch
+  }
+  return $sinks
+}
+
+proc arrival_spread {pins corner} {
+  set times {}
+  foreach pin $pins {
+    set time [clock_arrival $pin $corner]
+    if {$time ne ""} { lappend times $time }
+  }
+  list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+# insertion and skew of the tree, and where the port branch sits against the mean
+proc report_clock_tree {name} {
+  set sinks [clock_sinks]
+  set registers {}
+  set ports {}
+  dict for {group pins} $sinks {
+    if {$group ne "latches"} { lappend registers {*}$pins }
+    if {$group in $::port_groups} { lappend ports {*}$pins }
+  }
+  set lines {}
+  foreach corner [dict keys $::timing_corners] {
+    lassign [arrival_spread $registers $corner] mean early late
+    lappend lines [format "clock %-4s insertion mean %5.1f  min %5.1f  max %5.1f  skew %5.1f ps" $corner $mean $early $late [expr {$late - $early}]]
+    lassign [arrival_spread $ports $corner] port_mean port_early port_late
+    lappend lines [format "clock %-4s port branch %+5.1f to %+5.1f ps from the mean, its own mean %+5.1f" $corner \
+      [expr {$port_early - $mean}] [expr {$port_late - $mean}] [expr {$port_mean - $mean}]]
+    dict for {group pins} $sinks {
+      lassign [arrival_spread $pins $corner] group_mean group_early group_late
+      lappend lines [format "  %-4s %-11s %5d sinks  mean %5.1f  min %5.1f  max %5.1f" $corner $group [llength $pins] $group_mean $group_early $group_late]
+    }
+  }
+  set channel [open $::reports_dir/$name.clock.rpt w]
+  puts $channel [join $lines \n]
+  close $channel
+  foreach line $lines { if {[string match clock* $line]} { puts $line } }
+}
+
+# worst setup and hold slack at each corner
+proc report_corners {name} {
+  set lines {}
+  foreach corner [dict keys $::timing_corners] {
+    foreach {side label} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
+      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+      lappend lines [format "%s %s slack %s ps" $label $corner $slack]
+    }
+  }
+  set channel [open $::reports_dir/$name.corners.rpt w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
+
+# the router's patches are dropped by extraction, so a stage is saved before this
+proc read_extraction {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::results_dir/$name.spef
+  read_spef $::results_dir/$name.spef
 }

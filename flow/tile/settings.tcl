@@ -8,6 +8,8 @@ set sdc_file $::env(SDC_FILE)
 # libraries
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set liberty_corner SS
+set liberty_groups {AO:211120 INVBUF:220122 OA:211120 SEQ:220123 SIMPLE:211120}
+set timing_corners {slow SS fast FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # floorplan
@@ -67,3 +69,27 @@ set scan_column_width 1.5
 set place_density 0.68
 set ocv_derate 0.05
 set report_path_count 20
+
+# clock tree
+set port_groups {west_ports east_ports}
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set port_branch_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 25
+set clock_leaf_diameter 10
+set clock_leaf_size 24
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set setup_margin 5
+set hold_margin 5
+
+# routing
+set routing_adjustment 0.25
+set strap_pin_clearance 0.1
+
+# finish
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+set physical_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*}
+
+# eco
+set eco_hold_margin 2
+set port_buffer BUFx6f_ASAP7_75t_R
