@@ -32,20 +32,20 @@ Every port delay counts from the mean clock arrival at the registers, as the
 sign-off times it, so a budget is what is left outside the block once its own
 insertion delay is counted.
 
-=========================  ===========  =====================================
-ports                      delay        derivation
-=========================  ===========  =====================================
-tile W and E, all          390 ps max   abutted register to register: 1111 ps
-                                        less 33 ps uncertainty and about
-                                        300 ps for the neighbor's clock to
-                                        output and the short wire, split in two
-tile W and E inputs        -50 ps min   the earliest neighbor launch at FF
-                                        less the skew allowed between the two
-                                        tiles' port registers
-cluster gate and sources   610 ps       the specification's
-cluster DAC, ``src_ready``  555 ps      the specification's
-APB                        5 ns         half the ``pclk`` period
-=========================  ===========  =====================================
+===========================  ===========  =====================================
+ports                        delay        derivation
+===========================  ===========  =====================================
+tile W and E, all            390 ps max   abutted register to register: 1111 ps
+                                          less 33 ps uncertainty and about
+                                          300 ps for the neighbor's clock to
+                                          output and the short wire, split in two
+tile W and E inputs          -50 ps min   the earliest neighbor launch at FF
+                                          less the skew allowed between the two
+                                          tiles' port registers
+cluster gate and sources     610 ps       the specification's
+cluster DAC, ``src_ready``   555 ps       the specification's
+APB                          5 ns         half the ``pclk`` period
+===========================  ===========  =====================================
 
 Hold between abutted tiles rests on clock skew, because their port registers
 are a few micrometres apart. Each tile places its W and E port registers on
@@ -56,16 +56,16 @@ FF checks every one of the 14 joints inside the rows and the 4 row-end joins.
 Clock trees
 -----------
 
-=========  ==========  =====  ============================================
-level      insertion   skew   structure
-=========  ==========  =====  ============================================
-tile       350 ps      80 ps  from the south ``clk`` pin; port registers on
-                              one balanced branch near the mean
-cluster    595 ps      100 ps a trunk from the west along the channel to the
-                              sixteen tile clock pins and the strips'
-                              registers, balanced at every register, those
-                              inside the tiles included
-=========  ==========  =====  ============================================
+=========  ==========  ======  ============================================
+level      insertion   skew    structure
+=========  ==========  ======  ============================================
+tile       350 ps      80 ps   from the south ``clk`` pin; port registers on
+                               one balanced branch near the mean
+cluster    595 ps      100 ps  a trunk from the west along the channel to the
+                               sixteen tile clock pins and the strips'
+                               registers, balanced at every register, those
+                               inside the tiles included
+=========  ==========  ======  ============================================
 
 The cluster's insertion includes each tile's own 350 ps, so the trunk and
 strip tree take about 245 ps to a tile's ``clk`` pin.

@@ -22,16 +22,16 @@ that the rows, rails and straps of neighboring tiles meet at the abutted edges.
 With the first full synthesis (24,702 cells, 3,514 um2, and 4,934 flops that
 grow from 0.29 to 0.36 um2 each when swapped):
 
-==========================  ==========================
-item                        value
-==========================  ==========================
-cell area after scan swap   3,875 um2
-outline                     57.132 x 114.210 um
-rows                        423 rows of 1,058 sites
-aspect (height / width)     1.999
-utilization at floorplan    60.0% (cells and taps)
-utilization after placement 61.6%
-==========================  ==========================
+============================  ==========================
+item                          value
+============================  ==========================
+cell area after scan swap     3,875 um2
+outline                       57.132 x 114.210 um
+rows                          423 rows of 1,058 sites
+aspect (height / width)       1.999
+utilization at floorplan      60.0% (cells and taps)
+utilization after placement   61.6%
+============================  ==========================
 
 The aspect may lie between 1.98 and 2.02. One row (0.27 um) changes the aspect
 by about 0.005, so rounding to whole rows and sites stays far inside it.
@@ -51,16 +51,16 @@ clear of the M6 supply straps.
 
 The groups run from south to north in the same order on both edges:
 
-==============  ======================================  ======================================  ====
-group           west                                    east                                    pins
-==============  ======================================  ======================================  ====
-step frame      ``w_step_valid``, ``w_step_data``       ``e_step_valid``, ``e_step_data``       97
-configuration   ``w_cfg_valid``, ``w_cfg_data``         ``e_cfg_valid``, ``e_cfg_data``         19
-result frame    ``w_res_valid``, ``w_res_data``         ``e_res_valid``, ``e_res_data``         65
-line, eastward  ``w_line_in_valid``, ``w_line_in_data``  ``e_line_out_valid``, ``e_line_out_data``  25
-line, westward  ``w_line_out_valid``, ``w_line_out_data``  ``e_line_in_valid``, ``e_line_in_data``  25
-scan            ``w_scan_in``                           ``e_scan_out``                          4
-==============  ======================================  ======================================  ====
+==============  ==========================================  ==========================================  ====
+group           west                                        east                                        pins
+==============  ==========================================  ==========================================  ====
+step frame      ``w_step_valid``, ``w_step_data``           ``e_step_valid``, ``e_step_data``           97
+configuration   ``w_cfg_valid``, ``w_cfg_data``             ``e_cfg_valid``, ``e_cfg_data``             19
+result frame    ``w_res_valid``, ``w_res_data``             ``e_res_valid``, ``e_res_data``             65
+line, eastward  ``w_line_in_valid``, ``w_line_in_data``     ``e_line_out_valid``, ``e_line_out_data``   25
+line, westward  ``w_line_out_valid``, ``w_line_out_data``   ``e_line_in_valid``, ``e_line_in_data``     25
+scan            ``w_scan_in``                               ``e_scan_out``                              4
+==============  ==========================================  ==========================================  ====
 
 The configuration ring sits just below the middle of the edge, at the height of
 the coefficient store that it shifts. The step frame, whose switch states and

@@ -18,16 +18,16 @@ and ``scan_en``, face the channel between them. The channel is at most
 Every E pin of a tile lies at the height and on the layer of its W partner,
 so the abutted pins of neighbors meet without routing:
 
-=======================  =======================
-E pin                    W partner in the next tile
-=======================  =======================
-``e_step_valid/data``    ``w_step_valid/data``
-``e_res_valid/data``     ``w_res_valid/data``
-``e_cfg_valid/data``     ``w_cfg_valid/data``
-``e_line_out_valid/data``  ``w_line_in_valid/data``
-``e_line_in_valid/data``   ``w_line_out_valid/data``
-``e_scan_out[i]``        ``w_scan_in[i]``
-=======================  =======================
+===========================  ============================
+E pin                        W partner in the next tile
+===========================  ============================
+``e_step_valid/data``        ``w_step_valid/data``
+``e_res_valid/data``         ``w_res_valid/data``
+``e_cfg_valid/data``         ``w_cfg_valid/data``
+``e_line_out_valid/data``    ``w_line_in_valid/data``
+``e_line_in_valid/data``     ``w_line_out_valid/data``
+``e_scan_out[i]``            ``w_scan_in[i]``
+===========================  ============================
 
 Port timing reference
 ---------------------
