@@ -93,9 +93,9 @@ request or acknowledge is up:
 crossing                               scheme        bound
 =====================================  ============  ======================================
 APB request, pclk to clk               synchronizer  one clk period, hold cut
-request address, data and direction    held data     one clk period, hold cut
+request address, data, direction, tag  held data     one clk period, hold cut
 acknowledge, clk to pclk               synchronizer  one pclk period, hold cut
-read data and error bit                held data     one pclk period, hold cut
+read data, error, tag and reject mark  held data     one pclk period, hold cut
 core-in-reset status, to pclk          synchronizer  asserted by ``rst_n`` at once
 =====================================  ============  ======================================
 

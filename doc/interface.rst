@@ -212,22 +212,22 @@ read-only register and a write of a reserved value ends with PSLVERR and has
 no effect. Reads of write-only registers return 0. Registers marked core live
 in the ``clk`` domain and are reached through the crossing.
 
-=======  ================  ======  =====  ==========================================
-offset   name              access  domain content
-=======  ================  ======  =====  ==========================================
-0x000    ID                RO      APB    0x43535400 + NODES
-0x004    CTRL              RW      core   write: bit 0 start, bit 1 stop; read: bit 0 start pending, bit 1 stop pending
-0x008    STATUS            RO      core   see below
-0x00C    COMMAND           RW      core   bits 1:0 command of launched steps: 0 step, 1 clear and step (once), 2 hold; 3 is reserved
-0x010    CFG_BEGIN         WO      core   bit 0 row 0, bit 1 row 1: begin a load
-0x014    CFG_PUSH0         WO      core   bits 17:0 pushed into row 0
-0x018    CFG_PUSH1         WO      core   bits 17:0 pushed into row 1
-0x01C    CFG_PUSH_BOTH     WO      core   bits 17:0 pushed into both rows
-0x020    CFG_COUNT         RO      core   15:0 row 0 count, 31:16 row 1 count, saturating
-0x024    CFG_RB0           RO      core   17:0 the word that left row 0 at the last push
-0x028    CFG_RB1           RO      core   17:0 the same for row 1
-0x02C    FLAGS             RW1C    core   7:0 OR of the flags of every DAC header since cleared
-=======  ================  ======  =====  ==========================================
+=======  ================  ======  ======  ==========================================
+offset   name              access  domain  content
+=======  ================  ======  ======  ==========================================
+0x000    ID                RO      APB     0x43535400 + NODES
+0x004    CTRL              RW      core    write: bit 0 start, bit 1 stop; read: bit 0 start pending, bit 1 stop pending
+0x008    STATUS            RO      core    see below
+0x00C    COMMAND           RW      core    bits 1:0 command of launched steps: 0 step, 1 clear and step (once), 2 hold; 3 is reserved
+0x010    CFG_BEGIN         WO      core    bit 0 row 0, bit 1 row 1: begin a load
+0x014    CFG_PUSH0         WO      core    bits 17:0 pushed into row 0
+0x018    CFG_PUSH1         WO      core    bits 17:0 pushed into row 1
+0x01C    CFG_PUSH_BOTH     WO      core    bits 17:0 pushed into both rows
+0x020    CFG_COUNT         RO      core    15:0 row 0 count, 31:16 row 1 count, saturating
+0x024    CFG_RB0           RO      core    17:0 the word that left row 0 at the last push
+0x028    CFG_RB1           RO      core    17:0 the same for row 1
+0x02C    FLAGS             RW1C    core    7:0 OR of the flags of every DAC header since cleared
+=======  ================  ======  ======  ==========================================
 
 Accesses to APB-side registers take no wait state. An access to a core
 register takes three wait states, four when it follows another core access
@@ -350,15 +350,22 @@ Crossing and resets
 
 Accesses to core registers cross by a four-phase request and acknowledge
 handshake with two-flop synchronizers, and the request's address, data and
-direction are held while the request is up. Each reset acts on its own domain
-alone.
+direction are held while the request is up. The request also carries a tag
+that alternates from one request to the next. The acknowledge returns the tag
+with the read data and the error bit, held while it is up, and a mark on the
+error acknowledge given from reset (below). The APB side takes an acknowledge
+as a transfer's answer only if it has the transfer's tag. Each reset acts on
+its own domain alone.
 
 - While the APB side sees the core in reset, every access to a core register
   ends at once with PSLVERR. A transfer that is waiting for the core when the
   core reset begins also ends with PSLVERR.
-- A request that is still up when the core leaves reset is answered with an
-  error acknowledge and does nothing, so a transfer cut by a core reset is
-  never performed later.
+- A request that is still up when the core leaves reset is answered with a
+  marked error acknowledge and does nothing, so a transfer cut by a core reset
+  is never performed later. The request of a cut transfer stays up until that
+  acknowledge has crossed, which the APB side accepts only once it has seen
+  the core out of reset for a cycle. The next access to a core register waits
+  until the handshake is idle again.
 - A core reset stops the timer, clears both counts, the loaded bits, COMMAND,
   FLAGS, the sample buffer and the packer, and resets every tile.
 - An APB reset during a transfer leaves the core to finish its half of the

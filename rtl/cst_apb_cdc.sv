@@ -3,10 +3,13 @@ module cst_apb_cdc (
   input  logic        rst_n,
 
   input  logic        req,
+  input  logic        req_tag,
   input  logic        req_write,
   input  logic [3:0]  req_index,
   input  logic [17:0] req_wdata,
   output logic        ack,
+  output logic        ack_tag,
+  output logic        ack_reject,
   output logic [31:0] ack_rdata,
   output logic        ack_error,
 
@@ -31,6 +34,8 @@ module cst_apb_cdc (
   state_t state;
   logic req_sync;
   logic withdrawn;
+  logic answered;
+  logic rejected;
 
   cst_sync u_req_sync (
     .clk(clk),
@@ -49,6 +54,21 @@ module cst_apb_cdc (
     end
   end
 
+  // the answer to a request, and the error acknowledge of a request found up
+  // after a core reset
+  assign answered = req_sync && (((state == ACCESS) && !access_push) || ((state == PUSH) && !push_busy && !withdrawn));
+  assign rejected = req_sync && (state == REJECT);
+
+  // acknowledge tag and mark, set as ack rises and held while it is up
+  // no reset: a core reset must not change them under an acknowledge that is
+  // still crossing
+  always_ff @(posedge clk) begin
+    if (rst_n && (answered || rejected)) begin
+      ack_tag <= req_tag;
+      ack_reject <= rejected;
+    end
+  end
+
   // core half of the handshake
   // a request found up after a core reset belongs to a transfer that the
   // apb side has already failed, so it gets an error acknowledge and no access
@@ -62,11 +82,11 @@ module cst_apb_cdc (
     end else begin
       case (state)
         REJECT: begin
-          if (req_sync) begin
+          if (rejected) begin
             ack <= 1'b1;
             ack_error <= 1'b1;
+            state <= HOLD;
           end else begin
-            ack <= 1'b0;
             state <= IDLE;
           end
         end
@@ -83,7 +103,7 @@ module cst_apb_cdc (
           withdrawn <= !req_sync;
           if (access_push) begin
             state <= PUSH;
-          end else if (req_sync) begin
+          end else if (answered) begin
             ack <= 1'b1;
             state <= HOLD;
           end else begin
@@ -98,7 +118,7 @@ module cst_apb_cdc (
             withdrawn <= 1'b1;
           end
           if (!push_busy) begin
-            if (req_sync && !withdrawn) begin
+            if (answered) begin
               ack <= 1'b1;
               state <= HOLD;
             end else begin

@@ -32,10 +32,13 @@ module cst_cluster
   logic port_enable;
 
   logic req;
+  logic req_tag;
   logic req_write;
   logic [3:0] req_index;
   logic [17:0] req_wdata;
   logic ack;
+  logic ack_tag;
+  logic ack_reject;
   logic [31:0] ack_rdata;
   logic ack_error;
 
@@ -130,10 +133,13 @@ module cst_cluster
     .pready(apb_pready),
     .pslverr(apb_pslverr),
     .req(req),
+    .req_tag(req_tag),
     .req_write(req_write),
     .req_index(req_index),
     .req_wdata(req_wdata),
     .ack(ack),
+    .ack_tag(ack_tag),
+    .ack_reject(ack_reject),
     .ack_rdata(ack_rdata),
     .ack_error(ack_error)
   );
@@ -142,10 +148,13 @@ module cst_cluster
     .clk(clk),
     .rst_n(core_rst_n),
     .req(req),
+    .req_tag(req_tag),
     .req_write(req_write),
     .req_index(req_index),
     .req_wdata(req_wdata),
     .ack(ack),
+    .ack_tag(ack_tag),
+    .ack_reject(ack_reject),
     .ack_rdata(ack_rdata),
     .ack_error(ack_error),
     .access(access),
