@@ -78,19 +78,37 @@ include flow/layout.mk
 include checks/checks.mk
 
 # continuous integration
-# the layout runs through placement and stitching, so that the chains, the
-# floorplan targets and the stitched netlist's equivalence are all judged
+# the function checks of both levels run beside the layout, each on half the
+# threads; the layout runs through placement and stitching, so that the
+# chains, the floorplan targets and the stitched netlist's equivalence are all
+# judged, and on to the tile's views, which the cluster's early run reads
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+CI_THREADS = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 
-ci:
+.PHONY: ci ci-model ci-function ci-layout signoff-tile
+ci: ci-model
+	$(MAKE) -j 2 ci-function ci-layout THREADS=$(CI_THREADS)
+
+ci-model:
 	python3 model/check_conventions.py
 	python3 model/gen_cases.py --check
+
+ci-function:
 	signoff run signoff/cst_tile.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_tile
 	signoff run signoff/cst_cluster.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_cluster
+
+ci-layout:
 	$(MAKE) tile-layout-ci
 	$(MAKE) equivalence-tile NETLIST=$(BUILD)/cst_tile/5_stitch.v
 	$(MAKE) xcheck-tile xcheck-cluster scan-shift-tile
 	$(MAKE) slvt-tile NETLIST=$(BUILD)/cst_tile/6_place.def
 	signoff run signoff/cst_tile.toml -j $(THREADS) --early $(BUILD)/cst_tile/6_place.def --out $(BUILD)/signoff/ci_tile_early
+	$(MAKE) tile-views
 	$(MAKE) synth-cluster
+	$(MAKE) slvt-cluster
 	signoff run signoff/cst_cluster.toml -j $(THREADS) --early $(CLUSTER_NETLIST) --out $(BUILD)/signoff/ci_cluster_early
+
+# the tile's whole sign-off, from a clean checkout to GDS and views
+signoff-tile:
+	$(MAKE) tile-eco tile-gds tile-views
+	signoff run signoff/cst_tile.toml -j $(THREADS)
