@@ -1,0 +1,29 @@
+Runs
+====
+
+Every run that decided something, in order. Slacks are the worst at SS for
+setup and at FF for hold, in ps; a dash means the stage did not reach the
+figure. Area is the cell area in um2, taps included and fill left out.
+Records: ``sizing.rst``, ``tile_layout.rst``, ``cluster_layout.rst``.
+
+============================  ===============  ======  =====  ======  ========  =====  ======
+run                           stage reached    WNS     TNS    hold    overflow  DRC    area
+============================  ===============  ======  =====  ======  ========  =====  ======
+sizing, NODES 6, 7 and 8      synthesis        -51     -1786  --      --        --     3,514
+tile, first placement         placement        +12.5   0      --      --        --     4,018
+tile, first route             ECO, GDS         +5.5    0      +8.6    0         0      4,191
+tile, first sign-off          sign-off         +44.8   0      +8.2    0         0      4,191
+tile, second netlist          sign-off         +31.1   0      +8.3    0         0      4,186
+tile, pin keep-out fixed      sign-off         TILE_WNS  0    TILE_HOLD  0      0      TILE_AREA
+cluster, first placements     placement        -1455   --     --      --        --     --
+cluster, repeater chains      clock tree       -124    --     +10     83        --     107,315
+============================  ===============  ======  =====  ======  ========  =====  ======
+
+The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
+clocks. The tile rows up to the first route are the flow's own figures; the
+sign-off rows are the sign-off command's, with extracted parasitics and 5%
+derates, setup at SS and hold at FF. The first sign-off failed ``rtl``
+because the RTL had changed after that synthesis, and ``electrical`` on five
+unbuffered ports, which the ECO stage then buffered. The cluster rows are the
+flow's figures from placement estimates; its overflow is that of a global
+route that was let finish outside the flow.
