@@ -1,3 +1,5 @@
+export FLOW_HOME ?= /opt/orfs/flow
+
 THREADS ?= 4
 BUILD = build
 LIB_DIR = $(BUILD)/lib

@@ -65,9 +65,9 @@ cases again.
      - W and E inputs carry a -50 ps minimum input delay against the mean
        clock arrival, the port registers sit on one balanced branch, and
        hold repair inside the tile pays for it.
-     - Tile hold at the fast corner in sign-off; the cluster's flat timing
-       at the fast corner on the 14 joints and 4 row-end joins (not run
-       yet).
+     - Tile hold at the fast corner in sign-off (+8.4 ps, run tile_record);
+       the cluster's flat timing at the fast corner on the 14 joints and
+       4 row-end joins has not been run.
    * - 6
      - The DAC output budget of 555 ps, timed from the clock pin, left
        -223 ps after 595 ps of insertion.
@@ -145,3 +145,11 @@ cases again.
        ``apb_pready`` is low during the APB reset, and an access already
        waiting is served once the handshake is idle.
      - Cluster runs ``sources`` and ``apb_reset``.
+
+Of the serious findings, two have been seen to fail without their fix. The
+convention checks fail with the histories added to the injection (row 2), and
+the cluster run ``core_reset`` failed on the first crossing, which released a
+request cut by a core reset before the core had answered it (row 3); the
+crossing now tags its requests. For rows 1, 4, 5 and 12 to 15 the covering
+runs pass on the design, but no run has yet been made on a design without the
+fix.
