@@ -14,40 +14,49 @@ Outline
 The core is sized from the synthesized cell area. Each plain flop is counted at
 the area of its scan twin, and the four lockup latches are added, because the
 swap to scan flops comes after the floorplan. Taps and end caps are estimated
-per row. The width is the smallest number of placement sites for which cells
-and taps fill at most 60% of the core, and the height is the whole number of
-rows closest to twice the width. The core fills the die, with no margin, so
+per row. The width goes in steps of 0.432 um, eight placement sites and nine M5
+pitches, and is the smallest for which cells and taps fill at most 60% of the
+core. The height goes in steps of 2.16 um, eight rows and 45 M4 pitches, and is
+the step closest to twice the width. The core fills the die, with no margin, so
 that the rows, rails and straps of neighboring tiles meet at the abutted edges.
 
-With the first full synthesis (24,702 cells, 3,514 um2, and 4,934 flops that
+The steps keep the pins that the cluster routes to on its tracks. Every column
+of the cluster lies a whole number of M5 pitches from the next, so the south
+pins of all sixteen tiles are on track together. All edge pins are on M4 tracks,
+which lie 12 nm above a multiple of 48 nm. Mirrored about the x axis, a tile
+whose height is a whole number of M4 pitches has every edge pin 36 nm above such
+a multiple, so the cluster places its mirrored row 24 nm above one and all the
+pins of both rows are on track.
+
+With the present synthesis (24,995 cells, 3,542 um2, and 4,946 flops that
 grow from 0.29 to 0.36 um2 each when swapped):
 
 ============================  ==========================
 item                          value
 ============================  ==========================
-cell area after scan swap     3,875 um2
-outline                       57.132 x 114.210 um
-rows                          423 rows of 1,058 sites
-aspect (height / width)       1.999
-utilization at floorplan      60.0% (cells and taps)
+cell area after scan swap     3,903 um2
+outline                       57.456 x 114.480 um
+rows                          424 rows of 1,064 sites
+aspect (height / width)       1.993
+utilization at floorplan      59.9% (cells and taps)
 utilization after placement   61.6%
 ============================  ==========================
 
-The aspect may lie between 1.98 and 2.02. One row (0.27 um) changes the aspect
-by about 0.005, so rounding to whole rows and sites stays far inside it.
-Placement adds timing and design repair, which raised the utilization by about
-two points. The check allows three points either side of 60%.
+The aspect may lie between 1.98 and 2.02. One step of the height changes the
+aspect by about 0.038, so the nearest step is at most 0.019 from 2. Placement
+adds timing and design repair, which raised the utilization by about two
+points. The check allows three points either side of 60%.
 
 Pins
 ----
 
 The west and east edges carry 235 pin pairs. Each west pin and its east partner
-have the same height and layer, so that they connect by abutment. Pins alternate
-between M4 and M6, the two horizontal layers that are free at the edge, and are
-spread evenly from 1 um above the bottom of the edge to 1 um below the top. This
-gives 0.48 um between neighbors, and about 0.95 um between pins on one layer.
-Each pin is moved to the nearest free track of its layer. M6 pins keep 0.1 um
-clear of the M6 supply straps.
+have the same height and layer, so that they connect by abutment. All of them
+are on M4, which carries no supply strap, and are spread evenly from 1 um above
+the bottom of the edge to 1 um below the top. This gives 0.48 um between
+neighbors, ten M4 tracks. Each pin is moved to the nearest M4 track. M6 would
+also fit, but a mirrored copy cannot have pins on both layers on track, and the
+M6 supply straps take about a twelfth of that edge.
 
 The groups run from south to north in the same order on both edges:
 
@@ -67,9 +76,10 @@ the coefficient store that it shifts. The step frame, whose switch states and
 strobe feed the solver and sequencer, lies below it, and the result frame and
 line links, which come from the state registers, lie above it.
 
-``clk``, ``rst_n`` and ``scan_en`` are on M5 on the south edge, with ``clk`` in
-the middle and the other two 4 um to either side. In the cluster, row 0 is
-mirrored, so both rows present these pins to the channel between them.
+``clk``, ``rst_n`` and ``scan_en`` are on M5 tracks on the south edge, clear of
+the M5 straps, with ``clk`` in the middle and the other two 4 um to either
+side. In the cluster, row 0 is mirrored, so both rows present these pins to the
+channel between them.
 
 Placement guides
 ----------------
@@ -126,8 +136,8 @@ Checks
 ------
 
 ``scripts/check_floorplan.py`` reads the placed DEF and the settings, and fails
-on a miss of the outline aspect, the utilization, a pin's edge, layer or partner
-height, a layer above M6, a cell outside its guide or in a keep-out, a macro, or
+on a miss of the outline aspect, a width or height off its steps, the
+utilization, a pin's edge, layer, track or partner height, a layer above M6, a cell outside its guide or in a keep-out, a macro, or
 a scan chain that does not run from ``w_scan_in`` through flops to a lockup
 latch and ``e_scan_out``. The stage scripts stop on a constraint that matches
 nothing, an unconstrained endpoint, an illegal placement and a supply pin that

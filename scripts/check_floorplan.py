@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -98,6 +99,7 @@ def main():
     dbu = 1000.0
     die = None
     rows = []
+    tracks = {}
     for line in header:
         words = line.split()
         if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -107,6 +109,8 @@ def main():
             die = [n / dbu for n in numbers[:4]]
         elif words[0] == "ROW":
             rows.append(words)
+        elif words[0] == "TRACKS":
+            tracks.setdefault((words[words.index("LAYER") + 1], words[1]), (int(words[2]), int(words[6])))
     if die is None or not rows:
         miss(f"{args.def_file} has no die area or no rows")
         return 1
@@ -120,6 +124,22 @@ def main():
         good(f"outline {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.4f}")
     else:
         miss(f"outline aspect {aspect:.4f} is outside {0.99 * target_aspect:.2f}..{1.01 * target_aspect:.2f}")
+
+    # outline on the tracks of the pin layers
+    # whole sites and south pin pitches across, so that every column of the cluster has its south
+    # pins on track; whole rows and edge pin pitches up, so that a mirrored copy has its edge pins on track
+    edge_layer = setting("edge_pin_layer")
+    south_layer = setting("south_pin_layer")
+    site = int(rows[0][rows[0].index("STEP") + 1])
+    row = 270
+    for label, extent, unit, layer, axis in (("width", die_width, site, south_layer, "X"),
+                                             ("height", die_height, row, edge_layer, "Y")):
+        pitch = tracks.get((layer, axis), (0, 0))[1]
+        step = unit * pitch // math.gcd(unit, pitch) if pitch else 0
+        if step and round(extent * dbu) % step == 0:
+            good(f"{label} {extent:.3f} um is {round(extent * dbu) // step} steps of {step / dbu:.3f} um")
+        else:
+            miss(f"{label} {extent:.3f} um is not a whole number of {unit / dbu:.3f} um and of the {layer} pitch")
 
     # utilization of cells and taps over the rows
     core_area = 0.0
@@ -189,7 +209,6 @@ def main():
             miss(f"pin {name} is not placed")
     placed = {n: p for n, p in pins.items() if p is not None}
 
-    edge_layers = tcl.splitlist(setting("edge_pin_layers"))
     planned = set()
     pairs = 0
     for group in tcl.splitlist(setting("pin_groups")):
@@ -204,8 +223,8 @@ def main():
                 west = placed[west_name]
                 if west["edge"] != "W":
                     miss(f"{west_name} is on the {west['edge']} edge, planned W")
-                if west["layer"] not in edge_layers:
-                    miss(f"{west_name} is on {west['layer']}, planned {' or '.join(edge_layers)}")
+                if west["layer"] != edge_layer:
+                    miss(f"{west_name} is on {west['layer']}, planned {edge_layer}")
                 east_name = east_bits.get(bit)
                 if east_name is None:
                     continue
@@ -221,7 +240,6 @@ def main():
     good(f"{pairs} west and east pin pairs checked for height and layer")
 
     south = tcl.splitlist(setting("south_pins"))
-    south_layer = setting("south_pin_layer")
     for name in south:
         planned.add(name)
         pin = placed.get(name)
@@ -239,6 +257,20 @@ def main():
             miss(f"clk at x {clock_x:.3f} is not in the middle of the south edge")
         else:
             good(f"clk at x {clock_x:.3f} in the middle of the south edge")
+    off_track = []
+    for name in sorted(planned):
+        pin = placed.get(name)
+        if pin is None:
+            continue
+        axis = "X" if pin["edge"] in ("S", "N") else "Y"
+        start, step = tracks.get((pin["layer"], axis), (0, 0))
+        centre = round(pin["x" if axis == "X" else "y"] * dbu)
+        if not step or (centre - start) % step:
+            off_track.append(name)
+    if off_track:
+        miss(f"{len(off_track)} pins lie off their layer's tracks, first {off_track[0]}")
+    else:
+        good(f"{len(planned)} edge and south pins on their layers' tracks")
     supply_layer = setting("top_routing_layer")
     for name, pin in placed.items():
         if pin["use"] in ("POWER", "GROUND"):

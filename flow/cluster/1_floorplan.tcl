@@ -198,8 +198,7 @@ proc strip_width {area} {
 lassign [strip_width $west_area] west_width west_utilization
 lassign [strip_width $east_area] east_width east_utilization
 
-# the west strip is widened to the site at which most south pins of the tiles are on track;
-# the tile is not a whole number of M5 pitches wide, so only every fourth column can be
+# the west strip is widened to the site at which most south pins of the tiles are on track
 set copies {}
 for {set column 0} {$column < $tile_columns} {incr column} {
   lappend copies [expr {round($column * $tile_width * $dbu)}]

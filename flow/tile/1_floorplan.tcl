@@ -33,21 +33,33 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$cell_area + $scan_chains * [master_area [$db findMaster $lockup_cell]]}]
 
 # outline
+# the width is a whole number of sites and of south pin layer pitches, so that the south pins
+# of every column of the cluster lie on the same tracks; the height is a whole number of rows
+# and of edge pin layer pitches, so that the edge pins of a mirrored copy are on track too
 foreach lib [$db getLibs] {
   if {[set site [$lib findSite $site_name]] ne "NULL"} { break }
 }
+proc common_multiple {a b} {
+  set x $a
+  set y $b
+  while {$y != 0} { lassign [list $y [expr {$x % $y}]] x y }
+  expr {$a / $x * $b}
+}
+set width_step [expr {double([common_multiple [$site getWidth] [[$tech findLayer $south_pin_layer] getPitch]]) / $dbu}]
+set height_step [expr {double([common_multiple [$site getHeight] [[$tech findLayer $edge_pin_layer] getPitch]]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set tap_area [master_area [$db findMaster $tap_cell]]
-set sites [expr {int(ceil(sqrt($cell_area / $target_utilization / $outline_aspect) / $site_width))}]
+set steps [expr {int(ceil(sqrt($cell_area / $target_utilization / $outline_aspect) / $width_step))}]
 while 1 {
-  set width [expr {$sites * $site_width}]
-  set rows [expr {int(round($outline_aspect * $width / $row_height))}]
-  set height [expr {$rows * $row_height}]
+  set width [expr {$steps * $width_step}]
+  set height [expr {round($outline_aspect * $width / $height_step) * $height_step}]
+  set sites [expr {round($width / $site_width)}]
+  set rows [expr {round($height / $row_height)}]
   set taps_per_row [expr {2 + $width / (2.0 * $tap_distance)}]
   set utilization [expr {($cell_area + $rows * $taps_per_row * $tap_area) / ($width * $height)}]
   if {$utilization <= $target_utilization} { break }
-  incr sites
+  incr steps
 }
 puts [format "outline %.3f x %.3f um, %d rows of %d sites, cell area %.1f um2, utilization %.1f%%" \
   $width $height $rows $sites $cell_area [expr {100 * $utilization}]]
@@ -70,9 +82,8 @@ proc strap_spans {offset pitch strap_width spacing extent} {
   }
   return $spans
 }
-set pin_keepouts(M4) {}
-set pin_keepouts(M6) [strap_spans $m6_strap_offset $m6_strap_pitch $m6_strap_width $m6_strap_spacing $height]
-set pin_keepouts(M5) [strap_spans $m5_strap_offset $m5_strap_pitch $m5_strap_width $m5_strap_spacing $width]
+set pin_keepouts($edge_pin_layer) {}
+set pin_keepouts($south_pin_layer) [strap_spans $m5_strap_offset $m5_strap_pitch $m5_strap_width $m5_strap_spacing $width]
 
 proc free_track {layer_name position direction} {
   set grid [$::block findTrackGrid [$::tech findLayer $layer_name]]
@@ -116,12 +127,11 @@ set pin_count [llength $west_pins]
 set pin_pitch [expr {($height - 2 * $edge_pin_margin) / $pin_count}]
 set used {}
 for {set k 0} {$k < $pin_count} {incr k} {
-  set layer [lindex $edge_pin_layers [expr {$k % [llength $edge_pin_layers]}]]
-  set y [free_track $layer [expr {$edge_pin_margin + ($k + 0.5) * $pin_pitch}] y]
-  if {[dict exists $used $layer,$y]} { fail "two edge pins fall on track $y of $layer" }
-  dict set used $layer,$y 1
-  place_pin -pin_name [lindex $west_pins $k] -layer $layer -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name [lindex $east_pins $k] -layer $layer -location [list $width $y] -force_to_die_boundary
+  set y [free_track $edge_pin_layer [expr {$edge_pin_margin + ($k + 0.5) * $pin_pitch}] y]
+  if {[dict exists $used $y]} { fail "two edge pins fall on track $y of $edge_pin_layer" }
+  dict set used $y 1
+  place_pin -pin_name [lindex $west_pins $k] -layer $edge_pin_layer -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name [lindex $east_pins $k] -layer $edge_pin_layer -location [list $width $y] -force_to_die_boundary
 }
 puts [format "%d edge pin pairs at %.3f um" $pin_count $pin_pitch]
 

@@ -9,13 +9,15 @@ estimate_parasitics -placement
 repair_design
 
 # placed inside the core and its guide
+# global placement leaves some cells up to 2 nm over the core's edge, which legalization takes back
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set overhang 10
 set stray {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
-      [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+  if {![$inst isPlaced] || [$box xMin] < [$core xMin] - $overhang || [$box xMax] > [$core xMax] + $overhang ||
+      [$box yMin] < [$core yMin] - $overhang || [$box yMax] > [$core yMax] + $overhang} {
     lappend stray [$inst getName]
   }
 }

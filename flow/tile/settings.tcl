@@ -21,7 +21,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # pins
-set edge_pin_layers {M4 M6}
+set edge_pin_layer M4
 set south_pin_layer M5
 set edge_pin_margin 1.0
 set south_pin_spacing 4.0
@@ -84,7 +84,6 @@ set hold_margin 5
 
 # routing
 set routing_adjustment 0.25
-set strap_pin_clearance 0.1
 
 # finish
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
