@@ -11,8 +11,8 @@ from ``flow/cluster/settings.tcl``, so the outline follows the synthesized area.
 Outline
 -------
 
-The tile outline is 57.348 x 114.750 um, so a row of eight is 458.784 um long and
-the two rows fill 229.5 um of height. The strips are sized from the area of the
+The tile outline is 57.456 x 114.480 um, so a row of eight is 459.648 um long and
+the two rows fill 228.96 um of height. The strips are sized from the area of the
 top's own cells, each flop counted at the area of its scan twin because the
 cluster's own chains are stitched in layout. Synthesis gives 9,163 cells and
 1,732 um2, of which the units divide as follows:
@@ -75,22 +75,12 @@ Track alignment
 Abutted neighbours meet exactly, since each east pin sits at its west partner's
 height and layer, whatever the tracks. The pins that the cluster routes to, on the
 west edge of column 0, the east edge of column 7 and the south edges, must lie on
-the tracks, since every routing layer of the kit takes wires on track only. Each row
-is placed at the lowest height above its minimum at which most of its edge pins are
-on track. Row 1 has all 470 on track. A mirrored tile cannot have both its M4 and
-its M6 pins on track, because mirroring turns the M4 offset of 12 nm and the M6 offset
-of 16 nm into 36 nm and 48 nm, and those two shifts differ by 8 nm modulo the 16 nm
-common step. Row 0 therefore has its 236 M4 pins on track and its M6 pins 2 nm off.
-
-The tile is 1,194.75 M5 pitches wide, so only every fourth column can have its south
-pins on the M5 tracks. The west strip is widened to the site at which columns 0 and 4
-are. The other twelve tiles' ``clk``, ``rst_n`` and ``scan_en`` pins lie 12 to 36 nm
-off track.
-
-The detailed router reaches neither kind of off-track pin, since the tile's
-obstruction covers M1 to M6 up to its edge. The cluster routes only once the tile
-is a whole number of 0.432 um wide (eight sites and nine M5 pitches) and carries its
-west and east pins on one horizontal layer.
+the tracks, since every routing layer of the kit takes wires on track only and the
+tile's obstruction covers M1 to M6 up to its edge. The tile is a whole number of
+0.432 um wide (eight sites and nine M5 pitches) and of 2.16 um high, and carries
+all its west and east pins on M4, so every copy, mirrored or not, has its edge and
+south pins on track: the floorplan finds all 470 edge pins and all 48 south pins
+on track.
 
 Pins
 ----

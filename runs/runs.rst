@@ -5,7 +5,7 @@ Every run that decided something, in order. Slacks are the worst at SS for
 setup and at FF for hold, in ps; a dash means the stage did not reach the
 figure. Area is the cell area in um2, taps included and fill left out.
 Records: ``sizing.rst``, ``tile_layout.rst``, ``tile_signoff.rst``,
-``cluster_layout.rst``.
+``tile_pins.rst``, ``cluster_layout.rst``.
 
 ============================  ===============  ======  =====  ======  ========  =====  ======
 run                           stage reached    WNS     TNS    hold    overflow  DRC    area
@@ -16,8 +16,10 @@ tile, first route             ECO, GDS         +5.5    0      +8.6    0         
 tile, first sign-off          sign-off         +44.8   0      +8.2    0         0      4,191
 tile, second netlist          sign-off         +31.1   0      +8.3    0         0      4,186
 tile, pin keep-out fixed      sign-off PASS    +49.6   0      +8.4    0         0      4,172
+tile, pins on track           sign-off PASS    +28.3   0      +2.3    0         0      4,183
 cluster, first placements     placement        -1455   --     --      --        --     --
 cluster, repeater chains      clock tree       -124    --     +10     83        --     107,315
+cluster, tile pins on track   trial route      -137    --     +10.5   66        0      --
 ============================  ===============  ======  =====  ======  ========  =====  ======
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal

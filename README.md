@@ -14,36 +14,38 @@ stream.
 
 ## Targets and results
 
-Tile figures come from the whole sign-off run `tile_final` on commit b50341d
-(`runs/tile_signoff.rst`, `runs/signoff.csv`), bench figures from the CI runs
-on the same commit, cluster figures from the runs named in `runs/runs.rst`.
+Tile figures come from the whole sign-off run `tile_pins` on the layout of
+commit 6367263 (`runs/tile_pins.rst`; the run before it, `tile_final`, is in
+`runs/tile_signoff.rst`), bench figures from the CI runs on the same commit,
+cluster figures from the runs named in `runs/runs.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| tile clock, SS 0.63 V 100 C | 1.111 ns, 33 ps setup uncertainty | +49.6 ps | tile_final |
-| tile hold, FF, 8 ps uncertainty | >= 0 | +8.4 ps | tile_final |
-| tile cells (planned size) | 25,000, ceiling 50,000 | 24,995 synthesised, 27,651 placed | tile_final |
-| tile outline | height / width 1.98 to 2.02, 60% | 57.348 x 114.750 um, 2.001, 64% placed | tile_final |
-| tile clock insertion, skew | 350 ps, 80 ps | 261 ps, 75 ps | tile_final |
-| tile static IR drop | 1% a rail | 0.75% | tile_final |
-| tile DRC, router, antennas | 0 | 0, 0, none in the kit | tile_final |
+| tile clock, SS 0.63 V 100 C | 1.111 ns, 33 ps setup uncertainty | +28.3 ps | tile_pins |
+| tile hold, FF, 8 ps uncertainty | >= 0 | +2.3 ps | tile_pins |
+| tile cells (planned size) | 25,000, ceiling 50,000 | 24,995 synthesised, 27,720 placed | tile_pins |
+| tile outline | height / width 1.98 to 2.02, 60% | 57.456 x 114.480 um, 1.993, 64% placed | tile_pins |
+| tile clock insertion, skew | 350 ps, 80 ps | 254 ps, 71 ps | tile_pins |
+| tile static IR drop | 1% a rail | 0.71% | tile_pins |
+| tile DRC, router, antennas | 0 | 0, 0, none in the kit | tile_pins |
 | SLVT share | at most 25% at each level | 0% (tile and cluster netlists) | CI `slvt-tile`, `slvt-cluster` |
 | line latency, strobe to line words | at most 160 cycles | 72 | tile bench `workload` |
 | frame hop, W to E | at most 3, the same in every tile | 2 | tile bench |
 | step period | 180 cycles | 180 | cluster bench `workload` |
 | cluster cells, own logic | 12,000 planned, ceiling 24,000 | 9,223 synthesised | `make synth-cluster` |
-| cluster clock insertion, skew | 595 ps, 100 ps | 770 to 806 ps, 36 ps, after the tree, before routing | runs/cluster_layout.rst |
-| cluster setup at SS | >= 0 | -124 ps after the tree, placement estimate | runs/cluster_layout.rst |
+| cluster clock insertion, skew | 595 ps, 100 ps | 782 to 858 ps, 76 ps, after the tree, before routing | runs/cluster_layout.rst |
+| cluster setup at SS | >= 0 | -137 ps after the tree, placement estimate | runs/cluster_layout.rst |
 | cluster IR drop, DRC, LVS | 2%, 0 | not routed, not run | |
 | tile views against flat timing | within 10 ps | not run | |
 
 ## Status
 
 The tile is signed off: `signoff run signoff/cst_tile.toml` gave SIGNOFF PASS
-(run `tile_final`). The cluster is **not signed off**: its layout reaches the
-clock tree with setup open by 124 ps at SS, its global route overflows at
-the channel's mouths, and the router reaches no access point on 105 tile
-pins that lie off track; the open items, each with its figure, are
+(run `tile_pins`), with hold at the fast corner thin at +2.3 ps. The cluster is **not signed off**: its layout reaches the
+clock tree with setup open by 137 ps at SS, and its global route overflows at
+the channel's mouths once timing repair has added buffers there (a trial
+detailed route without those repairs connected every tile pin with no
+violation); the open items, each with its figure, are
 in `signoff/pending`, and the causes in `runs/cluster_layout.rst`. The RTL is
 not frozen yet.
 
@@ -56,9 +58,7 @@ plan), the design review table.
 
 Open: the cluster's mutants (25 of 30 caught against 26), the cluster layout
 to GDS and its whole sign-off, the flat timing of the
-cluster against the tile's views, the cluster's own scan chains, and the tile
-outline and pin layers that the cluster's router needs (a width of a whole
-number of 0.432 um and the W and E pins on one horizontal layer).
+cluster against the tile's views, and the cluster's own scan chains.
 
 ## Repository
 
