@@ -65,7 +65,9 @@
       "+test=dac_cut +pclk_ns=2.3",
       "+test=sources +pclk_ns=2.1",
       "+test=readback +pclk_ns=1.7",
-      "+test=errors +pclk_ns=2.3"
+      "+test=errors +pclk_ns=2.3",
+      "+test=stress +pclk_ns=1.3 +seed=1",
+      "+test=stress +pclk_ns=4.7 +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -354,8 +354,10 @@ direction are held while the request is up. The request also carries a tag
 that alternates from one request to the next. The acknowledge returns the tag
 with the read data and the error bit, held while it is up, and a mark on the
 error acknowledge given from reset (below). The APB side takes an acknowledge
-as a transfer's answer only if it has the transfer's tag. Each reset acts on
-its own domain alone.
+as a transfer's answer only if it has the transfer's tag. The crossing needs a
+``pclk`` period no shorter than the ``clk`` period (10 ns against 1.111 ns),
+because the APB side waits one ``pclk`` cycle for a stale acknowledge to leave
+its synchronizer. Each reset acts on its own domain alone.
 
 - While the APB side sees the core in reset, every access to a core register
   ends at once with PSLVERR. A transfer that is waiting for the core when the

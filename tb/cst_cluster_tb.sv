@@ -365,15 +365,45 @@ module cst_cluster_tb;
     end
   endfunction
 
+  // resets as seen at the pins, pulses between two edges included
+  int core_falls = 0;
+  int core_falls_seen = 0;
+  int apb_falls = 0;
+  realtime core_fall_time = -1.0e6;
+  realtime core_rise_time = -1.0e6;
+  realtime apb_rise_time = -1.0e6;
+  logic core_pulse = 1'b0;
+
+  always @(negedge rst_n) begin
+    core_falls++;
+    core_fall_time = $realtime;
+    model_core_reset();
+  end
+
+  always @(posedge rst_n)
+    core_rise_time = $realtime;
+
+  always @(negedge presetn)
+    apb_falls++;
+
+  always @(posedge presetn)
+    apb_rise_time = $realtime;
+
   always @(posedge clk) begin
     core_tick_time = $realtime;
 
-    // phase count from E0
+    // phase count from E0; a pulse that ended between two edges makes this edge E0
+    core_pulse = rst_n && core_falls != core_falls_seen;
+    core_falls_seen = core_falls;
     if (!rst_n) begin
       cycle = -1;
       phase = -1;
       reset_edges++;
     end else begin
+      if (core_pulse) begin
+        cycle = -1;
+        reset_edges = 0;
+      end
       cycle = cycle + 1;
       phase = int'((cycle + PERIOD - 2) % PERIOD);
       if (reset_edges >= 2)
@@ -386,9 +416,9 @@ module cst_cluster_tb;
     if ((core_reset_seen || reset_edges > 2) && ($isunknown(src_ready) || $isunknown(dac_valid)))
       fail($sformatf("src_ready %b or dac_valid %b unknown", src_ready, dac_valid));
 
-    if (!rst_n) begin
+    if (!rst_n || core_pulse) begin
       // core reset
-      if (core_reset_seen || reset_edges > 2) begin
+      if (!rst_n && (core_reset_seen || reset_edges > 2)) begin
         if (src_ready !== 1'b0)
           fail_repeated(src_ready_in_reset, $sformatf("src_ready high while rst_n is low, %0d edges into the reset", reset_edges));
         if (dac_valid !== 1'b0)
@@ -412,14 +442,15 @@ module cst_cluster_tb;
       src_late_reported = 1'b0;
       last_number = -1;
       header_cycle = -1;
-    end else begin
-      // source port after reset
-      if (cycle == 0 && src_ready !== 1'b0)
-        fail("src_ready high in the first cycle after rst_n rises");
+    end
+    if (rst_n) begin
+      // source port after reset: ready is first seen high at E0 + 2
+      if (cycle <= 1 && src_ready !== 1'b0)
+        fail($sformatf("src_ready high at E0 + %0d", cycle));
       if (src_ready === 1'b1 && src_ready_rise < 0)
         src_ready_rise = cycle;
-      if (src_ready_rise < 0 && cycle > 8 && !src_late_reported) begin
-        fail("src_ready still low 8 cycles after rst_n rose");
+      if (src_ready_rise < 0 && cycle >= 2 && !src_late_reported) begin
+        fail("src_ready still low at E0 + 2");
         src_late_reported = 1'b1;
       end
       if (src_ready_rise >= 0 && src_ready !== 1'b1 && !src_late_reported) begin
@@ -549,6 +580,8 @@ module cst_cluster_tb;
   int setups = 0;
   int last_waits = 0;
   logic last_aborted = 1'b0;
+  realtime last_setup = 0.0;
+  realtime last_decided = 0.0;
 
   function automatic string register_name(logic [11:0] address);
     case ({address[11:2], 2'b00})
@@ -572,8 +605,11 @@ module cst_cluster_tb;
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic error);
     logic done;
+    int falls;
     if (apb_tick_time != $realtime)
       @(apb_tick);
+    falls = apb_falls;
+    last_setup = $realtime;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -586,14 +622,15 @@ module cst_cluster_tb;
     last_aborted = 1'b0;
     done = 1'b0;
     @(apb_tick);
-    if (!presetn) begin
+    if (!presetn || apb_falls != falls) begin
       last_aborted = 1'b1;
       done = 1'b1;
     end else
       apb_penable <= 1'b1;
     while (!done) begin
+      last_decided = $realtime;
       @(apb_tick);
-      if (!presetn) begin
+      if (!presetn || apb_falls != falls) begin
         last_aborted = 1'b1;
         done = 1'b1;
       end else if (pready_edge === 1'b1) begin
@@ -1127,6 +1164,24 @@ module cst_cluster_tb;
     check_reg(REG_STATUS, {16'(last_number), 16'(status_word(1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0))}, 32'hFFFF_FFFF);
   endtask
 
+  // APB-side accesses: the documented result with no wait state
+  task automatic check_local_accesses(input string when);
+    logic [31:0] data;
+    logic error;
+    logic [11:0] address [6];
+    logic [31:0] wdata [6];
+    logic write [6];
+    address = '{REG_ID, 12'h003, 12'h030, 12'hA48, REG_STATUS, REG_COMMAND};
+    write = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1};
+    wdata = '{32'h0, 32'h0, 32'h0, 32'h5, 32'h0, 32'h7};
+    foreach (address[i]) begin
+      apb_transfer(write[i], address[i], wdata[i], data, error);
+      if (error !== (i > 1) || (i <= 1 && data !== ID_BASE + 32'(nodes)) || last_waits != 0)
+        fail($sformatf("%s of %s %s: PSLVERR %b, data %h, %0d wait states", write[i] ? "write" : "read",
+                       register_name(address[i]), when, error, data, last_waits));
+    end
+  endtask
+
   // core reset with reads and a start
   task automatic test_reset_reads();
     logic [31:0] data;
@@ -1158,34 +1213,39 @@ module cst_cluster_tb;
       check_counts(0, 0);
     end
 
-    // a long reset
+    // a long reset that cuts a read; the APB side answers at once while it waits for the core
     write_reg(REG_COMMAND, 32'h2, 1'b0);
     write_reg(REG_CFG_PUSH_BOTH, 32'h3_0303, 1'b0);
+    base = setups;
     fork
       begin
-        @(core_tick);
-        #(clk_ns * 0.3);
+        wait (setups > base);
+        repeat (2)
+          @(apb_tick);
+        #(pclk_ns * 0.3);
         pulse_core_reset(1500);
       end
       begin
-        wait (!rst_n);
+        apb_transfer(1'b0, REG_CFG_COUNT, '0, data, error);
+        if (error !== 1'b1)
+          fail($sformatf("read of CFG_COUNT cut by a core reset: PSLVERR %b, data %h", error, data));
+        check_local_accesses("in a core reset that cut a read");
         repeat (6)
           @(apb_tick);
         foreach (core_registers[i]) begin
           apb_transfer(1'b0, core_registers[i], '0, data, error);
-          if (error !== 1'b1 || last_waits > 2)
+          if (error !== 1'b1 || last_waits != 0)
             fail($sformatf("read of %s in core reset: PSLVERR %b after %0d wait states",
                            register_name(core_registers[i]), error, last_waits));
         end
         foreach (core_registers[i]) begin
           apb_transfer(1'b1, core_registers[i], core_registers[i] == REG_CTRL ? CTRL_START : 32'h1, data, error);
-          if (error !== 1'b1 || last_waits > 2)
+          if (error !== 1'b1 || last_waits != 0)
             fail($sformatf("write to %s in core reset: PSLVERR %b after %0d wait states",
                            register_name(core_registers[i]), error, last_waits));
         end
         write_reg(REG_CTRL, CTRL_START, 1'b1);
-        check_reg(REG_ID, ID_BASE + 32'(nodes), 32'hFFFF_FFFF);
-        read_reg(12'h030, data, 1'b1);
+        check_local_accesses("in a core reset");
         if (!rst_n)
           repeat (20)
             @(apb_tick);
@@ -1382,6 +1442,7 @@ module cst_cluster_tb;
   endtask
 
   task automatic test_dac_cut();
+    logic [31:0] data;
     init();
     harsh = 1'b1;
     load_crafted();
@@ -1391,6 +1452,10 @@ module cst_cluster_tb;
     while (last_number < 0)
       @(core_tick);
     check_reg(REG_FLAGS, 32'h03, 32'hFF);
+    write_reg(REG_FLAGS, 32'h02, 1'b0);
+    read_reg(REG_FLAGS, data, 1'b0);
+    if (last_number == 0 && data[7:0] !== 8'h01)
+      fail($sformatf("FLAGS %h after clearing bit 1 of 03", data));
     cut_burst(17, 3);
 
     harsh = 1'b0;
@@ -1633,6 +1698,333 @@ module cst_cluster_tb;
     check_reg(REG_FLAGS, 32'h20, 32'hFF);
     write_reg(REG_FLAGS, 32'hFF, 1'b0);
     check_reg(REG_FLAGS, 32'h0, 32'hFF);
+    check_local_accesses("with the core idle");
+
+    // a long run across the wrap of the beats' step byte
+    start_timer();
+    while (cycle < run_from + 259 * PERIOD + 3)
+      @(apb_tick);
+    stop_timer();
+    drain();
+    wait_stopped();
+    if (last_number < 260)
+      fail($sformatf("the long run ended at step %0d", last_number));
+    check_reg(REG_STATUS, {16'(last_number), 16'h0}, 32'hFFFF_0000);
+  endtask
+
+  // random accesses against random core and APB resets
+  // the model holds every register state that the outcomes so far allow
+  typedef struct packed {
+    logic [1:0] command;
+    logic [15:0] count0;
+    logic [15:0] count1;
+    logic rb0_zero;
+    logic rb1_zero;
+  } regs_t;
+
+  localparam regs_t REGS_RESET = '{command: 2'd0, count0: 16'd0, count1: 16'd0, rb0_zero: 1'b1, rb1_zero: 1'b1};
+
+  regs_t model [$] = '{REGS_RESET};
+  regs_t model_before [$] = '{REGS_RESET};
+  logic stress_done = 1'b0;
+  int stress_checked = 0;
+  int stress_cut = 0;
+  int stress_refused = 0;
+  int stress_aborted = 0;
+
+  function automatic void model_core_reset();
+    model_before = model;
+    model.delete();
+    model.push_back(REGS_RESET);
+  endfunction
+
+  function automatic regs_t model_apply(regs_t r, logic [11:0] address, logic [31:0] wdata);
+    case (address)
+      REG_COMMAND:
+        if (wdata[1:0] != 2'd3)
+          r.command = wdata[1:0];
+      REG_CFG_BEGIN: begin
+        if (wdata[0])
+          r.count0 = '0;
+        if (wdata[1])
+          r.count1 = '0;
+      end
+      REG_CFG_PUSH0: begin
+        r.count0 = r.count0 + 16'd1;
+        r.rb0_zero = 1'b0;
+      end
+      REG_CFG_PUSH1: begin
+        r.count1 = r.count1 + 16'd1;
+        r.rb1_zero = 1'b0;
+      end
+      REG_CFG_PUSH_BOTH: begin
+        r.count0 = r.count0 + 16'd1;
+        r.count1 = r.count1 + 16'd1;
+        r.rb0_zero = 1'b0;
+        r.rb1_zero = 1'b0;
+      end
+      default: ;
+    endcase
+    return r;
+  endfunction
+
+  // a write performed between least and most times
+  function automatic void model_write(logic [11:0] address, logic [31:0] wdata, int least, int most);
+    regs_t next [$];
+    regs_t r;
+    logic known;
+    foreach (model[i]) begin
+      r = model[i];
+      for (int k = 0; k <= most; k++) begin
+        known = 1'b0;
+        foreach (next[j])
+          known = known || next[j] == r;
+        if (k >= least && !known)
+          next.push_back(r);
+        r = model_apply(r, address, wdata);
+      end
+    end
+    model = next;
+  endfunction
+
+  function automatic logic [31:0] model_value(regs_t r, logic [11:0] address, output logic [31:0] mask);
+    mask = 32'hFFFF_FFFF;
+    case (address)
+      REG_STATUS:
+        return status_word(1'b0, 1'b1, r.count0 == 16'(row_words()), r.count1 == 16'(row_words()), 1'b0, 1'b0);
+      REG_COMMAND:
+        return {30'd0, r.command};
+      REG_CFG_COUNT:
+        return {r.count1, r.count0};
+      REG_CFG_RB0: begin
+        mask = r.rb0_zero ? 32'hFFFF_FFFF : 32'h0;
+        return 32'h0;
+      end
+      REG_CFG_RB1: begin
+        mask = r.rb1_zero ? 32'hFFFF_FFFF : 32'h0;
+        return 32'h0;
+      end
+      default:
+        return 32'h0;
+    endcase
+  endfunction
+
+  // keeps the states that give this read; before a reset that came after the read, only compares
+  function automatic logic model_read(logic [11:0] address, logic [31:0] data, logic before_reset);
+    regs_t kept [$];
+    logic [31:0] value;
+    logic [31:0] mask;
+    if (before_reset) begin
+      foreach (model_before[i]) begin
+        value = model_value(model_before[i], address, mask);
+        if ((data & mask) === (value & mask))
+          return 1'b1;
+      end
+      return 1'b0;
+    end
+    foreach (model[i]) begin
+      value = model_value(model[i], address, mask);
+      if ((data & mask) === (value & mask))
+        kept.push_back(model[i]);
+    end
+    if (kept.size() == 0)
+      return 1'b0;
+    model = kept;
+    return 1'b1;
+  endfunction
+
+  function automatic string model_text(logic [11:0] address);
+    string text;
+    logic [31:0] mask;
+    text = "";
+    foreach (model[i])
+      text = {text, $sformatf(" %h", model_value(model[i], address, mask))};
+    return text;
+  endfunction
+
+  // core reset pulses: between two edges, over one edge, a few edges or long
+  // every change stays off the clock edges
+  task automatic stress_core_resets();
+    int pick;
+    int start;
+    while (!stress_done) begin
+      #(0.01 * real'($urandom_range(1500, 40000)));
+      @(core_tick);
+      if (stress_done)
+        break;
+      pick = $urandom_range(0, 99);
+      start = $urandom_range(5, 60);
+      #(clk_ns * 0.01 * real'(start));
+      rst_n = 1'b0;
+      if (pick < 20)
+        #(clk_ns * 0.01 * real'($urandom_range(3, 95 - start)));
+      else begin
+        repeat (pick < 35 ? 1 : pick < 65 ? $urandom_range(2, 4) : pick < 90 ? $urandom_range(8, 60)
+                : $urandom_range(100, 400))
+          @(core_tick);
+        #(clk_ns * 0.01 * real'($urandom_range(5, 95)));
+      end
+      rst_n = 1'b1;
+    end
+  endtask
+
+  // APB reset pulses: between two edges or over a few
+  task automatic stress_apb_resets();
+    int start;
+    while (!stress_done) begin
+      #(0.01 * real'($urandom_range(8000, 90000)));
+      @(apb_tick);
+      if (stress_done)
+        break;
+      start = $urandom_range(5, 60);
+      #(pclk_ns * 0.01 * real'(start));
+      presetn = 1'b0;
+      if ($urandom_range(0, 1))
+        #(pclk_ns * 0.01 * real'($urandom_range(3, 95 - start)));
+      else begin
+        repeat ($urandom_range(1, 4))
+          @(apb_tick);
+        #(pclk_ns * 0.01 * real'($urandom_range(5, 95)));
+      end
+      presetn = 1'b1;
+    end
+  endtask
+
+  task automatic stress_access();
+    logic [11:0] address;
+    logic write;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic error;
+    logic local_access;
+    logic local_error;
+    logic quiet;
+    logic in_reset;
+    logic apb_quiet;
+    logic decided_before_reset;
+    logic expect_error;
+    int pick;
+    int falls;
+    logic rst_at_setup;
+    string what;
+
+    pick = $urandom_range(0, 14);
+    write = 1'($urandom_range(0, 1));
+    wdata = $urandom();
+    if (pick >= 12)
+      address = {6'($urandom_range(1, 63)), 4'($urandom_range(0, 15)), 2'($urandom_range(0, 3))};
+    else if (pick == 11 && $urandom_range(0, 1))
+      address = {6'd0, 4'($urandom_range(12, 15)), 2'd0};
+    else
+      address = 12'(4 * pick);
+    if (address == REG_CTRL)
+      wdata = {30'd0, 2'($urandom_range(0, 3))};
+    if (address == REG_COMMAND)
+      wdata = {30'($urandom_range(0, 1) ? 0 : $urandom()), 2'($urandom_range(0, 3))};
+    if (address == REG_CFG_BEGIN || address == REG_FLAGS)
+      wdata = {30'd0, 2'($urandom_range(0, 3))};
+    // keep the rows short of loaded
+    foreach (model[i])
+      if (int'(model[i].count0) > row_words() - 8 || int'(model[i].count1) > row_words() - 8) begin
+        address = REG_CFG_BEGIN;
+        write = 1'b1;
+        wdata = 32'h3;
+      end
+
+    local_error = address[11:6] != 6'd0 || address[5:2] > 4'd11
+                  || (write && (address[5:2] inside {4'd0, 4'd2, 4'd8, 4'd9, 4'd10}))
+                  || (write && address[5:2] == 4'd3 && wdata[1:0] == 2'd3);
+    local_access = local_error || address[5:2] == 4'd0;
+    address[1:0] = local_access ? address[1:0] : 2'b00;
+    expect_error = local_error || (write && address == REG_CTRL && wdata[1:0] == 2'b01);
+    what = $sformatf("%s of %h to %s", write ? "write" : "read", wdata, register_name(address));
+
+    if (apb_tick_time != $realtime)
+      @(apb_tick);
+    falls = core_falls;
+    rst_at_setup = rst_n;
+    apb_transfer(write, address, wdata, rdata, error);
+
+    if (last_aborted) begin
+      stress_aborted++;
+      if (write && !local_access)
+        model_write(address, wdata, 0, 1);
+      return;
+    end
+    stress_checked++;
+    apb_quiet = presetn && last_setup - apb_rise_time > 8.0 * pclk_ns + 12.0;
+
+    if (local_access) begin
+      if (error !== local_error || (!write && !local_error && rdata !== ID_BASE + 32'(nodes)))
+        fail($sformatf("%s: PSLVERR %b, data %h", what, error, rdata));
+      if (apb_quiet && last_waits != 0)
+        fail($sformatf("%s: %0d wait states on the APB side", what, last_waits));
+      return;
+    end
+
+    // the APB side sees the core alive two pclk edges after rst_n rises, so an access set up
+    // after the second edge is served; one set up in a reset that began earlier is refused
+    quiet = rst_at_setup && falls == core_falls && last_setup - core_rise_time > pclk_ns + 0.01;
+    in_reset = !rst_at_setup && !rst_n && falls == core_falls && last_setup - core_fall_time > 3.0 * pclk_ns;
+    decided_before_reset = core_fall_time > last_decided;
+
+    if (error) begin
+      if (quiet && !expect_error)
+        fail($sformatf("%s refused with the core out of reset", what));
+      if (in_reset && apb_quiet && last_waits != 0)
+        fail($sformatf("%s in core reset: %0d wait states", what, last_waits));
+      if (!expect_error)
+        stress_refused++;
+      return;
+    end
+    if (in_reset)
+      fail($sformatf("%s performed while the core is in reset", what));
+    if (expect_error)
+      fail($sformatf("%s: no PSLVERR", what));
+    if (!quiet)
+      stress_cut++;
+    if (write) begin
+      if (!decided_before_reset)
+        model_write(address, wdata, 1, 1);
+    end else if (!model_read(address, rdata, decided_before_reset))
+      fail($sformatf("%s returned %h, expected one of%s", what, rdata, model_text(address)));
+  endtask
+
+  task automatic test_stress();
+    int seed;
+    realtime stop_at;
+    init();
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    stop_at = $realtime + 30000.0;
+    fork
+      stress_core_resets();
+      stress_apb_resets();
+      begin
+        while ($realtime < stop_at)
+          stress_access();
+        stress_done = 1'b1;
+      end
+    join
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (20)
+      @(apb_tick);
+
+    // every register once more, with no reset near
+    wait_core_ready();
+    for (int i = 0; i < 12; i++) begin
+      logic [31:0] data;
+      read_reg(12'(4 * i), data, 1'b0);
+      if (i > 0 && !model_read(12'(4 * i), data, 1'b0))
+        fail($sformatf("%s reads %h after the stress, expected one of%s", register_name(12'(4 * i)), data,
+                       model_text(12'(4 * i))));
+    end
+    write_reg(REG_CFG_PUSH_BOTH, 32'h1_2345, 1'b0);
+    model_write(REG_CFG_PUSH_BOTH, 32'h1_2345, 1, 1);
+    check_reg(REG_CFG_COUNT, {model[0].count1, model[0].count0}, 32'hFFFF_FFFF);
+    $display("stress: %0d accesses checked, %0d aborted by presetn, %0d refused and %0d served near a core reset, %0d core and %0d APB resets",
+             stress_checked, stress_aborted, stress_refused, stress_cut, core_falls, apb_falls);
   endtask
 
   task automatic run_test();
@@ -1647,6 +2039,7 @@ module cst_cluster_tb;
       "sources": test_sources();
       "readback": test_readback();
       "errors": test_errors();
+      "stress": test_stress();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     drain();
@@ -1673,6 +2066,7 @@ module cst_cluster_tb;
       "workload": limit_us = 250.0;
       "core_reset": limit_us = 150.0;
       "dac_cut": limit_us = 130.0;
+      "errors": limit_us = 200.0;
       "stop_config": limit_us = 120.0;
       default: limit_us = 80.0;
     endcase
