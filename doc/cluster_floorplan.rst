@@ -22,7 +22,7 @@ strip    units                                                        cell area
 =======  ==========================================================  ============
 west     frame launch and sample buffer, step timer, core and port     874 um2
          reset synchronizers, west line joins
-east     result packer, east line joins                               989 um2
+east     result packer, its reset synchronizer, east line joins       989 um2
 north    APB slave and crossing, configuration controller, core       144 um2
          registers, APB reset synchronizer
 =======  ==========================================================  ============

@@ -30,6 +30,7 @@ module cst_cluster
   logic apb_rst_n;
   logic core_alive;
   logic port_enable;
+  logic dac_enable;
 
   logic req;
   logic req_tag;
@@ -102,12 +103,19 @@ module cst_cluster
     .rst_n(apb_rst_n)
   );
 
-  // src_ready and dac_valid fall with rst_n at once, through a synchronizer of
-  // their own that releases with the core reset
+  // src_ready and dac_valid fall with rst_n at once, through synchronizers of
+  // their own that release with the core reset; dac_valid has its own beside
+  // the packer, so that no reset net crosses the cluster within an output budget
   cst_reset_sync u_port_reset (
     .clk(clk),
     .arst_n(rst_n),
     .rst_n(port_enable)
+  );
+
+  cst_reset_sync u_dac_reset (
+    .clk(clk),
+    .arst_n(rst_n),
+    .rst_n(dac_enable)
   );
 
   assign src_ready = port_enable;
@@ -247,7 +255,7 @@ module cst_cluster
   cst_result_packer u_result_packer (
     .clk(clk),
     .rst_n(core_rst_n),
-    .port_enable(port_enable),
+    .port_enable(dac_enable),
     .result_valid({result_valid[1][COLUMNS], result_valid[0][COLUMNS]}),
     .result_data({result_data[1][COLUMNS], result_data[0][COLUMNS]}),
     .step_number(step_number),

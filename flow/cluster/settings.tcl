@@ -31,7 +31,7 @@ set tap_distance 25
 
 # strips by unit
 set west_units {u_frame_launch u_step_timer u_core_reset u_port_reset u_line_join_west*}
-set east_units {u_result_packer u_line_join_east*}
+set east_units {u_result_packer u_dac_reset u_line_join_east*}
 set north_units {u_apb_slave u_apb_cdc u_cfg_ctrl u_apb_reset u_core_alive u_core_regs*}
 set scan_cell_map {
   DFFHQNx1_ASAP7_75t SDFHx1_ASAP7_75t
