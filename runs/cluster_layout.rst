@@ -159,3 +159,23 @@ IR drop was not computed. The bump feed points are in the sign-off
 configuration, but the static drop needs the workload's power on a routed
 layout. The tiles' pins on the off-track layer (M6 of row 0, M5 south pins of
 twelve columns) were not tried with the detailed router.
+
+DAC port reset
+--------------
+
+The DAC port then got a reset synchronizer of its own in the east strip, so
+that ``dac_valid`` no longer waits for a reset net from the west edge. On the
+tile with its pins on track, the clock tree stage then gave:
+
+.. code-block:: text
+
+   clock slow insertion 782.3 to 871.5 ps, skew  89.3 ps over tile and strip registers
+   setup slow slack -64.690917 ps
+   hold fast slack 9.126922 ps
+   wns max -164.71
+
+The -64.7 ps is the release of ``rst_n`` from the west pin to the new
+synchronizer, against the one-period bound that the constraints set on
+``rst_n``. The worst path (-164.7 ps) is now the core reset from the west strip to
+the tiles of column 7, which needs its own repeater chain or a synchronizer near
+the east end of the rows. Both stay open.

@@ -77,7 +77,6 @@ after the tree used buffers alone, ran out of room beside the port columns
 and stopped short::
 
     [INFO RSZ-0032] Inserted 1417 hold buffers.
-    [WARNING RSZ-9913] No room was found in the rows for more hold cells.
     hold fast slack -115.319946 ps
 
 The platform bars the HB delay cells with its ``*xp*`` pattern. Freed for hold
