@@ -33,31 +33,29 @@ cluster figures from the runs named in `runs/runs.rst`.
 | frame hop, W to E | at most 3, the same in every tile | 2 | tile bench |
 | step period | 180 cycles | 180 | cluster bench `workload` |
 | cluster cells, own logic | 12,000 planned, ceiling 24,000 | 9,223 synthesised | `make synth-cluster` |
-| cluster clock insertion, skew | 595 ps, 100 ps | 782 to 858 ps, 76 ps, after the tree, before routing | runs/cluster_layout.rst |
-| cluster setup at SS | >= 0 | -137 ps after the tree, placement estimate | runs/cluster_layout.rst |
+| cluster clock insertion, skew | 595 ps, 100 ps | 782 to 872 ps, 89 ps, after the tree, before routing | runs/cluster_layout.rst |
+| cluster setup at SS | >= 0 | -165 ps after the tree, placement estimate | runs/cluster_layout.rst |
 | cluster IR drop, DRC, LVS | 2%, 0 | not routed, not run | |
 | tile views against flat timing | within 10 ps | not run | |
 
 ## Status
 
 The tile is signed off: `signoff run signoff/cst_tile.toml` gave SIGNOFF PASS
-(run `tile_pins`), with hold at the fast corner thin at +2.3 ps. The cluster is **not signed off**: its layout reaches the
-clock tree with setup open by 137 ps at SS, and its global route overflows at
-the channel's mouths once timing repair has added buffers there (a trial
-detailed route without those repairs connected every tile pin with no
-violation); the open items, each with its figure, are
-in `signoff/pending`, and the causes in `runs/cluster_layout.rst`. The RTL is
-not frozen yet.
+(run `tile_pins`), with hold at the fast corner thin at +2.3 ps. The cluster
+is **not signed off**: its layout reaches the clock tree with setup open by
+165 ps at SS (the core reset to the tiles of column 7), and its global route
+overflows at the channel's mouths once timing repair has added buffers there
+(a trial detailed route without those repairs connected every tile pin with no
+violation); the open items, each with its figure, are in `signoff/pending`,
+and the causes in `runs/cluster_layout.rst`. The RTL is not frozen yet.
 
-Closed: the specification and interface documents, the reference model and
-its circuit-theory checks, the RTL of both levels, both testbenches (the
-tile's coverage and mutants; the cluster's coverage), constraints of both
-modes, the tile flow from synthesis
+Closed: the specification and interface documents, the reference model and its
+circuit-theory checks, the RTL of both levels, both testbenches with their
+coverage and mutants, constraints of both modes, the tile flow from synthesis
 to GDS and views, the own checks (reset X check, SLVT share, scan shift, floor
 plan), the design review table.
 
-Open: the cluster's mutants (25 of 30 caught against 26), the cluster layout
-to GDS and its whole sign-off, the flat timing of the
+Open: the cluster layout to GDS and its whole sign-off, the flat timing of the
 cluster against the tile's views, and the cluster's own scan chains.
 
 ## Repository
