@@ -27,6 +27,7 @@ module cst_cluster
 );
 
   logic core_rst_n;
+  logic [1:0] tile_rst_n;
   logic apb_rst_n;
   logic core_alive;
   logic port_enable;
@@ -318,9 +319,17 @@ module cst_cluster
   );
 
   // tiles
+  // tile resets
+  // one register for the west half of the rows and one for the east half keeps
+  // the core reset's way to the far tiles within a cycle; the tiles leave reset
+  // one cycle after the core logic, long before a step can be launched
+  always_ff @(posedge clk) begin
+    tile_rst_n <= {2{core_rst_n}};
+  end
+
   cst_tile u_tile_r0_c0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[0]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[0][0]),
     .w_step_data(step_data[0][0]),
@@ -348,7 +357,7 @@ module cst_cluster
 
   cst_tile u_tile_r0_c1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[0]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[0][1]),
     .w_step_data(step_data[0][1]),
@@ -376,7 +385,7 @@ module cst_cluster
 
   cst_tile u_tile_r0_c2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[0]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[0][2]),
     .w_step_data(step_data[0][2]),
@@ -404,7 +413,7 @@ module cst_cluster
 
   cst_tile u_tile_r0_c3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[0]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[0][3]),
     .w_step_data(step_data[0][3]),
@@ -432,7 +441,7 @@ module cst_cluster
 
   cst_tile u_tile_r0_c4 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[1]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[0][4]),
     .w_step_data(step_data[0][4]),
@@ -460,7 +469,7 @@ module cst_cluster
 
   cst_tile u_tile_r0_c5 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[1]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[0][5]),
     .w_step_data(step_data[0][5]),
@@ -488,7 +497,7 @@ module cst_cluster
 
   cst_tile u_tile_r0_c6 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[1]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[0][6]),
     .w_step_data(step_data[0][6]),
@@ -516,7 +525,7 @@ module cst_cluster
 
   cst_tile u_tile_r0_c7 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[1]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[0][7]),
     .w_step_data(step_data[0][7]),
@@ -544,7 +553,7 @@ module cst_cluster
 
   cst_tile u_tile_r1_c0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[0]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[1][0]),
     .w_step_data(step_data[1][0]),
@@ -572,7 +581,7 @@ module cst_cluster
 
   cst_tile u_tile_r1_c1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[0]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[1][1]),
     .w_step_data(step_data[1][1]),
@@ -600,7 +609,7 @@ module cst_cluster
 
   cst_tile u_tile_r1_c2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[0]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[1][2]),
     .w_step_data(step_data[1][2]),
@@ -628,7 +637,7 @@ module cst_cluster
 
   cst_tile u_tile_r1_c3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[0]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[1][3]),
     .w_step_data(step_data[1][3]),
@@ -656,7 +665,7 @@ module cst_cluster
 
   cst_tile u_tile_r1_c4 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[1]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[1][4]),
     .w_step_data(step_data[1][4]),
@@ -684,7 +693,7 @@ module cst_cluster
 
   cst_tile u_tile_r1_c5 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[1]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[1][5]),
     .w_step_data(step_data[1][5]),
@@ -712,7 +721,7 @@ module cst_cluster
 
   cst_tile u_tile_r1_c6 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[1]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[1][6]),
     .w_step_data(step_data[1][6]),
@@ -740,7 +749,7 @@ module cst_cluster
 
   cst_tile u_tile_r1_c7 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[1]),
     .scan_en(scan_en),
     .w_step_valid(step_valid[1][7]),
     .w_step_data(step_data[1][7]),

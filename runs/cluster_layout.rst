@@ -179,3 +179,29 @@ synchronizer, against the one-period bound that the constraints set on
 ``rst_n``. The worst path (-164.7 ps) is now the core reset from the west strip to
 the tiles of column 7, which needs its own repeater chain or a synchronizer near
 the east end of the rows. Both stay open.
+
+Tile resets
+-----------
+
+The tiles' resets now come through two registers, one for the west half of
+the rows and one for the east half, so that the core reset reaches the far
+tiles in a cycle of its own. The tiles leave reset one cycle after the core
+logic, which no port can see, since no step is launched before a start. At
+the clock tree:
+
+.. code-block:: text
+
+   clock slow insertion 783.0 to 863.0 ps, skew  80.1 ps over tile and strip registers
+   setup slow slack -53.845703 ps
+   hold fast slack 10.195007 ps
+   wns max -67.92
+
+================================  ===========  ===========
+after the tree, SS                before       after
+================================  ===========  ===========
+worst path (flow)                 -164.7 ps    -67.9 ps
+recovery of the DAC synchronizer  -64.7 ps     -53.8 ps
+================================  ===========  ===========
+
+The worst path is now the step number from the step timer to the DAC header,
+which crosses the cluster once within a cycle.

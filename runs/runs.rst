@@ -20,6 +20,7 @@ tile, pins on track           sign-off PASS    +28.3   0      +2.3    0         
 cluster, first placements     placement        -1455   --     --      --        --     --
 cluster, repeater chains      clock tree       -124    --     +10     83        --     107,315
 cluster, tile pins on track   trial route      -137    --     +10.5   66        0      --
+cluster, tile reset stages    clock tree       -68     -806   +10.2   --        --     107,381
 ============================  ===============  ======  =====  ======  ========  =====  ======
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal

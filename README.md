@@ -33,8 +33,8 @@ cluster figures from the runs named in `runs/runs.rst`.
 | frame hop, W to E | at most 3, the same in every tile | 2 | tile bench |
 | step period | 180 cycles | 180 | cluster bench `workload` |
 | cluster cells, own logic | 12,000 planned, ceiling 24,000 | 9,223 synthesised | `make synth-cluster` |
-| cluster clock insertion, skew | 595 ps, 100 ps | 782 to 872 ps, 89 ps, after the tree, before routing | runs/cluster_layout.rst |
-| cluster setup at SS | >= 0 | -165 ps after the tree, placement estimate | runs/cluster_layout.rst |
+| cluster clock insertion, skew | 595 ps, 100 ps | 783 to 863 ps, 80 ps, after the tree, before routing | runs/cluster_layout.rst |
+| cluster setup at SS | >= 0 | -68 ps after the tree, placement estimate | runs/cluster_layout.rst |
 | cluster IR drop, DRC, LVS | 2%, 0 | not routed, not run | |
 | tile views against flat timing | within 10 ps | not run | |
 
@@ -42,12 +42,13 @@ cluster figures from the runs named in `runs/runs.rst`.
 
 The tile is signed off: `signoff run signoff/cst_tile.toml` gave SIGNOFF PASS
 (run `tile_pins`), with hold at the fast corner thin at +2.3 ps. The cluster
-is **not signed off**: its layout reaches the clock tree with setup open by
-165 ps at SS (the core reset to the tiles of column 7), and its global route
-overflows at the channel's mouths once timing repair has added buffers there
-(a trial detailed route without those repairs connected every tile pin with no
-violation); the open items, each with its figure, are in `signoff/pending`,
-and the causes in `runs/cluster_layout.rst`. The RTL is not frozen yet.
+is **not signed off**: its layout reaches the clock tree with setup open by 68
+ps at SS (the step number from the west strip to the DAC header in the east),
+and its global route overflows at the channel's mouths once timing repair has
+added buffers there (a trial detailed route without those repairs connected
+every tile pin with no violation); the open items, each with its figure, are
+in `signoff/pending`, and the causes in `runs/cluster_layout.rst`. The RTL is
+not frozen yet.
 
 Closed: the specification and interface documents, the reference model and its
 circuit-theory checks, the RTL of both levels, both testbenches with their
