@@ -261,6 +261,108 @@ module cst_sequencer
   end
 
   // phase and counters
+  // next values apart from the registers: a hold inside a clocked case leaves the
+  // equivalence reference an open value where no branch writes
+  phase_t     phase_next;
+  logic [3:0] node_next;
+  logic [3:0] row_next;
+  logic [1:0] column_next;
+  logic [7:0] count_next;
+
+  always_comb begin
+    phase_next = phase;
+    node_next = node;
+    row_next = row;
+    column_next = column;
+    count_next = count;
+    case (active)
+      PHASE_E: begin
+        phase_next = PHASE_E;
+        node_next = node + 1'b1;
+        if (node == 4'(NODES - 1)) begin
+          node_next = '0;
+          row_next = row + 1'b1;
+          if (row == 4'd1) begin
+            row_next = '0;
+            phase_next = PHASE_OPEN;
+          end
+        end
+      end
+
+      PHASE_OPEN: begin
+        node_next = node + 1'b1;
+        if (node == 4'(NODES - 1)) begin
+          node_next = '0;
+          row_next = row + 1'b1;
+          if (row == 4'(HALF - 1)) begin
+            row_next = '0;
+            count_next = 8'(LANE_DEPENDENCY - 1);
+            phase_next = PHASE_WAIT_IC;
+          end
+        end
+      end
+
+      PHASE_WAIT_IC: begin
+        if (count != '0) begin
+          count_next = count - 1'b1;
+        end
+      end
+
+      PHASE_VOLTAGE: begin
+        phase_next = PHASE_VOLTAGE;
+        count_next = count + 1'b1;
+        if (!line_slot) begin
+          column_next = column + 1'b1;
+          if (column == 2'd3) begin
+            row_next = row + 1'b1;
+          end
+        end
+        if (count == 8'(V_SLOTS)) begin
+          row_next = '0;
+          column_next = '0;
+          count_next = 8'(LANE_DEPENDENCY - 1);
+          phase_next = PHASE_WAIT_VOLTAGE;
+        end
+      end
+
+      PHASE_WAIT_VOLTAGE: begin
+        count_next = count - 1'b1;
+      end
+
+      PHASE_HISTORY: begin
+        phase_next = PHASE_HISTORY;
+        column_next = {1'b0, !column[0]};
+        if (column[0]) begin
+          node_next = node + 1'b1;
+          if (node == 4'(NODES - 1)) begin
+            node_next = '0;
+            column_next = '0;
+            count_next = 8'(LANE_DEPENDENCY);
+            phase_next = PHASE_DRAIN;
+          end
+        end
+      end
+
+      PHASE_DRAIN: begin
+        if (count == '0) begin
+          phase_next = PHASE_RESULT;
+        end else begin
+          count_next = count - 1'b1;
+        end
+      end
+
+      PHASE_RESULT: begin
+        if (result_grant) begin
+          phase_next = PHASE_IDLE;
+        end
+      end
+
+      default: begin
+        phase_next = PHASE_IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
@@ -269,92 +371,11 @@ module cst_sequencer
       column <= '0;
       count <= '0;
     end else begin
-      case (active)
-        PHASE_E: begin
-          phase <= PHASE_E;
-          node <= node + 1'b1;
-          if (node == 4'(NODES - 1)) begin
-            node <= '0;
-            row <= row + 1'b1;
-            if (row == 4'd1) begin
-              row <= '0;
-              phase <= PHASE_OPEN;
-            end
-          end
-        end
-
-        PHASE_OPEN: begin
-          node <= node + 1'b1;
-          if (node == 4'(NODES - 1)) begin
-            node <= '0;
-            row <= row + 1'b1;
-            if (row == 4'(HALF - 1)) begin
-              row <= '0;
-              count <= 8'(LANE_DEPENDENCY - 1);
-              phase <= PHASE_WAIT_IC;
-            end
-          end
-        end
-
-        PHASE_WAIT_IC: begin
-          if (count != '0) begin
-            count <= count - 1'b1;
-          end
-        end
-
-        PHASE_VOLTAGE: begin
-          phase <= PHASE_VOLTAGE;
-          count <= count + 1'b1;
-          if (!line_slot) begin
-            column <= column + 1'b1;
-            if (column == 2'd3) begin
-              row <= row + 1'b1;
-            end
-          end
-          if (count == 8'(V_SLOTS)) begin
-            row <= '0;
-            column <= '0;
-            count <= 8'(LANE_DEPENDENCY - 1);
-            phase <= PHASE_WAIT_VOLTAGE;
-          end
-        end
-
-        PHASE_WAIT_VOLTAGE: begin
-          count <= count - 1'b1;
-        end
-
-        PHASE_HISTORY: begin
-          phase <= PHASE_HISTORY;
-          column <= {1'b0, !column[0]};
-          if (column[0]) begin
-            node <= node + 1'b1;
-            if (node == 4'(NODES - 1)) begin
-              node <= '0;
-              column <= '0;
-              count <= 8'(LANE_DEPENDENCY);
-              phase <= PHASE_DRAIN;
-            end
-          end
-        end
-
-        PHASE_DRAIN: begin
-          if (count == '0) begin
-            phase <= PHASE_RESULT;
-          end else begin
-            count <= count - 1'b1;
-          end
-        end
-
-        PHASE_RESULT: begin
-          if (result_grant) begin
-            phase <= PHASE_IDLE;
-          end
-        end
-
-        default: begin
-          phase <= PHASE_IDLE;
-        end
-      endcase
+      phase <= phase_next;
+      node <= node_next;
+      row <= row_next;
+      column <= column_next;
+      count <= count_next;
     end
   end
 
