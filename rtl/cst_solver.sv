@@ -482,9 +482,13 @@ module cst_solver (
     end
   end
 
+  // each word of e by its own compare: a write at a variable index beside the case
+  // below leaves the equivalence reference an open address
   always_ff @(posedge clk) begin
-    if (busy && e_valid) begin
-      vector[e_index] <= e_data;
+    for (int k = 0; k < 4; k++) begin
+      if (busy && e_valid && e_index == 2'(k)) begin
+        vector[k] <= e_data;
+      end
     end
     if (written) begin
       case (total_target)
