@@ -161,22 +161,43 @@ module cst_state_regs
     end
   end
 
+  // read views padded to a power of two with zeros, which no read selects
+  logic signed [STATE_WIDTH-1:0] injection_view [2**NODE_BITS];
+  logic signed [STATE_WIDTH-1:0] open_voltage_view [2**NODE_BITS];
+  logic signed [STATE_WIDTH-1:0] voltage_view [2**NODE_BITS];
+  logic signed [STATE_WIDTH-1:0] history_view [2**BRANCH_BITS];
+
+  always_comb begin
+    injection_view = '{default: '0};
+    open_voltage_view = '{default: '0};
+    voltage_view = '{default: '0};
+    history_view = '{default: '0};
+    for (int n = 0; n < NODES; n++) begin
+      injection_view[n] = injection[n];
+      open_voltage_view[n] = open_voltage[n];
+      voltage_view[n] = voltage[n];
+    end
+    for (int k = 0; k < BRANCHES; k++) begin
+      history_view[k] = history[k];
+    end
+  end
+
   // lane operands
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
     always_comb begin
       case (state_source[lane])
-        SOURCE_INJECTION: state_operand[lane] = (state_index[lane] < 5'(NODES)) ? injection[NODE_BITS'(state_index[lane])] : '0;
+        SOURCE_INJECTION: state_operand[lane] = (state_index[lane] < 5'(NODES)) ? injection_view[NODE_BITS'(state_index[lane])] : '0;
         SOURCE_CURRENT:   state_operand[lane] = ic[state_index[lane][1:0]*STATE_WIDTH +: STATE_WIDTH];
-        SOURCE_VOLTAGE:   state_operand[lane] = (state_index[lane] < 5'(NODES)) ? voltage[NODE_BITS'(state_index[lane])] : '0;
+        SOURCE_VOLTAGE:   state_operand[lane] = (state_index[lane] < 5'(NODES)) ? voltage_view[NODE_BITS'(state_index[lane])] : '0;
         default:          state_operand[lane] = '0;
       endcase
     end
 
     always_comb begin
       case (preload_source[lane])
-        PRELOAD_OPEN_VOLTAGE: preload_value[lane] = (preload_index[lane] < 5'(NODES)) ? open_voltage[NODE_BITS'(preload_index[lane])] : '0;
+        PRELOAD_OPEN_VOLTAGE: preload_value[lane] = (preload_index[lane] < 5'(NODES)) ? open_voltage_view[NODE_BITS'(preload_index[lane])] : '0;
         PRELOAD_LINE:         preload_value[lane] = preload_index[lane][0] ? east_used : west_used;
-        PRELOAD_HISTORY:      preload_value[lane] = (preload_index[lane] < 5'(BRANCHES)) ? history[BRANCH_BITS'(preload_index[lane])] : '0;
+        PRELOAD_HISTORY:      preload_value[lane] = (preload_index[lane] < 5'(BRANCHES)) ? history_view[BRANCH_BITS'(preload_index[lane])] : '0;
         default:              preload_value[lane] = '0;
       endcase
     end
@@ -340,7 +361,7 @@ module cst_state_regs
   assign east_line_out = wb_data[1];
 
   // result channels
-  assign channel0 = (select0 < 4'(NODES)) ? voltage[NODE_BITS'(select0)] : '0;
-  assign channel1 = (select1 < 4'(NODES)) ? voltage[NODE_BITS'(select1)] : '0;
+  assign channel0 = (select0 < 4'(NODES)) ? voltage_view[NODE_BITS'(select0)] : '0;
+  assign channel1 = (select1 < 4'(NODES)) ? voltage_view[NODE_BITS'(select1)] : '0;
 
 endmodule
