@@ -90,5 +90,5 @@ set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 set physical_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*}
 
 # eco
-set eco_hold_margin 2
+set eco_hold_margin 8
 set port_buffer BUFx6f_ASAP7_75t_R
