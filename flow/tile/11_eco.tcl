@@ -67,7 +67,8 @@ if {[llength $timing_misses] + $limit_misses + [llength $unbuffered] == 0} {
       -buffer_name eco_port_buffer -net_name eco_port_net
   }
   if {$limit_misses > 0} { repair_design }
-  if {[llength $timing_misses] > 0} {
+  # a port buffer can take the last picoseconds of a port path, so timing is repaired after it too
+  if {[llength $timing_misses] + [llength $unbuffered] > 0} {
     repair_timing -setup -setup_margin 0
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin
