@@ -56,10 +56,12 @@ source /opt/signoff/sdc.tcl
 set cst_apb [at_mean_arrival pclk]
 set cst_core [at_mean_arrival clk]
 
-# the reset inputs get a delay only so that no input is left without one;
-# the bounds above govern their paths
-set_input_delay {*}$cst_core 0 [get_ports rst_n]
-set_input_delay {*}$cst_apb 0 [get_ports presetn]
+# the reset inputs get a delay only so that no input is left without one, and the bounds
+# above govern their paths. The delay names no reference register, because its clock
+# latency would count into the arrival while the bound leaves latency out, which took the
+# insertion delay off the period.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # apb
 # half the pclk period on each side, from the mean pclk arrival at the registers
