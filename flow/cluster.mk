@@ -13,7 +13,7 @@ CLUSTER_LAYOUT_ENV = RESULTS_DIR=$(CLUSTER_LAYOUT) REPORTS_DIR=$(CLUSTER_LAYOUT)
     TILE_LEF=$(TILE_VIEWS)/cst_tile.lef TILE_VIEWS=$(TILE_VIEWS)
 
 .PHONY: cluster-floorplan cluster-power cluster-place cluster-cts cluster-route cluster-gds \
-        cluster-picture cluster-bumps cluster-layout-ci
+        cluster-finish cluster-eco cluster-picture cluster-bumps cluster-layout-ci
 
 # the tile's views are rewritten with each of its runs, so the cluster follows their content
 $(CLUSTER_LAYOUT)/tile_views.sha256: FORCE
@@ -25,7 +25,7 @@ define cluster_stage
 	$(CLUSTER_LAYOUT_ENV) $(ROUTER_RUN) $< > $(CLUSTER_LAYOUT)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(CLUSTER_LAYOUT)/logs/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"
-	@grep -hE "^(outline|strips|cell area|guide|M5 straps|ports face|wns|tns|Design area|clock|setup|hold|trunk|branch|ir drop|antenna|drc|scan chain)" \
+	@grep -hE "^(outline|strips|cell area|guide|M5 straps|ports face|wns|tns|Design area|clock|setup|hold|trunk|branch|ir drop|antenna|drc|scan chain|eco|abutted|channel register|port buffers)" \
 	  $(CLUSTER_LAYOUT)/logs/$(1).log || true
 endef
 
@@ -51,9 +51,12 @@ $(CLUSTER_LAYOUT)/6_detail_route.odb: flow/cluster/6_detail_route.tcl $(CLUSTER_
 $(CLUSTER_LAYOUT)/7_finish.odb: flow/cluster/7_finish.tcl $(CLUSTER_LAYOUT)/6_detail_route.odb $(CLUSTER_FLOW_COMMON)
 	$(call cluster_stage,7_finish)
 
+$(CLUSTER_LAYOUT)/8_eco.odb: flow/cluster/8_eco.tcl $(CLUSTER_LAYOUT)/7_finish.odb $(CLUSTER_FLOW_COMMON)
+	$(call cluster_stage,8_eco)
+
 # sixteen tiles merged into the cluster's own layout, by KLayout
-$(CLUSTER_LAYOUT)/cst_cluster.gds: flow/cluster/gds.py $(CLUSTER_LAYOUT)/7_finish.odb $(TILE_GDS)
-	TILE_LEF=$(TILE_VIEWS)/cst_tile.lef $(PYTHON) flow/cluster/gds.py $(CLUSTER_LAYOUT)/7_finish.def $(TILE_GDS) $@ > $(CLUSTER_LAYOUT)/logs/gds.log 2>&1 \
+$(CLUSTER_LAYOUT)/cst_cluster.gds: flow/cluster/gds.py $(CLUSTER_LAYOUT)/8_eco.odb $(TILE_GDS)
+	TILE_LEF=$(TILE_VIEWS)/cst_tile.lef $(PYTHON) flow/cluster/gds.py $(CLUSTER_LAYOUT)/8_eco.def $(TILE_GDS) $@ > $(CLUSTER_LAYOUT)/logs/gds.log 2>&1 \
 	  || { tail -20 $(CLUSTER_LAYOUT)/logs/gds.log; exit 1; }
 
 # feed points of the supply bumps for the static drop check
@@ -69,6 +72,8 @@ cluster-power: $(CLUSTER_LAYOUT)/2_power.odb
 cluster-place: $(CLUSTER_LAYOUT)/3_place.odb
 cluster-cts: $(CLUSTER_LAYOUT)/4_cts.odb
 cluster-route: $(CLUSTER_LAYOUT)/6_detail_route.odb
+cluster-finish: $(CLUSTER_LAYOUT)/7_finish.odb
+cluster-eco: $(CLUSTER_LAYOUT)/8_eco.odb
 cluster-gds: $(CLUSTER_LAYOUT)/cst_cluster.gds
 cluster-picture: $(CLUSTER_LAYOUT)/3_place.png
 cluster-bumps: $(CLUSTER_LAYOUT)/bumps.toml

@@ -3,6 +3,8 @@ design = "designs/cst_cluster.json"
 
 [files]
 synth = "build/cst_cluster/synth/cst_cluster.v"
+def = "build/cst_cluster/8_eco.def"
+gds = "build/cst_cluster/cst_cluster.gds"
 
 [[macro]]
 name = "cst_tile"

@@ -62,8 +62,10 @@ foreach strip {west east north} {
   foreach inst $strip_insts($strip) { dict set strip_of $inst $strip }
 }
 set glue {}
+set channel_insts [channel_cells]
 foreach inst [$block getInsts] {
-  if {![dict exists $strip_of $inst] && [$inst getMaster] ne $tile_master} { lappend glue $inst }
+  if {[dict exists $strip_of $inst] || [$inst getMaster] eq $tile_master || $inst in $channel_insts} { continue }
+  lappend glue $inst
 }
 proc connected_strips {inst side} {
   set votes {}

@@ -9,14 +9,11 @@ check_constrained
 # back and forth along it, so the timing is left to the repairs that follow
 global_placement -density $place_density
 
-# nets across the cluster
-# a net with loads at both ends of the cluster gets a buffer at the far mouth of the channel
-# for its far loads, and repeaters along the channel back to the near mouth, all kept as
-# placed, because the repairs below buffer round the tiles badly, stringing such a net
-# back and forth between the strips, and would rebuild a chain that they were given
+# registers of the tiles' resets
+# each goes into the channel beside the middle of the tiles that it resets, so that the core
+# reset crosses the cluster in the cycle before and the register's own net stays short
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set middle_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set channel_bottom 0
 set channel_top [[$block getDieArea] yMax]
 foreach tile [tiles] {
@@ -27,6 +24,57 @@ foreach tile [tiles] {
   }
 }
 set channel_y [expr {($channel_bottom + $channel_top) / 2.0 / $dbu}]
+set channel_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tile_master [[lindex [tiles] 0] getMaster]
+foreach inst [unit_instances $channel_registers] {
+  set cells [concat [list $inst] [followers $inst]]
+  set pins_x {}
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getInst] getMaster] eq $tile_master} { lappend pins_x [[$load getBBox] xMin] }
+      }
+    }
+  }
+  if {[llength $pins_x] == 0} { fail "[$inst getName] drives no tile" }
+  set x [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
+  foreach cell $cells {
+    $cell setLocation $x [expr {round($channel_y * $dbu) - 2 * $channel_row_height}]
+    $cell setPlacementStatus PLACED
+  }
+  puts [format "channel register %s and %d followers at x %.1f um" [$inst getName] [expr {[llength $cells] - 1}] [expr {$x / double($dbu)}]]
+}
+
+# port buffers
+# each port gets a buffer beside its pin, in the strip of its edge, and the repairs keep it
+set before [$block getInsts]
+buffer_ports -buffer_cell $port_buffer
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {$inst in $before} { continue }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set gap [expr {max([$box xMin] - $x, $x - [$box xMax], 0) + max([$box yMin] - $y, $y - [$box yMax], 0)}]
+    if {$nearest eq "" || $gap < $nearest_gap} {
+      set nearest $group
+      set nearest_gap $gap
+    }
+  }
+  $nearest addInst $inst
+  lappend port_buffers [$inst getName]
+}
+set_dont_touch $port_buffers
+puts "[llength $port_buffers] port buffers"
+
+# nets across the cluster
+# a net with loads at both ends of the cluster gets a buffer at the far mouth of the channel
+# for its far loads, and repeaters along the channel back to the near mouth, all kept as
+# placed, because the repairs below buffer round the tiles badly, stringing such a net
+# back and forth between the strips, and would rebuild a chain that they were given
+set middle_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set west_mouth [expr {[[lindex [[$block findRegion west] getBoundaries] 0] xMax] / double($dbu) + $tile_halo_x}]
 set east_mouth [expr {[[lindex [[$block findRegion east] getBoundaries] 0] xMin] / double($dbu) - $tile_halo_x}]
 set repeaters [expr {int(ceil(($east_mouth - $west_mouth) / $channel_repeater_distance))}]
@@ -39,7 +87,9 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} { set driver $iterm }
     if {[$iterm isClocked]} { set clocked 1 }
   }
-  if {$driver eq "" || $clocked || [[[$driver getInst] getMaster] getType] eq "BLOCK"} { continue }
+  if {$driver eq "" || $clocked} { continue }
+  set driver_master [[$driver getInst] getMaster]
+  if {[$driver_master getType] eq "BLOCK" || [string match TIE* [$driver_master getName]]} { continue }
   set driver_west [expr {[[$driver getBBox] xMin] < $middle_x}]
   set far {}
   foreach iterm [$net getITerms] {
@@ -105,6 +155,8 @@ foreach inst [$block getInsts] {
       set tile [[$load getInst] getBBox]
       set x [expr {[$pin xMin] <= [$tile xMin] ? [$tile xMin] - $halo - [[$inst getMaster] getWidth] : [$tile xMax] + $halo}]
       $inst setLocation $x [$pin yMin]
+      set strip [$block findGroup [expr {$x < $middle_x ? "west" : "east"}]]
+      if {[$inst getGroup] eq "NULL" && ([$pin xMin] <= [$tile xMin] || [$pin xMax] >= [$tile xMax])} { $strip addInst $inst }
       lappend moved [$inst getName]
     }
   }
@@ -114,9 +166,11 @@ puts "[llength $moved] tie cells moved beside their tile pins"
 
 # the buffers that fell on the tiles are only legal after detailed placement, so timing is
 # repaired once more from their legal places
+adopt_new_cells
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+adopt_new_cells
 detailed_placement
 optimize_mirroring
 check_legal
@@ -136,6 +190,19 @@ foreach group [$block getGroups] {
   }
 }
 if {[llength $stray] > 0} { fail "[llength $stray] cells lie outside their strip, first [lrange $stray 0 4]" }
+
+# the strips' regions served placement; from here the cells of the tree and the repairs are
+# legalized where they are put, in a strip too, so each region gives way to a plain group of
+# the same name that keeps its members
+foreach group [$block getGroups] {
+  set name [$group getName]
+  set members [$group getInsts]
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  set plain [odb::dbGroup_create $block $name]
+  foreach inst $members { $plain addInst $inst }
+}
 
 estimate_parasitics -placement
 report_setup 3_place

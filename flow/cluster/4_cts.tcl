@@ -27,39 +27,50 @@ foreach tile [tiles] {
   }
 }
 set channel_middle [expr {($channel_bottom + $channel_top) / 2.0 / $dbu}]
-set west_box [lindex [[$block findRegion west] getBoundaries] 0]
-set east_box [lindex [[$block findRegion east] getBoundaries] 0]
-set west_mouth [expr {[$west_box xMax] / double($dbu) - $tile_halo_x - 1.0}]
-set east_mouth [expr {[$east_box xMin] / double($dbu) + $tile_halo_x + 1.0}]
+set channel_span [expr {($channel_top - $channel_bottom) / 2.0 / $dbu}]
+set west_edge [expr {[tcl::mathfunc::min {*}[lmap tile [tiles] { [$tile getBBox] xMin }]] / double($dbu) - $tile_halo_x}]
+set east_edge [expr {[tcl::mathfunc::max {*}[lmap tile [tiles] { [$tile getBBox] xMax }]] / double($dbu) + $tile_halo_x}]
+set west_mouth [expr {$west_edge - $tile_halo_x - 1.0}]
+set east_mouth [expr {$east_edge + $tile_halo_x + 1.0}]
 
 # sinks of the core clock by place
+# a register in the channel forms a branch of its own, hung from the column beside it
 set clock_port_net [get_nets -of_objects [get_ports clk]]
 set tile_clock_pins [lmap pin [get_pins u_tile_*/clk] { get_full_name $pin }]
 set strip_sinks {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+set channel_insts [channel_cells]
+foreach pin [all_registers -clock clk -clock_pins] {
   set name [get_full_name $pin]
   if {$name in $tile_clock_pins} { continue }
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   set group [$inst getGroup]
-  set strip [expr {$group eq "NULL" ? "north" : [$group getName]}]
+  if {$group ne "NULL"} {
+    set strip [$group getName]
+  } elseif {$inst in $channel_insts} {
+    set strip channel_[llength [dict filter $strip_sinks key channel_*]]
+  } else {
+    set strip north
+  }
   dict lappend strip_sinks $strip $pin
 }
 puts "clock sinks: [llength $tile_clock_pins] tile pins, [join [lmap {strip pins} $strip_sinks {format "%s %d" $strip [llength $pins]}] {, }]"
 
 # root at the mouth of the channel
-insert_buffer -buffer_cell $trunk_buffer -net $clock_port_net -buffer_name clock_root \
-  -net_name clock_root -location [list $west_mouth $channel_middle]
+set root [insert_buffer -buffer_cell $trunk_buffer -net $clock_port_net -buffer_name clock_root \
+  -net_name clock_root -location [list $west_mouth $channel_middle]]
 
 # column taps
 # each column's two tiles face each other across the channel, so one tap between them
 # drives both clock pins over a few micrometres
 set taps {}
+set column_taps {}
 for {set column 0} {$column < $tile_columns} {incr column} {
   set pins [get_pins [lsearch -all -inline -glob $tile_clock_pins "u_tile_r*_c$column/clk"]]
   lassign [centre $pins] x
   set tap [insert_buffer -buffer_cell $column_buffer -load_pins $pins -buffer_name clock_column_$column \
     -net_name clock_column_$column -location [list $x $channel_middle]]
   lappend taps [list [get_pins [get_full_name $tap]/A] $x]
+  lappend column_taps [list [get_full_name $tap] $x]
 }
 
 # trunk
@@ -80,34 +91,87 @@ while {[llength $taps] > 1} {
 set trunk_input [lindex $taps 0 0]
 set trunk_x [lindex $taps 0 1]
 
-# feeds along the channel, with repeaters at most the trunk's repeater distance apart
-proc feed {input from to} {
-  set span [expr {$to - $from}]
-  set repeaters [expr {int(ceil(abs($span) / $::trunk_repeater_distance)) - 1}]
+# feeds along a way of straight pieces, with repeaters at most the trunk's repeater distance apart
+proc feed {input points} {
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set repeaters [expr {int(ceil($length / $::trunk_repeater_distance)) - 1}]
   for {set k $repeaters} {$k >= 1} {incr k -1} {
-    set x [expr {$from + $span * $k / ($repeaters + 1)}]
+    set along [expr {$length * $k / ($repeaters + 1)}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      set piece [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+      if {$along <= $piece} { break }
+      set along [expr {$along - $piece}]
+    }
+    set share [expr {$piece > 0 ? $along / $piece : 0}]
+    set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
+    set y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
     set name [string map {/ _} [get_full_name $input]]_feed_$k
     set repeater [insert_buffer -buffer_cell $::trunk_buffer -load_pins [list $input] \
-      -buffer_name $name -net_name $name -location [list $x $::channel_middle]]
+      -buffer_name $name -net_name $name -location [list $x $y]]
     set input [get_pins [get_full_name $repeater]/A]
   }
   return $input
 }
-set feed_input [feed $trunk_input $west_mouth $trunk_x]
+set feed_input [feed $trunk_input [list [list $west_mouth $channel_middle] [list $trunk_x $channel_middle]]]
 puts "trunk: root at [format %.1f $west_mouth] um, middle at [format %.1f $trunk_x] um, $level levels to $tile_columns column taps"
 
 # strip branches
-# each strip's registers hang from a tap of their own, and the tree builder grows the
-# leaves under it, with the east strip fed along the channel
+# each strip hangs from the input of the column tap nearest to its registers, which leaves
+# the tiles' clock pins unloaded, so that it shares the trunk
+# with the tiles and only its own branch differs from theirs, and it is padded later until
+# its registers are as late as the tiles' registers behind their clock pins. A feed runs from
+# the tap along the channel and, for a strip beyond the rows, up the strip beside them. The
+# north strip is fed from the root instead, since its feed from a column would already make
+# it later than the tiles.
+set west_x [expr {$west_edge / 2}]
+set east_x [expr {($east_edge + [[$block getDieArea] xMax] / double($dbu)) / 2}]
 set strip_taps {}
 set leaf_nets {}
 dict for {strip pins} $strip_sinks {
+  lassign [centre $pins] centre_x centre_y
+  set column_tap [list [get_full_name $root] $west_mouth]
+  if {$strip ni $root_branches} {
+    set column_tap ""
+    foreach candidate $column_taps {
+      if {$column_tap eq "" || abs([lindex $candidate 1] - $centre_x) < abs([lindex $column_tap 1] - $centre_x)} {
+        set column_tap $candidate
+      }
+    }
+  }
+  lassign $column_tap column_name column_x
+  set column_net [$block findNet [get_full_name [get_nets -of_objects [get_pins $column_name/[expr {$column_name eq [get_full_name $root] ? "Y" : "A"}]]]]]
+  foreach pin $pins {
+    set iterm [$block findITerm [get_full_name $pin]]
+    $iterm disconnect
+    $iterm connect $column_net
+  }
   set tap [insert_buffer -buffer_cell $trunk_buffer -load_pins $pins -buffer_name clock_$strip \
-    -net_name clock_$strip -location [centre $pins]]
+    -net_name clock_$strip -location [list $centre_x $centre_y]]
   lappend leaf_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/Y]]]
-  set input [get_pins [get_full_name $tap]/A]
-  if {$strip eq "east"} { set input [feed $input $west_mouth $east_mouth] }
-  dict set strip_taps $strip $input
+  set way [list [list $column_x $channel_middle]]
+  if {abs($centre_y - $channel_middle) > $channel_span && $centre_x > $west_mouth && $centre_x < $east_mouth} {
+    set side_x [expr {$centre_x < ($west_mouth + $east_mouth) / 2 ? $west_x : $east_x}]
+    lappend way [list $side_x $channel_middle] [list $side_x $centre_y]
+  }
+  lappend way [list $centre_x $centre_y]
+  feed [get_pins [get_full_name $tap]/A] $way
+  dict set strip_taps $strip [get_pins [get_full_name $tap]/A]
+  dict set pad_places $strip [list $centre_x $centre_y]
+}
+
+# the trunk, the feeds and the taps are legalized where they were put and held there, since
+# the tree builder legalizes every buffer of the clock again and took the root 100 um into
+# the channel
+detailed_placement
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
 }
 
 # the apb clock's own small tree, and the leaves of the strips
@@ -160,12 +224,12 @@ proc tile_slew {corner} {
 }
 
 # balance
-# each branch is delayed ahead of its input until its registers reach the latest branch,
-# or the insertion target at the slow corner where that is later. The pads speed up less
-# than the tiles' own trees from the slow corner to the fast one, so a branch is judged by
-# the sum of its lag at both corners, which splits the skew between them. The tiles' branch
-# starts at the trunk feed and each strip's at its tap, and below its input a branch stays
-# as it is, so the way from the input to the registers is measured once a pass
+# each strip's branch is padded ahead of its tap until its registers reach the tiles'
+# registers, whose latency behind the clock pin the tile's model gives. The pads are LVT
+# buffers, which slow down from the fast corner to the slow one about as much as the tiles'
+# own trees, and a branch is judged by the sum of its lag at both corners, which splits
+# what is left between them. Below its input a branch stays as it is, so the way from the
+# input to the registers is measured once a pass
 proc branch_mean {branch corner} {
   if {$branch eq "tiles"} {
     set latency [tile_latency [dict get $::timing_corners $corner] [tile_slew $corner]]
@@ -173,22 +237,20 @@ proc branch_mean {branch corner} {
   }
   lindex [arrival_spread [dict get $::strip_sinks $branch] $corner] 0
 }
-set branch_inputs [dict create tiles $feed_input]
-dict for {strip pin} $strip_taps { dict set branch_inputs $strip $pin }
+set branch_inputs $strip_taps
 set heads $branch_inputs
 set pads 0
 
 # the way below each input is measured again after the first pass, since the pads
-# change the loads that the root drives
+# change the loads that the column taps drive
 for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement
   set below {}
-  set target [dict create slow $clock_insertion fast 0]
+  set target {}
   foreach corner {slow fast} {
+    dict set target $corner [branch_mean tiles $corner]
     dict for {branch input} $branch_inputs {
-      set mean [branch_mean $branch $corner]
-      dict set target $corner [expr {max([dict get $target $corner], $mean)}]
-      dict set below $branch $corner [expr {$mean - [clock_arrival [get_full_name $input] $corner]}]
+      dict set below $branch $corner [expr {[branch_mean $branch $corner] - [clock_arrival [get_full_name $input] $corner]}]
     }
   }
   for {set round 0} {$round < $max_clock_pads} {incr round} {
@@ -205,22 +267,22 @@ for {set pass 0} {$pass < 2} {incr pass} {
     if {[llength $late] == 0} { break }
     foreach branch $late {
       set head [dict get $heads $branch]
-      set box [[$block findITerm [get_full_name $head]] getBBox]
       set pad [insert_buffer -buffer_cell $delay_buffer -load_pins [list $head] -buffer_name clock_pad_$branch \
-        -net_name clock_pad_$branch -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
+        -net_name clock_pad_$branch -location [dict get $pad_places $branch]]
       dict set heads $branch [get_pins [get_full_name $pad]/A]
       incr pads
     }
   }
 }
 estimate_parasitics -placement
-dict for {branch input} $branch_inputs {
+dict for {branch input} [dict merge [dict create tiles $feed_input] $branch_inputs] {
   puts [format "branch %-6s mean %5.1f ps at the slow corner and %5.1f ps at the fast" $branch \
     [branch_mean $branch slow] [branch_mean $branch fast]]
 }
 puts "$pads delay buffers ahead of the branches"
 
 detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_legal
 
 # port budgets follow the tree

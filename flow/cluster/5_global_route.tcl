@@ -10,7 +10,9 @@ estimate_parasitics -global_routing
 report_corners 5_global_route_before_repair
 
 # repair on routed estimates
-repair_design
+# limits of slew and capacitance are left to the eco stage after routing: here repair_design
+# took the routes round the tiles for long wires, buffered 2,600 nets and overflowed the
+# channel's mouths
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

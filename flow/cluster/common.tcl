@@ -15,7 +15,9 @@ proc netlist_flavours {} {
   foreach {match flavour} [regexp -all -inline {_ASAP7_75t_(R|L|SL)\M} $text] {
     if {$flavour ni $flavours} { lappend flavours $flavour }
   }
-  if {"R" ni $flavours} { lappend flavours R }
+  foreach flavour {R L} {
+    if {$flavour ni $flavours} { lappend flavours $flavour }
+  }
   return $flavours
 }
 
@@ -100,6 +102,36 @@ proc unit_instances {patterns} {
       }
     }
   }
+  return $found
+}
+
+# the inverters and buffers that a cell drives, and those that they drive in turn
+proc followers {inst} {
+  set found {}
+  set front [list $inst]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        foreach load [[$iterm getNet] getITerms] {
+          set other [$load getInst]
+          if {[$load isInputSignal] && [regexp {^(INV|BUF)} [[$other getMaster] getName]] && $other ni $found} {
+            lappend next $other
+            lappend found $other
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# registers that sit in the channel, with the inverters and buffers between them and the tiles
+proc channel_cells {} {
+  set found {}
+  foreach inst [unit_instances $::channel_registers] { lappend found $inst {*}[followers $inst] }
   return $found
 }
 
@@ -189,3 +221,74 @@ proc read_extraction {name} {
   write_spef $::results_dir/$name.spef
   read_spef $::results_dir/$name.spef
 }
+
+# fill in the threshold of the cells beside it, so that each implant stays whole
+proc place_fill {} {
+  set masters {}
+  foreach flavour [netlist_flavours] {
+    foreach cell $::fill_cells { lappend masters ${cell}_ASAP7_75t_$flavour }
+  }
+  filler_placement $masters
+  global_connect
+}
+
+proc check_router_drc {name} {
+  set report $::reports_dir/${name}_drc.rpt
+  drt::check_drc -output_file $report
+  set markers [regexp -all -line {^\s*violation type} [read [set channel [open $report]]]]
+  close $channel
+  puts "drc markers $markers"
+  if {$markers > 0} { fail "$markers router DRC markers, see $report" }
+}
+
+# cells that the repairs and the tree add join the strip that they were put in, or the
+# nearest strip when they were put on a tile and no nearer to the channel, because the
+# legalizer keeps every cell out of a strip that is not its own and would push them into
+# the channel
+proc adopt_new_cells {} {
+  set block [ord::get_db_block]
+  set tile_boxes [lmap tile [tiles] { $tile getBBox }]
+  set channel_bottom 0
+  set channel_top [[$block getDieArea] yMax]
+  foreach tile [tiles] {
+    if {[$tile getOrient] eq "MX"} {
+      set channel_bottom [expr {max($channel_bottom, [[$tile getBBox] yMax])}]
+    } else {
+      set channel_top [expr {min($channel_top, [[$tile getBBox] yMin])}]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK" || [$inst isFixed]} { continue }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set on_tile 0
+    foreach tile_box $tile_boxes {
+      if {$x > [$tile_box xMin] && $x < [$tile_box xMax] && $y > [$tile_box yMin] && $y < [$tile_box yMax]} { set on_tile 1 }
+    }
+    set best ""
+    set best_gap [expr {$on_tile ? min(abs($y - $channel_bottom), abs($y - $channel_top)) : 1}]
+    foreach group [$block getGroups] {
+      set region [lindex [[$group getRegion] getBoundaries] 0]
+      set gap [expr {max([$region xMin] - $x, $x - [$region xMax], 0) + max([$region yMin] - $y, $y - [$region yMax], 0)}]
+      if {$gap < $best_gap} {
+        set best $group
+        set best_gap $gap
+        set best_region $region
+      }
+    }
+    if {$best eq ""} { continue }
+    $best addInst $inst
+    if {$best_gap > 0} {
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set new_x [expr {min(max([$box xMin], [$best_region xMin]), [$best_region xMax] - $width)}]
+      set new_y [expr {min(max([$box yMin], [$best_region yMin]), [$best_region yMax] - $height)}]
+      $inst setLocation $new_x $new_y
+    }
+    incr adopted
+  }
+  puts "$adopted new cells joined their strips"
+}
+

@@ -22,7 +22,7 @@ set tile_columns 8
 set tile_name_format u_tile_r%d_c%d
 set tile_orientations {MX R0}
 set strip_utilization 0.60
-set channel_rows 16
+set channel_rows 28
 set strip_min_rows 16
 set tile_halo_x 1.08
 set tile_halo_y 0.54
@@ -33,6 +33,7 @@ set tap_distance 25
 set west_units {u_frame_launch u_step_timer u_core_reset u_port_reset u_line_join_west*}
 set east_units {u_result_packer u_dac_reset u_line_join_east*}
 set north_units {u_apb_slave u_apb_cdc u_cfg_ctrl u_apb_reset u_core_alive u_core_regs*}
+set channel_registers {tile_rst_n*}
 set scan_cell_map {
   DFFHQNx1_ASAP7_75t SDFHx1_ASAP7_75t
   DFFHQNx2_ASAP7_75t SDFHx2_ASAP7_75t
@@ -77,20 +78,21 @@ set top_routing_layer M7
 set place_density 0.70
 set max_wire_length 80
 set crossing_buffer BUFx12f_ASAP7_75t_R
+set port_buffer BUFx6f_ASAP7_75t_R
 set channel_repeater_distance 120.0
 set report_path_count 20
 
 # clock tree
-set clock_insertion 595
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set trunk_buffer BUFx16f_ASAP7_75t_R
 set column_buffer BUFx12f_ASAP7_75t_R
-set delay_buffer BUFx4_ASAP7_75t_R
+set delay_buffer BUFx4_ASAP7_75t_L
 set trunk_repeater_distance 120.0
+set root_branches {north}
 set leaf_max_skew 30
 set max_clock_pads 40
 set clock_pad_tolerance 20
-set clock_leaf_diameter 20
+set clock_leaf_diameter 10
 set clock_leaf_size 24
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 5
@@ -98,7 +100,11 @@ set hold_margin 5
 
 # routing
 set routing_adjustment 0.25
+set stub_length 0.120
 
 # finish
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 set physical_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*}
+
+# eco
+set eco_hold_margin 2
