@@ -6,8 +6,14 @@ SCAN_NETLIST ?= $(BUILD)/cst_tile/5_stitch.v
 # flops that stay off the scan chains, as glob patterns of instance paths
 SCAN_UNCHAINED ?=
 
+# the cluster's stitched netlist, with the routed netlist of the tile's views in each tile;
+# the tile's placed netlist simulates about a hundred times slower here and exceeds the time-out
+SCAN_CLUSTER_NETLIST ?= $(BUILD)/cst_cluster/8_eco.v
+SCAN_CLUSTER_TILE_NETLIST ?= $(BUILD)/cst_tile/views/cst_tile.v
+SCAN_CLUSTER_UNCHAINED ?= u_core_reset/* u_apb_reset/* u_port_reset/* u_dac_reset/* u_core_alive/*
+
 .PHONY: checks xcheck-tile xcheck-tile-netlist xcheck-cluster xcheck-cluster-netlist \
-        slvt-tile slvt-cluster scan-shift-tile
+        slvt-tile slvt-cluster scan-shift-tile scan-shift-cluster
 
 checks: xcheck-tile xcheck-cluster slvt-tile scan-shift-tile
 
@@ -39,3 +45,11 @@ scan-shift-tile:
 	    --plusargs $(CHECKS_DIR)/scan_shift_tile/chains.f $(SCAN_NETLIST)
 	$(CHECK_SIMULATE) $(CHECKS_DIR)/scan_shift_tile scan_shift_tile SCAN -n $(SCAN_NETLIST) \
 	    -f $(CHECKS_DIR)/scan_shift_tile/chains.f checks/scan_shift_tile.sv
+
+scan-shift-cluster:
+	@mkdir -p $(CHECKS_DIR)/scan_shift_cluster
+	python3 checks/scan_chains.py --chains 10 --ports scan_in scan_out \
+	    $(foreach pattern,$(SCAN_CLUSTER_UNCHAINED),--unchained '$(pattern)') \
+	    --plusargs $(CHECKS_DIR)/scan_shift_cluster/chains.f $(SCAN_CLUSTER_NETLIST) $(SCAN_CLUSTER_TILE_NETLIST)
+	$(CHECK_SIMULATE) $(CHECKS_DIR)/scan_shift_cluster scan_shift_cluster SCAN -n $(SCAN_CLUSTER_NETLIST) \
+	    -n $(SCAN_CLUSTER_TILE_NETLIST) -f $(CHECKS_DIR)/scan_shift_cluster/chains.f checks/scan_shift_cluster.sv

@@ -10,7 +10,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 FLOP = re.compile(r"^(DFF|SDF)")
 LATCH = re.compile(r"^D[HL]Lx")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
-INVERTER = re.compile(r"^INVx")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 
 # pins of the cells a chain passes through
 INPUT_PINS = {"scan": "SI", "latch": "D", "buffer": "A", "inverter": "A"}
@@ -151,7 +151,7 @@ def flatten(modules, top):
     return nets, cells, ports
 
 
-def trace(nets, cells, ports, chains):
+def trace(nets, cells, ports, chains, scan_in, scan_out):
     loads = {}
     for name, cell, pins in cells:
         kind = kind_of(cell)
@@ -159,7 +159,7 @@ def trace(nets, cells, ports, chains):
             loads.setdefault(nets.find(pins[INPUT_PINS[kind]]), []).append((name, kind, pins))
     outputs = {}
     for bit, node in ports.items():
-        if bit.startswith("e_scan_out["):
+        if bit.startswith(f"{scan_out}["):
             outputs.setdefault(nets.find(node), []).append(bit)
 
     # the next element of a chain from a net, through buffers and inverters
@@ -185,7 +185,7 @@ def trace(nets, cells, ports, chains):
     results = []
     chained = set()
     for chain in range(chains):
-        start = f"w_scan_in[{chain}]"
+        start = f"{scan_in}[{chain}]"
         if start not in ports:
             raise NetlistError(f"no port {start}")
         node = ports[start]
@@ -196,14 +196,14 @@ def trace(nets, cells, ports, chains):
             found = successors(node)
             if not found:
                 where = f"after {flops[-1]}" if flops else f"at {start}"
-                raise NetlistError(f"chain {chain} ends {where} without reaching e_scan_out[{chain}]")
+                raise NetlistError(f"chain {chain} ends {where} without reaching {scan_out}[{chain}]")
             if len(found) > 1:
                 names = ", ".join(entry[1] for entry in found[:4])
                 raise NetlistError(f"chain {chain} forks after {len(flops)} flops into {names}")
             kind, name, pins, path_inversions = found[0]
             inversions += path_inversions
             if kind == "out":
-                if name != f"e_scan_out[{chain}]":
+                if name != f"{scan_out}[{chain}]":
                     raise NetlistError(f"chain {chain} comes out at {name}")
                 break
             if name in chained:
@@ -223,21 +223,28 @@ def trace(nets, cells, ports, chains):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Trace the scan chains of a stitched tile netlist.")
-    parser.add_argument("netlist")
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a stitched netlist.")
+    parser.add_argument("netlists", nargs="+", help="the top's netlist and those of the blocks that it instantiates")
     parser.add_argument("--top")
     parser.add_argument("--chains", type=int, default=4)
+    parser.add_argument("--ports", nargs=2, default=["w_scan_in", "e_scan_out"], metavar=("IN", "OUT"),
+                        help="scan input and output ports of the top")
     parser.add_argument("--unchained", action="append", default=[],
                         help="glob of instance paths of flops that stay off the chains")
     parser.add_argument("--plusargs", help="file for the chain lengths and polarities")
     args = parser.parse_args()
 
     try:
-        modules = read_verilog(args.netlist)
+        modules = {}
+        for netlist in args.netlists:
+            for name, module in read_verilog(netlist).items():
+                if name in modules:
+                    raise NetlistError(f"module {name} is defined twice")
+                modules[name] = module
         nets, cells, ports = flatten(modules, top_module(modules, args.top))
-        results, chained = trace(nets, cells, ports, args.chains)
+        results, chained = trace(nets, cells, ports, args.chains, *args.ports)
     except (NetlistError, OSError) as error:
-        print(f"SCAN FAIL {args.netlist}: {error}")
+        print(f"SCAN FAIL {' '.join(args.netlists)}: {error}")
         return 1
 
     # every flop on a chain, but those the list leaves out

@@ -36,12 +36,16 @@ read, a crash or a time-out of the simulator. The make targets are defined in
        ``make slvt-cluster``
      - area and leakage; the cells inside hardened blocks of the level
    * - scan shift (``SCAN``)
-     - Each chain ``w_scan_in[i]`` to ``e_scan_out[i]`` is whole and shifts
+     - Each chain, ``w_scan_in[i]`` to ``e_scan_out[i]`` of the tile and
+       ``scan_in[i]`` to ``scan_out[i]`` of the cluster, is whole and shifts
        a pseudo-random pattern out intact after as many cycles as it has
        flops, with the polarity that its inverting flops give; every flop is
-       on a chain.
+       on a chain but those listed as unchained.
      - ``make scan-shift-tile`` (``SCAN_NETLIST=``, by default
-       ``build/cst_tile/5_stitch.v``)
+       ``build/cst_tile/5_stitch.v``); ``make scan-shift-cluster``
+       (``SCAN_CLUSTER_NETLIST=``, by default ``build/cst_cluster/8_eco.v``,
+       and ``SCAN_CLUSTER_TILE_NETLIST=``, by default
+       ``build/cst_tile/views/cst_tile.v``)
      - capture, shift timing and hold, chain order and balance, fault
        coverage
    * - floorplan
@@ -102,6 +106,16 @@ stay off the chains are listed in ``SCAN_UNCHAINED`` in ``checks/checks.mk``
 as glob patterns of instance paths, with ``?`` for the brackets of an index
 and ``$$`` for a dollar sign. The list is empty: every flop of the tile is on
 a chain.
+
+The cluster's check reads the cluster netlist together with the routed tile
+netlist of the tile's views, against which the cluster's layout was built,
+and traces all ten chains: chains 0 to 7 each pass one chain of the eight
+tiles of a row, lockup latches included, and chains 8 (``clk``) and 9
+(``pclk``) pass the flops of the strips. Its bench,
+``checks/scan_shift_cluster.sv``, drives them as the tile's bench does, chains
+0 to 8 on ``clk`` and chain 9 on ``pclk``, each for twice the longest chain on
+its clock and 64 more cycles. The ten flops of the reset synchronizers have an
+asynchronous reset and no scan twin, so ``SCAN_CLUSTER_UNCHAINED`` lists them.
 
 Thread counts and seed of the simulator are ``CHECK_THREADS`` (4) and
 ``CHECK_SEED`` (1); a run that takes longer than ``CHECK_TIMEOUT`` seconds

@@ -1,7 +1,7 @@
 CLUSTER_NETLIST ?= build/cst_cluster/synth/cst_cluster.v
 CLUSTER_SDC ?= constraints/cst_cluster.sdc
 CLUSTER_LAYOUT = build/cst_cluster
-CLUSTER_FLOW_COMMON = flow/cluster/common.tcl flow/cluster/settings.tcl
+CLUSTER_FLOW_COMMON = flow/cluster/common.tcl flow/cluster/settings.tcl flow/cluster/scan.tcl
 
 # the tile as the cluster sees it
 TILE_VIEWS ?= build/cst_tile/views

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 load_stage 1_floorplan
 source $results_dir/grid_offsets.tcl
@@ -72,4 +73,5 @@ foreach tile [tiles] {
 }
 puts "tile supply vias: [dict get $tile_vias [[lindex [tiles] 0] getName]] at each tile"
 
+swap_scan_flops
 save_stage 2_power

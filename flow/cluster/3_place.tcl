@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 load_stage 2_power
-check_constrained
+# the scan inputs of the flops are left open until the chains are stitched
+check_constrained */SI
 
 # placement by wire length
 # the strips already follow the data flow, and the timing weights of the placer pulled the
@@ -45,6 +47,8 @@ foreach inst [unit_instances $channel_registers] {
   }
   puts [format "channel register %s and %d followers at x %.1f um" [$inst getName] [expr {[llength $cells] - 1}] [expr {$x / double($dbu)}]]
 }
+
+stitch_scan_chains
 
 # port buffers
 # each port gets a buffer beside its pin, in the strip of its edge, and the repairs keep it
@@ -208,3 +212,4 @@ estimate_parasitics -placement
 report_setup 3_place
 report_area 3_place
 save_stage 3_place
+write_verilog $results_dir/3_place.v

@@ -34,6 +34,10 @@ set west_units {u_frame_launch u_step_timer u_core_reset u_port_reset u_line_joi
 set east_units {u_result_packer u_dac_reset u_line_join_east*}
 set north_units {u_apb_slave u_apb_cdc u_cfg_ctrl u_apb_reset u_core_alive u_core_regs*}
 set channel_registers {tile_rst_n*}
+set scan_chain_clocks {8 clk 9 pclk}
+set scan_strip_order {west north east}
+set scan_band_width 1.08
+set lockup_cell DLLx1_ASAP7_75t_R
 set scan_cell_map {
   DFFHQNx1_ASAP7_75t SDFHx1_ASAP7_75t
   DFFHQNx2_ASAP7_75t SDFHx2_ASAP7_75t
