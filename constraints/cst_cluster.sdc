@@ -82,7 +82,6 @@ set_output_delay {*}$cst_core -min 0 $cst_stream_outputs
 
 # scan
 # bit 9 of each scan port is the chain on pclk, the other bits the chains on clk.
-# both modes keep these budgets, so the scan ports need no exception in func.
 set cst_core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set cst_core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$cst_core -max 390 $cst_core_scan_inputs
@@ -93,3 +92,10 @@ set_input_delay {*}$cst_apb -max 390 [get_ports {scan_in[9]}]
 set_input_delay {*}$cst_apb -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$cst_apb -max 390 [get_ports {scan_out[9]}]
 set_output_delay {*}$cst_apb -min 0 [get_ports {scan_out[9]}]
+# the chains shift only while scan_en is high, which func holds low, so nothing reads
+# scan_out there. Its paths start at lockup latches that open on the falling edge and
+# are timed in shift.
+if {$cst_mode eq "func"} {
+  set_false_path -to [get_ports scan_out*]
+}
+

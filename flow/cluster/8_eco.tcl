@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 # what is left on the extracted layout
 proc worst_slack {side corner} {
-  set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
+  set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
   expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
 }
 set timing_misses {}

@@ -204,7 +204,7 @@ proc report_corners {name} {
   set lines {}
   foreach corner [dict keys $::timing_corners] {
     foreach {side label} {max setup min hold} {
-      set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
+      set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
       set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
       lappend lines [format "%s %s slack %s ps" $label $corner $slack]
     }
