@@ -1,7 +1,7 @@
 CLUSTER_NETLIST ?= build/cst_cluster/synth/cst_cluster.v
 CLUSTER_SDC ?= constraints/cst_cluster.sdc
 CLUSTER_LAYOUT = build/cst_cluster
-CLUSTER_FLOW_COMMON = flow/cluster/common.tcl flow/cluster/settings.tcl flow/cluster/scan.tcl
+CLUSTER_FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/cluster/common.tcl flow/cluster/settings.tcl flow/cluster/scan.tcl
 
 # the tile as the cluster sees it
 TILE_VIEWS ?= build/cst_tile/views
@@ -55,8 +55,9 @@ $(CLUSTER_LAYOUT)/8_eco.odb: flow/cluster/8_eco.tcl $(CLUSTER_LAYOUT)/7_finish.o
 	$(call cluster_stage,8_eco)
 
 # sixteen tiles merged into the cluster's own layout, by KLayout
-$(CLUSTER_LAYOUT)/cst_cluster.gds: flow/cluster/gds.py $(CLUSTER_LAYOUT)/8_eco.odb $(TILE_GDS)
-	TILE_LEF=$(TILE_VIEWS)/cst_tile.lef $(PYTHON) flow/cluster/gds.py $(CLUSTER_LAYOUT)/8_eco.def $(TILE_GDS) $@ > $(CLUSTER_LAYOUT)/logs/gds.log 2>&1 \
+$(CLUSTER_LAYOUT)/cst_cluster.gds: flow/gds.py $(CLUSTER_LAYOUT)/8_eco.odb $(TILE_GDS)
+	$(PYTHON) flow/gds.py --top cst_cluster --block $(TILE_VIEWS)/cst_tile.lef $(TILE_GDS) \
+	  $(CLUSTER_LAYOUT)/8_eco.def $@ > $(CLUSTER_LAYOUT)/logs/gds.log 2>&1 \
 	  || { tail -20 $(CLUSTER_LAYOUT)/logs/gds.log; exit 1; }
 
 # feed points of the supply bumps for the static drop check

@@ -5,7 +5,7 @@ TILE_NETLIST ?= build/cst_tile/synth/cst_tile.v
 TILE_SDC ?= constraints/cst_tile.sdc
 TILE_LAYOUT = build/cst_tile
 TILE_STAGES = 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_place
-TILE_FLOW_COMMON = flow/tile/common.tcl flow/tile/settings.tcl
+TILE_FLOW_COMMON = flow/common.tcl flow/tile/common.tcl flow/tile/settings.tcl
 
 TILE_LAYOUT_ENV = RESULTS_DIR=$(TILE_LAYOUT) REPORTS_DIR=$(TILE_LAYOUT)/reports \
     NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) THREADS=$(THREADS)
@@ -29,13 +29,13 @@ $(TILE_LAYOUT)/1_floorplan.odb: flow/tile/1_floorplan.tcl $(TILE_FLOW_COMMON) $(
 $(TILE_LAYOUT)/2_power.odb: flow/tile/2_power.tcl $(TILE_LAYOUT)/1_floorplan.odb
 	$(call tile_stage,2_power)
 
-$(TILE_LAYOUT)/3_scan_swap.odb: flow/tile/3_scan_swap.tcl $(TILE_LAYOUT)/2_power.odb
+$(TILE_LAYOUT)/3_scan_swap.odb: flow/tile/3_scan_swap.tcl flow/scan.tcl $(TILE_LAYOUT)/2_power.odb
 	$(call tile_stage,3_scan_swap)
 
 $(TILE_LAYOUT)/4_global_place.odb: flow/tile/4_global_place.tcl $(TILE_LAYOUT)/3_scan_swap.odb
 	$(call tile_stage,4_global_place)
 
-$(TILE_LAYOUT)/5_scan_stitch.odb: flow/tile/5_scan_stitch.tcl $(TILE_LAYOUT)/4_global_place.odb
+$(TILE_LAYOUT)/5_scan_stitch.odb: flow/tile/5_scan_stitch.tcl flow/scan.tcl $(TILE_LAYOUT)/4_global_place.odb
 	$(call tile_stage,5_scan_stitch)
 
 $(TILE_LAYOUT)/6_place.odb: flow/tile/6_detail_place.tcl $(TILE_LAYOUT)/5_scan_stitch.odb
@@ -70,8 +70,8 @@ $(TILE_LAYOUT)/11_eco.odb: flow/tile/11_eco.tcl $(TILE_LAYOUT)/10_finish.odb $(T
 	$(call tile_stage,11_eco)
 
 # the layout streamed with the kit's cells, by KLayout
-$(TILE_LAYOUT)/cst_tile.gds: flow/tile/gds.py $(TILE_LAYOUT)/11_eco.odb
-	$(PYTHON) flow/tile/gds.py $(TILE_LAYOUT)/11_eco.def $@ > $(TILE_LAYOUT)/logs/gds.log 2>&1 \
+$(TILE_LAYOUT)/cst_tile.gds: flow/gds.py $(TILE_LAYOUT)/11_eco.odb
+	$(PYTHON) flow/gds.py --top cst_tile $(TILE_LAYOUT)/11_eco.def $@ > $(TILE_LAYOUT)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TILE_LAYOUT)/logs/gds.log; exit 1; }
 
 # views for the cluster, each timing view in a session of its own

@@ -7,10 +7,6 @@ read_spef $results_dir/7_finish.spef
 set block [ord::get_db_block]
 
 # what is left on the extracted layout
-proc worst_slack {side corner} {
-  set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
-  expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
-}
 set timing_misses {}
 foreach corner [dict keys $timing_corners] {
   if {[worst_slack max $corner] < 0} { lappend timing_misses "setup $corner" }

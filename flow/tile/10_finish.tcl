@@ -4,22 +4,10 @@ set ::clock_tree_built 1
 load_stage 9_detail_route $timing_corners
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
-# fill in the threshold of the cells beside it, so that each implant stays whole
-set fill_masters {}
-foreach flavour [netlist_flavours] {
-  foreach cell $fill_cells { lappend fill_masters ${cell}_ASAP7_75t_$flavour }
-}
-filler_placement $fill_masters
-global_connect
+place_fill
 check_legal
 check_supplies
-
-# the router's own checker over the filled layout
-drt::check_drc -output_file $reports_dir/10_finish_drc.rpt
-set markers [regexp -all -line {^\s*violation type} [read [set channel [open $reports_dir/10_finish_drc.rpt]]]]
-close $channel
-puts "drc markers $markers"
-if {$markers > 0} { fail "$markers router DRC markers after fill, see $reports_dir/10_finish_drc.rpt" }
+check_router_drc 10_finish
 
 set antenna_count [check_antennas -report_file $reports_dir/10_antennas.rpt]
 if {$antenna_count > 0} { fail "$antenna_count antenna violations after fill" }

@@ -7,10 +7,6 @@ read_spef $results_dir/10_finish.spef
 set block [ord::get_db_block]
 
 # what is left on the extracted layout
-proc worst_slack {side corner} {
-  set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
-  expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
-}
 set timing_misses {}
 foreach corner [dict keys $timing_corners] {
   if {[worst_slack max $corner] < 0} { lappend timing_misses "setup $corner" }
@@ -81,20 +77,10 @@ if {[llength $timing_misses] + $limit_misses + [llength $unbuffered] == 0} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
     -output_drc $reports_dir/11_eco_route_drc.rpt -verbose 1
 
-  set fill_masters {}
-  foreach flavour [netlist_flavours] {
-    foreach cell $fill_cells { lappend fill_masters ${cell}_ASAP7_75t_$flavour }
-  }
-  filler_placement $fill_masters
-  global_connect
+  place_fill
   check_legal
   check_supplies
-
-  drt::check_drc -output_file $reports_dir/11_eco_drc.rpt
-  set markers [regexp -all -line {^\s*violation type} [read [set channel [open $reports_dir/11_eco_drc.rpt]]]]
-  close $channel
-  puts "drc markers $markers"
-  if {$markers > 0} { fail "$markers router DRC markers after the eco, see $reports_dir/11_eco_drc.rpt" }
+  check_router_drc 11_eco
 }
 
 save_stage 11_eco

@@ -1,38 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. scan.tcl]
 
 load_stage 4_global_place
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-proc net_of {inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# the constant that drove a scan output, with its buffers
-proc remove_unread {net} {
-  if {[llength [$net getBTerms]] > 0} { return }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { return }
-    lappend drivers [$iterm getInst]
-  }
-  foreach inst $drivers {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-    }
-    odb::dbInst_destroy $inst
-    foreach input $inputs { remove_unread $input }
-  }
-  if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
-}
 
 # first stages of the synchronisers
 set first_stages {}
