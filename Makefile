@@ -110,7 +110,25 @@ ci-layout:
 	$(MAKE) slvt-cluster
 	signoff run signoff/cst_cluster.toml -j $(THREADS) --early $(CLUSTER_NETLIST) --out $(BUILD)/signoff/ci_cluster_early
 
-# the tile's whole sign-off, from a clean checkout to GDS and views
+# every level from a clean checkout to GDS and views, its whole sign-off, and the
+# project's own checks on the final netlists and layouts; the tile goes first, since
+# the cluster is built and judged on its views
+.PHONY: signoff signoff-cluster own-checks
+signoff: signoff-tile signoff-cluster own-checks
+
 signoff-tile:
 	$(MAKE) tile-eco tile-gds tile-views
 	signoff run signoff/cst_tile.toml -j $(THREADS)
+
+signoff-cluster:
+	$(MAKE) cluster-gds
+	signoff run signoff/cst_cluster.toml -j $(THREADS)
+
+own-checks:
+	$(MAKE) tile-check-floorplan
+	$(MAKE) xcheck-tile-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v
+	$(MAKE) xcheck-cluster-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v
+	$(MAKE) scan-shift-tile SCAN_NETLIST=$(BUILD)/cst_tile/11_eco.v
+	$(MAKE) scan-shift-cluster
+	$(MAKE) slvt-tile NETLIST=$(BUILD)/cst_tile/11_eco.v
+	python3 checks/slvt_share.py $(BUILD)/cst_cluster/8_eco.v
