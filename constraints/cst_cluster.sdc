@@ -24,7 +24,12 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis [dict get {func 0 shift 1} $cst_mode] [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the cluster's timing views are written with SDC_DRIVERS=0, because a driving
+# cell on clk would be counted into every arc of the views.
+set cst_drivers 1
+if {[info exists ::env(SDC_DRIVERS)]} { set cst_drivers $::env(SDC_DRIVERS) }
+if {[info exists ::SDC_DRIVERS]} { set cst_drivers $::SDC_DRIVERS }
+if {$cst_drivers} { set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs] }
 set_load 10 [all_outputs]
 
 # crossings between clk and pclk

@@ -13,7 +13,7 @@ CLUSTER_LAYOUT_ENV = RESULTS_DIR=$(CLUSTER_LAYOUT) REPORTS_DIR=$(CLUSTER_LAYOUT)
     TILE_LEF=$(TILE_VIEWS)/cst_tile.lef TILE_VIEWS=$(TILE_VIEWS)
 
 .PHONY: cluster-floorplan cluster-power cluster-place cluster-cts cluster-route cluster-gds \
-        cluster-finish cluster-eco cluster-picture cluster-bumps cluster-layout-ci
+        cluster-finish cluster-eco cluster-views cluster-picture cluster-bumps cluster-layout-ci
 
 # the tile's views are rewritten with each of its runs, so the cluster follows their content
 $(CLUSTER_LAYOUT)/tile_views.sha256: FORCE
@@ -59,6 +59,24 @@ $(CLUSTER_LAYOUT)/cst_cluster.gds: flow/gds.py $(CLUSTER_LAYOUT)/8_eco.odb $(TIL
 	$(PYTHON) flow/gds.py --top cst_cluster --block $(TILE_VIEWS)/cst_tile.lef $(TILE_GDS) \
 	  $(CLUSTER_LAYOUT)/8_eco.def $@ > $(CLUSTER_LAYOUT)/logs/gds.log 2>&1 \
 	  || { tail -20 $(CLUSTER_LAYOUT)/logs/gds.log; exit 1; }
+
+# hand-off views, each timing view in a session of its own
+CLUSTER_VIEWS = $(CLUSTER_LAYOUT)/views
+CLUSTER_VIEW_CORNERS = SS TT FF
+
+$(CLUSTER_VIEWS)/cst_cluster.lef: flow/cluster/views_abstract.tcl $(CLUSTER_LAYOUT)/8_eco.odb
+	@mkdir -p $(CLUSTER_VIEWS)
+	$(CLUSTER_LAYOUT_ENV) VIEWS_DIR=$(CLUSTER_VIEWS) $(ROUTER_RUN) $< > $(CLUSTER_LAYOUT)/logs/views_abstract.log 2>&1 \
+	  || { tail -20 $(CLUSTER_LAYOUT)/logs/views_abstract.log; exit 1; }
+	cp $(CLUSTER_LAYOUT)/8_eco.v $(CLUSTER_VIEWS)/cst_cluster.v
+	cp $(CLUSTER_LAYOUT)/8_eco.spef $(CLUSTER_VIEWS)/cst_cluster.spef
+
+$(CLUSTER_VIEWS)/cst_cluster_%.lib: flow/cluster/views_liberty.tcl $(CLUSTER_LAYOUT)/8_eco.odb
+	@mkdir -p $(CLUSTER_VIEWS)
+	$(CLUSTER_LAYOUT_ENV) VIEWS_DIR=$(CLUSTER_VIEWS) VIEW_CORNER=$* $(ROUTER_RUN) $< > $(CLUSTER_LAYOUT)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(CLUSTER_LAYOUT)/logs/views_$*.log; exit 1; }
+
+cluster-views: $(CLUSTER_VIEWS)/cst_cluster.lef $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(CLUSTER_VIEWS)/cst_cluster_$(corner).lib)
 
 # feed points of the supply bumps for the static drop check
 $(CLUSTER_LAYOUT)/bumps.toml: scripts/cluster_bumps.py $(CLUSTER_LAYOUT)/2_power.odb
