@@ -45,7 +45,12 @@ tile W and E inputs          -50 ps min   the earliest neighbor launch at FF
 cluster gate and sources     610 ps       the specification's
 cluster DAC, ``src_ready``   555 ps       the specification's
 APB                          5 ns         half the ``pclk`` period
+cluster scan                 390 ps       as the tile's ports
 ===========================  ===========  =====================================
+
+The cluster's ``scan_out`` ports are timed in shift only. Their paths start at
+lockup latches that open on the falling edge, and in func, where ``scan_en``
+is held low, nothing reads them.
 
 Hold between abutted tiles rests on clock skew, because their port registers
 are a few micrometres apart. Each tile places its W and E port registers on
@@ -62,13 +67,19 @@ level      insertion   skew    structure
 tile       350 ps      80 ps   from the south ``clk`` pin; port registers on
                                one balanced branch near the mean
 cluster    595 ps      100 ps  a trunk from the west along the channel to the
-                               sixteen tile clock pins and the strips'
-                               registers, balanced at every register, those
-                               inside the tiles included
+                               sixteen tile clock pins, with each strip's
+                               branch hung from the trunk beside it and
+                               padded to the tiles' registers, balanced at
+                               every register, those inside the tiles
+                               included
 =========  ==========  ======  ============================================
 
-The cluster's insertion includes each tile's own 350 ps, so the trunk and
-strip tree take about 245 ps to a tile's ``clk`` pin.
+The targets are the specification's. The cluster's insertion includes each
+tile's own tree, which the layout keeps below the tile's target (about 290 ps
+at the slow corner), so the trunk takes about 400 ps to a tile's ``clk`` pin
+across 228 um to the middle of the channel and 200 um to the last column. The
+cluster floorplan describes the trees as built, and the README gives the
+figures of the latest run.
 
 Resets
 ------
@@ -78,7 +89,10 @@ two-flop synchronizer in their own domain (``cst_reset_sync``). Those are the
 only flip-flops with an asynchronous reset, because ASAP7 has no scan flop
 with one, and they stay off the scan chains. Every other register is reset
 synchronously from the synchronized reset. Each tile takes the cluster's
-synchronized core reset on its ``rst_n`` pin into a register of its own. The
+synchronized core reset on its ``rst_n`` pin into a register of its own,
+through one of two registers of the cluster that stand in the channel beside
+columns 0 to 3 and 4 to 7, so the tiles leave reset one cycle after the core
+logic. The
 paths from the reset pins carry a maximum delay of one period of their clock
 and no hold check, because their assertion is asynchronous.
 

@@ -11,11 +11,11 @@ from ``flow/cluster/settings.tcl``, so the outline follows the synthesized area.
 Outline
 -------
 
-The tile outline is 57.456 x 114.480 um, so a row of eight is 459.648 um long and
+The tile outline is 57.024 x 114.480 um, so a row of eight is 456.192 um long and
 the two rows fill 228.96 um of height. The strips are sized from the area of the
 top's own cells, each flop counted at the area of its scan twin because the
-cluster's own chains are stitched in layout. Synthesis gives 9,163 cells and
-1,732 um2, of which the units divide as follows:
+cluster's own chains are stitched in layout. Synthesis gives 9,149 cells and
+1,733 um2, of which the units divide as follows:
 
 =======  ==========================================================  ============
 strip    units                                                        cell area
@@ -35,39 +35,53 @@ as an input of the glue.
 The west and east strips run the full height of the cluster. Each is as wide as its
 cells and taps need at 60% utilization over that height, plus the 1.08 um halo
 beside the tiles. The north strip holds the APB units under their pins, over the
-first two columns (114.7 um), and are held to that end. At 60% they would need
-2.6 um with the halo, which is less than the channel, so the strip takes the
-channel's 16 rows. The rest of the strip is left to repeaters.
+first two columns (114.0 um), and are held to that end. At 60% they would need
+2.6 um with the halo, which is less than the channel, so the strip takes 16 rows
+(4.566 um with the alignment). The rest of the strip is left to repeaters.
 
 ==========================  ======================================
 item                        value
 ==========================  ======================================
-outline                     474.876 x 238.410 um
-west strip                  7.668 um wide, 59.7% at floorplan
-east strip                  8.424 um wide, 59.7% at floorplan
-north strip                 4.428 um deep
-channel                     4.440 um
-row 0 (MX) / row 1 (R0)     y = 0.042 um / y = 119.232 um
-tiles                       105,291 um2 of 113,215 um2
+outline                     472.284 x 241.110 um (113,872 um2)
+west strip                  7.776 um wide, 59.5% at floorplan
+east strip                  8.316 um wide, 60.0% at floorplan
+north strip                 4.566 um deep
+channel                     7.560 um
+row 0 (MX) / row 1 (R0)     y = 0.024 um / y = 122.064 um
+tiles                       104,450 um2 of 113,872 um2
 ==========================  ======================================
 
 The channel carries the clock trunk, the tiles' reset and scan enable, and the
 repeaters of the nets that cross the cluster between the strips (the step
-number into the DAC header, the configuration read-back and the flags). It holds
-16 rows: two rows of halo against each tile row, which keep cells off the tiles'
-bloated obstructions and leave the M5 pins free, an M6 supply pair along its middle
-and rows for the column taps and repeaters on either side of it. This is 4.32 um,
-well under the 10 um limit, and 0.12 um more after the alignment below.
-The placer keeps logic out of the channel by a soft blockage, and the repairs may
-still use it.
+number into the DAC header, the configuration read-back and the flags) and the two
+registers of the tiles' resets. It holds 28 rows: two rows of halo against each tile
+row, which keep cells off the tiles' bloated obstructions and leave the M5 pins free,
+an M6 supply pair along its middle and rows for the column taps, the repeaters and
+the hold buffers of the row-end joins on either side of it. This is 7.56 um, under
+the 10 um limit. With 16 rows (4.34 um) global routing overflowed at the channel's
+east mouth, where every net between the east strip and the channel turns. The placer
+keeps logic out of the channel by a soft blockage, and the repairs may still use it.
 
-Every net with loads at both ends of the cluster (27 of them) gets a chain of
+The core reset reaches the tiles through two registers, one for columns 0 to 3 and
+one for columns 4 to 7, each placed in the channel beside the middle of its columns
+with the inverter behind it. The core reset crosses the cluster in the cycle before,
+and each register's own net spans four columns.
+
+Every net with loads at both ends of the cluster (29 of them) gets a chain of
 BUFx12f repeaters along the middle of the channel, at most 120 um apart, from the
 near mouth to the far one. A repeater also drives the far loads that lie beyond it,
 such as the tiles' reset pins. The repairs of placement and timing leave these
-chains as they are, because they buffer round the tiles badly. At 120 um the
+chains as they are, because they buffer round the tiles badly. Ties are left out,
+since a constant needs no speed. At 120 um the
 chain costs about 0.85 ps a micrometre at the slow corner, which is what the step
 number needs to reach the DAC header within a period.
+
+Each port gets a buffer beside its pin, in the strip of its edge, which the repairs
+keep. Placement holds each unit to its strip by a region. The regions are given up
+once placement is legal, and each becomes a plain group of the same name: the
+legalizer keeps a cell out of a region that is not its own, so the buffers of the
+clock tree and of hold repair for the strips' registers were pushed out of the
+strips into the channel and its mouths, 100 um and more from their loads.
 
 Track alignment
 ---------------
@@ -109,11 +123,11 @@ Power grid
 layer       width    pitch    use
 ==========  =======  =======  ======================================================
 M1, M2      0.018    0.54     rails of the strips and the channel
-M5          0.12     4.779    straps of the strips and channel, 3.8 um clear of
+M5          0.12     4.752    straps of the strips and channel, 3.8 um clear of
                               the tiles' south pins in every column
 M6          0.288    10.8     straps of the strips, with a pair along the middle
                               of the channel
-M7          0.544    4.779    over the whole cluster, onto the tiles' M6 supply pins
+M7          0.544    4.752    over the whole cluster, onto the tiles' M6 supply pins
 M8, M9      1.6      10       mesh to the bumps; M9 straps are the supply pins
 ==========  =======  =======  ======================================================
 
@@ -123,7 +137,7 @@ takes each rail through 132 M6 to M7 vias. The vias between M6 and M7 are
 cut at a pitch of 0.078 um and those between M8 and M9 at 0.114 um.
 
 The chip's bumps are modelled as 16 um pads, 50 um apart for each rail, with VDD and
-VSS on a 25 um checkerboard centred on the die (86 VDD and 85 VSS pads). Each pad
+VSS on a 25 um checkerboard centred on the die (95 pads of each rail). Each pad
 feeds the M9 straps of its rail under it at three points, which
 ``scripts/cluster_bumps.py`` writes as the power sources of the sign-off
 configuration. The 3% static drop is shared as 1% inside the tile and 2% in the
@@ -134,31 +148,67 @@ Clock tree
 
 The target is 595 ps of insertion with 100 ps of skew over every register at the
 slow corner, the tiles' registers included. The tile's model gives the way from its
-``clk`` pin to its registers, 290 ps at the slow corner with its latest views, so its
-pins must be reached that much before the strips' registers.
+``clk`` pin to its registers, 293 ps at the slow corner and 191 ps at the fast one,
+so its pins must be reached that much before the strips' registers.
 
 The trunk is built by hand. A root buffer stands at the west mouth of the channel.
 One tap between each column's two tiles drives both clock pins over a few
 micrometres, and pairs of taps are joined halfway between them, three levels up to
 the middle of the channel, so that every column sees the same length of trunk. A
-feed with repeaters at most 120 um apart runs from the root to the middle. Each
-strip's registers hang from a tap of their own, the west and north taps from the
-root and the east tap from a feed along the channel, and the tree builder grows the
-leaves under the strip taps with 30 ps of skew. ``pclk`` gets its own small tree
-in the north strip.
+feed with repeaters at most 120 um apart runs from the root to the middle. The
+trunk's buffers are legalized where they were put and held there while the tree
+builder runs, because it legalizes every buffer of the clock again and took the root
+100 um into the channel.
 
-Each branch is then delayed ahead of its input by buffers until its registers reach
-the latest branch, or the target where that is later. The buffers speed up less from
-the slow corner to the fast one than the tiles' own trees, so a branch is judged by
-its lag summed over both corners, which splits the skew between them. The trunk's
-six stages and the tile's own 290 ps bring the tiles' registers to about 780 ps, so
-the cluster's insertion is now 770 to 806 ps at the slow corner, about 190 ps above
-the target, with 36 ps of skew (415 to 492 ps and 76 ps at the fast corner).
+Each strip hangs from the input of the column tap nearest to its registers, the west
+strip from column 0 and the east strip from column 7, and each tile-reset register
+from the tap beside it. A strip thus shares the trunk with the tiles, and only its
+own branch differs from the tiles' trees, which keeps the derates' share of the
+skew small. The north strip is fed from the root, since a feed from a column made it
+later than the tiles. A feed runs from the tap along the channel and, for a strip
+beyond the rows, up the strip beside them, to a tap at the centre of the strip's
+registers, under which the tree builder grows the leaves within 10 um clusters.
+``pclk`` gets its own small tree.
+
+Each branch is then padded ahead of its strip tap with LVT buffers until its
+registers reach the tiles' registers. LVT buffers slow down from the fast corner to
+the slow one about as much as the tiles' own trees (a ratio of 0.59 against 0.65,
+where RVT buffers give 0.54), and a branch is judged by its lag summed over both
+corners, which splits what is left between them. The trunk's stages and the tile's
+own 293 ps put the registers at 682 to 721 ps at the slow corner, 39 ps of skew
+(420 to 436 ps and 16 ps at the fast corner). The insertion is about 100 ps above the
+target, which the tile's own tree and the trunk's length across 228 um to the middle
+and 200 um to the last column leave no room for.
+
+Scan chains
+-----------
+
+The strips' flops become scan flops before placement and are stitched by place
+after it into two chains of the cluster's own: chain 8 on ``clk`` (3,702 flops)
+runs from ``scan_in[8]`` through the west strip, the north strip, the two tile-reset
+registers and the east strip, and chain 9 on ``pclk`` (64 flops) through the APB
+side. Each ends in a lockup latch beside its ``scan_out`` pin. The ten flops of the
+reset synchronizers have an asynchronous reset and no scan twin, and stay off the
+chains. Chains 0 to 7 pass through the tiles of a row, joined at the abutted edges.
+
+Routing and eco
+---------------
+
+Global routing uses M2 to M7 with a quarter of each layer's tracks held back.
+Limits of slew and capacitance are repaired at placement and after routing, not at
+global routing, where the repair took the estimated routes round the tiles for long
+wires and buffered 2,600 nets. Each net between two abutted tile pins gets a stub of
+0.12 um across the tiles' edge inside both pins, so that extraction has a wire to
+annotate (3,290 nets). Fill follows, and an eco stage on the routed and extracted
+layout repairs what is left of timing and limits, which after this run was nothing.
+The layout is streamed with the sixteen tiles' own GDS in place of their abstract.
 
 Checks
 ------
 
 The stage scripts stop on a constraint that matches nothing, an unconstrained
-endpoint, an illegal placement, a cell outside its strip, a supply pin that is not
-on its net, a supply net that is not connected and a tile without M6 to M7 vias on
-either rail.
+endpoint, an illegal placement, a cell outside its strip at placement, a supply pin
+that is not
+on its net, a supply net that is not connected, a tile without M6 to M7 vias on
+either rail, two tile pins on one net that do not touch, and any marker of the
+router's own DRC check after fill.

@@ -28,18 +28,19 @@ whose height is a whole number of M4 pitches has every edge pin 36 nm above such
 a multiple, so the cluster places its mirrored row 24 nm above one and all the
 pins of both rows are on track.
 
-With the present synthesis (24,995 cells, 3,542 um2, and 4,946 flops that
+With the present synthesis (24,602 cells, 3,514 um2, and 4,946 flops that
 grow from 0.29 to 0.36 um2 each when swapped):
 
 ============================  ==========================
 item                          value
 ============================  ==========================
-cell area after scan swap     3,903 um2
-outline                       57.456 x 114.480 um
-rows                          424 rows of 1,064 sites
-aspect (height / width)       1.993
-utilization at floorplan      59.9% (cells and taps)
-utilization after placement   61.6%
+cell area after scan swap     3,875 um2
+outline                       57.024 x 114.480 um
+rows                          424 rows of 1,056 sites
+aspect (height / width)       2.008
+utilization at floorplan      60.0% (cells and taps)
+utilization after placement   62%
+utilization after the eco     64%
 ============================  ==========================
 
 The aspect may lie between 1.98 and 2.02. One step of the height changes the

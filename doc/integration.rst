@@ -12,8 +12,11 @@ Tile placement
 The tile is placed sixteen times in two rows of eight, abutted. Row 1 (north)
 is placed as drawn (orientation R0). Row 0 (south) is mirrored about the x
 axis (MX), so the south edges of both rows, which carry ``clk``, ``rst_n``
-and ``scan_en``, face the channel between them. The channel is at most
-10 um wide and carries the clock trunk, the tiles' reset and scan enable.
+and ``scan_en``, face the channel between them. The channel is 7.56 um wide
+and carries the clock trunk, the tiles' reset and scan enable. The tile is
+57.024 x 114.480 um and the cluster 472.284 x 241.110 um, with the APB pins on
+the north edge, the gate-state, source, clock, reset and scan inputs on the
+west and the DAC and scan outputs on the east.
 
 Every E pin of a tile lies at the height and on the layer of its W partner,
 so the abutted pins of neighbors meet without routing:
@@ -38,13 +41,23 @@ targets 595 ps of insertion with 100 ps of skew over every register,
 those inside the tiles included, so the 610 ps input and 555 ps output
 budgets of the gate-state, source and DAC ports sit on top of that
 insertion. A chip-level path into ``gate_state`` must therefore arrive no
-later than 610 ps after the cluster's mean register clock, which is about
-1205 ps after the edge at the ``clk`` pin.
+later than 610 ps after the cluster's mean register clock. In the latest
+layout that mean lies about 700 ps after the edge at the ``clk`` pin at SS
+(the README names the run), so the path may arrive up to about 1310 ps after
+that edge, and the chip's tree may reach the cluster's ``clk`` pin up to
+that much later than the launching registers' clock.
 
 The tile's own budgets are 390 ps for every W and E port, with a minimum
 input delay of -50 ps, against the tile's mean register clock. The tile's
 tree targets 350 ps of insertion and 80 ps of skew, with the port registers
 on one balanced branch near the mean.
+
+The cluster's views (``make cluster-views``) are written from its routed
+layout: LEF, netlist, SPEF, SDC, and Liberty at SS, TT and FF, each corner in
+a session of its own, from constraints without a driving cell on the clock.
+Paths through a tile are modelled by the tile's own views. The models leave
+out the false path of ``scan_out`` in func, so those ports carry their shift
+budget there too, which is tighter than they need.
 
 Clocks and resets
 -----------------

@@ -180,10 +180,10 @@ port                dir  width  edge   meaning
 ``pclk``            in   1      north  APB clock, 100 MHz
 ``presetn``         in   1      north  APB reset, active low, asynchronous assert
 ``apb_psel``        in   1      north
-``apb_penable``     in   1      north
+``apb_penable``     in   1      north  not read, see below
 ``apb_pwrite``      in   1      north
 ``apb_paddr``       in   12     north  byte address, bits 1:0 ignored
-``apb_pwdata``      in   32     north
+``apb_pwdata``      in   32     north  bits 31:18 not read
 ``apb_prdata``      out  32     north
 ``apb_pready``      out  1      north
 ``apb_pslverr``     out  1      north
@@ -207,9 +207,11 @@ south row.
 APB registers
 ~~~~~~~~~~~~~
 
-APB3 with wait states. Every access to an unmapped address, a write to a
-read-only register and a write of a reserved value ends with PSLVERR and has
-no effect. Reads of write-only registers return 0. Registers marked core live
+APB3 with wait states. The slave takes a transfer in its setup cycle, when it
+sees ``apb_psel``, and holds ``apb_pready`` low until it has the answer, so it
+has no use for ``apb_penable``. No writable register is wider than 18 bits.
+Every access to an unmapped address, a write to a read-only register and a
+write of a reserved value ends with PSLVERR and has no effect. Reads of write-only registers return 0. Registers marked core live
 in the ``clk`` domain and are reached through the crossing.
 
 =======  ================  ======  ======  ==========================================
