@@ -121,7 +121,7 @@ signoff-tile:
 	signoff run signoff/cst_tile.toml -j $(THREADS)
 
 signoff-cluster:
-	$(MAKE) cluster-gds
+	$(MAKE) cluster-gds cluster-views
 	signoff run signoff/cst_cluster.toml -j $(THREADS)
 
 own-checks:

@@ -82,8 +82,8 @@ cluster-views: $(CLUSTER_VIEWS)/cst_cluster.lef $(foreach corner,$(CLUSTER_VIEW_
 $(CLUSTER_LAYOUT)/bumps.toml: scripts/cluster_bumps.py $(CLUSTER_LAYOUT)/2_power.odb
 	$(PYTHON) scripts/cluster_bumps.py $(CLUSTER_LAYOUT)/2_power.def > $@
 
-$(CLUSTER_LAYOUT)/3_place.png: flow/cluster/picture.tcl $(CLUSTER_LAYOUT)/3_place.odb
-	QT_QPA_PLATFORM=offscreen $(CLUSTER_LAYOUT_ENV) STAGE=3_place $(OPENROAD) -exit $< > $(CLUSTER_LAYOUT)/logs/picture.log 2>&1 \
+$(CLUSTER_LAYOUT)/8_eco.png: flow/cluster/picture.tcl $(CLUSTER_LAYOUT)/8_eco.odb
+	QT_QPA_PLATFORM=offscreen $(CLUSTER_LAYOUT_ENV) STAGE=8_eco $(OPENROAD) -exit $< > $(CLUSTER_LAYOUT)/logs/picture.log 2>&1 \
 	  || { tail -20 $(CLUSTER_LAYOUT)/logs/picture.log; exit 1; }
 
 cluster-floorplan: $(CLUSTER_LAYOUT)/1_floorplan.odb
@@ -94,7 +94,7 @@ cluster-route: $(CLUSTER_LAYOUT)/6_detail_route.odb
 cluster-finish: $(CLUSTER_LAYOUT)/7_finish.odb
 cluster-eco: $(CLUSTER_LAYOUT)/8_eco.odb
 cluster-gds: $(CLUSTER_LAYOUT)/cst_cluster.gds
-cluster-picture: $(CLUSTER_LAYOUT)/3_place.png
+cluster-picture: $(CLUSTER_LAYOUT)/8_eco.png
 cluster-bumps: $(CLUSTER_LAYOUT)/bumps.toml
 
 # constraints and taps of the placed cluster

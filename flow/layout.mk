@@ -42,8 +42,8 @@ $(TILE_LAYOUT)/6_place.odb: flow/tile/6_detail_place.tcl $(TILE_LAYOUT)/5_scan_s
 	$(call tile_stage,6_place)
 
 # the picture is drawn by OpenROAD from the DEF, since the router draws none
-$(TILE_LAYOUT)/6_place.png: flow/tile/picture.tcl $(TILE_LAYOUT)/6_place.odb
-	QT_QPA_PLATFORM=offscreen $(TILE_LAYOUT_ENV) $(OPENROAD) -exit $< > $(TILE_LAYOUT)/logs/picture.log 2>&1 \
+$(TILE_LAYOUT)/11_eco.png: flow/tile/picture.tcl $(TILE_LAYOUT)/11_eco.odb
+	QT_QPA_PLATFORM=offscreen $(TILE_LAYOUT_ENV) STAGE=11_eco $(OPENROAD) -exit $< > $(TILE_LAYOUT)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TILE_LAYOUT)/logs/picture.log; exit 1; }
 
 tile-floorplan: $(TILE_LAYOUT)/1_floorplan.odb
@@ -52,7 +52,7 @@ tile-scan: $(TILE_LAYOUT)/3_scan_swap.odb
 tile-global-place: $(TILE_LAYOUT)/4_global_place.odb
 tile-stitch: $(TILE_LAYOUT)/5_scan_stitch.odb
 tile-place: $(TILE_LAYOUT)/6_place.odb
-tile-picture: $(TILE_LAYOUT)/6_place.png
+tile-picture: $(TILE_LAYOUT)/11_eco.png
 
 $(TILE_LAYOUT)/7_cts.odb: flow/tile/7_cts.tcl $(TILE_LAYOUT)/6_place.odb $(TILE_FLOW_COMMON)
 	$(call tile_stage,7_cts)
