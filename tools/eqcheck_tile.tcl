@@ -51,16 +51,17 @@ if {[file isdirectory $stages]} {
 if {$scanned} { append job "constants: {scan_en: 0}\n" }
 
 # unknown values
-# where the RTL leaves a value open (a read past the end of an array), any value
-# of the netlist is taken, as in simulation, which gives x there.
+# the RTL defines every value, so an x in the reference is a fault of a change:
+# taking it as don't care would let the netlist take any value there.
 set handle [open $work/in/ref.findings]
 set findings [read $handle]
 close $handle
-if {[regexp -line {^(x|undriven|full_case|parallel_case) } $findings]} {
-    append job "golden_x: dont_care\n"
-} else {
-    append job "golden_x: free\n"
+set unknown [regexp -all -line -inline {^(?:x|undriven|full_case|parallel_case) .*$} $findings]
+if {[llength $unknown] > 0} {
+    puts "equivalence: FAIL, the reference holds unknown values: [join $unknown {; }]"
+    exit 1
 }
+append job "golden_x: free\n"
 set handle [open $work/job.yaml w]
 puts -nonewline $handle $job
 close $handle
