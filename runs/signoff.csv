@@ -1,16 +1,16 @@
 name,figure,value
 cst_tile,bench_frame_hop_cycles,2
 cst_tile,bench_line_latency_cycles,72
-cst_tile,cell_area_um2,4171.83
-cst_tile,core_area_um2,6580.68
-cst_tile,die_area_um2,6580.68
+cst_tile,cell_area_um2,4156.29
+cst_tile,core_area_um2,6528.11
+cst_tile,die_area_um2,6528.11
 cst_tile,excepted_endpoints,0
 cst_tile,exceptions,1
-cst_tile,hold_slack_ns,0.008372
-cst_tile,outline_aspect,2.00094
+cst_tile,hold_slack_ns,0.009722
+cst_tile,outline_aspect,2.00758
 cst_tile,period_ns,1.111
-cst_tile,power_mw,7.43069
-cst_tile,setup_slack_ns,0.04956
-cst_tile,synth_cells,24995
+cst_tile,power_mw,7.40719
+cst_tile,setup_slack_ns,0.036139
+cst_tile,synth_cells,24602
 cst_tile,timed_endpoints,20236
-cst_tile,wire_length_um,185721
+cst_tile,wire_length_um,179297
