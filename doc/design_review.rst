@@ -7,7 +7,8 @@ case as it was found, its severity, the fix or the reason for none, and the
 bench run, model check or flow run that covers it. Bench runs are named by
 their ``+test`` plusarg. Rows 12 to 15 come from the second set of cases;
 row 12 changed the reciprocal, and that change was worked through the same
-cases again.
+cases again. Rows 16 to 18 were found by the cluster's layout runs, which the
+runs records give.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +146,35 @@ cases again.
        ``apb_pready`` is low during the APB reset, and an access already
        waiting is served once the handshake is idle.
      - Cluster runs ``sources`` and ``apb_reset``.
+   * - 16
+     - The strips' clock branches left the trunk at the root and were padded
+       with RVT buffers to the tiles' registers, 290 ps behind the tiles'
+       pins. RVT pads speed up more from SS to FF than the tiles' trees, and
+       the branches shared only the root, so the derates fell on about 900
+       ps of unshared tree: tile outputs into the strips missed hold by up to
+       207 ps at SS before repair, and the skew over all registers was
+       106 ps.
+     - serious
+     - Each strip hangs from the trunk at the column tap nearest to it and
+       is padded with LVT buffers near its own tap; the north strip, whose
+       feed from a column was already late, from the root.
+     - Cluster clock tree report (39 ps of skew at SS) and the cluster's
+       sign-off ``clocks`` and ``slack``.
+   * - 17
+     - A channel of 16 rows (4.34 um) overflowed in global routing at its
+       east mouth, where every net between the east strip, the channel's
+       repeaters and the clock feed turns.
+     - minor
+     - 28 rows (7.56 um), under the 10 um limit.
+     - Cluster global route, 0 overflow.
+   * - 18
+     - The cluster's ``scan_out`` ports come from lockup latches that open
+       on the falling edge, so in func the path had 132 ps from that edge
+       against the 390 ps budget, and missed by 28 ps.
+     - minor
+     - ``scan_out`` is timed in shift, where the chains are read, and not in
+       func, where ``scan_en`` is held low.
+     - The cluster's sign-off ``slack`` in both modes.
 
 Of the serious findings, two have been seen to fail without their fix. The
 convention checks fail with the histories added to the injection (row 2), and

@@ -83,3 +83,15 @@ file                          content
 A step's input line, from the most significant end: the command (4 bits,
 COMMAND's value for the step), ``gate_state`` (64 bits), then the three
 samples of tile 0 (72 bits, as on ``src_data``), tile 1 and so on to tile 15.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at each
+level; the cluster's draw leaves out the tile, which is mutated at its own
+level. One control mutant of the tile survives, the load enable of the
+reciprocal's seed register (``rtl/cst_pivot_recip.sv``, ``stage[0]``) held
+at 1. It is equivalent: the seed is a function of ``fraction`` alone, which
+changes only with ``start``, and the solver's schedule starts the reciprocals
+12 cycles apart while each takes five, so a seed loaded in every cycle equals
+the one loaded in stage 0 whenever it is read.
