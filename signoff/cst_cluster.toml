@@ -92,9 +92,9 @@ reason = "the cluster's own scan chains and the tiles' chains are stitched in la
 
 # written by scripts/cluster_bumps.py from the power grid of the layout
 [power]
-# 86 VDD and 85 VSS pads of 16 um, 50 um apart on each rail
-sources.VDD = [["M9", 17.500, 15.205], ["M9", 17.500, 19.205], ["M9", 17.500, 23.205], ["M9", 7.500, 15.205], ["M9", 7.500, 19.205], ["M9", 7.500, 23.205], ["M9", 17.500, 65.205], ["M9", 17.500, 69.205], ["M9", 17.500, 73.205], ["M9", 7.500, 65.205], ["M9", 7.500, 69.205], ["M9", 7.500, 73.205], ["M9", 17.500, 115.205], ["M9", 17.500, 119.205], ["M9", 17.500, 123.205], ["M9", 7.500, 115.205], ["M9", 7.500, 119.205], ["M9", 7.500, 123.205], ["M9", 17.500, 165.205], ["M9", 17.500, 169.205], ["M9", 17.500, 173.205], ["M9", 7.500, 165.205], ["M9", 7.500, 169.205], ["M9", 7.500, 173.205], ["M9", 17.500, 215.205], ["M9", 17.500, 219.205], ["M9", 17.500, 223.205], ["M9", 7.500, 215.205], ["M9", 7.500, 219.205], ["M9", 7.500, 223.205], ["M9", 37.500, 40.205], ["M9", 37.500, 44.205], ["M9", 37.500, 48.205], ["M9", 37.500, 90.205], ["M9", 37.500, 94.205], ["M9", 37.500, 98.205], ["M9", 37.500, 140.205], ["M9", 37.500, 144.205], ["M9", 37.500, 148.205], ["M9", 37.500, 190.205], ["M9", 37.500, 194.205], ["M9", 37.500, 198.205], ["M9", 67.500, 15.205], ["M9", 67.500, 19.205], ["M9", 67.500, 23.205], ["M9", 57.500, 15.205], ["M9", 57.500, 19.205], ["M9", 57.500, 23.205], ["M9", 67.500, 65.205], ["M9", 67.500, 69.205], ["M9", 67.500, 73.205], ["M9", 57.500, 65.205], ["M9", 57.500, 69.205], ["M9", 57.500, 73.205], ["M9", 67.500, 115.205], ["M9", 67.500, 119.205], ["M9", 67.500, 123.205], ["M9", 57.500, 115.205], ["M9", 57.500, 119.205], ["M9", 57.500, 123.205], ["M9", 67.500, 165.205], ["M9", 67.500, 169.205], ["M9", 67.500, 173.205], ["M9", 57.500, 165.205], ["M9", 57.500, 169.205], ["M9", 57.500, 173.205], ["M9", 67.500, 215.205], ["M9", 67.500, 219.205], ["M9", 67.500, 223.205], ["M9", 57.500, 215.205], ["M9", 57.500, 219.205], ["M9", 57.500, 223.205], ["M9", 87.500, 40.205], ["M9", 87.500, 44.205], ["M9", 87.500, 48.205], ["M9", 87.500, 90.205], ["M9", 87.500, 94.205], ["M9", 87.500, 98.205], ["M9", 87.500, 140.205], ["M9", 87.500, 144.205], ["M9", 87.500, 148.205], ["M9", 87.500, 190.205], ["M9", 87.500, 194.205], ["M9", 87.500, 198.205], ["M9", 117.500, 15.205], ["M9", 117.500, 19.205], ["M9", 117.500, 23.205], ["M9", 107.500, 15.205], ["M9", 107.500, 19.205], ["M9", 107.500, 23.205], ["M9", 117.500, 65.205], ["M9", 117.500, 69.205], ["M9", 117.500, 73.205], ["M9", 107.500, 65.205], ["M9", 107.500, 69.205], ["M9", 107.500, 73.205], ["M9", 117.500, 115.205], ["M9", 117.500, 119.205], ["M9", 117.500, 123.205], ["M9", 107.500, 115.205], ["M9", 107.500, 119.205], ["M9", 107.500, 123.205], ["M9", 117.500, 165.205], ["M9", 117.500, 169.205], ["M9", 117.500, 173.205], ["M9", 107.500, 165.205], ["M9", 107.500, 169.205], ["M9", 107.500, 173.205], ["M9", 117.500, 215.205], ["M9", 117.500, 219.205], ["M9", 117.500, 223.205], ["M9", 107.500, 215.205], ["M9", 107.500, 219.205], ["M9", 107.500, 223.205], ["M9", 137.500, 40.205], ["M9", 137.500, 44.205], ["M9", 137.500, 48.205], ["M9", 137.500, 90.205], ["M9", 137.500, 94.205], ["M9", 137.500, 98.205], ["M9", 137.500, 140.205], ["M9", 137.500, 144.205], ["M9", 137.500, 148.205], ["M9", 137.500, 190.205], ["M9", 137.500, 194.205], ["M9", 137.500, 198.205], ["M9", 167.500, 15.205], ["M9", 167.500, 19.205], ["M9", 167.500, 23.205], ["M9", 157.500, 15.205], ["M9", 157.500, 19.205], ["M9", 157.500, 23.205], ["M9", 167.500, 65.205], ["M9", 167.500, 69.205], ["M9", 167.500, 73.205], ["M9", 157.500, 65.205], ["M9", 157.500, 69.205], ["M9", 157.500, 73.205], ["M9", 167.500, 115.205], ["M9", 167.500, 119.205], ["M9", 167.500, 123.205], ["M9", 157.500, 115.205], ["M9", 157.500, 119.205], ["M9", 157.500, 123.205], ["M9", 167.500, 165.205], ["M9", 167.500, 169.205], ["M9", 167.500, 173.205], ["M9", 157.500, 165.205], ["M9", 157.500, 169.205], ["M9", 157.500, 173.205], ["M9", 167.500, 215.205], ["M9", 167.500, 219.205], ["M9", 167.500, 223.205], ["M9", 157.500, 215.205], ["M9", 157.500, 219.205], ["M9", 157.500, 223.205], ["M9", 187.500, 40.205], ["M9", 187.500, 44.205], ["M9", 187.500, 48.205], ["M9", 187.500, 90.205], ["M9", 187.500, 94.205], ["M9", 187.500, 98.205], ["M9", 187.500, 140.205], ["M9", 187.500, 144.205], ["M9", 187.500, 148.205], ["M9", 187.500, 190.205], ["M9", 187.500, 194.205], ["M9", 187.500, 198.205], ["M9", 217.500, 15.205], ["M9", 217.500, 19.205], ["M9", 217.500, 23.205], ["M9", 207.500, 15.205], ["M9", 207.500, 19.205], ["M9", 207.500, 23.205], ["M9", 217.500, 65.205], ["M9", 217.500, 69.205], ["M9", 217.500, 73.205], ["M9", 207.500, 65.205], ["M9", 207.500, 69.205], ["M9", 207.500, 73.205], ["M9", 217.500, 115.205], ["M9", 217.500, 119.205], ["M9", 217.500, 123.205], ["M9", 207.500, 115.205], ["M9", 207.500, 119.205], ["M9", 207.500, 123.205], ["M9", 217.500, 165.205], ["M9", 217.500, 169.205], ["M9", 217.500, 173.205], ["M9", 207.500, 165.205], ["M9", 207.500, 169.205], ["M9", 207.500, 173.205], ["M9", 217.500, 215.205], ["M9", 217.500, 219.205], ["M9", 217.500, 223.205], ["M9", 207.500, 215.205], ["M9", 207.500, 219.205], ["M9", 207.500, 223.205], ["M9", 237.500, 40.205], ["M9", 237.500, 44.205], ["M9", 237.500, 48.205], ["M9", 237.500, 90.205], ["M9", 237.500, 94.205], ["M9", 237.500, 98.205], ["M9", 237.500, 140.205], ["M9", 237.500, 144.205], ["M9", 237.500, 148.205], ["M9", 237.500, 190.205], ["M9", 237.500, 194.205], ["M9", 237.500, 198.205], ["M9", 267.500, 15.205], ["M9", 267.500, 19.205], ["M9", 267.500, 23.205], ["M9", 257.500, 15.205], ["M9", 257.500, 19.205], ["M9", 257.500, 23.205], ["M9", 267.500, 65.205], ["M9", 267.500, 69.205], ["M9", 267.500, 73.205], ["M9", 257.500, 65.205], ["M9", 257.500, 69.205], ["M9", 257.500, 73.205], ["M9", 267.500, 115.205], ["M9", 267.500, 119.205], ["M9", 267.500, 123.205], ["M9", 257.500, 115.205], ["M9", 257.500, 119.205], ["M9", 257.500, 123.205], ["M9", 267.500, 165.205], ["M9", 267.500, 169.205], ["M9", 267.500, 173.205], ["M9", 257.500, 165.205], ["M9", 257.500, 169.205], ["M9", 257.500, 173.205], ["M9", 267.500, 215.205], ["M9", 267.500, 219.205], ["M9", 267.500, 223.205], ["M9", 257.500, 215.205], ["M9", 257.500, 219.205], ["M9", 257.500, 223.205], ["M9", 287.500, 40.205], ["M9", 287.500, 44.205], ["M9", 287.500, 48.205], ["M9", 287.500, 90.205], ["M9", 287.500, 94.205], ["M9", 287.500, 98.205], ["M9", 287.500, 140.205], ["M9", 287.500, 144.205], ["M9", 287.500, 148.205], ["M9", 287.500, 190.205], ["M9", 287.500, 194.205], ["M9", 287.500, 198.205], ["M9", 317.500, 15.205], ["M9", 317.500, 19.205], ["M9", 317.500, 23.205], ["M9", 307.500, 15.205], ["M9", 307.500, 19.205], ["M9", 307.500, 23.205], ["M9", 317.500, 65.205], ["M9", 317.500, 69.205], ["M9", 317.500, 73.205], ["M9", 307.500, 65.205], ["M9", 307.500, 69.205], ["M9", 307.500, 73.205], ["M9", 317.500, 115.205], ["M9", 317.500, 119.205], ["M9", 317.500, 123.205], ["M9", 307.500, 115.205], ["M9", 307.500, 119.205], ["M9", 307.500, 123.205], ["M9", 317.500, 165.205], ["M9", 317.500, 169.205], ["M9", 317.500, 173.205], ["M9", 307.500, 165.205], ["M9", 307.500, 169.205], ["M9", 307.500, 173.205], ["M9", 317.500, 215.205], ["M9", 317.500, 219.205], ["M9", 317.500, 223.205], ["M9", 307.500, 215.205], ["M9", 307.500, 219.205], ["M9", 307.500, 223.205], ["M9", 337.500, 40.205], ["M9", 337.500, 44.205], ["M9", 337.500, 48.205], ["M9", 337.500, 90.205], ["M9", 337.500, 94.205], ["M9", 337.500, 98.205], ["M9", 337.500, 140.205], ["M9", 337.500, 144.205], ["M9", 337.500, 148.205], ["M9", 337.500, 190.205], ["M9", 337.500, 194.205], ["M9", 337.500, 198.205], ["M9", 367.500, 15.205], ["M9", 367.500, 19.205], ["M9", 367.500, 23.205], ["M9", 357.500, 15.205], ["M9", 357.500, 19.205], ["M9", 357.500, 23.205], ["M9", 367.500, 65.205], ["M9", 367.500, 69.205], ["M9", 367.500, 73.205], ["M9", 357.500, 65.205], ["M9", 357.500, 69.205], ["M9", 357.500, 73.205], ["M9", 367.500, 115.205], ["M9", 367.500, 119.205], ["M9", 367.500, 123.205], ["M9", 357.500, 115.205], ["M9", 357.500, 119.205], ["M9", 357.500, 123.205], ["M9", 367.500, 165.205], ["M9", 367.500, 169.205], ["M9", 367.500, 173.205], ["M9", 357.500, 165.205], ["M9", 357.500, 169.205], ["M9", 357.500, 173.205], ["M9", 367.500, 215.205], ["M9", 367.500, 219.205], ["M9", 367.500, 223.205], ["M9", 357.500, 215.205], ["M9", 357.500, 219.205], ["M9", 357.500, 223.205], ["M9", 387.500, 40.205], ["M9", 387.500, 44.205], ["M9", 387.500, 48.205], ["M9", 387.500, 90.205], ["M9", 387.500, 94.205], ["M9", 387.500, 98.205], ["M9", 387.500, 140.205], ["M9", 387.500, 144.205], ["M9", 387.500, 148.205], ["M9", 387.500, 190.205], ["M9", 387.500, 194.205], ["M9", 387.500, 198.205], ["M9", 417.500, 15.205], ["M9", 417.500, 19.205], ["M9", 417.500, 23.205], ["M9", 407.500, 15.205], ["M9", 407.500, 19.205], ["M9", 407.500, 23.205], ["M9", 417.500, 65.205], ["M9", 417.500, 69.205], ["M9", 417.500, 73.205], ["M9", 407.500, 65.205], ["M9", 407.500, 69.205], ["M9", 407.500, 73.205], ["M9", 417.500, 115.205], ["M9", 417.500, 119.205], ["M9", 417.500, 123.205], ["M9", 407.500, 115.205], ["M9", 407.500, 119.205], ["M9", 407.500, 123.205], ["M9", 417.500, 165.205], ["M9", 417.500, 169.205], ["M9", 417.500, 173.205], ["M9", 407.500, 165.205], ["M9", 407.500, 169.205], ["M9", 407.500, 173.205], ["M9", 417.500, 215.205], ["M9", 417.500, 219.205], ["M9", 417.500, 223.205], ["M9", 407.500, 215.205], ["M9", 407.500, 219.205], ["M9", 407.500, 223.205], ["M9", 437.500, 40.205], ["M9", 437.500, 44.205], ["M9", 437.500, 48.205], ["M9", 437.500, 90.205], ["M9", 437.500, 94.205], ["M9", 437.500, 98.205], ["M9", 437.500, 140.205], ["M9", 437.500, 144.205], ["M9", 437.500, 148.205], ["M9", 437.500, 190.205], ["M9", 437.500, 194.205], ["M9", 437.500, 198.205], ["M9", 467.500, 15.205], ["M9", 467.500, 19.205], ["M9", 467.500, 23.205], ["M9", 457.500, 15.205], ["M9", 457.500, 19.205], ["M9", 457.500, 23.205], ["M9", 467.500, 65.205], ["M9", 467.500, 69.205], ["M9", 467.500, 73.205], ["M9", 457.500, 65.205], ["M9", 457.500, 69.205], ["M9", 457.500, 73.205], ["M9", 467.500, 115.205], ["M9", 467.500, 119.205], ["M9", 467.500, 123.205], ["M9", 457.500, 115.205], ["M9", 457.500, 119.205], ["M9", 457.500, 123.205], ["M9", 467.500, 165.205], ["M9", 467.500, 169.205], ["M9", 467.500, 173.205], ["M9", 457.500, 165.205], ["M9", 457.500, 169.205], ["M9", 457.500, 173.205], ["M9", 467.500, 215.205], ["M9", 467.500, 219.205], ["M9", 467.500, 223.205], ["M9", 457.500, 215.205], ["M9", 457.500, 219.205], ["M9", 457.500, 223.205]]
-sources.VSS = [["M9", 12.500, 40.205], ["M9", 12.500, 44.205], ["M9", 12.500, 48.205], ["M9", 12.500, 90.205], ["M9", 12.500, 94.205], ["M9", 12.500, 98.205], ["M9", 12.500, 140.205], ["M9", 12.500, 144.205], ["M9", 12.500, 148.205], ["M9", 12.500, 190.205], ["M9", 12.500, 194.205], ["M9", 12.500, 198.205], ["M9", 42.500, 15.205], ["M9", 42.500, 19.205], ["M9", 42.500, 23.205], ["M9", 32.500, 15.205], ["M9", 32.500, 19.205], ["M9", 32.500, 23.205], ["M9", 42.500, 65.205], ["M9", 42.500, 69.205], ["M9", 42.500, 73.205], ["M9", 32.500, 65.205], ["M9", 32.500, 69.205], ["M9", 32.500, 73.205], ["M9", 42.500, 115.205], ["M9", 42.500, 119.205], ["M9", 42.500, 123.205], ["M9", 32.500, 115.205], ["M9", 32.500, 119.205], ["M9", 32.500, 123.205], ["M9", 42.500, 165.205], ["M9", 42.500, 169.205], ["M9", 42.500, 173.205], ["M9", 32.500, 165.205], ["M9", 32.500, 169.205], ["M9", 32.500, 173.205], ["M9", 42.500, 215.205], ["M9", 42.500, 219.205], ["M9", 42.500, 223.205], ["M9", 32.500, 215.205], ["M9", 32.500, 219.205], ["M9", 32.500, 223.205], ["M9", 62.500, 40.205], ["M9", 62.500, 44.205], ["M9", 62.500, 48.205], ["M9", 62.500, 90.205], ["M9", 62.500, 94.205], ["M9", 62.500, 98.205], ["M9", 62.500, 140.205], ["M9", 62.500, 144.205], ["M9", 62.500, 148.205], ["M9", 62.500, 190.205], ["M9", 62.500, 194.205], ["M9", 62.500, 198.205], ["M9", 92.500, 15.205], ["M9", 92.500, 19.205], ["M9", 92.500, 23.205], ["M9", 82.500, 15.205], ["M9", 82.500, 19.205], ["M9", 82.500, 23.205], ["M9", 92.500, 65.205], ["M9", 92.500, 69.205], ["M9", 92.500, 73.205], ["M9", 82.500, 65.205], ["M9", 82.500, 69.205], ["M9", 82.500, 73.205], ["M9", 92.500, 115.205], ["M9", 92.500, 119.205], ["M9", 92.500, 123.205], ["M9", 82.500, 115.205], ["M9", 82.500, 119.205], ["M9", 82.500, 123.205], ["M9", 92.500, 165.205], ["M9", 92.500, 169.205], ["M9", 92.500, 173.205], ["M9", 82.500, 165.205], ["M9", 82.500, 169.205], ["M9", 82.500, 173.205], ["M9", 92.500, 215.205], ["M9", 92.500, 219.205], ["M9", 92.500, 223.205], ["M9", 82.500, 215.205], ["M9", 82.500, 219.205], ["M9", 82.500, 223.205], ["M9", 112.500, 40.205], ["M9", 112.500, 44.205], ["M9", 112.500, 48.205], ["M9", 112.500, 90.205], ["M9", 112.500, 94.205], ["M9", 112.500, 98.205], ["M9", 112.500, 140.205], ["M9", 112.500, 144.205], ["M9", 112.500, 148.205], ["M9", 112.500, 190.205], ["M9", 112.500, 194.205], ["M9", 112.500, 198.205], ["M9", 142.500, 15.205], ["M9", 142.500, 19.205], ["M9", 142.500, 23.205], ["M9", 132.500, 15.205], ["M9", 132.500, 19.205], ["M9", 132.500, 23.205], ["M9", 142.500, 65.205], ["M9", 142.500, 69.205], ["M9", 142.500, 73.205], ["M9", 132.500, 65.205], ["M9", 132.500, 69.205], ["M9", 132.500, 73.205], ["M9", 142.500, 115.205], ["M9", 142.500, 119.205], ["M9", 142.500, 123.205], ["M9", 132.500, 115.205], ["M9", 132.500, 119.205], ["M9", 132.500, 123.205], ["M9", 142.500, 165.205], ["M9", 142.500, 169.205], ["M9", 142.500, 173.205], ["M9", 132.500, 165.205], ["M9", 132.500, 169.205], ["M9", 132.500, 173.205], ["M9", 142.500, 215.205], ["M9", 142.500, 219.205], ["M9", 142.500, 223.205], ["M9", 132.500, 215.205], ["M9", 132.500, 219.205], ["M9", 132.500, 223.205], ["M9", 162.500, 40.205], ["M9", 162.500, 44.205], ["M9", 162.500, 48.205], ["M9", 162.500, 90.205], ["M9", 162.500, 94.205], ["M9", 162.500, 98.205], ["M9", 162.500, 140.205], ["M9", 162.500, 144.205], ["M9", 162.500, 148.205], ["M9", 162.500, 190.205], ["M9", 162.500, 194.205], ["M9", 162.500, 198.205], ["M9", 192.500, 15.205], ["M9", 192.500, 19.205], ["M9", 192.500, 23.205], ["M9", 182.500, 15.205], ["M9", 182.500, 19.205], ["M9", 182.500, 23.205], ["M9", 192.500, 65.205], ["M9", 192.500, 69.205], ["M9", 192.500, 73.205], ["M9", 182.500, 65.205], ["M9", 182.500, 69.205], ["M9", 182.500, 73.205], ["M9", 192.500, 115.205], ["M9", 192.500, 119.205], ["M9", 192.500, 123.205], ["M9", 182.500, 115.205], ["M9", 182.500, 119.205], ["M9", 182.500, 123.205], ["M9", 192.500, 165.205], ["M9", 192.500, 169.205], ["M9", 192.500, 173.205], ["M9", 182.500, 165.205], ["M9", 182.500, 169.205], ["M9", 182.500, 173.205], ["M9", 192.500, 215.205], ["M9", 192.500, 219.205], ["M9", 192.500, 223.205], ["M9", 182.500, 215.205], ["M9", 182.500, 219.205], ["M9", 182.500, 223.205], ["M9", 212.500, 40.205], ["M9", 212.500, 44.205], ["M9", 212.500, 48.205], ["M9", 212.500, 90.205], ["M9", 212.500, 94.205], ["M9", 212.500, 98.205], ["M9", 212.500, 140.205], ["M9", 212.500, 144.205], ["M9", 212.500, 148.205], ["M9", 212.500, 190.205], ["M9", 212.500, 194.205], ["M9", 212.500, 198.205], ["M9", 242.500, 15.205], ["M9", 242.500, 19.205], ["M9", 242.500, 23.205], ["M9", 232.500, 15.205], ["M9", 232.500, 19.205], ["M9", 232.500, 23.205], ["M9", 242.500, 65.205], ["M9", 242.500, 69.205], ["M9", 242.500, 73.205], ["M9", 232.500, 65.205], ["M9", 232.500, 69.205], ["M9", 232.500, 73.205], ["M9", 242.500, 115.205], ["M9", 242.500, 119.205], ["M9", 242.500, 123.205], ["M9", 232.500, 115.205], ["M9", 232.500, 119.205], ["M9", 232.500, 123.205], ["M9", 242.500, 165.205], ["M9", 242.500, 169.205], ["M9", 242.500, 173.205], ["M9", 232.500, 165.205], ["M9", 232.500, 169.205], ["M9", 232.500, 173.205], ["M9", 242.500, 215.205], ["M9", 242.500, 219.205], ["M9", 242.500, 223.205], ["M9", 232.500, 215.205], ["M9", 232.500, 219.205], ["M9", 232.500, 223.205], ["M9", 262.500, 40.205], ["M9", 262.500, 44.205], ["M9", 262.500, 48.205], ["M9", 262.500, 90.205], ["M9", 262.500, 94.205], ["M9", 262.500, 98.205], ["M9", 262.500, 140.205], ["M9", 262.500, 144.205], ["M9", 262.500, 148.205], ["M9", 262.500, 190.205], ["M9", 262.500, 194.205], ["M9", 262.500, 198.205], ["M9", 292.500, 15.205], ["M9", 292.500, 19.205], ["M9", 292.500, 23.205], ["M9", 282.500, 15.205], ["M9", 282.500, 19.205], ["M9", 282.500, 23.205], ["M9", 292.500, 65.205], ["M9", 292.500, 69.205], ["M9", 292.500, 73.205], ["M9", 282.500, 65.205], ["M9", 282.500, 69.205], ["M9", 282.500, 73.205], ["M9", 292.500, 115.205], ["M9", 292.500, 119.205], ["M9", 292.500, 123.205], ["M9", 282.500, 115.205], ["M9", 282.500, 119.205], ["M9", 282.500, 123.205], ["M9", 292.500, 165.205], ["M9", 292.500, 169.205], ["M9", 292.500, 173.205], ["M9", 282.500, 165.205], ["M9", 282.500, 169.205], ["M9", 282.500, 173.205], ["M9", 292.500, 215.205], ["M9", 292.500, 219.205], ["M9", 292.500, 223.205], ["M9", 282.500, 215.205], ["M9", 282.500, 219.205], ["M9", 282.500, 223.205], ["M9", 312.500, 40.205], ["M9", 312.500, 44.205], ["M9", 312.500, 48.205], ["M9", 312.500, 90.205], ["M9", 312.500, 94.205], ["M9", 312.500, 98.205], ["M9", 312.500, 140.205], ["M9", 312.500, 144.205], ["M9", 312.500, 148.205], ["M9", 312.500, 190.205], ["M9", 312.500, 194.205], ["M9", 312.500, 198.205], ["M9", 342.500, 15.205], ["M9", 342.500, 19.205], ["M9", 342.500, 23.205], ["M9", 332.500, 15.205], ["M9", 332.500, 19.205], ["M9", 332.500, 23.205], ["M9", 342.500, 65.205], ["M9", 342.500, 69.205], ["M9", 342.500, 73.205], ["M9", 332.500, 65.205], ["M9", 332.500, 69.205], ["M9", 332.500, 73.205], ["M9", 342.500, 115.205], ["M9", 342.500, 119.205], ["M9", 342.500, 123.205], ["M9", 332.500, 115.205], ["M9", 332.500, 119.205], ["M9", 332.500, 123.205], ["M9", 342.500, 165.205], ["M9", 342.500, 169.205], ["M9", 342.500, 173.205], ["M9", 332.500, 165.205], ["M9", 332.500, 169.205], ["M9", 332.500, 173.205], ["M9", 342.500, 215.205], ["M9", 342.500, 219.205], ["M9", 342.500, 223.205], ["M9", 332.500, 215.205], ["M9", 332.500, 219.205], ["M9", 332.500, 223.205], ["M9", 362.500, 40.205], ["M9", 362.500, 44.205], ["M9", 362.500, 48.205], ["M9", 362.500, 90.205], ["M9", 362.500, 94.205], ["M9", 362.500, 98.205], ["M9", 362.500, 140.205], ["M9", 362.500, 144.205], ["M9", 362.500, 148.205], ["M9", 362.500, 190.205], ["M9", 362.500, 194.205], ["M9", 362.500, 198.205], ["M9", 392.500, 15.205], ["M9", 392.500, 19.205], ["M9", 392.500, 23.205], ["M9", 382.500, 15.205], ["M9", 382.500, 19.205], ["M9", 382.500, 23.205], ["M9", 392.500, 65.205], ["M9", 392.500, 69.205], ["M9", 392.500, 73.205], ["M9", 382.500, 65.205], ["M9", 382.500, 69.205], ["M9", 382.500, 73.205], ["M9", 392.500, 115.205], ["M9", 392.500, 119.205], ["M9", 392.500, 123.205], ["M9", 382.500, 115.205], ["M9", 382.500, 119.205], ["M9", 382.500, 123.205], ["M9", 392.500, 165.205], ["M9", 392.500, 169.205], ["M9", 392.500, 173.205], ["M9", 382.500, 165.205], ["M9", 382.500, 169.205], ["M9", 382.500, 173.205], ["M9", 392.500, 215.205], ["M9", 392.500, 219.205], ["M9", 392.500, 223.205], ["M9", 382.500, 215.205], ["M9", 382.500, 219.205], ["M9", 382.500, 223.205], ["M9", 412.500, 40.205], ["M9", 412.500, 44.205], ["M9", 412.500, 48.205], ["M9", 412.500, 90.205], ["M9", 412.500, 94.205], ["M9", 412.500, 98.205], ["M9", 412.500, 140.205], ["M9", 412.500, 144.205], ["M9", 412.500, 148.205], ["M9", 412.500, 190.205], ["M9", 412.500, 194.205], ["M9", 412.500, 198.205], ["M9", 442.500, 15.205], ["M9", 442.500, 19.205], ["M9", 442.500, 23.205], ["M9", 432.500, 15.205], ["M9", 432.500, 19.205], ["M9", 432.500, 23.205], ["M9", 442.500, 65.205], ["M9", 442.500, 69.205], ["M9", 442.500, 73.205], ["M9", 432.500, 65.205], ["M9", 432.500, 69.205], ["M9", 432.500, 73.205], ["M9", 442.500, 115.205], ["M9", 442.500, 119.205], ["M9", 442.500, 123.205], ["M9", 432.500, 115.205], ["M9", 432.500, 119.205], ["M9", 432.500, 123.205], ["M9", 442.500, 165.205], ["M9", 442.500, 169.205], ["M9", 442.500, 173.205], ["M9", 432.500, 165.205], ["M9", 432.500, 169.205], ["M9", 432.500, 173.205], ["M9", 442.500, 215.205], ["M9", 442.500, 219.205], ["M9", 442.500, 223.205], ["M9", 432.500, 215.205], ["M9", 432.500, 219.205], ["M9", 432.500, 223.205], ["M9", 462.500, 40.205], ["M9", 462.500, 44.205], ["M9", 462.500, 48.205], ["M9", 462.500, 90.205], ["M9", 462.500, 94.205], ["M9", 462.500, 98.205], ["M9", 462.500, 140.205], ["M9", 462.500, 144.205], ["M9", 462.500, 148.205], ["M9", 462.500, 190.205], ["M9", 462.500, 194.205], ["M9", 462.500, 198.205]]
+# 95 VDD and 95 VSS pads of 16 um, 50 um apart on each rail
+sources.VDD = [["M9", 17.500, 4.055], ["M9", 17.500, 8.055], ["M9", 17.500, 12.055], ["M9", 7.500, 4.055], ["M9", 7.500, 8.055], ["M9", 7.500, 12.055], ["M9", 17.500, 54.055], ["M9", 17.500, 58.055], ["M9", 17.500, 62.055], ["M9", 7.500, 54.055], ["M9", 7.500, 58.055], ["M9", 7.500, 62.055], ["M9", 17.500, 104.055], ["M9", 17.500, 108.055], ["M9", 17.500, 112.055], ["M9", 7.500, 104.055], ["M9", 7.500, 108.055], ["M9", 7.500, 112.055], ["M9", 17.500, 154.055], ["M9", 17.500, 158.055], ["M9", 17.500, 162.055], ["M9", 7.500, 154.055], ["M9", 7.500, 158.055], ["M9", 7.500, 162.055], ["M9", 17.500, 204.055], ["M9", 17.500, 208.055], ["M9", 17.500, 212.055], ["M9", 7.500, 204.055], ["M9", 7.500, 208.055], ["M9", 7.500, 212.055], ["M9", 37.500, 29.055], ["M9", 37.500, 33.055], ["M9", 37.500, 37.055], ["M9", 28.221, 29.055], ["M9", 28.221, 33.055], ["M9", 28.221, 37.055], ["M9", 37.500, 79.055], ["M9", 37.500, 83.055], ["M9", 37.500, 87.055], ["M9", 28.221, 79.055], ["M9", 28.221, 83.055], ["M9", 28.221, 87.055], ["M9", 37.500, 129.055], ["M9", 37.500, 133.055], ["M9", 37.500, 137.055], ["M9", 28.221, 129.055], ["M9", 28.221, 133.055], ["M9", 28.221, 137.055], ["M9", 37.500, 179.055], ["M9", 37.500, 183.055], ["M9", 37.500, 187.055], ["M9", 28.221, 179.055], ["M9", 28.221, 183.055], ["M9", 28.221, 187.055], ["M9", 37.500, 229.055], ["M9", 37.500, 233.055], ["M9", 37.500, 237.055], ["M9", 28.221, 229.055], ["M9", 28.221, 233.055], ["M9", 28.221, 237.055], ["M9", 67.500, 4.055], ["M9", 67.500, 8.055], ["M9", 67.500, 12.055], ["M9", 57.500, 4.055], ["M9", 57.500, 8.055], ["M9", 57.500, 12.055], ["M9", 67.500, 54.055], ["M9", 67.500, 58.055], ["M9", 67.500, 62.055], ["M9", 57.500, 54.055], ["M9", 57.500, 58.055], ["M9", 57.500, 62.055], ["M9", 67.500, 104.055], ["M9", 67.500, 108.055], ["M9", 67.500, 112.055], ["M9", 57.500, 104.055], ["M9", 57.500, 108.055], ["M9", 57.500, 112.055], ["M9", 67.500, 154.055], ["M9", 67.500, 158.055], ["M9", 67.500, 162.055], ["M9", 57.500, 154.055], ["M9", 57.500, 158.055], ["M9", 57.500, 162.055], ["M9", 67.500, 204.055], ["M9", 67.500, 208.055], ["M9", 67.500, 212.055], ["M9", 57.500, 204.055], ["M9", 57.500, 208.055], ["M9", 57.500, 212.055], ["M9", 87.500, 29.055], ["M9", 87.500, 33.055], ["M9", 87.500, 37.055], ["M9", 78.221, 29.055], ["M9", 78.221, 33.055], ["M9", 78.221, 37.055], ["M9", 87.500, 79.055], ["M9", 87.500, 83.055], ["M9", 87.500, 87.055], ["M9", 78.221, 79.055], ["M9", 78.221, 83.055], ["M9", 78.221, 87.055], ["M9", 87.500, 129.055], ["M9", 87.500, 133.055], ["M9", 87.500, 137.055], ["M9", 78.221, 129.055], ["M9", 78.221, 133.055], ["M9", 78.221, 137.055], ["M9", 87.500, 179.055], ["M9", 87.500, 183.055], ["M9", 87.500, 187.055], ["M9", 78.221, 179.055], ["M9", 78.221, 183.055], ["M9", 78.221, 187.055], ["M9", 87.500, 229.055], ["M9", 87.500, 233.055], ["M9", 87.500, 237.055], ["M9", 78.221, 229.055], ["M9", 78.221, 233.055], ["M9", 78.221, 237.055], ["M9", 117.500, 4.055], ["M9", 117.500, 8.055], ["M9", 117.500, 12.055], ["M9", 107.500, 4.055], ["M9", 107.500, 8.055], ["M9", 107.500, 12.055], ["M9", 117.500, 54.055], ["M9", 117.500, 58.055], ["M9", 117.500, 62.055], ["M9", 107.500, 54.055], ["M9", 107.500, 58.055], ["M9", 107.500, 62.055], ["M9", 117.500, 104.055], ["M9", 117.500, 108.055], ["M9", 117.500, 112.055], ["M9", 107.500, 104.055], ["M9", 107.500, 108.055], ["M9", 107.500, 112.055], ["M9", 117.500, 154.055], ["M9", 117.500, 158.055], ["M9", 117.500, 162.055], ["M9", 107.500, 154.055], ["M9", 107.500, 158.055], ["M9", 107.500, 162.055], ["M9", 117.500, 204.055], ["M9", 117.500, 208.055], ["M9", 117.500, 212.055], ["M9", 107.500, 204.055], ["M9", 107.500, 208.055], ["M9", 107.500, 212.055], ["M9", 137.500, 29.055], ["M9", 137.500, 33.055], ["M9", 137.500, 37.055], ["M9", 128.221, 29.055], ["M9", 128.221, 33.055], ["M9", 128.221, 37.055], ["M9", 137.500, 79.055], ["M9", 137.500, 83.055], ["M9", 137.500, 87.055], ["M9", 128.221, 79.055], ["M9", 128.221, 83.055], ["M9", 128.221, 87.055], ["M9", 137.500, 129.055], ["M9", 137.500, 133.055], ["M9", 137.500, 137.055], ["M9", 128.221, 129.055], ["M9", 128.221, 133.055], ["M9", 128.221, 137.055], ["M9", 137.500, 179.055], ["M9", 137.500, 183.055], ["M9", 137.500, 187.055], ["M9", 128.221, 179.055], ["M9", 128.221, 183.055], ["M9", 128.221, 187.055], ["M9", 137.500, 229.055], ["M9", 137.500, 233.055], ["M9", 137.500, 237.055], ["M9", 128.221, 229.055], ["M9", 128.221, 233.055], ["M9", 128.221, 237.055], ["M9", 167.500, 4.055], ["M9", 167.500, 8.055], ["M9", 167.500, 12.055], ["M9", 157.500, 4.055], ["M9", 157.500, 8.055], ["M9", 157.500, 12.055], ["M9", 167.500, 54.055], ["M9", 167.500, 58.055], ["M9", 167.500, 62.055], ["M9", 157.500, 54.055], ["M9", 157.500, 58.055], ["M9", 157.500, 62.055], ["M9", 167.500, 104.055], ["M9", 167.500, 108.055], ["M9", 167.500, 112.055], ["M9", 157.500, 104.055], ["M9", 157.500, 108.055], ["M9", 157.500, 112.055], ["M9", 167.500, 154.055], ["M9", 167.500, 158.055], ["M9", 167.500, 162.055], ["M9", 157.500, 154.055], ["M9", 157.500, 158.055], ["M9", 157.500, 162.055], ["M9", 167.500, 204.055], ["M9", 167.500, 208.055], ["M9", 167.500, 212.055], ["M9", 157.500, 204.055], ["M9", 157.500, 208.055], ["M9", 157.500, 212.055], ["M9", 187.500, 29.055], ["M9", 187.500, 33.055], ["M9", 187.500, 37.055], ["M9", 178.221, 29.055], ["M9", 178.221, 33.055], ["M9", 178.221, 37.055], ["M9", 187.500, 79.055], ["M9", 187.500, 83.055], ["M9", 187.500, 87.055], ["M9", 178.221, 79.055], ["M9", 178.221, 83.055], ["M9", 178.221, 87.055], ["M9", 187.500, 129.055], ["M9", 187.500, 133.055], ["M9", 187.500, 137.055], ["M9", 178.221, 129.055], ["M9", 178.221, 133.055], ["M9", 178.221, 137.055], ["M9", 187.500, 179.055], ["M9", 187.500, 183.055], ["M9", 187.500, 187.055], ["M9", 178.221, 179.055], ["M9", 178.221, 183.055], ["M9", 178.221, 187.055], ["M9", 187.500, 229.055], ["M9", 187.500, 233.055], ["M9", 187.500, 237.055], ["M9", 178.221, 229.055], ["M9", 178.221, 233.055], ["M9", 178.221, 237.055], ["M9", 217.500, 4.055], ["M9", 217.500, 8.055], ["M9", 217.500, 12.055], ["M9", 207.500, 4.055], ["M9", 207.500, 8.055], ["M9", 207.500, 12.055], ["M9", 217.500, 54.055], ["M9", 217.500, 58.055], ["M9", 217.500, 62.055], ["M9", 207.500, 54.055], ["M9", 207.500, 58.055], ["M9", 207.500, 62.055], ["M9", 217.500, 104.055], ["M9", 217.500, 108.055], ["M9", 217.500, 112.055], ["M9", 207.500, 104.055], ["M9", 207.500, 108.055], ["M9", 207.500, 112.055], ["M9", 217.500, 154.055], ["M9", 217.500, 158.055], ["M9", 217.500, 162.055], ["M9", 207.500, 154.055], ["M9", 207.500, 158.055], ["M9", 207.500, 162.055], ["M9", 217.500, 204.055], ["M9", 217.500, 208.055], ["M9", 217.500, 212.055], ["M9", 207.500, 204.055], ["M9", 207.500, 208.055], ["M9", 207.500, 212.055], ["M9", 237.500, 29.055], ["M9", 237.500, 33.055], ["M9", 237.500, 37.055], ["M9", 228.221, 29.055], ["M9", 228.221, 33.055], ["M9", 228.221, 37.055], ["M9", 237.500, 79.055], ["M9", 237.500, 83.055], ["M9", 237.500, 87.055], ["M9", 228.221, 79.055], ["M9", 228.221, 83.055], ["M9", 228.221, 87.055], ["M9", 237.500, 129.055], ["M9", 237.500, 133.055], ["M9", 237.500, 137.055], ["M9", 228.221, 129.055], ["M9", 228.221, 133.055], ["M9", 228.221, 137.055], ["M9", 237.500, 179.055], ["M9", 237.500, 183.055], ["M9", 237.500, 187.055], ["M9", 228.221, 179.055], ["M9", 228.221, 183.055], ["M9", 228.221, 187.055], ["M9", 237.500, 229.055], ["M9", 237.500, 233.055], ["M9", 237.500, 237.055], ["M9", 228.221, 229.055], ["M9", 228.221, 233.055], ["M9", 228.221, 237.055], ["M9", 267.500, 4.055], ["M9", 267.500, 8.055], ["M9", 267.500, 12.055], ["M9", 257.500, 4.055], ["M9", 257.500, 8.055], ["M9", 257.500, 12.055], ["M9", 267.500, 54.055], ["M9", 267.500, 58.055], ["M9", 267.500, 62.055], ["M9", 257.500, 54.055], ["M9", 257.500, 58.055], ["M9", 257.500, 62.055], ["M9", 267.500, 104.055], ["M9", 267.500, 108.055], ["M9", 267.500, 112.055], ["M9", 257.500, 104.055], ["M9", 257.500, 108.055], ["M9", 257.500, 112.055], ["M9", 267.500, 154.055], ["M9", 267.500, 158.055], ["M9", 267.500, 162.055], ["M9", 257.500, 154.055], ["M9", 257.500, 158.055], ["M9", 257.500, 162.055], ["M9", 267.500, 204.055], ["M9", 267.500, 208.055], ["M9", 267.500, 212.055], ["M9", 257.500, 204.055], ["M9", 257.500, 208.055], ["M9", 257.500, 212.055], ["M9", 287.500, 29.055], ["M9", 287.500, 33.055], ["M9", 287.500, 37.055], ["M9", 278.221, 29.055], ["M9", 278.221, 33.055], ["M9", 278.221, 37.055], ["M9", 287.500, 79.055], ["M9", 287.500, 83.055], ["M9", 287.500, 87.055], ["M9", 278.221, 79.055], ["M9", 278.221, 83.055], ["M9", 278.221, 87.055], ["M9", 287.500, 129.055], ["M9", 287.500, 133.055], ["M9", 287.500, 137.055], ["M9", 278.221, 129.055], ["M9", 278.221, 133.055], ["M9", 278.221, 137.055], ["M9", 287.500, 179.055], ["M9", 287.500, 183.055], ["M9", 287.500, 187.055], ["M9", 278.221, 179.055], ["M9", 278.221, 183.055], ["M9", 278.221, 187.055], ["M9", 287.500, 229.055], ["M9", 287.500, 233.055], ["M9", 287.500, 237.055], ["M9", 278.221, 229.055], ["M9", 278.221, 233.055], ["M9", 278.221, 237.055], ["M9", 317.500, 4.055], ["M9", 317.500, 8.055], ["M9", 317.500, 12.055], ["M9", 307.500, 4.055], ["M9", 307.500, 8.055], ["M9", 307.500, 12.055], ["M9", 317.500, 54.055], ["M9", 317.500, 58.055], ["M9", 317.500, 62.055], ["M9", 307.500, 54.055], ["M9", 307.500, 58.055], ["M9", 307.500, 62.055], ["M9", 317.500, 104.055], ["M9", 317.500, 108.055], ["M9", 317.500, 112.055], ["M9", 307.500, 104.055], ["M9", 307.500, 108.055], ["M9", 307.500, 112.055], ["M9", 317.500, 154.055], ["M9", 317.500, 158.055], ["M9", 317.500, 162.055], ["M9", 307.500, 154.055], ["M9", 307.500, 158.055], ["M9", 307.500, 162.055], ["M9", 317.500, 204.055], ["M9", 317.500, 208.055], ["M9", 317.500, 212.055], ["M9", 307.500, 204.055], ["M9", 307.500, 208.055], ["M9", 307.500, 212.055], ["M9", 337.500, 29.055], ["M9", 337.500, 33.055], ["M9", 337.500, 37.055], ["M9", 328.221, 29.055], ["M9", 328.221, 33.055], ["M9", 328.221, 37.055], ["M9", 337.500, 79.055], ["M9", 337.500, 83.055], ["M9", 337.500, 87.055], ["M9", 328.221, 79.055], ["M9", 328.221, 83.055], ["M9", 328.221, 87.055], ["M9", 337.500, 129.055], ["M9", 337.500, 133.055], ["M9", 337.500, 137.055], ["M9", 328.221, 129.055], ["M9", 328.221, 133.055], ["M9", 328.221, 137.055], ["M9", 337.500, 179.055], ["M9", 337.500, 183.055], ["M9", 337.500, 187.055], ["M9", 328.221, 179.055], ["M9", 328.221, 183.055], ["M9", 328.221, 187.055], ["M9", 337.500, 229.055], ["M9", 337.500, 233.055], ["M9", 337.500, 237.055], ["M9", 328.221, 229.055], ["M9", 328.221, 233.055], ["M9", 328.221, 237.055], ["M9", 367.500, 4.055], ["M9", 367.500, 8.055], ["M9", 367.500, 12.055], ["M9", 357.500, 4.055], ["M9", 357.500, 8.055], ["M9", 357.500, 12.055], ["M9", 367.500, 54.055], ["M9", 367.500, 58.055], ["M9", 367.500, 62.055], ["M9", 357.500, 54.055], ["M9", 357.500, 58.055], ["M9", 357.500, 62.055], ["M9", 367.500, 104.055], ["M9", 367.500, 108.055], ["M9", 367.500, 112.055], ["M9", 357.500, 104.055], ["M9", 357.500, 108.055], ["M9", 357.500, 112.055], ["M9", 367.500, 154.055], ["M9", 367.500, 158.055], ["M9", 367.500, 162.055], ["M9", 357.500, 154.055], ["M9", 357.500, 158.055], ["M9", 357.500, 162.055], ["M9", 367.500, 204.055], ["M9", 367.500, 208.055], ["M9", 367.500, 212.055], ["M9", 357.500, 204.055], ["M9", 357.500, 208.055], ["M9", 357.500, 212.055], ["M9", 387.500, 29.055], ["M9", 387.500, 33.055], ["M9", 387.500, 37.055], ["M9", 378.221, 29.055], ["M9", 378.221, 33.055], ["M9", 378.221, 37.055], ["M9", 387.500, 79.055], ["M9", 387.500, 83.055], ["M9", 387.500, 87.055], ["M9", 378.221, 79.055], ["M9", 378.221, 83.055], ["M9", 378.221, 87.055], ["M9", 387.500, 129.055], ["M9", 387.500, 133.055], ["M9", 387.500, 137.055], ["M9", 378.221, 129.055], ["M9", 378.221, 133.055], ["M9", 378.221, 137.055], ["M9", 387.500, 179.055], ["M9", 387.500, 183.055], ["M9", 387.500, 187.055], ["M9", 378.221, 179.055], ["M9", 378.221, 183.055], ["M9", 378.221, 187.055], ["M9", 387.500, 229.055], ["M9", 387.500, 233.055], ["M9", 387.500, 237.055], ["M9", 378.221, 229.055], ["M9", 378.221, 233.055], ["M9", 378.221, 237.055], ["M9", 417.500, 4.055], ["M9", 417.500, 8.055], ["M9", 417.500, 12.055], ["M9", 407.500, 4.055], ["M9", 407.500, 8.055], ["M9", 407.500, 12.055], ["M9", 417.500, 54.055], ["M9", 417.500, 58.055], ["M9", 417.500, 62.055], ["M9", 407.500, 54.055], ["M9", 407.500, 58.055], ["M9", 407.500, 62.055], ["M9", 417.500, 104.055], ["M9", 417.500, 108.055], ["M9", 417.500, 112.055], ["M9", 407.500, 104.055], ["M9", 407.500, 108.055], ["M9", 407.500, 112.055], ["M9", 417.500, 154.055], ["M9", 417.500, 158.055], ["M9", 417.500, 162.055], ["M9", 407.500, 154.055], ["M9", 407.500, 158.055], ["M9", 407.500, 162.055], ["M9", 417.500, 204.055], ["M9", 417.500, 208.055], ["M9", 417.500, 212.055], ["M9", 407.500, 204.055], ["M9", 407.500, 208.055], ["M9", 407.500, 212.055], ["M9", 437.500, 29.055], ["M9", 437.500, 33.055], ["M9", 437.500, 37.055], ["M9", 428.221, 29.055], ["M9", 428.221, 33.055], ["M9", 428.221, 37.055], ["M9", 437.500, 79.055], ["M9", 437.500, 83.055], ["M9", 437.500, 87.055], ["M9", 428.221, 79.055], ["M9", 428.221, 83.055], ["M9", 428.221, 87.055], ["M9", 437.500, 129.055], ["M9", 437.500, 133.055], ["M9", 437.500, 137.055], ["M9", 428.221, 129.055], ["M9", 428.221, 133.055], ["M9", 428.221, 137.055], ["M9", 437.500, 179.055], ["M9", 437.500, 183.055], ["M9", 437.500, 187.055], ["M9", 428.221, 179.055], ["M9", 428.221, 183.055], ["M9", 428.221, 187.055], ["M9", 437.500, 229.055], ["M9", 437.500, 233.055], ["M9", 437.500, 237.055], ["M9", 428.221, 229.055], ["M9", 428.221, 233.055], ["M9", 428.221, 237.055], ["M9", 467.500, 4.055], ["M9", 467.500, 8.055], ["M9", 467.500, 12.055], ["M9", 457.500, 4.055], ["M9", 457.500, 8.055], ["M9", 457.500, 12.055], ["M9", 467.500, 54.055], ["M9", 467.500, 58.055], ["M9", 467.500, 62.055], ["M9", 457.500, 54.055], ["M9", 457.500, 58.055], ["M9", 457.500, 62.055], ["M9", 467.500, 104.055], ["M9", 467.500, 108.055], ["M9", 467.500, 112.055], ["M9", 457.500, 104.055], ["M9", 457.500, 108.055], ["M9", 457.500, 112.055], ["M9", 467.500, 154.055], ["M9", 467.500, 158.055], ["M9", 467.500, 162.055], ["M9", 457.500, 154.055], ["M9", 457.500, 158.055], ["M9", 457.500, 162.055], ["M9", 467.500, 204.055], ["M9", 467.500, 208.055], ["M9", 467.500, 212.055], ["M9", 457.500, 204.055], ["M9", 457.500, 208.055], ["M9", 457.500, 212.055]]
+sources.VSS = [["M9", 12.500, 29.055], ["M9", 12.500, 33.055], ["M9", 12.500, 37.055], ["M9", 3.221, 29.055], ["M9", 3.221, 33.055], ["M9", 3.221, 37.055], ["M9", 12.500, 79.055], ["M9", 12.500, 83.055], ["M9", 12.500, 87.055], ["M9", 3.221, 79.055], ["M9", 3.221, 83.055], ["M9", 3.221, 87.055], ["M9", 12.500, 129.055], ["M9", 12.500, 133.055], ["M9", 12.500, 137.055], ["M9", 3.221, 129.055], ["M9", 3.221, 133.055], ["M9", 3.221, 137.055], ["M9", 12.500, 179.055], ["M9", 12.500, 183.055], ["M9", 12.500, 187.055], ["M9", 3.221, 179.055], ["M9", 3.221, 183.055], ["M9", 3.221, 187.055], ["M9", 12.500, 229.055], ["M9", 12.500, 233.055], ["M9", 12.500, 237.055], ["M9", 3.221, 229.055], ["M9", 3.221, 233.055], ["M9", 3.221, 237.055], ["M9", 42.500, 4.055], ["M9", 42.500, 8.055], ["M9", 42.500, 12.055], ["M9", 32.500, 4.055], ["M9", 32.500, 8.055], ["M9", 32.500, 12.055], ["M9", 42.500, 54.055], ["M9", 42.500, 58.055], ["M9", 42.500, 62.055], ["M9", 32.500, 54.055], ["M9", 32.500, 58.055], ["M9", 32.500, 62.055], ["M9", 42.500, 104.055], ["M9", 42.500, 108.055], ["M9", 42.500, 112.055], ["M9", 32.500, 104.055], ["M9", 32.500, 108.055], ["M9", 32.500, 112.055], ["M9", 42.500, 154.055], ["M9", 42.500, 158.055], ["M9", 42.500, 162.055], ["M9", 32.500, 154.055], ["M9", 32.500, 158.055], ["M9", 32.500, 162.055], ["M9", 42.500, 204.055], ["M9", 42.500, 208.055], ["M9", 42.500, 212.055], ["M9", 32.500, 204.055], ["M9", 32.500, 208.055], ["M9", 32.500, 212.055], ["M9", 62.500, 29.055], ["M9", 62.500, 33.055], ["M9", 62.500, 37.055], ["M9", 53.221, 29.055], ["M9", 53.221, 33.055], ["M9", 53.221, 37.055], ["M9", 62.500, 79.055], ["M9", 62.500, 83.055], ["M9", 62.500, 87.055], ["M9", 53.221, 79.055], ["M9", 53.221, 83.055], ["M9", 53.221, 87.055], ["M9", 62.500, 129.055], ["M9", 62.500, 133.055], ["M9", 62.500, 137.055], ["M9", 53.221, 129.055], ["M9", 53.221, 133.055], ["M9", 53.221, 137.055], ["M9", 62.500, 179.055], ["M9", 62.500, 183.055], ["M9", 62.500, 187.055], ["M9", 53.221, 179.055], ["M9", 53.221, 183.055], ["M9", 53.221, 187.055], ["M9", 62.500, 229.055], ["M9", 62.500, 233.055], ["M9", 62.500, 237.055], ["M9", 53.221, 229.055], ["M9", 53.221, 233.055], ["M9", 53.221, 237.055], ["M9", 92.500, 4.055], ["M9", 92.500, 8.055], ["M9", 92.500, 12.055], ["M9", 82.500, 4.055], ["M9", 82.500, 8.055], ["M9", 82.500, 12.055], ["M9", 92.500, 54.055], ["M9", 92.500, 58.055], ["M9", 92.500, 62.055], ["M9", 82.500, 54.055], ["M9", 82.500, 58.055], ["M9", 82.500, 62.055], ["M9", 92.500, 104.055], ["M9", 92.500, 108.055], ["M9", 92.500, 112.055], ["M9", 82.500, 104.055], ["M9", 82.500, 108.055], ["M9", 82.500, 112.055], ["M9", 92.500, 154.055], ["M9", 92.500, 158.055], ["M9", 92.500, 162.055], ["M9", 82.500, 154.055], ["M9", 82.500, 158.055], ["M9", 82.500, 162.055], ["M9", 92.500, 204.055], ["M9", 92.500, 208.055], ["M9", 92.500, 212.055], ["M9", 82.500, 204.055], ["M9", 82.500, 208.055], ["M9", 82.500, 212.055], ["M9", 112.500, 29.055], ["M9", 112.500, 33.055], ["M9", 112.500, 37.055], ["M9", 103.221, 29.055], ["M9", 103.221, 33.055], ["M9", 103.221, 37.055], ["M9", 112.500, 79.055], ["M9", 112.500, 83.055], ["M9", 112.500, 87.055], ["M9", 103.221, 79.055], ["M9", 103.221, 83.055], ["M9", 103.221, 87.055], ["M9", 112.500, 129.055], ["M9", 112.500, 133.055], ["M9", 112.500, 137.055], ["M9", 103.221, 129.055], ["M9", 103.221, 133.055], ["M9", 103.221, 137.055], ["M9", 112.500, 179.055], ["M9", 112.500, 183.055], ["M9", 112.500, 187.055], ["M9", 103.221, 179.055], ["M9", 103.221, 183.055], ["M9", 103.221, 187.055], ["M9", 112.500, 229.055], ["M9", 112.500, 233.055], ["M9", 112.500, 237.055], ["M9", 103.221, 229.055], ["M9", 103.221, 233.055], ["M9", 103.221, 237.055], ["M9", 142.500, 4.055], ["M9", 142.500, 8.055], ["M9", 142.500, 12.055], ["M9", 132.500, 4.055], ["M9", 132.500, 8.055], ["M9", 132.500, 12.055], ["M9", 142.500, 54.055], ["M9", 142.500, 58.055], ["M9", 142.500, 62.055], ["M9", 132.500, 54.055], ["M9", 132.500, 58.055], ["M9", 132.500, 62.055], ["M9", 142.500, 104.055], ["M9", 142.500, 108.055], ["M9", 142.500, 112.055], ["M9", 132.500, 104.055], ["M9", 132.500, 108.055], ["M9", 132.500, 112.055], ["M9", 142.500, 154.055], ["M9", 142.500, 158.055], ["M9", 142.500, 162.055], ["M9", 132.500, 154.055], ["M9", 132.500, 158.055], ["M9", 132.500, 162.055], ["M9", 142.500, 204.055], ["M9", 142.500, 208.055], ["M9", 142.500, 212.055], ["M9", 132.500, 204.055], ["M9", 132.500, 208.055], ["M9", 132.500, 212.055], ["M9", 162.500, 29.055], ["M9", 162.500, 33.055], ["M9", 162.500, 37.055], ["M9", 153.221, 29.055], ["M9", 153.221, 33.055], ["M9", 153.221, 37.055], ["M9", 162.500, 79.055], ["M9", 162.500, 83.055], ["M9", 162.500, 87.055], ["M9", 153.221, 79.055], ["M9", 153.221, 83.055], ["M9", 153.221, 87.055], ["M9", 162.500, 129.055], ["M9", 162.500, 133.055], ["M9", 162.500, 137.055], ["M9", 153.221, 129.055], ["M9", 153.221, 133.055], ["M9", 153.221, 137.055], ["M9", 162.500, 179.055], ["M9", 162.500, 183.055], ["M9", 162.500, 187.055], ["M9", 153.221, 179.055], ["M9", 153.221, 183.055], ["M9", 153.221, 187.055], ["M9", 162.500, 229.055], ["M9", 162.500, 233.055], ["M9", 162.500, 237.055], ["M9", 153.221, 229.055], ["M9", 153.221, 233.055], ["M9", 153.221, 237.055], ["M9", 192.500, 4.055], ["M9", 192.500, 8.055], ["M9", 192.500, 12.055], ["M9", 182.500, 4.055], ["M9", 182.500, 8.055], ["M9", 182.500, 12.055], ["M9", 192.500, 54.055], ["M9", 192.500, 58.055], ["M9", 192.500, 62.055], ["M9", 182.500, 54.055], ["M9", 182.500, 58.055], ["M9", 182.500, 62.055], ["M9", 192.500, 104.055], ["M9", 192.500, 108.055], ["M9", 192.500, 112.055], ["M9", 182.500, 104.055], ["M9", 182.500, 108.055], ["M9", 182.500, 112.055], ["M9", 192.500, 154.055], ["M9", 192.500, 158.055], ["M9", 192.500, 162.055], ["M9", 182.500, 154.055], ["M9", 182.500, 158.055], ["M9", 182.500, 162.055], ["M9", 192.500, 204.055], ["M9", 192.500, 208.055], ["M9", 192.500, 212.055], ["M9", 182.500, 204.055], ["M9", 182.500, 208.055], ["M9", 182.500, 212.055], ["M9", 212.500, 29.055], ["M9", 212.500, 33.055], ["M9", 212.500, 37.055], ["M9", 203.221, 29.055], ["M9", 203.221, 33.055], ["M9", 203.221, 37.055], ["M9", 212.500, 79.055], ["M9", 212.500, 83.055], ["M9", 212.500, 87.055], ["M9", 203.221, 79.055], ["M9", 203.221, 83.055], ["M9", 203.221, 87.055], ["M9", 212.500, 129.055], ["M9", 212.500, 133.055], ["M9", 212.500, 137.055], ["M9", 203.221, 129.055], ["M9", 203.221, 133.055], ["M9", 203.221, 137.055], ["M9", 212.500, 179.055], ["M9", 212.500, 183.055], ["M9", 212.500, 187.055], ["M9", 203.221, 179.055], ["M9", 203.221, 183.055], ["M9", 203.221, 187.055], ["M9", 212.500, 229.055], ["M9", 212.500, 233.055], ["M9", 212.500, 237.055], ["M9", 203.221, 229.055], ["M9", 203.221, 233.055], ["M9", 203.221, 237.055], ["M9", 242.500, 4.055], ["M9", 242.500, 8.055], ["M9", 242.500, 12.055], ["M9", 232.500, 4.055], ["M9", 232.500, 8.055], ["M9", 232.500, 12.055], ["M9", 242.500, 54.055], ["M9", 242.500, 58.055], ["M9", 242.500, 62.055], ["M9", 232.500, 54.055], ["M9", 232.500, 58.055], ["M9", 232.500, 62.055], ["M9", 242.500, 104.055], ["M9", 242.500, 108.055], ["M9", 242.500, 112.055], ["M9", 232.500, 104.055], ["M9", 232.500, 108.055], ["M9", 232.500, 112.055], ["M9", 242.500, 154.055], ["M9", 242.500, 158.055], ["M9", 242.500, 162.055], ["M9", 232.500, 154.055], ["M9", 232.500, 158.055], ["M9", 232.500, 162.055], ["M9", 242.500, 204.055], ["M9", 242.500, 208.055], ["M9", 242.500, 212.055], ["M9", 232.500, 204.055], ["M9", 232.500, 208.055], ["M9", 232.500, 212.055], ["M9", 262.500, 29.055], ["M9", 262.500, 33.055], ["M9", 262.500, 37.055], ["M9", 253.221, 29.055], ["M9", 253.221, 33.055], ["M9", 253.221, 37.055], ["M9", 262.500, 79.055], ["M9", 262.500, 83.055], ["M9", 262.500, 87.055], ["M9", 253.221, 79.055], ["M9", 253.221, 83.055], ["M9", 253.221, 87.055], ["M9", 262.500, 129.055], ["M9", 262.500, 133.055], ["M9", 262.500, 137.055], ["M9", 253.221, 129.055], ["M9", 253.221, 133.055], ["M9", 253.221, 137.055], ["M9", 262.500, 179.055], ["M9", 262.500, 183.055], ["M9", 262.500, 187.055], ["M9", 253.221, 179.055], ["M9", 253.221, 183.055], ["M9", 253.221, 187.055], ["M9", 262.500, 229.055], ["M9", 262.500, 233.055], ["M9", 262.500, 237.055], ["M9", 253.221, 229.055], ["M9", 253.221, 233.055], ["M9", 253.221, 237.055], ["M9", 292.500, 4.055], ["M9", 292.500, 8.055], ["M9", 292.500, 12.055], ["M9", 282.500, 4.055], ["M9", 282.500, 8.055], ["M9", 282.500, 12.055], ["M9", 292.500, 54.055], ["M9", 292.500, 58.055], ["M9", 292.500, 62.055], ["M9", 282.500, 54.055], ["M9", 282.500, 58.055], ["M9", 282.500, 62.055], ["M9", 292.500, 104.055], ["M9", 292.500, 108.055], ["M9", 292.500, 112.055], ["M9", 282.500, 104.055], ["M9", 282.500, 108.055], ["M9", 282.500, 112.055], ["M9", 292.500, 154.055], ["M9", 292.500, 158.055], ["M9", 292.500, 162.055], ["M9", 282.500, 154.055], ["M9", 282.500, 158.055], ["M9", 282.500, 162.055], ["M9", 292.500, 204.055], ["M9", 292.500, 208.055], ["M9", 292.500, 212.055], ["M9", 282.500, 204.055], ["M9", 282.500, 208.055], ["M9", 282.500, 212.055], ["M9", 312.500, 29.055], ["M9", 312.500, 33.055], ["M9", 312.500, 37.055], ["M9", 303.221, 29.055], ["M9", 303.221, 33.055], ["M9", 303.221, 37.055], ["M9", 312.500, 79.055], ["M9", 312.500, 83.055], ["M9", 312.500, 87.055], ["M9", 303.221, 79.055], ["M9", 303.221, 83.055], ["M9", 303.221, 87.055], ["M9", 312.500, 129.055], ["M9", 312.500, 133.055], ["M9", 312.500, 137.055], ["M9", 303.221, 129.055], ["M9", 303.221, 133.055], ["M9", 303.221, 137.055], ["M9", 312.500, 179.055], ["M9", 312.500, 183.055], ["M9", 312.500, 187.055], ["M9", 303.221, 179.055], ["M9", 303.221, 183.055], ["M9", 303.221, 187.055], ["M9", 312.500, 229.055], ["M9", 312.500, 233.055], ["M9", 312.500, 237.055], ["M9", 303.221, 229.055], ["M9", 303.221, 233.055], ["M9", 303.221, 237.055], ["M9", 342.500, 4.055], ["M9", 342.500, 8.055], ["M9", 342.500, 12.055], ["M9", 332.500, 4.055], ["M9", 332.500, 8.055], ["M9", 332.500, 12.055], ["M9", 342.500, 54.055], ["M9", 342.500, 58.055], ["M9", 342.500, 62.055], ["M9", 332.500, 54.055], ["M9", 332.500, 58.055], ["M9", 332.500, 62.055], ["M9", 342.500, 104.055], ["M9", 342.500, 108.055], ["M9", 342.500, 112.055], ["M9", 332.500, 104.055], ["M9", 332.500, 108.055], ["M9", 332.500, 112.055], ["M9", 342.500, 154.055], ["M9", 342.500, 158.055], ["M9", 342.500, 162.055], ["M9", 332.500, 154.055], ["M9", 332.500, 158.055], ["M9", 332.500, 162.055], ["M9", 342.500, 204.055], ["M9", 342.500, 208.055], ["M9", 342.500, 212.055], ["M9", 332.500, 204.055], ["M9", 332.500, 208.055], ["M9", 332.500, 212.055], ["M9", 362.500, 29.055], ["M9", 362.500, 33.055], ["M9", 362.500, 37.055], ["M9", 353.221, 29.055], ["M9", 353.221, 33.055], ["M9", 353.221, 37.055], ["M9", 362.500, 79.055], ["M9", 362.500, 83.055], ["M9", 362.500, 87.055], ["M9", 353.221, 79.055], ["M9", 353.221, 83.055], ["M9", 353.221, 87.055], ["M9", 362.500, 129.055], ["M9", 362.500, 133.055], ["M9", 362.500, 137.055], ["M9", 353.221, 129.055], ["M9", 353.221, 133.055], ["M9", 353.221, 137.055], ["M9", 362.500, 179.055], ["M9", 362.500, 183.055], ["M9", 362.500, 187.055], ["M9", 353.221, 179.055], ["M9", 353.221, 183.055], ["M9", 353.221, 187.055], ["M9", 362.500, 229.055], ["M9", 362.500, 233.055], ["M9", 362.500, 237.055], ["M9", 353.221, 229.055], ["M9", 353.221, 233.055], ["M9", 353.221, 237.055], ["M9", 392.500, 4.055], ["M9", 392.500, 8.055], ["M9", 392.500, 12.055], ["M9", 382.500, 4.055], ["M9", 382.500, 8.055], ["M9", 382.500, 12.055], ["M9", 392.500, 54.055], ["M9", 392.500, 58.055], ["M9", 392.500, 62.055], ["M9", 382.500, 54.055], ["M9", 382.500, 58.055], ["M9", 382.500, 62.055], ["M9", 392.500, 104.055], ["M9", 392.500, 108.055], ["M9", 392.500, 112.055], ["M9", 382.500, 104.055], ["M9", 382.500, 108.055], ["M9", 382.500, 112.055], ["M9", 392.500, 154.055], ["M9", 392.500, 158.055], ["M9", 392.500, 162.055], ["M9", 382.500, 154.055], ["M9", 382.500, 158.055], ["M9", 382.500, 162.055], ["M9", 392.500, 204.055], ["M9", 392.500, 208.055], ["M9", 392.500, 212.055], ["M9", 382.500, 204.055], ["M9", 382.500, 208.055], ["M9", 382.500, 212.055], ["M9", 412.500, 29.055], ["M9", 412.500, 33.055], ["M9", 412.500, 37.055], ["M9", 403.221, 29.055], ["M9", 403.221, 33.055], ["M9", 403.221, 37.055], ["M9", 412.500, 79.055], ["M9", 412.500, 83.055], ["M9", 412.500, 87.055], ["M9", 403.221, 79.055], ["M9", 403.221, 83.055], ["M9", 403.221, 87.055], ["M9", 412.500, 129.055], ["M9", 412.500, 133.055], ["M9", 412.500, 137.055], ["M9", 403.221, 129.055], ["M9", 403.221, 133.055], ["M9", 403.221, 137.055], ["M9", 412.500, 179.055], ["M9", 412.500, 183.055], ["M9", 412.500, 187.055], ["M9", 403.221, 179.055], ["M9", 403.221, 183.055], ["M9", 403.221, 187.055], ["M9", 412.500, 229.055], ["M9", 412.500, 233.055], ["M9", 412.500, 237.055], ["M9", 403.221, 229.055], ["M9", 403.221, 233.055], ["M9", 403.221, 237.055], ["M9", 442.500, 4.055], ["M9", 442.500, 8.055], ["M9", 442.500, 12.055], ["M9", 432.500, 4.055], ["M9", 432.500, 8.055], ["M9", 432.500, 12.055], ["M9", 442.500, 54.055], ["M9", 442.500, 58.055], ["M9", 442.500, 62.055], ["M9", 432.500, 54.055], ["M9", 432.500, 58.055], ["M9", 432.500, 62.055], ["M9", 442.500, 104.055], ["M9", 442.500, 108.055], ["M9", 442.500, 112.055], ["M9", 432.500, 104.055], ["M9", 432.500, 108.055], ["M9", 432.500, 112.055], ["M9", 442.500, 154.055], ["M9", 442.500, 158.055], ["M9", 442.500, 162.055], ["M9", 432.500, 154.055], ["M9", 432.500, 158.055], ["M9", 432.500, 162.055], ["M9", 442.500, 204.055], ["M9", 442.500, 208.055], ["M9", 442.500, 212.055], ["M9", 432.500, 204.055], ["M9", 432.500, 208.055], ["M9", 432.500, 212.055], ["M9", 462.500, 29.055], ["M9", 462.500, 33.055], ["M9", 462.500, 37.055], ["M9", 453.221, 29.055], ["M9", 453.221, 33.055], ["M9", 453.221, 37.055], ["M9", 462.500, 79.055], ["M9", 462.500, 83.055], ["M9", 462.500, 87.055], ["M9", 453.221, 79.055], ["M9", 453.221, 83.055], ["M9", 453.221, 87.055], ["M9", 462.500, 129.055], ["M9", 462.500, 133.055], ["M9", 462.500, 137.055], ["M9", 453.221, 129.055], ["M9", 453.221, 133.055], ["M9", 453.221, 137.055], ["M9", 462.500, 179.055], ["M9", 462.500, 183.055], ["M9", 462.500, 187.055], ["M9", 453.221, 179.055], ["M9", 453.221, 183.055], ["M9", 453.221, 187.055], ["M9", 462.500, 229.055], ["M9", 462.500, 233.055], ["M9", 462.500, 237.055], ["M9", 453.221, 229.055], ["M9", 453.221, 233.055], ["M9", 453.221, 237.055]]
 
 # crossings between pclk and clk
 [[crossing]]
