@@ -5,7 +5,8 @@ Every run that decided something, in order. Slacks are the worst at SS for
 setup and at FF for hold, in ps; a dash means the stage did not reach the
 figure. Area is the cell area in um2, taps included and fill left out.
 Records: ``sizing.rst``, ``tile_layout.rst``, ``tile_signoff.rst``,
-``tile_pins.rst``, ``cluster_layout.rst``.
+``tile_pins.rst``, ``cluster_layout.rst``, ``cluster_route.rst``,
+``tile_defined.rst``, ``cluster_signoff.rst``.
 
 ============================  ===============  ======  =====  ======  ========  =====  ======
 run                           stage reached    WNS     TNS    hold    overflow  DRC    area
@@ -21,6 +22,13 @@ cluster, first placements     placement        -1455   --     --      --        
 cluster, repeater chains      clock tree       -124    --     +10     83        --     107,315
 cluster, tile pins on track   trial route      -137    --     +10.5   66        0      --
 cluster, tile reset stages    clock tree       -68     -806   +10.2   --        --     107,381
+cluster, no design repair GR  global route     -45.8   --     +12.0   34        --     107,492
+cluster, branches from root   global route     -43.7   --     +8.3    2,706     --     107,404
+cluster, branches from taps   global route     +0      0      +6.2    2,327     --     107,378
+cluster, 28 channel rows      GDS              +0      0      +12.0   4         0      107,450
+cluster, first sign-off       sign-off         +21.6   0      +9.3    --        --     --
+cluster, regions dropped      GDS              +23.4   0      +10.2   0         0      106,945
+tile, RTL without x           sign-off PASS    +36.1   0      +9.7    0         0      4,156
 ============================  ===============  ======  =====  ======  ========  =====  ======
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
@@ -29,5 +37,8 @@ sign-off rows are the sign-off command's, with extracted parasitics and 5%
 derates, setup at SS and hold at FF. The first sign-off failed ``rtl``
 because the RTL had changed after that synthesis, and ``electrical`` on five
 unbuffered ports, which the ECO stage then buffered. The cluster rows are the
-flow's figures from placement estimates; its overflow is that of a global
-route that was let finish outside the flow.
+flow's figures from placement estimates up to the tree, and from global routes
+or extraction after it; the overflow of the first two is that of a global route
+that was let finish outside the flow. Up to the row with 28 channel rows the
+flow's corner report took the first path group's worst path, so a setup
+figure of +0 there means no miss in that group only.
