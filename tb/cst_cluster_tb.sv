@@ -264,6 +264,7 @@ module cst_cluster_tb;
   logic building = 1'b0;
   launch_t forming;
   launch_t records [$];
+  realtime launch_time [int];
 
   // DAC monitor, not reset with the core
   int burst_pos = 0;
@@ -435,6 +436,7 @@ module cst_cluster_tb;
       command_shadow = '0;
       building = 1'b0;
       records.delete();
+      launch_time.delete();
       samples = '0;
       held = '0;
       history = '0;
@@ -471,6 +473,7 @@ module cst_cluster_tb;
         forming.harsh = harsh;
         forming.case_index = check_kind == CHECK_CASE ? case_next : 0;
         forming.launch = cycle;
+        launch_time[int'(step_number)] = $realtime;
         forming.values = '0;
         step_number = step_number + 16'd1;
         if (check_kind == CHECK_CASE)
@@ -688,6 +691,22 @@ module cst_cluster_tb;
 
   task automatic check_counts(input int row0, input int row1);
     check_reg(REG_CFG_COUNT, {16'(row1), 16'(row0)}, 32'hFFFF_FFFF);
+  endtask
+
+  // a read is taken by the core after its setup, and its data is held from the acknowledge's
+  // rise, which crosses two pclk flops before pready: STATUS shows no step launched in the
+  // last two pclk periods before pready, and every step launched before the setup
+  task automatic check_status_step();
+    logic [31:0] data;
+    int shown;
+    read_reg(REG_STATUS, data, 1'b0);
+    shown = int'(data[31:16]);
+    if (launch_time.exists(shown) && launch_time[shown] > $realtime - 2.0 * pclk_ns)
+      fail($sformatf("STATUS shows step %0d, launched %0.3f ns before pready", shown,
+                     $realtime - launch_time[shown]));
+    if (launch_time.exists(shown + 1) && launch_time[shown + 1] < last_setup)
+      fail($sformatf("STATUS shows step %0d, but step %0d was launched %0.3f ns before the setup", shown,
+                     shown + 1, last_setup - launch_time[shown + 1]));
   endtask
 
   // core side waits
@@ -1700,8 +1719,12 @@ module cst_cluster_tb;
     check_reg(REG_FLAGS, 32'h0, 32'hFF);
     check_local_accesses("with the core idle");
 
-    // a long run across the wrap of the beats' step byte
+    // a long run across the wrap of the beats' step byte, with a STATUS read near each boundary
     start_timer();
+    for (int k = 1; k < 259; k++) begin
+      wait_cycle(run_from + longint'(k) * PERIOD - 1 - k % 32);
+      check_status_step();
+    end
     while (cycle < run_from + 259 * PERIOD + 3)
       @(apb_tick);
     stop_timer();
@@ -1990,6 +2013,44 @@ module cst_cluster_tb;
       fail($sformatf("%s returned %h, expected one of%s", what, rdata, model_text(address)));
   endtask
 
+  // with a pclk period close to the clk period, the core can answer a read that an APB reset
+  // cut after the APB side has left that reset; the read waiting across the pulse must still
+  // get its own answer
+  task automatic cut_by_apb_pulse(input int trial, input int trials);
+    logic [31:0] data;
+    logic error;
+    int base;
+    real target;
+
+    // the setup's distance from the last clk edge, swept over a clk period
+    target = clk_ns * (real'(trial) + 0.5) / real'(trials);
+    repeat (8)
+      @(apb_tick);
+    for (int i = 0; i < 400; i++) begin
+      if ($realtime - core_tick_time >= target - 0.5 * clk_ns / real'(trials)
+          && $realtime - core_tick_time < target + 0.5 * clk_ns / real'(trials))
+        break;
+      @(apb_tick);
+    end
+
+    base = setups;
+    fork
+      apb_transfer(1'b0, REG_CFG_COUNT, '0, data, error);
+      begin
+        wait (setups > base);
+        @(apb_tick);
+        #(pclk_ns * 0.3);
+        presetn = 1'b0;
+        #(pclk_ns * 0.3);
+        presetn = 1'b1;
+      end
+    join
+    apb_transfer(1'b0, REG_COMMAND, '0, data, error);
+    if (last_aborted || error !== 1'b0 || data !== 32'h2)
+      fail($sformatf("read of COMMAND after an APB reset cut a read set up %0.3f ns after a clk edge: PSLVERR %b, data %h",
+                     target, error, data));
+  endtask
+
   task automatic test_stress();
     int seed;
     realtime stop_at;
@@ -2025,6 +2086,13 @@ module cst_cluster_tb;
     check_reg(REG_CFG_COUNT, {model[0].count1, model[0].count0}, 32'hFFFF_FFFF);
     $display("stress: %0d accesses checked, %0d aborted by presetn, %0d refused and %0d served near a core reset, %0d core and %0d APB resets",
              stress_checked, stress_aborted, stress_refused, stress_cut, core_falls, apb_falls);
+
+    // APB reset pulses between two pclk edges, in the cycle after a core read is taken
+    write_reg(REG_COMMAND, 32'h2, 1'b0);
+    write_reg(REG_CFG_BEGIN, 32'h3, 1'b0);
+    write_reg(REG_CFG_PUSH_BOTH, 32'h0_0505, 1'b0);
+    for (int k = 0; k < 40; k++)
+      cut_by_apb_pulse(k, 40);
   endtask
 
   task automatic run_test();
