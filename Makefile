@@ -78,6 +78,7 @@ model-check:
 include flow/layout.mk
 -include flow/cluster.mk
 include checks/checks.mk
+include checks/flat.mk
 
 # continuous integration
 # the function checks of both levels run beside the layout, each on half the
@@ -124,11 +125,18 @@ signoff-cluster:
 	$(MAKE) cluster-gds cluster-views
 	signoff run signoff/cst_cluster.toml -j $(THREADS)
 
+# each check runs whatever the others gave, and the target fails if any of them failed
+OWN_CHECKS = tile-check-floorplan \
+    "xcheck-tile-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v" \
+    "xcheck-cluster-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v" \
+    "scan-shift-tile SCAN_NETLIST=$(BUILD)/cst_tile/11_eco.v" scan-shift-cluster \
+    "slvt-tile NETLIST=$(BUILD)/cst_tile/11_eco.v" "slvt-cluster CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v" \
+    clock-figures-tile clock-figures-cluster flat-timing
+
 own-checks:
-	$(MAKE) tile-check-floorplan
-	$(MAKE) xcheck-tile-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v
-	$(MAKE) xcheck-cluster-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v
-	$(MAKE) scan-shift-tile SCAN_NETLIST=$(BUILD)/cst_tile/11_eco.v
-	$(MAKE) scan-shift-cluster
-	$(MAKE) slvt-tile NETLIST=$(BUILD)/cst_tile/11_eco.v
-	python3 checks/slvt_share.py $(BUILD)/cst_cluster/8_eco.v
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"

@@ -54,6 +54,26 @@ read, a crash or a time-out of the simulator. The make targets are defined in
        chain balance.
      - ``make tile-check-floorplan`` (``build/cst_tile/6_place.def``)
      - timing, routing, DRC; whether the chains shift
+   * - flat timing (``FLAT``)
+     - The cluster timed flat with every tile's routed netlist and
+       parasitics, at SS and at FF: worst setup and hold over all paths and
+       across the tiles' edges; setup and hold at each of the 14 abutted
+       joints and the 4 row ends, where hold must not be negative; the
+       slack through each tile pin within 10 ps of the same through the
+       tile's timing view.
+     - ``make flat-timing`` (``FLAT_CLUSTER_NETLIST=`` and
+       ``FLAT_CLUSTER_SPEF=``, by default ``build/cst_cluster/8_eco.v`` and
+       ``.spef``; ``FLAT_TILE_NETLIST=`` and ``FLAT_TILE_SPEF=``, by default
+       ``build/cst_tile/11_eco.v`` and ``.spef``)
+     - worst slacks other than at the joints, which are printed only; the
+       shift mode and the typical corner; port paths in the comparison
+   * - clock figures (``CLOCK``)
+     - Insertion and skew of ``clk`` over every edge-triggered register at
+       SS and at FF: the tile alone within 350 and 80 ps, the cluster flat,
+       the tiles' registers included, within 595 and 100 ps.
+     - ``make clock-figures-tile``, ``make clock-figures-cluster`` (the same
+       variables)
+     - latches and ``pclk``; clock slew; skew between particular registers
 
 Reset check
 -----------
@@ -120,3 +140,79 @@ asynchronous reset and no scan twin, so ``SCAN_CLUSTER_UNCHAINED`` lists them.
 Thread counts and seed of the simulator are ``CHECK_THREADS`` (4) and
 ``CHECK_SEED`` (1); a run that takes longer than ``CHECK_TIMEOUT`` seconds
 (900) fails.
+
+Flat timing
+-----------
+
+``checks/flat_timing.tcl`` runs in OpenSTA, one corner a session on
+``THREADS`` threads, since the flat cluster holds over 450,000 cells; the
+targets are defined in ``checks/flat.mk``. Each corner runs at two levels. The
+model level reads the cluster netlist with the tile as a macro of its timing
+view of the corner (``cst_tile_SS.lib`` or ``cst_tile_FF.lib`` in
+``FLAT_TILE_VIEWS``) and the cluster's parasitics. The flat level reads the
+tile netlist as well, links the cluster flat and annotates each of the 16
+instances with the tile's parasitics. Both read the kit's cells of the corner
+and ``constraints/cst_cluster.sdc`` in mode ``func`` with the tree built, so
+clocks are propagated. The views are compared with the latest routed tile, so
+a view that was not rewritten after a tile run shows up as a difference.
+
+Each level prints the register from which the port budgets count, the worst
+setup and hold slack over all paths and through any tile pin, and the worst
+setup and hold through each joint. An abutted joint is taken through the east
+pins of its western tile, a row end through the west pins of column 0 or the
+east pins of column 7, each in both directions. The flat level fails on a
+negative hold slack at any joint.
+
+For the comparison both levels then leave out the paths from and to the
+cluster's ports and time without clock reconvergence pessimism removal. The
+port budgets count from the register nearest the mean clock arrival, and only
+the flat level sees the tiles' registers, so the two levels would time port
+paths from different references. With pessimism removal, the slack that
+OpenSTA keeps at a pin was up to 105 ps better than the worst path through
+it. A tile pin's slack is that of its macro pin at the model level and, at the
+flat level, the worst slack at the leaf pins that its net reaches beyond it:
+inside the tile for an input, in the strips or the neighbouring tile for an
+output. Setup is compared at SS and hold at FF. The report lists each pin
+class, the port name without its index, with its worst slack at both levels
+and its largest difference, flat less model. The flat level fails when a
+difference exceeds ``BOUNDARY_LIMIT`` (10 ps) or a pin is timed at one level
+only:
+
+.. code-block:: text
+
+   FLAT FAIL flat_slow: boundary setup slack differs from the model by +10.6 ps at u_tile_r1_c5/e_scan_out[0]
+
+A level that cannot run fails as well: a missing input, a netlist that does
+not link, an instance ``u_tile_rR_cC`` that is missing or not of the view
+asked for, a driven net without parasitics (unused inputs and unconnected
+adder outputs aside), a joint or a scope without a path, or no pin timed at
+both levels. The reports, logs and pin tables are written to ``FLAT_DIR``
+(``build/checks/flat_timing``), with every compared pin in
+``boundary_slow.txt`` and ``boundary_fast.txt``. A model session takes half
+a minute; a flat one about 15 minutes and 9 GB, most of it in the search for
+the port budgets' reference register over every register of the cluster.
+
+Clock figures
+-------------
+
+``checks/clock_figures.tcl`` reads the tile's routed netlist and parasitics
+alone with ``constraints/cst_tile.sdc``, or the cluster flat as the flat
+timing check does, at SS and at FF in sessions of their own. For every
+edge-triggered register of ``clk`` it takes the arrival of the rising clock
+at the clock pin, midway between early and late, counted from the clock's
+edge at the port with the constraints' driving cell, as the layout's clock
+reports count it. It prints the count, least, mean and greatest arrival and
+the skew between them, and in the cluster also for the tiles' registers, found
+by instance path, and for the cluster's own. Insertion is judged at the latest
+register, so that every register is reached within the target. A missed
+target is printed with the amount and ends in ``CLOCK FAIL``:
+
+.. code-block:: text
+
+   CLOCK FAIL cluster_slow: insertion missed by 93.1 ps, skew missed by 45.5 ps
+
+The targets are ``TILE_CLOCK_INSERTION`` and ``TILE_CLOCK_SKEW`` (350 and
+80 ps), ``CLUSTER_CLOCK_INSERTION`` and ``CLUSTER_CLOCK_SKEW`` (595 and
+100 ps). The reports and logs go to ``CLOCK_DIR``
+(``build/checks/clock_figures``). A run fails in the same way as the flat
+timing check when it cannot run, and when a register has no clock arrival.

@@ -1,0 +1,67 @@
+STA ?= sta
+
+# the routed cluster and tile, each as netlist and parasitics
+FLAT_CLUSTER_NETLIST ?= $(BUILD)/cst_cluster/8_eco.v
+FLAT_CLUSTER_SPEF ?= $(BUILD)/cst_cluster/8_eco.spef
+FLAT_TILE_NETLIST ?= $(BUILD)/cst_tile/11_eco.v
+FLAT_TILE_SPEF ?= $(BUILD)/cst_tile/11_eco.spef
+FLAT_TILE_VIEWS ?= $(BUILD)/cst_tile/views
+FLAT_CORNERS ?= slow fast
+FLAT_DIR ?= $(CHECKS_DIR)/flat_timing
+CLOCK_DIR ?= $(CHECKS_DIR)/clock_figures
+
+# largest difference of a tile pin's slack between flat timing and the tile's timing model
+BOUNDARY_LIMIT ?= 10
+
+TILE_CLOCK_INSERTION ?= 350
+TILE_CLOCK_SKEW ?= 80
+CLUSTER_CLOCK_INSERTION ?= 595
+CLUSTER_CLOCK_SKEW ?= 100
+TILE_CLOCK_RUN = CLOCK_LEVEL=tile CLOCK_CORNER=$$corner CLOCK_INSERTION_PS=$(TILE_CLOCK_INSERTION) CLOCK_SKEW_PS=$(TILE_CLOCK_SKEW)
+CLUSTER_CLOCK_RUN = CLOCK_LEVEL=cluster CLOCK_CORNER=$$corner CLOCK_INSERTION_PS=$(CLUSTER_CLOCK_INSERTION) \
+    CLOCK_SKEW_PS=$(CLUSTER_CLOCK_SKEW)
+
+FLAT_ENV = CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) CLUSTER_SPEF=$(FLAT_CLUSTER_SPEF) CLUSTER_SDC=$(CLUSTER_SDC) \
+    TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) TILE_VIEWS=$(FLAT_TILE_VIEWS) TILE_SDC=$(TILE_SDC) \
+    BOUNDARY_LIMIT=$(BOUNDARY_LIMIT) FLAT_DIR=$(FLAT_DIR) CLOCK_DIR=$(CLOCK_DIR)
+
+.PHONY: flat-timing clock-figures-tile clock-figures-cluster
+
+# one timer session: script, folder, run, the run's variables and the check's name
+# the report is printed whole; a run that stopped without a verdict shows the end of its log
+define timing_session
+{ rm -f $(2)/$(3).rpt; start=$$(date +%s); \
+  env $(FLAT_ENV) $(4) $(STA) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2)/$(3).log 2>&1; status=$$?; \
+  cat $(2)/$(3).rpt 2>/dev/null; echo "$(3): $$(( $$(date +%s) - start )) s, log in $(2)/$(3).log"; \
+  if [ $$status -ne 0 ] && ! grep -qs "^$(5) FAIL" $(2)/$(3).rpt; then \
+    tail -20 $(2)/$(3).log; echo "$(5) FAIL $(3): the timer stopped"; fi; \
+  [ $$status -eq 0 ]; }
+endef
+
+# one corner a session, since the flat cluster holds over 450,000 cells; the model level
+# writes the tile pins' slacks that the flat level is compared against
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  $(call timing_session,checks/flat_timing.tcl,$(FLAT_DIR),model_$$corner,FLAT_LEVEL=model FLAT_CORNER=$$corner,FLAT) && \
+	  $(call timing_session,checks/flat_timing.tcl,$(FLAT_DIR),flat_$$corner,FLAT_LEVEL=flat FLAT_CORNER=$$corner,FLAT) || \
+	  failed=1; \
+	done; \
+	exit $$failed
+
+clock-figures-tile:
+	@mkdir -p $(CLOCK_DIR)
+	@failed=0; \
+	for corner in slow fast; do \
+	  $(call timing_session,checks/clock_figures.tcl,$(CLOCK_DIR),tile_$$corner,$(TILE_CLOCK_RUN),CLOCK) || failed=1; \
+	done; \
+	exit $$failed
+
+clock-figures-cluster:
+	@mkdir -p $(CLOCK_DIR)
+	@failed=0; \
+	for corner in slow fast; do \
+	  $(call timing_session,checks/clock_figures.tcl,$(CLOCK_DIR),cluster_$$corner,$(CLUSTER_CLOCK_RUN),CLOCK) || failed=1; \
+	done; \
+	exit $$failed

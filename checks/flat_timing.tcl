@@ -1,0 +1,299 @@
+suppress_msg 1212
+
+set corner $::env(FLAT_CORNER)
+set level $::env(FLAT_LEVEL)
+set out_dir $::env(FLAT_DIR)
+set run ${level}_$corner
+set liberty_corner [dict get {slow SS fast FF} $corner]
+set judged_side [dict get {slow max fast min} $corner]
+set judged_check [dict get {max setup min hold} $judged_side]
+set boundary_limit $::env(BOUNDARY_LIMIT)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set liberty_groups {AO:211120 INVBUF:220122 OA:211120 SEQ:220123 SIMPLE:211120}
+set tile_cell cst_tile
+set tile_clock_pin clk
+set tiles {}
+foreach row {0 1} {
+  foreach column {0 1 2 3 4 5 6 7} { lappend tiles u_tile_r${row}_c$column }
+}
+
+file mkdir $out_dir
+set report [open $out_dir/$run.rpt w]
+
+proc say {line} {
+  puts $line
+  puts $::report $line
+  flush $::report
+}
+
+proc fail {message} {
+  say "FLAT FAIL $::run: $message"
+  exit 1
+}
+
+# inputs
+set cluster_netlist $::env(CLUSTER_NETLIST)
+set cluster_spef $::env(CLUSTER_SPEF)
+set sdc_file $::env(CLUSTER_SDC)
+set inputs [list $cluster_netlist $cluster_spef $sdc_file]
+if {$level eq "flat"} {
+  set tile_netlist $::env(TILE_NETLIST)
+  set tile_spef $::env(TILE_SPEF)
+  set model_table $out_dir/model_$corner.pins
+  lappend inputs $tile_netlist $tile_spef $model_table
+} else {
+  set tile_liberty $::env(TILE_VIEWS)/${tile_cell}_$liberty_corner.lib
+  lappend inputs $tile_liberty
+}
+foreach file $inputs {
+  if {![file readable $file]} { fail "missing $file" }
+}
+say "$run: [join $inputs {, }]"
+
+# libraries
+set netlists [list $cluster_netlist]
+if {$level eq "flat"} { lappend netlists $tile_netlist }
+set flavours {}
+foreach netlist $netlists {
+  set channel [open $netlist]
+  foreach {match flavour} [regexp -all -inline {_ASAP7_75t_(R|L|SL)\M} [read $channel]] {
+    if {$flavour ni $flavours} { lappend flavours $flavour }
+  }
+  close $channel
+}
+foreach flavour $flavours {
+  foreach group $liberty_groups {
+    lassign [split $group :] part release
+    set found [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${part}_${flavour}VT_${liberty_corner}_nldm_${release}.lib*]
+    if {[llength $found] != 1} { fail "no single $part $flavour library at $liberty_corner" }
+    read_liberty [lindex $found 0]
+  }
+}
+if {$level eq "model"} { read_liberty $tile_liberty }
+
+# netlists
+foreach netlist $netlists { read_verilog $netlist }
+if {![link_design -no_black_boxes cst_cluster] || ![sta::network_is_linked]} { fail "cst_cluster did not link" }
+foreach tile $tiles {
+  set cell [get_cells -quiet $tile]
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ne $tile_cell} { fail "no instance $tile of $tile_cell" }
+  if {[get_property $cell is_hierarchical] != ($level eq "flat")} { fail "$tile is not linked to the $level view of $tile_cell" }
+  if {$level eq "flat" && [llength [get_cells -quiet $tile/*]] == 0} { fail "$tile has no cells" }
+}
+
+# parasitics
+# a driver without parasitics fails the run unless nothing loads its net, as at an unused
+# input or an adder's unconnected carry
+read_spef $cluster_spef
+if {$level eq "flat"} {
+  foreach tile $tiles { read_spef -path $tile $tile_spef }
+}
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {[regexp {Found (\d+) partially unannotated} $annotation -> partial] && $partial > 0} {
+  fail "$partial drivers have parasitics that miss some of their loads"
+}
+set bare {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> section]} { continue }
+  set name [string trim $line]
+  if {$name eq "" || $section ne ""} { continue }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} { fail "unannotated driver $name not found" }
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    if {[[$edges next] role] eq "wire"} {
+      lappend bare $name
+      break
+    }
+  }
+  $edges finish
+  if {[llength $bare] >= 20} { break }
+}
+if {[llength $bare] > 0} { fail "nets without parasitics, driven by [join [lrange $bare 0 4] {, }]" }
+
+# constraints
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+read_sdc $sdc_file
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  say "port budgets of $clock count from $pin"
+}
+
+# slack, startpoint and endpoint of the worst path; OpenSTA frees a path at its next search
+proc worst_path {side args} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+set failures {}
+set boundary {}
+foreach tile $tiles {
+  foreach pin [get_pins $tile/*] {
+    if {[get_full_name $pin] ne "$tile/$tile_clock_pin"} { lappend boundary $pin }
+  }
+}
+
+# worst slack, all paths and those across a tile's edge
+foreach side {max min} {
+  set check [dict get {max setup min hold} $side]
+  foreach {scope through} [list "all paths" {} "across tiles" [list -through $boundary]] {
+    set path [worst_path $side {*}$through]
+    if {$path eq ""} { fail "no $check path ($scope)" }
+    say [format "%-5s %s %-13s %8.1f ps  %s -> %s" $check $liberty_corner $scope {*}$path]
+  }
+}
+
+# joints
+# abutted pairs through the east pins of the western tile, row ends through the edge pins
+# of the end columns, each in both directions
+set joints {}
+foreach row {0 1} {
+  dict set joints "r$row west-c0" [get_pins u_tile_r${row}_c0/w_*]
+  for {set column 0} {$column < 7} {incr column} {
+    dict set joints "r$row c$column-c[expr {$column + 1}]" [get_pins u_tile_r${row}_c$column/e_*]
+  }
+  dict set joints "r$row c7-east" [get_pins u_tile_r${row}_c7/e_*]
+}
+say [format "%-12s %10s %10s  %s" joint "setup $liberty_corner" "hold $liberty_corner" "worst hold path"]
+set joint_worst 1e9
+dict for {joint pins} $joints {
+  set setup [worst_path max -through $pins]
+  set hold [worst_path min -through $pins]
+  if {$setup eq "" || $hold eq ""} { fail "no path through joint $joint" }
+  set hold_slack [lindex $hold 0]
+  say [format "%-12s %10.1f %10.1f  %s -> %s" $joint [lindex $setup 0] {*}$hold]
+  set joint_worst [expr {min($joint_worst, $hold_slack)}]
+  if {$hold_slack < 0} { lappend failures "hold at joint $joint is [format %.1f $hold_slack] ps" }
+}
+
+# boundary slack by pin
+# the two levels count port budgets from the mean arrival over different registers, since only
+# the flat one sees the tiles' registers, so paths from and to the cluster's ports are left out
+# here. Pessimism removal is turned off as well, because with it OpenSTA's slack at a pin can be
+# up to a hundred picoseconds better than the worst path through the pin.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+set sta_crpr_enabled 0
+
+proc inner_loads {name} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+    if {[get_property $pin direction] eq "input"} { lappend found $pin }
+  }
+  return $found
+}
+
+# leaf pins beyond a tile pin, seen from its driver
+proc far_loads {pin} {
+  set name [get_full_name $pin]
+  if {![get_property $pin is_hierarchical]} { return [list $pin] }
+  if {[get_property $pin direction] eq "input"} { return [inner_loads $name] }
+  set found {}
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_full_name $other] eq $name} { continue }
+    if {[get_property $other is_hierarchical]} {
+      lappend found {*}[inner_loads [get_full_name $other]]
+    } elseif {[get_property $other direction] eq "input"} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+
+proc pin_slack {pin side} {
+  set worst INF
+  foreach load [far_loads $pin] {
+    set slack [get_property $load slack_$side]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} { set worst $slack }
+  }
+  return $worst
+}
+
+set slacks {}
+set table [open $out_dir/$run.pins w]
+foreach pin $boundary {
+  set name [get_full_name $pin]
+  set max [pin_slack $pin max]
+  set min [pin_slack $pin min]
+  dict set slacks $name [list $max $min]
+  puts $table "$name [get_property $pin direction] $max $min"
+}
+close $table
+
+# the model level only serves as the reference of the flat one, which judges
+if {$level eq "model"} {
+  say "FLAT MODEL $run: boundary slacks of [dict size $slacks] pins in $out_dir/$run.pins"
+  exit 0
+}
+
+# against the tile's timing model
+set field [dict get {max 2 min 3} $judged_side]
+set channel [open $model_table]
+set model {}
+foreach line [split [string trim [read $channel]] \n] {
+  dict set model [lindex $line 0] [lindex $line $field]
+}
+close $channel
+
+set classes {}
+set one_sided {}
+set compared 0
+set worst_difference 0
+set worst_pin ""
+set differences [open $out_dir/boundary_$corner.txt w]
+puts $differences "pin flat_$judged_check model_$judged_check difference"
+dict for {name pair} $slacks {
+  set flat [lindex $pair [dict get {max 0 min 1} $judged_side]]
+  if {![dict exists $model $name]} { fail "$name is missing from $model_table" }
+  set modelled [dict get $model $name]
+  if {$flat eq "INF" && $modelled eq "INF"} { continue }
+  if {$flat eq "INF" || $modelled eq "INF"} {
+    lappend one_sided $name
+    continue
+  }
+  set difference [expr {$flat - $modelled}]
+  puts $differences [format "%s %.1f %.1f %+.1f" $name $flat $modelled $difference]
+  incr compared
+  regsub {\[\d+\]$} [lindex [split $name /] end] {} class
+  if {![dict exists $classes $class]} { dict set classes $class [list 0 1e9 1e9 0 ""] }
+  lassign [dict get $classes $class] count flat_worst model_worst largest largest_pin
+  incr count
+  set flat_worst [expr {min($flat_worst, $flat)}]
+  set model_worst [expr {min($model_worst, $modelled)}]
+  if {abs($difference) > abs($largest)} {
+    set largest $difference
+    set largest_pin $name
+  }
+  dict set classes $class [list $count $flat_worst $model_worst $largest $largest_pin]
+  if {abs($difference) > abs($worst_difference)} {
+    set worst_difference $difference
+    set worst_pin $name
+  }
+}
+close $differences
+if {$compared == 0} { fail "no tile pin is timed at both levels" }
+
+say [format "%-18s %5s %11s %11s %11s  %s" "pin class" pins "flat $judged_check" "model" "largest" "at"]
+foreach class [lsort [dict keys $classes]] {
+  lassign [dict get $classes $class] count flat_worst model_worst largest largest_pin
+  say [format "%-18s %5d %11.1f %11.1f %+11.1f  %s" $class $count $flat_worst $model_worst $largest $largest_pin]
+}
+say [format "boundary %s %s: %d pins compared, worst difference %+.1f ps at %s, limit %g ps" \
+  $judged_check $liberty_corner $compared $worst_difference $worst_pin $boundary_limit]
+if {abs($worst_difference) > $boundary_limit} {
+  lappend failures [format "boundary %s slack differs from the model by %+.1f ps at %s" $judged_check $worst_difference $worst_pin]
+}
+if {[llength $one_sided] > 0} {
+  lappend failures "[llength $one_sided] pins timed at one level only, first [lindex $one_sided 0]"
+}
+
+if {[llength $failures] > 0} { fail [join $failures {; }] }
+say [format "FLAT PASS %s: boundary within %g ps (%+.1f), joints hold %+.1f ps at worst" $run $boundary_limit $worst_difference $joint_worst]
