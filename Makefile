@@ -128,9 +128,9 @@ signoff-cluster:
 # each check runs whatever the others gave, and the target fails if any of them failed
 OWN_CHECKS = tile-check-floorplan \
     "xcheck-tile-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v" \
-    "xcheck-cluster-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v" \
+    "xcheck-cluster-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v CHECKED_CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v" \
     "scan-shift-tile SCAN_NETLIST=$(BUILD)/cst_tile/11_eco.v" scan-shift-cluster \
-    "slvt-tile NETLIST=$(BUILD)/cst_tile/11_eco.v" "slvt-cluster CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v" \
+    "slvt-tile NETLIST=$(BUILD)/cst_tile/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v" \
     clock-figures-tile clock-figures-cluster flat-timing
 
 own-checks:

@@ -27,16 +27,19 @@ xcheck-tile-netlist: $(if $(filter $(TILE_NETLIST),$(NETLIST)),$(TILE_NETLIST))
 xcheck-cluster:
 	$(CHECK_SIMULATE) $(CHECKS_DIR)/xcheck_cluster xcheck_cluster XCHECK $(TILE_RTL) $(CLUSTER_RTL) checks/xcheck_cluster.sv
 
-xcheck-cluster-netlist: $(if $(filter $(TILE_NETLIST),$(NETLIST)),$(TILE_NETLIST)) $(CLUSTER_NETLIST)
-	$(CHECK_SIMULATE) $(CHECKS_DIR)/xcheck_cluster_netlist xcheck_cluster XCHECK -n $(NETLIST) -n $(CLUSTER_NETLIST) \
+# the cluster netlist of the checks below, the synthesized one unless named
+CHECKED_CLUSTER_NETLIST ?= $(CLUSTER_NETLIST)
+
+xcheck-cluster-netlist: $(if $(filter $(TILE_NETLIST),$(NETLIST)),$(TILE_NETLIST)) $(CHECKED_CLUSTER_NETLIST)
+	$(CHECK_SIMULATE) $(CHECKS_DIR)/xcheck_cluster_netlist xcheck_cluster XCHECK -n $(NETLIST) -n $(CHECKED_CLUSTER_NETLIST) \
 	    checks/xcheck_cluster.sv
 
 # threshold voltage mix
 slvt-tile: $(if $(filter $(TILE_NETLIST),$(NETLIST)),$(TILE_NETLIST))
 	python3 checks/slvt_share.py $(NETLIST)
 
-slvt-cluster: $(CLUSTER_NETLIST)
-	python3 checks/slvt_share.py $(CLUSTER_NETLIST)
+slvt-cluster: $(CHECKED_CLUSTER_NETLIST)
+	python3 checks/slvt_share.py $(CHECKED_CLUSTER_NETLIST)
 
 # scan shift
 scan-shift-tile:
