@@ -45,4 +45,6 @@ EQUIVALENCE_TILE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQUIVALENCE_LIBS="$(SLO
     tclsh tools/eqcheck_tile.tcl
 
 # layout stages run as scripts of the router, one session a stage
-ROUTER_RUN = $(LAYPNR) -threads $(THREADS) -exit
+# each level's layout runs on a pinned thread count, so that its results repeat exactly
+LAYOUT_THREADS ?= $(THREADS)
+ROUTER_RUN = $(LAYPNR) -threads $(LAYOUT_THREADS) -exit
