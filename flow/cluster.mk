@@ -3,13 +3,17 @@ CLUSTER_SDC ?= constraints/cst_cluster.sdc
 CLUSTER_LAYOUT = build/cst_cluster
 CLUSTER_FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/cluster/common.tcl flow/cluster/settings.tcl flow/cluster/scan.tcl
 
+# the recorded layout was built on 6 threads
+CLUSTER_LAYOUT_THREADS = 6
+$(CLUSTER_LAYOUT)/%: LAYOUT_THREADS = $(CLUSTER_LAYOUT_THREADS)
+
 # the tile as the cluster sees it
 TILE_VIEWS ?= build/cst_tile/views
 TILE_GDS ?= build/cst_tile/cst_tile.gds
 CLUSTER_TILE_VIEWS = $(TILE_VIEWS)/cst_tile.lef $(foreach corner,SS FF,$(TILE_VIEWS)/cst_tile_$(corner).lib)
 
 CLUSTER_LAYOUT_ENV = RESULTS_DIR=$(CLUSTER_LAYOUT) REPORTS_DIR=$(CLUSTER_LAYOUT)/reports \
-    NETLIST=$(CLUSTER_NETLIST) SDC_FILE=$(CLUSTER_SDC) THREADS=$(THREADS) \
+    NETLIST=$(CLUSTER_NETLIST) SDC_FILE=$(CLUSTER_SDC) THREADS=$(LAYOUT_THREADS) \
     TILE_LEF=$(TILE_VIEWS)/cst_tile.lef TILE_VIEWS=$(TILE_VIEWS)
 
 .PHONY: cluster-floorplan cluster-power cluster-place cluster-cts cluster-route cluster-gds \

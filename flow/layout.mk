@@ -7,8 +7,12 @@ TILE_LAYOUT = build/cst_tile
 TILE_STAGES = 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_place
 TILE_FLOW_COMMON = flow/common.tcl flow/tile/common.tcl flow/tile/settings.tcl
 
+# the recorded layout was built on 8 threads
+TILE_LAYOUT_THREADS = 8
+$(TILE_LAYOUT)/%: LAYOUT_THREADS = $(TILE_LAYOUT_THREADS)
+
 TILE_LAYOUT_ENV = RESULTS_DIR=$(TILE_LAYOUT) REPORTS_DIR=$(TILE_LAYOUT)/reports \
-    NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) THREADS=$(THREADS)
+    NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) THREADS=$(LAYOUT_THREADS)
 
 .PHONY: tile-floorplan tile-power tile-scan tile-global-place tile-stitch tile-place tile-picture \
         tile-check-floorplan tile-layout-ci tile-cts tile-route tile-finish tile-eco tile-gds tile-views
