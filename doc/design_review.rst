@@ -66,16 +66,18 @@ runs records give.
      - W and E inputs carry a -50 ps minimum input delay against the mean
        clock arrival, the port registers sit on one balanced branch, and
        hold repair inside the tile pays for it.
-     - Tile hold at the fast corner in sign-off (+8.4 ps, run tile_record);
-       the cluster's flat timing at the fast corner on the 14 joints and
-       4 row-end joins has not been run.
+     - Tile hold at the fast corner in sign-off (+9.7 ps, the run of
+       runs/tile_defined.rst); the cluster's flat timing at the fast corner
+       (``make flat-timing``) gives at least +109 ps at the 14 joints and
+       +52 ps at the 4 row ends.
    * - 6
      - The DAC output budget of 555 ps, timed from the clock pin, left
        -223 ps after 595 ps of insertion.
      - not a fault
      - Port budgets count from the mean clock arrival at the registers, as
        the sign-off times them. The integration notes state this.
-     - Cluster sign-off timing on the DAC ports in mode func (not run yet).
+     - Cluster sign-off timing on the DAC ports in mode func (the run of
+       runs/cluster_signoff.rst).
    * - 7
      - The solver rows of the first schedule could not be met: a reciprocal
        of about nine cycles and the dependent l and d put ic near cycle 83.

@@ -10,54 +10,69 @@ and placed sixteen times in the cluster `cst_cluster`, which adds the APB3
 slave, the step timer, the gate-state and source capture and the DAC result
 stream.
 
-<img src="runs/cst_tile.png" alt="routed tile" width="120">
+<img src="runs/cst_cluster.png" alt="routed cluster" width="400"> <img src="runs/cst_tile.png" alt="routed tile" width="64">
 
 ## Targets and results
 
-Tile figures come from the whole sign-off run `tile_pins` on the layout of
-commit 6367263 (`runs/tile_pins.rst`; the run before it, `tile_final`, is in
-`runs/tile_signoff.rst`), bench figures from the CI runs on the same commit,
-cluster figures from the runs named in `runs/runs.rst`.
+The figures come from the whole sign-off runs recorded in `runs/signoff.csv`,
+the tile's (`runs/tile_defined.rst`) and the cluster's
+(`runs/cluster_signoff.rst`), on the layouts that commit d598729
+builds, and from the project's own checks (`doc/checks.rst`) on the same
+layouts, named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| tile clock, SS 0.63 V 100 C | 1.111 ns, 33 ps setup uncertainty | +28.3 ps | tile_pins |
-| tile hold, FF, 8 ps uncertainty | >= 0 | +2.3 ps | tile_pins |
-| tile cells (planned size) | 25,000, ceiling 50,000 | 24,995 synthesised, 27,720 placed | tile_pins |
-| tile outline | height / width 1.98 to 2.02, 60% | 57.456 x 114.480 um, 1.993, 64% placed | tile_pins |
-| tile clock insertion, skew | 350 ps, 80 ps | 254 ps, 71 ps | tile_pins |
-| tile static IR drop | 1% a rail | 0.71% | tile_pins |
-| tile DRC, router, antennas | 0 | 0, 0, none in the kit | tile_pins |
-| SLVT share | at most 25% at each level | 0% (tile and cluster netlists) | CI `slvt-tile`, `slvt-cluster` |
+| tile clock, SS 0.63 V 100 C | 1.111 ns, 33 ps setup uncertainty | +36.1 ps | tile sign-off |
+| tile hold, FF, 8 ps uncertainty | >= 0 | +9.7 ps | tile sign-off |
+| tile cells (planned size) | 25,000, ceiling 50,000 | 24,602 synthesized, 27,402 placed | tile sign-off |
+| tile outline | height / width 1.98 to 2.02, 60% | 57.024 x 114.480 um (6,528 um2), 2.008, 60% at floorplan, 64% routed | tile sign-off |
+| tile clock insertion, skew | 350 ps, 80 ps | 254 to 289 ps, 35 ps | `make clock-figures-tile` |
+| tile static IR drop | 1% a rail | 0.76% | tile sign-off |
+| cluster clock, SS | 1.111 ns | +30.5 ps | cluster sign-off |
+| cluster hold, FF | >= 0 | +10.3 ps | cluster sign-off |
+| cluster cells, own logic | 12,000 planned, ceiling 24,000 | 9,133 synthesized | cluster sign-off |
+| cluster outline | two rows of eight tiles, channel at most 10 um | 472.284 x 241.110 um (113,872 um2), channel 7.56 um | cluster sign-off |
+| cluster clock insertion, skew | 595 ps, 100 ps, tiles included | 543 to 688 ps (mean 564 ps), 145 ps | `make clock-figures-cluster` |
+| cluster static IR drop | 2% a rail | 0.65% VDD, 0.61% VSS (1.41% with the tile's) | cluster sign-off |
+| tile views against flat timing | within 10 ps | 10.6 ps at SS (a scan pin), 3.5 ps at FF | `make flat-timing` |
+| hold at the 14 joints and 4 row ends, FF | >= 0 | +109 ps and +52 ps at least | `make flat-timing` |
+| DRC, LVS | no error beyond a stock block's | 0 at both levels | both sign-offs |
+| SLVT share | at most 25% at each level | 0% at both levels | `make slvt-tile`, `slvt-cluster` |
 | line latency, strobe to line words | at most 160 cycles | 72 | tile bench `workload` |
 | frame hop, W to E | at most 3, the same in every tile | 2 | tile bench |
 | step period | 180 cycles | 180 | cluster bench `workload` |
-| cluster cells, own logic | 12,000 planned, ceiling 24,000 | 9,223 synthesised | `make synth-cluster` |
-| cluster clock insertion, skew | 595 ps, 100 ps | 783 to 863 ps, 80 ps, after the tree, before routing | runs/cluster_layout.rst |
-| cluster setup at SS | >= 0 | -68 ps after the tree, placement estimate | runs/cluster_layout.rst |
-| cluster IR drop, DRC, LVS | 2%, 0 | not routed, not run | |
-| tile views against flat timing | within 10 ps | not run | |
 
 ## Status
 
-The tile is signed off: `signoff run signoff/cst_tile.toml` gave SIGNOFF PASS
-(run `tile_pins`), with hold at the fast corner thin at +2.3 ps. The cluster
-is **not signed off**: its layout reaches the clock tree with setup open by 68
-ps at SS (the step number from the west strip to the DAC header in the east),
-and its global route overflows at the channel's mouths once timing repair has
-added buffers there (a trial detailed route without those repairs connected
-every tile pin with no violation); the open items, each with its figure, are
-in `signoff/pending`, and the causes in `runs/cluster_layout.rst`. The RTL is
-not frozen yet.
+The RTL is frozen at commit 3293782 (the tile's values all defined) with the
+cluster's RTL as it stood then; later RTL changes need a reason from a report,
+a review or a failing test. The tile's die is 57.024 x 114.480 um
+(die_area_um2 6,528.1) at 60% utilization at the floorplan, the cluster's
+472.284 x 241.110 um (die_area_um2 113,872), and sign-off's `record` holds
+both to within 2% of `runs/signoff.csv`.
+
+Both levels pass their whole sign-off: `signoff run signoff/cst_tile.toml`
+and `signoff run signoff/cst_cluster.toml` each end in SIGNOFF PASS
+(`runs/tile_defined.rst`, `runs/cluster_signoff.rst`). `make signoff`
+rebuilds both levels from a clean checkout to GDS and views, runs both
+sign-offs and the project's own checks.
+
+Two of the own checks miss their targets, and `signoff/pending` lists them:
+
+- The cluster's clock reaches its registers at 543 to 688 ps, the tiles'
+  included, against 595 ps of insertion and 100 ps of skew. The latest are
+  the 169 registers of the north strip. The flow balances the branches on
+  estimated wire parasitics, and the routed trunk comes out faster than
+  estimated, so the tiles' registers end earlier than the strips'.
+- Flat timing matches the tile's views within 5.2 ps on every functional pin,
+  but the setup slack through one scan output, which chains into the next
+  tile, is 10.6 ps better flat than in the view, against 10 ps.
 
 Closed: the specification and interface documents, the reference model and its
-circuit-theory checks, the RTL of both levels, both testbenches with their
-coverage and mutants, constraints of both modes, the tile flow from synthesis
-to GDS and views, the own checks (reset X check, SLVT share, scan shift, floor
-plan), the design review table.
-
-Open: the cluster layout to GDS and its whole sign-off, the flat timing of the
-cluster against the tile's views, and the cluster's own scan chains.
+checks, the RTL of both levels, both testbenches with coverage and mutants,
+constraints of both modes, both layouts to GDS and views, both sign-offs, the
+own checks of both levels (reset X check, scan shift through all chains, SLVT
+share, floorplan, flat timing, clock figures), the design review table.
 
 ## Repository
 
@@ -75,11 +90,13 @@ cluster against the tile's views, and the cluster's own scan chains.
 | `runs/` | run records and pictures |
 | `tools/` | tool-specific scripts, make variables and versions (`tools/README.rst`) |
 
-`make synth-tile`, `make tile-eco tile-gds tile-views` and `make synth-cluster`
-build the tile's netlist, layout, GDS and views (LEF, Liberty at SS, TT and FF,
-netlist, SPEF, SDC) under `build/`. `make signoff` is not written yet; the
-sign-off runs are `signoff run signoff/cst_tile.toml` and
-`signoff run signoff/cst_cluster.toml`.
+`make tile-gds tile-views` and `make cluster-gds cluster-views` build each
+level's layout, GDS and hand-off views (LEF, Liberty at SS, TT and FF,
+netlist, SPEF, SDC) under `build/`, the cluster on the tile's views.
+`make signoff` builds both and runs `signoff run signoff/cst_tile.toml`,
+`signoff run signoff/cst_cluster.toml` and `make own-checks`. The flows pin
+their thread count with `THREADS` (the recorded layouts were built with 8 for
+the tile and 6 for the cluster).
 
 ## Tools
 
