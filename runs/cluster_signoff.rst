@@ -64,5 +64,12 @@ with 39 ps of skew: the trunk's wires are faster once routed than estimated,
 so the branches that were padded to the tiles end up late. Every functional
 tile pin's slack is within 9.0 ps of the tile's view at SS, the inputs about
 5.2 ps worse flat; the two scan pin classes differ by 10.6 ps, the view being
-the pessimistic side there. The 14 joints hold at least +251 ps at SS and the
-row ends +110 ps (FLAT_FAST).
+the pessimistic side there. At FF every pin is within 3.5 ps:
+
+.. code-block:: text
+
+   boundary hold FF: 7188 pins compared, worst difference -3.5 ps at u_tile_r1_c5/e_scan_out[0], limit 10 ps
+   FLAT PASS flat_fast: boundary within 10 ps (-3.5), joints hold +52.1 ps at worst
+
+The 14 abutted joints hold at least +109.1 ps at FF (+251.3 ps at SS) and the
+4 row ends +52.1 ps (+110.1 ps).

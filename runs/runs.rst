@@ -29,12 +29,14 @@ cluster, 28 channel rows      GDS              +0      0      +12.0   4         
 cluster, first sign-off       sign-off         +21.6   0      +9.3    --        --     --
 cluster, regions dropped      GDS              +23.4   0      +10.2   0         0      106,945
 tile, RTL without x           sign-off PASS    +36.1   0      +9.7    0         0      4,156
+cluster, whole sign-off       sign-off PASS    +30.5   0      +10.3   0         0      2,382
 ============================  ===============  ======  =====  ======  ========  =====  ======
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
 clocks. The tile rows up to the first route are the flow's own figures; the
 sign-off rows are the sign-off command's, with extracted parasitics and 5%
-derates, setup at SS and hold at FF. The first sign-off failed ``rtl``
+derates, setup at SS and hold at FF; the cluster's area there is that of its
+own cells, the tiles left out. The first sign-off failed ``rtl``
 because the RTL had changed after that synthesis, and ``electrical`` on five
 unbuffered ports, which the ECO stage then buffered. The cluster rows are the
 flow's figures from placement estimates up to the tree, and from global routes

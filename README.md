@@ -44,8 +44,8 @@ layouts, named in the last column.
 
 ## Status
 
-The RTL is frozen at commit 3293782 (the tile's values all defined) with the
-cluster's RTL as it stood then; later RTL changes need a reason from a report,
+The RTL is frozen at commit b3465e6, the last change to `rtl/`, which left
+no value of the tile undefined; later RTL changes need a reason from a report,
 a review or a failing test. The tile's die is 57.024 x 114.480 um
 (die_area_um2 6,528.1) at 60% utilization at the floorplan, the cluster's
 472.284 x 241.110 um (die_area_um2 113,872), and sign-off's `record` holds
@@ -64,7 +64,7 @@ Two of the own checks miss their targets, and `signoff/pending` lists them:
   the 169 registers of the north strip. The flow balances the branches on
   estimated wire parasitics, and the routed trunk comes out faster than
   estimated, so the tiles' registers end earlier than the strips'.
-- Flat timing matches the tile's views within 5.2 ps on every functional pin,
+- Flat timing matches the tile's views within 9.0 ps on every functional pin,
   but the setup slack through one scan output, which chains into the next
   tile, is 10.6 ps better flat than in the view, against 10 ps.
 
