@@ -83,7 +83,7 @@ share, floorplan, flat timing, clock figures), the design review table.
 | `model/` | the bit-exact reference model, its convention checks and the case generator |
 | `tests/cases/` | generated bench cases (`make cases`) |
 | `constraints/` | SDC of both levels, modes func and shift |
-| `flow/` | layout stages of the tile and the cluster |
+| `flow/` | layout stages of the tile and the cluster, and what they share |
 | `checks/`, `scripts/` | the project's own checks (`doc/checks.rst`) |
 | `signoff/`, `designs/` | sign-off configurations, pending items and design descriptions |
 | `doc/` | specification, interface, clocking, floorplans, integration notes, review |
@@ -94,9 +94,9 @@ share, floorplan, flat timing, clock figures), the design review table.
 level's layout, GDS and hand-off views (LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC) under `build/`, the cluster on the tile's views.
 `make signoff` builds both and runs `signoff run signoff/cst_tile.toml`,
-`signoff run signoff/cst_cluster.toml` and `make own-checks`. The flows pin
-their thread count with `THREADS` (the recorded layouts were built with 8 for
-the tile and 6 for the cluster).
+`signoff run signoff/cst_cluster.toml` and `make own-checks`. Each layout
+runs on the thread count of its recorded build, 8 for the tile and 6 for the
+cluster, whatever `THREADS` says, so that it repeats bit for bit.
 
 ## Tools
 
@@ -114,5 +114,9 @@ current, runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, takes the tile through synthesis, floorplan, scan, placement and
 stitching, holds the placed tile to the floorplan and scan targets, proves
 the stitched netlist equal to the RTL, runs the reset X checks, the scan shift
-and the SLVT share, and runs `signoff run --early` on the placed tile and the
-synthesised cluster.
+and the SLVT share, builds the tile's views, and runs `signoff run --early`
+on the placed tile and the synthesized cluster. On a clean clone of commit
+258bca4 it passed in 8.5 minutes with `THREADS=12`. `make signoff` is the
+long run: about 3 minutes for each layout, 18 minutes for the tile's
+sign-off, 42 for the cluster's and an hour for the own checks, on 8 to 10
+threads.
