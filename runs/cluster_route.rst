@@ -12,12 +12,12 @@ Global routing after repair
 ---------------------------
 
 Global routing itself left 34 tracks of overflow at the west mouth, but the
-repairs that followed ended in 11,151 and stopped the flow:
+repairs that followed ended in 11,151, most of it near the east mouth at
+(460, 112) um, and stopped the flow:
 
 .. code-block:: text
 
    [INFO RSZ-0038] Inserted 3702 buffers in 3072 nets.
-   [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill, up to 297% near (460.6, 111.7) um.
    [ERROR GRT-0232] Routing congestion too high.
 
 Design repair against the global routes found 542 long wires, since the
