@@ -66,3 +66,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_step_cycles"
 max = 180                      # one step every 200 ns, sustained over the workload
+
+[[goal]]
+figure = "die_area_um2"
+max = 113900                   # the outline at RTL freeze: 472.284 x 241.110 um, two rows of eight tiles and a 7.56 um channel

@@ -35,3 +35,7 @@ figure = "outline_aspect"
 value = "die_height_um / die_width_um"
 min = 1.98                     # the outline is twice as tall as wide
 max = 2.02
+
+[[goal]]
+figure = "die_area_um2"
+max = 6530                     # the outline at RTL freeze: 57.024 x 114.480 um, 60% utilization at the floorplan
