@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 3_place $timing_corners
+estimate_from_wire_values
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -179,14 +180,15 @@ set pclk_net [get_full_name [get_nets -of_objects [get_ports pclk]]]
 clock_tree_synthesis -clk_nets [concat $leaf_nets [list $pclk_net]] -buf_list $clock_buffers -root_buf $trunk_buffer \
   -max_skew $leaf_max_skew -sink_clustering_max_diameter $clock_leaf_diameter -sink_clustering_size $clock_leaf_size
 set_propagated_clock [all_clocks]
+puts "clock nets: [type_clock_nets] typed as clock"
 
 # tile latency
-# the tile's model gives the clock's way from its pin to its registers, taken here at the
-# slew that the column taps give, so that tile registers and strip registers can be balanced
-proc tile_latency {corner slew} {
-  set text [read [set channel [open $::tile_liberty_dir/$::tile_cell\_$corner.lib]]]
-  close $channel
-  regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+# the tile's model gives the clock's way from its pin to its earliest and latest registers,
+# taken here at the slew that the column taps give. Strip registers are balanced to the middle
+# of the two, the tiles' mean register, since the model's latest register alone carries the
+# tile's own skew and the late derate and put the strips 35 ps behind the tiles' mean
+proc table_value {text kind slew} {
+  regexp [format {pin\("clk"\).*?timing_type : %s;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $kind] $text -> template values
   regexp "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]+)\"" $text -> index
   set index [split $index ,]
   set values [split $values ,]
@@ -197,6 +199,12 @@ proc tile_latency {corner slew} {
       return [expr {[lindex $values [expr {$k - 1}]] + $share * ([lindex $values $k] - [lindex $values [expr {$k - 1}]])}]
     }
   }
+}
+
+proc tile_latency {corner slew} {
+  set text [read [set channel [open $::tile_liberty_dir/$::tile_cell\_$corner.lib]]]
+  close $channel
+  expr {([table_value $text min_clock_tree_path $slew] + [table_value $text max_clock_tree_path $slew]) / 2}
 }
 
 # arrival at a clock pin, midway between early and late
@@ -272,6 +280,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       dict set heads $branch [get_pins [get_full_name $pad]/A]
       incr pads
     }
+    type_clock_nets
   }
 }
 estimate_parasitics -placement

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(THREADS)
 file mkdir $results_dir $reports_dir
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. .. tools layout_hooks_cluster.tcl]
 
 # one corner, or a list of {name corner} pairs for timing and repair at several
 proc read_libraries {{corners ""}} {
@@ -30,7 +31,36 @@ proc read_libraries {{corners ""}} {
 proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -signal -layers {M2 M3 M4 M5 M6 M7}
-  set_wire_rc -clock -layers {M4 M5 M6}
+  set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
+}
+
+# nets of the clock network, from the clock ports through buffers and inverters to the
+# registers and tile pins, are typed as clock nets, since only those take the clock wires'
+# parasitics and buffers inserted by hand leave their nets typed as signals
+proc type_clock_nets {} {
+  set block [ord::get_db_block]
+  set typed 0
+  set front {}
+  foreach port {clk pclk} { lappend front [[$block findBTerm $port] getNet] }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {[$net getSigType] ne "CLOCK"} {
+        $net setSigType CLOCK
+        incr typed
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { continue }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  return $typed
 }
 
 proc load_stage {name {corners ""}} {

@@ -92,6 +92,10 @@ set trunk_buffer BUFx16f_ASAP7_75t_R
 set column_buffer BUFx12f_ASAP7_75t_R
 set delay_buffer BUFx4_ASAP7_75t_L
 set trunk_repeater_distance 120.0
+# clock wires as extracted on the routed trunk and feeds, which the router lays on M6 and M7
+# (scripts/clock_wire_rc.py: 1,247 um over ten nets, kohm and fF a micrometre)
+set clock_wire_resistance 0.0148
+set clock_wire_capacitance 0.1445
 set root_branches {north}
 set leaf_max_skew 30
 set max_clock_pads 40
