@@ -58,10 +58,18 @@ clock-figures-tile:
 	done; \
 	exit $$failed
 
+# both corners at once, each in about 4 GB; each session's lines are printed when it ends
 clock-figures-cluster:
 	@mkdir -p $(CLOCK_DIR)
-	@failed=0; \
+	@rm -f $(CLOCK_DIR)/cluster_*.status $(CLOCK_DIR)/cluster_*.out
+	@for corner in slow fast; do \
+	  { $(call timing_session,checks/clock_figures.tcl,$(CLOCK_DIR),cluster_$$corner,$(CLUSTER_CLOCK_RUN),CLOCK); \
+	    echo $$? > $(CLOCK_DIR)/cluster_$$corner.status; } > $(CLOCK_DIR)/cluster_$$corner.out 2>&1 & \
+	done; \
+	wait; \
+	failed=0; \
 	for corner in slow fast; do \
-	  $(call timing_session,checks/clock_figures.tcl,$(CLOCK_DIR),cluster_$$corner,$(CLUSTER_CLOCK_RUN),CLOCK) || failed=1; \
+	  cat $(CLOCK_DIR)/cluster_$$corner.out; \
+	  [ "$$(cat $(CLOCK_DIR)/cluster_$$corner.status 2>/dev/null)" = 0 ] || failed=1; \
 	done; \
 	exit $$failed
