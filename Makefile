@@ -79,6 +79,7 @@ include flow/layout.mk
 -include flow/cluster.mk
 include checks/checks.mk
 include checks/flat.mk
+include checks/handoff.mk
 
 # continuous integration
 # the function checks of both levels run beside the layout, each on half the
@@ -114,7 +115,7 @@ ci-layout:
 # every level from a clean checkout to GDS and views, its whole sign-off, and the
 # project's own checks on the final netlists and layouts; the tile goes first, since
 # the cluster is built and judged on its views
-.PHONY: signoff signoff-cluster own-checks
+.PHONY: signoff signoff-cluster own-checks handoff
 signoff: signoff-tile signoff-cluster own-checks
 
 signoff-tile:

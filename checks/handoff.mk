@@ -1,0 +1,161 @@
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_DIR).work
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+HANDOFF_TIMEOUT ?= 1800
+
+READBACK_VIEWS ?= $(BUILD)/cst_cluster/views
+READBACK_DIR ?= $(CHECKS_DIR)/view_readback
+READBACK_CORNERS ?= SS TT FF
+READBACK_WRAPPER = tests/cases/cst_cluster_wrapper.v
+READBACK_WRAPPER_SDC = tests/cases/cst_cluster_wrapper.sdc
+READBACK_TIMEOUT ?= 600
+
+# the inputs that the APB slave does not read have no arc in the views; the list is the one
+# that the cluster's sign-off configuration allows, so that both stay the same
+READBACK_UNREAD = $(shell $(PYTHON) -c 'import tomllib; \
+    allowed = tomllib.load(open("signoff/cst_cluster.toml", "rb")).get("allow", []); \
+    print(" ".join(name for entry in allowed if entry["what"] == "unread_input" for name in entry["names"]))')
+
+.PHONY: handoff handoff-gather view-readback view-wrapper
+
+# hand-off
+# both levels are built in order, the tile first, since the cluster is built on its views
+handoff:
+	$(MAKE) tile-eco tile-gds tile-views
+	$(MAKE) cluster-gds cluster-views
+	$(MAKE) handoff-gather
+
+# each mode's constraints as the timer reads them on the routed layout at SS: the level's
+# netlist and parasitics, the tree built, the tile a macro of its view inside the cluster
+define handoff_sdc_script
+set level $::env(HANDOFF_LEVEL)
+set mode $::env(HANDOFF_MODE)
+set out_dir $::env(HANDOFF_LOGS)
+set run ${level}_$mode
+set marker HANDOFF
+source checks/timing_common.tcl
+
+set netlist $::env(HANDOFF_NETLIST)
+set spef $::env(HANDOFF_SPEF)
+set sdc_file $::env(HANDOFF_SDC)
+set inputs [list $netlist $spef $sdc_file {*}$::env(HANDOFF_MACROS)]
+check_inputs $inputs
+
+read_cell_libraries [list $netlist] SS
+foreach macro $::env(HANDOFF_MACROS) { read_liberty $macro }
+read_verilog $netlist
+if {![link_design -no_black_boxes $level] || ![sta::network_is_linked]} { fail "$level did not link" }
+read_spef $spef
+
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE $mode
+sta::redirect_string_begin
+set status [catch {read_sdc $sdc_file} message]
+set text [sta::redirect_string_end]
+if {$status} { fail "$sdc_file: $message" }
+if {[regexp -line {^(Warning|Error).*$} $text line]} { fail "$sdc_file: $line" }
+write_sdc -digits 4 $::env(HANDOFF_OUT)
+say "HANDOFF PASS $run: [file tail $::env(HANDOFF_OUT)]"
+endef
+
+# level, mode, netlist, parasitics, constraints, macro views and the file written
+define handoff_sdc
+env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_NETLIST=$(3) HANDOFF_SPEF=$(4) HANDOFF_SDC=$(5) \
+    HANDOFF_MACROS="$(6)" HANDOFF_LOGS=$(HANDOFF_WORK) HANDOFF_OUT=$(7) \
+    timeout $(HANDOFF_TIMEOUT) $(STA) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF_WORK)/sdc.tcl \
+    > $(HANDOFF_WORK)/$(1)_$(2).log 2>&1 && grep -q "^HANDOFF PASS" $(HANDOFF_WORK)/$(1)_$(2).rpt \
+  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2).log; echo "HANDOFF FAIL $(1)_$(2): constraints not written"; exit 1; }
+endef
+
+# one manifest line: file, level, view, stage, source
+define handoff_entry
+printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $(1) $(2) $(3) $(4) $(5) \
+    "$$(date -u -r $(5) +%Y-%m-%dT%H:%M:%SZ)" "$$commit" "$$tree" "$$(sha256sum < $(HANDOFF_DIR).new/$(1) | cut -c1-64)" \
+    >> $(HANDOFF_DIR).new/MANIFEST.tsv
+endef
+
+# the views as built: every file is copied from its level's folder, and the gathering stops
+# on a missing file or on a netlist or parasitics view that is not the layout's final one
+handoff-gather: export HANDOFF_SDC_SCRIPT = $(value handoff_sdc_script)
+handoff-gather:
+	@for file in $(foreach level,cst_tile cst_cluster,$(BUILD)/$(level)/$(level).gds \
+	    $(foreach view,.lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib),$(BUILD)/$(level)/views/$(level)$(view))); do \
+	  [ -s $$file ] || { echo "HANDOFF FAIL: missing $$file"; exit 1; }; \
+	done
+	@cmp -s $(BUILD)/cst_tile/views/cst_tile.v $(BUILD)/cst_tile/11_eco.v && \
+	  cmp -s $(BUILD)/cst_tile/views/cst_tile.spef $(BUILD)/cst_tile/11_eco.spef && \
+	  cmp -s $(BUILD)/cst_cluster/views/cst_cluster.v $(BUILD)/cst_cluster/8_eco.v && \
+	  cmp -s $(BUILD)/cst_cluster/views/cst_cluster.spef $(BUILD)/cst_cluster/8_eco.spef \
+	  || { echo "HANDOFF FAIL: a view's netlist or parasitics differ from its layout's final stage"; exit 1; }
+	@rm -rf $(HANDOFF_DIR).new $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR).new/cst_tile $(HANDOFF_DIR).new/cst_cluster $(HANDOFF_WORK)
+	@printf '%s\n' "$$HANDOFF_SDC_SCRIPT" > $(HANDOFF_WORK)/sdc.tcl
+	@for level in cst_tile cst_cluster; do \
+	  cp $(BUILD)/$$level/$$level.gds $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.v \
+	    $(BUILD)/$$level/views/$$level.spef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$$level/views/$${level}_$(corner).lib) \
+	    $(HANDOFF_DIR).new/$$level/ || exit 1; \
+	done
+	@$(foreach mode,$(HANDOFF_MODES),\
+	  $(call handoff_sdc,cst_tile,$(mode),$(BUILD)/cst_tile/11_eco.v,$(BUILD)/cst_tile/11_eco.spef,$(TILE_SDC),,$(HANDOFF_DIR).new/cst_tile/cst_tile_$(mode).sdc); \
+	  $(call handoff_sdc,cst_cluster,$(mode),$(BUILD)/cst_cluster/8_eco.v,$(BUILD)/cst_cluster/8_eco.spef,$(CLUSTER_SDC),$(BUILD)/cst_tile/views/cst_tile_SS.lib,$(HANDOFF_DIR).new/cst_cluster/cst_cluster_$(mode).sdc);)
+	@commit=$$(git rev-parse HEAD); changed=$$(git status --porcelain | wc -l); \
+	tree=$$([ $$changed -eq 0 ] && echo clean || echo "modified, $$changed paths"); \
+	{ echo "# hand-off views of cst_tile and cst_cluster, gathered $$(date -u +%Y-%m-%dT%H:%M:%SZ) at commit $$commit ($$tree)"; \
+	  echo "# make handoff builds and gathers at one commit; make handoff-gather alone takes the views already built,"; \
+	  echo "# whose commit is not recorded with them, so the commit column is that of the gathering"; \
+	  echo "# parasitics: one corner, extracted from the routed layout with the kit's extraction rules, for every Liberty corner"; \
+	  echo "# liberty: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, written without a driving cell on the clocks"; \
+	  echo "# constraints: each mode's as the timer reads them at SS on the routed netlist and parasitics"; \
+	  printf 'file\tlevel\tview\tstage\tsource\tsource_time\tcommit\ttree\tsha256\n'; \
+	} > $(HANDOFF_DIR).new/MANIFEST.tsv; \
+	$(call handoff_entry,cst_tile/cst_tile.gds,cst_tile,gds,tile-gds,$(BUILD)/cst_tile/cst_tile.gds) && \
+	$(call handoff_entry,cst_tile/cst_tile.lef,cst_tile,lef,tile-views,$(BUILD)/cst_tile/views/cst_tile.lef) && \
+	$(call handoff_entry,cst_tile/cst_tile.v,cst_tile,netlist,tile-views,$(BUILD)/cst_tile/views/cst_tile.v) && \
+	$(call handoff_entry,cst_tile/cst_tile.spef,cst_tile,parasitics,tile-views,$(BUILD)/cst_tile/views/cst_tile.spef) && \
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_entry,cst_tile/cst_tile_$(corner).lib,cst_tile,liberty_$(corner),tile-views,$(BUILD)/cst_tile/views/cst_tile_$(corner).lib) &&) \
+	$(foreach mode,$(HANDOFF_MODES),\
+	  $(call handoff_entry,cst_tile/cst_tile_$(mode).sdc,cst_tile,sdc_$(mode),handoff-gather,$(TILE_SDC)) &&) \
+	$(call handoff_entry,cst_cluster/cst_cluster.gds,cst_cluster,gds,cluster-gds,$(BUILD)/cst_cluster/cst_cluster.gds) && \
+	$(call handoff_entry,cst_cluster/cst_cluster.lef,cst_cluster,lef,cluster-views,$(BUILD)/cst_cluster/views/cst_cluster.lef) && \
+	$(call handoff_entry,cst_cluster/cst_cluster.v,cst_cluster,netlist,cluster-views,$(BUILD)/cst_cluster/views/cst_cluster.v) && \
+	$(call handoff_entry,cst_cluster/cst_cluster.spef,cst_cluster,parasitics,cluster-views,$(BUILD)/cst_cluster/views/cst_cluster.spef) && \
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_entry,cst_cluster/cst_cluster_$(corner).lib,cst_cluster,liberty_$(corner),cluster-views,$(BUILD)/cst_cluster/views/cst_cluster_$(corner).lib) &&) \
+	$(foreach mode,$(HANDOFF_MODES),\
+	  $(call handoff_entry,cst_cluster/cst_cluster_$(mode).sdc,cst_cluster,sdc_$(mode),handoff-gather,$(CLUSTER_SDC)) &&) \
+	true
+	@rm -rf $(HANDOFF_DIR) && mv $(HANDOFF_DIR).new $(HANDOFF_DIR)
+	@echo "hand-off in $(HANDOFF_DIR): $$(grep -vc '^#' $(HANDOFF_DIR)/MANIFEST.tsv) lines in MANIFEST.tsv, logs in $(HANDOFF_WORK)"
+
+# read-back of the cluster's views
+# one timer session a corner, each judged by its own report; a session that stops, times out or
+# ends without a verdict fails
+define readback_session
+{ rm -f $(READBACK_DIR)/readback_$(1).rpt; \
+  READBACK_CORNER=$(1) READBACK_VIEWS=$(READBACK_VIEWS) READBACK_DIR=$(READBACK_DIR) \
+  READBACK_WRAPPER=$(READBACK_WRAPPER) READBACK_WRAPPER_SDC=$(READBACK_WRAPPER_SDC) READBACK_UNREAD="$(READBACK_UNREAD)" \
+  timeout $(READBACK_TIMEOUT) $(STA) -no_init -no_splash -threads $(THREADS) -exit checks/view_readback.tcl \
+    > $(READBACK_DIR)/readback_$(1).log 2>&1; status=$$?; \
+  cat $(READBACK_DIR)/readback_$(1).rpt 2>/dev/null; \
+  if [ $$status -ne 0 ] && ! grep -qs "^READBACK FAIL" $(READBACK_DIR)/readback_$(1).rpt; then \
+    tail -20 $(READBACK_DIR)/readback_$(1).log; echo "READBACK FAIL readback_$(1): the timer stopped (status $$status)"; fi; \
+  [ $$status -eq 0 ] && grep -qs "^READBACK PASS" $(READBACK_DIR)/readback_$(1).rpt; }
+endef
+
+view-readback:
+	@mkdir -p $(READBACK_DIR)
+	@failed=0; \
+	for corner in $(READBACK_CORNERS); do \
+	  $(call readback_session,$$corner) || failed=1; \
+	done; \
+	exit $$failed
+
+# the wrapper is written from the pin list of a view that has passed, and committed
+view-wrapper:
+	@mkdir -p $(READBACK_DIR)
+	READBACK_CORNER=SS READBACK_VIEWS=$(READBACK_VIEWS) READBACK_DIR=$(READBACK_DIR) READBACK_WRAPPER_OUT=$(READBACK_WRAPPER) \
+	  timeout $(READBACK_TIMEOUT) $(STA) -no_init -no_splash -exit checks/view_readback.tcl > $(READBACK_DIR)/wrapper.log 2>&1 \
+	  || { tail -20 $(READBACK_DIR)/wrapper.log; exit 1; }
+	@cat $(READBACK_DIR)/wrapper.rpt
