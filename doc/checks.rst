@@ -74,6 +74,18 @@ read, a crash or a time-out of the simulator. The make targets are defined in
      - ``make clock-figures-tile``, ``make clock-figures-cluster`` (the same
        variables)
      - latches and ``pclk``; clock slew; skew between particular registers
+   * - view read-back (``READBACK``)
+     - The cluster's LEF and Liberty view of each corner, SS, TT and FF,
+       loaded beside the kit's cells and timed in a wrapper that
+       instantiates the cluster once: every pin in LEF, Liberty and
+       wrapper with the same direction and width, every LEF pin on its
+       layer's tracks, every arc class that the view's constraints ask for
+       (setup and hold on inputs, clock-to-output on outputs, on their
+       clock), and no unconstrained endpoint.
+     - ``make view-readback`` (``READBACK_VIEWS=``, by default
+       ``build/cst_cluster/views``)
+     - timing values, which flat timing judges for the tile only; the GDS,
+       netlist and SPEF views; mode shift
 
 Reset check
 -----------
@@ -213,6 +225,38 @@ target is printed with the amount and ends in ``CLOCK FAIL``:
 
 The targets are ``TILE_CLOCK_INSERTION`` and ``TILE_CLOCK_SKEW`` (350 and
 80 ps), ``CLUSTER_CLOCK_INSERTION`` and ``CLUSTER_CLOCK_SKEW`` (595 and
-100 ps). The reports and logs go to ``CLOCK_DIR``
+100 ps). The cluster's two corners run at once, about 13 minutes and 4 GB
+each. The reports and logs go to ``CLOCK_DIR``
 (``build/checks/clock_figures``). A run fails in the same way as the flat
 timing check when it cannot run, and when a register has no clock arrival.
+
+View read-back
+--------------
+
+``checks/view_readback.tcl`` reads the cluster's views as chip integration
+would, one corner a session in OpenSTA: the kit's cells of the corner, the
+Liberty view, the LEF abstract, the kit's routing tracks and the constraints
+written beside the views (``cst_cluster.sdc``). It links
+``tests/cases/cst_cluster_wrapper.v``, which instantiates ``cst_cluster``
+once as ``u_cluster`` with every port on a wrapper port of the same name, and
+times it with ``tests/cases/cst_cluster_wrapper.sdc``: propagated clocks on
+``clk`` (1111 ps) and ``pclk`` (10000 ps), BUFx4 drivers, 10 fF loads and
+every port delay at 0. The wrapper is written from the SS view's pin list by
+``make view-wrapper`` and committed. The arc classes expected of each pin
+come from the view's constraints: setup and hold against the clock of its
+input delay, hold left out where a false path cuts it, and clock-to-output on
+the clock of its output delay; ``scan_en`` is held by case analysis, and the
+APB inputs that the sign-off configuration lists as unread must have no arc.
+Each session ends in ``READBACK PASS`` or ``READBACK FAIL`` with the first
+mismatches:
+
+.. code-block:: text
+
+   READBACK FAIL readback_SS: 1 pin mismatches, first: Liberty pin src_valid has no LEF pin
+
+A missing view, a LEF or SDC line that the check cannot read, a warning or
+error of the timer, a crash and a time-out (``READBACK_TIMEOUT``, 600 s) fail
+as well. The reports go to ``READBACK_DIR``
+(``build/checks/view_readback``). ``make handoff`` builds both levels and
+gathers their views with a manifest in ``build/handoff``
+(Integration notes).

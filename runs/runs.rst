@@ -3,40 +3,44 @@ Runs
 
 Every run that decided something, in order. Slacks are the worst at SS for
 setup and at FF for hold, in ps; a dash means the stage did not reach the
-figure. Area is the cell area in um2, taps included and fill left out.
+figure. Areas are in um2, taps included and fill left out: ``own`` is the cell
+area of the level's own cells, and ``tiles in`` the cluster's placed area with
+the sixteen tiles' outlines counted in, as the layout reports it.
 Records: ``sizing.rst``, ``tile_layout.rst``, ``tile_signoff.rst``,
 ``tile_pins.rst``, ``cluster_layout.rst``, ``cluster_route.rst``,
-``tile_defined.rst``, ``cluster_signoff.rst``.
+``tile_defined.rst``, ``cluster_signoff.rst``, ``cluster_clock.rst``.
 
-============================  ===============  ======  =====  ======  ========  =====  ======
-run                           stage reached    WNS     TNS    hold    overflow  DRC    area
-============================  ===============  ======  =====  ======  ========  =====  ======
-sizing, NODES 6, 7 and 8      synthesis        -51     -1786  --      --        --     3,514
-tile, first placement         placement        +12.5   0      --      --        --     4,018
-tile, first route             ECO, GDS         +5.5    0      +8.6    0         0      4,191
-tile, first sign-off          sign-off         +44.8   0      +8.2    0         0      4,191
-tile, second netlist          sign-off         +31.1   0      +8.3    0         0      4,186
-tile, pin keep-out fixed      sign-off PASS    +49.6   0      +8.4    0         0      4,172
-tile, pins on track           sign-off PASS    +28.3   0      +2.3    0         0      4,183
-cluster, first placements     placement        -1455   --     --      --        --     --
-cluster, repeater chains      clock tree       -124    --     +10     83        --     107,315
-cluster, tile pins on track   trial route      -137    --     +10.5   66        0      --
-cluster, tile reset stages    clock tree       -68     -806   +10.2   --        --     107,381
-cluster, no design repair GR  global route     -45.8   --     +12.0   34        --     107,492
-cluster, branches from root   global route     -43.7   --     +8.3    2,706     --     107,404
-cluster, branches from taps   global route     +0      0      +6.2    2,327     --     107,378
-cluster, 28 channel rows      GDS              +0      0      +12.0   4         0      107,450
-cluster, first sign-off       sign-off         +21.6   0      +9.3    --        --     --
-cluster, regions dropped      GDS              +23.4   0      +10.2   0         0      106,945
-tile, RTL without x           sign-off PASS    +36.1   0      +9.7    0         0      4,156
-cluster, whole sign-off       sign-off PASS    +30.5   0      +10.3   0         0      2,382
-============================  ===============  ======  =====  ======  ========  =====  ======
+============================  ===============  ======  =====  ======  ========  =====  ======  ========
+run                           stage reached    WNS     TNS    hold    overflow  DRC    own     tiles in
+============================  ===============  ======  =====  ======  ========  =====  ======  ========
+sizing, NODES 6, 7 and 8      synthesis        -51     -1786  --      --        --     3,514   --
+tile, first placement         placement        +12.5   0      --      --        --     4,018   --
+tile, first route             ECO, GDS         +5.5    0      +8.6    0         0      4,191   --
+tile, first sign-off          sign-off         +44.8   0      +8.2    0         0      4,191   --
+tile, second netlist          sign-off         +31.1   0      +8.3    0         0      4,186   --
+tile, pin keep-out fixed      sign-off PASS    +49.6   0      +8.4    0         0      4,172   --
+tile, pins on track           sign-off PASS    +28.3   0      +2.3    0         0      4,183   --
+cluster, first placements     placement        -1455   --     --      --        --     --      --
+cluster, repeater chains      clock tree       -124    --     +10     83        --     --      107,315
+cluster, tile pins on track   trial route      -137    --     +10.5   66        0      --      --
+cluster, tile reset stages    clock tree       -68     -806   +10.2   --        --     --      107,381
+cluster, no design repair GR  global route     -45.8   --     +12.0   34        --     --      107,492
+cluster, branches from root   global route     -43.7   --     +8.3    2,706     --     --      107,404
+cluster, branches from taps   global route     +0      0      +6.2    2,327     --     --      107,378
+cluster, 28 channel rows      GDS              +0      0      +12.0   4         0      --      107,450
+cluster, first sign-off       sign-off         +21.6   0      +9.3    --        --     --      --
+cluster, regions dropped      GDS              +23.4   0      +10.2   0         0      --      106,945
+tile, RTL without x           sign-off PASS    +36.1   0      +9.7    0         0      4,156   --
+cluster, whole sign-off       sign-off PASS    +30.5   0      +10.3   0         0      2,382   106,945
+cluster, clock on extracted   sign-off, no DRC +19.1   0      +11.4   0         --     2,386   106,949
+============================  ===============  ======  =====  ======  ========  =====  ======  ========
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
 clocks. The tile rows up to the first route are the flow's own figures; the
 sign-off rows are the sign-off command's, with extracted parasitics and 5%
-derates, setup at SS and hold at FF; the cluster's area there is that of its
-own cells, the tiles left out. The first sign-off failed ``rtl``
+derates, setup at SS and hold at FF. Sign-off's DRC deck runs on a part of the
+die's windows, 36 of the tile's 72 and 240 of the cluster's 1,200, so a 0 there
+counts those windows only. The first sign-off failed ``rtl``
 because the RTL had changed after that synthesis, and ``electrical`` on five
 unbuffered ports, which the ECO stage then buffered. The cluster rows are the
 flow's figures from placement estimates up to the tree, and from global routes
