@@ -646,7 +646,8 @@ def main():
         fresh = pathlib.Path(scratch)
         generate(fresh, quiet=True)
         expected = sorted(p.name for p in fresh.iterdir())
-        present = sorted(p.name for p in CASES.iterdir()) if CASES.is_dir() else []
+        # the folder also holds the view read-back's wrapper, which make view-wrapper writes
+        present = sorted(p.name for p in CASES.glob("*.hex")) if CASES.is_dir() else []
         stale = [name for name in expected
                  if name not in present or not filecmp.cmp(fresh / name, CASES / name, shallow=False)]
         extra = [name for name in present if name not in expected]
