@@ -118,13 +118,16 @@ ci-layout:
 .PHONY: signoff signoff-cluster own-checks handoff
 signoff: signoff-tile signoff-cluster own-checks
 
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, and --release
+# judges against them with the release bars
+SIGNOFF_FLAGS ?=
 signoff-tile:
 	$(MAKE) tile-eco tile-gds tile-views
-	signoff run signoff/cst_tile.toml -j $(THREADS)
+	signoff run signoff/cst_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-cluster:
 	$(MAKE) cluster-gds cluster-views
-	signoff run signoff/cst_cluster.toml -j $(THREADS)
+	signoff run signoff/cst_cluster.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # each check runs whatever the others gave, and the target fails if any of them failed
 OWN_CHECKS = tile-check-floorplan \
