@@ -135,7 +135,7 @@ OWN_CHECKS = tile-check-floorplan \
     "xcheck-cluster-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v CHECKED_CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v" \
     "scan-shift-tile SCAN_NETLIST=$(BUILD)/cst_tile/11_eco.v" scan-shift-cluster \
     "slvt-tile NETLIST=$(BUILD)/cst_tile/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v" \
-    clock-figures-tile clock-figures-cluster flat-timing
+    clock-figures-tile clock-figures-cluster flat-timing view-readback
 
 own-checks:
 	@failed=""; \
