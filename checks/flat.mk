@@ -58,7 +58,9 @@ clock-figures-tile:
 	done; \
 	exit $$failed
 
-# both corners at once, each in about 4 GB; each session's lines are printed when it ends
+# both corners at once, each in about 4 GB on half the threads; each session's lines are
+# printed when it ends
+clock-figures-cluster: override THREADS := $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 clock-figures-cluster:
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(CLOCK_DIR)/cluster_*.status $(CLOCK_DIR)/cluster_*.out
