@@ -116,12 +116,10 @@ dict for {joint pins} $joints {
 
 # boundary slack by pin
 # the two levels count port budgets from the mean arrival over different registers, since only
-# the flat one sees the tiles' registers, so paths from and to the cluster's ports are left out
-# here. Pessimism removal is turned off as well, because with it OpenSTA's slack at a pin can be
-# up to a hundred picoseconds better than the worst path through the pin.
+# the flat one sees the tiles' registers, so paths from and to the cluster's ports are left out.
 set_false_path -from [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
-set sta_crpr_enabled 0
+set sta_crpr_enabled 1
 
 proc inner_loads {name} {
   set found {}
@@ -148,25 +146,106 @@ proc far_loads {pin} {
   return $found
 }
 
-proc pin_slack {pin side} {
+proc pin_class {name} {
+  regsub {\[\d+\]$} [lindex [split $name /] end] {} class
+  return $class
+}
+
+# tile pins of a class that a path passes
+proc path_pins {path owners} {
+  set found {}
+  foreach point [get_property $path points] {
+    set leaf [get_full_name [get_property $point pin]]
+    if {[dict exists $owners $leaf]} { lappend found {*}[dict get $owners $leaf] }
+  }
+  return [lsort -unique $found]
+}
+
+# a path without a required time has an infinite slack and leaves its pin untimed
+proc worst_slack {paths} {
   set worst INF
-  foreach load [far_loads $pin] {
-    set slack [get_property $load slack_$side]
-    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} { set worst $slack }
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack < 1e30 && ($worst eq "INF" || $slack < $worst)} { set worst $slack }
   }
   return $worst
 }
 
+# worst path through each pin of a class
+# a pin takes the slack of its worst path, because the slack that OpenSTA keeps at a pin can take
+# its pessimism removal from another path and read better. One search serves a class of all 16
+# tiles and gives the worst path to each endpoint. Only that path is used, since the further paths
+# that OpenSTA lists to an endpoint can miss their pessimism removal. A pin that shares an endpoint
+# with another pin of its class gets a search of its own.
+set path_limit 1000000
+set own_searches 0
+proc class_slacks {class pins side} {
+  set owners {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    foreach load [far_loads $pin] { dict lappend owners [get_full_name $load] $name }
+  }
+
+  # pins that reach each endpoint, from a list that holds every path once each endpoint gets
+  # fewer paths than were asked for
+  set per_endpoint 16
+  while 1 {
+    set paths [find_timing_paths -through $pins -path_delay $side -group_path_count $::path_limit \
+      -endpoint_path_count $per_endpoint]
+    if {[llength $paths] >= $::path_limit} { fail "over $::path_limit $side paths through $class" }
+    set counts {}
+    foreach path $paths { dict incr counts [get_full_name [get_property $path endpoint]] }
+    if {[tcl::mathfunc::max 0 {*}[dict values $counts]] < $per_endpoint} { break }
+    if {$per_endpoint >= 4096} { fail "$per_endpoint or more $side paths through $class to one endpoint" }
+    set per_endpoint [expr {$per_endpoint * 4}]
+  }
+  set reach {}
+  foreach path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    foreach name [path_pins $path $owners] { dict set reach $endpoint $name 1 }
+  }
+
+  set slacks {}
+  set shared {}
+  dict for {endpoint names} $reach {
+    if {[dict size $names] > 1} { foreach name [dict keys $names] { dict set shared $name 1 } }
+  }
+  foreach path [find_timing_paths -through $pins -path_delay $side -group_path_count $::path_limit] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {![dict exists $reach $endpoint] || [dict size [dict get $reach $endpoint]] != 1} { continue }
+    set name [lindex [dict keys [dict get $reach $endpoint]] 0]
+    if {[dict exists $shared $name]} { continue }
+    set slack [get_property $path slack]
+    if {$slack >= 1e30} { continue }
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} { dict set slacks $name $slack }
+  }
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {![dict exists $shared $name]} { continue }
+    dict set slacks $name [worst_slack [find_timing_paths -through $pin -path_delay $side -group_path_count 1]]
+    incr ::own_searches
+  }
+  return $slacks
+}
+
+set by_class {}
+foreach pin $boundary { dict lappend by_class [pin_class [get_full_name $pin]] $pin }
+set started [clock seconds]
 set slacks {}
 set table [open $out_dir/$run.pins w]
-foreach pin $boundary {
-  set name [get_full_name $pin]
-  set max [pin_slack $pin max]
-  set min [pin_slack $pin min]
-  dict set slacks $name [list $max $min]
-  puts $table "$name [get_property $pin direction] $max $min"
+dict for {class pins} $by_class {
+  set found [class_slacks $class $pins $judged_side]
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set slack INF
+    if {[dict exists $found $name]} { set slack [dict get $found $name] }
+    dict set slacks $name $slack
+    puts $table "$name [get_property $pin direction] $slack"
+  }
 }
 close $table
+say [format "%s slack of %d pins from their worst paths, %d classes and %d pins searched, in %d s" \
+  $judged_check [dict size $slacks] [dict size $by_class] $own_searches [expr {[clock seconds] - $started}]]
 
 # the model level only serves as the reference of the flat one, which judges
 if {$level eq "model"} {
@@ -175,13 +254,16 @@ if {$level eq "model"} {
 }
 
 # against the tile's timing model
-set field [dict get {max 2 min 3} $judged_side]
 set channel [open $model_table]
 set model {}
 foreach line [split [string trim [read $channel]] \n] {
-  dict set model [lindex $line 0] [lindex $line $field]
+  if {[llength $line] != 3} { fail "unreadable line in $model_table: $line" }
+  dict set model [lindex $line 0] [lindex $line 2]
 }
 close $channel
+if {[dict size $model] != [dict size $slacks]} {
+  fail "$model_table holds [dict size $model] pins, the flat level [dict size $slacks]"
+}
 
 set classes {}
 set one_sided {}
@@ -190,8 +272,7 @@ set worst_difference 0
 set worst_pin ""
 set differences [open $out_dir/boundary_$corner.txt w]
 puts $differences "pin flat_$judged_check model_$judged_check difference"
-dict for {name pair} $slacks {
-  set flat [lindex $pair [dict get {max 0 min 1} $judged_side]]
+dict for {name flat} $slacks {
   if {![dict exists $model $name]} { fail "$name is missing from $model_table" }
   set modelled [dict get $model $name]
   if {$flat eq "INF" && $modelled eq "INF"} { continue }
@@ -202,7 +283,7 @@ dict for {name pair} $slacks {
   set difference [expr {$flat - $modelled}]
   puts $differences [format "%s %.1f %.1f %+.1f" $name $flat $modelled $difference]
   incr compared
-  regsub {\[\d+\]$} [lindex [split $name /] end] {} class
+  set class [pin_class $name]
   if {![dict exists $classes $class]} { dict set classes $class [list 0 1e9 1e9 0 ""] }
   lassign [dict get $classes $class] count flat_worst model_worst largest largest_pin
   incr count
@@ -221,10 +302,11 @@ dict for {name pair} $slacks {
 close $differences
 if {$compared == 0} { fail "no tile pin is timed at both levels" }
 
-say [format "%-18s %5s %11s %11s %11s  %s" "pin class" pins "flat $judged_check" "model" "largest" "at"]
+say [format "%-18s %5s %11s %11s %9s %8s  %s" "pin class" pins "flat $judged_check" "model" "largest" "margin" "at"]
 foreach class [lsort [dict keys $classes]] {
   lassign [dict get $classes $class] count flat_worst model_worst largest largest_pin
-  say [format "%-18s %5d %11.1f %11.1f %+11.1f  %s" $class $count $flat_worst $model_worst $largest $largest_pin]
+  say [format "%-18s %5d %11.1f %11.1f %+9.1f %8.1f  %s" $class $count $flat_worst $model_worst $largest \
+    [expr {$boundary_limit - abs($largest)}] $largest_pin]
 }
 say [format "boundary %s %s: %d pins compared, worst difference %+.1f ps at %s, limit %g ps" \
   $judged_check $liberty_corner $compared $worst_difference $worst_pin $boundary_limit]

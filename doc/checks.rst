@@ -176,19 +176,19 @@ east pins of column 7, each in both directions. The flat level fails on a
 negative hold slack at any joint.
 
 For the comparison both levels then leave out the paths from and to the
-cluster's ports and time without clock reconvergence pessimism removal. The
-port budgets count from the register nearest the mean clock arrival, and only
-the flat level sees the tiles' registers, so the two levels would time port
-paths from different references. With pessimism removal, the slack that
-OpenSTA keeps at a pin was up to 105 ps better than the worst path through
-it. A tile pin's slack is that of its macro pin at the model level and, at the
-flat level, the worst slack at the leaf pins that its net reaches beyond it:
-inside the tile for an input, in the strips or the neighbouring tile for an
-output. Setup is compared at SS and hold at FF. The report lists each pin
-class, the port name without its index, with its worst slack at both levels
-and its largest difference, flat less model. The flat level fails when a
-difference exceeds ``BOUNDARY_LIMIT`` (10 ps) or a pin is timed at one level
-only:
+cluster's ports, since the port budgets count from the register nearest the
+mean clock arrival and only the flat level sees the tiles' registers. Clock
+reconvergence pessimism removal stays on, as in sign-off, and each tile pin
+takes the slack of its worst path, because the slack that OpenSTA keeps at a
+pin can take its pessimism removal from another path and read better. One
+search through each pin class of all 16 tiles (the port name without its
+index) gives the worst path to each endpoint, and the path belongs to the tile
+pin whose net it crosses; a pin that shares an endpoint with another of its
+class gets a search of its own. Setup is compared at SS and hold at FF. The
+report lists each pin class with its worst slack at both levels, its largest
+difference, flat less model, and the margin left of the limit. The flat level
+fails when a difference exceeds ``BOUNDARY_LIMIT`` (10 ps) or a pin is timed
+at one level only:
 
 .. code-block:: text
 
@@ -200,9 +200,10 @@ asked for, a driven net without parasitics (unused inputs and unconnected
 adder outputs aside), a joint or a scope without a path, or no pin timed at
 both levels. The reports, logs and pin tables are written to ``FLAT_DIR``
 (``build/checks/flat_timing``), with every compared pin in
-``boundary_slow.txt`` and ``boundary_fast.txt``. A model session takes half
+``boundary_slow.txt`` and ``boundary_fast.txt``. A model session takes about
 a minute; a flat one about 15 minutes and 9 GB, most of it in the search for
-the port budgets' reference register over every register of the cluster.
+the port budgets' reference register over every register of the cluster, and
+2.5 to 4 minutes in the searches by pin class.
 
 Clock figures
 -------------

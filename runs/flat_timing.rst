@@ -1,0 +1,243 @@
+Flat timing against the tile's views
+====================================
+
+The flat timing check times the routed cluster twice a corner, once with each
+tile as its Liberty view and once with every tile flat, and compares the slack
+of every tile pin between the two. Its run on the signed-off layouts (Cluster
+sign-off, Flat timing and clock figures) failed at SS on the scan pins of chain
+0, which read 10.6 ps better flat than in the view, against a limit of 10 ps.
+The cause lies in how a Liberty pin stands for the tile's wires behind it, not
+in how the views are written, so the views are unchanged. The check now takes
+each pin's slack from its worst path with clock reconvergence pessimism removal
+on, and its verdict is the same as before.
+
+Every figure below comes from the same layouts: the cluster's routed netlist
+and parasitics of its whole sign-off, against which the recorded run's model
+tables are reproduced bit for bit, and the tile's ``11_eco`` netlist and
+parasitics with its views at SS and FF. "Before" is the recorded run of
+``make flat-timing``, "after" the changed check's four sessions, run with the
+target's variables on 4 threads.
+The paths were reported in separate timer sessions on the same layouts, with
+the SDC's port budget helper replaced by a plain ``-clock clk`` reference,
+which shortens them. The comparison leaves the cluster's port paths out, so the
+boundary figures do not depend on it.
+
+Chain 0's scan pins
+-------------------
+
+The worst setup path through ``u_tile_r1_c5/e_scan_out[0]`` at SS starts at
+the lockup latch ``scan_lockup_0`` on the falling edge and ends at the scan
+input of ``u_ports/step_data_q[0]`` in ``u_tile_r1_c6``, behind three hold
+buffers. Both levels time it between the same clock edges with the same
+uncertainty and 30.2 ps of pessimism removed, and differ by 10.6 ps with
+pessimism removal on as well as off (98.2 against 108.8 ps on, 68.0 against
+78.6 ps off):
+
+.. code-block:: text
+
+   model
+     28.68   36.07   43.71  903.39 v clock_column_52373/Y (BUFx12f_ASAP7_75t_R)
+     18.67   33.68  361.15 1267.72 v u_tile_r1_c5/e_scan_out[0] (cst_tile)
+     27.69   44.21   38.53 1405.06 ^ clock_column_62374/Y (BUFx12f_ASAP7_75t_R)
+                     30.21 1405.50   clock reconvergence pessimism
+                             98.17   slack (MET)
+   flat
+     28.68   38.32   38.65  898.32 v clock_column_52373/Y (BUFx12f_ASAP7_75t_R)
+     18.67   34.95   26.77 1251.73 v u_tile_r1_c5/eco_port_buffer3028/Y (BUFx6f_ASAP7_75t_L)
+             88.64   28.21 1279.94 v u_tile_r1_c6/hold2435/A (HB4xp67_ASAP7_75t_R)
+     27.69   46.22   34.06 1400.59 ^ clock_column_62374/Y (BUFx12f_ASAP7_75t_R)
+                     30.21 1631.14   clock reconvergence pessimism
+                            108.80   slack (MET)
+
+Three stages make up most of the difference:
+
+==============================================  =========  ========  ===============
+stage                                           model, ps  flat, ps  flat less model
+==============================================  =========  ========  ===============
+column buffer to ``u_tile_r1_c5/clk``, launch   43.7       38.7      +5.1
+port buffer ``eco_port_buffer3028``, launch     34.8       26.8      +8.0
+column buffer to ``u_tile_r1_c6/clk``, capture  38.5       34.1      -4.5
+wires and slews at the two tile edges                                +2.0
+path                                                                 +10.6
+==============================================  =========  ========  ===============
+
+The port buffer's model figure is that of the tile timed alone with the pin's
+load lumped at the pin, as the view's arc is characterized. Both large terms
+come from the same limit of a Liberty view: a pin is a lumped capacitance, and
+an output arc is characterized into a lumped load. The view gives
+``w_scan_in[0]`` 18.56 fF, nearly all of it the tile's own wire from the pin to
+its first hold buffer, whose input sees an 88.6 ps slew. Flat, the driver sees
+that wire through its resistance. The timer reduces the net to 3.4 fF, 1.74
+kOhm and 15.3 fF, an effective load of 7.1 fF, so the port buffer switches 8.0
+ps sooner than into the view's 18.7 fF. The wire's own delay is counted at both
+levels, in the setup arc of ``w_scan_in[0]`` and on the flat net. The
+difference follows the capacitance of the neighbour's scan input, chain by
+chain:
+
+=====  =============================  ===============
+chain  ``w_scan_in`` capacitance, fF  flat less model
+=====  =============================  ===============
+0      18.56                          +10.4 to +10.6
+1      10.62                          +5.7 to +5.9
+2      8.99                           +3.6 to +3.9
+3      4.33                           +1.7 to +1.9
+=====  =============================  ===============
+
+The same holds at each tile's clock pin. The view gives ``clk`` 13.94 fF, of
+which 11.8 fF is the tile's wire to ``clkbuf_0_clk``. The column buffer that
+drives it sees an effective load of 25.1 fF with the view and of 15.3 fF flat
+(0.11 against 0.57 kOhm in its reduced net), so in the model each tile's clock
+arrives 5.1 ps late at launch and 4.5 ps late at capture. This is the
+systematic pattern of every run. Outputs to the strips read 6.9 to 9.0 ps
+better flat, the clock's 5 ps and their own port buffer's 2 to 4 ps. Inputs
+from the strips read 5.1 to 5.3 ps worse flat, the later capture clock. Between
+tiles the two clock terms nearly cancel, which leaves 1.1 to 3.5 ps on the
+pins between tiles and the port buffer's term on the scan pins.
+
+Other causes were measured and ruled out:
+
+- Derates are counted once. The lockup latch's late arc in the view reads
+  343.96 ps at the model's clock slew (36.9 ps) and load (18.67 fF); the tile
+  timed alone gives 343.70 ps without derates and 360.89 ps with the SDC's 5%.
+  The cluster's ``-cell_delay`` derate makes the arc 361.15 ps, so the view
+  holds underated delays. The setup arc of ``w_scan_in[0]`` reads 39.61 ps, the
+  tile alone 39.28 ps with derates and 15.01 ps without. The view holds derated
+  checks, and the cluster does not derate them again.
+- The lockup latch's arc is a ``falling_edge`` arc on ``clk`` and matches the
+  tile alone within 0.3 ps, its internal clock path and derate included.
+- The arcs are characterized over clock slews of 0 to 288 ps. Flat, the slew
+  at ``clkbuf_0_clk`` is 58.9 ps, and in the tile alone behind a 36.9 ps pin
+  slew it is 68.5 ps. The clock reaches the latch within 1.0 ps of the view.
+- The comparison's method moves no difference, as the next section shows.
+
+A smaller difference needs less wire behind ``w_scan_in[0]`` in the tile's
+layout, for instance chain 0's hold buffers or a port buffer at the west edge,
+as chain 3 has with 4.3 fF, or a model that carries the boundary nets'
+parasitics. Neither was tried, since the tile's layout is kept.
+
+A port buffer at the scan inputs
+--------------------------------
+
+One fix was tried in the tile's layout: the eco stage buffered at its pin
+every input whose net held more than 8 fF (``w_scan_in[0]`` to ``[2]``, with
+18.3, 10.6 and 9.0 fF), so that the view's pin capacitance would be that of a
+buffer's input. The tile's own timing stayed positive, but the cluster's
+layout, rebuilt on the new views, missed setup by 24.9 ps at SS on the scan
+joints in mode func:
+
+.. code-block:: text
+
+   -24.9  u_tile_r0_c1/e_scan_out[2] -> u_tile_r0_c2/w_scan_in[2]
+   -20.4  u_tile_r0_c3/e_scan_out[2] -> u_tile_r0_c4/w_scan_in[2]
+
+These paths start at the neighbour's lockup latch on the falling edge and so
+have half a period. The tile's constraints give ``w_scan_in`` the 390 ps budget
+of every port, counted from the rising edge, so the tile saw room where the
+cluster has none, and the buffer's 20 to 25 ps took the joints below zero. The
+change was taken back, and both layouts rebuilt bit for bit as before. A fix
+that keeps the joints' setup has to shorten the wire itself: start chain 0 at a
+flop near ``w_scan_in[0]`` when the chains are stitched, or place its hold
+buffers at the pin. Both change the tile's layout from the scan stage on and
+need its whole sign-off again; neither was tried.
+
+The check's method
+------------------
+
+Before, each pin took the slack that the timer keeps at the leaf pins beyond
+it, with pessimism removal off, because with removal on that slack can read
+better than the worst path through the pin. Cluster timing is signed off with
+removal on, so each pin now takes the slack of its worst path with removal on.
+A search per pin takes 0.05 s at the model level and 2 to 18 s flat, too long
+for 7,552 pins. One search through a whole pin class of all 16 tiles gives the
+worst path to each endpoint instead, and a path belongs to the tile pin whose
+net it crosses. A second search through the class lists every path to every
+endpoint, which shows which pins reach which endpoint, and a pin that shares
+an endpoint with another of its class gets a search of its own. No pin needed
+one on these layouts.
+
+The further paths that OpenSTA lists to an endpoint are not used for slack,
+since they can miss their pessimism removal. Through ``e_scan_out[0]`` at the
+model level, the first of 16 listed paths takes the view's early arc (350.52
+ps) with no pessimism removed, 78.58 ps, below the worst path of
+``report_checks``, 98.17 ps with 30.21 ps removed.
+
+The class searches were compared with one search per pin: all 7,552 pins at
+the model level at SS and FF, and 33 pins flat at SS (the largest difference of
+each class, chains 0 to 3 between ``u_tile_r1_c5`` and ``u_tile_r1_c6``, two
+joint pins, a reset and a scan enable pin). No pin differs by more than 0.01 ps.
+At both levels every pin gains 6.6 to 36.9 ps of removed pessimism at SS and
+3.0 to 22.1 ps at FF, and no difference between the levels moves by more than
+0.001 ps.
+
+Figures
+-------
+
+Largest difference per pin class, flat less model in ps, setup at SS and hold
+at FF, before and after; the margin is what is left of the 10 ps limit after:
+
+====================  ====  =========  ========  ======  =========  ========  ======
+pin class             pins  SS before  SS after  margin  FF before  FF after  margin
+====================  ====  =========  ========  ======  =========  ========  ======
+``e_cfg_data``        288   +9.0       +9.0      1.0     -2.9       -2.9      7.1
+``e_cfg_valid``       16    +6.9       +6.9      3.1     -3.2       -3.2      6.8
+``e_line_in_data``    384   -5.2       -5.2      4.8     +3.1       +3.1      6.9
+``e_line_in_valid``   16    -5.2       -5.2      4.8     +3.1       +3.1      6.9
+``e_line_out_data``   384   +7.5       +7.5      2.5     -2.7       -2.7      7.3
+``e_line_out_valid``  16    +7.1       +7.1      2.9     -2.9       -2.9      7.1
+``e_res_data``        1016  +8.5       +8.5      1.5     -3.3       -3.3      6.7
+``e_res_valid``       16    +6.9       +6.9      3.1     -3.0       -3.0      7.0
+``e_scan_out``        56    +10.6      +10.6     -0.6    -3.5       -3.5      6.5
+``e_step_data``       1344  +2.6       +2.6      7.4     +1.8       +1.8      8.2
+``e_step_valid``      14    +3.5       +3.5      6.5     -0.8       -0.8      9.2
+``rst_n``             16    -5.2       -5.2      4.8     +3.1       +3.1      6.9
+``w_cfg_data``        288   -5.2       -5.2      4.8     +3.2       +3.2      6.8
+``w_cfg_valid``       16    -5.1       -5.1      4.9     +3.1       +3.1      6.9
+``w_line_in_data``    384   -5.3       -5.3      4.7     +3.2       +3.2      6.8
+``w_line_in_valid``   16    -5.2       -5.2      4.8     +3.1       +3.1      6.9
+``w_line_out_data``   384   +8.2       +8.2      1.8     -2.8       -2.8      7.2
+``w_line_out_valid``  16    +6.9       +6.9      3.1     -2.6       -2.6      7.4
+``w_res_data``        896   +2.6       +2.6      7.4     +1.6       +1.6      8.4
+``w_res_valid``       14    +1.1       +1.1      8.9     +0.9       +0.9      9.1
+``w_scan_in``         56    +10.6      +10.6     -0.6    -3.5       -3.5      6.5
+``w_step_data``       1536  -5.2       -5.2      4.8     +3.3       +3.3      6.7
+``w_step_valid``      16    +3.5       +3.5      6.5     +1.9       +1.9      8.1
+====================  ====  =========  ========  ======  =========  ========  ======
+
+The changed check fails at SS as the recorded run did and passes at FF:
+
+.. code-block:: text
+
+   e_scan_out            56        36.5        30.7     +10.6     -0.6  u_tile_r1_c5/e_scan_out[0]
+   boundary setup SS: 7188 pins compared, worst difference +10.6 ps at u_tile_r1_c5/e_scan_out[0], limit 10 ps
+   FLAT FAIL flat_slow: boundary setup slack differs from the model by +10.6 ps at u_tile_r1_c5/e_scan_out[0]
+   boundary hold FF: 7188 pins compared, worst difference -3.5 ps at u_tile_r1_c5/e_scan_out[0], limit 10 ps
+   FLAT PASS flat_fast: boundary within 10 ps (-3.5), joints hold +52.1 ps at worst
+
+To see it fail on a bad view, the FF view's arcs from ``clk`` to
+``e_res_data[30]`` were raised by 20 ps in a copy, and the check was run
+against it:
+
+.. code-block:: text
+
+   e_res_data          1016        57.6        60.1     -21.5    -11.5  u_tile_r0_c7/e_res_data[30]
+   boundary hold FF: 7188 pins compared, worst difference -21.5 ps at u_tile_r0_c7/e_res_data[30], limit 10 ps
+   FLAT FAIL flat_fast: boundary hold slack differs from the model by -21.5 ps at u_tile_r0_c7/e_res_data[30]
+
+==========  =========  ========  ====================
+session     before, s  after, s  after, pin searches
+==========  =========  ========  ====================
+model_slow  31         46        18
+flat_slow   924        1007      250
+model_fast  32         51        19
+flat_fast   844        775       152
+==========  =========  ========  ====================
+
+The recorded run had 8 threads shared with other jobs. The changed check ran on
+4 pinned threads, and its model sessions shared them with another timer
+session. The searches by pin class add 2.5 to 4 minutes to a flat session.
+
+Not run: the TT view, which the check does not read, and the changed check on
+the cluster layout that was rewritten after the sign-off. The failures for an
+unreadable model table, a table of another pin count, a class with more than
+4,096 paths to one endpoint and a pin that shares an endpoint were not
+triggered. The per-pin comparison covered 33 pins flat and was run at SS only.
