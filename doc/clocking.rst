@@ -75,9 +75,13 @@ cluster    595 ps      100 ps  a trunk from the west along the channel to the
 =========  ==========  ======  ============================================
 
 The targets are the specification's. The cluster's insertion includes each
-tile's own tree, which the layout keeps below the tile's target (about 290 ps
-at the slow corner), so the trunk takes about 400 ps to a tile's ``clk`` pin
-across 228 um to the middle of the channel and 200 um to the last column. The
+tile's own tree, which the layout keeps below the tile's target: inside the
+cluster a tile's registers lie 215 to 260 ps behind its ``clk`` pin at the slow
+corner, so the trunk reaches the tiles' pins in about 325 ps, across 228 um to
+the middle of the channel and 200 um to the last column. The strips' branches
+are balanced to the tiles' mean register on clock wires estimated at the
+extracted trunk's resistance and capacitance (Cluster clock balanced on
+extracted wires). The
 cluster floorplan describes the trees as built, and the README gives the
 figures of the latest run.
 

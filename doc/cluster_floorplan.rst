@@ -148,8 +148,9 @@ Clock tree
 
 The target is 595 ps of insertion with 100 ps of skew over every register at the
 slow corner, the tiles' registers included. The tile's model gives the way from its
-``clk`` pin to its registers, 293 ps at the slow corner and 191 ps at the fast one,
-so its pins must be reached that much before the strips' registers.
+``clk`` pin to its earliest and latest registers, 239 ps midway at the slow corner
+and 140 ps at the fast one at the column taps' slew, so its pins must be reached
+that much before the strips' registers.
 
 The trunk is built by hand. A root buffer stands at the west mouth of the channel.
 One tap between each column's two tiles drives both clock pins over a few
@@ -171,14 +172,19 @@ registers, under which the tree builder grows the leaves within 10 um clusters.
 ``pclk`` gets its own small tree.
 
 Each branch is then padded ahead of its strip tap with LVT buffers until its
-registers reach the tiles' registers. LVT buffers slow down from the fast corner to
-the slow one about as much as the tiles' own trees (a ratio of 0.59 against 0.65,
-where RVT buffers give 0.54), and a branch is judged by its lag summed over both
-corners, which splits what is left between them. The trunk's stages and the tile's
-own 293 ps put the registers at 682 to 721 ps at the slow corner, 39 ps of skew
-(420 to 436 ps and 16 ps at the fast corner). The insertion is about 100 ps above the
-target, which the tile's own tree and the trunk's length across 228 um to the middle
-and 200 um to the last column leave no room for.
+registers reach the tiles' mean register, the middle of the tile model's earliest
+and latest. LVT buffers slow down from the fast corner to the slow one about as much
+as the tiles' own trees (a ratio of 0.59 against 0.65, where RVT buffers give 0.54),
+and a branch is judged by its lag summed over both corners, which splits what is left
+between them. The buffers of the trunk, the feeds and the pads are typed as clock
+nets, and clock wires are estimated at the resistance and capacitance that the
+routed trunk extracts at on M6 and M7 (0.0148 kohm and 0.1445 fF a micrometre), so
+that the balance holds after routing; the first layout, balanced on the signal
+wires' values, came out with the tiles 100 ps earlier than estimated (Cluster clock
+balanced on extracted wires). With 41 pads, the flow's estimate puts the registers
+at 561 to 590 ps at the slow corner, 29 ps of skew, and 326 to 343 ps at the fast
+corner. Timed flat, with every tile's registers, they lie at 540 to 591 ps and at
+307 to 346 ps.
 
 Scan chains
 -----------
