@@ -113,7 +113,7 @@ Other causes were measured and ruled out:
 A smaller difference needs less wire behind ``w_scan_in[0]`` in the tile's
 layout, for instance chain 0's hold buffers or a port buffer at the west edge,
 as chain 3 has with 4.3 fF, or a model that carries the boundary nets'
-parasitics. Neither was tried, since the tile's layout is kept.
+parasitics. The port buffer was tried, as the next section tells.
 
 A port buffer at the scan inputs
 --------------------------------
@@ -236,8 +236,17 @@ The recorded run had 8 threads shared with other jobs. The changed check ran on
 4 pinned threads, and its model sessions shared them with another timer
 session. The searches by pin class add 2.5 to 4 minutes to a flat session.
 
-Not run: the TT view, which the check does not read, and the changed check on
-the cluster layout that was rewritten after the sign-off. The failures for an
+The cluster's layout with its clock balanced on extracted wires, which was
+built after the sign-off, gives the same picture with the changed check: every
+class within 1.1 ps of the figures above at SS and within 0.7 ps at FF, chain
+0's scan pins again at +10.6 ps, and a pass at FF:
+
+.. code-block:: text
+
+   FLAT FAIL flat_slow: boundary setup slack differs from the model by +10.6 ps at u_tile_r1_c5/e_scan_out[0]
+   FLAT PASS flat_fast: boundary within 10 ps (-3.6), joints hold +44.5 ps at worst
+
+Not run: the TT view, which the check does not read. The failures for an
 unreadable model table, a table of another pin count, a class with more than
 4,096 paths to one endpoint and a pin that shares an endpoint were not
 triggered. The per-pin comparison covered 33 pins flat and was run at SS only.
