@@ -1,68 +1,353 @@
 Integration notes
 =================
 
-The cluster ``cst_cluster`` is handed to chip integration as a hardened block
-with its GDS, LEF, Liberty models at SS, TT and FF, netlist, SPEF and SDC.
-The simulator chip carries four clusters. This document states what the
-chip level must know to place, connect and time them.
+The cluster ``cst_cluster`` is handed to the chip as a hardened block, and the
+chip places it four times. It holds sixteen tiles in two rows of eight with a
+channel between them, and its own logic in strips to the west, east and north
+of the rows. ``make handoff`` builds both levels and gathers their GDS, LEF,
+netlist, SPEF, SDC of modes func and shift, and Liberty at SS, TT and FF in
+``build/handoff``, listed with their stage, source, commit and sha256 in
+``MANIFEST.tsv``. ``make view-readback`` checks the cluster's views against
+each other at the three corners (Read-back of the cluster's views).
 
-Tile placement
---------------
+Outline and pins
+----------------
 
-The tile is placed sixteen times in two rows of eight, abutted. Row 1 (north)
-is placed as drawn (orientation R0). Row 0 (south) is mirrored about the x
-axis (MX), so the south edges of both rows, which carry ``clk``, ``rst_n``
-and ``scan_en``, face the channel between them. The channel is 7.56 um wide
-and carries the clock trunk, the tiles' reset and scan enable. The tile is
-57.024 x 114.480 um and the cluster 472.284 x 241.110 um, with the APB pins on
-the north edge, the gate-state, source, clock, reset and scan inputs on the
-west and the DAC and scan outputs on the east.
+The outline is 472.284 x 241.110 um (113,872 um2) with the origin at its lower
+left corner, and the abstract declares no symmetry. Every signal pin lies on
+the kit's M4 or M5 tracks counted from the cluster's origin, 12 nm above a
+multiple of 48 nm, so the cluster placed in R0 with its origin on a multiple of
+48 nm in x and y has every pin on the chip's tracks. Mirrored about the x axis
+the M4 pins need the origin 18 nm above such a multiple, and mirrored about the
+y axis the M5 pins need it 12 nm to the right of one, derived from the same
+pins. Every routing layer of the kit takes wires on track only.
 
-Every E pin of a tile lies at the height and on the layer of its W partner,
-so the abutted pins of neighbors meet without routing:
+=====  =====  ====  ================  ===========================  =================
+edge   layer  pins  span              pitch, least / typical       pin shape
+=====  =====  ====  ================  ===========================  =================
+west   M4     155   y 1.260-239.292   0.240 / 1.584 um             0.084 x 0.024 um
+east   M4     43    y 1.020-235.548   0.480 / 1.200 um             0.084 x 0.024 um
+north  M5     83    x 8.460-121.116   1.104 / 1.392 um             0.024 x 0.084 um
+south  --     0     --                --                           --
+=====  =====  ====  ================  ===========================  =================
 
-===========================  ============================
-E pin                        W partner in the next tile
-===========================  ============================
-``e_step_valid/data``        ``w_step_valid/data``
-``e_res_valid/data``         ``w_res_valid/data``
-``e_cfg_valid/data``         ``w_cfg_valid/data``
-``e_line_out_valid/data``    ``w_line_in_valid/data``
-``e_line_in_valid/data``     ``w_line_out_valid/data``
-``e_scan_out[i]``            ``w_scan_in[i]``
-===========================  ============================
+``make view-readback`` measures these figures on the LEF of the present views
+and fails on a pin off its layer's tracks. The ports are placed as follows
+(Cluster floorplan, Pins):
 
-Port timing reference
----------------------
+======  =====================================================================
+edge    ports, from south to north or west to east
+======  =====================================================================
+west    ``gate_state[31:0]``, ``src_data[35:0]``, ``src_valid``,
+        ``src_tile``, then ``rst_n``, ``clk`` and ``scan_en`` at the
+        channel (y 117.276, 118.284 and 119.292 um), ``src_ready``,
+        ``src_data[71:36]``, ``gate_state[63:32]``, ``scan_in[8]``,
+        ``scan_in[9]``, with ``scan_in[3:0]`` and ``scan_in[7:4]`` among
+        them beside the scan pins of rows 0 and 1
+east    ``scan_out[3:0]`` beside row 0, ``dac_data[15:0]``, ``dac_valid``,
+        ``dac_data[31:16]`` over 40 um centred on the channel,
+        ``scan_out[8]``, ``scan_out[9]``, ``scan_out[7:4]`` beside row 1
+north   ``presetn``, ``pclk`` and the APB ports over the first two columns
+======  =====================================================================
 
-Every port budget counts from the mean clock arrival at the registers that
-launch or capture the port, not from the clock pin. The cluster's tree
-targets 595 ps of insertion with 100 ps of skew over every register,
-those inside the tiles included, so the 610 ps input and 555 ps output
-budgets of the gate-state, source and DAC ports sit on top of that
-insertion. A chip-level path into ``gate_state`` must therefore arrive no
-later than 610 ps after the cluster's mean register clock. In the latest
-layout that mean lies about 700 ps after the edge at the ``clk`` pin at SS
-(the README names the run), so the path may arrive up to about 1310 ps after
-that edge, and the chip's tree may reach the cluster's ``clk`` pin up to
-that much later than the launching registers' clock.
+The abstract obstructs M1 to M9 over the whole outline and 23 nm beyond its
+south and north edges, so the chip routes nothing across the cluster. The
+channel between the rows (7.56 um, 28 rows) carries the cluster's clock trunk,
+the tiles' resets and scan enable and the repeaters of the nets that cross the
+cluster, and is closed to the chip like the rest of the outline. The tiles
+inside are abutted, row 0 mirrored about the x axis and row 1 as drawn, and
+need nothing from the chip.
 
-The tile's own budgets are 390 ps for every W and E port, with a minimum
-input delay of -50 ps, against the tile's mean register clock. The tile's
-tree targets 350 ps of insertion and 80 ps of skew, with the port registers
-on one balanced branch near the mean.
+Power
+-----
 
-The cluster's views (``make cluster-views``) are written from its routed
-layout: LEF, netlist, SPEF, SDC, and Liberty at SS, TT and FF, each corner in
-a session of its own, from constraints without a driving cell on the clock.
-Paths through a tile are modelled by the tile's own views. The models leave
-out the false path of ``scan_out`` in func, so those ports carry their shift
-budget there too, which is tighter than they need.
+The supply pins are the M9 straps, 1.6 um wide and 10 um apart on each rail,
+across the full height: 47 of VSS with left edges at x = 1.7 + 10k um and 47 of
+VDD at x = 6.7 + 10k um. The LEF also shows the grid's ends on M8, M6, M2 and
+M1 at the edges. The grid below them is that of the Cluster floorplan, Power
+grid:
 
-Clocks and resets
------------------
+==========  =======  =======  ======================================================
+layer       width    pitch    use
+==========  =======  =======  ======================================================
+M1, M2      0.018    0.54     rails of the strips and the channel
+M5          0.12     4.752    straps of the strips and the channel
+M6          0.288    10.8     straps of the strips, a pair along the channel
+M7          0.544    4.752    over the whole cluster, onto the tiles' M6 supply pins
+M8, M9      1.6      10       mesh to the bumps, M9 straps are the supply pins
+==========  =======  =======  ======================================================
 
-``clk`` (900 MHz) and ``pclk`` (100 MHz) are asynchronous. ``rst_n`` and
-``presetn`` may be asserted asynchronously and are released inside the
-cluster by two-flop synchronizers in their own domains. Each acts on its own
-domain alone.
+The static drop was judged with bumps modelled as 16 um pads, 50 um apart on
+each rail, VDD and VSS on a 25 um checkerboard centred on the die: 95 pads of
+each rail, each feeding the two M9 straps of its rail under it at three points.
+``scripts/cluster_bumps.py`` gives 570 feed points of each rail on the present
+power grid, the same as the sign-off configuration. The drops below hold for
+that feed, and a sparser feed from the chip needs the drop judged again.
+The specification's 3% static drop per rail is shared as 1% inside the tile and
+2% in the cluster's grid. The figures below come from the sign-offs of the final
+run of ``make signoff`` (Final sign-off run).
+
+==========================  ==================  ==============================
+figure                      value               run
+==========================  ==================  ==============================
+drop, cluster grid, VDD     0.65% (4.57 mV)     cluster sign-off
+drop, cluster grid, VSS     0.63% (4.38 mV)     cluster sign-off
+drop, inside a tile, VDD    0.76% (5.34 mV)     tile sign-off
+drop, VDD in all            1.41%               both sign-offs, summed
+power, workload at TT       124.9 mW            cluster sign-off
+of it in the sixteen tiles  118.5 mW            cluster sign-off
+one tile, workload at TT    7.41 mW             tile sign-off
+==========================  ==================  ==============================
+
+Clocks
+------
+
+``clk`` runs the core and the tiles at 900 MHz (1.111 ns) and ``pclk`` the APB
+side at 100 MHz (10 ns). They are asynchronous, and the APB crossing needs a
+``pclk`` period no shorter than the ``clk`` period (Interface, Crossing and
+resets). In mode shift both run at 10 ns.
+
+The ``clk`` pin feeds the cluster's own tree, which reaches every register,
+those inside the tiles included. The chip's tree must treat the pin as a macro
+clock pin with that insertion delay and balance on the mean register arrival
+(|mean SS| at SS, |mean FF| at FF), so that the cluster's registers see the
+clock when the chip's registers that exchange data with it do. The port
+budgets below count from that mean. The insertion rises with the slew at the
+pin, by about 66 ps at SS from 0 to 319 ps of transition (the SS Liberty
+view's clock tree table). ``clk`` is used on both edges: the lockup latches
+that end the scan chains open while it is low. ``pclk`` has a small tree of
+its own.
+
+Clock figures
+-------------
+
+The cluster's register arrivals come from ``make clock-figures-cluster`` on the
+released layout (Cluster clock balanced on extracted wires), counted from the
+edge at the ``clk`` pin with the constraints' driving cell, midway between
+early and late. The specification's targets are 595 ps of insertion and
+100 ps of skew, the tiles' registers included, and both are met.
+
+.. |mean SS| replace:: 561.1 ps
+.. |mean FF| replace:: 325.6 ps
+.. |last SS| replace:: 590.8 ps
+.. |skew SS| replace:: 51.1 ps
+.. |skew FF| replace:: 38.9 ps
+
+=====================  ======  ==================  =========  =========
+registers              corner  first to last       mean       skew
+=====================  ======  ==================  =========  =========
+all 82,844             SS      539.7 to 590.8 ps   |mean SS|  |skew SS|
+the cluster's 3,708    SS      556.0 to 590.8 ps   568.0 ps   34.7 ps
+the tiles' 79,136      SS      539.7 to 584.7 ps   560.7 ps   45.1 ps
+all 82,844             FF      307.2 to 346.2 ps   |mean FF|  |skew FF|
+the cluster's 3,708    FF      324.4 to 341.8 ps   330.1 ps   17.3 ps
+the tiles' 79,136      FF      307.2 to 346.2 ps   325.4 ps   38.9 ps
+=====================  ======  ==================  =========  =========
+
+The Liberty views give the clock pins' own figures, at a 0 ps transition and
+without a driving cell (``make cluster-views``):
+
+==========================  ===============  ===============
+figure                      SS               FF
+==========================  ===============  ===============
+``clk`` tree, least/most    518.2/588.4 ps   298.0/350.3 ps
+``pclk`` tree, least/most   260.6/273.4 ps   152.2/162.3 ps
+``clk`` minimum period      1,072.0 ps       576.7 ps
+==========================  ===============  ===============
+
+From the budgets and the mean arrival, the ``clk`` ports give the chip these
+times after the edge at the cluster's ``clk`` pin:
+
+======================================  ===================================  =============
+ports                                   time after the edge at ``clk``       derivation
+======================================  ===================================  =============
+``gate_state``, ``src_*``, latest in    1,171.1 ps at SS                     mean SS + 610
+``gate_state``, ``src_*``, earliest     325.6 ps at FF                       mean FF + 0
+``dac_*``, ``src_ready``, valid by      1,117.1 ps at SS, launching edge     1111 + mean SS - 555
+``dac_*``, ``src_ready``, held until    325.6 ps at FF, next edge            mean FF + 0
+======================================  ===================================  =============
+
+The Liberty views themselves allow more. ``make view-readback`` times them in
+a wrapper with every port delay at 0, BUFx4 drivers and 10 fF loads, and gives
+these times after the edge at the pins (Read-back of the cluster's views): the
+latest arrival of an input at SS, the earliest change of an input that hold
+allows at FF, and an output's latest change at SS and earliest at FF.
+
+====================================  =====  ====================  ===================  ===============
+ports                                 clock  latest input, SS      input held, FF       output, SS / FF
+====================================  =====  ====================  ===================  ===============
+``gate_state``                        clk    1,223.7 ps            240.7 ps             --
+``src_valid``                         clk    1,264.8 ps            237.5 ps             --
+``src_tile``                          clk    1,256.1 ps            243.6 ps             --
+``src_data``                          clk    1,222.3 ps            240.4 ps             --
+``dac_valid``, ``dac_data``           clk    --                    --                   784.9 / 383.3 ps
+``src_ready``                         clk    --                    --                   780.1 / 408.9 ps
+``apb_psel``, ``pwrite``, ``paddr``,  pclk   9,489.7 ps            129.0 ps             --
+``pwdata``
+``apb_prdata``, ``pready``,           pclk   --                    --                   574.4 / 217.8 ps
+``pslverr``
+``scan_in[8:0]``                      clk    1,217.2 ps            246.1 ps             --
+``scan_in[9]``                        pclk   10,055.0 ps           126.4 ps             --
+``scan_out[8:0]``, falling edge       clk    --                    --                   1,255.0 / 918.2 ps
+``scan_out[9]``, falling edge         pclk   --                    --                   5,387.1 / 5,199.8 ps
+====================================  =====  ====================  ===================  ===============
+
+Port budgets
+------------
+
+Every port delay of the constraints counts from the mean clock arrival at the
+cluster's registers, not from the clock pin (Clocks, resets and timing budgets,
+Port budgets). The budget is the chip's share of the path.
+
+================================  =====  =========  =========  ========================
+ports                             clock  max        min        note
+================================  =====  =========  =========  ========================
+``gate_state``, ``src_valid``,    clk    610 ps     0 ps       the specification's
+``src_tile``, ``src_data``
+``dac_valid``, ``dac_data``,      clk    555 ps     0 ps       the specification's
+``src_ready``
+``apb_*`` in and out              pclk   5 ns       0 ns       half the ``pclk`` period
+``scan_en``, ``scan_in[8:0]``,    clk    390 ps     0 ps       as the tile's ports
+``scan_out[8:0]``
+``scan_in[9]``, ``scan_out[9]``   pclk   390 ps     0 ps       as the tile's ports
+``rst_n``                         clk    1,111 ps   no hold    bound from the pin
+``presetn``                       pclk   10 ns      no hold    bound from the pin
+================================  =====  =========  =========  ========================
+
+The section Clock figures turns the ``clk`` budgets into times at the pin. The
+clock figures check reports no mean for ``pclk``, so the APB budgets have no
+such figure. The views' APB times in the same section show the room left. The
+reset inputs carry a delay of 0 from the clock edge and a maximum delay of one
+period of their clock from the pin, without clock latency and without a hold
+check, because they are asserted asynchronously.
+
+The 17 APB inputs that the slave does not read (``apb_penable``,
+``apb_paddr[1:0]``, ``apb_pwdata[31:18]``) have no timing arc. ``scan_en`` has
+none in the views either, since they are written in func with ``scan_en``
+held at 0.
+
+Resets
+------
+
+``rst_n`` resets the core domain and the tiles, and ``presetn`` the APB side.
+Both are asserted asynchronously and released through two-flop synchronizers
+in their own domain, and each acts on its own domain alone. The Interface
+defines the outcome of either reset at any point of the other domain's
+activity, so the chip may assert and release them in any order. E0 is the
+first rising edge of ``clk`` at which ``rst_n`` is high at the pin.
+
+====================================  ===========================================  ===========================================
+port                                  ``rst_n`` low, and just after                ``presetn`` low, and just after
+====================================  ===========================================  ===========================================
+``src_ready``                         low as soon as ``rst_n`` falls, rises        not affected
+                                      after E0 + 1, first beat taken at E0 + 2
+``src_valid``, ``src_tile``,          no beat taken while ``src_ready`` is low,    not affected
+``src_data``                          and the sample buffer is cleared
+``gate_state``                        read only at a step launch                   not affected
+``dac_valid``, ``dac_data``           a burst ends at once, no burst until a       not affected
+                                      step is launched
+``apb_pready``, ``apb_pslverr``,      core registers end at once with PSLVERR,     ``apb_pready`` low, an access waiting with
+``apb_prdata``                        APB-side registers are served; a request     PSEL and PENABLE is served once the
+                                      cut by the reset gets an error acknowledge   handshake is idle
+                                      after release and does nothing
+APB inputs                            APB-side registers served, core registers    no transfer served
+                                      refused
+``scan_*``                            shift checked with ``rst_n`` high only       shift checked with ``presetn`` high only
+====================================  ===========================================  ===========================================
+
+A core reset also stops the step timer and clears both configuration counts,
+the loaded bits, COMMAND, FLAGS, the sample buffer and the packer, and resets
+every tile, and the tiles leave reset one cycle after the core logic. The
+coefficient stores keep their contents. After release the step boundaries
+fall at E0 + 2 + 180k, but no step is launched until both rows are loaded and
+a start is written. An APB reset
+during a transfer lets the core finish its half of the handshake, and a write
+in flight may or may not have been performed.
+
+Scan
+----
+
+The cluster has ten chains. Chains 0 to 7 each pass one chain of every tile in
+a row, joined at the abutted edges, and each tile chain ends in a DLLx1 lockup
+latch that is transparent while ``clk`` is low. Chains 8 and 9 pass the
+cluster's own flops and each ends in a lockup latch beside its ``scan_out``
+pin. The scan flops have an inverted output only, and every chain returns its
+bits uninverted. The ten flops of the reset synchronizers have an asynchronous
+reset and no scan twin, and stay off the chains. ``make scan-shift-cluster``
+traced and shifted all ten on the present layout:
+
+=======  ==================  =====  ===============================================  ===========  =======
+chain    ports               clock  path                                             flops        latches
+=======  ==================  =====  ===============================================  ===========  =======
+0 to 3   ``scan_in[3:0]``,   clk    one chain of each of the eight tiles of row 0    9,888 or     8
+         ``scan_out[3:0]``                                                           9,896
+4 to 7   ``scan_in[7:4]``,   clk    one chain of each of the eight tiles of row 1    9,888 or     8
+         ``scan_out[7:4]``                                                           9,896
+8        ``scan_in[8]``,     clk    west strip, north strip, the two tile-reset      3,702        1
+         ``scan_out[8]``            registers, east strip
+9        ``scan_in[9]``,     pclk   APB side                                         64           1
+         ``scan_out[9]``
+=======  ==================  =====  ===============================================  ===========  =======
+
+The even chains hold 9,888 flops and the odd ones 9,896, 82,902 of the
+cluster's 82,912 flops in all. The chip's scan controller drives ``scan_en``
+high for the whole shift, ``scan_in[9:0]``, and ``clk`` and ``pclk`` at 100 MHz
+(mode shift, 10 ns), and reads ``scan_out[9:0]``. ``scan_en`` also turns on the
+test enable of each tile's store clock gate, so the stores shift with the
+chains. The shift check holds ``rst_n`` and ``presetn`` high and leaves every
+functional input unknown. In shift the cluster's sign-off gave +4.04 ns of
+setup and +11.4 ps of hold. ``scan_out`` changes after the falling edge of its
+clock, and its times are in the section Clock figures.
+
+Views
+-----
+
+===============================  ============================================  ==========================================
+view                             content                                       leaves out
+===============================  ============================================  ==========================================
+``cst_cluster.gds``              the layout with the sixteen tiles' own GDS    --
+                                 merged in (``make cluster-gds``)
+``cst_cluster.lef``              outline, the 281 signal pins, VDD and VSS     the inner geometry, antenna data
+                                 on M9, obstruction on M1 to M9
+``cst_cluster_SS.lib``, TT, FF   the routed and extracted layout's timing      power, path exceptions with -through or
+                                 at SS (0.63 V, 100 C), TT (0.70 V, 25 C)      -to, so ``scan_out`` keeps its arcs in
+                                 and FF (0.77 V, 0 C), mode func, no driving   func; ``scan_en`` and the unread APB
+                                 cell on the clocks; its area is the cells'    inputs; the outline's area
+                                 68,887 um2
+``cst_cluster.v``                the routed netlist after the eco stage, the   the tile netlist, which is the tile's
+                                 tiles as instances of ``cst_tile``            own view
+``cst_cluster.spef``             the cluster's own nets, one parasitic         the nets inside the tiles, in the tile's
+                                 corner extracted with the kit's rules         own SPEF
+``cst_cluster_func.sdc``, shift  each mode as the timer reads it at SS on      --
+                                 the routed netlist and parasitics
+===============================  ============================================  ==========================================
+
+The tile's views are gathered beside the cluster's for flat timing of the
+cluster. Each Liberty view was written in a session of its own, since a view
+written with several corners loaded gets the slow clock-to-output. The SDC of
+each mode is written by ``make handoff-gather`` in the timer with the tile as a
+macro of its SS view, and names the registers nearest the mean clock arrival of
+``clk`` and ``pclk`` from which the port budgets count. The SDC that the views
+stage writes beside the views names other registers, which the layout's own
+timing finds nearest the same mean; the hand-off takes the timer's.
+
+The tile's views stand for the tiles inside the cluster, and flat timing of the
+cluster (``make flat-timing``, Flat timing against the tile's views), with
+pessimism removal on, matched them within 8.4 ps on every functional tile
+pin at SS and within 3.6 ps at FF. The scan pins ``e_scan_out`` and
+``w_scan_in`` of chain 0 were 10.6 ps better flat at SS, the view being the
+pessimistic side, because the view lumps the wire behind ``w_scan_in[0]`` at
+the pin. The 14 abutted joints hold at least +108.3 ps at FF and the 4 row
+ends +44.5 ps. The cluster's own views have not been compared with flat
+timing.
+
+Open items
+----------
+
+===================================================  ==========================  ================  ===========================
+item                                                 figure                      target            record
+===================================================  ==========================  ================  ===========================
+tile views against flat timing, scan pins at SS      10.6 ps                    10 ps             ``signoff/pending``
+the cluster's views against flat timing              not compared                --                --
+mean ``pclk`` arrival                                not reported                --                --
+===================================================  ==========================  ================  ===========================

@@ -8,7 +8,8 @@ area of the level's own cells, and ``tiles in`` the cluster's placed area with
 the sixteen tiles' outlines counted in, as the layout reports it.
 Records: ``sizing.rst``, ``tile_layout.rst``, ``tile_signoff.rst``,
 ``tile_pins.rst``, ``cluster_layout.rst``, ``cluster_route.rst``,
-``tile_defined.rst``, ``cluster_signoff.rst``, ``cluster_clock.rst``.
+``tile_defined.rst``, ``cluster_signoff.rst``, ``cluster_clock.rst``,
+``view_readback.rst``, ``flat_timing.rst``, ``release.rst``.
 
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 run                           stage reached    WNS     TNS    hold    overflow  DRC    own     tiles in
@@ -33,6 +34,9 @@ cluster, regions dropped      GDS              +23.4   0      +10.2   0         
 tile, RTL without x           sign-off PASS    +36.1   0      +9.7    0         0      4,156   --
 cluster, whole sign-off       sign-off PASS    +30.5   0      +10.3   0         0      2,382   106,945
 cluster, clock on extracted   sign-off, no DRC +19.1   0      +11.4   0         --     2,386   106,949
+tile, buffers at scan inputs  cluster route    -24.9   -236   +9.2    0         0      --      --
+final run, tile               sign-off PASS    +36.1   0      +9.7    0         0      4,156   --
+final run, cluster            sign-off PASS    +19.1   0      +11.4   0         0      2,386   106,949
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
@@ -47,4 +51,7 @@ flow's figures from placement estimates up to the tree, and from global routes
 or extraction after it; the overflow of the first two is that of a global route
 that was let finish outside the flow. Up to the row with 28 channel rows the
 flow's corner report took the first path group's worst path, so a setup
-figure of +0 there means no miss in that group only.
+figure of +0 there means no miss in that group only. The row with buffers at
+the scan inputs gives the flow's figures of the cluster rebuilt on that tile's
+views, which missed setup on the scan joints; the change was taken back
+(``flat_timing.rst``).

@@ -14,11 +14,10 @@ stream.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs recorded in `runs/signoff.csv`,
-the tile's (`runs/tile_defined.rst`) and the cluster's
-(`runs/cluster_signoff.rst`), on the layouts that commit d598729
-builds, and from the project's own checks (`doc/checks.rst`) on the same
-layouts, named in the last column.
+The sign-off figures come from the whole runs of `make signoff` recorded in
+`runs/signoff.csv` and `runs/release.rst`, on the layouts that commit
+a2d924c builds, and the other figures from the project's own checks
+(`doc/checks.rst`) in the same run, named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,51 +27,72 @@ layouts, named in the last column.
 | tile outline | height / width 1.98 to 2.02, 60% | 57.024 x 114.480 um (6,528 um2), 2.008, 60% at floorplan, 64% routed | tile sign-off |
 | tile clock insertion, skew | 350 ps, 80 ps | 254 to 289 ps, 35 ps | `make clock-figures-tile` |
 | tile static IR drop | 1% a rail | 0.76% | tile sign-off |
-| cluster clock, SS | 1.111 ns | +30.5 ps | cluster sign-off |
-| cluster hold, FF | >= 0 | +10.3 ps | cluster sign-off |
-| cluster cells, own logic | 12,000 planned, ceiling 24,000 | 9,133 synthesized | cluster sign-off |
+| cluster clock, SS | 1.111 ns | +19.1 ps | cluster sign-off |
+| cluster hold, FF | >= 0 | +11.4 ps | cluster sign-off |
+| cluster cells, own logic | 12,000 in the requirements' estimate, corrected to 9,200 (see below) | 9,133 synthesized, 12,674 placed | cluster sign-off |
 | cluster outline | two rows of eight tiles, channel at most 10 um | 472.284 x 241.110 um (113,872 um2), channel 7.56 um | cluster sign-off |
-| cluster clock insertion, skew | 595 ps, 100 ps, tiles included | 543 to 688 ps (mean 564 ps), 145 ps | `make clock-figures-cluster` |
-| cluster static IR drop | 2% a rail | 0.65% VDD, 0.61% VSS (1.41% with the tile's) | cluster sign-off |
-| tile views against flat timing | within 10 ps | 10.6 ps at SS (a scan pin), 3.5 ps at FF | `make flat-timing` |
-| hold at the 14 joints and 4 row ends, FF | >= 0 | +109 ps and +52 ps at least | `make flat-timing` |
-| DRC, LVS | no error beyond a stock block's | 0 at both levels | both sign-offs |
+| cluster clock insertion, skew | 595 ps, 100 ps, tiles included | SS 539.7 to 590.8 ps, 51.1 ps; FF 307.2 to 346.2 ps, 38.9 ps | `make clock-figures-cluster` |
+| cluster static IR drop | 2% a rail | 0.65% VDD, 0.63% VSS (1.41% with the tile's) | cluster sign-off |
+| tile views against flat timing | within 10 ps at every tile pin | SS: functional pins within 8.4 ps, the scan pins of chain 0 at 10.6 ps; FF: every pin within 3.6 ps | `make flat-timing` |
+| hold at the 14 joints and 4 row ends, FF | >= 0 | +108.3 ps at the joints, +44.5 ps at the row ends | `make flat-timing` |
+| DRC, LVS | no error beyond a stock block's | 0 DRC errors on the windows the deck ran (36 of the tile's 72, 240 of the cluster's 1,200); LVS traced clean | both sign-offs |
 | SLVT share | at most 25% at each level | 0% at both levels | `make slvt-tile`, `slvt-cluster` |
 | line latency, strobe to line words | at most 160 cycles | 72 | tile bench `workload` |
 | frame hop, W to E | at most 3, the same in every tile | 2 | tile bench |
 | step period | 180 cycles | 180 | cluster bench `workload` |
 
+The requirements estimate the top at 12,000 cells and the cluster at about
+412,000, without a breakdown. The top's logic is set by its interfaces, not by
+the node count: the step frames, source samples, result beats and registers
+that the Interface document defines, 3,776 registers with shallow logic
+between them. Its first synthesis gave 9,149 cells, so its planned size is
+corrected to 9,200 cells synthesized, about 12,700 placed with the tree, hold
+and port buffers and taps, and the cluster's to about 402,700 over all levels;
+sign-off counts 402,665, the tiles' 16 x 24,596 included. Nothing was added or
+cut to reach a size.
+
 ## Status
+
+The design is not signed off. Both levels end in SIGNOFF PASS in the same
+`make signoff` run from a clean checkout of commit a2d924c, and every own
+check passes but one: flat timing matches the tile's views within 10 ps on
+every functional pin, but not on the scan pins between tiles, which
+`signoff/pending` lists:
+
+- Flat timing against the tile's views: `e_scan_out` and `w_scan_in` of
+  chain 0 read 10.6 ps better flat than in the view at SS, with pessimism
+  removal on, against 10 ps. The view lumps the 18.6 fF of the tile's wire
+  behind `w_scan_in[0]` at the pin, which the neighbour's port buffer drives
+  8 ps slower than the wire seen flat. A port buffer at the pin cost the scan
+  joints 25 ps of setup and was taken back; starting chain 0 at a flop near
+  its pin, when the chains are stitched, is the next attempt
+  (`runs/flat_timing.rst`).
+
+Closed in this release:
+
+- The cluster's clock is balanced on the extracted wires' values and on the
+  tiles' mean register, and reaches every register, the tiles' included,
+  within 595 ps with at most 51.1 ps of skew (`runs/cluster_clock.rst`).
+- The flat timing check takes each pin's slack from its worst path with
+  pessimism removal on (`runs/flat_timing.rst`).
+- `make handoff` gathers the hand-off views with a manifest, and
+  `make view-readback` reads the cluster's views back
+  (`runs/view_readback.rst`).
+- Release 1.0 is described in `doc/release.rst`.
 
 The RTL is frozen at commit b3465e6, the last change to `rtl/`, which left
 no value of the tile undefined; later RTL changes need a reason from a report,
 a review or a failing test. The tile's die is 57.024 x 114.480 um
 (die_area_um2 6,528.1) at 60% utilization at the floorplan, the cluster's
-472.284 x 241.110 um (die_area_um2 113,872), and sign-off's `record` holds
-both to within 2% of `runs/signoff.csv`.
-
-Both levels pass their whole sign-off: `signoff run signoff/cst_tile.toml`
-and `signoff run signoff/cst_cluster.toml` each end in SIGNOFF PASS
-(`runs/tile_defined.rst`, `runs/cluster_signoff.rst`). `make signoff`
-rebuilds both levels from a clean checkout to GDS and views, runs both
-sign-offs and the project's own checks.
-
-Two of the own checks miss their targets, and `signoff/pending` lists them:
-
-- The cluster's clock reaches its registers at 543 to 688 ps, the tiles'
-  included, against 595 ps of insertion and 100 ps of skew. The latest are
-  the 169 registers of the north strip. The flow balances the branches on
-  estimated wire parasitics, and the routed trunk comes out faster than
-  estimated, so the tiles' registers end earlier than the strips'.
-- Flat timing matches the tile's views within 9.0 ps on every functional pin,
-  but the setup slack through one scan output, which chains into the next
-  tile, is 10.6 ps better flat than in the view, against 10 ps.
+472.284 x 241.110 um (die_area_um2 113,872), held by the specification's
+area goals, and sign-off's `record` holds both to within 2% of
+`runs/signoff.csv`.
 
 Closed: the specification and interface documents, the reference model and its
 checks, the RTL of both levels, both testbenches with coverage and mutants,
 constraints of both modes, both layouts to GDS and views, both sign-offs, the
 own checks of both levels (reset X check, scan shift through all chains, SLVT
-share, floorplan, flat timing, clock figures), the design review table.
+share, floorplan, clock figures, view read-back), the design review table.
 
 ## Repository
 
@@ -91,10 +111,15 @@ share, floorplan, flat timing, clock figures), the design review table.
 | `tools/` | tool-specific scripts, make variables and versions (`tools/README.rst`) |
 
 `make tile-gds tile-views` and `make cluster-gds cluster-views` build each
-level's layout, GDS and hand-off views (LEF, Liberty at SS, TT and FF,
-netlist, SPEF, SDC) under `build/`, the cluster on the tile's views.
+level's layout, GDS and views (LEF, Liberty at SS, TT and FF, netlist, SPEF)
+under `build/`, the cluster on the tile's views. `make handoff` builds both
+and gathers the hand-off under `build/handoff`: each level's GDS, LEF,
+netlist, SPEF, SDC of modes func and shift and Liberty at SS, TT and FF, with
+a manifest of stage, commit and checksum (doc/integration.rst).
 `make signoff` builds both and runs `signoff run signoff/cst_tile.toml`,
-`signoff run signoff/cst_cluster.toml` and `make own-checks`. Each layout
+`signoff run signoff/cst_cluster.toml` and `make own-checks`;
+`SIGNOFF_FLAGS=--record` records the runs' figures and `--release` judges
+them with the release bars. Each layout
 runs on the thread count of its recorded build, 8 for the tile and 6 for the
 cluster, whatever `THREADS` says, so that it repeats bit for bit.
 
@@ -116,7 +141,7 @@ stitching, holds the placed tile to the floorplan and scan targets, proves
 the stitched netlist equal to the RTL, runs the reset X checks, the scan shift
 and the SLVT share, builds the tile's views, and runs `signoff run --early`
 on the placed tile and the synthesized cluster. On a clean clone of commit
-258bca4 it passed in 8.5 minutes with `THREADS=12`. `make signoff` is the
-long run: about 3 minutes for each layout, 18 minutes for the tile's
-sign-off, 42 for the cluster's and an hour for the own checks, on 8 to 10
-threads.
+6953b32 it passed in 8.2 minutes with `THREADS=12`. `make signoff` is the
+long run: on 12 threads about a minute for each layout, 8.5 minutes for the
+tile's sign-off, 36 for the cluster's and 25 minutes for the own checks
+(`runs/release.rst`).
