@@ -141,7 +141,7 @@ stitching, holds the placed tile to the floorplan and scan targets, proves
 the stitched netlist equal to the RTL, runs the reset X checks, the scan shift
 and the SLVT share, builds the tile's views, and runs `signoff run --early`
 on the placed tile and the synthesized cluster. On a clean clone of commit
-6953b32 it passed in 8.2 minutes with `THREADS=12`. `make signoff` is the
+7871c15 it passed in 6.6 minutes with `THREADS=12`. `make signoff` is the
 long run: on 12 threads about a minute for each layout, 8.5 minutes for the
 tile's sign-off, 36 for the cluster's and 25 minutes for the own checks
 (`runs/release.rst`).
