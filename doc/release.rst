@@ -73,7 +73,10 @@ Open
   ``w_scan_in`` of chain 0 read 10.6 ps better flat than in the view at SS.
   The view lumps the 18.6 fF of the tile's wire behind ``w_scan_in[0]`` at the
   pin, which the neighbour's port buffer drives 8 ps slower than the wire seen
-  flat. A port buffer at the pin cost the scan joints 25 ps of setup and was
-  taken back. Starting chain 0 at a flop near its pin when the chains are
-  stitched would shorten the wire, and was not tried.
+  flat. Two attempts missed. A port buffer at the pin cost the scan joints
+  25 ps of setup, and chains started at their pins drew more hold padding and
+  67 ps of setup, because the tile's constraints time ``w_scan_in`` from the
+  rising edge while the neighbour's lockup latch drives it after the falling
+  edge. Giving the scan inputs that early arrival in the tile's constraints,
+  then starting the chains at their pins, was not tried.
 - The cluster's own views have not been compared with flat timing.

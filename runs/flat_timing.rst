@@ -140,6 +140,47 @@ flop near ``w_scan_in[0]`` when the chains are stitched, or place its hold
 buffers at the pin. Both change the tile's layout from the scan stage on and
 need its whole sign-off again; neither was tried.
 
+Chains that start at the pins
+-----------------------------
+
+The second attempt shortened the wire instead. The scan pins all sit at the
+tile's north edge, while the stitch gives chain 0 the southmost band of flops
+and starts each band's serpentine at its south end, so chain 0's first flop
+lies 112 um from ``w_scan_in[0]``. A variant of the stitch stage that starts
+every band at its north end was run from the tile's global placement through
+its eco stage and views (in a scratch folder, from an uncommitted copy of the
+stitch script), and the cluster was laid out on those views. The pin
+capacitances fell as expected:
+
+==================  ==============  ==============
+pin                 stitched now    from the north
+==================  ==============  ==============
+``w_scan_in[0]``    18.6 fF         12.2 fF
+``w_scan_in[1]``    10.6 fF         7.9 fF
+``w_scan_in[2]``    9.0 fF          3.4 fF
+``w_scan_in[3]``    4.3 fF          1.1 fF
+==================  ==============  ==============
+
+But the tile's hold repair then padded the shorter inputs with more delay
+cells, since the tile's constraints let ``w_scan_in`` change as early as 50 ps
+before the clock edge at the tile's mean register. Behind ``w_scan_in[2]`` it put five delay cells instead of two,
+and the input's latest arrival moved from 917.5 to 1058.6 ps in the tile
+alone. The cluster's layout on those views missed setup by 67.4 ps on the scan
+joints (``u_tile_r0_c1/e_scan_out[2] -> u_tile_r0_c2/w_scan_in[2]``), and the
+tile's own flow figure fell to -16.8 ps, so the variant was not kept and the
+flat comparison was not run on it.
+
+Both attempts meet the same constraint. In the cluster ``w_scan_in`` is driven
+by the western neighbour's lockup latch, which changes after the falling edge,
+half a period after the edge that the tile's constraints assume for every
+edge input. Hold repair pads that input for an early arrival that cannot
+happen, and the padding spends the scan joints' setup. A third attempt would
+give the scan inputs their own early arrival from the falling edge, in the
+tile's constraints and its sign-off configuration's port entries, so that hold
+repair leaves them short, and then start the chains at their pins. It changes
+the tile's constraints and layout from the scan stage on and needs both
+sign-offs again; it was not tried.
+
 The check's method
 ------------------
 

@@ -35,6 +35,7 @@ tile, RTL without x           sign-off PASS    +36.1   0      +9.7    0         
 cluster, whole sign-off       sign-off PASS    +30.5   0      +10.3   0         0      2,382   106,945
 cluster, clock on extracted   sign-off, no DRC +19.1   0      +11.4   0         --     2,386   106,949
 tile, buffers at scan inputs  cluster route    -24.9   -236   +9.2    0         0      --      --
+tile, chains from the north   cluster route    -67.4   -1370  +8.4    0         0      --      --
 final run, tile               sign-off PASS    +36.1   0      +9.7    0         0      4,156   --
 final run, cluster            sign-off PASS    +19.1   0      +11.4   0         0      2,386   106,949
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
@@ -51,7 +52,7 @@ flow's figures from placement estimates up to the tree, and from global routes
 or extraction after it; the overflow of the first two is that of a global route
 that was let finish outside the flow. Up to the row with 28 channel rows the
 flow's corner report took the first path group's worst path, so a setup
-figure of +0 there means no miss in that group only. The row with buffers at
-the scan inputs gives the flow's figures of the cluster rebuilt on that tile's
-views, which missed setup on the scan joints; the change was taken back
-(``flat_timing.rst``).
+figure of +0 there means no miss in that group only. The rows with buffers at
+the scan inputs and with chains from the north give the flow's figures of the
+cluster rebuilt on that tile's views, which missed setup on the scan joints.
+Neither change was kept (``flat_timing.rst``).

@@ -63,10 +63,12 @@ every functional pin, but not on the scan pins between tiles, which
   chain 0 read 10.6 ps better flat than in the view at SS, with pessimism
   removal on, against 10 ps. The view lumps the 18.6 fF of the tile's wire
   behind `w_scan_in[0]` at the pin, which the neighbour's port buffer drives
-  8 ps slower than the wire seen flat. A port buffer at the pin cost the scan
-  joints 25 ps of setup and was taken back; starting chain 0 at a flop near
-  its pin, when the chains are stitched, is the next attempt
-  (`runs/flat_timing.rst`).
+  8 ps slower than the wire seen flat. Two attempts missed: a port buffer at
+  the pin cost the scan joints 25 ps of setup, and chains started at their
+  pins drew more hold padding and 67 ps of setup. The tile's constraints
+  time `w_scan_in` from the rising edge, while the neighbour's lockup latch
+  drives it after the falling edge; the next attempt gives the scan inputs
+  that early arrival (`runs/flat_timing.rst`).
 
 Closed in this release:
 
