@@ -37,11 +37,17 @@ set_load 10 [all_outputs]
 # neighbor at the fast corner, less the skew allowed between neighbors' port registers.
 source /opt/signoff/sdc.tcl
 set cst_outside [at_mean_arrival clk]
-set cst_edge_inputs [get_ports -filter "direction == input" {w_* e_*}]
+set cst_edge_inputs [get_ports -filter "direction == input && name !~ w_scan_in*" {w_* e_*}]
+set cst_scan_inputs [get_ports w_scan_in*]
 set cst_south_inputs [get_ports {rst_n scan_en}]
 
 set_input_delay {*}$cst_outside -max 390 $cst_edge_inputs
 set_input_delay {*}$cst_outside -min -50 $cst_edge_inputs
+# w_scan_in is driven by the western neighbor's lockup latch, which opens on the falling
+# edge, so its earliest change counts from that edge. Counted from the rising edge, hold
+# repair padded these inputs with delay cells that took the scan joints' half-period.
+set_input_delay {*}$cst_outside -max 390 $cst_scan_inputs
+set_input_delay {*}$cst_outside -clock_fall -min -50 -add_delay $cst_scan_inputs
 set_input_delay {*}$cst_outside -max 390 $cst_south_inputs
 set_input_delay {*}$cst_outside -min -50 $cst_south_inputs
 set_output_delay {*}$cst_outside -max 390 [all_outputs]

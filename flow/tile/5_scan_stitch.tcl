@@ -23,6 +23,7 @@ foreach entry [module_instances] {
 }
 
 # balanced chains in bands from south to north, each a serpentine of columns from west to east
+# that starts at the band's north end, since the scan pins stand at the tile's north edge
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -39,7 +40,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach flop $band {
     lassign $flop inst x y
     set column [expr {$x / $column_width}]
-    lappend keyed [list $inst $column [expr {$column % 2 ? -$y : $y}]]
+    lappend keyed [list $inst $column [expr {$column % 2 ? $y : -$y}]]
   }
   set order {}
   foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lappend order [lindex $flop 0] }
