@@ -42,6 +42,10 @@ tile W and E, all            390 ps max   abutted register to register: 1111 ps
 tile W and E inputs          -50 ps min   the earliest neighbor launch at FF
                                           less the skew allowed between the two
                                           tiles' port registers
+tile ``w_scan_in``           -50 ps min   as the other inputs, but from the
+                             from the     falling edge, since the neighbor's
+                             falling      lockup latch launches it
+                             edge
 cluster gate and sources     610 ps       the specification's
 cluster DAC, ``src_ready``   555 ps       the specification's
 APB                          5 ns         half the ``pclk`` period
@@ -51,6 +55,14 @@ cluster scan                 390 ps       as the tile's ports
 The cluster's ``scan_out`` ports are timed in shift only. Their paths start at
 lockup latches that open on the falling edge, and in func, where ``scan_en``
 is held low, nothing reads them.
+
+The scan joints between tiles have half a period: the western tile's lockup
+latch launches ``e_scan_out`` after the falling edge, and the eastern tile's
+first scan flop captures it at the next rising edge. Hold repair of the tile
+therefore counts ``w_scan_in``'s earliest change from the falling edge. Counted
+from the rising edge, it padded those inputs with delay cells that took most of
+the half period and lumped their wire at the pin of the tile's views (Flat
+timing against the tile's views).
 
 Hold between abutted tiles rests on clock skew, because their port registers
 are a few micrometres apart. Each tile places its W and E port registers on

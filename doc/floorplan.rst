@@ -128,7 +128,10 @@ Every flop is replaced by its scan twin before placement. The scan flops have
 only an inverted output, so each chain inverts at every stage. After global
 placement the flops are sorted by height and cut into four chains of equal
 length, one band each, from south to north. Within a band the chain runs west
-to east through columns 1.5 um wide, down one column and up the next. Each chain
+to east through columns 1.5 um wide, down one column and up the next, starting
+at the band's north end, because the scan pins stand at the tile's north edge
+and a long wire behind ``w_scan_in`` would stand in the tile's views as a
+capacitance lumped at the pin. Each chain
 ends in a DLLx1 lockup latch, transparent while ``clk`` is low, which drives its
 ``e_scan_out`` pin and replaces the tie of the netlist. ``scan_en`` reaches the
 scan enable of every flop and the test enable of the clock gate.
