@@ -9,7 +9,10 @@ sign-off, Flat timing and clock figures) failed at SS on the scan pins of chain
 The cause lies in how a Liberty pin stands for the tile's wires behind it, not
 in how the views are written, so the views are unchanged. The check now takes
 each pin's slack from its worst path with clock reconvergence pessimism removal
-on, and its verdict is the same as before.
+on, and its verdict on those layouts is the same as before. The third attempt
+at the cause, a falling-edge hold budget for the scan inputs with chains that
+start beside their pins, brought every pin within 2.1 ps and is in the
+released layouts (Scan inputs from the falling edge).
 
 Every figure below comes from the same layouts: the cluster's routed netlist
 and parasitics of its whole sign-off, against which the recorded run's model
@@ -172,14 +175,38 @@ flat comparison was not run on it.
 
 Both attempts meet the same constraint. In the cluster ``w_scan_in`` is driven
 by the western neighbour's lockup latch, which changes after the falling edge,
-half a period after the edge that the tile's constraints assume for every
-edge input. Hold repair pads that input for an early arrival that cannot
-happen, and the padding spends the scan joints' setup. A third attempt would
-give the scan inputs their own early arrival from the falling edge, in the
-tile's constraints and its sign-off configuration's port entries, so that hold
-repair leaves them short, and then start the chains at their pins. It changes
-the tile's constraints and layout from the scan stage on and needs both
-sign-offs again; it was not tried.
+half a period after the edge that the tile's constraints assumed for every
+edge input. Hold repair padded that input for an early arrival that cannot
+happen, and the padding spent the scan joints' setup.
+
+Scan inputs from the falling edge
+---------------------------------
+
+The third attempt gave the scan inputs their own earliest change, -50 ps
+from the falling edge like the other edge inputs from the rising one, in the
+tile's constraints, and kept the stitch that starts each band at its north
+end. Synthesis was unchanged. Hold repair now leaves ``w_scan_in`` to reach
+its first flop's scan input directly, the eco stage buffers each one at its
+pin, and the views give the four scan inputs 1.34 to 1.43 fF. The tile's and
+the cluster's layouts were rebuilt, and the check ran on them:
+
+.. code-block:: text
+
+   e_scan_out            56       293.0       292.5      +0.6      9.4  u_tile_r1_c5/e_scan_out[3]
+   boundary setup SS: 7188 pins compared, worst difference +2.1 ps at u_tile_r1_c7/e_res_data[10], limit 10 ps
+   FLAT PASS flat_slow: boundary within 10 ps (+2.1), joints hold +67.2 ps at worst
+   boundary hold FF: 7188 pins compared, worst difference +1.5 ps at u_tile_r1_c1/e_cfg_data[10], limit 10 ps
+   FLAT PASS flat_fast: boundary within 10 ps (+1.5), joints hold +19.0 ps at worst
+
+Every class came within 2.1 ps at SS and 1.5 ps at FF, the functional ones
+too. The scan joints' setup through ``e_scan_out`` rose from about 30 ps to
+293 ps at SS. The 14 abutted joints hold at least +120.6 ps at FF and the row
+ends +19.0 ps, at the cluster's ``scan_in`` into column 0, which the cluster's
+constraints still time from the rising edge. The tile's own clock skew rose
+from 34.7 to 57.6 ps at SS, within its 80 ps, and the cluster's flat clock
+figures read 522.8 to 589.6 ps with 66.8 ps of skew at SS and 293.2 to
+352.3 ps with 59.0 ps at FF. The final sign-off run records both levels on
+these layouts (Final sign-off run).
 
 The check's method
 ------------------
