@@ -90,13 +90,13 @@ run of ``make signoff`` (Final sign-off run).
 ==========================  ==================  ==============================
 figure                      value               run
 ==========================  ==================  ==============================
-drop, cluster grid, VDD     0.65% (4.57 mV)     cluster sign-off
-drop, cluster grid, VSS     0.63% (4.38 mV)     cluster sign-off
-drop, inside a tile, VDD    0.76% (5.34 mV)     tile sign-off
-drop, VDD in all            1.41%               both sign-offs, summed
-power, workload at TT       124.9 mW            cluster sign-off
-of it in the sixteen tiles  118.5 mW            cluster sign-off
-one tile, workload at TT    7.41 mW             tile sign-off
+drop, cluster grid, VDD     0.68% (4.77 mV)     cluster sign-off
+drop, cluster grid, VSS     0.63% (4.39 mV)     cluster sign-off
+drop, inside a tile, VDD    0.78% (5.49 mV)     tile sign-off
+drop, VDD in all            1.46%               both sign-offs, summed
+power, workload at TT       125.7 mW            cluster sign-off
+of it in the sixteen tiles  119.5 mW            cluster sign-off
+one tile, workload at TT    7.47 mW             tile sign-off
 ==========================  ==================  ==============================
 
 Clocks
@@ -127,21 +127,21 @@ edge at the ``clk`` pin with the constraints' driving cell, midway between
 early and late. The specification's targets are 595 ps of insertion and
 100 ps of skew, the tiles' registers included, and both are met.
 
-.. |mean SS| replace:: 561.1 ps
-.. |mean FF| replace:: 325.6 ps
-.. |last SS| replace:: 590.8 ps
-.. |skew SS| replace:: 51.1 ps
-.. |skew FF| replace:: 38.9 ps
+.. |mean SS| replace:: 547.5 ps
+.. |mean FF| replace:: 318.9 ps
+.. |last SS| replace:: 589.6 ps
+.. |skew SS| replace:: 66.8 ps
+.. |skew FF| replace:: 59.0 ps
 
 =====================  ======  ==================  =========  =========
 registers              corner  first to last       mean       skew
 =====================  ======  ==================  =========  =========
-all 82,844             SS      539.7 to 590.8 ps   |mean SS|  |skew SS|
-the cluster's 3,708    SS      556.0 to 590.8 ps   568.0 ps   34.7 ps
-the tiles' 79,136      SS      539.7 to 584.7 ps   560.7 ps   45.1 ps
-all 82,844             FF      307.2 to 346.2 ps   |mean FF|  |skew FF|
-the cluster's 3,708    FF      324.4 to 341.8 ps   330.1 ps   17.3 ps
-the tiles' 79,136      FF      307.2 to 346.2 ps   325.4 ps   38.9 ps
+all 82,844             SS      522.8 to 589.6 ps   |mean SS|  |skew SS|
+the cluster's 3,708    SS      545.0 to 576.2 ps   562.2 ps   31.2 ps
+the tiles' 79,136      SS      522.8 to 589.6 ps   546.8 ps   66.8 ps
+all 82,844             FF      293.2 to 352.3 ps   |mean FF|  |skew FF|
+the cluster's 3,708    FF      315.9 to 335.4 ps   326.8 ps   19.4 ps
+the tiles' 79,136      FF      293.2 to 352.3 ps   318.5 ps   59.0 ps
 =====================  ======  ==================  =========  =========
 
 The Liberty views give the clock pins' own figures, at a 0 ps transition and
@@ -150,9 +150,9 @@ without a driving cell (``make cluster-views``):
 ==========================  ===============  ===============
 figure                      SS               FF
 ==========================  ===============  ===============
-``clk`` tree, least/most    518.2/588.4 ps   298.0/350.3 ps
-``pclk`` tree, least/most   260.6/273.4 ps   152.2/162.3 ps
-``clk`` minimum period      1,072.0 ps       576.7 ps
+``clk`` tree, least/most    499.6/589.5 ps   281.9/354.2 ps
+``pclk`` tree, least/most   261.8/273.3 ps   152.0/161.9 ps
+``clk`` minimum period      943.9 ps         535.8 ps
 ==========================  ===============  ===============
 
 From the budgets and the mean arrival, the ``clk`` ports give the chip these
@@ -161,10 +161,10 @@ times after the edge at the cluster's ``clk`` pin:
 ======================================  ===================================  =============
 ports                                   time after the edge at ``clk``       derivation
 ======================================  ===================================  =============
-``gate_state``, ``src_*``, latest in    1,171.1 ps at SS                     mean SS + 610
-``gate_state``, ``src_*``, earliest     325.6 ps at FF                       mean FF + 0
-``dac_*``, ``src_ready``, valid by      1,117.1 ps at SS, launching edge     1111 + mean SS - 555
-``dac_*``, ``src_ready``, held until    325.6 ps at FF, next edge            mean FF + 0
+``gate_state``, ``src_*``, latest in    1,157.5 ps at SS                     mean SS + 610
+``gate_state``, ``src_*``, earliest     318.9 ps at FF                       mean FF + 0
+``dac_*``, ``src_ready``, valid by      1,103.5 ps at SS, launching edge     1111 + mean SS - 555
+``dac_*``, ``src_ready``, held until    318.9 ps at FF, next edge            mean FF + 0
 ======================================  ===================================  =============
 
 The Liberty views themselves allow more. ``make view-readback`` times them in
@@ -176,20 +176,20 @@ allows at FF, and an output's latest change at SS and earliest at FF.
 ====================================  =====  ====================  ===================  ===============
 ports                                 clock  latest input, SS      input held, FF       output, SS / FF
 ====================================  =====  ====================  ===================  ===============
-``gate_state``                        clk    1,223.7 ps            240.7 ps             --
-``src_valid``                         clk    1,264.8 ps            237.5 ps             --
-``src_tile``                          clk    1,256.1 ps            243.6 ps             --
-``src_data``                          clk    1,222.3 ps            240.4 ps             --
-``dac_valid``, ``dac_data``           clk    --                    --                   784.9 / 383.3 ps
-``src_ready``                         clk    --                    --                   780.1 / 408.9 ps
-``apb_psel``, ``pwrite``, ``paddr``,  pclk   9,489.7 ps            129.0 ps             --
+``gate_state``                        clk    1,317.7 ps            272.6 ps             --
+``src_valid``                         clk    1,356.2 ps            267.5 ps             --
+``src_tile``                          clk    1,344.0 ps            267.5 ps             --
+``src_data``                          clk    1,320.0 ps            267.0 ps             --
+``dac_valid``, ``dac_data``           clk    --                    --                   790.1 / 390.5 ps
+``src_ready``                         clk    --                    --                   810.0 / 422.1 ps
+``apb_psel``, ``pwrite``, ``paddr``,  pclk   9,482.6 ps            127.7 ps             --
 ``pwdata``
-``apb_prdata``, ``pready``,           pclk   --                    --                   574.4 / 217.8 ps
+``apb_prdata``, ``pready``,           pclk   --                    --                   575.4 / 217.7 ps
 ``pslverr``
-``scan_in[8:0]``                      clk    1,217.2 ps            246.1 ps             --
-``scan_in[9]``                        pclk   10,055.0 ps           126.4 ps             --
-``scan_out[8:0]``, falling edge       clk    --                    --                   1,255.0 / 918.2 ps
-``scan_out[9]``, falling edge         pclk   --                    --                   5,387.1 / 5,199.8 ps
+``scan_in[8:0]``                      clk    1,317.5 ps            270.4 ps             --
+``scan_in[9]``                        pclk   10,054.9 ps           125.9 ps             --
+``scan_out[8:0]``, falling edge       clk    --                    --                   1,263.5 / 923.1 ps
+``scan_out[9]``, falling edge         pclk   --                    --                   5,390.2 / 5,202.1 ps
 ====================================  =====  ====================  ===================  ===============
 
 Port budgets
@@ -295,8 +295,8 @@ high for the whole shift, ``scan_in[9:0]``, and ``clk`` and ``pclk`` at 100 MHz
 (mode shift, 10 ns), and reads ``scan_out[9:0]``. ``scan_en`` also turns on the
 test enable of each tile's store clock gate, so the stores shift with the
 chains. The shift check holds ``rst_n`` and ``presetn`` high and leaves every
-functional input unknown. In shift the cluster's sign-off gave +4.04 ns of
-setup and +11.4 ps of hold. ``scan_out`` changes after the falling edge of its
+functional input unknown. In shift the cluster's sign-off gave +4.02 ns of
+setup and +12.7 ps of hold. ``scan_out`` changes after the falling edge of its
 clock, and its times are in the section Clock figures.
 
 Views
@@ -313,7 +313,7 @@ view                             content                                       l
                                  at SS (0.63 V, 100 C), TT (0.70 V, 25 C)      -to, so ``scan_out`` keeps its arcs in
                                  and FF (0.77 V, 0 C), mode func, no driving   func; ``scan_en`` and the unread APB
                                  cell on the clocks; its area is the cells'    inputs; the outline's area
-                                 68,887 um2
+                                 68,856 um2
 ``cst_cluster.v``                the routed netlist after the eco stage, the   the tile netlist, which is the tile's
                                  tiles as instances of ``cst_tile``            own view
 ``cst_cluster.spef``             the cluster's own nets, one parasitic         the nets inside the tiles, in the tile's
@@ -333,13 +333,10 @@ timing finds nearest the same mean; the hand-off takes the timer's.
 
 The tile's views stand for the tiles inside the cluster, and flat timing of the
 cluster (``make flat-timing``, Flat timing against the tile's views), with
-pessimism removal on, matched them within 8.4 ps on every functional tile
-pin at SS and within 3.6 ps at FF. The scan pins ``e_scan_out`` and
-``w_scan_in`` of chain 0 were 10.6 ps better flat at SS, the view being the
-pessimistic side, because the view lumps the wire behind ``w_scan_in[0]`` at
-the pin. The 14 abutted joints hold at least +108.3 ps at FF and the 4 row
-ends +44.5 ps. The cluster's own views have not been compared with flat
-timing.
+pessimism removal on, matched them within 2.1 ps on every tile pin at SS and
+within 1.5 ps at FF. The 14 abutted joints hold at least +120.6 ps at FF and
+the 4 row ends +19.0 ps. The cluster's own views have not been compared with
+flat timing.
 
 Open items
 ----------
@@ -347,7 +344,6 @@ Open items
 ===================================================  ==========================  ================  ===========================
 item                                                 figure                      target            record
 ===================================================  ==========================  ================  ===========================
-tile views against flat timing, scan pins at SS      10.6 ps                    10 ps             ``signoff/pending``
 the cluster's views against flat timing              not compared                --                --
 mean ``pclk`` arrival                                not reported                --                --
 ===================================================  ==========================  ================  ===========================

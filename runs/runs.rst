@@ -35,9 +35,11 @@ tile, RTL without x           sign-off PASS    +36.1   0      +9.7    0         
 cluster, whole sign-off       sign-off PASS    +30.5   0      +10.3   0         0      2,382   106,945
 cluster, clock on extracted   sign-off, no DRC +19.1   0      +11.4   0         --     2,386   106,949
 tile, buffers at scan inputs  cluster route    -24.9   -236   +9.2    0         0      --      --
+run at a2d924c, tile          sign-off PASS    +36.1   0      +9.7    0         0      4,156   --
+run at a2d924c, cluster       sign-off PASS    +19.1   0      +11.4   0         0      2,386   106,949
 tile, chains from the north   cluster route    -67.4   -1370  +8.4    0         0      --      --
-final run, tile               sign-off PASS    +36.1   0      +9.7    0         0      4,156   --
-final run, cluster            sign-off PASS    +19.1   0      +11.4   0         0      2,386   106,949
+final run, tile               sign-off PASS    +24.2   0      +8.6    0         0      4,156   --
+final run, cluster            sign-off PASS    +121.6  0      +12.7   0         0      2,355   106,918
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
@@ -55,4 +57,5 @@ flow's corner report took the first path group's worst path, so a setup
 figure of +0 there means no miss in that group only. The rows with buffers at
 the scan inputs and with chains from the north give the flow's figures of the
 cluster rebuilt on that tile's views, which missed setup on the scan joints.
-Neither change was kept (``flat_timing.rst``).
+Neither change was kept alone; the final run's layouts have the chains from
+the north with the scan inputs' falling-edge hold budget (``flat_timing.rst``).
