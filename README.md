@@ -16,25 +16,25 @@ stream.
 
 The sign-off figures come from the whole runs of `make signoff` recorded in
 `runs/signoff.csv` and `runs/release.rst`, on the layouts that commit
-a2d924c builds, and the other figures from the project's own checks
+e167c48 builds, and the other figures from the project's own checks
 (`doc/checks.rst`) in the same run, named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| tile clock, SS 0.63 V 100 C | 1.111 ns, 33 ps setup uncertainty | +36.1 ps | tile sign-off |
-| tile hold, FF, 8 ps uncertainty | >= 0 | +9.7 ps | tile sign-off |
-| tile cells (planned size) | 25,000, ceiling 50,000 | 24,602 synthesized, 27,402 placed | tile sign-off |
+| tile clock, SS 0.63 V 100 C | 1.111 ns, 33 ps setup uncertainty | +24.2 ps | tile sign-off |
+| tile hold, FF, 8 ps uncertainty | >= 0 | +8.6 ps | tile sign-off |
+| tile cells (planned size) | 25,000, ceiling 50,000 | 24,602 synthesized, 27,379 placed | tile sign-off |
 | tile outline | height / width 1.98 to 2.02, 60% | 57.024 x 114.480 um (6,528 um2), 2.008, 60% at floorplan, 64% routed | tile sign-off |
-| tile clock insertion, skew | 350 ps, 80 ps | 254 to 289 ps, 35 ps | `make clock-figures-tile` |
-| tile static IR drop | 1% a rail | 0.76% | tile sign-off |
-| cluster clock, SS | 1.111 ns | +19.1 ps | cluster sign-off |
-| cluster hold, FF | >= 0 | +11.4 ps | cluster sign-off |
-| cluster cells, own logic | 12,000 in the requirements' estimate, corrected to 9,200 (see below) | 9,133 synthesized, 12,674 placed | cluster sign-off |
+| tile clock insertion, skew | 350 ps, 80 ps | SS 228.5 to 286.0 ps, 57.6 ps; FF 116.2 to 170.4 ps, 54.2 ps | `make clock-figures-tile` |
+| tile static IR drop | 1% a rail | 0.78% VDD, 0.65% VSS | tile sign-off |
+| cluster clock, SS | 1.111 ns | +121.6 ps | cluster sign-off |
+| cluster hold, FF | >= 0 | +12.7 ps | cluster sign-off |
+| cluster cells, own logic | 12,000 in the requirements' estimate, corrected to 9,200 (see below) | 9,133 synthesized, 12,310 placed | cluster sign-off |
 | cluster outline | two rows of eight tiles, channel at most 10 um | 472.284 x 241.110 um (113,872 um2), channel 7.56 um | cluster sign-off |
-| cluster clock insertion, skew | 595 ps, 100 ps, tiles included | SS 539.7 to 590.8 ps, 51.1 ps; FF 307.2 to 346.2 ps, 38.9 ps | `make clock-figures-cluster` |
-| cluster static IR drop | 2% a rail | 0.65% VDD, 0.63% VSS (1.41% with the tile's) | cluster sign-off |
-| tile views against flat timing | within 10 ps at every tile pin | SS: functional pins within 8.4 ps, the scan pins of chain 0 at 10.6 ps; FF: every pin within 3.6 ps | `make flat-timing` |
-| hold at the 14 joints and 4 row ends, FF | >= 0 | +108.3 ps at the joints, +44.5 ps at the row ends | `make flat-timing` |
+| cluster clock insertion, skew | 595 ps, 100 ps, tiles included | SS 522.8 to 589.6 ps, 66.8 ps; FF 293.2 to 352.3 ps, 59.0 ps | `make clock-figures-cluster` |
+| cluster static IR drop | 2% a rail | 0.68% VDD, 0.63% VSS (1.46% with the tile's) | cluster sign-off |
+| tile views against flat timing | within 10 ps at every tile pin | every pin within 2.1 ps at SS and 1.5 ps at FF | `make flat-timing` |
+| hold at the 14 joints and 4 row ends, FF | >= 0 | +120.6 ps at the joints, +19.0 ps at the row ends | `make flat-timing` |
 | DRC, LVS | no error beyond a stock block's | 0 DRC errors on the windows the deck ran (36 of the tile's 72, 240 of the cluster's 1,200); LVS traced clean | both sign-offs |
 | SLVT share | at most 25% at each level | 0% at both levels | `make slvt-tile`, `slvt-cluster` |
 | line latency, strobe to line words | at most 160 cycles | 72 | tile bench `workload` |
@@ -46,41 +46,33 @@ The requirements estimate the top at 12,000 cells and the cluster at about
 the node count: the step frames, source samples, result beats and registers
 that the Interface document defines, 3,776 registers with shallow logic
 between them. Its first synthesis gave 9,149 cells, so its planned size is
-corrected to 9,200 cells synthesized, about 12,700 placed with the tree, hold
+corrected to 9,200 cells synthesized, about 12,300 placed with the tree, hold
 and port buffers and taps, and the cluster's to about 402,700 over all levels;
 sign-off counts 402,665, the tiles' 16 x 24,596 included. Nothing was added or
 cut to reach a size.
 
 ## Status
 
-The design is not signed off. Both levels end in SIGNOFF PASS in the same
-`make signoff` run from a clean checkout of commit a2d924c, and every own
-check passes but one: flat timing matches the tile's views within 10 ps on
-every functional pin, but not on the scan pins between tiles, which
-`signoff/pending` lists:
-
-- Flat timing against the tile's views: `e_scan_out` and `w_scan_in` of
-  chain 0 read 10.6 ps better flat than in the view at SS, with pessimism
-  removal on, against 10 ps. The view lumps the 18.6 fF of the tile's wire
-  behind `w_scan_in[0]` at the pin, which the neighbour's port buffer drives
-  8 ps slower than the wire seen flat. Two attempts missed: a port buffer at
-  the pin cost the scan joints 25 ps of setup, and chains started at their
-  pins drew more hold padding and 67 ps of setup. The tile's constraints
-  time `w_scan_in` from the rising edge, while the neighbour's lockup latch
-  drives it after the falling edge; the next attempt gives the scan inputs
-  that early arrival (`runs/flat_timing.rst`).
+The design is signed off. In one `make signoff` run from a clean checkout of
+commit e167c48 both levels end in SIGNOFF PASS and every own check passes,
+and `signoff run --release` passes at both levels on the same layouts
+(`runs/release.rst`). No item is pending. Release 1.0 is described in
+`doc/release.rst`, and `make handoff` gathers its views.
 
 Closed in this release:
 
 - The cluster's clock is balanced on the extracted wires' values and on the
   tiles' mean register, and reaches every register, the tiles' included,
-  within 595 ps with at most 51.1 ps of skew (`runs/cluster_clock.rst`).
-- The flat timing check takes each pin's slack from its worst path with
-  pessimism removal on (`runs/flat_timing.rst`).
+  within 595 ps with at most 66.8 ps of skew (`runs/cluster_clock.rst`).
+- The tile's views match flat timing within 2.1 ps on every pin. The scan
+  inputs' earliest change now counts from the falling edge, at which the
+  neighbour's lockup latch launches them, and each scan chain starts beside
+  its pin, so no wire is lumped at the views' scan pins. The flat timing check
+  takes each pin's slack from its worst path with pessimism removal on
+  (`runs/flat_timing.rst`).
 - `make handoff` gathers the hand-off views with a manifest, and
   `make view-readback` reads the cluster's views back
   (`runs/view_readback.rst`).
-- Release 1.0 is described in `doc/release.rst`.
 
 The RTL is frozen at commit b3465e6, the last change to `rtl/`, which left
 no value of the tile undefined; later RTL changes need a reason from a report,
@@ -143,7 +135,7 @@ stitching, holds the placed tile to the floorplan and scan targets, proves
 the stitched netlist equal to the RTL, runs the reset X checks, the scan shift
 and the SLVT share, builds the tile's views, and runs `signoff run --early`
 on the placed tile and the synthesized cluster. On a clean clone of commit
-7871c15 it passed in 6.6 minutes with `THREADS=12`. `make signoff` is the
-long run: on 12 threads about a minute for each layout, 8.5 minutes for the
-tile's sign-off, 36 for the cluster's and 25 minutes for the own checks
+bee4a7b it passed in 7.7 minutes with `THREADS=12`. `make signoff` is the
+long run: on 12 threads about a minute for each layout, 11 minutes for the
+tile's sign-off, 34 for the cluster's and 33 for the own checks, 79 in all
 (`runs/release.rst`).
