@@ -32,7 +32,7 @@ From the final run, sign-off's own figures at SS for setup and FF for hold:
 ============================  ============================  ============================
 figure                        tile                          cluster
 ============================  ============================  ============================
-verdict, plain and release    SIGNOFF PASS, SIGNOFF PASS    SIGNOFF PASS, CLRELEASE
+verdict, plain and release    SIGNOFF PASS, SIGNOFF PASS    SIGNOFF PASS, SIGNOFF PASS
 setup, SS                     +24.2 ps                      +121.6 ps
 hold, FF                      +8.6 ps                       +12.7 ps
 static drop, VDD / VSS        0.78% / 0.65%                 0.68% / 0.63%

@@ -9,7 +9,8 @@ pinned 8 and 6 threads and came out bit for bit equal to those of the working
 builds (DEF of both levels compared). The run recorded its figures in
 ``runs/signoff.csv``. Then ``signoff run --release`` judged both levels on the
 same build against that record, the tile's beside the cluster's sign-off and
-the cluster's beside the own checks, on 4 and 6 threads.
+the cluster's beside the own checks, on 4 and 6 threads, in 25 and 55 minutes.
+Both passed, record included.
 
 Verdicts
 --------
@@ -20,7 +21,7 @@ Verdicts
    SIGNOFF PASS cst_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    --release:
    SIGNOFF PASS cst_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   CLRELEASELINE
+   SIGNOFF PASS cst_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The tile's run took 11 minutes and the cluster's 34, 30 of them in DRC, which
 ran on 36 of the tile's 72 windows and on 240 of the cluster's 1,200 and found
