@@ -4,12 +4,12 @@ Final sign-off run
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` ran on a clean checkout of
 commit e167c48 in a build folder of its own, from synthesis of both levels to
 GDS, views, both whole sign-offs and the own checks, from 01:55 to 03:14 UTC.
-It took 79 minutes, 33 of them in the own checks, and exited with 0. The layouts ran on their
-pinned 8 and 6 threads and came out bit for bit equal to those of the working
+It took 79 minutes, 33 of them in the own checks, and exited with 0. The
+layouts ran on their pinned 8 and 6 threads and came out bit for bit equal to those of the working
 builds (DEF of both levels compared). The run recorded its figures in
 ``runs/signoff.csv``. Then ``signoff run --release`` judged both levels on the
 same build against that record, the tile's beside the cluster's sign-off and
-the cluster's beside the own checks, on 4 and 6 threads, in 25 and 55 minutes.
+the cluster's beside the own checks, on 4 and 6 threads, in 26 and 55 minutes.
 Both passed, record included.
 
 Verdicts
