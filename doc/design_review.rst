@@ -8,7 +8,9 @@ bench run, model check or flow run that covers it. Bench runs are named by
 their ``+test`` plusarg. Rows 12 to 15 come from the second set of cases;
 row 12 changed the reciprocal, and that change was worked through the same
 cases again. Rows 16 to 18 were found by the cluster's layout runs, which the
-runs records give.
+runs records give. Rows E1 to E5 come from the review of release 1.1's change
+(Specification, section Pivot fault), in which cases were worked by reading
+through the change and through the ECO that builds its layout.
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +179,62 @@ runs records give.
      - ``scan_out`` is timed in shift, where the chains are read, and not in
        func, where ``scan_en`` is held low.
      - The cluster's sign-off ``slack`` in both modes.
+   * - E1
+     - A faulted step whose history write-backs are simply suppressed keeps
+       J, but the branch injection, cleared in cycle 0 and rebuilt as each J'
+       is written, stays empty, so the next step runs with no branch
+       injection.
+     - serious
+     - A faulted step runs the history phase with the voltage terms forced
+       to zero and the history taken with a positive sign, so each lane
+       writes J back exactly and the injection is rebuilt.
+     - Tile bench, fault cases: a fault followed by a good step, with a
+       capacitive and an inductive branch, bit-exact against the model.
+   * - E2
+     - An incremental detailed route of the patched tile also rewires
+       neighboring nets and the clock trunks, so the tile's clock latencies
+       move, while the cluster's frozen tree was balanced on release 1.0's
+       latencies (+12.7 ps of hold at FF in the cluster and +19.0 ps at the row ends
+       in release 1.0's final sign-off run). A bound on rerouted nets set
+       from the patch fails as well.
+     - serious
+     - Only the changed nets are routed, with every other net held as
+       special wiring, and their wiring is spliced into the patched
+       database. The tile's clock latency to every port register and every
+       arc of its views must stay within 1 ps of release 1.0's, and the
+       rerouted-net bound comes from a first run of this method.
+     - The tile ECO's sign-off with its ``[frozen]`` table; the comparison of
+       the release 1.1 tile views with release 1.0's; the cluster ECO's
+       sign-off; flat timing and clock figures on the ECO layouts.
+   * - E3
+     - Copying the changed cones into the routed tile sweeps released gates,
+       which the frozen check's placement keep reports as removed. At the
+       cluster, a start identical to the final DEF cannot be compared, so
+       the frozen check fails.
+     - minor
+     - Swept gates are listed under ``except`` with their reason, and each
+       level's ``[frozen]`` table starts from its released routed database
+       (the .odb).
+     - The frozen check of both ECO sign-offs.
+   * - E4
+     - Step k faults and saturates v, and step k + 1 is a hold, whose beat
+       carries step k's voltages with flag 1 clear.
+     - minor
+     - The Interface document states it (section Pivot faults). The fault
+       stays visible in step k's beat, the header of its burst and the
+       sticky FLAGS register.
+     - Cluster bench, hold after a faulted step: the beat, the burst header
+       and FLAGS against the model.
+   * - E5
+     - The floorplan check holds utilization to 60% within three points on
+       the placed DEF, but the routed tile is at 64% before the ECO adds a
+       cell (Tile floorplan, section Outline), so the check cannot pass on
+       the ECO layout.
+     - minor
+     - The items that an ECO keeps (pins, layers, outline, chains) run on
+       the ECO's routed layout, and utilization is quoted as release 1.0's
+       placed figure, which the ECO changes only by its added cells.
+     - Floorplan check, kept items, on the ECO layout.
 
 Of the serious findings, two have been seen to fail without their fix. The
 convention checks fail with the histories added to the injection (row 2), and
@@ -184,4 +242,5 @@ the cluster run ``core_reset`` failed on the first crossing, which released a
 request cut by a core reset before the core had answered it (row 3); the
 crossing now tags its requests. For rows 1, 4, 5 and 12 to 15 the covering
 runs pass on the design, but no run has yet been made on a design without the
-fix.
+fix. Rows E1 to E5 were found by reading, and no result of the runs that
+cover them is recorded yet.

@@ -7,6 +7,10 @@ the order of events that can meet on one resource, and the effect of each
 reset. Cycle numbers count rising edges of ``clk``. "At the pin in cycle t"
 means that the value is sampled by the edge that ends cycle t.
 
+This document describes release 1.1. Its ports, registers, frames and
+latencies are those of release 1.0. Only a step in which a pivot faults is
+seen differently at the ports (section Pivot faults).
+
 Tile
 ----
 
@@ -86,9 +90,10 @@ flag   meaning
 6, 7   0
 =====  ============================================================
 
-Flags 2 and 3 are sticky. An event is reported in the next result beat that
-the tile sends, and the flag is cleared when that beat is sent. An event in
-the cycle in which the beat is sent goes into the following beat.
+Flags 0 and 1 belong to the step of the beat and are never set in the beat
+of a hold. Flags 2 and 3 are sticky. An event is reported in the next result
+beat that the tile sends, and the flag is cleared when that beat is sent. An
+event in the cycle in which the beat is sent goes into the following beat.
 
 Step frames
 ~~~~~~~~~~~
@@ -105,9 +110,11 @@ input register, one cycle after it is at the pins. The command of the beat
 decides the step:
 
 - step: the operations of the Specification, with the histories as they
-  stand;
+  stand. If a pivot faults, the step writes no history and sends no line
+  word (section Pivot faults);
 - clear histories and step: J, the branch injection and both received line
-  histories are set to 0 first, then the step runs;
+  histories are set to 0 first, then the step runs. The clear takes effect
+  whether or not a pivot of the step faults;
 - hold: no state, history or received line word changes and no line word is
   sent. A result beat is still sent with the current node voltages and flag 4.
 
@@ -122,13 +129,47 @@ Line links
 Each step that is not a hold sends ``h_west`` on ``w_line_out`` and
 ``h_east`` on ``e_line_out``, both valid for one cycle and in the same cycle.
 The latency from the strobe beat at the W pins to that cycle is
-``line_latency_cycles``, at most 160.
+``line_latency_cycles``, at most 160. A step in which a pivot faults sends no
+word on either link, as a hold does. This is new in release 1.1. Release 1.0
+sent both words of a faulted step, computed from the clamped reciprocal.
 
 A received word is held until the tile's next step snapshot. A word that is
 at the pins no later than the strobe beat is used by that step. A word that
 arrives later is used by the next step. If a second word arrives before the
 first has been used, it replaces the first and flag 3 is set. If no word
 arrives between two steps, the previous word is used again.
+
+Pivot faults
+~~~~~~~~~~~~
+
+A step or a clear-and-step in which any pivot faults (Specification, section
+Pivot fault) keeps the tile's state and reports the fault. It runs on the
+schedule of every step, and its result beat and the beats of the row leave
+in the same cycles as for a step without a fault. At the ports:
+
+==========================  ======================================  ======================================
+item                        release 1.1                             release 1.0
+==========================  ======================================  ======================================
+result beat                 the step's node voltages, flag 1 set    the same
+flag 0                      clamps of steps 1 to 4 and the solver   every clamp of the step
+line words                  none on either link                     both, from the clamped reciprocal
+branch histories            every J kept                            J' written, from the clamped
+                                                                    reciprocal
+clear of a clear-and-step   applied at the step's start             the same
+==========================  ======================================  ======================================
+
+Because no word is sent, each neighbor uses the word that it last received
+from the faulted tile again at its next step (section Line links), and no
+line-word overrun follows from the missing word. A step without a fault that
+follows starts from the histories with which the faulted step started, after
+its clear if it had one, and from the words last received by the tile.
+
+A hold reports the node voltages of the last step that computed them, so a
+hold after a faulted step reports that step's voltages with flag 1 clear.
+The fault stays visible in three places: the faulted step's own result beat
+(and the pivot-fault bit of the tile's two result words in the DAC burst),
+the header of that step's DAC burst, and the cluster's sticky FLAGS register
+until it is cleared.
 
 Result frames
 ~~~~~~~~~~~~~

@@ -8,6 +8,11 @@ flag and line-link behaviour of the Interface document. The testbenches compare
 the design with the cases that the model writes into ``tests/cases/``. The
 model needs Python 3.11 and NumPy, and nothing else.
 
+This document describes the model of release 1.1. The released tree holds
+release 1.0's model, and the patch in ``eco/`` changes it in the copy of the
+tree that make writes to ``build/eco1/src``. Only the tile step differs, in a
+step in which a pivot faults.
+
 Organisation
 ------------
 
@@ -43,13 +48,26 @@ flag 3. A clear-and-step sets the branch histories and both line words to 0
 before the step runs. A dropped strobe raises flag 2. Flags 2 and 3 go into
 the next result beat and are then cleared.
 
+A step or clear-and-step in which a pivot faults returns as soon as the node
+voltages are formed. Its result has ``sent`` false and no line words, the
+branch histories keep their values, and its flags are flag 1, the saturation
+flag of the clamps made up to then (injection, e, v0, the solver and the node
+voltages) and the step's other flags. This is new in release 1.1. The model of
+release 1.0 went on to the line and branch histories of a faulted step and
+sent both words. The tile keeps its histories by writing each J back
+unchanged, which also rebuilds its branch injection (Specification, section
+Schedule). The model has no branch injection to rebuild, so that write-back
+is checked only by the results of the steps that follow a fault.
+
 The cluster holds sixteen tiles, tile t = 8 row + column. After each step every
 line word that was sent is delivered to its receiver, to be used at the next
 step. Inside a row, ``e_line_out`` of column c feeds ``w_line_in`` of column
 c + 1, and ``w_line_out`` of column c + 1 feeds ``e_line_in`` of column c. The
 west line outputs of the two column-0 tiles feed each other's west inputs, and
 the east outputs of the two column-7 tiles feed each other's east inputs. Step
-numbers start at 0 and count every launched step, holds included.
+numbers start at 0 and count every launched step, holds included. A tile
+that holds, or whose pivot faults, sends no word, and its neighbours use their
+last word again.
 
 Running
 -------
@@ -159,7 +177,9 @@ pivots          60     Zth and Rsw written directly so that the last pivot takes
                        pivots above 16; the fault flag is set exactly in the steps whose
                        last pivot is below 16, and no step saturates; the first twelve
                        faulting steps are each followed by a hold with the same
-                       switches, whose pivot faults again but whose beat has no flag
+                       switches, whose pivot faults again but whose beat has no flag;
+                       from release 1.1 a faulting step expects no line word and keeps
+                       its histories
 parallel        32     four switches across one node, every Zth entry 1018, Ron 1,
                        Roff 131071; each pattern twice with a new source sample
 saturation      48     configuration with large gains and a Zth whose first pivot is two

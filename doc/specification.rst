@@ -15,8 +15,16 @@ streamer.
 
 This document fixes the arithmetic and the algorithm bit by bit. Ports,
 frames, registers and the ordering of events are given in the Interface
-document. The reference model in ``model/`` implements both documents, and
-the RTL must match it bit for bit.
+document. The reference model implements both documents, and the RTL must
+match it bit for bit.
+
+This document describes release 1.1. Release 1.1 changes only the outcome of
+a step in which a pivot faults (section Pivot fault). A step without a fault
+computes exactly as in release 1.0 from the state that it starts with. The
+released tree holds release 1.0's RTL and model. The patch in ``eco/``
+changes the sequencer, the model and the testbenches, and make applies it to
+a copy of the tree in ``build/eco1/src``. The change adds no port or
+register, and the cluster's RTL is unchanged.
 
 Parameters
 ----------
@@ -127,8 +135,8 @@ A step command (see the Interface document) starts a step. The inputs of a
 step are the switch states ``sw[3:0]`` (1 = conducting), the source samples
 ``src[0..2]``, the line histories received from the west and east neighbors
 (``hw`` and ``he``, the last word received on each side, 0 after reset or a
-clear), and the branch histories ``J[k]`` of the previous step (0 after reset
-or a clear). N below stands for ``NODES``.
+clear), and the branch histories ``J[k]`` as the previous step left them (0
+after reset or a clear). N below stands for ``NODES``.
 
 1. Injection. For every node n::
 
@@ -161,7 +169,8 @@ or a clear). N below stands for ``NODES``.
       J'[k]  = sat24( rnd( sigma_k * (g[k] * v[a_k] - g[k] * v[b_k] + (J[k] << s)), s ) )
 
    ``h_west`` leaves on ``w_line_out`` and ``h_east`` on ``e_line_out``. The new
-   histories J' replace J and feed the injection of the next step.
+   histories J' replace J and feed the injection of the next step. A step in
+   which a pivot faults makes no part of step 5 (section Pivot fault).
 
 The result channels carry ``v[sel0]`` and ``v[sel1]``.
 
@@ -209,9 +218,10 @@ Pivot reciprocal
 pivot's leading one, so that 1/d = (rm / 2^17) x 2^-p.
 
 1. Fault. If d < 16 (a pivot below one coefficient LSB, zero or negative), the
-   result is rm = 2^17 - 1 and p = 4, the largest reciprocal, and the step's
-   pivot-fault flag is set. The test is made on the leading-one position
-   (p < 4, or the sign bit set) before any product is formed.
+   result is rm = 2^17 - 1 and p = 4, the largest reciprocal, the step's
+   pivot-fault flag is set, and the step ends as section Pivot fault gives.
+   The test is made on the leading-one position (p < 4, or the sign bit set)
+   before any product is formed.
 2. Normalise. p is the position of the leading one of d (4 to 22), and
    ``m = d << (22 - p)``, so that bit 22 of m is set and m / 2^22 lies in [1, 2).
 3. Seed. ``k = m[21:14]``, the eight bits after the leading one, indexes a
@@ -241,13 +251,42 @@ another on, a factor of about 0.008 keeps only about nine significant bits in
 Q2.16, and the switch voltage, a difference of two values about 1000 times
 larger, differs from floating point by up to 23% while keeping its sign.
 
+Pivot fault
+-----------
+
+A step or a clear-and-step in which any of the four pivots faults still makes
+steps 1 to 4 with the largest reciprocal, and its result channels carry the
+node voltages v that these give. It then keeps the tile's state:
+
+- no branch history is written, and every J keeps the value that it had at
+  the start of the step, so the next step's injection is the same as this
+  step's;
+- neither ``h_west`` nor ``h_east`` is sent, and each neighbor uses its last
+  received word again at its next step, as after a hold.
+
+The clear of a clear-and-step takes effect at the start of the step, before
+any fault is known, so after a faulted clear-and-step, J and both received line
+words are 0. The node voltages are kept as computed and are those that a
+following hold reports (see the Interface document, section Pivot faults).
+
+This behaviour is new in release 1.1. Release 1.0 completed a faulted step
+with the clamped reciprocal, wrote the histories J' and sent the line words
+that followed from it. In a system run these saturated values fed every later
+step of the tile and, through the line words, both neighbors, so one
+configuration that left a node floating in one switch combination corrupted
+the row for the rest of the run.
+
 Flags
 -----
 
 Each step reports, in its result beat, the flags of the Interface document.
 The saturation flag is set by any clamp in steps 1 to 5, the solver included.
-The pivot-fault flag is set when any of the four pivots faults. The step
-still completes on schedule with the clamped values.
+The pivot-fault flag is set when any of the four pivots faults. A faulted step
+completes on schedule, and its saturation flag counts only the clamps of steps
+1 to 4 and the solver, because it makes no write-back of step 5. This is new
+in release 1.1. In release 1.0 a faulted step also counted the clamps of its
+line and branch histories. A hold sets neither flag, even when its solver
+faults.
 
 Schedule
 --------
@@ -267,9 +306,11 @@ cycle           event
 12 to 29        v0 = R i issued
 12, 13, 18, 19  e[0], e[1], e[2] and e[3] reach the solver
 32, 35, 38      the forward substitution takes e[1], e[2] and e[3]
+43              the pivot-fault bit is final
 56              ic ready
-56 to 68        v issued; the line histories in cycle 64, at the pins in cycle 71
-73 to 84        branch histories J' issued
+56 to 68        v issued; the line histories in cycle 64, at the pins in cycle 71,
+                unless a pivot faulted
+73 to 84        branch histories J' issued, each J unchanged if a pivot faulted
 91              result beat ready, at the pins in cycle 92 unless forwarded beats
                 go first
 ==============  ======================================================================
@@ -281,10 +322,25 @@ the solver at least 17 cycles before it needs them, so the solver never waits
 for them. A hold runs the same schedule without writing state or sending line
 words, so its beat leaves at the same time as a step's.
 
+A step in which a pivot faults runs the same schedule too, with the same
+latencies. The solver's fault bit is cleared when the solver starts and is
+final in cycle 43, when pivot 3's reciprocal is ready. The first op that it
+changes is the line slot in cycle 64, whose valid it removes, as a hold does.
+The branch injection of the next step is cleared in cycle 0, before a fault
+can be known, and is rebuilt as each J' is written back, so the history ops
+cannot simply be dropped. In a faulted step they are issued with the voltage
+terms replaced by zero and the history taken with a positive sign, so each
+lane writes back rnd(J << s, s) = J, no clamp can occur, and the injection is
+rebuilt from the unchanged histories. In the RTL only the sequencer differs
+from release 1.0. The fault bit was already one of its inputs, so no register
+or port is added.
+
 For other values of ``NODES``, the e phase takes 2 ``NODES`` cycles, the v0
 phase ``NODES`` x ceil(``NODES`` / 2), the node voltages 4 ceil(``NODES`` / 2) + 1
 and the branch histories 2 ``NODES``. The node voltages start in cycle 56, or in
 cycle 2 ``NODES`` + ``NODES`` x ceil(``NODES`` / 2) + 4 if that is later; the
 line histories are issued 8 cycles after that start, the branch histories
 follow the node voltages after a gap of four cycles, and the result beat is
-ready after a further gap of six cycles.
+ready after a further gap of six cycles. The solver's schedule does not
+depend on ``NODES``, so the fault bit is final in cycle 43 and known before
+the line slot for every ``NODES``.
