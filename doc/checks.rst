@@ -261,3 +261,203 @@ as well. The reports go to ``READBACK_DIR``
 (``build/checks/view_readback``). ``make handoff`` builds both levels and
 gathers their views with a manifest in ``build/handoff``
 (Integration notes).
+
+ECO checks
+----------
+
+Release 1.1 changes the tile by an ECO on release 1.0's routed database,
+while the cluster keeps the layout and clock tree that were balanced on
+release 1.0's tile. Three checks hold the ECO tile to what the cluster relies
+on. Each compares two layout folders, ``COMPARE_RELEASE`` (by default
+``build/cst_tile``) and ``COMPARE_ECO`` (by default ``build/eco1/tile``), each
+holding ``11_eco.odb``, ``.def``, ``.spef`` and ``.v`` and the views in
+``views/``. ``make eco-tile-checks`` runs all three and fails if any of them
+fails. The targets are defined in ``checks/eco.mk``, and the results go to
+``COMPARE_DIR`` (``build/eco1/compare``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - check
+     - judges
+     - command
+     - does not judge
+   * - view comparison (``VIEWS``)
+     - The LEF view identical to release 1.0's: outline, every pin with its
+       direction, use, layer and shapes, in the same order, and the
+       obstructions of each layer. The Liberty views at SS, TT and FF: the
+       same pins, buses and arcs, every timing table within 1 ps and every
+       pin capacitance within 0.1 fF of release 1.0's.
+     - ``make eco-compare-views``
+     - the cell area, which is printed; the GDS, netlist, SPEF and SDC
+       views
+   * - port latency (``LATENCY``)
+     - The same port registers as release 1.0, and the clock arrival at
+       each of them within 1 ps of release 1.0's, at SS and at FF.
+     - ``make eco-port-latency``
+     - registers that no port reaches; skew among the other registers,
+       which the clock figures check judges
+   * - floorplan of the ECO
+     - Outline, pins on their edges, layers and partners, routing layers,
+       and chains that end in a lockup latch, on the routed DEF.
+     - ``make eco-check-floorplan``
+     - utilization, which is quoted from release 1.0's placed DEF;
+       placement guides and keep-outs
+
+View comparison
+~~~~~~~~~~~~~~~
+
+``checks/eco_views.py`` reads ``cst_tile.lef`` and ``cst_tile_SS.lib``,
+``_TT.lib`` and ``_FF.lib`` of both folders with parsers of its own. In the
+LEF, the units, the macro's class, origin, size and symmetry, every pin's
+attributes and shapes, compared in database units, and the order of the pins
+must be identical, and so must the set of obstruction shapes on each layer.
+
+In each Liberty view a pin or bus is known by its name and an arc by its pin
+and all of its attributes (related pin, timing type, sense and
+``sdf_cond``). The views give each output two clock-to-output arcs, of which
+the one with an ``sdf_cond`` holds the early times. Every pin and arc must be
+present in both views. Every value of every table of an arc must differ by at
+most ``COMPARE_TIME_BOUND`` (1 ps): delays, transitions, setup and hold,
+``min_pulse_width``, ``minimum_period`` and the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk``, which carry the tile's clock latency. A
+table whose index points have moved is compared at the points of both
+tables, with the other table interpolated linearly as the timer does.
+``max_transition`` is held to the same bound. The pin capacitances
+(``capacitance``, its rise and fall values and ranges, and
+``max_capacitance``) must differ by at most ``COMPARE_CAP_BOUND`` (0.1 fF),
+which changes the delay of a driver of up to 10 kOhm in the cluster by at
+most 1 ps. Every other attribute must be equal. The check prints the largest
+timing and capacitance difference of each corner with the arc or pin it is
+on:
+
+.. code-block:: text
+
+   SS: largest timing difference 2.000 ps on e_res_valid from clk rising_edge (early) cell_rise at (0, 4.2942)
+   FAIL: SS: e_res_valid from clk rising_edge (early) cell_rise at (0, 4.2942) differs by 2.000 ps, over 1 ps
+
+A missing view, a statement that the parsers do not read, a table whose
+values do not match its indices and a template that is not defined fail the
+check.
+
+Port latency
+~~~~~~~~~~~~
+
+``checks/port_latency.tcl`` runs in the router, which reads the layout
+database, one layout and one corner a session, SS and FF, as the timing views
+are written. It reads the kit's cells of the corner in the threshold flavours
+that ``11_eco.v`` names, ``11_eco.odb`` and its ``11_eco.spef``, and fails
+on a driven net without parasitics as the flat timing check does. The
+constraints are ``constraints/cst_tile.sdc`` in mode ``func`` with the tree
+built and without driving cells, as for the views.
+
+The port registers are the flip-flops and latches that an input port other
+than ``clk`` reaches, or that reach an output port, through combinational
+cells only. The walk follows the arcs that the timer uses, so ``scan_en``,
+which case analysis holds at 0, reaches none. For each port register the
+session writes the early and late arrival of the rising and the falling
+clock edge at its clock pin to ``COMPARE_DIR/latency/release_SS.tsv`` (and
+``eco_SS``, ``release_FF``, ``eco_FF``). The falling edge is the one that the
+lockup latches at ``e_scan_out`` open on.
+
+``checks/eco_latency.py`` then requires the same port registers in both
+tables, each on the same side (input, output or both) and clock pin, and each
+of its four arrivals within ``COMPARE_TIME_BOUND`` (1 ps) of release 1.0's.
+It prints the largest change and the register it is at:
+
+.. code-block:: text
+
+   SS: largest change 19.139 ps at u_ports/west_data_q[18]$_DFF_P_/CLK late_rise, 243.944 to 263.083 ps
+   LATENCY FAIL SS: 11 misses
+
+Release 1.0 has 467 port registers, 232 on inputs, 229 on outputs and 6 on
+both (``make eco-port-latency COMPARE_ECO=build/cst_tile``). A missing input,
+a register without a clock arrival, a port that reaches a cell that is no
+register, and a table line that cannot be read fail the check.
+
+Floorplan of the ECO
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py --eco RELEASE_PLACED_DEF DEF`` runs the items of
+the floorplan check that an ECO keeps on the routed DEF: the outline, the
+pins, the routing layers, which in a routed DEF include every wire, and the
+scan chains. On a routed layout the chains are traced through buffers and
+inverters, since timing repair and the port buffers put them on the chains,
+and a lockup latch of any drive strength ends a chain. Utilization, cells of
+unknown masters, unplaced cells, placement guides and keep-outs are not
+judged. The routed tile holds more cells than the placed one (64.2% against
+61.5% in release 1.0, ``make eco-check-floorplan
+COMPARE_ECO=build/cst_tile``), so the utilization that the 60% target holds
+is quoted from release 1.0's placed DEF, with the routed DEF's own figure
+beside it. Without ``--eco`` the check is unchanged.
+
+Bad inputs
+~~~~~~~~~~
+
+``make eco-check-probes`` requires each check to fail on bad inputs, with the
+reason named, and to pass on release 1.0 against itself and on a view arc
+moved by less than the bound. ``tests/cases/eco_bad_inputs.py`` writes the
+bad inputs from release 1.0's views, latency table and routed DEF, and
+``tests/cases/eco_bad_layout.tcl`` writes a copy of the routed database in
+the router, all into ``COMPARE_DIR/probes``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - input
+     - change from release 1.0
+     - expected
+   * - ``release_itself``
+     - none, ``make eco-tile-checks`` with both folders release 1.0's
+     - pass
+   * - ``views_arc_half_ps``
+     - one delay of an arc at SS later by 0.5 ps
+     - pass
+   * - ``views_arc_2ps``
+     - the same delay later by 2 ps
+     - fail
+   * - ``views_clock_tree_2ps``
+     - one value of ``min_clock_tree_path`` at FF later by 2 ps
+     - fail
+   * - ``views_arc_missing``
+     - the hold arc of ``w_step_valid`` removed at SS
+     - fail
+   * - ``views_liberty_pin_removed``
+     - ``w_cfg_data[3]`` removed from the FF view
+     - fail
+   * - ``views_capacitance_0p2ff``
+     - ``w_step_valid``'s capacitance larger by 0.2 fF at TT
+     - fail
+   * - ``views_liberty_truncated``
+     - the SS view cut in half
+     - fail
+   * - ``views_lef_pin_removed``
+     - ``w_cfg_data[3]`` removed from the LEF view
+     - fail
+   * - ``views_lef_pin_moved``
+     - ``e_res_valid``'s shape moved up by one track (48 nm)
+     - fail
+   * - ``views_missing``
+     - a views folder that does not exist
+     - fail
+   * - ``latency_register_2ps``
+     - one port register's late rising arrival later by 2 ps in the table
+     - fail
+   * - ``latency_register_removed``
+     - one port register left out of the table
+     - fail
+   * - ``latency_clock_buffer``
+     - the leaf clock buffer of ``u_ports/west_data_q[11]`` resized from
+       BUFx6f to BUFx2 in the database
+     - fail
+   * - ``latency_no_parasitics``
+     - the layout without its SPEF
+     - fail
+   * - ``floorplan_pin_on_m3``
+     - ``w_cfg_data[3]`` on M3 in the routed DEF
+     - fail
+   * - ``floorplan_chain_cut``
+     - the first scan input of chain 0 cut from its net
+     - fail

@@ -64,6 +64,59 @@ def def_sections(path):
     return header, statements
 
 
+def read_header(header):
+    dbu = 1000.0
+    die = None
+    rows = []
+    tracks = {}
+    for line in header:
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            dbu = float(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
+            die = [n / dbu for n in numbers[:4]]
+        elif words[0] == "ROW":
+            rows.append(words)
+        elif words[0] == "TRACKS":
+            tracks.setdefault((words[words.index("LAYER") + 1], words[1]), (int(words[2]), int(words[6])))
+    return dbu, die, rows, tracks
+
+
+def row_area(rows, dbu):
+    core_area = 0.0
+    for row in rows:
+        count = float(row[row.index("DO") + 1]) * float(row[row.index("BY") + 1])
+        step = float(row[row.index("STEP") + 1]) / dbu
+        core_area += count * step * 0.27
+    return core_area
+
+
+# fill and decap cells are left out of the area; faults name cells of no known master and macros
+def place_cells(statements, masters, dbu):
+    components = {}
+    cell_area = 0.0
+    faults = []
+    for words in statements:
+        name, master = words[1], words[2]
+        status = next((w for w in words if w in ("PLACED", "FIXED", "COVER", "UNPLACED")), "UNPLACED")
+        location = None
+        if status != "UNPLACED":
+            index = words.index(status)
+            location = (float(words[index + 2]) / dbu, float(words[index + 3]) / dbu)
+        components[name] = (master, location)
+        info = masters.get(master)
+        if info is None:
+            faults.append(f"cell {name} has master {master}, which no ASAP7 LEF defines")
+            continue
+        if info["class"] == "BLOCK":
+            faults.append(f"macro {name} ({master}) in the tile, which plans none")
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        cell_area += info["size"][0] * info["size"][1]
+    return components, cell_area, faults
+
+
 def bus_bits(names, bus):
     bits = {}
     for name in names:
@@ -79,6 +132,9 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the placed tile to its floorplan and scan targets.")
     parser.add_argument("def_file", nargs="?", default="build/cst_tile/6_place.def")
     parser.add_argument("--settings", default="flow/tile/settings.tcl")
+    parser.add_argument("--eco", metavar="RELEASE_PLACED_DEF",
+                        help="judge a routed ECO layout on its pins, layers, outline and chains only, and quote "
+                             "utilization from the release's placed DEF")
     args = parser.parse_args()
 
     tcl = read_settings(args.settings)
@@ -96,21 +152,7 @@ def main():
     def good(text):
         print(f"ok: {text}")
 
-    dbu = 1000.0
-    die = None
-    rows = []
-    tracks = {}
-    for line in header:
-        words = line.split()
-        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-            dbu = float(words[3])
-        elif words[0] == "DIEAREA":
-            numbers = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
-            die = [n / dbu for n in numbers[:4]]
-        elif words[0] == "ROW":
-            rows.append(words)
-        elif words[0] == "TRACKS":
-            tracks.setdefault((words[words.index("LAYER") + 1], words[1]), (int(words[2]), int(words[6])))
+    dbu, die, rows, tracks = read_header(header)
     if die is None or not rows:
         miss(f"{args.def_file} has no die area or no rows")
         return 1
@@ -142,41 +184,35 @@ def main():
             miss(f"{label} {extent:.3f} um is not a whole number of {unit / dbu:.3f} um and of the {layer} pitch")
 
     # utilization of cells and taps over the rows
-    core_area = 0.0
-    for row in rows:
-        count = float(row[row.index("DO") + 1]) * float(row[row.index("BY") + 1])
-        step = float(row[row.index("STEP") + 1]) / dbu
-        core_area += count * step * 0.27
-    components = {}
-    cell_area = 0.0
-    for words in sections.get("COMPONENTS", []):
-        name, master = words[1], words[2]
-        status = next((w for w in words if w in ("PLACED", "FIXED", "COVER", "UNPLACED")), "UNPLACED")
-        location = None
-        if status != "UNPLACED":
-            index = words.index(status)
-            location = (float(words[index + 2]) / dbu, float(words[index + 3]) / dbu)
-        components[name] = (master, location)
-        info = masters.get(master)
-        if info is None:
-            miss(f"cell {name} has master {master}, which no ASAP7 LEF defines")
-            continue
-        if info["class"] == "BLOCK":
-            miss(f"macro {name} ({master}) in the tile, which plans none")
-        if master.startswith(("FILLER", "DECAP")):
-            continue
-        cell_area += info["size"][0] * info["size"][1]
+    core_area = row_area(rows, dbu)
+    components, cell_area, faults = place_cells(sections.get("COMPONENTS", []), masters, dbu)
     utilization = cell_area / core_area
     target = float(setting("target_utilization"))
     tolerance = float(setting("utilization_tolerance"))
-    if abs(utilization - target) <= tolerance:
-        good(f"utilization {100 * utilization:.1f}% (target {100 * target:.0f} +- {100 * tolerance:.0f})")
+    if args.eco is None:
+        for text in faults:
+            miss(text)
+        if abs(utilization - target) <= tolerance:
+            good(f"utilization {100 * utilization:.1f}% (target {100 * target:.0f} +- {100 * tolerance:.0f})")
+        else:
+            miss(f"utilization {100 * utilization:.1f}% is off the target {100 * target:.0f}% by more than "
+                 f"{100 * tolerance:.0f} points")
+        unplaced = [n for n, (m, loc) in components.items() if loc is None]
+        if unplaced:
+            miss(f"{len(unplaced)} cells are unplaced, first {unplaced[0]}")
     else:
-        miss(f"utilization {100 * utilization:.1f}% is off the target {100 * target:.0f}% by more than "
-             f"{100 * tolerance:.0f} points")
-    unplaced = [n for n, (m, loc) in components.items() if loc is None]
-    if unplaced:
-        miss(f"{len(unplaced)} cells are unplaced, first {unplaced[0]}")
+        # an ECO adds its cells to a routed layout, so the figure that the target holds is the
+        # release's placed one; the ECO layout's own is printed beside it
+        release_header, release_sections = def_sections(args.eco)
+        release_dbu, _, release_rows, _ = read_header(release_header)
+        release_core = row_area(release_rows, release_dbu)
+        _, release_cells, _ = place_cells(release_sections.get("COMPONENTS", []), masters, release_dbu)
+        if not release_rows or release_cells == 0.0:
+            miss(f"{args.eco} has no rows or no cells to quote utilization from")
+        else:
+            print(f"quoted: utilization {100 * release_cells / release_core:.1f}% of {args.eco} "
+                  f"(target {100 * target:.0f} +- {100 * tolerance:.0f}); {100 * utilization:.1f}% in "
+                  f"{args.def_file}, not judged")
 
     # pins
     pins = {}
@@ -292,38 +328,39 @@ def main():
         good(f"layers in use {' '.join(sorted(used_layers))}, none above {supply_layer}")
 
     # keep-outs and guides
-    blockages = []
-    for words in sections.get("BLOCKAGES", []):
-        if "PLACEMENT" in words:
+    if args.eco is None:
+        blockages = []
+        for words in sections.get("BLOCKAGES", []):
+            if "PLACEMENT" in words:
+                numbers = [float(w) / dbu for w in words if re.fullmatch(r"-?\d+", w)]
+                blockages.extend(numbers[i:i + 4] for i in range(0, len(numbers) - 3, 4))
+        regions = {}
+        for words in sections.get("REGIONS", []):
             numbers = [float(w) / dbu for w in words if re.fullmatch(r"-?\d+", w)]
-            blockages.extend(numbers[i:i + 4] for i in range(0, len(numbers) - 3, 4))
-    regions = {}
-    for words in sections.get("REGIONS", []):
-        numbers = [float(w) / dbu for w in words if re.fullmatch(r"-?\d+", w)]
-        regions[words[1]] = [numbers[i:i + 4] for i in range(0, len(numbers) - 3, 4)]
-    outside = 0
-    for words in sections.get("GROUPS", []):
-        region = words[words.index("REGION") + 1] if "REGION" in words else None
-        members = words[2:words.index("+")] if "+" in words else words[2:]
-        for member in members:
-            master, location = components.get(member, (None, None))
-            if location is None or region not in regions:
-                continue
-            width, height = masters[master]["size"]
-            if not any(b[0] - 1e-6 <= location[0] and location[0] + width <= b[2] + 1e-6 and
-                       b[1] - 1e-6 <= location[1] and location[1] + height <= b[3] + 1e-6
-                       for b in regions[region]):
-                outside += 1
-                if outside <= 3:
-                    miss(f"{member} lies outside its guide {region}")
-    if outside == 0:
-        good(f"{len(regions)} placement guides hold their cells")
-    blocked = [n for n, (m, loc) in components.items() if loc and any(
-        b[0] <= loc[0] < b[2] and b[1] <= loc[1] < b[3] for b in blockages)]
-    if blocked:
-        miss(f"{len(blocked)} cells lie in placement keep-outs, first {blocked[0]}")
-    else:
-        good(f"{len(blockages)} placement keep-outs, no cell in them")
+            regions[words[1]] = [numbers[i:i + 4] for i in range(0, len(numbers) - 3, 4)]
+        outside = 0
+        for words in sections.get("GROUPS", []):
+            region = words[words.index("REGION") + 1] if "REGION" in words else None
+            members = words[2:words.index("+")] if "+" in words else words[2:]
+            for member in members:
+                master, location = components.get(member, (None, None))
+                if location is None or region not in regions:
+                    continue
+                width, height = masters[master]["size"]
+                if not any(b[0] - 1e-6 <= location[0] and location[0] + width <= b[2] + 1e-6 and
+                           b[1] - 1e-6 <= location[1] and location[1] + height <= b[3] + 1e-6
+                           for b in regions[region]):
+                    outside += 1
+                    if outside <= 3:
+                        miss(f"{member} lies outside its guide {region}")
+        if outside == 0:
+            good(f"{len(regions)} placement guides hold their cells")
+        blocked = [n for n, (m, loc) in components.items() if loc and any(
+            b[0] <= loc[0] < b[2] and b[1] <= loc[1] < b[3] for b in blockages)]
+        if blocked:
+            miss(f"{len(blocked)} cells lie in placement keep-outs, first {blocked[0]}")
+        else:
+            good(f"{len(blockages)} placement keep-outs, no cell in them")
 
     # scan chains
     net_pins = {}
@@ -335,6 +372,28 @@ def main():
             net_pins.setdefault(net, []).append((cell, pin))
             cell_nets[(cell, pin)] = net
     lockup_master = setting("lockup_cell")
+    reached = lambda net: net_pins.get(net, [])
+    is_lockup = lambda master: master == lockup_master
+    if args.eco is not None:
+        # timing repair puts buffers and inverter pairs on a routed layout's chains and resizes the
+        # lockup latches, and the port buffers stand at the chains' ends
+        is_lockup = lambda master: master.startswith(lockup_master.split("x")[0] + "x")
+
+        def reached(net):
+            found = []
+            pending = [net]
+            seen = set()
+            while pending:
+                current = pending.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                for cell, pin in net_pins.get(current, []):
+                    if pin == "A" and components.get(cell, ("",))[0].startswith(("BUF", "HB", "INV")):
+                        pending.append(cell_nets.get((cell, "Y")))
+                    else:
+                        found.append((cell, pin))
+            return found
     scan_flops = {n for n, (m, loc) in components.items() if m.startswith("SDFH")}
     chained = set()
     lengths = []
@@ -344,9 +403,9 @@ def main():
         count = 0
         ended = None
         while net is not None and count <= len(scan_flops):
-            loads = [(c, p) for c, p in net_pins.get(net, []) if c != "PIN" and p in ("SI", "D")]
+            loads = [(c, p) for c, p in reached(net) if c != "PIN" and p in ("SI", "D")]
             flops = [c for c, p in loads if p == "SI" and c in scan_flops]
-            latches = [c for c, p in loads if p == "D" and components[c][0] == lockup_master]
+            latches = [c for c, p in loads if p == "D" and is_lockup(components[c][0])]
             if len(flops) == 1:
                 chained.add(flops[0])
                 count += 1
@@ -359,7 +418,7 @@ def main():
         end_net = cell_nets.get((ended, "Q")) if ended else None
         if ended is None:
             miss(f"scan chain {chain} from {start} ends after {count} flops without a lockup latch")
-        elif ("PIN", f"e_scan_out[{chain}]") not in net_pins.get(end_net, []):
+        elif ("PIN", f"e_scan_out[{chain}]") not in reached(end_net):
             miss(f"scan chain {chain}: lockup latch {ended} does not drive e_scan_out[{chain}]")
         else:
             lengths.append(count)
@@ -373,6 +432,9 @@ def main():
     if misses:
         print(f"check_floorplan: {len(misses)} misses in {args.def_file}")
         return 1
+    if args.eco is not None:
+        print(f"check_floorplan: {args.def_file} meets the pin, layer, outline and scan targets that an ECO keeps")
+        return 0
     print(f"check_floorplan: {args.def_file} meets the floorplan and scan targets")
     return 0
 
