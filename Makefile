@@ -80,6 +80,9 @@ include flow/layout.mk
 include checks/checks.mk
 include checks/flat.mk
 include checks/handoff.mk
+include flow/eco.mk
+include flow/eco_cluster.mk
+include checks/eco.mk
 
 # continuous integration
 # the function checks of both levels run beside the layout, each on half the
@@ -97,9 +100,14 @@ ci-model:
 	python3 model/check_conventions.py
 	python3 model/gen_cases.py --check
 
+# release 1.0's benches, then release 1.1's on the patched copy
 ci-function:
 	signoff run signoff/cst_tile.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_tile
 	signoff run signoff/cst_cluster.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_cluster
+	$(MAKE) eco-source
+	cd $(ECO_SRC) && python3 model/gen_cases.py --check
+	signoff run signoff/cst_tile_eco1.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_tile_eco1
+	signoff run signoff/cst_cluster_eco1.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_cluster_eco1
 
 ci-layout:
 	$(MAKE) tile-layout-ci
@@ -113,21 +121,41 @@ ci-layout:
 	signoff run signoff/cst_cluster.toml -j $(THREADS) --early $(CLUSTER_NETLIST) --out $(BUILD)/signoff/ci_cluster_early
 
 # every level from a clean checkout to GDS and views, its whole sign-off, and the
-# project's own checks on the final netlists and layouts; the tile goes first, since
-# the cluster is built and judged on its views
-.PHONY: signoff signoff-cluster own-checks handoff
-signoff: signoff-tile signoff-cluster own-checks
+# project's own checks on the final netlists and layouts, for release 1.0 and for the
+# ECO of release 1.1; the tile goes first, since the cluster is built and judged on its
+# views, and the ECO starts from release 1.0's routed tile and cluster
+# each sign-off and each set of own checks waits only for the builds it judges, so that
+# make -j 3 runs them side by side
+.PHONY: signoff signoff-tile signoff-cluster own-checks handoff tile-build cluster-build \
+        eco-tile-build eco-cluster-build signoff-eco-tile signoff-eco-cluster own-checks-eco
+signoff: signoff-tile signoff-cluster own-checks signoff-eco-tile signoff-eco-cluster own-checks-eco
 
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, and --release
 # judges against them with the release bars
 SIGNOFF_FLAGS ?=
-signoff-tile:
+tile-build:
 	$(MAKE) tile-eco tile-gds tile-views
+
+cluster-build: tile-build
+	$(MAKE) cluster-gds cluster-views
+
+signoff-tile: tile-build
 	signoff run signoff/cst_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-cluster:
-	$(MAKE) cluster-gds cluster-views
+signoff-cluster: cluster-build
 	signoff run signoff/cst_cluster.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+eco-tile-build: tile-build
+	$(MAKE) eco-tile eco-tile-views $(ECO)/start/cst_tile.odb
+
+eco-cluster-build: cluster-build eco-tile-build
+	$(MAKE) eco-cluster $(ECO)/start/cst_cluster.odb
+
+signoff-eco-tile: eco-tile-build
+	signoff run signoff/cst_tile_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-eco-cluster: eco-cluster-build
+	signoff run signoff/cst_cluster_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # each check runs whatever the others gave, and the target fails if any of them failed
 OWN_CHECKS = tile-check-floorplan \
@@ -137,10 +165,30 @@ OWN_CHECKS = tile-check-floorplan \
     "slvt-tile NETLIST=$(BUILD)/cst_tile/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v" \
     clock-figures-tile clock-figures-cluster flat-timing view-readback
 
-own-checks:
+# the same checks on the ECO's layouts, in a folder of their own, with the checks that
+# only an ECO has: its views and port registers' clock latency against release 1.0's
+ECO_CHECK_PATHS = CHECKS_DIR=$(ECO)/checks FLAT_TILE_NETLIST=$(ECO_TILE)/11_eco.v FLAT_TILE_SPEF=$(ECO_TILE)/11_eco.spef \
+    FLAT_TILE_VIEWS=$(ECO_TILE)/views FLAT_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v FLAT_CLUSTER_SPEF=$(ECO_CLUSTER)/8_eco.spef \
+    SCAN_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v SCAN_CLUSTER_TILE_NETLIST=$(ECO_TILE)/views/cst_tile.v \
+    READBACK_VIEWS=$(ECO_CLUSTER)/views
+OWN_CHECKS_ECO = eco-tile-checks \
+    "xcheck-tile-netlist NETLIST=$(ECO_TILE)/11_eco.v" \
+    "xcheck-cluster-netlist NETLIST=$(ECO_TILE)/11_eco.v CHECKED_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v" \
+    "scan-shift-tile SCAN_NETLIST=$(ECO_TILE)/11_eco.v" scan-shift-cluster \
+    "slvt-tile NETLIST=$(ECO_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v" \
+    clock-figures-tile clock-figures-cluster flat-timing view-readback
+
+define run_own_checks
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check || failed="$$failed $${check%% *}"; \
+	for check in $(1); do \
+	  $(MAKE) $(2) $$check || failed="$$failed $${check%% *}"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed"
+	if [ -n "$$failed" ]; then echo "$(3) failed:$$failed"; exit 1; fi; \
+	echo "$(3) passed"
+endef
+
+own-checks: cluster-build
+	$(call run_own_checks,$(OWN_CHECKS),,own checks)
+
+own-checks-eco: eco-cluster-build
+	$(call run_own_checks,$(OWN_CHECKS_ECO),$(ECO_CHECK_PATHS),own checks of the ECO)

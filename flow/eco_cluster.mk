@@ -4,12 +4,14 @@ ECO_CLUSTER_STAGE = $(foreach kind,odb def v spef,$(ECO_CLUSTER)/8_eco.$(kind))
 
 .PHONY: eco-cluster eco-start
 
-$(ECO_CLUSTER)/8_eco.%: $(RELEASE_CLUSTER)/8_eco.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-# merged with the ECO tile's GDS, and views written against the ECO tile's timing views
-eco-cluster: $(ECO_CLUSTER_STAGE)
+# release 1.0's last stage is copied where its content differs, and only read, so that
+# the cluster's own layout is never rebuilt here
+eco-cluster:
+	@mkdir -p $(ECO_CLUSTER)/logs
+	@for file in $(notdir $(ECO_CLUSTER_STAGE)); do \
+	  [ -s $(RELEASE_CLUSTER)/$$file ] || { echo "missing $(RELEASE_CLUSTER)/$$file: build release 1.0's cluster first"; exit 1; }; \
+	  cmp -s $(RELEASE_CLUSTER)/$$file $(ECO_CLUSTER)/$$file || cp $(RELEASE_CLUSTER)/$$file $(ECO_CLUSTER)/$$file; \
+	done
 	$(MAKE) CLUSTER_LAYOUT=$(ECO_CLUSTER) TILE_VIEWS=$(ECO_TILE)/views TILE_GDS=$(ECO_TILE)/cst_tile.gds \
 	  $(foreach file,$(ECO_CLUSTER_STAGE),-o $(file)) cluster-gds cluster-views
 
@@ -22,7 +24,7 @@ $(ECO_START)/cst_tile.odb: flow/start_db.tcl $(BUILD)/cst_tile/11_eco.def
 	START_LEFS="$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_CELL_LEFS)" START_DEF=$(BUILD)/cst_tile/11_eco.def \
 	  START_DB=$@ $(OPENROAD) -no_init -exit $< > $(@D)/cst_tile.log 2>&1 || { tail -20 $(@D)/cst_tile.log; exit 1; }
 
-$(ECO_START)/cst_cluster.odb: flow/start_db.tcl $(RELEASE_CLUSTER)/8_eco.def $(BUILD)/cst_tile/views/cst_tile.lef
+$(ECO_START)/cst_cluster.odb: flow/start_db.tcl $(RELEASE_CLUSTER)/8_eco.def
 	@mkdir -p $(@D)
 	START_LEFS="$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_CELL_LEFS) $(BUILD)/cst_tile/views/cst_tile.lef" \
 	  START_DEF=$(RELEASE_CLUSTER)/8_eco.def START_DB=$@ $(OPENROAD) -no_init -exit $< > $(@D)/cst_cluster.log 2>&1 \
