@@ -55,32 +55,47 @@ read_sdc $sdc_file
 # arrivals
 # each register's clock pin, midway between its early and late arrival, from the clock's
 # edge at the port with the constraints' driving cell
-set groups {}
-foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+proc arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late] || $late > 1e6} {
     fail "no clock arrival at [get_full_name $pin]"
   }
-  set arrival [expr {($early + $late) / 2.0}]
-  dict lappend groups all $arrival
+  expr {($early + $late) / 2.0}
+}
+
+proc say_group {group times} {
+  set early [tcl::mathfunc::min {*}$times]
+  set late [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  say [format "%-8s %5s %10d %8.1f %8.1f %8.1f %8.1f" $group $::liberty_corner [llength $times] $early $mean $late [expr {$late - $early}]]
+  list $early $late
+}
+
+set groups {}
+foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+  set time [arrival $pin]
+  dict lappend groups all $time
   if {$level eq "cluster"} {
-    dict lappend groups [expr {[regexp {^u_tile_r\d_c\d/} [get_full_name $pin]] ? "tiles" : "own"}] $arrival
+    dict lappend groups [expr {[regexp {^u_tile_r\d_c\d/} [get_full_name $pin]] ? "tiles" : "own"}] $time
   }
 }
 if {![dict exists $groups all]} { fail "no register on $clock" }
 
 say [format "%-8s %5s %10s %8s %8s %8s %8s" group corner count min mean max skew]
 foreach group [dict keys $groups] {
-  set times [dict get $groups $group]
-  set early [tcl::mathfunc::min {*}$times]
-  set late [tcl::mathfunc::max {*}$times]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  say [format "%-8s %5s %10d %8.1f %8.1f %8.1f %8.1f" $group $liberty_corner [llength $times] $early $mean $late [expr {$late - $early}]]
+  lassign [say_group $group [dict get $groups $group]] early late
   if {$group eq "all"} {
     set insertion $late
     set skew [expr {$late - $early}]
   }
+}
+
+# the APB side's registers, from whose mean the APB budgets count, with no target
+if {$level eq "cluster"} {
+  set apb_times [lmap pin [all_registers -clock pclk -edge_triggered -clock_pins] { arrival $pin }]
+  if {[llength $apb_times] == 0} { fail "no register on pclk" }
+  say_group pclk $apb_times
 }
 
 # targets

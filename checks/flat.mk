@@ -75,3 +75,29 @@ clock-figures-cluster:
 	  [ "$$(cat $(CLOCK_DIR)/cluster_$$corner.status 2>/dev/null)" = 0 ] || failed=1; \
 	done; \
 	exit $$failed
+
+# the cluster's Liberty views against flat timing of the cluster, port by port; both levels take
+# the views' netlist and parasitics, and the flat level each tile's from its views
+LIBERTY_TILE_VIEWS ?= $(BUILD)/cst_tile/views
+LIBERTY_CLUSTER ?= $(BUILD)/cst_cluster
+LIBERTY_CLUSTER_VIEWS ?= $(LIBERTY_CLUSTER)/views
+LIBERTY_SDC ?= $(CLUSTER_SDC)
+LIBERTY_DIR ?= $(CHECKS_DIR)/cluster_liberty
+LIBERTY_CORNERS ?= slow fast
+LIBERTY_LIMIT ?= 10
+
+LIBERTY_ENV = LIBERTY_TILE_VIEWS=$(LIBERTY_TILE_VIEWS) LIBERTY_CLUSTER_VIEWS=$(LIBERTY_CLUSTER_VIEWS) LIBERTY_SDC=$(LIBERTY_SDC) \
+    LIBERTY_OUT=$(LIBERTY_DIR) LIBERTY_LIMIT=$(LIBERTY_LIMIT) LIBERTY_WRAPPER=$(READBACK_WRAPPER) \
+    LIBERTY_WRAPPER_SDC=$(READBACK_WRAPPER_SDC) LIBERTY_UNREAD="$(READBACK_UNREAD)"
+
+.PHONY: cluster-liberty-check
+
+cluster-liberty-check:
+	@mkdir -p $(LIBERTY_DIR)
+	@failed=0; \
+	for corner in $(LIBERTY_CORNERS); do \
+	  $(call timing_session,checks/cluster_liberty.tcl,$(LIBERTY_DIR),model_$$corner,$(LIBERTY_ENV) LIBERTY_LEVEL=model LIBERTY_CORNER=$$corner,LIBERTY) && \
+	  $(call timing_session,checks/cluster_liberty.tcl,$(LIBERTY_DIR),flat_$$corner,$(LIBERTY_ENV) LIBERTY_LEVEL=flat LIBERTY_CORNER=$$corner,LIBERTY) || \
+	  failed=1; \
+	done; \
+	exit $$failed

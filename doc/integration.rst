@@ -109,40 +109,45 @@ resets). In mode shift both run at 10 ns.
 
 The ``clk`` pin feeds the cluster's own tree, which reaches every register,
 those inside the tiles included. The chip's tree must treat the pin as a macro
-clock pin with that insertion delay and balance on the mean register arrival
-(|mean SS| at SS, |mean FF| at FF), so that the cluster's registers see the
-clock when the chip's registers that exchange data with it do. The port
-budgets below count from that mean. The insertion rises with the slew at the
-pin, by about 66 ps at SS from 0 to 319 ps of transition (the SS Liberty
-view's clock tree table). ``clk`` is used on both edges: the lockup latches
-that end the scan chains open while it is low. ``pclk`` has a small tree of
-its own.
+clock pin with that insertion delay. The registers at the cluster's ports are
+the cluster's own, not the tiles', so the chip's registers that exchange data
+with the cluster should see the clock at the mean arrival of the cluster's own
+registers (|own SS| at SS, |own FF| at FF, and |apb SS| and |apb FF| on
+``pclk``), from which the port budgets below count. The insertion rises with
+the slew at the pin, by about 66 ps at SS from 0 to 319 ps of transition (the
+SS Liberty view's clock tree table). ``clk`` is used on both edges: the lockup
+latches that end the scan chains open while it is low. ``pclk`` has a small
+tree of its own.
 
 Clock figures
 -------------
 
 The cluster's register arrivals come from ``make clock-figures-cluster`` on the
 released layout (Cluster clock balanced on extracted wires), counted from the
-edge at the ``clk`` pin with the constraints' driving cell, midway between
-early and late. The specification's targets are 595 ps of insertion and
-100 ps of skew, the tiles' registers included, and both are met.
+edge at the clock pin with the constraints' driving cell, midway between
+early and late. The ``pclk`` rows come from the same check once it reported
+``pclk``, run again on the released layout with its ``clk`` rows unchanged
+(Setup slack of the cluster's port inputs). The specification's targets are
+595 ps of insertion and 100 ps of skew on ``clk``, the tiles' registers
+included, and both are met. No target applies to ``pclk``.
 
-.. |mean SS| replace:: 547.5 ps
-.. |mean FF| replace:: 318.9 ps
-.. |last SS| replace:: 589.6 ps
-.. |skew SS| replace:: 66.8 ps
-.. |skew FF| replace:: 59.0 ps
+.. |own SS| replace:: 562.2 ps
+.. |own FF| replace:: 326.8 ps
+.. |apb SS| replace:: 279.6 ps
+.. |apb FF| replace:: 162.3 ps
 
-=====================  ======  ==================  =========  =========
-registers              corner  first to last       mean       skew
-=====================  ======  ==================  =========  =========
-all 82,844             SS      522.8 to 589.6 ps   |mean SS|  |skew SS|
-the cluster's 3,708    SS      545.0 to 576.2 ps   562.2 ps   31.2 ps
-the tiles' 79,136      SS      522.8 to 589.6 ps   546.8 ps   66.8 ps
-all 82,844             FF      293.2 to 352.3 ps   |mean FF|  |skew FF|
-the cluster's 3,708    FF      315.9 to 335.4 ps   326.8 ps   19.4 ps
-the tiles' 79,136      FF      293.2 to 352.3 ps   318.5 ps   59.0 ps
-=====================  ======  ==================  =========  =========
+=========================  =====  ======  ==================  ========  =======
+registers                  clock  corner  first to last       mean      skew
+=========================  =====  ======  ==================  ========  =======
+all 82,844                 clk    SS      522.8 to 589.6 ps   547.5 ps  66.8 ps
+the cluster's 3,708        clk    SS      545.0 to 576.2 ps   |own SS|  31.2 ps
+the tiles' 79,136          clk    SS      522.8 to 589.6 ps   546.8 ps  66.8 ps
+the APB side's 68          pclk   SS      279.0 to 280.7 ps   |apb SS|  1.7 ps
+all 82,844                 clk    FF      293.2 to 352.3 ps   318.9 ps  59.0 ps
+the cluster's 3,708        clk    FF      315.9 to 335.4 ps   |own FF|  19.4 ps
+the tiles' 79,136          clk    FF      293.2 to 352.3 ps   318.5 ps  59.0 ps
+the APB side's 68          pclk   FF      160.3 to 164.4 ps   |apb FF|  4.0 ps
+=========================  =====  ======  ==================  ========  =======
 
 The Liberty views give the clock pins' own figures, at a 0 ps transition and
 without a driving cell (``make cluster-views``):
@@ -155,17 +160,21 @@ figure                      SS               FF
 ``clk`` minimum period      943.9 ps         535.8 ps
 ==========================  ===============  ===============
 
-From the budgets and the mean arrival, the ``clk`` ports give the chip these
-times after the edge at the cluster's ``clk`` pin:
+From the budgets and the own registers' mean arrival, the ports give the chip
+these times after the edge at the cluster's pin of their clock:
 
-======================================  ===================================  =============
-ports                                   time after the edge at ``clk``       derivation
-======================================  ===================================  =============
-``gate_state``, ``src_*``, latest in    1,157.5 ps at SS                     mean SS + 610
-``gate_state``, ``src_*``, earliest     318.9 ps at FF                       mean FF + 0
-``dac_*``, ``src_ready``, valid by      1,103.5 ps at SS, launching edge     1111 + mean SS - 555
-``dac_*``, ``src_ready``, held until    318.9 ps at FF, next edge            mean FF + 0
-======================================  ===================================  =============
+======================================  ===================================  ======================
+ports                                   time after the edge at the pin       derivation
+======================================  ===================================  ======================
+``gate_state``, ``src_*``, latest in    1,172.2 ps at SS                     own SS + 610
+``gate_state``, ``src_*``, earliest     326.8 ps at FF                       own FF + 0
+``dac_*``, ``src_ready``, valid by      1,118.2 ps at SS, launching edge     1111 + own SS - 555
+``dac_*``, ``src_ready``, held until    326.8 ps at FF, next edge            own FF + 0
+``apb_*`` inputs, latest in             5,279.6 ps at SS                     apb SS + 5000
+``apb_*`` inputs, earliest              162.3 ps at FF                       apb FF + 0
+``apb_*`` outputs, valid by             5,279.6 ps at SS, launching edge     10000 + apb SS - 5000
+``apb_*`` outputs, held until           162.3 ps at FF, next edge            apb FF + 0
+======================================  ===================================  ======================
 
 The Liberty views themselves allow more. ``make view-readback`` times them in
 a wrapper with every port delay at 0, BUFx4 drivers and 10 fF loads, and gives
@@ -197,7 +206,14 @@ Port budgets
 
 Every port delay of the constraints counts from the mean clock arrival at the
 cluster's registers, not from the clock pin (Clocks, resets and timing budgets,
-Port budgets). The budget is the chip's share of the path.
+Port budgets). The budget is the chip's share of the path. The constraints
+take the register nearest the mean as the reference of each clock, at every
+corner of the timing session. Sign-off times each tile as a macro of its view
+and leaves macros out of the mean, so the mean is that of the cluster's own
+registers, which are those on the port paths. Scan aside, no port path starts
+or ends inside a tile. The reference's clock is timed late where it launches
+an input and early where it captures an output, so each budget counts from a
+time on the strict side of the mean.
 
 ================================  =====  =========  =========  ========================
 ports                             clock  max        min        note
@@ -214,12 +230,23 @@ ports                             clock  max        min        note
 ``presetn``                       pclk   10 ns      no hold    bound from the pin
 ================================  =====  =========  =========  ========================
 
-The section Clock figures turns the ``clk`` budgets into times at the pin. The
-clock figures check reports no mean for ``pclk``, so the APB budgets have no
-such figure. The views' APB times in the same section show the room left. The
-reset inputs carry a delay of 0 from the clock edge and a maximum delay of one
-period of their clock from the pin, without clock latency and without a hold
-check, because they are asserted asynchronously.
+In the final sign-off run the reference lies 0.0 ps from the mean at SS and
+1.1 ps from it at FF on ``clk`` (``u_cfg_ctrl/count[16]`` and
+``u_result_packer/collect[349]``), and 0.0 and 0.4 ps on ``pclk``. Sign-off
+extracts the layout afresh, and on its extraction the own registers' mean lies
+later than on the layout's own extraction, from which the views and the
+section Clock figures come. It is 573.4 against 562.2 ps at SS and 337.5
+against 326.8 ps at FF on ``clk``, and 284.3 against 279.6 ps at SS on
+``pclk``. Counted over all 82,844 registers instead, the mean on ``clk`` is
+14.7 ps earlier at SS and 7.9 ps earlier at FF, which would take as much from
+the outputs' setup and the inputs' hold. The sign-off keeps at least
++259.5 ps and +23.0 ps there (Setup slack of the cluster's port inputs).
+
+The section Clock figures turns the budgets into times at the pins, and the
+views' times in the same section show the room left. The reset inputs carry a
+delay of 0 from the clock edge and a maximum delay of one period of their clock
+from the pin, without clock latency and without a hold check, because they are
+asserted asynchronously.
 
 The 17 APB inputs that the slave does not read (``apb_penable``,
 ``apb_paddr[1:0]``, ``apb_pwdata[31:18]``) have no timing arc. ``scan_en`` has
@@ -324,26 +351,66 @@ view                             content                                       l
 
 The tile's views are gathered beside the cluster's for flat timing of the
 cluster. Each Liberty view was written in a session of its own, since a view
-written with several corners loaded gets the slow clock-to-output. The SDC of
-each mode is written by ``make handoff-gather`` in the timer with the tile as a
-macro of its SS view, and names the registers nearest the mean clock arrival of
-``clk`` and ``pclk`` from which the port budgets count. The SDC that the views
-stage writes beside the views names other registers, which the layout's own
-timing finds nearest the same mean; the hand-off takes the timer's.
+written with several corners loaded gets the slow clock-to-output.
+
+The SDC of each mode is written by ``make handoff-gather`` in OpenSTA at SS,
+on the cluster's netlist and parasitics with the tile as a macro of its SS
+view. It names the registers nearest the mean clock arrival from which the
+port budgets count, ``scan_lockup_8`` on ``clk`` and
+``u_apb_slave/req_wdata[17]`` on ``pclk`` for the released layout. These are
+not the registers that sign-off named (``u_cfg_ctrl/count[16]`` and
+``u_apb_slave/req_index[0]`` at SS, ``u_result_packer/collect[349]`` and
+``u_apb_slave/req_wdata[16]`` at FF), for three reasons:
+
+- Sign-off extracts the layout afresh, and on its extraction the cluster's
+  registers see the clock 11.2 ps later at SS on average, not by the same
+  amount everywhere.
+- The hand-off session counts the sixteen tiles' clock pins among the
+  registers, where sign-off leaves the tiles out as macros, which moves the
+  mean 1.1 ps earlier.
+- The hand-off writes one SDC at SS, where sign-off takes a register at each
+  corner.
+
+On the handed-off parasitics the hand-off's ``clk`` register lies 0.5 ps from
+the own registers' mean at SS, and sign-off's 8.0 ps after it. Timing the
+handed-off netlist and parasitics with either SDC changes no ``pclk`` port's
+slack by more than 0.5 ps and no ``clk`` port's by more than 9.4 ps, and
+every port keeps a positive slack with both, the least being the inputs' hold
+at FF, +24.8 ps with the hand-off's SDC and +27.2 ps with sign-off's registers
+(Setup slack of the cluster's port inputs, Hand-off SDC). The difference is
+thus that of two extractions and changes no verdict, and the hand-off's SDC
+is the one that fits the handed-off parasitics. The Liberty views do not
+depend on it, since their arcs count from the clock pins. The SDC that the
+views stage writes beside the views names a third pair of registers, chosen
+before the layout's parasitics are read, and is not handed off.
 
 The tile's views stand for the tiles inside the cluster, and flat timing of the
 cluster (``make flat-timing``, Flat timing against the tile's views), with
 pessimism removal on, matched them within 2.1 ps on every tile pin at SS and
 within 1.5 ps at FF. The 14 abutted joints hold at least +120.6 ps at FF and
-the 4 row ends +19.0 ps. The cluster's own views have not been compared with
-flat timing.
+the 4 row ends +19.0 ps.
+
+The cluster's own Liberty views were compared with flat timing of the
+cluster, every tile flat, port by port (``make cluster-liberty-check``,
+Cluster Liberty against flat timing). With the read-back wrapper's drivers,
+loads and port delays at both levels and the constraints' 5% derates applied
+to the views, every port class agrees within 1.2 ps at SS and 0.6 ps at FF,
+but for the hold of ``apb_psel`` and the upper ``apb_paddr`` bits, which the
+views give 6.7 ps pessimistic at SS and 3.3 ps at FF. The exception is the
+reset inputs. Bounded from the pin without clock latency, as the constraints
+bound them, ``rst_n`` has +319.9 ps of setup slack at SS flat but +839.7 ps
+in the view, and ``presetn`` 248.7 ps more in the view than flat, because a
+view's recovery arcs carry the clock insertion to the synchronizers and
+cannot hold a bound that leaves it out. The chip should not take the reset
+inputs' slack from the views. Sign-off times the bound flat and meets it.
 
 Open items
 ----------
 
-===================================================  ==========================  ================  ===========================
-item                                                 figure                      target            record
-===================================================  ==========================  ================  ===========================
-the cluster's views against flat timing              not compared                --                --
-mean ``pclk`` arrival                                not reported                --                --
-===================================================  ==========================  ================  ===========================
+==============================================  ===================================  ======  ===================================
+item                                            figure                               target  record
+==============================================  ===================================  ======  ===================================
+reset inputs' views against flat timing, setup  ``rst_n`` -519.8 ps at SS and        10 ps   Cluster Liberty against flat timing
+                                                -301.9 ps at FF, ``presetn``
+                                                -248.7 ps at SS and -146.5 ps at FF
+==============================================  ===================================  ======  ===================================
