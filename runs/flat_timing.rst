@@ -21,7 +21,7 @@ parasitics with its views at SS and FF. "Before" is the recorded run of
 ``make flat-timing``, "after" the changed check's four sessions, run with the
 target's variables on 4 threads.
 The paths were reported in separate timer sessions on the same layouts, with
-the SDC's port budget helper replaced by a plain ``-clock clk`` reference,
+the SDC's port budget procedure replaced by a plain ``-clock clk`` reference,
 which shortens them. The comparison leaves the cluster's port paths out, so the
 boundary figures do not depend on it.
 
