@@ -56,13 +56,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case_dir=build/eco1/src/tests/cases",
+      "+test=workload +case=workload,faults +case_dir=build/eco1/src/tests/cases",
       "+test=core_reset +pclk_ns=2.3 +case_dir=build/eco1/src/tests/cases",
       "+test=stop_config +pclk_ns=3.1",
       "+test=reset_reads",
       "+test=apb_reset +pclk_ns=2.7",
       "+test=start_recheck +pclk_ns=1.9",
-      "+test=dac_cut +pclk_ns=2.3 +case_dir=build/eco1/src/tests/cases",
+      "+test=dac_cut +pclk_ns=2.3",
       "+test=sources +pclk_ns=2.1",
       "+test=readback +pclk_ns=1.7",
       "+test=errors +pclk_ns=2.3",

@@ -182,7 +182,7 @@ pivots          60     Zth and Rsw written directly so that the last pivot takes
                        its histories
 parallel        32     four switches across one node, every Zth entry 1018, Ron 1,
                        Roff 131071; each pattern twice with a new source sample
-saturation      48     configuration with large gains and a Zth whose first pivot is two
+saturation      47     configuration with large gains and a Zth whose first pivot is two
                        LSB when switch 0 conducts; the inputs are chosen so that every
                        clamp (injection, e, v0, L, elimination, forward, diagonal, back,
                        node voltage, both line histories, branch histories) occurs, and
@@ -210,6 +210,25 @@ reciprocal      48     eight configurations with a diagonal Zth, so that each pi
                        whose products carry into the low bits of the reciprocal's
                        multiplier; the sources are sized so that each x lies between
                        2^20 and 2^21.5, and each ic shows in one output
+faults          40     random network in which switch 3 is a spare between two ground
+                       codes with an on-resistance of 0, so that pivot 3 is 0 and
+                       faults in exactly the steps in which switch 3 conducts; faulted
+                       steps 6, 9, 10, 12, 24, 27, 29, 35, 37 and 38, a faulted
+                       clear-and-step in step 15, a faulted step whose injection
+                       clamps in step 19 and one with an extra strobe and two west
+                       words in step 22; a hold after the faulted step 12 and two
+                       after the faulted step 29; a west word before each odd step
+                       and an east word before every third, none before a hold, both
+                       before the faulted step 24 and none before step 25; new in
+                       release 1.1
+fault_flags     16     the spare switch of the faults case in a network with the
+                       large gains of the saturation case; the faulted steps 5, 7, 8
+                       and 11 clamp nothing before the node voltages, and their
+                       write-backs, had they been made, would have clamped both line
+                       histories and a branch history between them; step 13 is a
+                       good step whose only clamps are in its write-backs; the other
+                       steps and the clear-and-steps in steps 4, 6, 10 and 12 have
+                       small inputs, and step 9 is a hold; new in release 1.1
 ==============  =====  =================================================================
 
 ==============  =====  =================================================================
@@ -219,9 +238,23 @@ workload        10     a different random network in every tile, line impedances
                        agree on each of the sixteen ring segments, new gate states and
                        source samples each step, command 0
 short           3      other networks; step, hold, then clear-and-step
+faults          24     networks of the workload's kind, with the spare switch of the
+                       tile case faults in tile 7; its switch 3 conducts in every
+                       third step from step 2 and in the holds, so it faults in steps
+                       2, 5, 8 and so on to 23 while the other tiles run; every tile
+                       holds in steps 9 and 18, each after a faulted step, and clears
+                       in step 20, a faulted clear-and-step of tile 7; new in
+                       release 1.1
 ==============  =====  =================================================================
 
-The files in ``tests/cases/`` are written by ``model/gen_cases.py`` and are not
-edited by hand. The generator checks the pivots, saturation and reciprocal
+The files in ``tests/cases/`` are written by ``model/gen_cases.py`` and are
+not edited by hand. The generator checks the pivots, saturation and reciprocal
 cases as it writes them and stops with an error if a required pivot or clamp
-is missing.
+is missing. It also checks the cases of release 1.1. In the tile case faults,
+flag 1 must be set and no line word sent in exactly the faulted steps, flag 0
+only in step 19, and the step after the first fault must start from branch
+histories of both kinds. In fault_flags, the faulted steps must have no clamp
+while their write-backs would have clamped all three kinds between them. In
+the cluster case faults, flag 1 must be set in exactly tile 7's faulted steps,
+and every tile must send its line words in exactly the steps that are neither
+a hold nor one of its faults.

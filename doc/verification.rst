@@ -7,6 +7,13 @@ Interface documents bit for bit. Its generator writes the benches' cases into
 ``make cases``. The testbenches in ``tb/`` read the cases with ``$readmemh``,
 drive the design and compare every output with them.
 
+This document describes the benches of release 1.1. The released tree holds
+release 1.0's benches and cases, and the patch in ``eco/`` changes them in the
+copy that make writes to ``build/eco1/src``. The ECO's sign-off configurations
+run that copy from the project's root, so each of their runs that reads a case
+passes ``+case_dir=build/eco1/src/tests/cases`` in place of the default
+``tests/cases``.
+
 Case files
 ----------
 
@@ -84,6 +91,49 @@ A step's input line, from the most significant end: the command (4 bits,
 COMMAND's value for the step), ``gate_state`` (64 bits), then the three
 samples of tile 0 (72 bits, as on ``src_data``), tile 1 and so on to tile 15.
 
+Tile bench runs
+---------------
+
+The tile bench runs once for each entry below. Release 1.1 adds the cases
+faults and fault_flags to three runs; every other entry is release 1.0's.
+
+==================================================  ==================================================
+run                                                 checks
+==================================================  ==================================================
+``+test=workload +case=workload``                   a strobe every 180 cycles, seven plain beats after
+                                                    each and result beats from the west around each
+                                                    result beat; prints ``line_latency_cycles`` and
+                                                    ``frame_hop_cycles``
+``+test=case +case=switches,parallel``              each case with every strobe 2 to 6 cycles after
+                                                    the previous step's outputs
+``+test=case +case=pivots,reciprocal``              the same
+``+test=case +case=saturation,faults,fault_flags``  the same; faults and fault_flags are new in
+                                                    release 1.1
+``+test=case +case=floating,overrun``               the same
+``+test=case +case=clear_hold``                     the same
+``+test=case +case=shifts``                         the same
+``+test=reset +case=workload,faults``               for each case, its first six steps, a core reset
+                                                    of several cycles in the next step that is not a
+                                                    hold and one of a single cycle in the same step
+                                                    again, each followed by step 0 with its strobe
+                                                    and words in the first cycle after the reset,
+                                                    then a reset inside a reload; faults is new in
+                                                    release 1.1
+``+test=frames``                                    the workload case with plain beats on both
+                                                    frames, dropped strobes, early line words and
+                                                    result beats all through each step
+``+test=config +case=clear_hold``                   a reload read back through the store, a
+                                                    configuration word while busy, and a reload with
+                                                    other result selects
+``+test=frames +case=overrun,faults``               as ``+test=frames``; faults is new in release 1.1
+``+test=frames +case=shifts,reciprocal``            as ``+test=frames``
+==================================================  ==================================================
+
+In the faults case the reset run's step is the faulted step 6. Its reset of
+several cycles falls after the fault is final and before the line slot, and
+its one-cycle reset after the line slot and before the result beat, so both
+cut a step whose fault is already final.
+
 Cluster bench runs
 ------------------
 
@@ -91,37 +141,76 @@ The cluster bench runs once for each entry below, with the core clock period
 given by ``+period_ns``. Every run checks its own outputs and ends with
 ``BENCH PASS`` or ``BENCH FAIL``.
 
-=====================================  ================================================================
-run                                    checks
-=====================================  ================================================================
-``+test=workload``                     the workload case, every DAC word against the model
-``+test=core_reset +pclk_ns=2.3``      core resets swept over a configuration push and over the first
-                                       APB cycles after ``rst_n`` rises, starts refused until both rows
-                                       are loaded again, and a one-cycle reset at a burst's header
-``+test=stop_config +pclk_ns=3.1``     a stop that cancels a pending start, a start while running, and
-                                       configuration writes refused until STATUS shows stopped
-``+test=reset_reads``                  reads cut by core resets, accesses refused at once through a long
-                                       core reset, and a start in it that has no effect
-``+test=apb_reset +pclk_ns=2.7``       pushes and reads cut by APB resets, an access waiting across
-                                       ``presetn``, and steps that go on through APB resets
-``+test=start_recheck +pclk_ns=1.9``   a load refused while a start is pending, and starts refused once
-                                       a push has passed a full row
-``+test=dac_cut +pclk_ns=2.3``         saturation and pivot-fault flags in the headers, FLAGS cleared by
-                                       writing ones, and a core reset inside a burst
-``+test=sources +pclk_ns=2.1``         source beats at the last edge that reaches a step and the first
-                                       that misses it, the beat in the first cycle after ``rst_n``
-                                       rises, and beats through a core reset
-``+test=readback +pclk_ns=1.7``        CFG_RB0 and CFG_RB1 over a second pass of a row and past a full
-                                       row
-``+test=errors +pclk_ns=2.3``          ID, the reset values, every PSLVERR case, COMMAND's clear, hold
-                                       and step, FLAGS, and a run across the wrap of the beats' step
-                                       byte with a STATUS read ending near each boundary
-``+test=stress +pclk_ns=1.3 +seed=1``  random accesses against random core and APB resets, each outcome
-                                       checked against every register state that the earlier outcomes
-                                       allow; then APB reset pulses inside one pclk cycle, just after a
-                                       core read is taken, each followed at once by a read of COMMAND
-``+test=stress +pclk_ns=4.7 +seed=2``  the same with another seed and APB clock
-=====================================  ================================================================
+========================================  ================================================================
+run                                       checks
+========================================  ================================================================
+``+test=workload +case=workload,faults``  the workload case, then the faults case, every DAC word
+                                          against the model and FLAGS before every step; prints
+                                          ``step_cycles``
+``+test=core_reset +pclk_ns=2.3``         core resets swept over a configuration push and over the first
+                                          APB cycles after ``rst_n`` rises, starts refused until both rows
+                                          are loaded again, and a one-cycle reset at a burst's header
+``+test=stop_config +pclk_ns=3.1``        a stop that cancels a pending start, a start while running, and
+                                          configuration writes refused until STATUS shows stopped
+``+test=reset_reads``                     reads cut by core resets, accesses refused at once through a long
+                                          core reset, and a start in it that has no effect
+``+test=apb_reset +pclk_ns=2.7``          pushes and reads cut by APB resets, an access waiting across
+                                          ``presetn``, and steps that go on through APB resets
+``+test=start_recheck +pclk_ns=1.9``      a load refused while a start is pending, and starts refused once
+                                          a push has passed a full row
+``+test=dac_cut +pclk_ns=2.3``            saturation and pivot-fault flags in the headers, FLAGS cleared by
+                                          writing ones, and a core reset inside a burst
+``+test=sources +pclk_ns=2.1``            source beats at the last edge that reaches a step and the first
+                                          that misses it, the beat in the first cycle after ``rst_n``
+                                          rises, and beats through a core reset
+``+test=readback +pclk_ns=1.7``           CFG_RB0 and CFG_RB1 over a second pass of a row and past a full
+                                          row
+``+test=errors +pclk_ns=2.3``             ID, the reset values, every PSLVERR case, COMMAND's clear, hold
+                                          and step, FLAGS, and a run across the wrap of the beats' step
+                                          byte with a STATUS read ending near each boundary
+``+test=stress +pclk_ns=1.3 +seed=1``     random accesses against random core and APB resets, each outcome
+                                          checked against every register state that the earlier outcomes
+                                          allow; then APB reset pulses inside one pclk cycle, just after a
+                                          core read is taken, each followed at once by a read of COMMAND
+``+test=stress +pclk_ns=4.7 +seed=2``     the same with another seed and APB clock
+========================================  ================================================================
+
+The runs that read a case, workload and core_reset, also pass ``+case_dir``.
+In release 1.0 the workload run had the workload case alone and did not read
+FLAGS. The dac_cut run starts with a configuration in which every pivot
+faults, and in release 1.0 it expected row 0 to write back its branch history
+all the same. In release 1.1 that history stays 0.
+
+The workload run takes ``+case`` as the tile bench does. Each case after the
+first starts with a core reset of four cycles and a load of both rows, since
+the model starts every case from reset. Before each step the run reads FLAGS
+and compares it with the OR of the header flags of the case's bursts since
+FLAGS was last cleared, and it clears FLAGS after steps 4 and 17. The run
+prints ``FIGURE step_cycles``, the largest interval between the headers of
+consecutive steps over both cases, which sign-off records as
+``bench_step_cycles``. Sign-off also takes the cluster's workload power from
+this run's activity. Most of the run's simulated time is taken by the two
+loads at a ``pclk`` period of 10 ns.
+
+The faults case (Reference model, section Cases) has tile 7 fault in every
+third step while the other tiles run, and is new in release 1.1. Tile 7 ends
+row 0, so tile 6 receives its words over the row link and tile 15 over the
+east join. Because every DAC word is compared with the model, the run checks
+that:
+
+- a faulted step's beat carries flag 1 and the node voltages of that step,
+  and its header carries flag 1;
+- tiles 6 and 15 use tile 7's last word again in the step after each fault;
+- tile 7 starts the step after a fault from the histories it had before the
+  fault;
+- the holds in steps 9 and 18 report the voltages of the faulted steps 8 and
+  17 with flag 1 clear, in the beat and in the header;
+- tile 7 starts step 21 from histories of 0 after its faulted clear-and-step
+  in step 20, and tiles 6 and 15 take 0 as its word there, because the clear
+  discarded its last word and the fault sent none.
+
+The FLAGS reads check that flag 1 stays set from a fault until FLAGS is
+cleared.
 
 The STATUS reads of the errors run check when a read is taken. The read data
 is held from the acknowledge's rise, and the acknowledge crosses two flops on
@@ -136,17 +225,43 @@ answer from being taken for the read of COMMAND that waits across the pulse.
 With ``pclk`` at 1.7 ns or slower the sweep found no cut read answered that
 late.
 
+Figures
+-------
+
+The figures of release 1.1 come from the function checks of the ECO's
+sign-off configurations, ``signoff run signoff/cst_tile_eco1.toml --only
+lock,design,bench,coverage,mutants`` and the same command on
+``signoff/cst_cluster_eco1.toml``.
+
+=============================  ===================  ======================
+figure                         tile                 cluster
+=============================  ===================  ======================
+bench runs, run time           12, 0.33 s           12, 25.8 s
+line-word latency, frame hop   72 cycles, 2 cycles  --
+``step_cycles``                --                   180
+lines covered                  99.9%                99.1% (1263 of 1275)
+branches covered               98.5%                97.0% (526 of 542)
+mutants caught, all modules    30 of 30             27 of 30
+mutants caught, control        19 of 20             17 of 20
+=============================  ===================  ======================
+
+The cluster's workload run simulates 222 us and takes 8.3 s of the 25.8 s.
+In both of its cases every DAC header comes at most 121 cycles after its step
+boundary.
+
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic at each
-level; the cluster's draw leaves out the tile, which is mutated at its own
-level. One control mutant of the tile survives, the load enable of the
-reciprocal's seed register (``rtl/cst_pivot_recip.sv``, ``stage[0]``) held
-at 1. It is equivalent: the seed is a function of ``fraction`` alone, which
-changes only with ``start``, and the solver's schedule starts the reciprocals
-12 cycles apart while each takes five, so a seed loaded in every cycle equals
-the one loaded in stage 0 whenever it is read.
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level; the cluster's draw leaves out the tile, which is mutated at its
+own level. In release 1.1 the draw is made on the patched RTL, and the benches
+leave the same survivors as in release 1.0. One control mutant of the tile
+survives, the load enable of the reciprocal's seed register
+(``rtl/cst_pivot_recip.sv``, ``stage[0]``) held at 1. It is equivalent: the
+seed is a function of ``fraction`` alone, which changes only with ``start``,
+and the solver's schedule starts the reciprocals 12 cycles apart while each
+takes five, so a seed loaded in every cycle equals the one loaded in stage 0
+whenever it is read.
 
 Six mutants of the cluster's draw survive the cluster bench. Four are
 equivalent:
@@ -174,3 +289,43 @@ acknowledge out either way, so only the number of wait states of the next
 access to a core register changes, and the Interface document does not bound
 that number. This is a weakness of the specification rather than of the bench:
 a bound on those wait states would let a test catch both.
+
+Probes of the new tests
+-----------------------
+
+Each test of release 1.1 was seen to fail on RTL with one part of the change
+undone or altered. The tile bench ran all its runs on each such RTL of the
+tile but the last, and the cluster bench its workload and dac_cut runs on
+each. Runs are named below by their cases.
+
+==============================================  ==========================================================
+RTL                                             runs that fail
+==============================================  ==========================================================
+line slot kept in a faulted step                tile: pivots,reciprocal, saturation,faults,fault_flags,
+                                                reset with workload,faults, frames with overrun,faults;
+                                                cluster: workload
+voltage terms kept in a faulted history phase   tile: pivots,reciprocal, saturation,faults,fault_flags,
+                                                frames with overrun,faults; cluster: workload, dac_cut
+negation kept in a faulted history phase        tile: as above; cluster: workload
+no history write-back in a faulted step         tile: as above; cluster: workload
+release 1.0's sequencer                         tile: as for the line slot; cluster: workload, dac_cut
+line slot kept, only line outputs gated         tile: saturation,faults,fault_flags, where fault_flags
+                                                finds flag 0 set in a faulted step
+FLAGS replaced by each header                   cluster: workload
+fault register without its reset                none of the tile's reset run and the cluster's two runs
+==============================================  ==========================================================
+
+In the cluster, the faults case fails at step 3, the first step after tile 7's
+first fault. With the line slot kept, tile 6 takes the faulted step's word,
+and with the history phase altered, tile 7's own voltages are wrong. The
+dac_cut run fails only where the voltage terms reach the history of row 0 in
+its faulting configuration. The FLAGS probe fails at the first FLAGS read
+after a good step has followed a fault, where the register has lost flag 1.
+
+RTL with the line outputs alone gated passes the cluster bench. Its line slot
+still runs in a faulted step, and a clamp there sets flag 0. Only the tile
+case fault_flags makes such a clamp.
+
+The fault register's missing reset is not caught, and no port can show it.
+The solver's start clears the register in cycle 1 of every step, and the
+register is first used by the line slot in cycle 64.
