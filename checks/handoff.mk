@@ -1,4 +1,9 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
+# release 1.1: the ECO tile, and the cluster's views written with it
+HANDOFF_TILE ?= $(BUILD)/eco1/tile
+HANDOFF_CLUSTER ?= $(BUILD)/eco1/cluster
+HANDOFF_DIR_cst_tile = $(HANDOFF_TILE)
+HANDOFF_DIR_cst_cluster = $(HANDOFF_CLUSTER)
 HANDOFF_WORK = $(HANDOFF_DIR).work
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
@@ -20,10 +25,9 @@ READBACK_UNREAD = $(shell $(PYTHON) -c 'import tomllib; \
 .PHONY: handoff handoff-gather view-readback view-wrapper
 
 # hand-off
-# both levels are built in order, the tile first, since the cluster is built on its views
+# release 1.0's levels are built first, then the ECO's on them
 handoff:
-	$(MAKE) tile-eco tile-gds tile-views
-	$(MAKE) cluster-gds cluster-views
+	$(MAKE) eco-cluster-build
 	$(MAKE) handoff-gather
 
 # each mode's constraints as the timer reads them on the routed layout at SS: the level's
@@ -79,29 +83,30 @@ endef
 # on a missing file or on a netlist or parasitics view that is not the layout's final one
 handoff-gather: export HANDOFF_SDC_SCRIPT = $(value handoff_sdc_script)
 handoff-gather:
-	@for file in $(foreach level,cst_tile cst_cluster,$(BUILD)/$(level)/$(level).gds \
-	    $(foreach view,.lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib),$(BUILD)/$(level)/views/$(level)$(view))); do \
+	@for file in $(foreach level,cst_tile cst_cluster,$(HANDOFF_DIR_$(level))/$(level).gds \
+	    $(foreach view,.lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib),$(HANDOFF_DIR_$(level))/views/$(level)$(view))); do \
 	  [ -s $$file ] || { echo "HANDOFF FAIL: missing $$file"; exit 1; }; \
 	done
-	@cmp -s $(BUILD)/cst_tile/views/cst_tile.v $(BUILD)/cst_tile/11_eco.v && \
-	  cmp -s $(BUILD)/cst_tile/views/cst_tile.spef $(BUILD)/cst_tile/11_eco.spef && \
-	  cmp -s $(BUILD)/cst_cluster/views/cst_cluster.v $(BUILD)/cst_cluster/8_eco.v && \
-	  cmp -s $(BUILD)/cst_cluster/views/cst_cluster.spef $(BUILD)/cst_cluster/8_eco.spef \
+	@cmp -s $(HANDOFF_TILE)/views/cst_tile.v $(HANDOFF_TILE)/11_eco.v && \
+	  cmp -s $(HANDOFF_TILE)/views/cst_tile.spef $(HANDOFF_TILE)/11_eco.spef && \
+	  cmp -s $(HANDOFF_CLUSTER)/views/cst_cluster.v $(HANDOFF_CLUSTER)/8_eco.v && \
+	  cmp -s $(HANDOFF_CLUSTER)/views/cst_cluster.spef $(HANDOFF_CLUSTER)/8_eco.spef \
 	  || { echo "HANDOFF FAIL: a view's netlist or parasitics differ from its layout's final stage"; exit 1; }
 	@rm -rf $(HANDOFF_DIR).new $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR).new/cst_tile $(HANDOFF_DIR).new/cst_cluster $(HANDOFF_WORK)
 	@printf '%s\n' "$$HANDOFF_SDC_SCRIPT" > $(HANDOFF_WORK)/sdc.tcl
-	@for level in cst_tile cst_cluster; do \
-	  cp $(BUILD)/$$level/$$level.gds $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.v \
-	    $(BUILD)/$$level/views/$$level.spef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$$level/views/$${level}_$(corner).lib) \
+	@for pair in cst_tile:$(HANDOFF_TILE) cst_cluster:$(HANDOFF_CLUSTER); do \
+	  level=$${pair%%:*}; folder=$${pair#*:}; \
+	  cp $$folder/$$level.gds $$folder/views/$$level.lef $$folder/views/$$level.v \
+	    $$folder/views/$$level.spef $(foreach corner,$(HANDOFF_CORNERS),$$folder/views/$${level}_$(corner).lib) \
 	    $(HANDOFF_DIR).new/$$level/ || exit 1; \
 	done
 	@$(foreach mode,$(HANDOFF_MODES),\
-	  $(call handoff_sdc,cst_tile,$(mode),$(BUILD)/cst_tile/11_eco.v,$(BUILD)/cst_tile/11_eco.spef,$(TILE_SDC),,$(HANDOFF_DIR).new/cst_tile/cst_tile_$(mode).sdc); \
-	  $(call handoff_sdc,cst_cluster,$(mode),$(BUILD)/cst_cluster/8_eco.v,$(BUILD)/cst_cluster/8_eco.spef,$(CLUSTER_SDC),$(BUILD)/cst_tile/views/cst_tile_SS.lib,$(HANDOFF_DIR).new/cst_cluster/cst_cluster_$(mode).sdc);)
+	  $(call handoff_sdc,cst_tile,$(mode),$(HANDOFF_TILE)/11_eco.v,$(HANDOFF_TILE)/11_eco.spef,$(TILE_SDC),,$(HANDOFF_DIR).new/cst_tile/cst_tile_$(mode).sdc); \
+	  $(call handoff_sdc,cst_cluster,$(mode),$(HANDOFF_CLUSTER)/8_eco.v,$(HANDOFF_CLUSTER)/8_eco.spef,$(CLUSTER_SDC),$(HANDOFF_TILE)/views/cst_tile_SS.lib,$(HANDOFF_DIR).new/cst_cluster/cst_cluster_$(mode).sdc);)
 	@commit=$$(git rev-parse HEAD); changed=$$(git status --porcelain | wc -l); \
 	tree=$$([ $$changed -eq 0 ] && echo clean || echo "modified, $$changed paths"); \
-	{ echo "# hand-off views of cst_tile and cst_cluster, gathered $$(date -u +%Y-%m-%dT%H:%M:%SZ) at commit $$commit ($$tree)"; \
+	{ echo "# hand-off views of release 1.1, cst_tile after ECO 1 and cst_cluster with it, gathered $$(date -u +%Y-%m-%dT%H:%M:%SZ) at commit $$commit ($$tree)"; \
 	  echo "# make handoff builds and gathers at one commit; make handoff-gather alone takes the views already built,"; \
 	  echo "# whose commit is not recorded with them, so the commit column is that of the gathering"; \
 	  echo "# parasitics: one corner, extracted from the routed layout with the kit's extraction rules, for every Liberty corner"; \
@@ -109,20 +114,20 @@ handoff-gather:
 	  echo "# constraints: each mode's as the timer reads them at SS on the routed netlist and parasitics"; \
 	  printf 'file\tlevel\tview\tstage\tsource\tsource_time\tcommit\ttree\tsha256\n'; \
 	} > $(HANDOFF_DIR).new/MANIFEST.tsv; \
-	$(call handoff_entry,cst_tile/cst_tile.gds,cst_tile,gds,tile-gds,$(BUILD)/cst_tile/cst_tile.gds) && \
-	$(call handoff_entry,cst_tile/cst_tile.lef,cst_tile,lef,tile-views,$(BUILD)/cst_tile/views/cst_tile.lef) && \
-	$(call handoff_entry,cst_tile/cst_tile.v,cst_tile,netlist,tile-views,$(BUILD)/cst_tile/views/cst_tile.v) && \
-	$(call handoff_entry,cst_tile/cst_tile.spef,cst_tile,parasitics,tile-views,$(BUILD)/cst_tile/views/cst_tile.spef) && \
+	$(call handoff_entry,cst_tile/cst_tile.gds,cst_tile,gds,eco-tile-views,$(HANDOFF_TILE)/cst_tile.gds) && \
+	$(call handoff_entry,cst_tile/cst_tile.lef,cst_tile,lef,eco-tile-views,$(HANDOFF_TILE)/views/cst_tile.lef) && \
+	$(call handoff_entry,cst_tile/cst_tile.v,cst_tile,netlist,eco-tile-views,$(HANDOFF_TILE)/views/cst_tile.v) && \
+	$(call handoff_entry,cst_tile/cst_tile.spef,cst_tile,parasitics,eco-tile-views,$(HANDOFF_TILE)/views/cst_tile.spef) && \
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_entry,cst_tile/cst_tile_$(corner).lib,cst_tile,liberty_$(corner),tile-views,$(BUILD)/cst_tile/views/cst_tile_$(corner).lib) &&) \
+	  $(call handoff_entry,cst_tile/cst_tile_$(corner).lib,cst_tile,liberty_$(corner),eco-tile-views,$(HANDOFF_TILE)/views/cst_tile_$(corner).lib) &&) \
 	$(foreach mode,$(HANDOFF_MODES),\
 	  $(call handoff_entry,cst_tile/cst_tile_$(mode).sdc,cst_tile,sdc_$(mode),handoff-gather,$(TILE_SDC)) &&) \
-	$(call handoff_entry,cst_cluster/cst_cluster.gds,cst_cluster,gds,cluster-gds,$(BUILD)/cst_cluster/cst_cluster.gds) && \
-	$(call handoff_entry,cst_cluster/cst_cluster.lef,cst_cluster,lef,cluster-views,$(BUILD)/cst_cluster/views/cst_cluster.lef) && \
-	$(call handoff_entry,cst_cluster/cst_cluster.v,cst_cluster,netlist,cluster-views,$(BUILD)/cst_cluster/views/cst_cluster.v) && \
-	$(call handoff_entry,cst_cluster/cst_cluster.spef,cst_cluster,parasitics,cluster-views,$(BUILD)/cst_cluster/views/cst_cluster.spef) && \
+	$(call handoff_entry,cst_cluster/cst_cluster.gds,cst_cluster,gds,eco-cluster,$(HANDOFF_CLUSTER)/cst_cluster.gds) && \
+	$(call handoff_entry,cst_cluster/cst_cluster.lef,cst_cluster,lef,eco-cluster,$(HANDOFF_CLUSTER)/views/cst_cluster.lef) && \
+	$(call handoff_entry,cst_cluster/cst_cluster.v,cst_cluster,netlist,eco-cluster,$(HANDOFF_CLUSTER)/views/cst_cluster.v) && \
+	$(call handoff_entry,cst_cluster/cst_cluster.spef,cst_cluster,parasitics,eco-cluster,$(HANDOFF_CLUSTER)/views/cst_cluster.spef) && \
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_entry,cst_cluster/cst_cluster_$(corner).lib,cst_cluster,liberty_$(corner),cluster-views,$(BUILD)/cst_cluster/views/cst_cluster_$(corner).lib) &&) \
+	  $(call handoff_entry,cst_cluster/cst_cluster_$(corner).lib,cst_cluster,liberty_$(corner),eco-cluster,$(HANDOFF_CLUSTER)/views/cst_cluster_$(corner).lib) &&) \
 	$(foreach mode,$(HANDOFF_MODES),\
 	  $(call handoff_entry,cst_cluster/cst_cluster_$(mode).sdc,cst_cluster,sdc_$(mode),handoff-gather,$(CLUSTER_SDC)) &&) \
 	true
