@@ -216,7 +216,9 @@ at the clock pin, midway between early and late, counted from the clock's
 edge at the port with the constraints' driving cell, as the layout's clock
 reports count it. It prints the count, least, mean and greatest arrival and
 the skew between them, and in the cluster also for the tiles' registers, found
-by instance path, and for the cluster's own. Insertion is judged at the latest
+by instance path, and for the cluster's own. The cluster's report also gives
+the registers of ``pclk``, whose mean arrival the APB budgets count from; it
+fails when no register is found on ``pclk``. Insertion is judged at the latest
 register, so that every register is reached within the target. A missed
 target is printed with the amount and ends in ``CLOCK FAIL``:
 
@@ -258,9 +260,28 @@ mismatches:
 A missing view, a LEF or SDC line that the check cannot read, a warning or
 error of the timer, a crash and a time-out (``READBACK_TIMEOUT``, 600 s) fail
 as well. The reports go to ``READBACK_DIR``
-(``build/checks/view_readback``). ``make handoff`` builds both levels and
-gathers their views with a manifest in ``build/handoff``
-(Integration notes).
+(``build/checks/view_readback``). ``make handoff`` builds release 1.0's
+levels and the ECO's on them, and gathers release 1.1's views with a manifest
+in ``build/handoff`` (Integration notes).
+
+Cluster Liberty against flat timing
+-----------------------------------
+
+``make cluster-liberty-check`` (``checks/cluster_liberty.tcl``) compares
+the cluster's Liberty views with flat timing of the cluster, port by port, at
+SS and FF, in two OpenSTA sessions a corner. The view level times the
+read-back wrapper on the view with the cluster's 5% derates; the flat level
+times the cluster's and every tile's netlist and parasitics with the
+cluster's constraints of mode func and the wrapper's drivers, loads and port
+delays. Each port's worst setup and hold slack is compared, and the check
+fails on a port that differs by more than ``LIBERTY_LIMIT`` (10 ps), on a
+check that is timed at one level only, on a class with no port, on an
+unreadable line and on a timer that stops. The inputs are
+``LIBERTY_TILE_VIEWS``, ``LIBERTY_CLUSTER`` and ``LIBERTY_DIR``, so that
+release 1.1's cluster is checked in the same way. The check is not one of
+``make signoff``'s own checks: it fails on both releases on the reset inputs,
+an open item of the integration notes (Cluster Liberty against flat timing,
+the run record).
 
 ECO checks
 ----------

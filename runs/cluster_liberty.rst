@@ -155,6 +155,25 @@ arrival at the capturing synchronizer. A chip that bounds the reset
 pins as the cluster does will therefore read the view too kindly by that
 much. The sign-off times the bound flat and passes it with +327.6 ps at SS.
 
+Release 1.1
+-----------
+
+The same check ran on release 1.1's cluster views, written with the ECO
+tile's views (``make cluster-liberty-check THREADS=6
+LIBERTY_CLUSTER=build/eco1/cluster LIBERTY_TILE_VIEWS=build/eco1/tile/views``,
+19 minutes beside other runs, on the build of commit 576717f). It ends as on
+release 1.0, on the reset inputs alone, with the same differences:
+
+.. code-block:: text
+
+   ports SS: 38 classes compared, worst difference -519.8 ps at rst_n setup, limit 10 ps
+   LIBERTY FAIL flat_slow: presetn setup differs from the view by -248.7 ps at presetn; rst_n setup differs from the view by -519.8 ps at rst_n
+   ports FF: 38 classes compared, worst difference -301.9 ps at rst_n setup, limit 10 ps
+   LIBERTY FAIL flat_fast: presetn setup differs from the view by -146.5 ps at presetn; rst_n setup differs from the view by -301.9 ps at rst_n
+
+Every port's flat slack lies within 0.025 ps at SS and 0.013 ps at FF of
+release 1.0's, so the table above holds for release 1.1 as well.
+
 Bad inputs
 ----------
 
