@@ -188,8 +188,9 @@ through the change and through the ECO that builds its layout.
      - A faulted step runs the history phase with the voltage terms forced
        to zero and the history taken with a positive sign, so each lane
        writes J back exactly and the injection is rebuilt.
-     - Tile bench, fault cases: a fault followed by a good step, with a
-       capacitive and an inductive branch, bit-exact against the model.
+     - Release 1.1's tile run ``case saturation,faults,fault_flags``: case
+       ``faults`` has a good step after a fault with a capacitive and an
+       inductive history nonzero, bit-exact against the model.
    * - E2
      - An incremental detailed route of the patched tile also rewires
        neighboring nets and the clock trunks, so the tile's clock latencies
@@ -203,9 +204,11 @@ through the change and through the ECO that builds its layout.
        database. The tile's clock latency to every port register and every
        arc of its views must stay within 1 ps of release 1.0's, and the
        rerouted-net bound comes from a first run of this method.
-     - The tile ECO's sign-off with its ``[frozen]`` table; the comparison of
-       the release 1.1 tile views with release 1.0's; the cluster ECO's
-       sign-off; flat timing and clock figures on the ECO layouts.
+     - ``signoff/cst_tile_eco1.toml`` with its ``[frozen]`` table and
+       ``nets_rerouted`` goal; ``make eco-tile-checks`` (views and port
+       registers' latency against release 1.0's);
+       ``signoff/cst_cluster_eco1.toml``; flat timing and clock figures in
+       ``make own-checks-eco``.
    * - E3
      - Copying the changed cones into the routed tile sweeps released gates,
        which the frozen check's placement keep reports as removed. At the
@@ -215,7 +218,8 @@ through the change and through the ECO that builds its layout.
      - Swept gates are listed under ``except`` with their reason, and each
        level's ``[frozen]`` table starts from its released routed database
        (the .odb).
-     - The frozen check of both ECO sign-offs.
+     - The ``frozen`` check of ``signoff/cst_tile_eco1.toml`` and
+       ``signoff/cst_cluster_eco1.toml``.
    * - E4
      - Step k faults and saturates v, and step k + 1 is a hold, whose beat
        carries step k's voltages with flag 1 clear.
@@ -223,8 +227,9 @@ through the change and through the ECO that builds its layout.
      - The Interface document states it (section Pivot faults). The fault
        stays visible in step k's beat, the header of its burst and the
        sticky FLAGS register.
-     - Cluster bench, hold after a faulted step: the beat, the burst header
-       and FLAGS against the model.
+     - Release 1.1's cluster run ``workload +case=workload,faults``: holds
+       after faulted steps, with the beat, the burst header and FLAGS
+       against the model.
    * - E5
      - The floorplan check holds utilization to 60% within three points on
        the placed DEF, but the routed tile is at 64% before the ECO adds a
@@ -234,7 +239,7 @@ through the change and through the ECO that builds its layout.
      - The items that an ECO keeps (pins, layers, outline, chains) run on
        the ECO's routed layout, and utilization is quoted as release 1.0's
        placed figure, which the ECO changes only by its added cells.
-     - Floorplan check, kept items, on the ECO layout.
+     - ``make eco-check-floorplan`` on the ECO's routed layout.
 
 Of the serious findings, two have been seen to fail without their fix. The
 convention checks fail with the histories added to the injection (row 2), and
@@ -242,5 +247,12 @@ the cluster run ``core_reset`` failed on the first crossing, which released a
 request cut by a core reset before the core had answered it (row 3); the
 crossing now tags its requests. For rows 1, 4, 5 and 12 to 15 the covering
 runs pass on the design, but no run has yet been made on a design without the
-fix. Rows E1 to E5 were found by reading, and no result of the runs that
-cover them is recorded yet.
+fix. Rows E1 to E5 were found by reading. E1 and E2 were seen to fail
+without their fix: the tile run with the history write-backs suppressed
+fails case ``faults`` at the step after a fault (Verification, probes), and
+the first held-net routing, which rerouted the released nets whose pins
+changed, moved an arc of the tile's views by 3.25 ps and failed the view
+comparison (Tile ECO 1 on release 1.0's routed layout). The frozen checks of
+E3 first failed on an exception that matched no change and on a start
+database that the sign-off could not read; E5's kept items pass on the ECO
+layout and fail on a pin moved to M3 and on a cut chain.
