@@ -9,7 +9,9 @@ the sixteen tiles' outlines counted in, as the layout reports it.
 Records: ``sizing.rst``, ``tile_layout.rst``, ``tile_signoff.rst``,
 ``tile_pins.rst``, ``cluster_layout.rst``, ``cluster_route.rst``,
 ``tile_defined.rst``, ``cluster_signoff.rst``, ``cluster_clock.rst``,
-``view_readback.rst``, ``flat_timing.rst``, ``release.rst``.
+``view_readback.rst``, ``flat_timing.rst``, ``release.rst``,
+``cluster_port_timing.rst``, ``cluster_liberty.rst``, ``eco1_tile.rst``,
+``eco1_cluster.rst``.
 
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 run                           stage reached    WNS     TNS    hold    overflow  DRC    own     tiles in
@@ -40,6 +42,8 @@ run at a2d924c, cluster       sign-off PASS    +19.1   0      +11.4   0         
 tile, chains from the north   cluster route    -67.4   -1370  +8.4    0         0      --      --
 final run, tile               sign-off PASS    +24.2   0      +8.6    0         0      4,156   --
 final run, cluster            sign-off PASS    +121.6  0      +12.7   0         0      2,355   106,918
+ECO 1, tile, trial            sign-off, part   +27.1   0      +8.6    0         0      4,157   --
+ECO 1, cluster, trial         sign-off, part   +121.6  0      +12.7   0         0      2,355   106,918
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
@@ -59,3 +63,12 @@ the scan inputs and with chains from the north give the flow's figures of the
 cluster rebuilt on that tile's views, which missed setup on the scan joints.
 Neither change was kept alone; the final run's layouts have the chains from
 the north with the scan inputs' falling-edge hold budget (``flat_timing.rst``).
+
+The ECO rows are trial sign-offs of the ECO's layouts without the function
+group (``eco1_tile.rst``, ``eco1_cluster.rst``). The tile's setup reads
+2.9 ps better than release 1.0's on the same path, a scan output from its
+lockup latch, because the sign-off's port budgets count from the register
+nearest the mean clock arrival, which is another register on the ECO layout
+(``u_sequencer/issue_state_source[3]``, 2.9 ps later than release 1.0's
+``u_ports/cfg_data_q[6]``); every port register's clock moved by less than
+0.25 ps.
