@@ -17,7 +17,8 @@ beside other runs), and the own checks of the ECO on 4 threads, one after
 another (the targets that ``make own-checks-eco`` runs, called one by one).
 The benches, coverage and mutants of the ECO configuration ran apart, on the
 patched copy. The whole ``make signoff`` is recorded in Release 1.1 sign-off
-run.
+run (``release.rst``): every figure below came out the same there, the
+workload power with the faulting workload included (125.68 mW).
 
 Sign-off
 --------

@@ -85,3 +85,93 @@ and hold +9.7 ps, cluster +19.1 ps and +11.4 ps) and every own check passing
 but flat timing, which failed at SS with the scan pins of chain 0 10.6 ps
 better flat than in the views (Flat timing against the tile's views). It took
 69 minutes.
+
+Release 1.1 sign-off run
+========================
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` ran on a clean checkout of
+commit 785d478 in a build folder of its own, from 14:19 to 15:32 UTC, and
+exited with 0 after 73 minutes. It built release 1.0's two levels from
+synthesis, signed them off and ran their own checks, then applied the ECO
+patch to a copy of the sources, ran the tile's ECO stages on release 1.0's
+routed tile, built the cluster's ECO views and GDS on release 1.0's own
+cluster layout, signed off both ECO levels and ran the ECO's own checks. The
+run recorded the figures of all four configurations in ``runs/signoff.csv``.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS cst_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cst_tile_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_cluster_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   own checks passed
+   own checks of the ECO passed
+
+Release 1.0's figures are those of its own final run above, to the last digit
+recorded. The ECO tile's run took about 5 minutes, the ECO cluster's about
+14, 12 of them in DRC (240 of 1,200 windows, no error beyond the rules that
+stock blocks break too).
+
+==========================  ====================  ======================
+figure, ECO levels          tile ECO 1            cluster ECO 1
+==========================  ====================  ======================
+setup, func, SS             +27.1 ps              +121.6 ps
+hold, func, FF              +8.6 ps               +12.7 ps
+workload power, TT          7.47 mW               125.7 mW
+cells synthesized           24,663                9,133 own
+placed                      27,385                12,310 own
+frozen                      7 of 7, 13 excepted   24 of 24, no change
+goals                       10 of 10              2 of 2
+mutants                     passed, 1 control     passed, 6 survivors
+                            survivor
+==========================  ====================  ======================
+
+Excerpts of the ECO tile's sign-off:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 71 s
+           note: placement: frozen.except allows 13 changes
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 293 s
+           note: survivor 103 (control): cst_pivot_recip.sv:83: u_solver.u_recip.stage[0]
+           stuck at 1 as the condition of 'seed <= SEED[fraction[21:14]];'
+   figures: ... power_mw=7.4675 period_ns=1.111 setup_slack_ns=0.027068 hold_slack_ns=0.008588
+
+The surviving tile mutant sits in the reciprocal's seed register, which the
+ECO does not touch; release 1.0's mutant run drew the same set. The ECO
+cluster's survivors are release 1.0's cluster survivors (scan joint, APB
+reject and release paths, result packer's load), none in logic that the ECO
+changed, since the ECO changes no cluster RTL.
+
+ECO own checks
+--------------
+
+.. code-block:: text
+
+   VIEWS PASS: build/eco1/tile/views matches build/cst_tile/views within 1 ps and 0.1 fF
+     SS 0.030 ps, TT 0.020 ps, FF 0.035 ps at most; pin capacitance 0.0007 fF at most
+   LATENCY PASS SS: every port register within 1 ps of the release (467, 0.229 ps at most)
+   LATENCY PASS FF: every port register within 1 ps of the release (467, 0.109 ps at most)
+   check_floorplan: build/eco1/tile/11_eco.def meets the pin, layer, outline and scan targets that an ECO keeps
+   XCHECK PASS cst_tile: 5 valid outputs known for 400 cycles after reset
+   XCHECK PASS cst_cluster: dac_valid and src_ready known for 900 cycles, apb_pready and apb_pslverr for 100 pclk cycles after reset
+   SCAN PASS chain lengths 1236 1237 1236 1237, each pattern out intact over at least 1302 cycles
+   SCAN PASS tile chains of 9888 9896 9888 9896 9888 9896 9888 9896 flops, own chains of 3702 on clk and 64 on pclk, ...
+   SLVT PASS 0.0% of 27385 cells are SLVT, at most 25%
+   SLVT PASS 0.0% of 12310 cells are SLVT, at most 25%
+   CLOCK PASS tile_slow: insertion 286.0 ps, skew 57.6 ps
+   CLOCK PASS tile_fast: insertion 170.4 ps, skew 54.2 ps
+   CLOCK PASS cluster_slow: insertion 589.6 ps, skew 66.8 ps   (pclk mean 279.6 ps)
+   CLOCK PASS cluster_fast: insertion 352.3 ps, skew 59.0 ps   (pclk mean 162.3 ps)
+   FLAT PASS flat_slow: boundary within 10 ps (+2.1), joints hold +67.3 ps at worst
+   FLAT PASS flat_fast: boundary within 10 ps (+1.5), joints hold +18.9 ps at worst
+   READBACK PASS readback_SS / readback_TT / readback_FF: 281 pins, 520 endpoints, none unconstrained
+   own checks of the ECO passed
+
+The cluster's Liberty comparison with flat timing (``make
+cluster-liberty-check``) is not part of ``make signoff``; its figures on
+release 1.1's views are in ``cluster_liberty.rst``, with the reset inputs open.

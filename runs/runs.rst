@@ -44,6 +44,8 @@ final run, tile               sign-off PASS    +24.2   0      +8.6    0         
 final run, cluster            sign-off PASS    +121.6  0      +12.7   0         0      2,355   106,918
 ECO 1, tile, trial            sign-off, part   +27.1   0      +8.6    0         0      4,157   --
 ECO 1, cluster, trial         sign-off, part   +121.6  0      +12.7   0         0      2,355   106,918
+release 1.1 run, tile ECO     sign-off PASS    +27.1   0      +8.6    0         0      4,157   --
+release 1.1 run, cluster ECO  sign-off PASS    +121.6  0      +12.7   0         0      2,355   106,918
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
@@ -64,8 +66,10 @@ cluster rebuilt on that tile's views, which missed setup on the scan joints.
 Neither change was kept alone; the final run's layouts have the chains from
 the north with the scan inputs' falling-edge hold budget (``flat_timing.rst``).
 
-The ECO rows are trial sign-offs of the ECO's layouts without the function
-group (``eco1_tile.rst``, ``eco1_cluster.rst``). The tile's setup reads
+The ECO trial rows are sign-offs of the ECO's layouts without the function
+group (``eco1_tile.rst``, ``eco1_cluster.rst``); the release 1.1 rows are the
+whole sign-offs of ``make signoff`` on a clean checkout of 785d478
+(``release.rst``, Release 1.1 sign-off run). The tile's setup reads
 2.9 ps better than release 1.0's on the same path, a scan output from its
 lockup latch, because the sign-off's port budgets count from the register
 nearest the mean clock arrival, which is another register on the ECO layout

@@ -13,6 +13,20 @@ cst_cluster,setup_slack_ns,0.121585
 cst_cluster,synth_cells,9133
 cst_cluster,timed_endpoints,22532
 cst_cluster,wire_length_um,129954
+cst_cluster_eco1,bench_step_cycles,180
+cst_cluster_eco1,cell_area_um2,2355.03
+cst_cluster_eco1,core_area_um2,113872
+cst_cluster_eco1,die_area_um2,113872
+cst_cluster_eco1,excepted_endpoints,310
+cst_cluster_eco1,exceptions,10
+cst_cluster_eco1,hold_slack_ns,0.0127
+cst_cluster_eco1,max_delays_ns,11.111
+cst_cluster_eco1,period_ns,1.111
+cst_cluster_eco1,power_mw,125.683
+cst_cluster_eco1,setup_slack_ns,0.121585
+cst_cluster_eco1,synth_cells,9133
+cst_cluster_eco1,timed_endpoints,22532
+cst_cluster_eco1,wire_length_um,129954
 cst_tile,bench_frame_hop_cycles,2
 cst_tile,bench_line_latency_cycles,72
 cst_tile,cell_area_um2,4156.34
@@ -28,3 +42,18 @@ cst_tile,setup_slack_ns,0.02422
 cst_tile,synth_cells,24602
 cst_tile,timed_endpoints,20236
 cst_tile,wire_length_um,180037
+cst_tile_eco1,bench_frame_hop_cycles,2
+cst_tile_eco1,bench_line_latency_cycles,72
+cst_tile_eco1,cell_area_um2,4156.71
+cst_tile_eco1,core_area_um2,6528.11
+cst_tile_eco1,die_area_um2,6528.11
+cst_tile_eco1,excepted_endpoints,0
+cst_tile_eco1,exceptions,1
+cst_tile_eco1,hold_slack_ns,0.008588
+cst_tile_eco1,outline_aspect,2.00758
+cst_tile_eco1,period_ns,1.111
+cst_tile_eco1,power_mw,7.46748
+cst_tile_eco1,setup_slack_ns,0.027068
+cst_tile_eco1,synth_cells,24663
+cst_tile_eco1,timed_endpoints,20236
+cst_tile_eco1,wire_length_um,180348
