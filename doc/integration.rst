@@ -10,6 +10,26 @@ netlist, SPEF, SDC of modes func and shift, and Liberty at SS, TT and FF in
 ``MANIFEST.tsv``. ``make view-readback`` checks the cluster's views against
 each other at the three corners (Read-back of the cluster's views).
 
+Release 1.1
+-----------
+
+``make handoff`` gathers release 1.1: the ECO tile's GDS and views, and the
+cluster's GDS and views written with the ECO tile's views. The cluster's own
+layout, outline, pins, power grid and clock tree are release 1.0's, unchanged
+(the ECO cluster sign-off's frozen table found no change). The ECO tile keeps
+its outline, pins, pin order and clock tree; its LEF equals release 1.0's,
+its Liberty views differ by at most 0.030 ps at SS, 0.020 ps at TT and
+0.035 ps at FF and its pin capacitances by at most 0.0007 fF, and every port
+register's clock latency is within 0.229 ps at SS and 0.109 ps at FF of
+release 1.0's (``make eco-tile-checks`` in the Release 1.1 sign-off run). Every
+figure of these notes therefore holds for release 1.1 as for release 1.0: the
+clock figures, flat timing against the tile's views (within 2.1 ps at SS and
+1.5 ps at FF), the joints' and row ends' hold (+120.6 ps and +18.9 ps at FF)
+and the cluster's Liberty against flat timing were rerun on release 1.1's
+layouts and differ by at most 0.1 ps. What the block does differently is
+given in the Interface document (a faulted step sends no line word and keeps
+its branch histories).
+
 Outline and pins
 ----------------
 

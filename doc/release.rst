@@ -1,3 +1,83 @@
+Release 1.1
+===========
+
+Release 1.1 is an engineering change order (ECO 1) on release 1.0's routed
+layouts. A step or clear-and-step command in which any pivot of the switch
+system faults now writes no branch history, sends no line word on either link
+and reports its node voltages with flag 1 set; a clear-and-step still applies
+its clear. Steps without a fault are unchanged bit for bit, and the schedule,
+line latency (72 cycles), frame hop (2) and step period (180) are unchanged.
+The Specification, Interface and Model documents mark what is new in 1.1.
+
+How it is built
+---------------
+
+Release 1.0's RTL, scripts and layouts stay as they were, and ``make`` still
+rebuilds them bit for bit. The change is the patch ``eco/eco1.patch``, which
+``make eco-source`` applies to a copy of the sources in ``build/eco1/src``
+(RTL, reference model, case generator, tile and cluster benches). The tile's
+ECO is a scripted stage on release 1.0's routed database: the patched RTL is
+synthesized, the changed registers' input cones are copied into the routed
+database (19 cells added, 13 dead gates swept, no released cell moved), the
+51 changed nets are routed with every other net held, and GDS, LEF, netlist,
+SPEF and Liberty at SS, TT and FF are written by the release's scripts. The
+cluster keeps its own layout: its ECO build takes the ECO tile's views and
+merges its GDS. No cluster RTL changed. Each level has its own sign-off
+configuration with the release's limits, a frozen table against release 1.0's
+routed database and the ECO's own targets (Tile ECO 1 on release 1.0's routed
+layout; The cluster with the ECO 1 tile).
+
+Verdicts
+--------
+
+One ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 785d478 ended in SIGNOFF PASS at all four levels, release 1.0's tile
+and cluster and the ECO's, with every own check of both releases passing, in
+73 minutes (Release 1.1 sign-off run). The commits after 785d478 add only
+records and documents.
+
+==============================  ====================  ======================
+figure                          tile ECO 1            cluster ECO 1
+==============================  ====================  ======================
+verdict                         SIGNOFF PASS          SIGNOFF PASS
+setup, SS                       +27.1 ps              +121.6 ps
+hold, FF                        +8.6 ps               +12.7 ps
+workload power, TT              7.47 mW               125.7 mW
+cells added, removed, resized   19, 13, 0             0, 0, 0
+released cells moved            0                     0
+nets rerouted                   64, goal at most 64   0
+views against release 1.0       within 0.035 ps       --
+port registers' clock latency   within 0.229 ps       --
+clock insertion, skew at SS     286.0 ps, 57.6 ps     589.6 ps, 66.8 ps
+==============================  ====================  ======================
+
+``signoff run --release`` on the ECO levels, on the same build and against
+the recorded figures, is given in Release 1.1 sign-off run.
+
+Hand-off
+--------
+
+``make handoff`` gathers release 1.1: the ECO tile's GDS and views and the
+cluster's GDS and views written with them, each with its stage, commit and
+sha256 in ``MANIFEST.tsv``. Chip integration sees the same pins, outline,
+clock figures and port budgets as in release 1.0; the tile's views differ
+from release 1.0's by at most 0.035 ps and 0.0007 fF.
+
+Open
+----
+
+- The cluster's Liberty views time the reset inputs ``rst_n`` and ``presetn``
+  more optimistically than flat timing (by 519.8 ps and 248.7 ps at SS): the
+  constraints bound them by a maximum delay, which the view writes as a
+  recovery arc that credits the clock's insertion. Every other port class
+  matches flat timing within 10 ps (The cluster's Liberty against flat
+  timing). The chip's integration notes give the reset inputs' budget to use.
+- The hand-off's SDC names other mean-arrival reference registers than
+  sign-off's timer, since it is written on the handed-off parasitics and
+  sign-off extracts afresh. With either, every cluster port keeps a positive
+  slack and no ``clk`` port's slack moves by more than 9.4 ps (Integration
+  notes). This is stated, not changed.
+
 Release 1.0
 ===========
 
@@ -67,4 +147,5 @@ recorded build and repeats bit for bit.
 Open
 ----
 
-- The cluster's own views have not been compared with flat timing.
+- The cluster's own views had not been compared with flat timing at this
+  release; release 1.1 adds that comparison (Release 1.1, Open).
