@@ -51,8 +51,8 @@ port registers' clock latency   within 0.229 ps       --
 clock insertion, skew at SS     286.0 ps, 57.6 ps     589.6 ps, 66.8 ps
 ==============================  ====================  ======================
 
-``signoff run --release`` on the ECO levels, on the same build and against
-the recorded figures, is given in Release 1.1 sign-off run.
+``signoff run --release`` then passed at both ECO levels on the same build,
+record included (Release 1.1 sign-off run).
 
 Hand-off
 --------

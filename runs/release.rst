@@ -147,6 +147,27 @@ cluster's survivors are release 1.0's cluster survivors (scan joint, APB
 reject and release paths, result packer's load), none in logic that the ECO
 changed, since the ECO changes no cluster RTL.
 
+Release runs of the ECO levels
+------------------------------
+
+With nothing pending, ``signoff run --release`` judged both ECO levels on the
+same build against the figures just recorded, the tile on 4 threads and the
+cluster on 8, side by side; the cluster's DRC took 22 minutes of its run.
+Both passed, record included:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cst_tile_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cst_cluster_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make handoff`` then gathered release 1.1's views from the same build in
+58 s: the ECO tile's and the cluster's GDS, LEF, netlist, SPEF, Liberty at SS,
+TT and FF and SDC of both modes, 18 files listed in ``MANIFEST.tsv`` with
+commit 785d478. The manifest marks the tree as modified in one path,
+``runs/signoff.csv``, which the recording run had just written.
+
 ECO own checks
 --------------
 

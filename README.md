@@ -60,7 +60,8 @@ cut to reach a size.
 Release 1.1 is signed off. In one `make signoff` run from a clean checkout of
 commit 785d478, release 1.0's tile and cluster and release 1.1's ECO tile and
 ECO cluster all end in SIGNOFF PASS, and every own check of both releases
-passes (`runs/release.rst`, Release 1.1 sign-off run). No item is pending.
+passes, and `signoff run --release` passes at both ECO levels on the same
+layouts (`runs/release.rst`, Release 1.1 sign-off run). No item is pending.
 Releases 1.0 and 1.1 are described in `doc/release.rst`, and `make handoff`
 gathers release 1.1's views.
 
@@ -113,7 +114,6 @@ Open:
   (`runs/cluster_liberty.rst`, `doc/integration.rst`). Sign-off times the
   bound flat and meets it. `make cluster-liberty-check` reports this miss and
   is therefore not part of `make signoff`'s own checks.
-- `signoff run --release` on the ECO levels: see `runs/release.rst`.
 
 Closed in release 1.0:
 
