@@ -198,8 +198,8 @@ the stitched netlist equal to the RTL, runs the reset X checks, the scan shift
 and the SLVT share, builds the tile's views, and runs `signoff run --early`
 on the placed tile and the synthesized cluster. It then applies the ECO patch
 to a copy of the sources, checks its cases and runs the ECO configurations'
-benches, coverage and mutants on it. On a clean clone of commit 576717f it
-passed in 15.4 minutes with `THREADS=12`, beside other runs. `make signoff` is
+benches, coverage and mutants on it. On a clean clone of commit cae3bd3 it
+passed in 9.3 minutes with `THREADS=12`, beside a sign-off run. `make signoff` is
 the long run: it builds and signs off both levels of release 1.0 and of the
 ECO and runs both releases' own checks, in 73 minutes on 12 threads
 (`runs/release.rst`).
