@@ -4,7 +4,10 @@ if {[info exists ::SIGNOFF_MODE]} { set cst_mode $::SIGNOFF_MODE }
 set cst_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # clocks
-set cst_core_period [dict get {func 1111 shift 10000} $cst_mode]
+# the 1 GHz grade's constraints set cst_func_period and then source this file; release
+# 1.0's and 1.1's cluster runs at 900 MHz
+if {![info exists cst_func_period]} { set cst_func_period 1111 }
+set cst_core_period [dict get [list func $cst_func_period shift 10000] $cst_mode]
 set cst_apb_period 10000
 create_clock -name clk -period $cst_core_period [get_ports clk]
 create_clock -name pclk -period $cst_apb_period [get_ports pclk]

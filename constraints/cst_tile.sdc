@@ -4,7 +4,11 @@ if {[info exists ::SIGNOFF_MODE]} { set cst_mode $::SIGNOFF_MODE }
 set cst_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # clock
-set cst_period [dict get {func 1111 shift 10000} $cst_mode]
+# the 1 GHz grade's constraints set cst_func_period and cst_scan_out_from_fall and then
+# source this file; release 1.0's and 1.1's tile runs at 900 MHz
+if {![info exists cst_func_period]} { set cst_func_period 1111 }
+if {![info exists cst_scan_out_from_fall]} { set cst_scan_out_from_fall 0 }
+set cst_period [dict get [list func $cst_func_period shift 10000] $cst_mode]
 create_clock -name clk -period $cst_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -50,5 +54,19 @@ set_input_delay {*}$cst_outside -max 390 $cst_scan_inputs
 set_input_delay {*}$cst_outside -clock_fall -min -50 -add_delay $cst_scan_inputs
 set_input_delay {*}$cst_outside -max 390 $cst_south_inputs
 set_input_delay {*}$cst_outside -min -50 $cst_south_inputs
-set_output_delay {*}$cst_outside -max 390 [all_outputs]
-set_output_delay {*}$cst_outside -min 0 [all_outputs]
+set cst_scan_outputs [get_ports e_scan_out*]
+if {$cst_scan_out_from_fall && $cst_mode eq "func"} {
+  # e_scan_out is launched by a lockup latch that opens on the falling edge. In func scan_en
+  # holds every scan mux on its data input, so the neighbour's scan flops take nothing from
+  # this pin, and its budget counts from the edge that launches it, as w_scan_in's earliest
+  # change already does. The real joint, latch to the neighbour's scan flop, is timed by
+  # the cluster's flat timing.
+  set cst_data_outputs [get_ports -filter "direction == output && name !~ e_scan_out*" *]
+  set_output_delay {*}$cst_outside -max 390 $cst_data_outputs
+  set_output_delay {*}$cst_outside -min 0 $cst_data_outputs
+  set_output_delay {*}$cst_outside -clock_fall -max 390 $cst_scan_outputs
+  set_output_delay {*}$cst_outside -clock_fall -min 0 $cst_scan_outputs
+} else {
+  set_output_delay {*}$cst_outside -max 390 [all_outputs]
+  set_output_delay {*}$cst_outside -min 0 [all_outputs]
+}
