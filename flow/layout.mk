@@ -5,17 +5,20 @@ TILE_NETLIST ?= build/cst_tile/synth/cst_tile.v
 TILE_SDC ?= constraints/cst_tile.sdc
 TILE_LAYOUT = build/cst_tile
 TILE_STAGES = 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_place
-TILE_FLOW_COMMON = flow/common.tcl flow/tile/common.tcl flow/tile/settings.tcl
+# a speed grade's settings, read over the release's
+TILE_SETTINGS ?=
+TILE_FLOW_COMMON = flow/common.tcl flow/tile/common.tcl flow/tile/settings.tcl $(TILE_SETTINGS)
 
 # the recorded layout was built on 8 threads
 TILE_LAYOUT_THREADS = 8
 $(TILE_LAYOUT)/%: LAYOUT_THREADS = $(TILE_LAYOUT_THREADS)
 
 TILE_LAYOUT_ENV = RESULTS_DIR=$(TILE_LAYOUT) REPORTS_DIR=$(TILE_LAYOUT)/reports \
-    NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) THREADS=$(LAYOUT_THREADS)
+    NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) THREADS=$(LAYOUT_THREADS) \
+    $(if $(TILE_SETTINGS),GRADE_SETTINGS=$(TILE_SETTINGS))
 
 .PHONY: tile-floorplan tile-power tile-scan tile-global-place tile-stitch tile-place tile-picture \
-        tile-check-floorplan tile-layout-ci tile-cts tile-route tile-finish tile-eco tile-gds tile-views
+        tile-check-floorplan tile-layout-ci tile-cts tile-global-route tile-route tile-finish tile-eco tile-gds tile-views
 
 # each stage reads the database of the one before and writes its own, with a DEF and a log
 define tile_stage
@@ -95,6 +98,7 @@ $(TILE_VIEWS)/cst_tile_%.lib: flow/tile/views_liberty.tcl $(TILE_LAYOUT)/11_eco.
 	  || { tail -20 $(TILE_LAYOUT)/logs/views_$*.log; exit 1; }
 
 tile-cts: $(TILE_LAYOUT)/7_cts.odb
+tile-global-route: $(TILE_LAYOUT)/8_global_route.odb
 tile-route: $(TILE_LAYOUT)/9_detail_route.odb
 tile-finish: $(TILE_LAYOUT)/10_finish.odb
 tile-eco: $(TILE_LAYOUT)/11_eco.odb

@@ -54,12 +54,23 @@ set steps [expr {int(ceil(sqrt($cell_area / $target_utilization / $outline_aspec
 while 1 {
   set width [expr {$steps * $width_step}]
   set height [expr {round($outline_aspect * $width / $height_step) * $height_step}]
+  if {[info exists fixed_outline]} { lassign $fixed_outline width height }
   set sites [expr {round($width / $site_width)}]
   set rows [expr {round($height / $row_height)}]
   set taps_per_row [expr {2 + $width / (2.0 * $tap_distance)}]
   set utilization [expr {($cell_area + $rows * $taps_per_row * $tap_area) / ($width * $height)}]
-  if {$utilization <= $target_utilization} { break }
+  if {$utilization <= $target_utilization || [info exists fixed_outline]} { break }
   incr steps
+}
+
+# a drop-in keeps its release's outline, which must still be on the site and pin grids
+if {[info exists fixed_outline]} {
+  foreach {size step} [list $width $width_step $height $height_step] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} { fail "fixed outline $width x $height is off the grid of $step um" }
+  }
+  if {$utilization > $target_utilization + $utilization_tolerance} {
+    fail [format "the cells need %.1f%% of the fixed outline" [expr {100 * $utilization}]]
+  }
 }
 puts [format "outline %.3f x %.3f um, %d rows of %d sites, cell area %.1f um2, utilization %.1f%%" \
   $width $height $rows $sites $cell_area [expr {100 * $utilization}]]

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
+# a speed grade's settings go over the release's
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }
 
 set_thread_count $::env(THREADS)
 
