@@ -1,7 +1,10 @@
 CLUSTER_NETLIST ?= build/cst_cluster/synth/cst_cluster.v
 CLUSTER_SDC ?= constraints/cst_cluster.sdc
 CLUSTER_LAYOUT = build/cst_cluster
-CLUSTER_FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/cluster/common.tcl flow/cluster/settings.tcl flow/cluster/scan.tcl
+# a speed grade's settings, read over the release's
+CLUSTER_SETTINGS ?=
+CLUSTER_FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/cluster/common.tcl flow/cluster/settings.tcl flow/cluster/scan.tcl \
+    $(CLUSTER_SETTINGS)
 
 # the recorded layout was built on 6 threads
 CLUSTER_LAYOUT_THREADS = 6
@@ -14,10 +17,11 @@ CLUSTER_TILE_VIEWS = $(TILE_VIEWS)/cst_tile.lef $(foreach corner,SS FF,$(TILE_VI
 
 CLUSTER_LAYOUT_ENV = RESULTS_DIR=$(CLUSTER_LAYOUT) REPORTS_DIR=$(CLUSTER_LAYOUT)/reports \
     NETLIST=$(CLUSTER_NETLIST) SDC_FILE=$(CLUSTER_SDC) THREADS=$(LAYOUT_THREADS) \
-    TILE_LEF=$(TILE_VIEWS)/cst_tile.lef TILE_VIEWS=$(TILE_VIEWS)
+    TILE_LEF=$(TILE_VIEWS)/cst_tile.lef TILE_VIEWS=$(TILE_VIEWS) \
+    $(if $(CLUSTER_SETTINGS),GRADE_SETTINGS=$(CLUSTER_SETTINGS))
 
 .PHONY: cluster-floorplan cluster-power cluster-place cluster-cts cluster-route cluster-gds \
-        cluster-finish cluster-eco cluster-views cluster-picture cluster-bumps cluster-layout-ci
+        cluster-finish cluster-eco cluster-views cluster-picture cluster-bumps cluster-layout-ci cluster-global-route
 
 # the tile's views are rewritten with each of its runs, so the cluster follows their content
 $(CLUSTER_LAYOUT)/tile_views.sha256: FORCE
@@ -29,7 +33,7 @@ define cluster_stage
 	$(CLUSTER_LAYOUT_ENV) $(ROUTER_RUN) $< > $(CLUSTER_LAYOUT)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(CLUSTER_LAYOUT)/logs/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"
-	@grep -hE "^(outline|strips|cell area|guide|M5 straps|ports face|wns|tns|Design area|clock|setup|hold|trunk|branch|ir drop|antenna|drc|scan chain|eco|abutted|channel register|port buffers)" \
+	@grep -hE "^(outline|strips|cell area|guide|M5 straps|ports face|wns|tns|Design area|clock|setup|hold|trunk|branch|ir drop|antenna|drc|scan chain|eco|abutted|channel register|port buffers|port inputs)" \
 	  $(CLUSTER_LAYOUT)/logs/$(1).log || true
 endef
 
@@ -94,6 +98,7 @@ cluster-floorplan: $(CLUSTER_LAYOUT)/1_floorplan.odb
 cluster-power: $(CLUSTER_LAYOUT)/2_power.odb
 cluster-place: $(CLUSTER_LAYOUT)/3_place.odb
 cluster-cts: $(CLUSTER_LAYOUT)/4_cts.odb
+cluster-global-route: $(CLUSTER_LAYOUT)/5_global_route.odb
 cluster-route: $(CLUSTER_LAYOUT)/6_detail_route.odb
 cluster-finish: $(CLUSTER_LAYOUT)/7_finish.odb
 cluster-eco: $(CLUSTER_LAYOUT)/8_eco.odb

@@ -299,6 +299,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {$reread_constraints} { read_constraints_again placement }
 
 proc report_clock_tree {name} {
   set lines {}
@@ -331,7 +332,7 @@ report_corners 4_cts_before_repair
 
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 detailed_placement
 check_legal

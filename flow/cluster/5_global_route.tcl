@@ -7,7 +7,9 @@ set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 
 global_route -congestion_report_file $reports_dir/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
+if {$reread_constraints} { read_constraints_again global_routing }
 report_corners 5_global_route_before_repair
+report_port_inputs 5_global_route_before_repair
 
 # repair on routed estimates
 # limits of slew and capacitance are left to the eco stage after routing: here repair_design
@@ -15,7 +17,7 @@ report_corners 5_global_route_before_repair
 # channel's mouths
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 
 global_route -start_incremental
@@ -26,6 +28,7 @@ check_supplies
 
 estimate_parasitics -global_routing
 report_corners 5_global_route
+report_port_inputs 5_global_route
 report_setup 5_global_route
 report_area 5_global_route
 save_stage 5_global_route

@@ -43,5 +43,7 @@ puts "abutted nets: $stubs stubs"
 save_stage 6_detail_route
 
 read_extraction 6_detail_route
+if {$reread_constraints} { read_constraints_again $results_dir/6_detail_route.spef }
 report_corners 6_detail_route
+report_port_inputs 6_detail_route
 report_setup 6_detail_route

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 load_stage 7_finish $timing_corners
 set_propagated_clock [all_clocks]
 read_spef $results_dir/7_finish.spef
+if {$reread_constraints} { read_constraints_again $results_dir/7_finish.spef }
 set block [ord::get_db_block]
 
 # what is left on the extracted layout
@@ -34,7 +35,7 @@ if {[llength $timing_misses] + $limit_misses == 0} {
   if {[llength $timing_misses] > 0} {
     repair_timing -setup -setup_margin 0
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
     set_dont_use $hold_cells
   }
     detailed_placement
@@ -53,6 +54,8 @@ save_stage 8_eco
 write_verilog -remove_cells $physical_cells $results_dir/8_eco.v
 
 read_extraction 8_eco
+if {$reread_constraints} { read_constraints_again $results_dir/8_eco.spef }
 report_corners 8_eco
+report_port_inputs 8_eco
 report_setup 8_eco
 report_area 8_eco

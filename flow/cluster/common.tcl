@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
+# a speed grade's settings go over the release's
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }
 
 set_thread_count $::env(THREADS)
 file mkdir $results_dir $reports_dir
@@ -176,3 +178,57 @@ proc adopt_new_cells {} {
   puts "$adopted new cells joined their strips"
 }
 
+
+# the constraints read again on the present parasitics, so that the port budgets count
+# from the register that sign-off takes; a load set after the parasitics needs them again
+proc read_constraints_again {parasitics} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+  if {[file exists $parasitics]} {
+    read_spef $parasitics
+  } else {
+    estimate_parasitics -$parasitics
+  }
+}
+
+# setup and hold of the gate-state and source inputs, and the hold cells behind them
+proc report_port_inputs {name} {
+  set block [ord::get_db_block]
+  set ports [get_ports $::capture_inputs]
+  set hold_cells 0
+  set padded 0
+  set most 0
+  foreach port $ports {
+    set count 0
+    set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match HB* $master]} { continue }
+        if {[string match HB* $master] || [string match hold* [$inst getName]]} { incr count }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+    incr hold_cells $count
+    if {$count > 0} { incr padded }
+    set most [expr {max($most, $count)}]
+  }
+  set line [format "port inputs %d: hold cells %d on %d of them, at most %d on one" [llength $ports] $hold_cells $padded $most]
+  foreach {side corner} {max slow min fast} {
+    set paths [find_timing_paths -from $ports -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} { fail "no $side path from the port inputs at $corner" }
+    set path [lindex $paths 0]
+    append line [format ", %s %s %+.1f ps at %s" [dict get {max setup min hold} $side] $corner \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+  }
+  set channel [open $::reports_dir/$name.port_inputs.rpt w]
+  puts $channel $line
+  close $channel
+  puts $line
+}

@@ -105,6 +105,11 @@ set clock_leaf_size 24
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 5
 set hold_margin 5
+# the port budgets count from the register nearest the mean clock arrival, which
+# the constraints choose when they are read
+set reread_constraints 0
+set hold_repair_options {}
+set capture_inputs {gate_state* src_valid src_tile* src_data*}
 
 # routing
 set routing_adjustment 0.25
