@@ -82,6 +82,7 @@ include checks/flat.mk
 include checks/handoff.mk
 include flow/eco.mk
 include flow/eco_cluster.mk
+include flow/grade.mk
 include checks/eco.mk
 
 # continuous integration

@@ -1,0 +1,54 @@
+# the 1 GHz grade
+# release 1.1's function laid out anew at a 1.000 ns clock in release 1.1's outline and pins;
+# each level's flow runs in a make of its own, with the grade's sources, constraints,
+# settings and folders in place of release 1.0's
+
+GRADE_TILE = $(BUILD)/cst_tile_1ghz
+GRADE_CLUSTER = $(BUILD)/cst_cluster_1ghz
+GRADE_TILE_SDC = constraints/cst_tile_1ghz.sdc
+GRADE_CLUSTER_SDC = constraints/cst_cluster_1ghz.sdc
+GRADE_TILE_VIEWS = $(GRADE_TILE)/views
+GRADE_CLUSTER_VIEWS = $(GRADE_CLUSTER)/views
+
+# synthesis may take SLVT cells, which the SLVT check holds to the specification's share
+GRADE_SYNTH_VT = SLVT LVT RVT
+
+GRADE_TILE_VARIABLES = TILE_RTL="$(ECO_TILE_RTL)" TILE_SDC=$(GRADE_TILE_SDC) SYNTH_VT="$(GRADE_SYNTH_VT)" \
+    TILE_SYNTH_DIR=$(GRADE_TILE)/synth TILE_NETLIST=$(GRADE_TILE)/synth/cst_tile.v \
+    TILE_LAYOUT=$(GRADE_TILE) TILE_SETTINGS=flow/tile/settings_1ghz.tcl
+
+.PHONY: grade-tile-synth grade-tile-place grade-tile-route grade-tile-build grade-tile-check-floorplan
+
+grade-tile-synth: eco-source
+	$(MAKE) synth-tile $(GRADE_TILE_VARIABLES)
+
+grade-tile-place: eco-source
+	$(MAKE) tile-place $(GRADE_TILE_VARIABLES)
+
+grade-tile-route: eco-source
+	$(MAKE) tile-global-route $(GRADE_TILE_VARIABLES)
+
+grade-tile-build: eco-source
+	$(MAKE) tile-eco tile-gds tile-views $(GRADE_TILE_VARIABLES)
+
+grade-tile-check-floorplan: grade-tile-place
+	$(PYTHON) scripts/check_floorplan.py $(GRADE_TILE)/6_place.def
+
+GRADE_CLUSTER_VARIABLES = $(GRADE_TILE_VARIABLES) CLUSTER_RTL="$(addprefix $(ECO_SRC)/,$(CLUSTER_RTL))" \
+    CLUSTER_SDC=$(GRADE_CLUSTER_SDC) CLUSTER_SYNTH_DIR=$(GRADE_CLUSTER)/synth \
+    CLUSTER_NETLIST=$(GRADE_CLUSTER)/synth/cst_cluster.v CLUSTER_LAYOUT=$(GRADE_CLUSTER) \
+    CLUSTER_SETTINGS=flow/cluster/settings_1ghz.tcl TILE_VIEWS=$(GRADE_TILE_VIEWS) TILE_GDS=$(GRADE_TILE)/cst_tile.gds
+
+.PHONY: grade-cluster-synth grade-cluster-place grade-cluster-route grade-cluster-build
+
+grade-cluster-synth: eco-source
+	$(MAKE) synth-cluster $(GRADE_CLUSTER_VARIABLES)
+
+grade-cluster-place: grade-tile-build
+	$(MAKE) cluster-place $(GRADE_CLUSTER_VARIABLES)
+
+grade-cluster-route: grade-tile-build
+	$(MAKE) cluster-global-route $(GRADE_CLUSTER_VARIABLES)
+
+grade-cluster-build: grade-tile-build
+	$(MAKE) cluster-gds cluster-views $(GRADE_CLUSTER_VARIABLES)
