@@ -9,9 +9,17 @@ from networks import Branch, Network, Switch
 
 CHECK_NODES = 6
 
+# The circuit checks run at the time step of each grade, with the coefficients computed for
+# that step: release 1.1 at 900 MHz, 200 ns, and the 1 GHz grade, 180 ns (180 cycles of clk
+# in both). The circuits are the same at both steps: a time constant is 10 us, 50 steps of
+# 200 ns and 55.6 of 180 ns.
+GRADES = (("200 ns, release 1.1 at 900 MHz", nw.STEP),
+          ("180 ns, the 1 GHz grade", nw.STEP_1GHZ))
+TAU = 50 * nw.STEP
+
 
 def idle_network(resistors, branches, source_resistance, line_impedance=(None, None),
-                 select=(1, 2), switches=()):
+                 select=(1, 2), switches=(), step=nw.STEP):
     """A six-node tile whose unused nodes have 1 ohm to ground and carry the spare switches."""
     used = {node for a, b, _ in resistors for node in (a, b)}
     used |= {node for switch in switches for node in (switch.a, switch.b)}
@@ -29,7 +37,7 @@ def idle_network(resistors, branches, source_resistance, line_impedance=(None, N
     switches = list(switches) + [Switch(idle[w % len(idle)], None, 1.0, 1.0)
                                  for w in range(cm.SWITCHES - len(switches))]
     return Network(CHECK_NODES, resistors, branches, switches, source_resistance,
-                   line_impedance, select)
+                   line_impedance, select, step=step)
 
 
 def float_tile(network):
@@ -54,7 +62,7 @@ def branch_current(network, k, volts, history):
     def node(code, v):
         return v[code] if code is not None and 0 <= code < network.nodes else 0.0
 
-    return [branch.gain / 2.0 * (node(branch.a, v) - node(branch.b, v)) + j[k]
+    return [network.gain(k) / 2.0 * (node(branch.a, v) - node(branch.b, v)) + j[k]
             for v, j in zip(volts, history)]
 
 
@@ -63,40 +71,52 @@ def worst(values, expected):
 
 
 # circuit theory against the tile's step
+#
+# Each check takes step, the time between the tile's steps, at which the circuit solution is
+# sampled, and builds its network with coefficients computed for that step. The series RL
+# check also takes coefficient_step, the step that the host computed the coefficients for,
+# so that it can be fed coefficients of the wrong grade (check_wrong_step).
 
-def check_series_rl():
-    source, ohms, tau, steps = 10.0, 10.0, 50 * nw.STEP, 200
-    network = idle_network([], [Branch(1, None, False, tau * ohms)], (ohms, None, None))
+def series_rl(step, coefficient_step=None):
+    """Largest error of the series RL step response, and the current at step 50."""
+    source, ohms, tau, steps = 10.0, 10.0, TAU, 200
+    network = idle_network([], [Branch(1, None, False, tau * ohms)], (ohms, None, None),
+                           step=step if coefficient_step is None else coefficient_step)
     volts, history = run(network, (source, 0.0, 0.0), steps)
     current = branch_current(network, 0, volts, history)
-    times = [n * nw.STEP for n in range(steps)]
+    times = [n * step for n in range(steps)]
     final = source / ohms
-    error_i = worst(current, [final * (1 - math.exp(-t / tau)) for t in times]) / final
+    expected = [final * (1 - math.exp(-t / tau)) for t in times]
+    error_i = worst(current, expected) / final
     error_v = worst([v[1] for v in volts], [source * math.exp(-t / tau) for t in times]) / source
-    error = max(error_i, error_v)
+    return max(error_i, error_v), current[50] / final, expected[50] / final
+
+
+def check_series_rl(step, coefficient_step=None):
+    error, _, _ = series_rl(step, coefficient_step)
     return error < 0.02, "largest error %.2f%% of the final value (limit 2%%)" % (100 * error)
 
 
-def check_series_rc():
-    source, ohms, tau, steps = 10.0, 10.0, 50 * nw.STEP, 200
-    network = idle_network([], [Branch(1, None, True, tau / ohms)], (ohms, None, None))
+def check_series_rc(step):
+    source, ohms, tau, steps = 10.0, 10.0, TAU, 200
+    network = idle_network([], [Branch(1, None, True, tau / ohms)], (ohms, None, None), step=step)
     volts, history = run(network, (source, 0.0, 0.0), steps)
-    times = [n * nw.STEP for n in range(steps)]
+    times = [n * step for n in range(steps)]
     error = worst([v[1] for v in volts],
                   [source * (1 - math.exp(-t / tau)) for t in times]) / source
     return error < 0.02, "largest error %.2f%% of the final value (limit 2%%)" % (100 * error)
 
 
-def check_floating_inductor():
+def check_floating_inductor(step):
     # buck filter: switch node at 400 V, output node at 200 V, inductor between them
     switch_node, output_node = 1, 2
-    ohms, tau, steps = 1.0, 50 * nw.STEP, 200
+    ohms, tau, steps = 1.0, TAU, 200
     inductor = Branch(switch_node, output_node, False, tau * 2 * ohms)
-    network = idle_network([], [inductor], (ohms, ohms, None))
+    network = idle_network([], [inductor], (ohms, ohms, None), step=step)
     volts, history = run(network, (400.0, 200.0, 0.0), steps)
     current = branch_current(network, 0, volts, history)
     final = 200.0 / (2 * ohms)
-    expected = [final * (1 - math.exp(-n * nw.STEP / tau)) for n in range(steps)]
+    expected = [final * (1 - math.exp(-n * step / tau)) for n in range(steps)]
     error_i = worst(current, expected)
     error_x = worst([v[switch_node] for v in volts], [400.0 - ohms * i for i in expected])
     error_o = worst([v[output_node] for v in volts], [200.0 + ohms * i for i in expected])
@@ -107,14 +127,14 @@ def check_floating_inductor():
                   % (100 * error, final, rise))
 
 
-def check_switched_rl():
+def check_switched_rl(step):
     # source, switch and inductor in series: closed for 100 steps, then open
     source, rs, ron, roff, steps, opening = 10.0, 1.0, 1.0, 9.0, 160, 100
-    tau_on = 50 * nw.STEP
+    tau_on = TAU
     henry = tau_on * (rs + ron)
     tau_off = henry / (rs + roff)
     network = idle_network([], [Branch(2, None, False, henry)], (rs, None, None),
-                           switches=[Switch(1, 2, ron, roff)])
+                           switches=[Switch(1, 2, ron, roff)], step=step)
     tile = float_tile(network)
     samples = network.source_samples((source, 0.0, 0.0), quantised=False)
     current, expected = [], []
@@ -122,27 +142,29 @@ def check_switched_rl():
         history = tile.j[0] * network.lsb
         closed = number < opening
         result = tile.step(cm.StepBeat(switches=1 if closed else 0, sources=samples, number=number))
-        current.append(network.branches[0].gain / 2.0 * result.v[2] * network.lsb + history)
+        current.append(network.gain(0) / 2.0 * result.v[2] * network.lsb + history)
         final = source / (rs + ron)
         if closed:
-            expected.append(final * (1 - math.exp(-number * nw.STEP / tau_on)))
+            expected.append(final * (1 - math.exp(-number * step / tau_on)))
         else:
             # the trapezoidal rule averages the closed and open steps, so the
             # switch acts half a step before the first open sample
-            start = final * (1 - math.exp(-(opening - 0.5) * nw.STEP / tau_on))
+            start = final * (1 - math.exp(-(opening - 0.5) * step / tau_on))
             open_final = source / (rs + roff)
-            elapsed = (number - opening + 0.5) * nw.STEP
+            elapsed = (number - opening + 0.5) * step
             expected.append(open_final + (start - open_final) * math.exp(-elapsed / tau_off))
     error = worst(current[1:], expected[1:]) / final
     return error < 0.02, ("largest error %.2f%% of %.0f A over the closed and open phases"
                           % (100 * error, final))
 
 
-def check_line_segment():
+def check_line_segment(step):
+    # the line's delay is one step at either grade, as the host splits networks at such
+    # lines, and the lattice diagram is counted in delays, so the figures do not depend on it
     source, rs, rx, zc, load, steps = 1.0, 20.0, 5.0, 50.0, 100.0, 16
     east = CHECK_NODES - 1
-    sending = idle_network([(1, east, rx)], [], (rs, None, None), (None, zc))
-    receiving = idle_network([(0, None, load)], [], (None, None, None), (zc, None))
+    sending = idle_network([(1, east, rx)], [], (rs, None, None), (None, zc), step=step)
+    receiving = idle_network([(0, None, load)], [], (None, None, None), (zc, None), step=step)
     a, b = float_tile(sending), float_tile(receiving)
     samples = sending.source_samples((source, 0.0, 0.0), quantised=False)
     near, far = [], []
@@ -169,9 +191,9 @@ def check_line_segment():
     return error < 1e-9, "largest error %.1e of the source voltage" % error
 
 
-def check_companion_sign():
+def check_companion_sign(step):
     # one node, G = 1 from the companion alone, 1 A injected
-    network = idle_network([], [Branch(1, None, False, nw.STEP / 2.0)], (None, None, None))
+    network = idle_network([], [Branch(1, None, False, step / 2.0)], (None, None, None), step=step)
     tile = float_tile(network)
     amp = 1.0 / network.lsb
     volts, currents = [], []
@@ -180,7 +202,7 @@ def check_companion_sign():
         result = tile.step(cm.StepBeat(sources=(amp, 0.0, 0.0), number=number))
         v = result.v[1]
         volts.append(v / amp)
-        currents.append((network.branches[0].gain / 2.0 * v * network.lsb
+        currents.append((network.gain(0) / 2.0 * v * network.lsb
                          + history * network.lsb))
     error = worst(currents, [1.0] * len(currents))
     largest = max(abs(v) for v in volts)
@@ -189,9 +211,9 @@ def check_companion_sign():
                   % (error, " ".join("%.0f" % v for v in volts[:4])))
 
 
-def check_compensation():
+def check_compensation(step):
     # node voltages of the compensated step against a direct nodal solution with the switches in G
-    network = nw.converter_network()
+    network = nw.converter_network(step=step)
     tile = float_tile(network)
     conductance = network.conductance()
     incidence = network.incidence()
@@ -224,9 +246,9 @@ def workload_inputs(network, steps):
         yield number, patterns[int(rng.integers(len(patterns)))], network.source_samples(volts)
 
 
-def check_fixed_against_float():
+def check_fixed_against_float(step):
     limit = 64
-    network = nw.converter_network()
+    network = nw.converter_network(step=step)
     coefficients = network.coefficients()
     fixed = cm.Tile(coefficients)
     real = cm.Tile(coefficients, cm.FloatArithmetic)
@@ -295,18 +317,46 @@ def check_reciprocal():
                      "holds" if thresholds else "broken"))
 
 
-CHECKS = [
-    ("series RL step response", check_series_rl),
-    ("series RC step response", check_series_rc),
-    ("floating inductor between 400 V and 200 V nodes", check_floating_inductor),
-    ("switch in series with an inductor", check_switched_rl),
-    ("line segment between two tiles", check_line_segment),
-    ("inductor companion sign", check_companion_sign),
-    ("compensation against a direct nodal solution", check_compensation),
-    ("pivot reciprocal", check_reciprocal),
-    ("fixed point against floating point", check_fixed_against_float),
-    ("parallel switches", check_parallel_switches),
-]
+# coefficients of the wrong grade
+
+def check_wrong_step():
+    """The series RL check must fail on coefficients computed for 200 ns and run every 180 ns."""
+    good, detail = check_series_rl(nw.STEP_1GHZ, coefficient_step=nw.STEP)
+    error, reads, circuit = series_rl(nw.STEP_1GHZ, coefficient_step=nw.STEP)
+    # the tile then runs a circuit whose time constant is 50 of its steps, 9 us, not 10 us;
+    # the two step responses part by up to 3.9%, and the check adds the trapezoidal rule's
+    # own error at the start, which the check at the right step shows
+    apart = max(math.exp(-n * nw.STEP_1GHZ / TAU) - math.exp(-n * nw.STEP / TAU)
+                for n in range(200))
+    # the check must fail, and by about the wrong step's error rather than for another reason
+    seen = not good and 0.03 < error < 0.05
+    return seen, ("the check %s: %s; at 9 us (step 50) the tile reads %.1f%% of the final "
+                  "current where the circuit is at %.1f%%, and the 9 us and 10 us step "
+                  "responses part by up to %.1f%%"
+                  % ("fails as it must" if not good else "passes, and must not", detail,
+                     100 * reads, 100 * circuit, 100 * apart))
+
+
+def per_grade(name, check):
+    """The check once at each grade's time step."""
+    return [("%s at %s" % (name, grade), lambda check=check, step=step: check(step))
+            for grade, step in GRADES]
+
+
+CHECKS = (
+    per_grade("series RL step response", check_series_rl)
+    + per_grade("series RC step response", check_series_rc)
+    + per_grade("floating inductor between 400 V and 200 V nodes", check_floating_inductor)
+    + per_grade("switch in series with an inductor", check_switched_rl)
+    + per_grade("line segment between two tiles", check_line_segment)
+    + per_grade("inductor companion sign", check_companion_sign)
+    + per_grade("compensation against a direct nodal solution", check_compensation)
+    + [("series RL on 200 ns coefficients run every 180 ns (expected to fail the 2% limit)",
+        check_wrong_step),
+       ("pivot reciprocal", check_reciprocal)]
+    + per_grade("fixed point against floating point", check_fixed_against_float)
+    + [("parallel switches", check_parallel_switches)]
+)
 
 
 def main():

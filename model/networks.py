@@ -4,7 +4,12 @@ import numpy as np
 
 import cst_model as cm
 
+# the simulator's time step: 180 cycles of clk. Release 1.1 runs clk at 900 MHz and the
+# 1 GHz grade at 1.000 ns. Branch gains depend on the step, so the host computes every
+# coefficient for the grade's step; STEP, release 1.1's, is the default of every network
+# here and of the generated cases.
 STEP = 200e-9
+STEP_1GHZ = 180e-9
 LSB = 2.0 ** -10
 
 
@@ -15,12 +20,11 @@ class Branch:
     capacitive: bool
     value: float
 
-    @property
-    def gain(self):
-        # twice the trapezoidal companion conductance
+    def gain(self, step):
+        """Twice the trapezoidal companion conductance for a time step of step seconds."""
         if self.capacitive:
-            return 4.0 * self.value / STEP
-        return STEP / self.value
+            return 4.0 * self.value / step
+        return step / self.value
 
 
 @dataclasses.dataclass
@@ -41,6 +45,10 @@ class Network:
     line_impedance: tuple = (None, None)
     select: tuple = (0, 1)
     lsb: float = LSB
+    step: float = STEP          # the time step the coefficients are computed for
+
+    def gain(self, k):
+        return self.branches[k].gain(self.step)
 
     def _is_node(self, code):
         return code is not None and 0 <= code < self.nodes
@@ -60,7 +68,7 @@ class Network:
         for a, b, ohms in self.resistors:
             self._stamp(matrix, a, b, 1.0 / ohms)
         for branch in self.branches:
-            self._stamp(matrix, branch.a, branch.b, branch.gain / 2.0)
+            self._stamp(matrix, branch.a, branch.b, branch.gain(self.step) / 2.0)
         for index, ohms in enumerate(self.source_resistance):
             if ohms is not None:
                 self._stamp(matrix, index + 1, None, 1.0 / ohms)
@@ -94,7 +102,7 @@ class Network:
             "zth": (zth + zth.T) / 2.0,
             "ron": np.array([s.ron for s in self.switches]),
             "roff": np.array([s.roff for s in self.switches]),
-            "g": np.array([b.gain for b in self.branches]),
+            "g": np.array([b.gain(self.step) for b in self.branches]),
             "y": np.array([0.0 if west is None else 2.0 / west,
                            0.0 if east is None else 2.0 / east]),
         }
@@ -165,7 +173,7 @@ def ground_code(code, nodes):
 # generated networks
 
 def random_network(rng, nodes=cm.NODES, line_impedance=(None, None),
-                   floating_share=0.6, select=None):
+                   floating_share=0.6, select=None, step=STEP):
     """A passive network with bleeders, couplings, 2 NODES L or C branches and four switches."""
     resistors = [(node, None, float(rng.uniform(5.0, 40.0))) for node in range(nodes)]
     for _ in range(nodes // 2):
@@ -180,9 +188,9 @@ def random_network(rng, nodes=cm.NODES, line_impedance=(None, None),
         if rng.uniform() > floating_share:
             b = None
         if capacitive:
-            value = float(rng.uniform(0.1, 1.0)) * STEP / 4.0
+            value = float(rng.uniform(0.1, 1.0)) * step / 4.0
         else:
-            value = STEP / float(rng.uniform(0.05, 0.5))
+            value = step / float(rng.uniform(0.05, 0.5))
         branches.append(Branch(a, b, capacitive, value))
 
     switches = []
@@ -196,10 +204,10 @@ def random_network(rng, nodes=cm.NODES, line_impedance=(None, None),
         select = tuple(int(x) for x in rng.choice(nodes, size=2, replace=False))
     source_resistance = tuple(float(x) for x in rng.uniform(0.5, 2.0, size=3))
     return Network(nodes, resistors, branches, switches, source_resistance,
-                   line_impedance, select)
+                   line_impedance, select, step=step)
 
 
-def converter_network(nodes=cm.NODES):
+def converter_network(nodes=cm.NODES, step=STEP):
     """Two inverter legs on a DC link, LC filters toward two source nodes, line ends at 0 and NODES-1."""
     if nodes < 6:
         raise ValueError("the converter network needs six nodes or more")
@@ -237,10 +245,10 @@ def converter_network(nodes=cm.NODES):
     switches = [Switch(dc, leg_a, 0.02, 25.0), Switch(leg_a, None, 0.02, 25.0),
                 Switch(dc, leg_b, 0.02, 25.0), Switch(leg_b, None, 0.02, 25.0)]
     return Network(nodes, resistors, branches, switches, (0.5, 1.0, 1.0),
-                   line_impedance=(20.0, 20.0), select=(grid_a, grid_b))
+                   line_impedance=(20.0, 20.0), select=(grid_a, grid_b), step=step)
 
 
-def ring_networks(rng, nodes=cm.NODES):
+def ring_networks(rng, nodes=cm.NODES, step=STEP):
     """Sixteen different networks whose line ends agree on each segment of the cluster's ring."""
     segment = {}
 
@@ -260,5 +268,5 @@ def ring_networks(rng, nodes=cm.NODES):
                 east = impedance(("east join",))
             else:
                 east = impedance(("row", row, column))
-            networks.append(random_network(rng, nodes, (west, east)))
+            networks.append(random_network(rng, nodes, (west, east), step=step))
     return networks
