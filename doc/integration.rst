@@ -30,6 +30,48 @@ layouts and differ by at most 0.1 ps. What the block does differently is
 given in the Interface document (a faulted step sends no line word and keeps
 its branch histories).
 
+The 1 GHz grade
+---------------
+
+The 1 GHz grade, levels ``cst_tile_1ghz`` and ``cst_cluster_1ghz``, computes
+release 1.1's function with ``clk`` at 1.000 ns (Specification, section Speed
+grades). It is a drop-in for release 1.1 at both levels: the ports, pin
+positions, pin layers and order, outline, routing layers and supply interface
+are release 1.1's, so the sections Outline and pins, Power (its grid, straps
+and bump plan), Resets and Scan hold for it as written. The figures of those
+sections that come from a sign-off run are release 1.1's; the grade keeps the
+same shares of static drop, 1% in the tile and 2% in the cluster, and its drops
+and power are (figure of the grade's sign-off run).
+
+The grade is handed off in a folder of its own, with a manifest of its own
+like ``MANIFEST.tsv``: for both levels its GDS, LEF, netlist, SPEF, Liberty at
+SS, TT and FF, and SDC of modes func and shift. Its LEF equals release 1.1's
+in outline and pins, which the pin comparison checks. Its Liberty views and
+netlists are its own, and the chip times the grade with them, not with
+release 1.1's.
+
+The grade's constraints differ from release 1.1's only in the period of
+``clk`` in mode func and in the reference edge of the tile's scan outputs,
+whose func budget counts from the falling edge that launches them (Clocks,
+resets and timing budgets, section The 1 GHz grade). The port budgets of the
+section Port budgets are unchanged, since the delays they stand for are the
+chip's wires and logic, which are no faster on a faster part; the ``rst_n``
+bound is one ``clk`` period, 1,000 ps. The times at the pins follow the
+derivations of the section Clock figures with 1000 in place of 1111 and the
+grade's own registers' mean arrival (figure of the grade's sign-off run). The
+grade's clock insertion, skew and slacks are (figure of the grade's sign-off
+run), against the same targets of 595 ps and 100 ps.
+
+``clk`` runs at 1 GHz and ``pclk`` at 100 MHz, so the ratio of the clocks is
+10, against 9 in release 1.1; the APB crossing is unchanged. A step is 180
+cycles, 180 ns on this part: steps come 11.1% more often, and the DAC bursts
+and every other event come 10% sooner after their step boundary. The host must
+compute every coefficient for 180 ns, the branch gains dt/L and 4C/dt and the
+R, T and Zth that follow from them, and split its networks at lines whose
+delay is one step, 180 ns. A configuration computed for release 1.1's 200 ns
+runs on this part without a flag, but wrongly (Specification, section Speed
+grades).
+
 Outline and pins
 ----------------
 
@@ -122,8 +164,9 @@ one tile, workload at TT    7.47 mW             tile sign-off
 Clocks
 ------
 
-``clk`` runs the core and the tiles at 900 MHz (1.111 ns) and ``pclk`` the APB
-side at 100 MHz (10 ns). They are asynchronous, and the APB crossing needs a
+In release 1.1 ``clk`` runs the core and the tiles at 900 MHz (1.111 ns), and
+``pclk`` the APB side at 100 MHz (10 ns); the 1 GHz grade is given in its own
+section above. They are asynchronous, and the APB crossing needs a
 ``pclk`` period no shorter than the ``clk`` period (Interface, Crossing and
 resets). In mode shift both run at 10 ns.
 

@@ -87,7 +87,7 @@ command                                       result
 
 Importing ``model/cst_model.py`` asserts the rounding examples
 rnd(-5, 1) = -3, rnd(-4, 1) = -2 and rnd(5, 1) = 3, and the seed entries
-130816 and 65600. Generation takes a few seconds and the checks about one.
+130816 and 65600. Generation takes a few seconds and the checks about two.
 Every random choice comes from a seeded ``numpy.random.Generator``, so the
 cases are the same on every run.
 
@@ -96,12 +96,18 @@ Convention checks
 
 The first checks run the floating-point tile on small six-node networks and
 compare it with the circuit solution. Unused nodes have 1 ohm to ground and
-carry the spare switches. The step is 200 ns.
+carry the spare switches. Each check that builds a network runs at the time
+step of each grade, 200 ns (release 1.1) and 180 ns (the 1 GHz grade), on the
+same circuits with coefficients computed for that step (the step is a
+parameter of ``model/networks.py``, whose default of 200 ns the cases use). One
+more case runs the series RL check every 180 ns on coefficients computed for
+200 ns, and the script requires that check to fail: it reads 4.2% against its
+2% limit, where the 9 us and 10 us step responses alone part by up to 3.9%.
 
 ==================================  =================================================  ==================
 check                               reference                                          limit
 ==================================  =================================================  ==================
-series RL                           10 V, 10 ohm, time constant 50 steps: the          2% of the final
+series RL                           10 V, 10 ohm, time constant 10 us: the             2% of the final
                                     inductor current and voltage                       value
 series RC                           the same with a capacitor                          2%
 floating inductor                   400 V and 200 V nodes, each behind 1 ohm, with     2%, and the output
@@ -116,6 +122,8 @@ inductor companion sign             one node with G = 1 from the companion alone
                                     and 1 A injected                                   1 A in every step
 compensation                        the converter network against a direct nodal       1e-9 relative
                                     solution with the switch resistances in G
+series RL on the wrong step         the series RL check on 200 ns coefficients run     the check must fail,
+                                    every 180 ns, once                                 by 3% to 5%
 pivot reciprocal                    every mantissa from 2^22 to 2^23 - 1               error below 2^-16
 fixed against floating point        the converter network for 60 steps, both on the    64 LSB, no flag
                                     same quantised coefficients

@@ -3,7 +3,8 @@ Kangravalley-CST specification
 
 The compensation-method switching solver tile, ``cst_tile``, solves one linear
 subnetwork of a real-time power-electronics simulation in every time step of
-200 ns (180 cycles of ``clk`` at 900 MHz). The subnetwork has ``NODES`` nodes,
+180 cycles of ``clk``: 200 ns in release 1.1 at 900 MHz, and 180 ns in the
+1 GHz grade (section Speed grades). The subnetwork has ``NODES`` nodes,
 ``2 x NODES`` branch companions, three source injections, two transmission-line
 ends and four ideal switches. The linear part is reduced offline to the
 symmetric inverse conductance matrix R, the Thevenin columns T and the
@@ -26,6 +27,47 @@ changes the sequencer, the model and the testbenches, and make applies it to
 a copy of the tree in ``build/eco1/src``. The change adds no port or
 register, and the cluster's RTL is unchanged.
 
+Speed grades
+------------
+
+Release 1.1's function is built in two speed grades, which differ only in the
+period of ``clk``:
+
+===============  ===================================  ==============  =========  ===================
+grade            levels                               ``clk``         time step  port-register skew
+===============  ===================================  ==============  =========  ===================
+release 1.1      ``cst_tile``, ``cst_cluster``        900 MHz,        200 ns     55.5 ps
+                                                      1.111 ns
+1 GHz grade      ``cst_tile_1ghz``,                   1 GHz,          180 ns     50 ps
+                 ``cst_cluster_1ghz``                 1.000 ns
+===============  ===================================  ==============  =========  ===================
+
+The 1 GHz grade computes release 1.1's function bit for bit, and keeps every
+cycle figure of this document and of the Interface document: a step of 180
+cycles, the line words 72 cycles after the strobe beat, the result beat 93
+cycles after it and a frame hop of 2 cycles. It keeps every port, pin and
+outline, so it is a drop-in for release 1.1 at both levels. What differs is the
+period of ``clk`` and what follows from it: the time step, 180 cycles of the
+grade's ``clk``, is 180 ns, so the step rate is 11.1% higher (5.56 against
+5 million steps a second) and the DAC streamer and the host see every event
+10% sooner; and the skew between the port registers and their mean clock
+arrival that sign-off allows, 5% of the period, is 50 ps (Clocks, resets and
+timing budgets, section The 1 GHz grade).
+
+The hardware does not know the time step; it is a matter of the configuration.
+The host computes every coefficient for the grade's time step: the branch
+gains dt/L and 4C/dt (section Sign conventions), and the R, T and Zth that
+follow from them, since the companion conductances are part of the network's
+conductance matrix. It splits networks into tiles at lines whose delay is one
+step, 180 ns on the 1 GHz part, because a line word reaches the neighbour in
+time for its next step. Coefficients computed for 200 ns are wrong on the
+1 GHz part: they make every time constant 10% shorter in time. A series RL
+circuit with a time constant of 10 us, 50 steps of 200 ns, run on such
+coefficients every 180 ns follows a time constant of 50 of its steps, 9 us,
+and reads 63.2% of its final current at 9 us where the circuit is at 59.3%,
+3.9% off against the 2% bound of the model's convention checks, which fail on
+such coefficients (Reference model, Convention checks).
+
 Parameters
 ----------
 
@@ -37,7 +79,7 @@ branches          ``2 x NODES``
 switches          4
 sources           3, injected at nodes 1, 2 and 3
 line ends         west at node 0, east at node ``NODES - 1``
-step period       180 cycles of ``clk``
+step period       180 cycles of ``clk`` (200 ns at 900 MHz, 180 ns at 1 GHz)
 ================  =====================================================
 
 Number formats
@@ -183,10 +225,12 @@ an inductor L has g = dt/L and sigma = +1, and a capacitor C has g = 4C/dt and
 sigma = -1 (g is twice the companion conductance, which is already part of R).
 A line end sends h, the current that leaves the line-end node into the line,
 and the receiver subtracts it at its own line-end node. y is twice the line
-admittance 1/Zc, whose conductance is part of R at both ends. The model
-checks these conventions in floating point against the circuit solution of a
-series RL circuit, an RC circuit, a floating inductor between two nodes and
-one line segment between two tiles.
+admittance 1/Zc, whose conductance is part of R at both ends. dt is the time
+step of the grade that runs the configuration, 200 ns in release 1.1 and
+180 ns in the 1 GHz grade. The model checks these conventions in floating
+point against the circuit solution of a series RL circuit, an RC circuit, a
+floating inductor between two nodes and one line segment between two tiles,
+at the time step of each grade.
 
 Solver
 ------
