@@ -16,13 +16,15 @@ SLOW_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,$(SYNTH_LIB_GROUPS),$(LIB_D
 SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,$(SYNTH_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 
+# two makes may write the same library at once, so each writes a file of its own and moves it
+# into place
 $(LIB_DIR)/%.lib: $(ASAP7_NLDM)/%.lib.gz
 	@mkdir -p $(@D)
-	gunzip -c $< > $@.part && mv $@.part $@
+	gunzip -c $< > $@.part.$$$$ && mv $@.part.$$$$ $@
 
 $(LIB_DIR)/%.lib: $(ASAP7_NLDM)/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $< $@.part.$$$$ && mv $@.part.$$$$ $@
 
 # the platform's own dont-use list, and the flops without a scan twin
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
