@@ -83,6 +83,7 @@ include checks/handoff.mk
 include flow/eco.mk
 include flow/eco_cluster.mk
 include flow/grade.mk
+include checks/grade.mk
 include checks/eco.mk
 
 # continuous integration
@@ -93,9 +94,11 @@ include checks/eco.mk
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 CI_THREADS = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 
-.PHONY: ci ci-model ci-function ci-layout signoff-tile
+.PHONY: ci ci-model ci-function ci-layout ci-grade signoff-tile
 ci: ci-model
+	$(MAKE) eco-source
 	$(MAKE) -j 2 ci-function ci-layout THREADS=$(CI_THREADS)
+	$(MAKE) ci-grade
 
 ci-model:
 	python3 model/check_conventions.py
@@ -121,15 +124,33 @@ ci-layout:
 	$(MAKE) slvt-cluster
 	signoff run signoff/cst_cluster.toml -j $(THREADS) --early $(CLUSTER_NETLIST) --out $(BUILD)/signoff/ci_cluster_early
 
+# the 1 GHz grade: its benches, which are release 1.1's, and its tile through placement
+# with the floorplan check and the early sign-off
+ci-grade:
+	signoff run signoff/cst_tile_1ghz.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_tile_1ghz
+	signoff run signoff/cst_cluster_1ghz.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_cluster_1ghz
+	$(MAKE) grade-tile-place
+	$(MAKE) grade-tile-check-floorplan
+	$(MAKE) slvt-tile NETLIST=$(GRADE_TILE)/6_place.def
+	signoff run signoff/cst_tile_1ghz.toml -j $(THREADS) --early $(GRADE_TILE)/6_place.def --out $(BUILD)/signoff/ci_tile_1ghz_early
+
 # every level from a clean checkout to GDS and views, its whole sign-off, and the
-# project's own checks on the final netlists and layouts, for release 1.0 and for the
-# ECO of release 1.1; the tile goes first, since the cluster is built and judged on its
-# views, and the ECO starts from release 1.0's routed tile and cluster
-# each sign-off and each set of own checks waits only for the builds it judges, so that
-# make -j 3 runs them side by side
+# project's own checks on the final netlists and layouts, for release 1.0, for the
+# ECO of release 1.1 and for the 1 GHz grade; the tile goes first, since the cluster is
+# built and judged on its views, and the ECO starts from release 1.0's routed tile and cluster
+# each sign-off and each set of own checks waits for the builds it judges, and a cluster's
+# sign-off for its tile's too
 .PHONY: signoff signoff-tile signoff-cluster own-checks handoff tile-build cluster-build \
-        eco-tile-build eco-cluster-build signoff-eco-tile signoff-eco-cluster own-checks-eco
-signoff: signoff-tile signoff-cluster own-checks signoff-eco-tile signoff-eco-cluster own-checks-eco
+        eco-tile-build eco-cluster-build signoff-eco-tile signoff-eco-cluster own-checks-eco \
+        signoff-grade-tile signoff-grade-cluster own-checks-grade
+signoff: signoff-tile signoff-cluster own-checks signoff-eco-tile signoff-eco-cluster own-checks-eco \
+         signoff-grade-tile signoff-grade-cluster own-checks-grade
+
+# one part at a time, also under make -j. The builds of the ECO and of the grade each make the
+# patched copy of the sources, which a build beside them would remove and write again while
+# it is read, and sessions side by side on THREADS threads each overrun the cores and the
+# checks' time-outs. -j still runs the recipes inside each part side by side
+.NOTPARALLEL: signoff
 
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, and --release
 # judges against them with the release bars
@@ -143,7 +164,9 @@ cluster-build: tile-build
 signoff-tile: tile-build
 	signoff run signoff/cst_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-cluster: cluster-build
+# the cluster's sign-off takes the tile's level, power and DRC and LVS verdicts from the tile's
+# own run under build/signoff, which that run empties when it starts and writes when it ends
+signoff-cluster: cluster-build signoff-tile
 	signoff run signoff/cst_cluster.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 eco-tile-build: tile-build
@@ -155,11 +178,19 @@ eco-cluster-build: cluster-build eco-tile-build
 signoff-eco-tile: eco-tile-build
 	signoff run signoff/cst_tile_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-eco-cluster: eco-cluster-build
+signoff-eco-cluster: eco-cluster-build signoff-eco-tile
 	signoff run signoff/cst_cluster_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+signoff-grade-tile: grade-tile-build
+	signoff run signoff/cst_tile_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-grade-cluster: grade-cluster-build signoff-grade-tile
+	signoff run signoff/cst_cluster_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
 # each check runs whatever the others gave, and the target fails if any of them failed
-OWN_CHECKS = tile-check-floorplan \
+# the floorplan check reads the placed tile as built, with -o, so that it never rebuilds the
+# placement while the sign-offs and the ECO's checks read the tile
+OWN_CHECKS = "tile-check-floorplan -o $(BUILD)/cst_tile/6_place.odb" \
     "xcheck-tile-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v" \
     "xcheck-cluster-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v CHECKED_CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v" \
     "scan-shift-tile SCAN_NETLIST=$(BUILD)/cst_tile/11_eco.v" scan-shift-cluster \
@@ -179,6 +210,21 @@ OWN_CHECKS_ECO = eco-tile-checks \
     "slvt-tile NETLIST=$(ECO_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v" \
     clock-figures-tile clock-figures-cluster flat-timing view-readback
 
+# the same checks on the 1 GHz grade's layouts, in a folder of their own, with the grade's
+# constraints, its tile's latest register against the 291 ps that the cluster leaves it, and
+# both levels' pins and outlines against release 1.1's
+GRADE_CHECK_PATHS = CHECKS_DIR=$(GRADE_CHECKS) TILE_SDC=$(GRADE_TILE_SDC) CLUSTER_SDC=$(GRADE_CLUSTER_SDC) \
+    FLAT_TILE_NETLIST=$(GRADE_TILE)/11_eco.v FLAT_TILE_SPEF=$(GRADE_TILE)/11_eco.spef FLAT_TILE_VIEWS=$(GRADE_TILE_VIEWS) \
+    FLAT_CLUSTER_NETLIST=$(GRADE_CLUSTER)/8_eco.v FLAT_CLUSTER_SPEF=$(GRADE_CLUSTER)/8_eco.spef \
+    SCAN_CLUSTER_NETLIST=$(GRADE_CLUSTER)/8_eco.v SCAN_CLUSTER_TILE_NETLIST=$(GRADE_TILE_VIEWS)/cst_tile.v \
+    READBACK_VIEWS=$(GRADE_CLUSTER_VIEWS) READBACK_WRAPPER_SDC=$(GRADE_WRAPPER_SDC) TILE_CLOCK_INSERTION=$(GRADE_TILE_LATEST)
+OWN_CHECKS_GRADE = grade-tile-check-floorplan grade-pins-tile grade-pins-cluster grade-pin-probes \
+    "xcheck-tile-netlist NETLIST=$(GRADE_TILE)/11_eco.v" \
+    "xcheck-cluster-netlist NETLIST=$(GRADE_TILE)/11_eco.v CHECKED_CLUSTER_NETLIST=$(GRADE_CLUSTER)/8_eco.v" \
+    "scan-shift-tile SCAN_NETLIST=$(GRADE_TILE)/11_eco.v" scan-shift-cluster \
+    "slvt-tile NETLIST=$(GRADE_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(GRADE_CLUSTER)/8_eco.v" \
+    clock-figures-tile clock-figures-cluster flat-timing view-readback
+
 define run_own_checks
 	@failed=""; \
 	for check in $(1); do \
@@ -193,3 +239,6 @@ own-checks: cluster-build
 
 own-checks-eco: eco-cluster-build
 	$(call run_own_checks,$(OWN_CHECKS_ECO),$(ECO_CHECK_PATHS),own checks of the ECO)
+
+own-checks-grade: grade-cluster-build
+	$(call run_own_checks,$(OWN_CHECKS_GRADE),$(GRADE_CHECK_PATHS),own checks of the 1 GHz grade)

@@ -9,6 +9,12 @@ GRADE_TILE_SDC = constraints/cst_tile_1ghz.sdc
 GRADE_CLUSTER_SDC = constraints/cst_cluster_1ghz.sdc
 GRADE_TILE_VIEWS = $(GRADE_TILE)/views
 GRADE_CLUSTER_VIEWS = $(GRADE_CLUSTER)/views
+GRADE_CHECKS = $(BUILD)/checks_1ghz
+GRADE_WRAPPER_SDC = tests/cases/cst_cluster_wrapper_1ghz.sdc
+
+# the tile's latest register at SS, timed alone: release 1.1's 286.0 ps and the 5.4 ps that
+# the cluster's insertion leaves below its 595 ps
+GRADE_TILE_LATEST = 291
 
 # synthesis may take SLVT cells, which the SLVT check holds to the specification's share
 GRADE_SYNTH_VT = SLVT LVT RVT
@@ -31,7 +37,8 @@ grade-tile-route: eco-source
 grade-tile-build: eco-source
 	$(MAKE) tile-eco tile-gds tile-views $(GRADE_TILE_VARIABLES)
 
-grade-tile-check-floorplan: grade-tile-place
+# reads the placement as built, so that the own checks never place the tile again
+grade-tile-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(GRADE_TILE)/6_place.def
 
 GRADE_CLUSTER_VARIABLES = $(GRADE_TILE_VARIABLES) CLUSTER_RTL="$(addprefix $(ECO_SRC)/,$(CLUSTER_RTL))" \
