@@ -1,7 +1,5 @@
 # the cluster's clocks, at its pins
-# the 1 GHz grade's wrapper sets the period and then sources this file
-if {![info exists wrapper_period]} { set wrapper_period 1111 }
-create_clock -name clk -period $wrapper_period [get_ports clk]
+create_clock -name clk -period 1111 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 33 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
@@ -28,6 +26,6 @@ set_output_delay -clock clk 0 [get_ports {dac_valid dac_data* src_ready scan_out
 
 # reset inputs
 # bounded as the cluster's constraints bound them, since rst_n also reaches a synchronizer on pclk
-set_max_delay -ignore_clock_latency $wrapper_period -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
