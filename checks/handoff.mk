@@ -2,6 +2,9 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 # release 1.1: the ECO tile, and the cluster's views written with it
 HANDOFF_TILE ?= $(BUILD)/eco1/tile
 HANDOFF_CLUSTER ?= $(BUILD)/eco1/cluster
+HANDOFF_RELEASE ?= release 1.1, cst_tile after ECO 1 and cst_cluster with it
+HANDOFF_TILE_STAGE ?= eco-tile-views
+HANDOFF_CLUSTER_STAGE ?= eco-cluster
 HANDOFF_DIR_cst_tile = $(HANDOFF_TILE)
 HANDOFF_DIR_cst_cluster = $(HANDOFF_CLUSTER)
 HANDOFF_WORK = $(HANDOFF_DIR).work
@@ -25,10 +28,17 @@ READBACK_UNREAD = $(shell $(PYTHON) -c 'import tomllib; \
 .PHONY: handoff handoff-gather view-readback view-wrapper
 
 # hand-off
-# release 1.0's levels are built first, then the ECO's on them
+# release 1.0's levels are built first, then the ECO's on them; the 1 GHz grade goes into a
+# folder of its own, with its own manifest
+GRADE_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff_1ghz HANDOFF_TILE=$(GRADE_TILE) HANDOFF_CLUSTER=$(GRADE_CLUSTER) \
+    TILE_SDC=$(GRADE_TILE_SDC) CLUSTER_SDC=$(GRADE_CLUSTER_SDC) HANDOFF_TILE_STAGE=grade-tile-build \
+    HANDOFF_CLUSTER_STAGE=grade-cluster-build HANDOFF_RELEASE="the 1 GHz grade, cst_tile_1ghz and cst_cluster_1ghz"
+
 handoff:
 	$(MAKE) eco-cluster-build
 	$(MAKE) handoff-gather
+	$(MAKE) grade-cluster-build
+	$(MAKE) handoff-gather $(GRADE_HANDOFF)
 
 # each mode's constraints as the timer reads them on the routed layout at SS: the level's
 # netlist and parasitics, the tree built, the tile a macro of its view inside the cluster
@@ -106,7 +116,7 @@ handoff-gather:
 	  $(call handoff_sdc,cst_cluster,$(mode),$(HANDOFF_CLUSTER)/8_eco.v,$(HANDOFF_CLUSTER)/8_eco.spef,$(CLUSTER_SDC),$(HANDOFF_TILE)/views/cst_tile_SS.lib,$(HANDOFF_DIR).new/cst_cluster/cst_cluster_$(mode).sdc);)
 	@commit=$$(git rev-parse HEAD); changed=$$(git status --porcelain | wc -l); \
 	tree=$$([ $$changed -eq 0 ] && echo clean || echo "modified, $$changed paths"); \
-	{ echo "# hand-off views of release 1.1, cst_tile after ECO 1 and cst_cluster with it, gathered $$(date -u +%Y-%m-%dT%H:%M:%SZ) at commit $$commit ($$tree)"; \
+	{ echo "# hand-off views of $(HANDOFF_RELEASE), gathered $$(date -u +%Y-%m-%dT%H:%M:%SZ) at commit $$commit ($$tree)"; \
 	  echo "# make handoff builds and gathers at one commit; make handoff-gather alone takes the views already built,"; \
 	  echo "# whose commit is not recorded with them, so the commit column is that of the gathering"; \
 	  echo "# parasitics: one corner, extracted from the routed layout with the kit's extraction rules, for every Liberty corner"; \
@@ -114,20 +124,20 @@ handoff-gather:
 	  echo "# constraints: each mode's as the timer reads them at SS on the routed netlist and parasitics"; \
 	  printf 'file\tlevel\tview\tstage\tsource\tsource_time\tcommit\ttree\tsha256\n'; \
 	} > $(HANDOFF_DIR).new/MANIFEST.tsv; \
-	$(call handoff_entry,cst_tile/cst_tile.gds,cst_tile,gds,eco-tile-views,$(HANDOFF_TILE)/cst_tile.gds) && \
-	$(call handoff_entry,cst_tile/cst_tile.lef,cst_tile,lef,eco-tile-views,$(HANDOFF_TILE)/views/cst_tile.lef) && \
-	$(call handoff_entry,cst_tile/cst_tile.v,cst_tile,netlist,eco-tile-views,$(HANDOFF_TILE)/views/cst_tile.v) && \
-	$(call handoff_entry,cst_tile/cst_tile.spef,cst_tile,parasitics,eco-tile-views,$(HANDOFF_TILE)/views/cst_tile.spef) && \
+	$(call handoff_entry,cst_tile/cst_tile.gds,cst_tile,gds,$(HANDOFF_TILE_STAGE),$(HANDOFF_TILE)/cst_tile.gds) && \
+	$(call handoff_entry,cst_tile/cst_tile.lef,cst_tile,lef,$(HANDOFF_TILE_STAGE),$(HANDOFF_TILE)/views/cst_tile.lef) && \
+	$(call handoff_entry,cst_tile/cst_tile.v,cst_tile,netlist,$(HANDOFF_TILE_STAGE),$(HANDOFF_TILE)/views/cst_tile.v) && \
+	$(call handoff_entry,cst_tile/cst_tile.spef,cst_tile,parasitics,$(HANDOFF_TILE_STAGE),$(HANDOFF_TILE)/views/cst_tile.spef) && \
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_entry,cst_tile/cst_tile_$(corner).lib,cst_tile,liberty_$(corner),eco-tile-views,$(HANDOFF_TILE)/views/cst_tile_$(corner).lib) &&) \
+	  $(call handoff_entry,cst_tile/cst_tile_$(corner).lib,cst_tile,liberty_$(corner),$(HANDOFF_TILE_STAGE),$(HANDOFF_TILE)/views/cst_tile_$(corner).lib) &&) \
 	$(foreach mode,$(HANDOFF_MODES),\
 	  $(call handoff_entry,cst_tile/cst_tile_$(mode).sdc,cst_tile,sdc_$(mode),handoff-gather,$(TILE_SDC)) &&) \
-	$(call handoff_entry,cst_cluster/cst_cluster.gds,cst_cluster,gds,eco-cluster,$(HANDOFF_CLUSTER)/cst_cluster.gds) && \
-	$(call handoff_entry,cst_cluster/cst_cluster.lef,cst_cluster,lef,eco-cluster,$(HANDOFF_CLUSTER)/views/cst_cluster.lef) && \
-	$(call handoff_entry,cst_cluster/cst_cluster.v,cst_cluster,netlist,eco-cluster,$(HANDOFF_CLUSTER)/views/cst_cluster.v) && \
-	$(call handoff_entry,cst_cluster/cst_cluster.spef,cst_cluster,parasitics,eco-cluster,$(HANDOFF_CLUSTER)/views/cst_cluster.spef) && \
+	$(call handoff_entry,cst_cluster/cst_cluster.gds,cst_cluster,gds,$(HANDOFF_CLUSTER_STAGE),$(HANDOFF_CLUSTER)/cst_cluster.gds) && \
+	$(call handoff_entry,cst_cluster/cst_cluster.lef,cst_cluster,lef,$(HANDOFF_CLUSTER_STAGE),$(HANDOFF_CLUSTER)/views/cst_cluster.lef) && \
+	$(call handoff_entry,cst_cluster/cst_cluster.v,cst_cluster,netlist,$(HANDOFF_CLUSTER_STAGE),$(HANDOFF_CLUSTER)/views/cst_cluster.v) && \
+	$(call handoff_entry,cst_cluster/cst_cluster.spef,cst_cluster,parasitics,$(HANDOFF_CLUSTER_STAGE),$(HANDOFF_CLUSTER)/views/cst_cluster.spef) && \
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_entry,cst_cluster/cst_cluster_$(corner).lib,cst_cluster,liberty_$(corner),eco-cluster,$(HANDOFF_CLUSTER)/views/cst_cluster_$(corner).lib) &&) \
+	  $(call handoff_entry,cst_cluster/cst_cluster_$(corner).lib,cst_cluster,liberty_$(corner),$(HANDOFF_CLUSTER_STAGE),$(HANDOFF_CLUSTER)/views/cst_cluster_$(corner).lib) &&) \
 	$(foreach mode,$(HANDOFF_MODES),\
 	  $(call handoff_entry,cst_cluster/cst_cluster_$(mode).sdc,cst_cluster,sdc_$(mode),handoff-gather,$(CLUSTER_SDC)) &&) \
 	true
