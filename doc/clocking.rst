@@ -191,8 +191,9 @@ from that pin. The grade's tile constraints therefore count that pin's func
 budget from the falling edge that launches it, 390 ps before the next falling
 edge, so the latch-to-pin path has 577 ps as the other ports have. The real
 joint, from the latch to the neighbouring tile's first scan flop in half a
-period (500 ps), stays covered by the cluster's flat timing, which is expected
-to keep about 237 ps of setup at 1 GHz (figure of the grade's sign-off run).
+period (500 ps), stays covered by the cluster's flat timing, which gives the
+scan joints 214.4 ps of setup at SS on the grade's layouts (Cluster of the
+1 GHz grade, section Own checks).
 Release 1.0's and 1.1's tile keep the 900 MHz rule, the budget from the rising
 edge, and mode shift is the same in both.
 

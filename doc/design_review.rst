@@ -10,7 +10,8 @@ row 12 changed the reciprocal, and that change was worked through the same
 cases again. Rows 16 to 18 were found by the cluster's layout runs, which the
 runs records give. Rows E1 to E5 come from the review of release 1.1's change
 (Specification, section Pivot fault), in which cases were worked by reading
-through the change and through the ECO that builds its layout.
+through the change and through the ECO that builds its layout. Rows G1 to G4
+come from the review of the 1 GHz grade's plan, also by reading.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +241,59 @@ through the change and through the ECO that builds its layout.
        the ECO's routed layout, and utilization is quoted as release 1.0's
        placed figure, which the ECO changes only by its added cells.
      - ``make eco-check-floorplan`` on the ECO's routed layout.
+   * - G1
+     - Hold repair at global route padded all 141 gate-state and source
+       inputs with three hold cells each on one layout, its reference
+       register for the port budgets chosen before parasitics existed. The
+       worst input read +19.1 ps on that layout and +121.6 ps on the
+       released one at 900 MHz, so -92.0 ps and +10.5 ps at 1 GHz.
+     - serious
+     - The grade's cluster flow reads its constraints again once parasitics
+       are estimated or extracted, so that the reference register is the
+       one that sign-off takes, and its hold repair keeps 20 ps of setup.
+       The port inputs' setup, hold and hold cells are reported from global
+       route on.
+     - Cluster 1 GHz runs (``cluster_1ghz.rst``): at global route +42.9 ps
+       of setup and +9.7 ps of hold with 234 hold cells on 97 inputs, at
+       most 3 on one; at sign-off +50.4 ps of setup at ``gate_state[47]``
+       and +3.4 ps of hold at ``src_data[65]``.
+   * - G2
+     - ``e_scan_out`` leaves a lockup latch that opens on the falling edge,
+       and was timed in func against 390 ps from the rising edge: +0.3 ps
+       in the flow at 900 MHz, about -55 ps at 1 GHz.
+     - serious
+     - The grade's tile constraints count the scan outputs' func budget from
+       the falling edge, with the reason written beside them. The joint to
+       the neighbour's scan flop stays in the cluster's flat timing.
+     - Tile 1 GHz sign-off passes ``slack``; the scan outputs' func setup is
+       +400.0 ps at SS; flat timing of the 1 GHz cluster gives the scan
+       joints 214.4 ps of setup at SS (``tile_1ghz.rst``,
+       ``cluster_1ghz.rst``).
+   * - G3
+     - The cluster's insertion at SS was 589.6 ps against 595 ps, with the
+       tiles' latest registers about 266 ps behind their clock pins. A
+       grade tile 14 ps later than release 1.1's puts the cluster at about
+       603.6 ps.
+     - moderate
+     - The grade's tile, timed alone, keeps its latest register at SS within
+       291 ps (286.0 ps and the cluster's 5.4 ps), which its clock figures
+       check. Its tree is built from LVT buffers.
+     - Tile clock figures of the 1 GHz tile: 244.5 ps at SS against 291 ps,
+       56.7 ps of skew. Cluster clock figures of the 1 GHz cluster: 545.3 ps
+       at SS against 595 ps, 66.1 ps of skew.
+   * - G4
+     - A 180 ns step on coefficients computed for 200 ns: a series RL case
+       with a time constant of 50 steps reads 63.2% at 9 us where the
+       circuit is at 59.3%, against the model check's 2%. The plan also
+       called the step rate 10% higher, where it is 11.1%.
+     - serious
+     - The grade's time step is 180 ns. The host computes every coefficient
+       for it and splits networks at lines of one 180 ns step
+       (Specification, section Speed grades; Integration notes, section The
+       1 GHz grade).
+     - The model's convention checks run at 200 ns and at 180 ns, and the
+       series RL check is required to fail on 200 ns coefficients run every
+       180 ns (4.2% against 2%).
 
 Of the serious findings, two have been seen to fail without their fix. The
 convention checks fail with the histories added to the injection (row 2), and
@@ -256,3 +310,14 @@ comparison (Tile ECO 1 on release 1.0's routed layout). The frozen checks of
 E3 first failed on an exception that matched no change and on a start
 database that the sign-off could not read; E5's kept items pass on the ECO
 layout and fail on a pin moved to M3 and on a cut chain.
+
+G1 to G4 were found by reading; none has been seen to fail on the grade
+without its fix. G4's check is seen to fail on the wrong step, as the row
+says. The grade's runs brought one more case that the review did not
+foresee: two runs of the locked cluster bench (``workload`` and
+``stop_config``) issue a step's APB writes within its 180 cycles, which at
+1 GHz with ``pclk`` at 10 ns leave 18 ``pclk`` periods, and the writes of
+step 18 of the workload cross the next boundary. The same run passes with
+``pclk`` at 9.5 ns and at 900 MHz. The host of a 1 GHz part has 10% less APB
+time for each step, which the Integration notes state; the two runs stand
+open in the grade's pending list.

@@ -40,8 +40,8 @@ positions, pin layers and order, outline, routing layers and supply interface
 are release 1.1's, so the sections Outline and pins, Power (its grid, straps
 and bump plan), Resets and Scan hold for it as written. The figures of those
 sections that come from a sign-off run are release 1.1's; the grade keeps the
-same shares of static drop, 1% in the tile and 2% in the cluster, and its drops
-and power are (figure of the grade's sign-off run).
+same shares of static drop, 1% in the tile and 2% in the cluster. Its figures
+are in the table below.
 
 The grade is handed off in a folder of its own, with a manifest of its own
 like ``MANIFEST.tsv``: for both levels its GDS, LEF, netlist, SPEF, Liberty at
@@ -58,9 +58,24 @@ section Port budgets are unchanged, since the delays they stand for are the
 chip's wires and logic, which are no faster on a faster part; the ``rst_n``
 bound is one ``clk`` period, 1,000 ps. The times at the pins follow the
 derivations of the section Clock figures with 1000 in place of 1111 and the
-grade's own registers' mean arrival (figure of the grade's sign-off run). The
-grade's clock insertion, skew and slacks are (figure of the grade's sign-off
-run), against the same targets of 595 ps and 100 ps.
+grade's own registers' mean arrival in the table below.
+
+==================================  ====================  ====================
+figure                              tile                  cluster
+==================================  ====================  ====================
+setup SS, hold FF                   +36.1 ps, +8.2 ps     +50.4 ps, +3.4 ps
+``clk`` mean arrival SS, FF         207.5 ps, 122.5 ps    541.0 ps, 320.1 ps
+``pclk`` mean arrival SS, FF        --                    299.7 ps, 176.6 ps
+insertion SS, skew SS               244.5 ps, 56.7 ps     545.3 ps, 66.1 ps
+workload power, TT                  8.02 mW               not measured
+static drop, VDD                    0.87%                 not measured
+==================================  ====================  ====================
+
+Slacks, mean arrivals and the tile's power and drop are the sign-off's, the
+insertion and skew the project's clock figures, all on the grade's first
+layouts (Tile of the 1 GHz grade, Cluster of the 1 GHz grade). The cluster's
+power and drop are not measured, because the workload run that gives the
+activity stands open at 1 GHz (below).
 
 ``clk`` runs at 1 GHz and ``pclk`` at 100 MHz, so the ratio of the clocks is
 10, against 9 in release 1.1; the APB crossing is unchanged. A step is 180
@@ -71,6 +86,14 @@ R, T and Zth that follow from them, and split its networks at lines whose
 delay is one step, 180 ns. A configuration computed for release 1.1's 200 ns
 runs on this part without a flag, but wrongly (Specification, section Speed
 grades).
+
+With ``pclk`` at 10 ns a step of the 1 GHz part holds 18 ``pclk`` periods,
+against 20 at 900 MHz, so the host has 10% less APB time for the writes that
+belong to one step. The cluster bench's workload writes each step's command
+within its step, and at 1 GHz the writes of one step cross into the next; the
+same run passes with ``pclk`` at 9.5 ns. A host that writes per step must
+keep within 18 ``pclk`` periods, or run ``pclk`` faster, which the crossing
+allows up to the ``clk`` period.
 
 Outline and pins
 ----------------
