@@ -32,11 +32,13 @@ if {$level eq "flat"} {
 check_inputs $inputs
 
 # runs the commands of a constraints file that keep names, passes by those that pass names and
-# fails on any other
+# fails on any other; a file sourced from beside it, as a grade's constraints source the
+# release's, is read in turn. Returns how many commands it ran
 proc sdc_commands {file keep pass} {
   set channel [open $file]
   set text [read $channel]
   close $channel
+  set ran 0
   set command ""
   foreach line [split $text \n] {
     append command $line \n
@@ -46,14 +48,18 @@ proc sdc_commands {file keep pass} {
       continue
     }
     regexp {^\s*(\S+)} $command -> name
-    if {$name in $keep} {
+    if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $command -> sourced]} {
+      incr ran [sdc_commands [file join [file dirname $file] $sourced] $keep $pass]
+    } elseif {$name in $keep} {
       uplevel #0 $command
+      incr ran
     } elseif {$pass ne "*" && $name ni $pass} {
       fail "$file: $name not understood"
     }
     set command ""
   }
   if {[string trim $command] ne ""} { fail "$file: unfinished command at the end" }
+  return $ran
 }
 
 # design
@@ -94,7 +100,7 @@ if {$level eq "flat"} {
   read_sdc $wrapper_sdc
   # the derates of the cluster's constraints, as chip timing applies them to every cell, since
   # the views hold underated delays and derated checks
-  sdc_commands $sdc_file set_timing_derate *
+  if {[sdc_commands $sdc_file set_timing_derate *] == 0} { fail "$sdc_file sets no derate" }
 }
 
 # ports
