@@ -11,7 +11,7 @@ Records: ``sizing.rst``, ``tile_layout.rst``, ``tile_signoff.rst``,
 ``tile_defined.rst``, ``cluster_signoff.rst``, ``cluster_clock.rst``,
 ``view_readback.rst``, ``flat_timing.rst``, ``release.rst``,
 ``cluster_port_timing.rst``, ``cluster_liberty.rst``, ``eco1_tile.rst``,
-``eco1_cluster.rst``.
+``eco1_cluster.rst``, ``tile_1ghz.rst``, ``cluster_1ghz.rst``.
 
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 run                           stage reached    WNS     TNS    hold    overflow  DRC    own     tiles in
@@ -46,6 +46,9 @@ ECO 1, tile, trial            sign-off, part   +27.1   0      +8.6    0         
 ECO 1, cluster, trial         sign-off, part   +121.6  0      +12.7   0         0      2,355   106,918
 release 1.1 run, tile ECO     sign-off PASS    +27.1   0      +8.6    0         0      4,157   --
 release 1.1 run, cluster ECO  sign-off PASS    +121.6  0      +12.7   0         0      2,355   106,918
+1 GHz tile, RVT clock tree    global route     +18.9   0      +8.1    0         --     4,190   --
+1 GHz tile, LVT clock tree    sign-off, part   +36.1   0      +8.2    0         0      4,130   --
+1 GHz cluster, first          sign-off, part   +50.4   0      +3.4    0         0      2,322   106,884
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
@@ -76,3 +79,11 @@ nearest the mean clock arrival, which is another register on the ECO layout
 (``u_sequencer/issue_state_source[3]``, 2.9 ps later than release 1.0's
 ``u_ports/cfg_data_q[6]``); every port register's clock moved by less than
 0.25 ps.
+
+The 1 GHz rows are the grade's first layouts at a 1.000 ns clock
+(``tile_1ghz.rst``, ``cluster_1ghz.rst``). The first tile run met setup at
+global route but its latest register at SS was about 30 ps over the 291 ps
+that the cluster leaves it, and the LVT clock tree of the second was kept.
+Its sign-off passed every check but ``record``. The cluster's sign-off passed
+every layout check; two runs of the locked bench fail on their APB pacing at
+1 GHz and stand open with what depends on them.
