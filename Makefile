@@ -211,19 +211,21 @@ OWN_CHECKS_ECO = eco-tile-checks \
     clock-figures-tile clock-figures-cluster flat-timing view-readback
 
 # the same checks on the 1 GHz grade's layouts, in a folder of their own, with the grade's
-# constraints, its tile's latest register against the 291 ps that the cluster leaves it, and
-# both levels' pins and outlines against release 1.1's
+# constraints, its tile's latest register against the 291 ps that the cluster leaves it,
+# both levels' pins and outlines against release 1.1's, and the cluster's Liberty views
+# against flat timing, whose reset inputs the grade's views model
 GRADE_CHECK_PATHS = CHECKS_DIR=$(GRADE_CHECKS) TILE_SDC=$(GRADE_TILE_SDC) CLUSTER_SDC=$(GRADE_CLUSTER_SDC) \
     FLAT_TILE_NETLIST=$(GRADE_TILE)/11_eco.v FLAT_TILE_SPEF=$(GRADE_TILE)/11_eco.spef FLAT_TILE_VIEWS=$(GRADE_TILE_VIEWS) \
     FLAT_CLUSTER_NETLIST=$(GRADE_CLUSTER)/8_eco.v FLAT_CLUSTER_SPEF=$(GRADE_CLUSTER)/8_eco.spef \
     SCAN_CLUSTER_NETLIST=$(GRADE_CLUSTER)/8_eco.v SCAN_CLUSTER_TILE_NETLIST=$(GRADE_TILE_VIEWS)/cst_tile.v \
-    READBACK_VIEWS=$(GRADE_CLUSTER_VIEWS) READBACK_WRAPPER_SDC=$(GRADE_WRAPPER_SDC) TILE_CLOCK_INSERTION=$(GRADE_TILE_LATEST)
+    READBACK_VIEWS=$(GRADE_CLUSTER_VIEWS) READBACK_WRAPPER_SDC=$(GRADE_WRAPPER_SDC) TILE_CLOCK_INSERTION=$(GRADE_TILE_LATEST) \
+    LIBERTY_TILE_VIEWS=$(GRADE_TILE_VIEWS) LIBERTY_CLUSTER=$(GRADE_CLUSTER)
 OWN_CHECKS_GRADE = grade-tile-check-floorplan grade-pins-tile grade-pins-cluster grade-pin-probes \
     "xcheck-tile-netlist NETLIST=$(GRADE_TILE)/11_eco.v" \
     "xcheck-cluster-netlist NETLIST=$(GRADE_TILE)/11_eco.v CHECKED_CLUSTER_NETLIST=$(GRADE_CLUSTER)/8_eco.v" \
     "scan-shift-tile SCAN_NETLIST=$(GRADE_TILE)/11_eco.v" scan-shift-cluster \
     "slvt-tile NETLIST=$(GRADE_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(GRADE_CLUSTER)/8_eco.v" \
-    clock-figures-tile clock-figures-cluster flat-timing view-readback
+    clock-figures-tile clock-figures-cluster flat-timing view-readback cluster-liberty-check
 
 define run_own_checks
 	@failed=""; \

@@ -111,6 +111,10 @@ set reread_constraints 0
 set hold_repair_options {}
 set capture_inputs {gate_state* src_valid src_tile* src_data*}
 
+# views
+# reset inputs whose setup arcs are moved to the bound of the constraints
+set bounded_reset_inputs {}
+
 # routing
 set routing_adjustment 0.25
 set stub_length 0.120

@@ -6,3 +6,9 @@
 # are read again on estimated wires; and hold repair keeps setup slack on them
 set reread_constraints 1
 set hold_repair_options {-setup_margin 20}
+
+# views
+# a reset input's setup arc credits the clock latency of the registers it reaches, which
+# the constraints' bound on that input leaves out, so the views read it hundreds of ps
+# better than flat timing does; the arcs are moved by that latency
+set bounded_reset_inputs {rst_n presetn}
