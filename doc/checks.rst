@@ -278,10 +278,47 @@ fails on a port that differs by more than ``LIBERTY_LIMIT`` (10 ps), on a
 check that is timed at one level only, on a class with no port, on an
 unreadable line and on a timer that stops. The inputs are
 ``LIBERTY_TILE_VIEWS``, ``LIBERTY_CLUSTER`` and ``LIBERTY_DIR``, so that
-release 1.1's cluster is checked in the same way. The check is not one of
-``make signoff``'s own checks: it fails on both releases on the reset inputs,
-an open item of the integration notes (Cluster Liberty against flat timing,
-the run record).
+release 1.1's cluster is checked in the same way. The derates of the view
+level are taken from the cluster's constraints line by line; a file that
+sources another beside it, as the 1 GHz grade's constraints source release
+1.1's, is followed into it, and the check fails when it finds no derate. The
+check is not one of the releases' own checks in ``make signoff``: it fails on
+both releases on the reset inputs, an open item of the integration notes
+(Cluster Liberty against flat timing, the run record). It is one of the
+1 GHz grade's, whose views model the reset inputs (section The 1 GHz grade).
+
+The 1 GHz grade
+---------------
+
+``make own-checks-grade`` runs the checks above on the grade's routed
+layouts in ``build/checks_1ghz``, with the grade's constraints and the
+read-back wrapper ``tests/cases/cst_cluster_wrapper_1ghz.sdc`` (``clk`` at
+1000 ps). The tile's clock figures judge its latest register at SS against
+291 ps (``GRADE_TILE_LATEST``), the limit that the cluster's insertion leaves
+it (Clocks, resets and timing budgets, section The 1 GHz grade), and its skew
+against 80 ps. The grade's views write the setup arcs of ``rst_n`` and
+``presetn`` moved by the clock latency of the registers each reaches, so the
+cluster Liberty check is one of the grade's checks. Two more checks belong to
+the grade alone.
+
+``checks/compare_pins.py`` compares a grade's LEF with release 1.1's at each
+level (``make grade-pins-tile``, ``make grade-pins-cluster``): the macro's
+name, size and origin, and every pin's name, direction, use, layers and
+shapes, in the order written, with the supply pins' layers. It exits 0 when
+all are equal, 1 on a difference, naming each differing pin with both
+values, and 2 when it cannot read a file or finds a pin without a shape.
+``make grade-pin-probes`` writes bad copies of release 1.1's tile LEF with
+``tests/cases/pins_moved.py`` and requires the comparison to fail on each:
+
+.. code-block:: text
+
+   probe pin_moved_one_track: exit 1 as expected, PINS FAIL cst_tile: differences in pin shapes
+   probe pin_on_other_layer: exit 1 as expected, PINS FAIL cst_tile: differences in pin shapes
+   probe pins_swapped: exit 1 as expected, PINS FAIL cst_tile: differences in pin order
+
+``make grade-tile-check-floorplan`` holds the grade tile's placed DEF to the
+floorplan and scan targets, as ``make tile-check-floorplan`` does the
+release's.
 
 ECO checks
 ----------
