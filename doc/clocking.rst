@@ -205,7 +205,9 @@ insertion. The grade's tile, timed alone at SS, must have its latest register
 at most 291 ps after its ``clk`` pin: 286.0 ps, release 1.1's tile's latest,
 plus the cluster's 5.4 ps of room. This limit is derived from the cluster's,
 is tighter than the tile's own 350 ps target, and is checked by the tile's
-clock figures.
+clock figures. The grade's tile builds its tree from LVT buffers, which put
+its latest register at SS at 244.5 ps, where RVT buffers had it about 30 ps
+over the limit (Tile of the 1 GHz grade).
 
 The grade's cluster flow reads its constraints again once parasitics are
 estimated, so that the register it takes as the reference of the mean arrival

@@ -192,6 +192,17 @@ consecutive steps over both cases, which sign-off records as
 this run's activity. Most of the run's simulated time is taken by the two
 loads at a ``pclk`` period of 10 ns.
 
+The 1 GHz grade runs the same benches with ``+period_ns=1``. The workload run
+writes each step's command over APB in that step, and the ``stop_config``
+run issues a stop and three refused writes in one step. At 1 GHz with
+``pclk`` at 10 ns a step has 18 ``pclk`` periods, and both runs fail on their
+own boundary checks (``APB writes of step 18 crossed the next boundary``,
+``stop and refused writes crossed a boundary``); the workload passes with
+``pclk`` at 9.5 ns and at 900 MHz. The benches are release 1.1's and stay as
+they are while the grade is closed, so both runs stand open in the grade's
+pending list (``tb/pending``), with the coverage, mutants, netlist runs,
+power, drop and step figures that depend on the workload.
+
 The faults case (Reference model, section Cases) has tile 7 fault in every
 third step while the other tiles run, and is new in release 1.1. Tile 7 ends
 row 0, so tile 6 receives its words over the row link and tile 15 over the
