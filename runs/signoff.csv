@@ -13,6 +13,18 @@ cst_cluster,setup_slack_ns,0.121585
 cst_cluster,synth_cells,9133
 cst_cluster,timed_endpoints,22532
 cst_cluster,wire_length_um,129954
+cst_cluster_1ghz,cell_area_um2,2321.72
+cst_cluster_1ghz,core_area_um2,113872
+cst_cluster_1ghz,die_area_um2,113872
+cst_cluster_1ghz,excepted_endpoints,310
+cst_cluster_1ghz,exceptions,10
+cst_cluster_1ghz,hold_slack_ns,0.003437
+cst_cluster_1ghz,max_delays_ns,11
+cst_cluster_1ghz,period_ns,1
+cst_cluster_1ghz,setup_slack_ns,0.050375
+cst_cluster_1ghz,synth_cells,9491
+cst_cluster_1ghz,timed_endpoints,22532
+cst_cluster_1ghz,wire_length_um,131163
 cst_cluster_eco1,bench_step_cycles,180
 cst_cluster_eco1,cell_area_um2,2355.03
 cst_cluster_eco1,core_area_um2,113872
@@ -42,6 +54,21 @@ cst_tile,setup_slack_ns,0.02422
 cst_tile,synth_cells,24602
 cst_tile,timed_endpoints,20236
 cst_tile,wire_length_um,180037
+cst_tile_1ghz,bench_frame_hop_cycles,2
+cst_tile_1ghz,bench_line_latency_cycles,72
+cst_tile_1ghz,cell_area_um2,4129.68
+cst_tile_1ghz,core_area_um2,6528.11
+cst_tile_1ghz,die_area_um2,6528.11
+cst_tile_1ghz,excepted_endpoints,0
+cst_tile_1ghz,exceptions,1
+cst_tile_1ghz,hold_slack_ns,0.00819
+cst_tile_1ghz,outline_aspect,2.00758
+cst_tile_1ghz,period_ns,1
+cst_tile_1ghz,power_mw,8.02397
+cst_tile_1ghz,setup_slack_ns,0.036077
+cst_tile_1ghz,synth_cells,25014
+cst_tile_1ghz,timed_endpoints,20236
+cst_tile_1ghz,wire_length_um,177679
 cst_tile_eco1,bench_frame_hop_cycles,2
 cst_tile_eco1,bench_line_latency_cycles,72
 cst_tile_eco1,cell_area_um2,4156.71
