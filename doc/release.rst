@@ -1,3 +1,71 @@
+Release 1.2
+===========
+
+Release 1.2 adds the 1 GHz grade to release 1.1: ``cst_tile_1ghz`` and
+``cst_cluster_1ghz`` compute release 1.1's function bit for bit with ``clk``
+at 1.000 ns, so a time step of 180 cycles is 180 ns (Specification, section
+Speed grades). The grade is a drop-in for release 1.1 at both levels, with the
+same ports, pin positions, layers and order, outlines and supply interface;
+its views, netlists and constraints are its own. Release 1.0 and release 1.1
+are unchanged and rebuild as before.
+
+How it is built
+---------------
+
+The grade starts from synthesis of release 1.1's patched sources at
+1.000 ns, with SLVT, LVT and RVT cells allowed, and runs release 1.0's stage
+scripts with a settings file for each level. The tile keeps release 1.1's
+outline and builds its clock tree from LVT buffers, which keeps its latest
+register within the 291 ps that the cluster's insertion leaves it (design
+review, finding G3). The cluster reads its constraints again once parasitics
+exist, so that the port budgets count from sign-off's reference register,
+and its hold repair keeps 20 ps of setup on the port inputs (finding G1). The
+tile's scan outputs are timed in func from the falling edge that launches
+them (finding G2). No RTL change was needed. The cluster's views move the
+setup arcs of ``rst_n`` and ``presetn`` by the clock latency that the
+constraints' bound leaves out, so that they agree with flat timing (The
+cluster of the 1 GHz grade, Liberty views against flat timing).
+
+Verdicts
+--------
+
+Release 1.2's sign-off ran in three clean clones of commit 839024e side by
+side (Release 1.2 sign-off runs). The grade's tile ended in SIGNOFF PASS and
+passed ``signoff run --release``, record included. The grade's cluster ended
+in SIGNOFF OPEN: every layout check passed, and the open items are those of
+``tb/pending`` (below). The grade's own checks all passed. Release 1.0's tile
+and cluster and the ECO tile were rebuilt and signed off again with the same
+recorded figures.
+
+==============================  ====================  ======================
+figure                          cst_tile_1ghz         cst_cluster_1ghz
+==============================  ====================  ======================
+verdict                         SIGNOFF PASS          SIGNOFF OPEN        
+setup, SS                       +36.1 ps              +50.4 ps
+hold, FF                        +8.2 ps               +3.4 ps
+workload power, TT              8.02 mW               not measured
+static drop, VDD                0.87%                 not measured
+clock insertion, skew at SS     244.5 ps, 56.7 ps     545.3 ps, 66.1 ps
+SLVT share                      4.8%                  2.4% of its own cells
+==============================  ====================  ======================
+
+Open
+----
+
+- Two runs of the locked cluster bench fail at 1 GHz on their own pacing,
+  not on the design. The workload run writes each step's command over APB in
+  that step, and ``stop_config`` issues a stop and three refused writes in one
+  step. With ``pclk`` at 10 ns a 1 GHz step has 18 ``pclk`` periods, and the
+  writes of step 18 cross the next boundary; the run passes with ``pclk`` at
+  9.5 ns and at 900 MHz. Both stand open in ``tb/pending`` while the benches
+  are locked, with coverage, mutants and the netlist runs of the two runs,
+  and with what needs the workload's activity: the cluster's power and static
+  drop and the step figures ``bench_step_cycles`` and ``step_time_ns``. A host
+  of the 1 GHz part has 10% less APB time for each step (Integration notes,
+  The 1 GHz grade).
+- The cluster grade is therefore not signed off: its sign-off ends in
+  SIGNOFF OPEN, with every layout check passing.
+
 Release 1.1
 ===========
 
