@@ -3,7 +3,8 @@
 Kangravalley-CST is the compensation-method switching solver of a real-time
 power-electronics simulator. The tile `cst_tile` solves one linear subnetwork
 of six nodes, twelve branch companions, two line ends and four ideal switches
-every 200 ns (180 cycles at 900 MHz): an inverse-conductance multiply, an LDLT
+every step of 180 cycles, 200 ns at 900 MHz or 180 ns in the 1 GHz grade: an
+inverse-conductance multiply, an LDLT
 solve of the 4 x 4 switch system, the compensation and the trapezoidal history
 updates, bit-exact against the reference model. It is hardened once in ASAP7
 and placed sixteen times in the cluster `cst_cluster`, which adds the APB3
@@ -14,14 +15,18 @@ stream.
 
 ## Targets and results
 
-Release 1.1 is current: release 1.0's layouts with ECO 1, a functional change
-made on the routed tile (see Status). The table judges the shipped layouts,
+Release 1.2 is current: release 1.1 at 900 MHz, which is release 1.0's
+layouts with ECO 1, a functional change made on the routed tile, and the
+1 GHz grade (see Status). The first table judges release 1.1's shipped layouts,
 the ECO tile `cst_tile_eco1` and the cluster built with it `cst_cluster_eco1`,
 in the one `make signoff` run on a clean checkout of commit 785d478 recorded
 in `runs/signoff.csv` and `runs/release.rst` (Release 1.1 sign-off run); the
 other figures come from the project's own checks (`doc/checks.rst`) of the ECO
 in the same run, named in the last column. Release 1.0's figures, from its own
 levels in the same run, differ only where the ECO table below says so.
+Release 1.2's runs on commit 839024e rebuilt release 1.0's tile and cluster
+and the ECO tile and recorded the same figures (`runs/release.rst`, Release
+1.2 sign-off runs).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,15 +60,59 @@ and port buffers and taps, and the cluster's to about 402,700 over all levels;
 sign-off counts 402,665, the tiles' 16 x 24,596 included. Nothing was added or
 cut to reach a size.
 
+### The 1 GHz grade
+
+The 1 GHz grade, `cst_tile_1ghz` and `cst_cluster_1ghz`, is release 1.1's
+function laid out anew at 1.000 ns as a drop-in for release 1.1: the same
+ports, pins, outlines, layers and supply interface (Specification, Speed
+grades). Its figures come from the sign-off runs and the grade's own checks
+on clean clones of commit 839024e (`runs/release.rst`, Release 1.2 sign-off
+runs).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| tile clock, SS | 1.000 ns, 33 ps setup uncertainty | +36.1 ps | tile 1 GHz sign-off |
+| tile hold, FF | >= 0 | +8.2 ps | tile 1 GHz sign-off |
+| tile cells | ceiling 50,000 | 25,014 synthesized, 27,420 placed | tile 1 GHz sign-off |
+| tile outline and pins | release 1.1's | 57.024 x 114.480 um, 475 of 475 pins equal | `make grade-pins-tile` |
+| tile latest register, SS | 291 ps (the cluster's 595 ps less its tiles' room) | 244.5 ps, skew 56.7 ps | `make clock-figures-tile` on the grade |
+| tile static IR drop | 1% a rail | 0.87% VDD, 0.78% VSS | tile 1 GHz sign-off |
+| tile workload power, TT | -- | 8.02 mW (release 1.1: 7.47 mW) | tile 1 GHz sign-off |
+| SLVT share | at most 25% at each level | tile 4.8%, cluster 2.4% of its own cells | `make slvt-tile`, `slvt-cluster` on the grade |
+| cluster clock, SS | 1.000 ns | +50.4 ps | cluster 1 GHz sign-off |
+| cluster hold, FF | >= 0 | +3.4 ps | cluster 1 GHz sign-off |
+| cluster outline and pins | release 1.1's | 472.284 x 241.110 um, 283 of 283 pins equal | `make grade-pins-cluster` |
+| cluster clock insertion, skew | 595 ps, 100 ps | SS 545.3 ps, 66.1 ps; FF 333.7 ps, 47.3 ps | `make clock-figures-cluster` on the grade |
+| tile views against flat timing | within 10 ps | +6.7 ps at SS, +2.9 ps at FF | `make flat-timing` on the grade |
+| hold at the joints and row ends, FF | >= 0 | +13.1 ps | `make flat-timing` on the grade |
+| cluster views against flat timing | within 10 ps at every port class | every class within 6.4 ps at SS and 3.4 ps at FF; `rst_n` and `presetn` within 0.2 ps | `make cluster-liberty-check` on the grade |
+| step period, step time | 180 cycles, 180 ns | not measured: the workload run stands open | cluster 1 GHz bench |
+| cluster power and static drop | 2% a rail | not measured: the workload run stands open | cluster 1 GHz sign-off |
+| line latency, frame hop | 160, 3 cycles | 72, 2 | tile 1 GHz bench |
+
+
 ## Status
 
-Release 1.1 is signed off. In one `make signoff` run from a clean checkout of
-commit 785d478, release 1.0's tile and cluster and release 1.1's ECO tile and
-ECO cluster all end in SIGNOFF PASS, and every own check of both releases
-passes, and `signoff run --release` passes at both ECO levels on the same
-layouts (`runs/release.rst`, Release 1.1 sign-off run). No item is pending.
-Releases 1.0 and 1.1 are described in `doc/release.rst`, and `make handoff`
-gathers release 1.1's views.
+Release 1.2 is current: release 1.1 and the 1 GHz grade. Release 1.1 stays
+signed off at 900 MHz. The grade's tile is signed off; the grade's cluster is
+not, since two runs of the locked cluster bench fail at 1 GHz on their own APB
+pacing (Open, below), so its sign-off ends in SIGNOFF OPEN with every layout
+check passing. The grade's tile also passed `signoff run --release`, record
+included. Release 1.2's runs are in `runs/release.rst` (Release 1.2 sign-off
+runs). Releases 1.0 to 1.2 are described in
+`doc/release.rst`, and `make handoff` gathers release 1.1's views in
+`build/handoff` and the grade's in `build/handoff_1ghz`.
+
+What changed in release 1.2: the 1 GHz grade, `cst_tile_1ghz` and
+`cst_cluster_1ghz`, built anew from synthesis of release 1.1's patched
+sources at 1.000 ns with the release's stage scripts and a settings file for
+each level (`flow/grade.mk`, `flow/tile/settings_1ghz.tcl`,
+`flow/cluster/settings_1ghz.tcl`; `runs/tile_1ghz.rst`, `runs/cluster_1ghz.rst`).
+The time step is 180 ns, and the host computes every coefficient for it
+(Specification, Speed grades). No RTL change was needed. The grade's rows
+G1 to G4 are in the design review.
+
+<img src="runs/cst_tile_1ghz.png" alt="1 GHz tile" width="64"> <img src="runs/cst_cluster_1ghz.png" alt="1 GHz cluster" width="300">
 
 What changed in release 1.1: a step or clear-and-step in which any pivot
 faults writes no branch history, sends no line word on either link and
@@ -96,24 +145,39 @@ the figures of the Release 1.1 sign-off run (commit 785d478):
 | cluster's own layout (ports, netlist, tree, placement, pins, wires M1 to M9) | unchanged | 24 of 24 items, 0 changes | cluster ECO sign-off, frozen |
 | step period with one tile faulting every few steps | 180 cycles | 180 | cluster ECO bench `workload` |
 
-Closed in release 1.1: the specification, interface and model documents;
-the patch with its tests (tile and cluster benches, coverage and mutants on
-the patched copy, in CI); the tile ECO and its views; the cluster built with
-it; both ECO sign-offs with their frozen tables and goals; the ECO's own
-checks; the review findings of release 1.0 (setup rise traced to hold padding,
-pclk's mean arrival in the clock figures, the hand-off SDC's reference
-registers explained, the cluster's Liberty compared with flat timing); the
-design review's rows E1 to E5.
-
 Open:
 
-- The cluster's Liberty views time the reset inputs `rst_n` and `presetn`
-  more optimistically than flat timing (519.8 ps and 248.7 ps at SS), since a
-  view's recovery arc credits the clock insertion that the constraints' bound
-  leaves out; every other port class agrees within 10 ps
-  (`runs/cluster_liberty.rst`, `doc/integration.rst`). Sign-off times the
-  bound flat and meets it. `make cluster-liberty-check` reports this miss and
-  is therefore not part of `make signoff`'s own checks.
+- The grade's cluster: the locked cluster bench's `workload` and
+  `stop_config` runs write a step's APB traffic within that step, which at
+  1 GHz with `pclk` at 10 ns has 18 `pclk` periods; step 18's writes cross
+  the next boundary, and the run passes with `pclk` at 9.5 ns and at 900 MHz.
+  Both stand open in `tb/pending` with what needs them: coverage, mutants
+  and netlist runs, the cluster's workload power and static drop, and the
+  step figures. A host of the 1 GHz part has 10% less APB time a step
+  (`doc/integration.rst`).
+- Release 1.1's cluster Liberty views time `rst_n` and `presetn` more
+  optimistically than flat timing (519.8 ps and 248.7 ps at SS), since a
+  view's setup arc credits the capture registers' clock latency that the
+  constraints' bound leaves out (`runs/cluster_liberty.rst`). The grade's
+  views move those arcs by that latency and agree with flat timing within
+  6.4 ps at SS and 3.4 ps at FF; release 1.1's views, which are handed off already, are left
+  as they are, and `make cluster-liberty-check` stays out of release 1.1's
+  own checks.
+
+Closed in release 1.2: the grade's documents (Specification, Clocks, resets
+and timing budgets, Integration notes, Model), the model's circuit checks at
+180 ns, both grade layouts to GDS and views, the grade tile's sign-off, the
+grade's own checks (flat timing, clock figures with the tile's 291 ps,
+scan shift, reset X checks, SLVT share, floorplan and pin comparison with
+release 1.1's, view read-back, cluster Liberty against flat timing), the
+grade's hand-off, the design review's rows G1 to G4, and `make signoff`
+made serial by declaration (`.NOTPARALLEL`), since its parts share the
+patched sources and a cluster's sign-off reads its tile's.
+
+Closed in release 1.1: the specification, interface and model documents;
+the patch with its tests; the tile ECO and its views; the cluster built with
+it; both ECO sign-offs with their frozen tables and goals; the ECO's own
+checks; the review findings of release 1.0; the design review's rows E1 to E5.
 
 Closed in release 1.0:
 
@@ -150,13 +214,13 @@ share, floorplan, clock figures, view read-back), the design review table.
 | folder | content |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the tile and cluster testbenches |
+| `tb/` | the tile and cluster testbenches, and `tb/pending`, the open items |
 | `model/` | the bit-exact reference model, its convention checks and the case generator |
 | `tests/cases/` | generated bench cases (`make cases`) |
 | `constraints/` | SDC of both levels, modes func and shift |
-| `flow/` | layout stages of the tile and the cluster, and what they share |
+| `flow/` | layout stages of the tile and the cluster, what they share, and the 1 GHz grade's settings and make targets |
 | `checks/`, `scripts/` | the project's own checks (`doc/checks.rst`) |
-| `signoff/`, `designs/` | sign-off configurations, pending items and design descriptions |
+| `signoff/`, `designs/` | sign-off configurations and design descriptions of the six levels |
 | `doc/` | specification, interface, clocking, floorplans, integration notes, review |
 | `eco/` | the ECO patch of release 1.1, applied by `make eco-source` to a copy of the sources |
 | `runs/` | run records and pictures |
@@ -165,15 +229,23 @@ share, floorplan, clock figures, view read-back), the design review table.
 `make tile-gds tile-views` and `make cluster-gds cluster-views` build each
 level's layout, GDS and views (LEF, Liberty at SS, TT and FF, netlist, SPEF)
 under `build/`, the cluster on the tile's views; `make eco-tile-build` and
-`make eco-cluster-build` build release 1.1's ECO levels under `build/eco1`.
-`make handoff` builds release 1.1's levels and gathers the hand-off under
-`build/handoff`: each level's GDS, LEF,
+`make eco-cluster-build` build release 1.1's ECO levels under `build/eco1`,
+and `make grade-tile-build` and `make grade-cluster-build` the 1 GHz grade
+under `build/cst_tile_1ghz` and `build/cst_cluster_1ghz`.
+`make handoff` builds release 1.1's levels and the grade's and gathers the
+hand-off under `build/handoff` and `build/handoff_1ghz`: each level's GDS, LEF,
 netlist, SPEF, SDC of modes func and shift and Liberty at SS, TT and FF, with
 a manifest of stage, commit and checksum (doc/integration.rst).
 `make signoff` builds both and runs `signoff run signoff/cst_tile.toml`,
 `signoff run signoff/cst_cluster.toml` and `make own-checks`, then builds the
 ECO's levels and runs `signoff run` on `signoff/cst_tile_eco1.toml` and
-`signoff/cst_cluster_eco1.toml` and `make own-checks-eco`;
+`signoff/cst_cluster_eco1.toml` and `make own-checks-eco`, then the grade's
+with `signoff/cst_tile_1ghz.toml`, `signoff/cst_cluster_1ghz.toml` and
+`make own-checks-grade`. Its parts run one after another also under
+`make -j` (`.NOTPARALLEL`), since the ECO's and the grade's builds both write
+the patched copy of the sources and a cluster's sign-off reads its tile's run;
+`-j` still runs the recipes inside each part side by side. Run it as
+`make signoff THREADS=12`;
 `SIGNOFF_FLAGS=--record` records the runs' figures and `--release` judges
 them with the release bars. Each layout
 runs on the thread count of its recorded build, 8 for the tile and 6 for the
@@ -196,10 +268,18 @@ levels, takes the tile through synthesis, floorplan, scan, placement and
 stitching, holds the placed tile to the floorplan and scan targets, proves
 the stitched netlist equal to the RTL, runs the reset X checks, the scan shift
 and the SLVT share, builds the tile's views, and runs `signoff run --early`
-on the placed tile and the synthesized cluster. It then applies the ECO patch
-to a copy of the sources, checks its cases and runs the ECO configurations'
-benches, coverage and mutants on it. On a clean clone of commit cae3bd3 it
-passed in 9.3 minutes with `THREADS=12`, beside a sign-off run. `make signoff` is
-the long run: it builds and signs off both levels of release 1.0 and of the
-ECO and runs both releases' own checks, in 73 minutes on 12 threads
-(`runs/release.rst`).
+on the placed tile and the synthesized cluster. It applies the ECO patch to
+a copy of the sources, checks its cases and runs the ECO configurations'
+benches, coverage and mutants on it. Last it runs
+`signoff run --only lock,design,bench` on both 1 GHz configurations, whose
+two open bench runs end as open items, takes the grade's tile through
+placement with the floorplan check and the SLVT share, and runs
+`signoff run --early` on it. On a clean clone of commit 4a7fcb1, with an
+empty HOME, it passed in 18.7 minutes with `THREADS=12`, beside a sign-off
+run and a timing check. `make signoff` is the long run: it builds and signs off the six levels
+and runs the three sets of own checks, one part after another. Release
+1.1's four levels took 73 minutes on 12 threads (`runs/release.rst`). For
+release 1.2 its parts ran in three clean clones side by side, the grade's
+two sign-offs in 100 minutes and its own checks in about two hours on a
+machine shared with the other parts, so a serial run on 12 threads is
+estimated at about four hours; it has not been run whole.
