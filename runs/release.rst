@@ -1,3 +1,99 @@
+Release 1.2 sign-off runs
+=========================
+
+Release 1.2's ``make signoff`` covers six levels and would take about four
+hours in one serial run, more than was left of the session, so its parts ran
+side by side in three clean clones of commit 839024e, each with a build
+folder of its own, from 20:58 and 21:37 UTC:
+
+==========================================================  =============================  ===================================
+clone and command                                           parts                          result
+==========================================================  =============================  ===================================
+A: ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``       release 1.0's tile and         SIGNOFF PASS, PASS; own checks
+                                                            cluster, their own checks,     passed; SIGNOFF PASS and
+                                                            the ECO's tile and cluster,    SIGNOFF PASS by 23:30; own
+                                                            the ECO's own checks           own checks of the ECO passed at
+                                                                                           00:02; then stopped
+B: ``make signoff-grade-tile signoff-grade-cluster``        the grade's tile and cluster   SIGNOFF PASS, SIGNOFF OPEN; 100
+``THREADS=6 SIGNOFF_FLAGS=--record``                                                       minutes, exit 0
+B: ``signoff run signoff/cst_tile_1ghz.toml --release``     the grade's tile, on B's       SIGNOFF PASS, record included;
+                                                            build and record               56 minutes
+C: ``make eco-cluster-build`` then                          the grade's own checks,        every check passed (below)
+``make own-checks-grade THREADS=4``                         beside release 1.1's views
+==========================================================  =============================  ===================================
+
+The machine ran 20 to 22 threads on 15 cores for most of that time, so the
+parts' times are longer than a run alone would take. The clones had no
+specification lock folder beside them, so ``lock`` was not applicable there;
+it passed in CI on a clean clone of 4a7fcb1, whose limits files are those of
+839024e. Clone A rewrote ``runs/signoff.csv`` with rows equal to the
+committed ones for release 1.0's tile and cluster and both ECO levels, so
+those layouts came out as before. Clone B added the grade's rows.
+
+.. code-block:: text
+
+   SIGNOFF PASS cst_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   own checks passed
+   SIGNOFF PASS cst_tile_eco1: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_cluster_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS cst_tile_1ghz: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN cst_cluster_1ghz (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   --release:
+   SIGNOFF PASS cst_tile_1ghz: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The grade's cluster is open on the items of ``tb/pending``: two runs of the
+locked bench fail at 1 GHz on their own APB pacing, and what needs the
+workload's activity is not measured (``cluster_1ghz.rst``). Every layout
+check of the grade's cluster passed, DRC and the levels check included.
+``signoff run --release`` was not run on the grade's cluster, since items
+are pending for it.
+
+==========================  ====================  ======================
+figure                      cst_tile_1ghz         cst_cluster_1ghz
+==========================  ====================  ======================
+setup, func, SS             +36.1 ps              +50.4 ps
+hold, func, FF              +8.2 ps               +3.4 ps
+setup, shift, SS            +4.40 ns              +4.10 ns
+static drop, VDD            0.87%                 not measured
+workload power, TT          8.02 mW               not measured
+cells synthesized           25,014                9,491 own, 409,615 in all
+placed                      27,420                12,417 own
+DRC errors                  0                     0
+==========================  ====================  ======================
+
+The grade's own checks in clone C:
+
+.. code-block:: text
+
+   check_floorplan: build/cst_tile_1ghz/6_place.def meets the floorplan and scan targets
+   PINS PASS cst_tile: outline, origin and every pin equal
+   PINS PASS cst_cluster: outline, origin and every pin equal
+   pin probes: the comparison passed on the reference and failed on each bad copy
+   SCAN PASS chain lengths 1236 1237 1236 1237, each pattern out intact over at least 1302 cycles
+   SLVT PASS 4.8% of 27420 cells are SLVT, at most 25%
+   SLVT PASS 2.4% of 12417 cells are SLVT, at most 25%
+   CLOCK PASS tile_slow: insertion 244.5 ps, skew 56.7 ps
+   CLOCK PASS cluster_slow: insertion 545.3 ps, skew 66.1 ps
+   FLAT PASS flat_slow: boundary within 10 ps (+6.7), joints hold +49.6 ps at worst
+   READBACK PASS readback_SS: 281 pins in LEF, Liberty and wrapper, every expected arc class timed, 520 endpoints, none unconstrained
+   LIBERTY PASS flat_slow: every class within 10 ps (+6.4)
+   LIBERTY PASS flat_fast: every class within 10 ps (+3.4)
+   own checks of the 1 GHz grade passed
+
+On the grade's views the reset inputs agree with flat timing within 0.2 ps
+at both corners (``rst_n`` -0.1 and +0.2 ps, ``presetn`` +0.1 ps).
+
+``make handoff`` in clone C then gathered release 1.1's views in
+``build/handoff`` and the grade's in ``build/handoff_1ghz``, 18 files and a
+manifest each, in 4 minutes; the grade's manifest names commit 839024e with
+a clean tree.
+
+Clone A was stopped at 00:02, after release 1.1's own checks had passed
+and before it reached the grade's parts, which clones B and C had already
+run. Not run in this release: one serial ``make signoff`` of all six levels
+from start to end.
+
 Final sign-off run
 ==================
 
