@@ -12,7 +12,7 @@ clone and command                                           parts               
 A: ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``       release 1.0's tile and         SIGNOFF PASS, PASS; own checks
                                                             cluster, their own checks,     passed; SIGNOFF PASS and
                                                             the ECO's tile and cluster,    SIGNOFF PASS by 23:30; own
-                                                            the ECO's own checks           own checks of the ECO passed at
+                                                            the ECO's own checks           checks of the ECO passed at
                                                                                            00:02; then stopped
 B: ``make signoff-grade-tile signoff-grade-cluster``        the grade's tile and cluster   SIGNOFF PASS, SIGNOFF OPEN; 100
 ``THREADS=6 SIGNOFF_FLAGS=--record``                                                       minutes, exit 0
