@@ -1,30 +1,30 @@
 {
   "top": "cst_cluster",
   "files": [
-    "build/eco1/src/rtl/cst_pkg.sv",
-    "build/eco1/src/rtl/cst_clock_gate.sv",
-    "build/eco1/src/rtl/cst_mac_lane.sv",
-    "build/eco1/src/rtl/cst_solver_multiplier.sv",
-    "build/eco1/src/rtl/cst_pivot_recip.sv",
-    "build/eco1/src/rtl/cst_solver.sv",
-    "build/eco1/src/rtl/cst_coef_store.sv",
-    "build/eco1/src/rtl/cst_state_regs.sv",
-    "build/eco1/src/rtl/cst_sequencer.sv",
-    "build/eco1/src/rtl/cst_tile_ports.sv",
-    "build/eco1/src/rtl/cst_tile.sv",
-    "build/eco1/src/rtl/cst_cluster_pkg.sv",
-    "build/eco1/src/rtl/cst_sync.sv",
-    "build/eco1/src/rtl/cst_reset_sync.sv",
-    "build/eco1/src/rtl/cst_apb_cdc.sv",
-    "build/eco1/src/rtl/cst_apb_slave.sv",
-    "build/eco1/src/rtl/cst_cfg_ctrl.sv",
-    "build/eco1/src/rtl/cst_core_regs.sv",
-    "build/eco1/src/rtl/cst_sample_buffer.sv",
-    "build/eco1/src/rtl/cst_frame_launch.sv",
-    "build/eco1/src/rtl/cst_step_timer.sv",
-    "build/eco1/src/rtl/cst_line_join.sv",
-    "build/eco1/src/rtl/cst_result_packer.sv",
-    "build/eco1/src/rtl/cst_cluster.sv"
+    "build/grade_1ghz/src/rtl/cst_pkg.sv",
+    "build/grade_1ghz/src/rtl/cst_clock_gate.sv",
+    "build/grade_1ghz/src/rtl/cst_mac_lane.sv",
+    "build/grade_1ghz/src/rtl/cst_solver_multiplier.sv",
+    "build/grade_1ghz/src/rtl/cst_pivot_recip.sv",
+    "build/grade_1ghz/src/rtl/cst_solver.sv",
+    "build/grade_1ghz/src/rtl/cst_coef_store.sv",
+    "build/grade_1ghz/src/rtl/cst_state_regs.sv",
+    "build/grade_1ghz/src/rtl/cst_sequencer.sv",
+    "build/grade_1ghz/src/rtl/cst_tile_ports.sv",
+    "build/grade_1ghz/src/rtl/cst_tile.sv",
+    "build/grade_1ghz/src/rtl/cst_cluster_pkg.sv",
+    "build/grade_1ghz/src/rtl/cst_sync.sv",
+    "build/grade_1ghz/src/rtl/cst_reset_sync.sv",
+    "build/grade_1ghz/src/rtl/cst_apb_cdc.sv",
+    "build/grade_1ghz/src/rtl/cst_apb_slave.sv",
+    "build/grade_1ghz/src/rtl/cst_cfg_ctrl.sv",
+    "build/grade_1ghz/src/rtl/cst_core_regs.sv",
+    "build/grade_1ghz/src/rtl/cst_sample_buffer.sv",
+    "build/grade_1ghz/src/rtl/cst_frame_launch.sv",
+    "build/grade_1ghz/src/rtl/cst_step_timer.sv",
+    "build/grade_1ghz/src/rtl/cst_line_join.sv",
+    "build/grade_1ghz/src/rtl/cst_result_packer.sv",
+    "build/grade_1ghz/src/rtl/cst_cluster.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,17 +47,17 @@
   "bench": {
     "top": "cst_cluster_tb",
     "files": [
-      "build/eco1/src/tb/cst_cluster_tb.sv"
+      "build/grade_1ghz/src/tb/cst_cluster_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco1/src/tests/cases"
+      "build/grade_1ghz/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload,faults +case_dir=build/eco1/src/tests/cases",
-      "+test=core_reset +pclk_ns=2.3 +case_dir=build/eco1/src/tests/cases",
+      "+test=workload +case=workload,faults +case_dir=build/grade_1ghz/src/tests/cases",
+      "+test=core_reset +pclk_ns=2.3 +case_dir=build/grade_1ghz/src/tests/cases",
       "+test=stop_config +pclk_ns=3.1",
       "+test=reset_reads",
       "+test=apb_reset +pclk_ns=2.7",
@@ -71,7 +71,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco1/src/model/cst_model.py",
+  "model": "build/grade_1ghz/src/model/cst_model.py",
   "macros": [
     "cst_tile"
   ],

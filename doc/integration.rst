@@ -88,12 +88,23 @@ runs on this part without a flag, but wrongly (Specification, section Speed
 grades).
 
 With ``pclk`` at 10 ns a step of the 1 GHz part holds 18 ``pclk`` periods,
-against 20 at 900 MHz, so the host has 10% less APB time for the writes that
-belong to one step. The cluster bench's workload writes each step's command
-within its step, and at 1 GHz the writes of one step cross into the next; the
-same run passes with ``pclk`` at 9.5 ns. A host that writes per step must
-keep within 18 ``pclk`` periods, or run ``pclk`` faster, which the crossing
-allows up to the ``clk`` period.
+against 20 at 900 MHz, so the host has 10% less APB time for the accesses
+that belong to one step. The Interface document (section APB registers)
+gives how many core-register accesses fit between a launch and the next
+boundary in each grade: at 1 GHz two for a host whose first setup comes up
+to 70 ns after the launch, and three only within 10 ns of it; at 900 MHz
+three within 30 ns. Release 1.1's cluster bench overruns that in two runs. In
+step 18 of the workload's faults case it makes three core accesses, the
+FLAGS read, the FLAGS clear and the COMMAND write for step 19, from the
+first ``pclk`` edge three cycles after the launch: 5, 6 and 6 ``pclk``
+periods that end 182 cycles after the launch, two cycles into the next step
+(steps with one or two accesses end by cycle 62 or 122). Its ``stop_config``
+run makes eight core accesses, a stop, four refused configuration writes and
+three reads, from phase 10 to 14 of a step with ``pclk`` at 3.1 ns, which
+end after the boundary. The design answers each access as the Interface
+document states; the two runs' schedules were written for a 200 ns step.
+The grade's bench moves those accesses (Verification, section The 1 GHz
+grade's bench).
 
 Outline and pins
 ----------------

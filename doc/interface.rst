@@ -279,6 +279,39 @@ read-only registers and the reserved COMMAND value are refused on the APB
 side at once, also while the core is in reset. Reads of write-only
 registers go through the crossing and return 0.
 
+A transfer lasts its setup cycle, its access cycle and its wait states: two
+``pclk`` periods for an APB-side register, five for a core register, six for
+a core access that follows another at once, and seven for a configuration
+push (eight when it follows another core access at once). A host that makes
+n core accesses one after the other, none of them a push, is busy for
+6n - 1 ``pclk`` periods from its first setup. A step is 180 cycles: 200 ns
+at 900 MHz and 180 ns at 1 GHz (Specification, section Speed grades). With
+``pclk`` at 10 ns, the accesses that belong to one step, such as a FLAGS read,
+a FLAGS clear or the COMMAND of the next step, fit between a launch and the
+next boundary as follows, where d is the time from the launch to the host's
+first setup:
+
+=========  ========  ==============  =====================  =====================  ==============
+grade      step      ``pclk``        1 access               2 accesses             3 accesses
+                     periods         (5 periods)            (11 periods)           (17 periods)
+=========  ========  ==============  =====================  =====================  ==============
+900 MHz    200 ns    20              d up to 150 ns         d up to 90 ns          d up to 30 ns
+1 GHz      180 ns    18              d up to 130 ns         d up to 70 ns          d up to 10 ns
+=========  ========  ==============  =====================  =====================  ==============
+
+Four core accesses (23 periods) fit in neither grade's step. A host paced by
+the step sets up at a ``pclk`` edge after it learns of the launch, so d is up
+to one ``pclk`` period more than its own delay: at 1 GHz it can count on two
+core accesses a step, and on three only if its first setup is at the first
+``pclk`` edge after the launch. A host that reads FLAGS, clears it and
+changes COMMAND in every step needs three. At 1 GHz it must either set up
+its first access within 10 ns of the launch, or run ``pclk`` faster (with a
+delay of three ``clk`` cycles and one ``pclk`` period, three accesses fit
+with ``pclk`` at 9.8 ns or less; the crossing allows any ``pclk`` period down
+to the ``clk`` period), or spread the accesses over two steps: clear FLAGS in
+a step in which COMMAND does not change, or read FLAGS every other step,
+since it holds the OR of every header since it was cleared.
+
 Writes to CTRL follow these rules. A write with both bits set is a stop. A
 stop while stopped does nothing, and a stop that cancels a pending start
 leaves no stop pending. A start while a start is pending or while running

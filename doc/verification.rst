@@ -192,16 +192,8 @@ consecutive steps over both cases, which sign-off records as
 this run's activity. Most of the run's simulated time is taken by the two
 loads at a ``pclk`` period of 10 ns.
 
-The 1 GHz grade runs the same benches with ``+period_ns=1``. The workload run
-writes each step's command over APB in that step, and the ``stop_config``
-run issues a stop and three refused writes in one step. At 1 GHz with
-``pclk`` at 10 ns a step has 18 ``pclk`` periods, and both runs fail on their
-own boundary checks (``APB writes of step 18 crossed the next boundary``,
-``stop and refused writes crossed a boundary``); the workload passes with
-``pclk`` at 9.5 ns and at 900 MHz. The benches are release 1.1's and stay as
-they are while the grade is closed, so both runs stand open in the grade's
-pending list (``tb/pending``), with the coverage, mutants, netlist runs,
-power, drop and step figures that depend on the workload.
+The 1 GHz grade runs these benches with ``+period_ns=1``, with the two
+changes of section The 1 GHz grade's bench.
 
 The faults case (Reference model, section Cases) has tile 7 fault in every
 third step while the other tiles run, and is new in release 1.1. Tile 7 ends
@@ -235,6 +227,41 @@ cut reads after the APB side has left its reset, and only the tag keeps that
 answer from being taken for the read of COMMAND that waits across the pulse.
 With ``pclk`` at 1.7 ns or slower the sweep found no cut read answered that
 late.
+
+The 1 GHz grade's bench
+-----------------------
+
+At 1 GHz with ``pclk`` at 10 ns a step holds 18 ``pclk`` periods, and two
+runs of release 1.1's cluster bench make more core-register accesses in one
+step than it holds (Interface document, section APB registers): they fail on
+their own boundary checks, ``APB writes of step 18 crossed the next
+boundary`` and ``stop and refused writes crossed a boundary``. The tile
+bench and release 1.1's cluster bench stay as they are. The grade's cluster
+bench is release 1.1's with ``tb/grade_1ghz.patch`` applied after the ECO's
+patch, in a copy of its own (``make grade-source``) that the grade's design
+descriptions read. Every run, case, plusarg and check stays; two runs make
+some accesses at another time:
+
+- workload, FLAGS clear. Moved: the clear comes after the FLAGS read of its
+  step, as before, where the step's APB time still holds the read, the clear
+  and the step's COMMAND or stop write, counting six ``pclk`` periods an
+  access; otherwise it comes after the read of the first later step that
+  holds them. At 1 GHz the clear of step 18 of the faults case is made in
+  step 20, and the clear of step 5 stays where it was. Meaning kept: FLAGS
+  is still read before every step against the OR of every header since the
+  last clear, and the clear still comes after a read and before the burst
+  of the step in which it is made, so the count starts from that step. Only
+  the step of the clear moves. The run fails if a clear finds no step with
+  room, or is still waiting when the next one falls due.
+- stop_config, the stop, the four refused configuration writes and the
+  three reads. Moved: they begin at the first ``pclk`` edge at phase 3 or
+  later of their step, in place of phase 10 to 14. Meaning kept: the stop is
+  still taken after its step's boundary edge, so it takes effect at the next
+  boundary, and the reads that must see the stop pending still end before
+  that boundary, which the run checks as before.
+
+The schedule follows the step time, so the patched bench passes at
+``+period_ns=1.111`` too.
 
 Figures
 -------

@@ -12,6 +12,28 @@ GRADE_CLUSTER_VIEWS = $(GRADE_CLUSTER)/views
 GRADE_CHECKS = $(BUILD)/checks_1ghz
 GRADE_WRAPPER_SDC = tests/cases/cst_cluster_wrapper_1ghz.sdc
 
+# the grade's sources: release 1.1's, with the grade's bench patch applied after the ECO's,
+# in a copy of their own that the grade's design descriptions read; the layouts read the
+# ECO's copy, whose RTL is the same
+GRADE_SRC = $(BUILD)/grade_1ghz/src
+GRADE_PATCH = tb/grade_1ghz.patch
+
+$(BUILD)/grade_1ghz/source.sha256: FORCE
+	$(call stamp,$(ECO_PATCH) $(GRADE_PATCH) $(ECO_SOURCES),$(ECO_SOURCES))
+
+$(GRADE_SRC)/.patched: $(BUILD)/grade_1ghz/source.sha256
+	rm -rf $(GRADE_SRC).new
+	mkdir -p $(GRADE_SRC).new
+	cp -r rtl model tb tests $(GRADE_SRC).new/
+	patch -s -p1 -d $(GRADE_SRC).new < $(ECO_PATCH)
+	patch -s -p1 -d $(GRADE_SRC).new < $(GRADE_PATCH)
+	rm -rf $(GRADE_SRC)
+	mv $(GRADE_SRC).new $(GRADE_SRC)
+	touch $@
+
+.PHONY: grade-source
+grade-source: $(GRADE_SRC)/.patched
+
 # the tile's latest register at SS, timed alone: release 1.1's 286.0 ps and the 5.4 ps that
 # the cluster's insertion leaves below its 595 ps
 GRADE_TILE_LATEST = 291
