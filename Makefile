@@ -29,10 +29,12 @@ all: synth-tile synth-cluster
 
 # content stamps
 # a stage reruns when the hash of its inputs changes, not when a file is only touched
+# each make writes its hash under a name of its own, since makes side by side may judge the
+# same stamp, and moves it into place only where the content changed
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -c1-64; echo '$(strip $(2))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && { sha256sum $(1) | cut -c1-64; echo '$(strip $(2))'; } | sha256sum > $$new && \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # synthesis
@@ -127,6 +129,7 @@ ci-layout:
 # the 1 GHz grade: its benches, which are release 1.1's, and its tile through placement
 # with the floorplan check and the early sign-off
 ci-grade:
+	$(MAKE) grade-source
 	signoff run signoff/cst_tile_1ghz.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_tile_1ghz
 	signoff run signoff/cst_cluster_1ghz.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_cluster_1ghz
 	$(MAKE) grade-tile-place
@@ -139,53 +142,74 @@ ci-grade:
 # ECO of release 1.1 and for the 1 GHz grade; the tile goes first, since the cluster is
 # built and judged on its views, and the ECO starts from release 1.0's routed tile and cluster
 # each sign-off and each set of own checks waits for the builds it judges, and a cluster's
-# sign-off for its tile's too
-.PHONY: signoff signoff-tile signoff-cluster own-checks handoff tile-build cluster-build \
+# sign-off for its tile's sign-off and views too
+.PHONY: signoff signoff-tile signoff-cluster own-checks handoff tile-build cluster-build sources \
         eco-tile-build eco-cluster-build signoff-eco-tile signoff-eco-cluster own-checks-eco \
         signoff-grade-tile signoff-grade-cluster own-checks-grade
 signoff: signoff-tile signoff-cluster own-checks signoff-eco-tile signoff-eco-cluster own-checks-eco \
          signoff-grade-tile signoff-grade-cluster own-checks-grade
 
-# one part at a time, also under make -j. The builds of the ECO and of the grade each make the
-# patched copy of the sources, which a build beside them would remove and write again while
-# it is read, and sessions side by side on THREADS threads each overrun the cores and the
-# checks' time-outs. -j still runs the recipes inside each part side by side
-.NOTPARALLEL: signoff
+# make -j N signoff runs its parts side by side, and these rules keep that safe:
+# - each patched copy of the sources is made once, by its own target, before any build or
+#   sign-off that reads it, and no build rewrites it (sources)
+# - the builds run one after the other, each on its layout's pinned threads and each
+#   inside itself one recipe at a time, so that the layouts repeat exactly and only one
+#   runs at a time (the order below, for make signoff only)
+# - the sign-offs and the sets of own checks share THREADS: each runs on THREADS / N
+# - a cluster's sign-off follows its tile's sign-off, whose run folder it reads, and any
+#   check that reads another level's build waits for that build
+JOBS := $(patsubst -j%,%,$(filter -j%,$(MAKEFLAGS)))
+ifneq ($(filter -j,$(MAKEFLAGS)),)
+$(error give make -j a number, which the parts of make signoff divide THREADS by)
+endif
+PARTS = $(or $(JOBS),1)
+PART_THREADS = $(shell echo $$(( $(THREADS) / $(PARTS) > 0 ? $(THREADS) / $(PARTS) : 1 )))
+BUILD_MAKE = $(MAKE) -j1
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+cluster-build: | tile-build
+eco-tile-build: | cluster-build
+eco-cluster-build: | eco-tile-build
+grade-tile-build: | eco-cluster-build
+grade-cluster-build: | grade-tile-build
+endif
+
+sources: eco-source grade-source
 
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, and --release
 # judges against them with the release bars
 SIGNOFF_FLAGS ?=
 tile-build:
-	$(MAKE) tile-eco tile-gds tile-views
+	$(BUILD_MAKE) tile-eco tile-gds tile-views
 
 cluster-build: tile-build
-	$(MAKE) cluster-gds cluster-views
+	$(BUILD_MAKE) cluster-gds cluster-views
 
 signoff-tile: tile-build
-	signoff run signoff/cst_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cst_tile.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
 
 # the cluster's sign-off takes the tile's level, power and DRC and LVS verdicts from the tile's
 # own run under build/signoff, which that run empties when it starts and writes when it ends
 signoff-cluster: cluster-build signoff-tile
-	signoff run signoff/cst_cluster.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cst_cluster.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
 
-eco-tile-build: tile-build
-	$(MAKE) eco-tile eco-tile-views $(ECO)/start/cst_tile.odb
+eco-tile-build: tile-build sources
+	$(BUILD_MAKE) eco-tile eco-tile-views $(ECO)/start/cst_tile.odb
 
 eco-cluster-build: cluster-build eco-tile-build
-	$(MAKE) eco-cluster $(ECO)/start/cst_cluster.odb
+	$(BUILD_MAKE) eco-cluster $(ECO)/start/cst_cluster.odb
 
-signoff-eco-tile: eco-tile-build
-	signoff run signoff/cst_tile_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-eco-tile: eco-tile-build sources
+	signoff run signoff/cst_tile_eco1.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-eco-cluster: eco-cluster-build signoff-eco-tile
-	signoff run signoff/cst_cluster_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cst_cluster_eco1.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-grade-tile: grade-tile-build
-	signoff run signoff/cst_tile_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-grade-tile: grade-tile-build sources
+	signoff run signoff/cst_tile_1ghz.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-grade-cluster: grade-cluster-build signoff-grade-tile
-	signoff run signoff/cst_cluster_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cst_cluster_1ghz.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
 
 # each check runs whatever the others gave, and the target fails if any of them failed
 # the floorplan check reads the placed tile as built, with -o, so that it never rebuilds the
@@ -230,7 +254,7 @@ OWN_CHECKS_GRADE = grade-tile-check-floorplan grade-pins-tile grade-pins-cluster
 define run_own_checks
 	@failed=""; \
 	for check in $(1); do \
-	  $(MAKE) $(2) $$check || failed="$$failed $${check%% *}"; \
+	  $(MAKE) -j1 $(2) $$check THREADS=$(PART_THREADS) || failed="$$failed $${check%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$(3) failed:$$failed"; exit 1; fi; \
 	echo "$(3) passed"
@@ -242,5 +266,6 @@ own-checks: cluster-build
 own-checks-eco: eco-cluster-build
 	$(call run_own_checks,$(OWN_CHECKS_ECO),$(ECO_CHECK_PATHS),own checks of the ECO)
 
-own-checks-grade: grade-cluster-build
+# the grade's pins and outlines are compared with release 1.1's views
+own-checks-grade: grade-cluster-build eco-cluster-build
 	$(call run_own_checks,$(OWN_CHECKS_GRADE),$(GRADE_CHECK_PATHS),own checks of the 1 GHz grade)

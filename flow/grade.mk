@@ -57,7 +57,7 @@ grade-tile-route: eco-source
 	$(MAKE) tile-global-route $(GRADE_TILE_VARIABLES)
 
 grade-tile-build: eco-source
-	$(MAKE) tile-eco tile-gds tile-views $(GRADE_TILE_VARIABLES)
+	$(BUILD_MAKE) tile-eco tile-gds tile-views $(GRADE_TILE_VARIABLES)
 
 # reads the placement as built, so that the own checks never place the tile again
 grade-tile-check-floorplan:
@@ -80,4 +80,4 @@ grade-cluster-route: grade-tile-build
 	$(MAKE) cluster-global-route $(GRADE_CLUSTER_VARIABLES)
 
 grade-cluster-build: grade-tile-build
-	$(MAKE) cluster-gds cluster-views $(GRADE_CLUSTER_VARIABLES)
+	$(BUILD_MAKE) cluster-gds cluster-views $(GRADE_CLUSTER_VARIABLES)
