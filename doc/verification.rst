@@ -261,7 +261,13 @@ some accesses at another time:
   that boundary, which the run checks as before.
 
 The schedule follows the step time, so the patched bench passes at
-``+period_ns=1.111`` too.
+``+period_ns=1.111`` too, where the clear of step 18 stays in step 18. The
+workload run takes ``+flags_clear``, the steps after whose read FLAGS is
+cleared (5 and 18 unless given), so that the schedule's own checks can be
+seen to fail: at 1 GHz, ``+flags_clear=5,23`` ends with ``FLAGS clear of
+step 23 found no step with APB time for it`` (the last step also carries the
+stop) and ``+flags_clear=18,19`` with ``FLAGS clear of step 18 still waits
+at step 19``, each with ``BENCH FAIL``.
 
 Figures
 -------
