@@ -222,17 +222,18 @@ OWN_CHECKS = "tile-check-floorplan -o $(BUILD)/cst_tile/6_place.odb" \
     clock-figures-tile clock-figures-cluster flat-timing view-readback
 
 # the same checks on the ECO's layouts, in a folder of their own, with the checks that
-# only an ECO has: its views and port registers' clock latency against release 1.0's
+# only an ECO has: its views and port registers' clock latency against release 1.0's, and its cluster
+# Liberty views against flat timing, whose reset inputs release 1.2.1's views model
 ECO_CHECK_PATHS = CHECKS_DIR=$(ECO)/checks FLAT_TILE_NETLIST=$(ECO_TILE)/11_eco.v FLAT_TILE_SPEF=$(ECO_TILE)/11_eco.spef \
     FLAT_TILE_VIEWS=$(ECO_TILE)/views FLAT_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v FLAT_CLUSTER_SPEF=$(ECO_CLUSTER)/8_eco.spef \
     SCAN_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v SCAN_CLUSTER_TILE_NETLIST=$(ECO_TILE)/views/cst_tile.v \
-    READBACK_VIEWS=$(ECO_CLUSTER)/views
+    READBACK_VIEWS=$(ECO_CLUSTER)/views LIBERTY_TILE_VIEWS=$(ECO_TILE)/views LIBERTY_CLUSTER=$(ECO_CLUSTER)
 OWN_CHECKS_ECO = eco-tile-checks \
     "xcheck-tile-netlist NETLIST=$(ECO_TILE)/11_eco.v" \
     "xcheck-cluster-netlist NETLIST=$(ECO_TILE)/11_eco.v CHECKED_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v" \
     "scan-shift-tile SCAN_NETLIST=$(ECO_TILE)/11_eco.v" scan-shift-cluster \
     "slvt-tile NETLIST=$(ECO_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v" \
-    clock-figures-tile clock-figures-cluster flat-timing view-readback
+    clock-figures-tile clock-figures-cluster flat-timing view-readback cluster-liberty-check
 
 # the same checks on the 1 GHz grade's layouts, in a folder of their own, with the grade's
 # constraints, its tile's latest register against the 291 ps that the cluster leaves it,

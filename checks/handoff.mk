@@ -5,6 +5,17 @@ HANDOFF_CLUSTER ?= $(BUILD)/eco1/cluster
 HANDOFF_RELEASE ?= release 1.1, cst_tile after ECO 1 and cst_cluster with it
 HANDOFF_TILE_STAGE ?= eco-tile-views
 HANDOFF_CLUSTER_STAGE ?= eco-cluster
+# lines on the files that a later release rewrote in the folders gathered, written into the
+# manifest's header; none but for release 1.1's folders, whose cluster views release 1.2.1 rewrote
+HANDOFF_CHANGES =
+ifeq ($(HANDOFF_CLUSTER),$(BUILD)/eco1/cluster)
+define HANDOFF_CHANGES
+changed in release 1.2.1: cst_cluster/cst_cluster_SS.lib, cst_cluster/cst_cluster_TT.lib and cst_cluster/cst_cluster_FF.lib
+of release 1.1, rewritten with the setup arcs of the reset inputs rst_n and presetn moved by the clock latency of their
+capture registers, so that both agree with flat timing of the cluster; every other line of these views is unchanged
+no layout changed: the LEF, GDS, netlist and SPEF of both levels and the tile's Liberty views are release 1.1's
+endef
+endif
 HANDOFF_DIR_cst_tile = $(HANDOFF_TILE)
 HANDOFF_DIR_cst_cluster = $(HANDOFF_CLUSTER)
 HANDOFF_WORK = $(HANDOFF_DIR).work
@@ -92,6 +103,7 @@ endef
 # the views as built: every file is copied from its level's folder, and the gathering stops
 # on a missing file or on a netlist or parasitics view that is not the layout's final one
 handoff-gather: export HANDOFF_SDC_SCRIPT = $(value handoff_sdc_script)
+handoff-gather: export HANDOFF_CHANGE_LINES = $(HANDOFF_CHANGES)
 handoff-gather:
 	@for file in $(foreach level,cst_tile cst_cluster,$(HANDOFF_DIR_$(level))/$(level).gds \
 	    $(foreach view,.lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib),$(HANDOFF_DIR_$(level))/views/$(level)$(view))); do \
@@ -122,6 +134,7 @@ handoff-gather:
 	  echo "# parasitics: one corner, extracted from the routed layout with the kit's extraction rules, for every Liberty corner"; \
 	  echo "# liberty: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, written without a driving cell on the clocks"; \
 	  echo "# constraints: each mode's as the timer reads them at SS on the routed netlist and parasitics"; \
+	  if [ -n "$$HANDOFF_CHANGE_LINES" ]; then printf '%s\n' "$$HANDOFF_CHANGE_LINES" | sed 's/^/# /'; fi; \
 	  printf 'file\tlevel\tview\tstage\tsource\tsource_time\tcommit\ttree\tsha256\n'; \
 	} > $(HANDOFF_DIR).new/MANIFEST.tsv; \
 	$(call handoff_entry,cst_tile/cst_tile.gds,cst_tile,gds,$(HANDOFF_TILE_STAGE),$(HANDOFF_TILE)/cst_tile.gds) && \

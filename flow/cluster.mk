@@ -1,7 +1,7 @@
 CLUSTER_NETLIST ?= build/cst_cluster/synth/cst_cluster.v
 CLUSTER_SDC ?= constraints/cst_cluster.sdc
 CLUSTER_LAYOUT = build/cst_cluster
-# a speed grade's settings, read over the release's
+# a speed grade's or a later release's settings, read over the release's
 CLUSTER_SETTINGS ?=
 CLUSTER_FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/cluster/common.tcl flow/cluster/settings.tcl flow/cluster/scan.tcl \
     $(CLUSTER_SETTINGS)
@@ -79,7 +79,9 @@ $(CLUSTER_VIEWS)/cst_cluster.lef: flow/cluster/views_abstract.tcl $(CLUSTER_LAYO
 	cp $(CLUSTER_LAYOUT)/8_eco.v $(CLUSTER_VIEWS)/cst_cluster.v
 	cp $(CLUSTER_LAYOUT)/8_eco.spef $(CLUSTER_VIEWS)/cst_cluster.spef
 
-$(CLUSTER_VIEWS)/cst_cluster_%.lib: flow/cluster/views_liberty.tcl $(CLUSTER_LAYOUT)/8_eco.odb
+# the settings are read by the views as by the stages, so that a changed setting rewrites the
+# views also where the stages are taken as built (-o)
+$(CLUSTER_VIEWS)/cst_cluster_%.lib: flow/cluster/views_liberty.tcl $(CLUSTER_LAYOUT)/8_eco.odb $(CLUSTER_FLOW_COMMON)
 	@mkdir -p $(CLUSTER_VIEWS)
 	$(CLUSTER_LAYOUT_ENV) VIEWS_DIR=$(CLUSTER_VIEWS) VIEW_CORNER=$* $(ROUTER_RUN) $< > $(CLUSTER_LAYOUT)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(CLUSTER_LAYOUT)/logs/views_$*.log; exit 1; }

@@ -1,6 +1,8 @@
 # the cluster of release 1.1: release 1.0's own layout with the ECO tile's views and GDS
 RELEASE_CLUSTER := $(BUILD)/cst_cluster
 ECO_CLUSTER_STAGE = $(foreach kind,odb def v spef,$(ECO_CLUSTER)/8_eco.$(kind))
+# read by the views only, since the stages are release 1.0's: the reset inputs' arcs
+ECO_CLUSTER_SETTINGS = flow/cluster/settings_eco1.tcl
 
 .PHONY: eco-cluster eco-start
 
@@ -13,6 +15,7 @@ eco-cluster:
 	  cmp -s $(RELEASE_CLUSTER)/$$file $(ECO_CLUSTER)/$$file || cp $(RELEASE_CLUSTER)/$$file $(ECO_CLUSTER)/$$file; \
 	done
 	$(MAKE) CLUSTER_LAYOUT=$(ECO_CLUSTER) TILE_VIEWS=$(ECO_TILE)/views TILE_GDS=$(ECO_TILE)/cst_tile.gds \
+	  CLUSTER_SETTINGS=$(ECO_CLUSTER_SETTINGS) \
 	  $(foreach file,$(ECO_CLUSTER_STAGE),-o $(file)) cluster-gds cluster-views
 
 # start databases of the ECO sign-offs' frozen checks, each rebuilt from its released DEF
