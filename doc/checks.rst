@@ -281,11 +281,15 @@ unreadable line and on a timer that stops. The inputs are
 release 1.1's cluster is checked in the same way. The derates of the view
 level are taken from the cluster's constraints line by line; a file that
 sources another beside it, as the 1 GHz grade's constraints source release
-1.1's, is followed into it, and the check fails when it finds no derate. The
-check is not one of the releases' own checks in ``make signoff``: it fails on
-both releases on the reset inputs, an open item of the integration notes
-(Cluster Liberty against flat timing, the run record). It is one of the
-1 GHz grade's, whose views model the reset inputs (section The 1 GHz grade).
+1.1's, is followed into it, and the check fails when it finds no derate. Since
+release 1.2.1 it is one of release 1.1's own checks (``make own-checks-eco``)
+and of the 1 GHz grade's, whose views both move the setup arcs of ``rst_n``
+and ``presetn`` by the clock latency of the registers each reaches
+(``bounded_reset_inputs`` in ``flow/cluster/settings_eco1.tcl`` and
+``flow/cluster/settings_1ghz.tcl``). It is not one of release 1.0's: release
+1.0's views credit the reset inputs with that latency and fail it on them,
+as release 1.1's did before release 1.2.1 (Integration notes, sections Views
+and Open items).
 
 The 1 GHz grade
 ---------------

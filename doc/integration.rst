@@ -30,6 +30,13 @@ layouts and differ by at most 0.1 ps. What the block does differently is
 given in the Interface document (a faulted step sends no line word and keeps
 its branch histories).
 
+Release 1.2.1 rewrote release 1.1's cluster Liberty views at SS, TT and FF
+with the reset inputs' setup arcs modelled, as the 1 GHz grade's are, and
+changed no other file: the LEF, GDS, netlist and SPEF of both levels and the
+tile's views are release 1.1's, byte for byte (Release 1.1's cluster Liberty
+views with the reset inputs modelled). The hand-off's manifest says so in its
+header.
+
 The 1 GHz grade
 ---------------
 
@@ -496,10 +503,22 @@ but for the hold of ``apb_psel`` and the upper ``apb_paddr`` bits, which the
 views give 6.7 ps pessimistic at SS and 3.3 ps at FF. The exception is the
 reset inputs. Bounded from the pin without clock latency, as the constraints
 bound them, ``rst_n`` has +319.9 ps of setup slack at SS flat but +839.7 ps
-in the view, and ``presetn`` 248.7 ps more in the view than flat, because a
-view's recovery arcs carry the clock insertion to the synchronizers and
-cannot hold a bound that leaves it out. The chip should not take the reset
-inputs' slack from the views. Sign-off times the bound flat and meets it.
+in release 1.0's view, and ``presetn`` 248.7 ps more in the view than flat,
+because the view's setup arcs on these pins carry the clock insertion to the
+synchronizers and cannot hold a bound that leaves it out. Sign-off times the
+bound flat and meets it.
+
+Release 1.1's views as rewritten in release 1.2.1, which the hand-off
+carries, move each reset input's setup arcs by the clock latency of the
+registers it reaches, as the 1 GHz grade's do: at SS by +519.9 ps
+(``rst_n`` to ``clk``), +249.3 ps (``rst_n`` to ``pclk``) and +248.8 ps
+(``presetn``). On them the check passes at SS and FF: ``rst_n`` agrees with
+flat timing within 0.05 ps and ``presetn`` within 0.1 ps, and every class
+within 6.7 ps at SS and 3.3 ps at FF, the hold of ``apb_paddr`` and
+``apb_psel`` as above (Release 1.1's cluster Liberty views with the reset
+inputs modelled). The chip can take the reset inputs' slack from these
+views. Release 1.0's views are unchanged and still read the reset inputs
+too kindly.
 
 Open items
 ----------
@@ -507,7 +526,8 @@ Open items
 ==============================================  ===================================  ======  ===================================
 item                                            figure                               target  record
 ==============================================  ===================================  ======  ===================================
-reset inputs' views against flat timing, setup  ``rst_n`` -519.8 ps at SS and        10 ps   Cluster Liberty against flat timing
-                                                -301.9 ps at FF, ``presetn``
-                                                -248.7 ps at SS and -146.5 ps at FF
+reset inputs' views against flat timing,        ``rst_n`` -519.8 ps at SS and        10 ps   Cluster Liberty against flat timing
+setup, release 1.0's views only; release 1.1's  -301.9 ps at FF, ``presetn``
+as rewritten in release 1.2.1 are within        -248.7 ps at SS and -146.5 ps at FF
+0.1 ps
 ==============================================  ===================================  ======  ===================================

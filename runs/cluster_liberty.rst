@@ -172,7 +172,9 @@ release 1.0, on the reset inputs alone, with the same differences:
    LIBERTY FAIL flat_fast: presetn setup differs from the view by -146.5 ps at presetn; rst_n setup differs from the view by -301.9 ps at rst_n
 
 Every port's flat slack lies within 0.025 ps at SS and 0.013 ps at FF of
-release 1.0's, so the table above holds for release 1.1 as well.
+release 1.0's, so the table above holds for release 1.1 as well. Release
+1.2.1 rewrote release 1.1's views with the reset inputs' setup arcs moved by
+that latency, and the check passes on them (``cluster_liberty_eco1.rst``).
 
 Bad inputs
 ----------
@@ -214,5 +216,7 @@ The comparison uses the layout's own extraction, from which the views are
 written. Sign-off extracts afresh, and on its extraction the cluster's own
 registers see ``clk`` 11.2 ps later at SS on average (Integration notes, Port
 budgets), which moves the port slacks of sign-off against both levels here.
-The check is not among the own checks of ``make signoff``, since it fails on
-the reset inputs.
+The check was not among the own checks of ``make signoff`` while it failed
+on the reset inputs. Since release 1.2.1 it is among release 1.1's and the
+1 GHz grade's, whose views model the reset inputs; release 1.0's views still
+fail it.

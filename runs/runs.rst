@@ -11,7 +11,8 @@ Records: ``sizing.rst``, ``tile_layout.rst``, ``tile_signoff.rst``,
 ``tile_defined.rst``, ``cluster_signoff.rst``, ``cluster_clock.rst``,
 ``view_readback.rst``, ``flat_timing.rst``, ``release.rst``,
 ``cluster_port_timing.rst``, ``cluster_liberty.rst``, ``eco1_tile.rst``,
-``eco1_cluster.rst``, ``tile_1ghz.rst``, ``cluster_1ghz.rst``.
+``eco1_cluster.rst``, ``tile_1ghz.rst``, ``cluster_1ghz.rst``,
+``cluster_liberty_eco1.rst``.
 
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 run                           stage reached    WNS     TNS    hold    overflow  DRC    own     tiles in
@@ -35,7 +36,7 @@ cluster, first sign-off       sign-off         +21.6   0      +9.3    --        
 cluster, regions dropped      GDS              +23.4   0      +10.2   0         0      --      106,945
 tile, RTL without x           sign-off PASS    +36.1   0      +9.7    0         0      4,156   --
 cluster, whole sign-off       sign-off PASS    +30.5   0      +10.3   0         0      2,382   106,945
-cluster, clock on extracted   sign-off, no DRC +19.1   0      +11.4   0         --     2,386   106,949
+cluster, clock on extracted   no-DRC sign-off  +19.1   0      +11.4   0         --     2,386   106,949
 tile, buffers at scan inputs  cluster route    -24.9   -236   +9.2    0         0      --      --
 run at a2d924c, tile          sign-off PASS    +36.1   0      +9.7    0         0      4,156   --
 run at a2d924c, cluster       sign-off PASS    +19.1   0      +11.4   0         0      2,386   106,949
