@@ -334,6 +334,17 @@ access to a core register changes, and the Interface document does not bound
 that number. This is a weakness of the specification rather than of the bench:
 a bound on those wait states would let a test catch both.
 
+The 1 GHz grade's cluster draw, made on the grade's copy of the sources
+with the grade's bench, leaves five survivors, 27 of 30 caught and 18 of 20
+control mutants: a tile's scan input at 0, ``withdrawn`` kept in ACCESS,
+the packer loading when busy and no reject mark in the release, which are
+equivalent as above, and the release of a cut request without waiting for
+the marked acknowledge (``cst_apb_slave.sv``, ``release_cut``), the
+weakness above. None is in the accesses that the grade's bench moves. The
+grade's bench adds no test for them: the first four cannot be seen at a
+port, and the fifth changes only a wait-state count that the Interface
+document leaves open.
+
 Probes of the new tests
 -----------------------
 

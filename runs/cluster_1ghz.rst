@@ -85,6 +85,50 @@ the workload's power, the static drop, and the goals ``bench_step_cycles``
 and ``step_time_ns``. The cluster's power and drop at 1 GHz are therefore not
 measured.
 
+Release 1.2.1: the grade's bench
+--------------------------------
+
+The grade's cluster bench is release 1.1's with ``tb/grade_1ghz.patch``
+(Verification, section The 1 GHz grade's bench). The workload's FLAGS clear
+of step 18 moves to step 20 at 1 GHz, and ``stop_config`` begins its stop
+sequence at phase 3. Before the release run, ``signoff run
+signoff/cst_cluster_1ghz.toml -j 10``, with the sources of commit 392fc8d
+and the grade's layouts as built from commit 839024e in the working
+checkout, passed every check but the record, which had no row yet for the
+figures the workload gives:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 250 s
+   PASS  coverage     3 of 3 items passed, 322 s
+   PASS  power        4 of 4 items passed, 371 s
+   PASS  gatesim      24 of 24 items passed, 409 s
+   PASS  mutants      3 of 3 items passed, 518 s
+   PASS  ir           2 of 2 items passed, 523 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       13 of 14 items passed, 0 s
+         fail listed: 3 figures are not in runs/signoff.csv (--record writes them):
+         bench_step_cycles, power_mw, step_time_ns
+   figures: bench_step_cycles=180 ... power_mw=135.39 period_ns=1
+   setup_slack_ns=0.050375 hold_slack_ns=0.003437 ... step_time_ns=180
+
+Workload power at TT is 135.4 mW (release 1.1: 125.7 mW at 900 MHz), of
+which the sixteen tiles draw 128.4 mW. Static drop is 0.71% on VDD and
+0.61% on VSS, against 2% in the cluster; with the tile's 0.87% it is 1.58%
+of the specification's 3%. Coverage is 99.1% of lines and 97.0% of
+branches, and the mutants are as in the Verification document (section
+Mutants). The release run repeated these on a clean clone
+(``release.rst``, Release 1.2.1 sign-off run).
+
+The same compiled bench ran once with every plusarg set of the grade's
+design description and ``+period_ns=1.111``, from the working checkout:
+``build/signoff/cst_cluster_1ghz/bench/obj/bench +verilator+seed+1 ARGS
++period_ns=1.111``. All twelve runs ended in ``BENCH PASS``, the workload
+with ``step_cycles`` 180 and its clear of step 18 left in step 18. The
+probes of ``+flags_clear`` (Verification, section The 1 GHz grade's bench)
+ran on a build of the same bench at ``+period_ns=1`` and each ended in
+``BENCH FAIL`` with the expected line.
+
 Own checks
 ----------
 
@@ -117,8 +161,9 @@ check now follows such a file and fails where it finds no derate, as it did
 on ``tests/cases/cst_cluster_no_derate.sdc``::
 
    LIBERTY FAIL model_slow: tests/cases/cst_cluster_no_derate.sdc sets no derate
- Its reset
-rows on that run:
+
+With the derates read, every class agreed within 10 ps but the reset
+inputs. Their rows on that run:
 
 .. code-block:: text
 
