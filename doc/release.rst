@@ -1,3 +1,73 @@
+Release 1.2.1
+=============
+
+Release 1.2.1 signs off the 1 GHz grade's cluster, corrects release 1.1's
+cluster Liberty views, and makes ``make signoff`` whole under ``make -j``.
+No layout of releases 1.0, 1.1 or the grade changed, and no RTL changed.
+
+What changed
+------------
+
+- The grade's cluster bench. Two runs of release 1.1's cluster bench made
+  more core-register accesses in one step than a 180 ns step holds with
+  ``pclk`` at 10 ns (Interface document, section APB registers, which now
+  gives each grade's accesses per step). The grade's bench is release 1.1's
+  with ``tb/grade_1ghz.patch``, applied after the ECO's patch to a copy of
+  its own that the grade's design descriptions read: the workload's FLAGS
+  clear moves to the first step with APB time for it, and ``stop_config``
+  begins its stop sequence at phase 3 (Verification, section The 1 GHz
+  grade's bench). ``tb/``, the ECO's patch and release 1.1's bench are
+  unchanged, and the grade's items have left the pending list.
+- Release 1.1's cluster Liberty views ``cst_cluster_SS.lib``,
+  ``cst_cluster_TT.lib`` and ``cst_cluster_FF.lib`` are written again from
+  release 1.1's unchanged layout, with the setup arcs of ``rst_n`` and
+  ``presetn`` moved by the clock latency of the registers each reaches, as
+  the grade's are. They credited the reset inputs with that latency, which
+  the constraints' bound on them leaves out, and read ``rst_n`` 519.8 ps and
+  ``presetn`` 248.7 ps better than flat timing at SS. The LEF, GDS, netlist
+  and SPEF of both levels and the tile's views are release 1.1's, byte for
+  byte, and release 1.1's hand-off manifest names the three files in its
+  header.
+- ``make -j N signoff`` runs its parts side by side: each patched copy of
+  the sources is made once by its own target, the builds run one after the
+  other on their pinned threads, the sign-offs and own checks each run on
+  THREADS / N, and the stamps are written under names of their own.
+  ``.NOTPARALLEL`` is gone.
+
+Verdicts
+--------
+
+One ``make -j3 signoff THREADS=12 SIGNOFF_FLAGS=--record`` on a clean clone
+of commit fbd5f8f, with the specification's lock beside it, ended in SIGNOFF
+PASS at all six levels, ``cst_tile``, ``cst_cluster``, ``cst_tile_eco1``,
+``cst_cluster_eco1``, ``cst_tile_1ghz`` and ``cst_cluster_1ghz``, and all
+three sets of own checks passed, in 217 minutes (Release 1.2.1 sign-off
+run). Every recorded figure of the five levels signed off before is
+unchanged. The grade's cluster:
+
+==============================  ======================================
+figure                          cst_cluster_1ghz
+==============================  ======================================
+verdict                         SIGNOFF PASS
+setup, SS; hold, FF             +50.4 ps; +3.4 ps
+workload power, TT              135.4 mW
+static drop                     0.71% VDD, 0.61% VSS; 1.58% with the
+                                tile's 0.87%, of the 3% a rail
+step                            180 cycles, 180 ns
+==============================  ======================================
+
+Open
+----
+
+- Release 1.0's cluster Liberty views still read the reset inputs too
+  kindly; release 1.0 is not handed off.
+- The cluster mutants that survive are release 1.1's: four are equivalent,
+  and the one on ``release_cut`` changes only a wait-state count that the
+  Interface document leaves open (Verification, section Mutants).
+- ``signoff run --record`` rewrites ``runs/signoff.csv`` at the end of each
+  run, so under ``make -j`` two runs that end at once could both write it;
+  the release run's file came out whole.
+
 Release 1.2
 ===========
 

@@ -13,6 +13,7 @@ cst_cluster,setup_slack_ns,0.121585
 cst_cluster,synth_cells,9133
 cst_cluster,timed_endpoints,22532
 cst_cluster,wire_length_um,129954
+cst_cluster_1ghz,bench_step_cycles,180
 cst_cluster_1ghz,cell_area_um2,2321.72
 cst_cluster_1ghz,core_area_um2,113872
 cst_cluster_1ghz,die_area_um2,113872
@@ -21,7 +22,9 @@ cst_cluster_1ghz,exceptions,10
 cst_cluster_1ghz,hold_slack_ns,0.003437
 cst_cluster_1ghz,max_delays_ns,11
 cst_cluster_1ghz,period_ns,1
+cst_cluster_1ghz,power_mw,135.389
 cst_cluster_1ghz,setup_slack_ns,0.050375
+cst_cluster_1ghz,step_time_ns,180
 cst_cluster_1ghz,synth_cells,9491
 cst_cluster_1ghz,timed_endpoints,22532
 cst_cluster_1ghz,wire_length_um,131163
