@@ -43,7 +43,8 @@ PASS at all six levels, ``cst_tile``, ``cst_cluster``, ``cst_tile_eco1``,
 ``cst_cluster_eco1``, ``cst_tile_1ghz`` and ``cst_cluster_1ghz``, and all
 three sets of own checks passed, in 217 minutes (Release 1.2.1 sign-off
 run). Every recorded figure of the five levels signed off before is
-unchanged. The grade's cluster:
+unchanged. ``signoff run --release`` then passed on the grade's cluster,
+record included. The grade's cluster:
 
 ==============================  ======================================
 figure                          cst_cluster_1ghz

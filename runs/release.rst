@@ -1,3 +1,76 @@
+Release 1.2.1 sign-off run
+==========================
+
+``make -j3 signoff THREADS=12 SIGNOFF_FLAGS=--record`` ran on a clean clone
+of commit fbd5f8f in ``/work/rel``, with the specification's lock folder
+beside it as beside the working checkout, and a build folder of its own,
+from 02:19 to 05:56 UTC: 217 minutes, exit 0. It built all six levels from
+synthesis, the builds one after the other, and ran the six sign-offs and
+the three sets of own checks on 4 threads each, up to three parts at a time.
+The cluster sign-offs' DRC took 75 to 92 minutes of their runs on 4 threads,
+and most of the run's length. ``lock`` was judged in every run.
+
+.. code-block:: text
+
+   SIGNOFF PASS cst_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_tile_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   own checks passed
+   ECO tile checks passed
+   own checks of the ECO passed
+   SIGNOFF PASS cst_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cst_tile_1ghz: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_cluster_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   own checks of the 1 GHz grade passed
+   SIGNOFF PASS cst_cluster_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run rewrote ``runs/signoff.csv`` with every existing row unchanged, the
+rows of release 1.0's, release 1.1's and the grade tile's serial runs
+included, and added the three rows of the grade's cluster that the workload
+gives: ``bench_step_cycles`` 180, ``power_mw`` 135.389 and ``step_time_ns``
+180. The grade cluster's other figures equal its release 1.2 record, and
+the serial ``signoff run signoff/cst_cluster_1ghz.toml`` in the working
+checkout before it gave the same figures (``cluster_1ghz.rst``, Release
+1.2.1: the grade's bench). So the ``-j`` run gave the same sign-off records
+as the serial runs.
+
+==========================  ======================================
+figure, cst_cluster_1ghz    release 1.2.1 run
+==========================  ======================================
+setup, func, SS             +50.4 ps
+hold, func, FF              +3.4 ps
+workload power, TT          135.4 mW, 128.4 mW of it in the tiles
+static drop                 0.71% VDD, 0.61% VSS
+bench                       16 of 16 items
+coverage                    99.1% lines, 97.0% branches
+mutants                     27 of 30, 18 of 20 control
+gatesim                     24 of 24 items
+goals                       3 of 3, step 180 cycles, 180 ns
+==========================  ======================================
+
+The own checks' figures, each equal to its release 1.2 or release 1.1
+value: release 1.0 and the ECO, clock SS 286.0 / 589.6 ps, flat timing
+within 2.1 ps at SS and 1.5 ps at FF; the ECO's cluster Liberty views within
+6.7 ps at SS and 3.3 ps at FF, now one of the ECO's own checks; the grade,
+tile clock 244.5 ps with 56.7 ps skew, cluster 545.3 ps with 66.1 ps, flat
+timing +6.7 and +2.9 ps, joints' hold +13.1 ps, Liberty within 6.4 and
+3.4 ps, pins equal at both levels, SLVT 4.8% and 2.4%.
+
+``make handoff-gather`` on the same clone then gathered release 1.1's views
+in 3 minutes. Every file has the checksum of the same file in the working
+checkout's hand-off, gathered from the builds that release 1.2 signed off and
+the views rewritten in release 1.2.1, except the four constraint files,
+whose first line carries the date they were written: release 1.1's GDS, LEF,
+netlist and SPEF of both levels came out byte for byte as before.
+
+Then ``signoff run signoff/cst_cluster_1ghz.toml --release -j 14`` judged the
+grade's cluster on the same build against the record just written, in 32
+minutes, and passed, record included:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cst_cluster_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Release 1.2 sign-off runs
 =========================
 

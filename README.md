@@ -15,9 +15,13 @@ stream.
 
 ## Targets and results
 
-Release 1.2 is current: release 1.1 at 900 MHz, which is release 1.0's
+Release 1.2.1 is current: release 1.1 at 900 MHz, which is release 1.0's
 layouts with ECO 1, a functional change made on the routed tile, and the
-1 GHz grade (see Status). The first table judges release 1.1's shipped layouts,
+1 GHz grade, both levels signed off (see Status). Every level's layout is the one
+judged by the Release 1.2.1 sign-off run, `make -j3 signoff THREADS=12
+SIGNOFF_FLAGS=--record` on a clean clone of commit fbd5f8f, which recorded
+the same figures as the serial runs named below (`runs/release.rst`).
+The first table judges release 1.1's shipped layouts,
 the ECO tile `cst_tile_eco1` and the cluster built with it `cst_cluster_eco1`,
 in the one `make signoff` run on a clean checkout of commit 785d478 recorded
 in `runs/signoff.csv` and `runs/release.rst` (Release 1.1 sign-off run); the
@@ -67,7 +71,8 @@ function laid out anew at 1.000 ns as a drop-in for release 1.1: the same
 ports, pins, outlines, layers and supply interface (Specification, Speed
 grades). Its figures come from the sign-off runs and the grade's own checks
 on clean clones of commit 839024e (`runs/release.rst`, Release 1.2 sign-off
-runs).
+runs), and those of the cluster's workload from the Release 1.2.1 sign-off
+run on a clean clone of commit fbd5f8f, which repeated every other figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -86,22 +91,38 @@ runs).
 | tile views against flat timing | within 10 ps | +6.7 ps at SS, +2.9 ps at FF | `make flat-timing` on the grade |
 | hold at the joints and row ends, FF | >= 0 | +13.1 ps | `make flat-timing` on the grade |
 | cluster views against flat timing | within 10 ps at every port class | every class within 6.4 ps at SS and 3.4 ps at FF; `rst_n` and `presetn` within 0.2 ps | `make cluster-liberty-check` on the grade |
-| step period, step time | 180 cycles, 180 ns | not measured: the workload run stands open | cluster 1 GHz bench |
-| cluster power and static drop | 2% a rail | not measured: the workload run stands open | cluster 1 GHz sign-off |
+| step period, step time | 180 cycles, 180 ns | 180 cycles, 180 ns | cluster 1 GHz sign-off, goals (release 1.2.1) |
+| cluster workload power, TT | -- | 135.4 mW, 128.4 mW of it in the tiles (release 1.1: 125.7 mW) | cluster 1 GHz sign-off (release 1.2.1) |
+| cluster static IR drop | 2% a rail, 3% with the tile's | 0.71% VDD, 0.61% VSS; 1.58% with the tile's 0.87% | cluster 1 GHz sign-off (release 1.2.1) |
+| cluster coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1%, 97.0%; 27 of 30, 18 of 20 | cluster 1 GHz sign-off (release 1.2.1) |
 | line latency, frame hop | 160, 3 cycles | 72, 2 | tile 1 GHz bench |
 
 
 ## Status
 
-Release 1.2 is current: release 1.1 and the 1 GHz grade. Release 1.1 stays
-signed off at 900 MHz. The grade's tile is signed off; the grade's cluster is
-not, since two runs of the locked cluster bench fail at 1 GHz on their own APB
-pacing (Open, below), so its sign-off ends in SIGNOFF OPEN with every layout
-check passing. The grade's tile also passed `signoff run --release`, record
-included. Release 1.2's runs are in `runs/release.rst` (Release 1.2 sign-off
-runs). Releases 1.0 to 1.2 are described in
-`doc/release.rst`, and `make handoff` gathers release 1.1's views in
-`build/handoff` and the grade's in `build/handoff_1ghz`.
+Release 1.2.1 is current: release 1.1 and the 1 GHz grade, all six levels
+signed off. One `make -j3 signoff THREADS=12
+SIGNOFF_FLAGS=--record` on a clean clone of commit fbd5f8f, with the
+specification's lock folder beside it, ended in SIGNOFF PASS at all six
+levels with every own check passing, and recorded the same figures as the
+earlier serial runs (`runs/release.rst`, Release 1.2.1 sign-off run).
+Then `signoff run signoff/cst_cluster_1ghz.toml --release` on the same
+build passed, record included (SIGNOFF PASS, 30 passed, 32 minutes).
+Releases 1.0 to 1.2.1 are described in `doc/release.rst`, and
+`make handoff` gathers release 1.1's views in `build/handoff` and the
+grade's in `build/handoff_1ghz`.
+
+What changed in release 1.2.1: the grade's cluster bench, release 1.1's
+with `tb/grade_1ghz.patch` applied to a copy of its own, makes no more
+core-register accesses in a step than a 180 ns step holds with `pclk` at
+10 ns, which the Interface document now gives for each grade (two a step at
+1 GHz for a host that sets up up to 70 ns after the launch, three only
+within 10 ns of it, against three at 900 MHz); release 1.1's cluster Liberty
+views are written again from the unchanged layout with the reset inputs'
+setup arcs moved by their capture latency, and now agree with flat timing
+within 0.1 ps on `rst_n` and `presetn` (`runs/cluster_liberty_eco1.rst`);
+and `make -j N signoff` is safe and shares `THREADS` among its parts. No
+layout and no RTL changed.
 
 What changed in release 1.2: the 1 GHz grade, `cst_tile_1ghz` and
 `cst_cluster_1ghz`, built anew from synthesis of release 1.1's patched
@@ -147,22 +168,26 @@ the figures of the Release 1.1 sign-off run (commit 785d478):
 
 Open:
 
-- The grade's cluster: the locked cluster bench's `workload` and
-  `stop_config` runs write a step's APB traffic within that step, which at
-  1 GHz with `pclk` at 10 ns has 18 `pclk` periods; step 18's writes cross
-  the next boundary, and the run passes with `pclk` at 9.5 ns and at 900 MHz.
-  Both stand open in `tb/pending` with what needs them: coverage, mutants
-  and netlist runs, the cluster's workload power and static drop, and the
-  step figures. A host of the 1 GHz part has 10% less APB time a step
-  (`doc/integration.rst`).
-- Release 1.1's cluster Liberty views time `rst_n` and `presetn` more
-  optimistically than flat timing (519.8 ps and 248.7 ps at SS), since a
-  view's setup arc credits the capture registers' clock latency that the
-  constraints' bound leaves out (`runs/cluster_liberty.rst`). The grade's
-  views move those arcs by that latency and agree with flat timing within
-  6.4 ps at SS and 3.4 ps at FF; release 1.1's views, which are handed off already, are left
-  as they are, and `make cluster-liberty-check` stays out of release 1.1's
-  own checks.
+- Release 1.0's cluster Liberty views still time `rst_n` and `presetn`
+  more optimistically than flat timing (519.8 ps and 248.7 ps at SS), since
+  a view's setup arc credits the capture registers' clock latency that the
+  constraints' bound leaves out (`runs/cluster_liberty.rst`). Release 1.0 is
+  no longer handed off; release 1.1's and the grade's views model the reset
+  inputs, and `make cluster-liberty-check` is one of their own checks.
+- Two mutants of the cluster's control draw survive at every level because
+  the Interface document bounds no wait-state count for the access after a
+  cut transfer; the others that survive are equivalent (`doc/verification.rst`,
+  Mutants). The grade's bench adds no test for them.
+- `signoff run --record` rewrites `runs/signoff.csv` at the end of each run;
+  under `make -j` two runs that end at the same moment could each write the
+  file. The release run's rows came out equal to the serial runs' rows, and
+  the file is compared after every recording run.
+
+Closed in release 1.2.1: the grade's cluster sign-off (bench, coverage,
+mutants, netlist runs, workload power and static drop, the goals
+`bench_step_cycles` and `step_time_ns`), the host's APB budget per step in
+the Interface document, release 1.1's cluster Liberty views, `make -j`, and
+one whole `make signoff` of all six levels in one run.
 
 Closed in release 1.2: the grade's documents (Specification, Clocks, resets
 and timing budgets, Integration notes, Model), the model's circuit checks at
@@ -171,8 +196,9 @@ grade's own checks (flat timing, clock figures with the tile's 291 ps,
 scan shift, reset X checks, SLVT share, floorplan and pin comparison with
 release 1.1's, view read-back, cluster Liberty against flat timing), the
 grade's hand-off, the design review's rows G1 to G4, and `make signoff`
-made serial by declaration (`.NOTPARALLEL`), since its parts share the
-patched sources and a cluster's sign-off reads its tile's.
+made serial by declaration (`.NOTPARALLEL`), since its parts shared the
+patched sources and a cluster's sign-off reads its tile's (lifted in release
+1.2.1, whose dependencies make `-j` safe).
 
 Closed in release 1.1: the specification, interface and model documents;
 the patch with its tests; the tile ECO and its views; the cluster built with
@@ -214,7 +240,7 @@ share, floorplan, clock figures, view read-back), the design review table.
 | folder | content |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the tile and cluster testbenches, and `tb/pending`, the open items |
+| `tb/` | the tile and cluster testbenches, and `tb/grade_1ghz.patch`, the 1 GHz grade's cluster bench changes, applied by `make grade-source` after the ECO patch to a copy of its own (no open item stands, so there is no `tb/pending`) |
 | `model/` | the bit-exact reference model, its convention checks and the case generator |
 | `tests/cases/` | generated bench cases (`make cases`) |
 | `constraints/` | SDC of both levels, modes func and shift |
@@ -241,15 +267,22 @@ a manifest of stage, commit and checksum (doc/integration.rst).
 ECO's levels and runs `signoff run` on `signoff/cst_tile_eco1.toml` and
 `signoff/cst_cluster_eco1.toml` and `make own-checks-eco`, then the grade's
 with `signoff/cst_tile_1ghz.toml`, `signoff/cst_cluster_1ghz.toml` and
-`make own-checks-grade`. Its parts run one after another also under
-`make -j` (`.NOTPARALLEL`), since the ECO's and the grade's builds both write
-the patched copy of the sources and a cluster's sign-off reads its tile's run;
-`-j` still runs the recipes inside each part side by side. Run it as
-`make signoff THREADS=12`;
+`make own-checks-grade`. Run it as
+
+    make -j3 signoff THREADS=12
+
+which took 217 minutes on a clean clone (Release 1.2.1 sign-off run in
+`runs/release.rst`). Under `make -j N` the patched copies of the sources are
+made once, before any build or sign-off that reads them; the builds run one
+after the other, each one recipe at a time; each sign-off and each set of
+own checks runs on `THREADS / N` threads; and a cluster's sign-off follows its
+tile's sign-off and views. Each layout runs on the thread count of its
+recorded build, 8 for the tile and 6 for the cluster, whatever `THREADS`
+says, so that it repeats bit for bit; while a layout runs beside two other
+parts, the machine carries its 8 threads on top of the parts' 2 x 4.
 `SIGNOFF_FLAGS=--record` records the runs' figures and `--release` judges
-them with the release bars. Each layout
-runs on the thread count of its recorded build, 8 for the tile and 6 for the
-cluster, whatever `THREADS` says, so that it repeats bit for bit.
+them with the release bars. `make signoff THREADS=12` runs the same parts
+one after the other.
 
 ## Tools
 
@@ -271,15 +304,11 @@ and the SLVT share, builds the tile's views, and runs `signoff run --early`
 on the placed tile and the synthesized cluster. It applies the ECO patch to
 a copy of the sources, checks its cases and runs the ECO configurations'
 benches, coverage and mutants on it. Last it runs
-`signoff run --only lock,design,bench` on both 1 GHz configurations, whose
-two open bench runs end as open items, takes the grade's tile through
-placement with the floorplan check and the SLVT share, and runs
-`signoff run --early` on it. On a clean clone of commit 4a7fcb1, with an
-empty HOME, it passed in 18.7 minutes with `THREADS=12`, beside a sign-off
-run and a timing check. `make signoff` is the long run: it builds and signs off the six levels
-and runs the three sets of own checks, one part after another. Release
-1.1's four levels took 73 minutes on 12 threads (`runs/release.rst`). For
-release 1.2 its parts ran in three clean clones side by side, the grade's
-two sign-offs in 100 minutes and its own checks in about two hours on a
-machine shared with the other parts, so a serial run on 12 threads is
-estimated at about four hours; it has not been run whole.
+`signoff run --only lock,design,bench` on both 1 GHz configurations, on the
+grade's own copy of the sources with its bench patch, takes the grade's tile
+through placement with the floorplan check and the SLVT share, and runs
+`signoff run --early` on it. On a clean clone of commit 7cf2b05, with an empty HOME, `make ci THREADS=6`
+passed in 34 minutes beside the release run. `make -j3 signoff THREADS=12` is the long
+run: it builds and signs off the six levels and runs the three sets of own
+checks, and took 217 minutes on a clean clone of commit fbd5f8f
+(`runs/release.rst`, Release 1.2.1 sign-off run).
