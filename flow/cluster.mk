@@ -44,7 +44,8 @@ $(CLUSTER_LAYOUT)/1_floorplan.odb: flow/cluster/1_floorplan.tcl $(CLUSTER_FLOW_C
 $(CLUSTER_LAYOUT)/2_power.odb: flow/cluster/2_power.tcl $(CLUSTER_LAYOUT)/1_floorplan.odb $(CLUSTER_FLOW_COMMON)
 	$(call cluster_stage,2_power)
 
-$(CLUSTER_LAYOUT)/3_place.odb: flow/cluster/3_place.tcl $(CLUSTER_LAYOUT)/2_power.odb $(CLUSTER_FLOW_COMMON)
+$(CLUSTER_LAYOUT)/3_place.odb: flow/cluster/3_place.tcl flow/cluster/spares.tcl flow/spare.tcl flow/spare_group.tcl \
+    $(CLUSTER_LAYOUT)/2_power.odb $(CLUSTER_FLOW_COMMON)
 	$(call cluster_stage,3_place)
 
 $(CLUSTER_LAYOUT)/4_cts.odb: flow/cluster/4_cts.tcl $(CLUSTER_LAYOUT)/3_place.odb $(CLUSTER_FLOW_COMMON)

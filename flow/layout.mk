@@ -27,7 +27,7 @@ define tile_stage
 	$(TILE_LAYOUT_ENV) $(ROUTER_RUN) $< > $(TILE_LAYOUT)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(TILE_LAYOUT)/logs/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"
-	@grep -hE "^(outline|guide|scan chain|wns|tns|Design area|clock|setup|hold|edge pins|antenna|drc|eco)" $(TILE_LAYOUT)/logs/$(1).log || true
+	@grep -hE "^(outline|guide|spares|scan chain|wns|tns|Design area|clock|setup|hold|edge pins|antenna|drc|eco)" $(TILE_LAYOUT)/logs/$(1).log || true
 endef
 
 $(TILE_LAYOUT)/1_floorplan.odb: flow/tile/1_floorplan.tcl $(TILE_FLOW_COMMON) $(TILE_NETLIST) $(TILE_SDC)
@@ -42,7 +42,8 @@ $(TILE_LAYOUT)/3_scan_swap.odb: flow/tile/3_scan_swap.tcl flow/scan.tcl $(TILE_L
 $(TILE_LAYOUT)/4_global_place.odb: flow/tile/4_global_place.tcl $(TILE_LAYOUT)/3_scan_swap.odb
 	$(call tile_stage,4_global_place)
 
-$(TILE_LAYOUT)/5_scan_stitch.odb: flow/tile/5_scan_stitch.tcl flow/scan.tcl $(TILE_LAYOUT)/4_global_place.odb
+$(TILE_LAYOUT)/5_scan_stitch.odb: flow/tile/5_scan_stitch.tcl flow/scan.tcl flow/tile/spares.tcl flow/spare.tcl flow/spare_group.tcl \
+    $(TILE_LAYOUT)/4_global_place.odb
 	$(call tile_stage,5_scan_stitch)
 
 $(TILE_LAYOUT)/6_place.odb: flow/tile/6_detail_place.tcl $(TILE_LAYOUT)/5_scan_stitch.odb

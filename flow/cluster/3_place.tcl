@@ -48,6 +48,9 @@ foreach inst [unit_instances $channel_registers] {
   puts [format "channel register %s and %d followers at x %.1f um" [$inst getName] [expr {[llength $cells] - 1}] [expr {$x / double($dbu)}]]
 }
 
+# spare cells, whose flip-flops join the chains
+if {[info exists spare_strips]} { source [file join [file dirname [info script]] spares.tcl] }
+
 stitch_scan_chains
 
 # port buffers

@@ -6,6 +6,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# spare cells, whose flip-flops join the chains
+set spare_flops {}
+if {[info exists spare_grid]} { source [file join [file dirname [info script]] spares.tcl] }
+
 # first stages of the synchronisers
 set first_stages {}
 foreach entry [module_instances] {
@@ -25,17 +29,27 @@ foreach entry [module_instances] {
 # balanced chains in bands from south to north, each a serpentine of columns from west to east
 # that starts at the band's north end, since the scan pins stand at the tile's north edge
 set flops {}
+set spares {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    if {$inst in $spare_flops} { lappend spares [list $inst $x $y] } else { lappend flops [list $inst $x $y] }
   }
 }
 set flops [lsort -real -index 2 $flops]
 set count [llength $flops]
 set column_width [expr {round($scan_column_width * $dbu)}]
+
+# the spare flip-flops are shared out by height too, an even number to each chain, so that
+# every chain still returns its bits uninverted
+set spares [lsort -real -index 2 $spares]
+set spare_share [expr {[llength $spares] / $scan_chains}]
+if {$spare_share * $scan_chains != [llength $spares] || $spare_share % 2} {
+  fail "[llength $spares] spare flip-flops do not give each of $scan_chains chains an even share"
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
+  lappend band {*}[lrange $spares [expr {$chain * $spare_share}] [expr {($chain + 1) * $spare_share - 1}]]
   set keyed {}
   foreach flop $band {
     lassign $flop inst x y
