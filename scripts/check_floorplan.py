@@ -7,14 +7,24 @@ import re
 import sys
 import tkinter
 
+import spare_items
 
-def read_settings(path):
+
+def read_settings(path, over=None):
     for name, value in (("FLOW_HOME", "/opt/orfs/flow"), ("RESULTS_DIR", "."), ("REPORTS_DIR", "."),
-                        ("NETLIST", ""), ("SDC_FILE", "")):
+                        ("NETLIST", ""), ("SDC_FILE", ""), ("TILE_LEF", ""), ("TILE_VIEWS", "")):
         os.environ.setdefault(name, value)
     tcl = tkinter.Tcl()
     tcl.eval(f"source {{{path}}}")
+    if over:
+        tcl.eval(f"source {{{over}}}")
     return tcl
+
+
+def cell_lefs(tcl):
+    platform = tcl.getvar("platform_dir")
+    return [tcl.getvar("tech_lef")] + sorted(glob.glob(os.path.join(platform, "lef",
+                                                                    "asap7sc7p5t_28_*_1x_220121a.lef")))
 
 
 def read_lef_masters(paths):
@@ -128,20 +138,165 @@ def bus_bits(names, bus):
     return bits
 
 
+def check_cluster(args):
+    tcl = read_settings(args.settings, args.over)
+    setting = tcl.getvar
+    spares = tcl.eval("info exists spare_strips") == "1"
+    misses = []
+
+    def miss(text):
+        misses.append(text)
+        print(f"FAIL: {text}")
+
+    def good(text):
+        print(f"ok: {text}")
+
+    if not os.path.isfile(args.tile_lef):
+        miss(f"no tile abstract {args.tile_lef} to outline the tiles with")
+        print(f"check_floorplan: {len(misses)} misses in {args.def_file}")
+        return 1
+    lefs = cell_lefs(tcl) + [args.tile_lef]
+    masters = read_lef_masters(lefs)
+    pins, sites = spare_items.read_lef_pins(lefs)
+
+    def read_layout(path):
+        header, sections = def_sections(path)
+        dbu, die, rows, _ = read_header(header)
+        if die is None or not rows:
+            return None
+        return spare_items.Layout(sections, dbu, die, rows, masters, pins, sites)
+
+    layout = read_layout(args.def_file)
+    if layout is None:
+        miss(f"{args.def_file} has no die area or no rows")
+        print(f"check_floorplan: {len(misses)} misses in {args.def_file}")
+        return 1
+    tile_cell = setting("tile_cell")
+    tile_boxes = [c.box() for c in layout.components.values() if c.master == tile_cell and c.location]
+    planned_tiles = int(setting("tile_rows")) * int(setting("tile_columns"))
+    if len(tile_boxes) != planned_tiles:
+        miss(f"{args.def_file} holds {len(tile_boxes)} placed tiles, planned {planned_tiles}")
+        print(f"check_floorplan: {len(misses)} misses in {args.def_file}")
+        return 1
+
+    # scan chains
+    # the port buffers stand at the chains' ends from placement on, and timing repair puts
+    # buffers and inverter pairs on a routed layout's chains and resizes the lockup latches,
+    # so the cluster's chains are always followed through them
+    lockup_master = setting("lockup_cell")
+    lockup_prefix = lockup_master.split("x")[0] + "x"
+    components = layout.components
+    scan_flops = {n for n, c in components.items() if c.master.startswith("SDFH")}
+    chained = set()
+    chains = {}
+    chain_clocks = {}
+    for chain, clock in spare_items.pairs(tcl, setting("scan_chain_clocks")):
+        chain = int(chain)
+        chain_clocks[chain] = clock
+        start = f"scan_in[{chain}]"
+        end = f"scan_out[{chain}]"
+        net = layout.cell_nets.get(("PIN", start))
+        members = chains[chain] = []
+        ended = None
+        while net is not None and len(members) <= len(scan_flops):
+            loads = [(c, p) for c, p in layout.reached(net) if c != "PIN" and p in ("SI", "D")]
+            flops = [c for c, p in loads if p == "SI" and c in scan_flops]
+            latches = [c for c, p in loads if p == "D" and components[c].master.startswith(lockup_prefix)]
+            if len(flops) == 1:
+                chained.add(flops[0])
+                members.append(flops[0])
+                net = layout.cell_nets.get((flops[0], "QN"))
+            elif latches:
+                ended = latches[0]
+                break
+            else:
+                break
+        if ended is None:
+            miss(f"scan chain {chain} from {start} ends after {len(members)} flops without a lockup latch")
+        elif ended != f"scan_lockup_{chain}":
+            miss(f"scan chain {chain} from {start} ends in {ended}, not in scan_lockup_{chain}")
+        elif ("PIN", end) not in layout.reached(layout.cell_nets.get((ended, "Q"))):
+            miss(f"scan chain {chain}: lockup latch {ended} does not drive {end}")
+        else:
+            good(f"scan chain {chain}: {start} through {len(members)} flops and {ended} to {end}")
+    left_out = scan_flops - chained
+    if left_out:
+        miss(f"{len(left_out)} scan flops are on no chain, first {sorted(left_out)[0]}")
+
+    # spare cells
+    if spares:
+        rules = spare_items.SpareRules(tcl, "cluster")
+        check = spare_items.SpareCheck(rules, layout, good, miss, print)
+        check.check_groups()
+        check.check_places(tile_boxes)
+        check.check_distance(tile_boxes)
+        check.check_inputs(lambda group: rules.groups.get(group, {}).get("clock"))
+        check.check_outputs()
+        check.check_chains(chains, chain_clocks)
+        check.check_fixed()
+
+        # utilization of the strip guides
+        # the settings size the strips at strip_utilization and give no band, so the figures are
+        # quoted; the guides are drawn from the tile array as the floorplan draws them, since the
+        # DEF holds their groups without their regions
+        placed = layout
+        if args.eco is not None:
+            placed = read_layout(args.eco)
+        if placed is None:
+            miss(f"{args.eco} has no die area or no rows to quote utilization from")
+        else:
+            west = min(b[0] for b in tile_boxes)
+            east = max(b[2] for b in tile_boxes)
+            top = max(b[3] for b in tile_boxes)
+            north = west + int(setting("apb_pin_columns")) * (tile_boxes[0][2] - tile_boxes[0][0])
+            die = placed.die
+            guides = {"west": (die[0], die[1], west, die[3]), "east": (east, die[1], die[2], die[3]),
+                      "north": (west, top, north, die[3])}
+            target = 100 * float(setting("strip_utilization"))
+            for name, box in guides.items():
+                utilization = spare_items.utilization(placed, box, tile_boxes, (tile_cell,))
+                if utilization is None:
+                    miss(f"strip guide {name} holds no site in {args.eco or args.def_file}")
+                    continue
+                print(f"quoted: strip guide {name} ({box[0]:.3f}..{box[2]:.3f} x {box[1]:.3f}..{box[3]:.3f} um) "
+                      f"at {100 * utilization:.1f}% in {args.eco or args.def_file}, not judged: the settings size "
+                      f"the strips at {target:.0f}% and give no band")
+
+    if misses:
+        print(f"check_floorplan: {len(misses)} misses in {args.def_file}")
+        return 1
+    targets = "scan and spare cell" if spares else "scan"
+    print(f"check_floorplan: {args.def_file} meets the cluster's {targets} targets")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed tile to its floorplan and scan targets.")
     parser.add_argument("def_file", nargs="?", default="build/cst_tile/6_place.def")
-    parser.add_argument("--settings", default="flow/tile/settings.tcl")
+    parser.add_argument("--level", choices=("tile", "cluster"), default="tile",
+                        help="the cluster runs its chains and spare items only")
+    parser.add_argument("--settings", help="default flow/tile/settings.tcl or flow/cluster/settings.tcl")
+    parser.add_argument("--over", metavar="SETTINGS", help="settings sourced over the first, such as a release's")
+    parser.add_argument("--tile-lef", default=os.environ.get("TILE_LEF") or "build/cst_tile/views/cst_tile.lef",
+                        help="the tile's abstract, for the cluster's outline of its tiles")
     parser.add_argument("--eco", metavar="RELEASE_PLACED_DEF",
                         help="judge a routed ECO layout on its pins, layers, outline and chains only, and quote "
                              "utilization from the release's placed DEF")
     args = parser.parse_args()
+    if args.settings is None:
+        args.settings = f"flow/{args.level}/settings.tcl"
+    for path in (args.def_file, args.eco):
+        if path is not None and not os.path.isfile(path):
+            print(f"FAIL: no DEF {path}")
+            print(f"check_floorplan: 1 misses in {args.def_file}")
+            return 1
+    if args.level == "cluster":
+        return check_cluster(args)
 
-    tcl = read_settings(args.settings)
+    tcl = read_settings(args.settings, args.over)
     setting = tcl.getvar
-    platform = setting("platform_dir")
-    masters = read_lef_masters([setting("tech_lef")] +
-                               sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))))
+    spares = tcl.eval("info exists spare_gates") == "1"
+    masters = read_lef_masters(cell_lefs(tcl))
     header, sections = def_sections(args.def_file)
     misses = []
 
@@ -375,8 +530,8 @@ def main():
     reached = lambda net: net_pins.get(net, [])
     is_lockup = lambda master: master == lockup_master
     if args.eco is not None:
-        # timing repair puts buffers and inverter pairs on a routed layout's chains and resizes the
-        # lockup latches, and the port buffers stand at the chains' ends
+        # timing repair puts buffers and inverter pairs on a routed layout's chains, clock inverters
+        # among them, and resizes the lockup latches, and the port buffers stand at the chains' ends
         is_lockup = lambda master: master.startswith(lockup_master.split("x")[0] + "x")
 
         def reached(net):
@@ -389,7 +544,7 @@ def main():
                     continue
                 seen.add(current)
                 for cell, pin in net_pins.get(current, []):
-                    if pin == "A" and components.get(cell, ("",))[0].startswith(("BUF", "HB", "INV")):
+                    if pin == "A" and components.get(cell, ("",))[0].startswith(("BUF", "HB", "INV", "CKINVDC")):
                         pending.append(cell_nets.get((cell, "Y")))
                     else:
                         found.append((cell, pin))
@@ -397,17 +552,20 @@ def main():
     scan_flops = {n for n, (m, loc) in components.items() if m.startswith("SDFH")}
     chained = set()
     lengths = []
+    chains = {}
     for chain in range(int(setting("scan_chains"))):
         start = f"w_scan_in[{chain}]"
         net = cell_nets.get(("PIN", start))
         count = 0
         ended = None
+        chains[chain] = []
         while net is not None and count <= len(scan_flops):
             loads = [(c, p) for c, p in reached(net) if c != "PIN" and p in ("SI", "D")]
             flops = [c for c, p in loads if p == "SI" and c in scan_flops]
             latches = [c for c, p in loads if p == "D" and is_lockup(components[c][0])]
             if len(flops) == 1:
                 chained.add(flops[0])
+                chains[chain].append(flops[0])
                 count += 1
                 net = cell_nets.get((flops[0], "QN"))
             elif latches:
@@ -429,13 +587,28 @@ def main():
     if lengths and max(lengths) - min(lengths) > 1:
         miss(f"scan chains are unbalanced: {lengths}")
 
+    # spare cells
+    if spares:
+        pins, sites = spare_items.read_lef_pins(cell_lefs(tcl))
+        layout = spare_items.Layout(sections, dbu, die, rows, masters, pins, sites)
+        check = spare_items.SpareCheck(spare_items.SpareRules(tcl, "tile"), layout, good, miss, print)
+        check.check_groups()
+        check.check_places()
+        check.check_distance()
+        check.check_inputs(lambda group: "clk")
+        check.check_outputs()
+        check.check_chains(chains, {chain: "clk" for chain in chains})
+        check.check_fixed()
+
     if misses:
         print(f"check_floorplan: {len(misses)} misses in {args.def_file}")
         return 1
     if args.eco is not None:
-        print(f"check_floorplan: {args.def_file} meets the pin, layer, outline and scan targets that an ECO keeps")
+        targets = "pin, layer, outline, scan and spare cell" if spares else "pin, layer, outline and scan"
+        print(f"check_floorplan: {args.def_file} meets the {targets} targets that an ECO keeps")
         return 0
-    print(f"check_floorplan: {args.def_file} meets the floorplan and scan targets")
+    targets = "floorplan, scan and spare cell" if spares else "floorplan and scan"
+    print(f"check_floorplan: {args.def_file} meets the {targets} targets")
     return 0
 
 
