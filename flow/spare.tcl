@@ -67,8 +67,8 @@ proc create_spare_group {group clock_net with_scan_flop with_reset_flops} {
 }
 
 # legal sites at a grid point
-# the cells go into the two rows nearest the point, split by width, each row's share centred
-# on the point and slid along the row, site by site, clear of the fixed cells and the rows' ends
+# the cells go into the two rows nearest the point, split by width, and each row's share is
+# laid from west to east, stepping over the fixed cells, so that it stays centred on the point
 proc place_spare_group {cells x y} {
   set block [ord::get_db_block]
   set total 0
@@ -92,20 +92,17 @@ proc place_spare_group {cells x y} {
   set used {}
   foreach share $shares {
     if {[llength $share] == 0} { continue }
-    set width 0
-    foreach inst $share { incr width [[$inst getMaster] getWidth] }
     set placed 0
     foreach entry $rows {
       set row [lindex $entry 0]
       if {$row in $used} { continue }
-      set start [free_row_span $row $x $width]
-      if {$start eq ""} { continue }
+      set positions [lay_spare_row $share $row $x]
+      if {$positions eq ""} { continue }
       set box [$row getBBox]
-      foreach inst $share {
+      foreach inst $share position $positions {
         $inst setOrient [$row getOrient]
-        $inst setLocation $start [$box yMin]
+        $inst setLocation $position [$box yMin]
         $inst setPlacementStatus LOCKED
-        incr start [[$inst getMaster] getWidth]
       }
       lappend used $row
       set placed 1
@@ -115,28 +112,42 @@ proc place_spare_group {cells x y} {
   }
 }
 
-# start of a free span of a row nearest to being centred on x
-proc free_row_span {row x width} {
-  set block [ord::get_db_block]
+# places of a row's share, centred on x within a site, or none where the row has no room
+proc lay_spare_row {share row x} {
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
   set blocked {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} { continue }
     set cell [$inst getBBox]
     if {[$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} { continue }
     lappend blocked [list [$cell xMin] [$cell xMax]]
   }
-  set centred [expr {[$box xMin] + round(double($x - $width / 2 - [$box xMin]) / $site) * $site}]
-  for {set step 0} {$step < [$row getSiteCount]} {incr step} {
-    foreach start [list [expr {$centred - $step * $site}] [expr {$centred + $step * $site}]] {
-      if {$start < [$box xMin] || $start + $width > [$box xMax]} { continue }
-      set clear 1
-      foreach span $blocked {
-        if {$start < [lindex $span 1] && $start + $width > [lindex $span 0]} { set clear 0; break }
+  set width 0
+  foreach inst $share { incr width [[$inst getMaster] getWidth] }
+  set start [expr {[$box xMin] + round(double($x - $width / 2 - [$box xMin]) / $site) * $site}]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set positions {}
+    set cursor $start
+    foreach inst $share {
+      set cell_width [[$inst getMaster] getWidth]
+      set moved 1
+      while {$moved} {
+        set moved 0
+        foreach span $blocked {
+          if {$cursor < [lindex $span 1] && $cursor + $cell_width > [lindex $span 0]} {
+            set cursor [expr {[$box xMin] + int(ceil(double([lindex $span 1] - [$box xMin]) / $site)) * $site}]
+            set moved 1
+          }
+        }
       }
-      if {$clear} { return $start }
+      if {$cursor < [$box xMin] || $cursor + $cell_width > [$box xMax]} { return "" }
+      lappend positions $cursor
+      incr cursor $cell_width
     }
+    set shift [expr {round(($x - ([lindex $positions 0] + $cursor) / 2.0) / $site) * $site}]
+    if {$shift == 0} { break }
+    incr start $shift
   }
-  return ""
+  return $positions
 }
