@@ -67,8 +67,9 @@ synth-cluster: $(CLUSTER_NETLIST)
 # equivalence
 # NETLIST may be the synthesized tile or a later one with scan flops and chains
 NETLIST ?= $(TILE_NETLIST)
+EQUIVALENCE_DIR ?= $(BUILD)/cst_tile/equivalence
 equivalence-tile: $(NETLIST) | $(SLOW_LIBS)
-	$(EQUIVALENCE_TILE) $(NETLIST) $(BUILD)/cst_tile/equivalence $(TILE_SYNTH_DIR)/stages $(TILE_RTL)
+	$(EQUIVALENCE_TILE) $(NETLIST) $(EQUIVALENCE_DIR) $(TILE_SYNTH_DIR)/stages $(TILE_RTL)
 
 # model
 cases:
@@ -85,7 +86,9 @@ include checks/handoff.mk
 include flow/eco.mk
 include flow/eco_cluster.mk
 include flow/grade.mk
+include flow/spare.mk
 include checks/grade.mk
+include checks/spare.mk
 include checks/eco.mk
 
 # continuous integration
@@ -96,11 +99,12 @@ include checks/eco.mk
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 CI_THREADS = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 
-.PHONY: ci ci-model ci-function ci-layout ci-grade signoff-tile
+.PHONY: ci ci-model ci-function ci-layout ci-grade ci-spare signoff-tile
 ci: ci-model
 	$(MAKE) eco-source
 	$(MAKE) -j 2 ci-function ci-layout THREADS=$(CI_THREADS)
-	$(MAKE) ci-grade
+	$(MAKE) grade-source
+	$(MAKE) -j 2 ci-grade ci-spare THREADS=$(CI_THREADS)
 
 ci-model:
 	python3 model/check_conventions.py
@@ -137,17 +141,32 @@ ci-grade:
 	$(MAKE) slvt-tile NETLIST=$(GRADE_TILE)/6_place.def
 	signoff run signoff/cst_tile_1ghz.toml -j $(THREADS) --early $(GRADE_TILE)/6_place.def --out $(BUILD)/signoff/ci_tile_1ghz_early
 
+# release 1.3's tile through placement with its spares, the floorplan check's spare items, the
+# stitched netlist's equivalence and the early sign-off
+ci-spare:
+	$(MAKE) spare-tile-place
+	$(MAKE) spare-tile-check-floorplan
+	$(MAKE) spare-tile-equivalence
+	signoff run signoff/cst_tile_spare.toml -j $(THREADS) --early $(SPARE_TILE)/6_place.def --out $(BUILD)/signoff/ci_tile_spare_early
+
 # every level from a clean checkout to GDS and views, its whole sign-off, and the
 # project's own checks on the final netlists and layouts, for release 1.0, for the
 # ECO of release 1.1 and for the 1 GHz grade; the tile goes first, since the cluster is
 # built and judged on its views, and the ECO starts from release 1.0's routed tile and cluster
 # each sign-off and each set of own checks waits for the builds it judges, and a cluster's
 # sign-off for its tile's sign-off and views too
-.PHONY: signoff signoff-tile signoff-cluster own-checks handoff tile-build cluster-build sources \
+.PHONY: signoff signoff-tile signoff-cluster own-checks handoff tile-build cluster-build sources builds \
         eco-tile-build eco-cluster-build signoff-eco-tile signoff-eco-cluster own-checks-eco \
-        signoff-grade-tile signoff-grade-cluster own-checks-grade
-signoff: signoff-tile signoff-cluster own-checks signoff-eco-tile signoff-eco-cluster own-checks-eco \
-         signoff-grade-tile signoff-grade-cluster own-checks-grade
+        signoff-grade-tile signoff-grade-cluster own-checks-grade \
+        signoff-spare-tile signoff-spare-cluster own-checks-spare
+signoff: builds signoff-tile signoff-cluster own-checks signoff-eco-tile signoff-eco-cluster own-checks-eco \
+         signoff-grade-tile signoff-grade-cluster own-checks-grade \
+         signoff-spare-tile signoff-spare-cluster own-checks-spare
+
+# the builds come first among the parts, so that under -j a free slot goes to the next build
+# before a sign-off, and the sign-offs that wait for it start sooner
+builds: tile-build cluster-build eco-tile-build eco-cluster-build grade-tile-build grade-cluster-build \
+        spare-tile-build spare-cluster-build
 
 # make -j N signoff runs its parts side by side, and these rules keep that safe:
 # - each patched copy of the sources is made once, by its own target, before any build or
@@ -172,6 +191,8 @@ eco-tile-build: | cluster-build
 eco-cluster-build: | eco-tile-build
 grade-tile-build: | eco-cluster-build
 grade-cluster-build: | grade-tile-build
+spare-tile-build: | grade-cluster-build
+spare-cluster-build: | spare-tile-build
 endif
 
 sources: eco-source grade-source
@@ -210,6 +231,12 @@ signoff-grade-tile: grade-tile-build sources
 
 signoff-grade-cluster: grade-cluster-build signoff-grade-tile
 	signoff run signoff/cst_cluster_1ghz.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
+
+signoff-spare-tile: spare-tile-build sources
+	signoff run signoff/cst_tile_spare.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
+
+signoff-spare-cluster: spare-cluster-build signoff-spare-tile
+	signoff run signoff/cst_cluster_spare.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
 
 # each check runs whatever the others gave, and the target fails if any of them failed
 # the floorplan check reads the placed tile as built, with -o, so that it never rebuilds the
@@ -252,6 +279,27 @@ OWN_CHECKS_GRADE = grade-tile-check-floorplan grade-pins-tile grade-pins-cluster
     "slvt-tile NETLIST=$(GRADE_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(GRADE_CLUSTER)/8_eco.v" \
     clock-figures-tile clock-figures-cluster flat-timing view-readback cluster-liberty-check
 
+# the same checks on release 1.3's layouts, in a folder of their own, with the spare items of
+# the floorplan check on the placed and routed layouts of both levels, both levels' pins and
+# outlines against release 1.1's, and the tile's latest register against the 291 ps that the
+# cluster leaves it; the reset pairs among the spares stay off the chains
+SPARE_CHECK_PATHS = CHECKS_DIR=$(SPARE_CHECKS) \
+    FLAT_TILE_NETLIST=$(SPARE_TILE)/11_eco.v FLAT_TILE_SPEF=$(SPARE_TILE)/11_eco.spef FLAT_TILE_VIEWS=$(SPARE_TILE_VIEWS) \
+    FLAT_CLUSTER_NETLIST=$(SPARE_CLUSTER)/8_eco.v FLAT_CLUSTER_SPEF=$(SPARE_CLUSTER)/8_eco.spef \
+    SCAN_CLUSTER_NETLIST=$(SPARE_CLUSTER)/8_eco.v SCAN_CLUSTER_TILE_NETLIST=$(SPARE_TILE_VIEWS)/cst_tile.v \
+    SCAN_CLUSTER_UNCHAINED="$(SCAN_CLUSTER_UNCHAINED) spare_*_rsta spare_*_rstb" \
+    READBACK_VIEWS=$(SPARE_CLUSTER_VIEWS) TILE_CLOCK_INSERTION=$(GRADE_TILE_LATEST) \
+    LIBERTY_TILE_VIEWS=$(SPARE_TILE_VIEWS) LIBERTY_CLUSTER=$(SPARE_CLUSTER) \
+    GRADE_TILE_VIEWS=$(SPARE_TILE_VIEWS) GRADE_CLUSTER_VIEWS=$(SPARE_CLUSTER_VIEWS)
+OWN_CHECKS_SPARE = spare-tile-check-floorplan spare-tile-check-routed spare-cluster-check-floorplan \
+    spare-cluster-check-routed spare-check-probes spare-tile-dont-touch spare-cluster-dont-touch spare-dont-touch-probe \
+    spare-map-tile spare-map-cluster grade-pins-tile grade-pins-cluster \
+    "xcheck-tile-netlist NETLIST=$(SPARE_TILE)/11_eco.v" \
+    "xcheck-cluster-netlist NETLIST=$(SPARE_TILE)/11_eco.v CHECKED_CLUSTER_NETLIST=$(SPARE_CLUSTER)/8_eco.v" \
+    "scan-shift-tile SCAN_NETLIST=$(SPARE_TILE)/11_eco.v" scan-shift-cluster \
+    "slvt-tile NETLIST=$(SPARE_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(SPARE_CLUSTER)/8_eco.v" \
+    clock-figures-tile clock-figures-cluster flat-timing view-readback cluster-liberty-check
+
 define run_own_checks
 	@failed=""; \
 	for check in $(1); do \
@@ -270,3 +318,8 @@ own-checks-eco: eco-cluster-build
 # the grade's pins and outlines are compared with release 1.1's views
 own-checks-grade: grade-cluster-build eco-cluster-build
 	$(call run_own_checks,$(OWN_CHECKS_GRADE),$(GRADE_CHECK_PATHS),own checks of the 1 GHz grade)
+
+# the spare levels' pins and outlines are compared with release 1.1's views, and the floorplan
+# check's probe reads release 1.1's routed tile
+own-checks-spare: spare-cluster-build eco-cluster-build
+	$(call run_own_checks,$(OWN_CHECKS_SPARE),$(SPARE_CHECK_PATHS),own checks of release 1.3)

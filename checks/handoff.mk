@@ -45,11 +45,25 @@ GRADE_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff_1ghz HANDOFF_TILE=$(GRADE_TILE) HAN
     TILE_SDC=$(GRADE_TILE_SDC) CLUSTER_SDC=$(GRADE_CLUSTER_SDC) HANDOFF_TILE_STAGE=grade-tile-build \
     HANDOFF_CLUSTER_STAGE=grade-cluster-build HANDOFF_RELEASE="the 1 GHz grade, cst_tile_1ghz and cst_cluster_1ghz"
 
+# release 1.3 goes into a folder of its own too, with both levels' spare maps, and its manifest
+# gives the chain lengths, which its spare flip-flops change from release 1.1's
+SPARE_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff_spare HANDOFF_TILE=$(SPARE_TILE) HANDOFF_CLUSTER=$(SPARE_CLUSTER) \
+    HANDOFF_TILE_STAGE=spare-tile-build HANDOFF_CLUSTER_STAGE=spare-cluster-build HANDOFF_SPARES=1 \
+    HANDOFF_RELEASE="release 1.3, cst_tile_spare and cst_cluster_spare"
+HANDOFF_SPARES ?=
+define HANDOFF_SPARE_NOTE
+scan chains, traced in the netlists handed off; the spare flip-flops lengthen them from release 1.1's
+spare maps: each spare's name, group, function, cell, place and the nets on its pins, for metal-only ECOs
+endef
+
 handoff:
 	$(MAKE) eco-cluster-build
 	$(MAKE) handoff-gather
 	$(MAKE) grade-cluster-build
 	$(MAKE) handoff-gather $(GRADE_HANDOFF)
+	$(MAKE) spare-cluster-build
+	$(MAKE) spare-map-tile spare-map-cluster
+	$(MAKE) handoff-gather $(SPARE_HANDOFF)
 
 # each mode's constraints as the timer reads them on the routed layout at SS: the level's
 # netlist and parasitics, the tree built, the tile a macro of its view inside the cluster
@@ -104,11 +118,15 @@ endef
 # on a missing file or on a netlist or parasitics view that is not the layout's final one
 handoff-gather: export HANDOFF_SDC_SCRIPT = $(value handoff_sdc_script)
 handoff-gather: export HANDOFF_CHANGE_LINES = $(HANDOFF_CHANGES)
+handoff-gather: export HANDOFF_SPARE_LINES = $(if $(HANDOFF_SPARES),$(HANDOFF_SPARE_NOTE))
 handoff-gather:
 	@for file in $(foreach level,cst_tile cst_cluster,$(HANDOFF_DIR_$(level))/$(level).gds \
 	    $(foreach view,.lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib),$(HANDOFF_DIR_$(level))/views/$(level)$(view))); do \
 	  [ -s $$file ] || { echo "HANDOFF FAIL: missing $$file"; exit 1; }; \
 	done
+	@$(if $(HANDOFF_SPARES),for file in $(HANDOFF_TILE)/spare_map.csv $(HANDOFF_CLUSTER)/spare_map.csv; do \
+	  [ -s $$file ] || { echo "HANDOFF FAIL: missing $$file"; exit 1; }; \
+	done,true)
 	@cmp -s $(HANDOFF_TILE)/views/cst_tile.v $(HANDOFF_TILE)/11_eco.v && \
 	  cmp -s $(HANDOFF_TILE)/views/cst_tile.spef $(HANDOFF_TILE)/11_eco.spef && \
 	  cmp -s $(HANDOFF_CLUSTER)/views/cst_cluster.v $(HANDOFF_CLUSTER)/8_eco.v && \
@@ -122,7 +140,15 @@ handoff-gather:
 	  cp $$folder/$$level.gds $$folder/views/$$level.lef $$folder/views/$$level.v \
 	    $$folder/views/$$level.spef $(foreach corner,$(HANDOFF_CORNERS),$$folder/views/$${level}_$(corner).lib) \
 	    $(HANDOFF_DIR).new/$$level/ || exit 1; \
+	  $(if $(HANDOFF_SPARES),cp $$folder/spare_map.csv $(HANDOFF_DIR).new/$$level/$${level}_spare_map.csv || exit 1;) \
 	done
+	@$(if $(HANDOFF_SPARES),{ $(PYTHON) checks/scan_chains.py --chains 4 $(HANDOFF_TILE)/views/cst_tile.v \
+	    | sed -n 's/^chain/cst_tile chain/p'; \
+	  $(PYTHON) checks/scan_chains.py --chains 10 --ports scan_in scan_out \
+	    $(foreach pattern,$(SCAN_CLUSTER_UNCHAINED) spare_*_rsta spare_*_rstb,--unchained '$(pattern)') \
+	    $(HANDOFF_CLUSTER)/views/cst_cluster.v $(HANDOFF_TILE)/views/cst_tile.v | sed -n 's/^chain/cst_cluster chain/p'; \
+	} > $(HANDOFF_WORK)/chains.txt && [ $$(wc -l < $(HANDOFF_WORK)/chains.txt) -eq 14 ] \
+	  || { cat $(HANDOFF_WORK)/chains.txt; echo "HANDOFF FAIL: the chains were not all traced"; exit 1; },true)
 	@$(foreach mode,$(HANDOFF_MODES),\
 	  $(call handoff_sdc,cst_tile,$(mode),$(HANDOFF_TILE)/11_eco.v,$(HANDOFF_TILE)/11_eco.spef,$(TILE_SDC),,$(HANDOFF_DIR).new/cst_tile/cst_tile_$(mode).sdc); \
 	  $(call handoff_sdc,cst_cluster,$(mode),$(HANDOFF_CLUSTER)/8_eco.v,$(HANDOFF_CLUSTER)/8_eco.spef,$(CLUSTER_SDC),$(HANDOFF_TILE)/views/cst_tile_SS.lib,$(HANDOFF_DIR).new/cst_cluster/cst_cluster_$(mode).sdc);)
@@ -135,6 +161,8 @@ handoff-gather:
 	  echo "# liberty: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, written without a driving cell on the clocks"; \
 	  echo "# constraints: each mode's as the timer reads them at SS on the routed netlist and parasitics"; \
 	  if [ -n "$$HANDOFF_CHANGE_LINES" ]; then printf '%s\n' "$$HANDOFF_CHANGE_LINES" | sed 's/^/# /'; fi; \
+	  if [ -n "$$HANDOFF_SPARE_LINES" ]; then printf '%s\n' "$$HANDOFF_SPARE_LINES" | head -1 | sed 's/^/# /'; \
+	    sed 's/^/# /' $(HANDOFF_WORK)/chains.txt; printf '%s\n' "$$HANDOFF_SPARE_LINES" | tail -n +2 | sed 's/^/# /'; fi; \
 	  printf 'file\tlevel\tview\tstage\tsource\tsource_time\tcommit\ttree\tsha256\n'; \
 	} > $(HANDOFF_DIR).new/MANIFEST.tsv; \
 	$(call handoff_entry,cst_tile/cst_tile.gds,cst_tile,gds,$(HANDOFF_TILE_STAGE),$(HANDOFF_TILE)/cst_tile.gds) && \
@@ -153,6 +181,9 @@ handoff-gather:
 	  $(call handoff_entry,cst_cluster/cst_cluster_$(corner).lib,cst_cluster,liberty_$(corner),$(HANDOFF_CLUSTER_STAGE),$(HANDOFF_CLUSTER)/views/cst_cluster_$(corner).lib) &&) \
 	$(foreach mode,$(HANDOFF_MODES),\
 	  $(call handoff_entry,cst_cluster/cst_cluster_$(mode).sdc,cst_cluster,sdc_$(mode),handoff-gather,$(CLUSTER_SDC)) &&) \
+	$(if $(HANDOFF_SPARES),\
+	  $(call handoff_entry,cst_tile/cst_tile_spare_map.csv,cst_tile,spare_map,spare-map-tile,$(HANDOFF_TILE)/spare_map.csv) && \
+	  $(call handoff_entry,cst_cluster/cst_cluster_spare_map.csv,cst_cluster,spare_map,spare-map-cluster,$(HANDOFF_CLUSTER)/spare_map.csv) &&) \
 	true
 	@rm -rf $(HANDOFF_DIR) && mv $(HANDOFF_DIR).new $(HANDOFF_DIR)
 	@echo "hand-off in $(HANDOFF_DIR): $$(grep -vc '^#' $(HANDOFF_DIR)/MANIFEST.tsv) lines in MANIFEST.tsv, logs in $(HANDOFF_WORK)"

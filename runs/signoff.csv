@@ -87,3 +87,18 @@ cst_tile_eco1,setup_slack_ns,0.027068
 cst_tile_eco1,synth_cells,24663
 cst_tile_eco1,timed_endpoints,20236
 cst_tile_eco1,wire_length_um,180348
+cst_tile_spare,bench_frame_hop_cycles,2
+cst_tile_spare,bench_line_latency_cycles,72
+cst_tile_spare,cell_area_um2,4212.57
+cst_tile_spare,core_area_um2,6528.11
+cst_tile_spare,die_area_um2,6528.11
+cst_tile_spare,excepted_endpoints,0
+cst_tile_spare,exceptions,1
+cst_tile_spare,hold_slack_ns,0.010029
+cst_tile_spare,outline_aspect,2.00758
+cst_tile_spare,period_ns,1.111
+cst_tile_spare,power_mw,7.34241
+cst_tile_spare,setup_slack_ns,0.042469
+cst_tile_spare,synth_cells,24663
+cst_tile_spare,timed_endpoints,20300
+cst_tile_spare,wire_length_um,177240
