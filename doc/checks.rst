@@ -324,6 +324,145 @@ values, and 2 when it cannot read a file or finds a pin without a shape.
 floorplan and scan targets, as ``make tile-check-floorplan`` does the
 release's.
 
+Spare cells
+-----------
+
+``make own-checks-spare`` runs the checks above on release 1.3's routed
+layouts in ``build/checks_spare``, with release 1.1's constraints and the
+read-back wrapper of release 1.1. The tile's clock figures judge its latest
+register at SS against 291 ps, as the 1 GHz grade's do, the pin comparison
+holds both levels' LEF to release 1.1's, and the cluster's scan shift lists
+the spares' reset pairs as unchained. The own checks add the spare items of
+the floorplan check, the dont_touch check, the spare maps and the probes of
+the two checks, whose targets are defined in ``checks/spare.mk``. ``make
+spare-tile-equivalence`` proves the stitched tile with its spares equivalent
+to release 1.1's RTL.
+
+``scripts/check_floorplan.py`` holds the spare items when the settings plan
+spare cells. ``--over`` names the settings that are sourced over the level's
+own, here ``flow/tile/settings_spare.tcl`` or
+``flow/cluster/settings_spare.tcl``. ``--level cluster`` reads the cluster's
+settings and judges the cluster's chains and spare items alone, with the
+tiles outlined from the abstract that ``--tile-lef`` names. With ``--eco`` the
+items run on a routed layout as the ECO's floorplan check does, with
+utilization quoted from the placed layout and the chains followed through
+buffers, inverters and clock inverters. The spare items are these
+(``scripts/spare_items.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - judges
+   * - spare groups
+     - Every planned group is present with its planned functions and masters
+       and no other, and every spare cell is named
+       ``spare_<group>_<function>``. In the cluster each strip's groups also
+       hold the scan flip-flops and the reset pair where the settings plan
+       them.
+   * - spare places
+     - In the tile each group's centre, the middle of its cells, lies in its
+       own cell of the 4 x 8 grid. In the cluster each group lies in its
+       strip, in order along it.
+   * - spare distance
+     - The largest Manhattan distance from a site, the tiles' sites left out
+       in the cluster, to the nearest group's centre is within
+       ``spare_max_distance`` (15 um).
+   * - spare inputs
+     - Every gate input is on its group's tie of the planned level. A
+       flip-flop's D is on the low tie, a reset pair's SETN and RESETN on the
+       high tie, and SE and CLK hang from ``scan_en`` and the group's clock
+       port through buffers only.
+   * - spare outputs, spare ties
+     - Every gate and reset flip-flop output is connected to nothing, and
+       every tie drives pins of spares only.
+   * - spare chains
+     - Every spare scan flip-flop is on a chain of its own clock, and each
+       chain holds an even number of them, and some where its clock has
+       spares.
+   * - spare status
+     - Every spare cell is fixed. The line that follows says that dont_touch
+       is not judged, since a DEF does not hold it.
+
+Utilization is judged on the tile's placed DEF, within 57 to 63% as before,
+and quoted from it on the routed one. The cluster's strip guides are quoted
+and not judged, since the settings give them no band.
+
+========================================  ================================================
+command                                   layout
+========================================  ================================================
+``make spare-tile-check-floorplan``       ``build/cst_tile_spare/6_place.def``
+``make spare-tile-check-routed``          ``11_eco.def``, utilization from ``6_place.def``
+``make spare-cluster-check-floorplan``    ``build/cst_cluster_spare/3_place.def``
+``make spare-cluster-check-routed``       ``8_eco.def``, utilization from ``3_place.def``
+========================================  ================================================
+
+The targets only read the layouts, so a level that has not been built fails
+and is not built.
+
+``checks/spare_dont_touch.tcl`` (``make spare-tile-dont-touch``, ``make
+spare-cluster-dont-touch``) reads the routed database in the router, since a
+DEF does not carry dont_touch. Every spare gate and tie and every net on a
+gate's inputs must carry it, and no spare flip-flop may. The check prints
+``SPARE PASS`` or ``SPARE FAIL`` and fails on a database without a spare
+cell. ``scripts/spare_map.py`` (``make spare-map-tile``, ``make
+spare-map-cluster``) writes each level's spare map from its routed DEF
+(Integration notes, section Release 1.3). It fails on a spare cell off the
+naming pattern or of a function that the settings do not give, on a master
+that no LEF of the kit defines and on a DEF without a spare cell.
+
+``make spare-check-probes`` requires the floorplan check to fail on release
+1.1's routed tile and cluster on the spare items alone, with every other item
+ok, and on each of nine bad copies of the placed spare tile for its own item.
+``tests/cases/spare_bad_layouts.py`` writes the copies into
+``build/spare_probes``, each changing group ``g05`` but the last:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - input
+     - change from the spare tile
+     - fails on
+   * - ``group_missing_xor2``
+     - ``spare_g05_xor2`` removed
+     - spare groups
+   * - ``master_changed``
+     - ``spare_g05_xor2`` made an ``XOR2x1``
+     - spare groups
+   * - ``input_on_logic_net``
+     - input A of ``spare_g05_nand2a`` on the net of a flop's D
+     - spare inputs
+   * - ``output_to_logic_pin``
+     - the output of ``spare_g05_inva`` drives a flop's D
+     - spare outputs
+   * - ``tie_to_logic_pin``
+     - a flop's D on the low tie of ``g05``
+     - spare ties
+   * - ``flop_off_chain``
+     - ``spare_g05_sdff`` taken off its chain
+     - spare chains
+   * - ``spare_flops_traded``
+     - a spare flip-flop of chain 0 traded with a flop of chain 1, leaving
+       7 and 9 spares
+     - spare chain 0 and spare chain 1
+   * - ``spare_placed``
+     - ``spare_g05_xor2`` placed, not fixed
+     - spare status
+   * - ``group_moved``
+     - group ``g00`` moved 4.32 um up and right, away from the corner
+     - spare distance
+
+``make spare-dont-touch-probe`` requires the dont_touch check to fail on
+release 1.1's routed tile, which holds no spare, and on a copy of the spare
+tile with dont_touch cleared on ``spare_g05_xor2``
+(``tests/cases/spare_dont_touch_cleared.tcl``), naming that gate:
+
+.. code-block:: text
+
+   FAIL: spare_g05_xor2 lacks dont_touch
+
 ECO checks
 ----------
 

@@ -7,7 +7,8 @@ runs the APB side at 100 MHz in both. They are asynchronous. Every register of
 the core domain, the tiles included, is on ``clk`` or on the one gated copy of
 it that clocks a tile's coefficient store. The sections before The 1 GHz grade
 are written for release 1.1 at 900 MHz; that section gives what the grade
-changes, and the rest holds for both.
+changes, and the rest holds for both. Section Release 1.3 gives what the spare
+cells of release 1.3 change.
 
 Clocks and modes
 ----------------
@@ -251,3 +252,43 @@ constraints bound those held paths by one ``clk`` period, 1.000 ns in the
 grade. The acknowledge and the core-in-reset status are synchronized on
 ``pclk``, whose period is unchanged. The release of ``rst_n`` through the
 reset synchronizers on ``clk`` has the same 111 ps less.
+
+Release 1.3
+-----------
+
+Release 1.3 (Specification, section Spare cells) keeps release 1.1's clocks,
+modes, constraints, port budgets and tree targets. Its spare flip-flops take
+the ungated clock. In the tile each takes the net of the ``clk`` port, ahead
+of every clock gate. In the cluster those of the west and east strips take
+``clk`` and those over the APB units take ``pclk``. Each joins its strip's
+placement group, by which the cluster's tree step files its sinks, so it hangs
+from its strip's branch. The spare flip-flops carry no dont_touch, because the
+tree builder stops at a dont_touch sink.
+
+===========  ============  ============  ===================================
+branch       release 1.1   release 1.3   added
+===========  ============  ============  ===================================
+north        169 sinks     169 sinks     none
+west         1,578 sinks   1,597 sinks   17 scan and 2 reset flip-flops
+east         1,960 sinks   1,979 sinks   17 scan and 2 reset flip-flops
+===========  ============  ============  ===================================
+
+The tile's tree is built from LVT buffers, as the 1 GHz grade's is. With RVT
+buffers the spare tile's latest register at SS came 293.1 ps after its
+``clk`` pin, past the 291 ps that the cluster's insertion leaves the tile,
+595 ps less the cluster's own tree ahead of the tile (section The 1 GHz
+grade). The flow's report on the routed tile gives these figures with LVT
+buffers:
+
+======  ================  =======
+corner  latest register   skew
+======  ================  =======
+SS      230.1 ps          60.0 ps
+FF      146.5 ps          52.7 ps
+======  ================  =======
+
+Each strip of the cluster also holds a spare pair of flip-flops with an
+asynchronous reset, ``DFFASRHQNx1`` as in the reset synchronizers, in
+``w08`` and ``e08`` on ``clk`` and in ``n04`` on ``pclk``. Their D is tied low,
+SETN and RESETN are tied high and their output is open. Like the reset
+synchronizers they have no scan twin and stay off the chains.

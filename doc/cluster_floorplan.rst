@@ -197,6 +197,50 @@ side. Each ends in a lockup latch beside its ``scan_out`` pin. The ten flops of 
 reset synchronizers have an asynchronous reset and no scan twin, and stay off the
 chains. Chains 0 to 7 pass through the tiles of a row, joined at the abutted edges.
 
+Spare cells
+-----------
+
+Release 1.3's cluster (Specification, section Spare cells) holds 98 spare
+groups, none of them inside a tile. The placement stage places them before the
+chains are stitched, each on a point of its strip or of the channel, in the
+way that the tile places its own (Tile floorplan, section Spare cells). The
+groups are numbered from south to north along the west and east strips and
+from west to east along the north strip and the channel, group k standing
+k + 0.5 pitches from the start.
+
+=========  ======================  =======================================  ============================
+strip      groups                  along                                    across
+=========  ======================  =======================================  ============================
+west       ``w00`` to ``w16``      the full height, at a pitch of           the middle of the strip's
+                                   241.110 / 17 = 14.183 um                 rows, the halo left out
+east       ``e00`` to ``e16``      as the west strip                        as the west strip
+north      ``n00`` to ``n31``      the 456.192 um between the west and      the strip's middle height
+                                   east strips, at a pitch of 14.256 um,
+                                   a quarter of a tile column
+channel    ``c00`` to ``c31``      as the north strip                       the middle of the channel
+=========  ======================  =======================================  ============================
+
+Every group of the west and east strips has a scan flip-flop on ``clk``, and
+``n00`` to ``n07``, which stand over the APB units, have one on ``pclk``. The
+reset pairs stand in ``w08`` and ``e08`` on ``clk`` and in ``n04`` on ``pclk``.
+A group that stands inside a strip's guide joins that guide's placement group,
+whether or not it has flip-flops. These are all the groups of the west and
+east strips and ``n00`` to ``n07``, inside the north guide over the APB units.
+
+The channel's groups and ``n08`` to ``n31`` lie in no guide and hold gates and
+ties only. The tree step files each ``clk`` sink by its placement group and
+sends every sink of no group to the north branch, which it feeds from the
+root. A flip-flop there would hang from that branch and pull its buffers along
+the channel, away from the north strip's registers, while release 1.1's
+cluster had 5.4 ps of insertion room (Design review, row S2).
+
+The 34 flip-flops on ``clk`` join chain 8 with the strips' flops, and the 8 on
+``pclk`` join chain 9, which grow to 3,736 and 72 flops. The reset pairs stay
+off the chains, as the reset synchronizers do. The largest distance from a
+site of a strip or of the channel to its nearest group, measured on the
+placed cluster, is 10.773 um, within the 15 um rule that the cluster keeps as
+the tile does.
+
 Routing and eco
 ---------------
 
@@ -218,3 +262,6 @@ that is not
 on its net, a supply net that is not connected, a tile without M6 to M7 vias on
 either rail, two tile pins on one net that do not touch, and any marker of the
 router's own DRC check after fill.
+
+On release 1.3's cluster the floorplan check holds the chains and the spare
+cells (Checks, section Spare cells).

@@ -11,7 +11,8 @@ cases again. Rows 16 to 18 were found by the cluster's layout runs, which the
 runs records give. Rows E1 to E5 come from the review of release 1.1's change
 (Specification, section Pivot fault), in which cases were worked by reading
 through the change and through the ECO that builds its layout. Rows G1 to G4
-come from the review of the 1 GHz grade's plan, also by reading.
+come from the review of the 1 GHz grade's plan, also by reading. Rows S1 to
+S5 come from the review of release 1.3's plan, by reading too.
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +295,63 @@ come from the review of the 1 GHz grade's plan, also by reading.
      - The model's convention checks run at 200 ns and at 180 ns, and the
        series RL check is required to fail on 200 ns coefficients run every
        180 ns (4.2% against 2%).
+   * - S1
+     - On a grid of 4 x 8 groups (pitch 14.256 x 14.31 um) a site midway
+       between four groups is 14.3 um from each, against a rule of 10 um.
+       Meeting 10 um needs 45 to 66 groups of 1.66 um2, up to +1.7 points on
+       a placed utilization of 61.5 to 61.8%, over the check's 63%.
+     - serious
+     - 4 x 8 groups, with the rule stated as 15 um. The 32 groups are
+       budgeted at 32 x 1.66 = 53 um2, about 62.3% placed, and the check
+       expects 32 groups.
+     - The floorplan check on the placed and routed spare tile (group count,
+       largest distance 14.283 um, placed utilization 62.4%).
+   * - S2
+     - The cluster's tree step files a ``clk`` sink by its strip group and
+       sends every other sink to the north branch, which it feeds from the
+       root. Fixed spares in no group would join that branch, and spares in
+       the channel would pull its buffer about 300 um from its sinks, about
+       +100 ps, against 5.4 ps of insertion room.
+     - serious
+     - The spares are inserted in the placement stage, before the chains are
+       stitched, and each is added to its strip's group. The channel and the
+       north strip beyond the APB units get gates only.
+     - Cluster clock figures on the spare cluster (insertion <= 595 ps, skew
+       <= 100 ps, tiles included), and the north branch's sink count against
+       release 1.1's (169 and 169).
+   * - S3
+     - The floorplan check on a routed layout holds utilization on the given
+       DEF (64 to 65% routed, outside 57 to 63%) and does not follow chains
+       through routing's hold buffers, so a failure on release 1.1's routed
+       layout proves nothing about spares.
+     - moderate
+     - The spare items on routed layouts run as the ECO's run does, with
+       utilization quoted from the placed layout and chains followed through
+       buffers.
+     - The floorplan check on release 1.1's routed tile and cluster (fails on
+       12 and 23 spare items alone, every other item ok) and on release 1.3's
+       (passes).
+   * - S4
+     - Spare flip-flops change the scan chains, so release 1.3 is not a
+       drop-in for scan. 32 a tile add 8 to each tile chain and 64 to each of
+       the cluster's chains 0 to 7, and an odd count on a chain of
+       inverted-output scan flops would flip its polarity.
+     - moderate
+     - Release 1.3 is a drop-in in layout, pins and timing. Its chain lengths
+       are in the integration notes and the manifest, and each chain gains an
+       even number of spares.
+     - Scan shift check on both spare levels; the floorplan check's even count
+       per chain (a bad copy with 7 on chain 0 fails it); integration notes
+       and manifest.
+   * - S5
+     - The APB side (chain 9, ``pclk``) has no spare flip-flop, and none has
+       an asynchronous reset, while the project's own change of the DAC
+       port's reset synchronizer needed two such flops.
+     - moderate
+     - Scan spares on ``pclk`` on the APB chain (8), and a pair of
+       asynchronous-reset flops in each strip, kept off the chains.
+     - The spare map and the floorplan check (kinds per strip); scan shift of
+       chain 9 (72 flops).
 
 Of the serious findings, two have been seen to fail without their fix. The
 convention checks fail with the histories added to the injection (row 2), and
@@ -321,3 +379,14 @@ step 18 of the workload cross the next boundary. The same run passes with
 ``pclk`` at 9.5 ns and at 900 MHz. The host of a 1 GHz part has 10% less APB
 time for each step, which the Integration notes state; the two runs stand
 open in the grade's pending list.
+
+S1 to S5 were found by reading. S1 was seen to fail on the first spare tile,
+whose east groups slid off their grid points past the tap cells. The floorplan
+check measured 15.174 um there and failed, and the placement was changed to
+keep each row's share centred on its point, stepping over the taps. S3's check
+fails on release 1.1's routed layouts on the spare items alone, and the routed
+spare tile brought one more case under it. Hold repair ran chain 0 through a
+functional inverter and a clock inverter (``CKINVDCx20``), which the check's
+walk of a routed layout did not follow, and now does. S4's even count fails on
+a bad copy with 7 spares on chain 0. S2 and S5 have not been seen to fail
+without their fix.

@@ -136,6 +136,48 @@ ends in a DLLx1 lockup latch, transparent while ``clk`` is low, which drives its
 ``e_scan_out`` pin and replaces the tie of the netlist. ``scan_en`` reaches the
 scan enable of every flop and the test enable of the clock gate.
 
+Spare cells
+-----------
+
+Release 1.3's tile (Specification, section Spare cells) holds 32 spare groups
+on a grid of four columns and eight rows over the core, at a pitch of
+14.256 um across and 14.310 um up. The grid point of column c and row r is at
+((c + 0.5) x 14.256, (r + 0.5) x 14.310) um, and its group is named ``g``
+with r x 4 + c in two digits, from ``g00`` at the south-west corner to ``g31``
+at the north-east.
+
+Every site must lie within 15 um, Manhattan, of a group's centre. A site
+midway between four grid points is 7.128 + 7.155 = 14.28 um from each, and so
+is a site on the outline midway between two, so the grid meets the rule with
+0.7 um left for a group's centre to lie off its point. A rule of 10 um would
+take 45 to 66 groups, which would carry the placed utilization past the
+check's 63% (Design review, row S1).
+
+The placement stage places the groups after global placement and before the
+chains are stitched. A group's 16 cells go into the two rows nearest its grid
+point, split by width, the first half into the nearer row and the rest into
+the next. Each row's share is laid from west to east, stepping over the tap
+cells and any other fixed cell, and moved by whole sites until it is centred
+on the point. The cells are then locked, so that no later stage moves them.
+The groups' area is budgeted as follows.
+
+==================================  ======================================
+item                                value
+==================================  ======================================
+one group                           16 cells, 6.156 um of row, 1.662 um2
+32 groups                           53.2 um2, 0.81 points of the 6,528 um2
+                                    of rows
+release 1.0's first placement       61.5%
+expected with the spares            about 62.3%
+measured, placed spare tile         62.4%
+band of the floorplan check         57 to 63%
+==================================  ======================================
+
+The 32 scan flip-flops are stitched into the chains with the tile's own
+flops. They are shared out by height, eight to each chain, chain 0 taking
+those of grid rows 0 and 1, and take their place in the band's serpentine
+by column like any other flop.
+
 Checks
 ------
 
@@ -143,6 +185,7 @@ Checks
 on a miss of the outline aspect, a width or height off its steps, the
 utilization, a pin's edge, layer, track or partner height, a layer above M6, a cell outside its guide or in a keep-out, a macro, or
 a scan chain that does not run from ``w_scan_in`` through flops to a lockup
-latch and ``e_scan_out``. The stage scripts stop on a constraint that matches
-nothing, an unconstrained endpoint, an illegal placement and a supply pin that
-is not on its net.
+latch and ``e_scan_out``. On release 1.3's tile it holds the spare cells as
+well (Checks, section Spare cells). The stage scripts stop on a constraint that
+matches nothing, an unconstrained endpoint, an illegal placement and a supply
+pin that is not on its net.

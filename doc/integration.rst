@@ -113,6 +113,67 @@ document states; the two runs' schedules were written for a 200 ns step.
 The grade's bench moves those accesses (Verification, section The 1 GHz
 grade's bench).
 
+Release 1.3
+-----------
+
+Release 1.3, levels ``cst_tile_spare`` and ``cst_cluster_spare``, lays out
+release 1.1's function again at 900 MHz with spare cells at both levels, so
+that the next functional change can be made in metal only (Specification,
+section Spare cells). For an integrator nothing changes in the outline, the
+pins, the supply, the routing layers or the timing budgets, so the sections
+Outline and pins, Power, Clocks, Port budgets and Resets hold for it as
+written. The figures in them that come from a run are release 1.1's, and
+release 1.3's own are those of its views. The chain lengths change, because
+each tile carries 32 spare scan flip-flops and the cluster's strips 42 more,
+so the section Scan holds with the lengths below.
+
+``make handoff`` gathers release 1.3 in a folder of its own,
+``build/handoff_spare``, with a manifest of its own like ``MANIFEST.tsv``. Its
+views and netlists are its own, since the layout is new, and the chip times
+release 1.3 with them. The manifest's header gives the chain lengths as
+traced in the netlists handed off:
+
+=======  =============  ========================  ========================  ====================
+level    chain          flops, release 1.3        flops, release 1.1        bits at the pins
+=======  =============  ========================  ========================  ====================
+tile     0, 2           1,244                     1,236                     uninverted
+tile     1, 3           1,245                     1,237                     inverted
+cluster  0 to 7         9,952 or 9,960            9,888 or 9,896            uninverted
+cluster  8              3,736                     3,702                     uninverted
+cluster  9              72                        64                        uninverted
+=======  =============  ========================  ========================  ====================
+
+Each tile chain ends in its lockup latch. Chains 1 and 3 of the tile hold an
+odd number of inverting scan flops and return their bits inverted at the
+tile's own pins, as in release 1.1. Every cluster chain holds an even number
+of them and returns its bits uninverted. The reset pairs among the spares
+have an asynchronous reset and stay off the chains, as the reset synchronizers
+do.
+
+The spare flip-flops are stitched by place, as the other flops are, so they
+stand among them along each chain. While ``scan_en`` is low each takes its D,
+which is tied low, so after every capture it shifts out a 0. A pattern
+generator must count them in their chains.
+
+The hand-off holds each level's spare map, ``cst_tile_spare_map.csv`` and
+``cst_cluster_spare_map.csv``, for metal-only changes, and the manifest lists
+both. Each is a CSV table with a row for every spare cell of its level, in the
+level's own coordinates, so the tile's map holds for each of the sixteen
+tiles. The cluster's map holds the spares of its strips and channel:
+
+====================  ==============================================================
+column                content
+====================  ==============================================================
+``name``              the instance, ``spare_<group>_<function>``
+``group``             the group, such as ``g05`` in the tile or ``w08`` in the cluster
+``function``          the function within the group, such as ``nand2a`` or ``sdff``
+``master``            the cell, such as ``NAND2x1_ASAP7_75t_R``
+``x_um``, ``y_um``    the cell's lower-left corner, in um
+``orientation``       the cell's orientation
+``pins``              every signal pin as a ``pin=net`` pair, the net empty when the
+                      pin is open
+====================  ==============================================================
+
 Outline and pins
 ----------------
 

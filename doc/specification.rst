@@ -68,6 +68,88 @@ and reads 63.2% of its final current at 9 us where the circuit is at 59.3%,
 3.9% off against the 2% bound of the model's convention checks, which fail on
 such coefficients (Reference model, Convention checks).
 
+Spare cells
+-----------
+
+Release 1.3 lays out release 1.1's function again at 900 MHz with spare cells
+at both levels, so that the next functional change can be made in metal only.
+Its levels are ``cst_tile_spare`` and ``cst_cluster_spare``, whose cells keep
+the names ``cst_tile`` and ``cst_cluster``. The clocks, modes, ports, outline
+and pins are release 1.1's, so release 1.3 is a drop-in for release 1.1 in
+layout, pins and timing. It is not a drop-in for scan, because its spare
+flip-flops lengthen the chains. The RTL, the reference model and the benches
+are release 1.1's. The spares are added in the placement stage of the layout,
+and no synthesized netlist holds them.
+
+A spare group holds the gates that small fixes use, a tie of each level and,
+where the group has one, a scan flip-flop. Each gate input is tied to the
+level that the table gives, so that every output is constant, and every
+output is left open. All the cells are RVT.
+
+===========  ===============  =================================
+function     cell             input tie
+===========  ===============  =================================
+``nand2a``   ``NAND2x1``      high
+``nand2b``   ``NAND2x1``      high
+``nor2a``    ``NOR2x1``       low
+``nor2b``    ``NOR2x1``       low
+``and2``     ``AND2x2``       high
+``or2``      ``OR2x2``        low
+``inva``     ``INVx1``        low
+``invb``     ``INVx1``        high
+``buf``      ``BUFx2``        low
+``aoi21``    ``AOI21x1``      high
+``oai21``    ``OAI21x1``      low
+``ao22``     ``AO22x1``       low
+``xor2``     ``XOR2x2``       low
+``tiehi``    ``TIEHIx1``      none, drives the group's high net
+``tielo``    ``TIELOx1``      none, drives the group's low net
+``sdff``     ``SDFHx1``       D low
+``rsta``     ``DFFASRHQNx1``  D low, SETN and RESETN high
+``rstb``     ``DFFASRHQNx1``  D low, SETN and RESETN high
+===========  ===============  =================================
+
+Each cell is named ``spare_<group>_<function>`` and each tie net
+``spare_<group>_high`` or ``spare_<group>_low``, so that scripts find them by
+query. Every spare cell is fixed. The gates, the ties and the tie nets carry
+dont_touch, so that no repair removes or resizes them. The flip-flops carry
+none, because the tree builder stops at a dont_touch sink.
+
+The scan flip-flop ``sdff`` takes the ungated clock on ``CLK`` and
+``scan_en`` on ``SE``, and joins the chain of the logic around it (Clocks,
+resets and timing budgets, section Release 1.3). Each chain gains an even
+number of them, so that it keeps release 1.1's polarity. The reset pair
+``rsta`` and ``rstb`` stands in one group of each strip of the cluster, on the
+strip's clock. Like the reset synchronizers, its flip-flops have no scan twin
+and stay off the chains.
+
+The tile holds 32 groups, ``g00`` to ``g31``, on a grid of four columns and
+eight rows over the core, each with a scan flip-flop. The rule is that every
+site lies within 15 um, Manhattan, of a group's centre, and the grid leaves
+no site further than 14.28 um from its nearest group (Tile floorplan, section
+Spare cells). Each of the tile's four chains takes the eight flip-flops of two
+grid rows, chain 0 those of the southern two.
+
+The cluster holds 98 groups along its strips and its channel, none inside a
+tile (Cluster floorplan, section Spare cells):
+
+=========  ======================  ===================  =============  ==========
+strip      groups                  scan flip-flops      clock, chain   reset pair
+=========  ======================  ===================  =============  ==========
+west       ``w00`` to ``w16``      all 17               ``clk``, 8     ``w08``
+east       ``e00`` to ``e16``      all 17               ``clk``, 8     ``e08``
+north      ``n00`` to ``n31``      ``n00`` to ``n07``,  ``pclk``, 9    ``n04``
+                                   over the APB units
+channel    ``c00`` to ``c31``      none                 --             --
+=========  ======================  ===================  =============  ==========
+
+Release 1.3 computes release 1.1's function bit for bit and keeps every cycle
+figure of this document and of the Interface document, the constraints and
+the timing budgets. What changes is the length of the chains. Each tile chain
+gains 8 flops, each of the cluster's chains 0 to 7 gains 64, chain 8 gains 34
+and chain 9 gains 8 (Integration notes, section Release 1.3). The layouts are
+new, and so are their netlists and views.
+
 Parameters
 ----------
 
