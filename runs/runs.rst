@@ -12,7 +12,7 @@ Records: ``sizing.rst``, ``tile_layout.rst``, ``tile_signoff.rst``,
 ``view_readback.rst``, ``flat_timing.rst``, ``release.rst``,
 ``cluster_port_timing.rst``, ``cluster_liberty.rst``, ``eco1_tile.rst``,
 ``eco1_cluster.rst``, ``tile_1ghz.rst``, ``cluster_1ghz.rst``,
-``cluster_liberty_eco1.rst``.
+``cluster_liberty_eco1.rst``, ``tile_spare.rst``, ``cluster_spare.rst``.
 
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 run                           stage reached    WNS     TNS    hold    overflow  DRC    own     tiles in
@@ -50,6 +50,10 @@ release 1.1 run, cluster ECO  sign-off PASS    +121.6  0      +12.7   0         
 1 GHz tile, RVT clock tree    global route     +18.9   0      +8.1    0         --     4,190   --
 1 GHz tile, LVT clock tree    sign-off, part   +36.1   0      +8.2    0         0      4,130   --
 1 GHz cluster, first          sign-off, part   +50.4   0      +3.4    0         0      2,322   106,884
+1.3 tile, RVT clock tree      ECO, GDS         +18.7   0      +10.8   0         0      4,246   --
+1.3 tile, rows slid           floorplan FAIL   +22.7   0      +9.9    0         0      --      --
+1.3 tile, rows centred        sign-off PASS    +42.5   0      +10.0   0         0      4,213   --
+1.3 cluster                   sign-off PASS    +106.6  0      +6.9    0         0      2,469   107,031
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
@@ -88,3 +92,12 @@ that the cluster leaves it, and the LVT clock tree of the second was kept.
 Its sign-off passed every check but ``record``. The cluster's sign-off passed
 every layout check; two runs of the locked bench fail on their APB pacing at
 1 GHz and stand open with what depends on them.
+
+The 1.3 rows are release 1.3's layouts with spare cells (``tile_spare.rst``,
+``cluster_spare.rst``). The first two tile rows are the flow's figures after
+the ECO stage. The first tile run's latest register at SS was 293.1 ps, over
+the 291 ps that the cluster leaves it, and the LVT clock tree of the second
+was kept. The second failed the floorplan check on its largest distance from
+a site to a spare group, 15.174 um against 15 um, and the third, with each
+group's rows centred on its grid point, passed it at 14.283 um and signed
+off, as the cluster built on it did.

@@ -42,6 +42,20 @@ cst_cluster_eco1,setup_slack_ns,0.121585
 cst_cluster_eco1,synth_cells,9133
 cst_cluster_eco1,timed_endpoints,22532
 cst_cluster_eco1,wire_length_um,129954
+cst_cluster_spare,bench_step_cycles,180
+cst_cluster_spare,cell_area_um2,2468.57
+cst_cluster_spare,core_area_um2,113872
+cst_cluster_spare,die_area_um2,113872
+cst_cluster_spare,excepted_endpoints,310
+cst_cluster_spare,exceptions,10
+cst_cluster_spare,hold_slack_ns,0.006869
+cst_cluster_spare,max_delays_ns,11.111
+cst_cluster_spare,period_ns,1.111
+cst_cluster_spare,power_mw,123.867
+cst_cluster_spare,setup_slack_ns,0.106574
+cst_cluster_spare,synth_cells,9133
+cst_cluster_spare,timed_endpoints,22616
+cst_cluster_spare,wire_length_um,132168
 cst_tile,bench_frame_hop_cycles,2
 cst_tile,bench_line_latency_cycles,72
 cst_tile,cell_area_um2,4156.34
