@@ -163,8 +163,9 @@ signoff: builds signoff-tile signoff-cluster own-checks signoff-eco-tile signoff
          signoff-grade-tile signoff-grade-cluster own-checks-grade \
          signoff-spare-tile signoff-spare-cluster own-checks-spare
 
-# the builds come first among the parts, so that under -j a free slot goes to the next build
-# before a sign-off, and the sign-offs that wait for it start sooner
+# the builds come first among the parts, and the sets of own checks wait for all of them, since
+# two long sets of checks can hold the slots while a build that the last sign-offs wait for
+# stands ready
 builds: tile-build cluster-build eco-tile-build eco-cluster-build grade-tile-build grade-cluster-build \
         spare-tile-build spare-cluster-build
 
@@ -193,6 +194,7 @@ grade-tile-build: | eco-cluster-build
 grade-cluster-build: | grade-tile-build
 spare-tile-build: | grade-cluster-build
 spare-cluster-build: | spare-tile-build
+own-checks own-checks-eco own-checks-grade own-checks-spare: | builds
 endif
 
 sources: eco-source grade-source

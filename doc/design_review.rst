@@ -305,7 +305,8 @@ S5 come from the review of release 1.3's plan, by reading too.
        budgeted at 32 x 1.66 = 53 um2, about 62.3% placed, and the check
        expects 32 groups.
      - The floorplan check on the placed and routed spare tile (group count,
-       largest distance 14.283 um, placed utilization 62.4%).
+       largest distance 14.283 um, placed utilization 62.4%), in the run
+       record Tile of release 1.3.
    * - S2
      - The cluster's tree step files a ``clk`` sink by its strip group and
        sends every other sink to the north branch, which it feeds from the
@@ -318,7 +319,8 @@ S5 come from the review of release 1.3's plan, by reading too.
        north strip beyond the APB units get gates only.
      - Cluster clock figures on the spare cluster (insertion <= 595 ps, skew
        <= 100 ps, tiles included), and the north branch's sink count against
-       release 1.1's (169 and 169).
+       release 1.1's (169 and 169): 531.2 ps and 69.1 ps at SS, in the run
+       record Cluster of release 1.3.
    * - S3
      - The floorplan check on a routed layout holds utilization on the given
        DEF (64 to 65% routed, outside 57 to 63%) and does not follow chains
@@ -330,7 +332,7 @@ S5 come from the review of release 1.3's plan, by reading too.
        buffers.
      - The floorplan check on release 1.1's routed tile and cluster (fails on
        12 and 23 spare items alone, every other item ok) and on release 1.3's
-       (passes).
+       (passes), ``make spare-check-probes``.
    * - S4
      - Spare flip-flops change the scan chains, so release 1.3 is not a
        drop-in for scan. 32 a tile add 8 to each tile chain and 64 to each of
@@ -342,7 +344,7 @@ S5 come from the review of release 1.3's plan, by reading too.
        even number of spares.
      - Scan shift check on both spare levels; the floorplan check's even count
        per chain (a bad copy with 7 on chain 0 fails it); integration notes
-       and manifest.
+       and the hand-off manifest of release 1.3.
    * - S5
      - The APB side (chain 9, ``pclk``) has no spare flip-flop, and none has
        an asynchronous reset, while the project's own change of the DAC
@@ -351,7 +353,7 @@ S5 come from the review of release 1.3's plan, by reading too.
      - Scan spares on ``pclk`` on the APB chain (8), and a pair of
        asynchronous-reset flops in each strip, kept off the chains.
      - The spare map and the floorplan check (kinds per strip); scan shift of
-       chain 9 (72 flops).
+       chain 9 (72 flops), ``make scan-shift-cluster`` on release 1.3.
 
 Of the serious findings, two have been seen to fail without their fix. The
 convention checks fail with the histories added to the injection (row 2), and
