@@ -151,8 +151,8 @@ have an asynchronous reset and stay off the chains, as the reset synchronizers
 do.
 
 The spare flip-flops are stitched by place, as the other flops are, so they
-stand among them along each chain. While ``scan_en`` is low each takes its D,
-which is tied low, so after every capture it shifts out a 0. A pattern
+stand among them along each chain. While ``scan_en`` is low each captures its
+D, which is tied low, so its bit after every capture is known. A pattern
 generator must count them in their chains.
 
 The hand-off holds each level's spare map, ``cst_tile_spare_map.csv`` and
