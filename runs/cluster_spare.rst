@@ -100,3 +100,37 @@ against the 3% that the two levels share. The power is the faulting
 workload's, each tile counted with its own run's 7.34 mW. The bench, on
 release 1.1's sources and bench, covered 99.1% of the lines and 97.0% of the
 branches and caught 90% of the mutants and 85% of the control ones.
+
+Own checks
+----------
+
+``make own-checks-spare`` passed in the working checkout on 4 threads. The
+cluster's lines:
+
+.. code-block:: text
+
+   check_floorplan: build/cst_cluster_spare/3_place.def meets the cluster's scan and spare cell targets
+   check_floorplan: build/cst_cluster_spare/8_eco.def meets the cluster's scan and spare cell targets
+   SPARE PASS dont_touch: 1470 gates and ties with their tie nets carry dont_touch, 48 flip-flops are free
+   PINS PASS cst_cluster: outline, origin and every pin equal
+   SCAN PASS tile chains of 9952 9960 9952 9960 9952 9960 9952 9960 flops, own chains of 3736 on clk and 72 on pclk
+   XCHECK PASS cst_cluster: dac_valid and src_ready known for 900 cycles, apb_pready and apb_pslverr for 100 pclk cycles after reset
+   SLVT PASS 0.0% of 13575 cells are SLVT, at most 25%
+   CLOCK PASS cluster_slow: insertion 531.2 ps, skew 69.1 ps
+   CLOCK PASS cluster_fast: insertion 329.4 ps, skew 57.2 ps
+   FLAT PASS flat_slow: boundary within 10 ps (+7.3), joints hold +44.9 ps at worst
+   FLAT PASS flat_fast: boundary within 10 ps (-3.0), joints hold +19.2 ps at worst
+   READBACK PASS readback_SS: 281 pins in LEF, Liberty and wrapper, every expected arc class timed
+   LIBERTY PASS flat_slow: every class within 10 ps (+6.9)
+   LIBERTY PASS flat_fast: every class within 10 ps (+3.6)
+
+In flat timing at FF the abutted joints between tiles hold by +100.7 ps at
+worst and the row ends by +19.2 ps (the west end of row 0, from
+``scan_in[2]``) and +43.1 ps (the east end), and every tile pin's slack is
+within 7.3 ps of the tile views' at SS and 3.0 ps at FF. The cluster's own
+Liberty views agree with flat timing within 6.9 ps at SS and 3.6 ps at FF in
+every port class, ``rst_n`` and ``presetn`` included. The probes of the spare
+checks failed as they must: release 1.1's routed tile and cluster on 12 and
+23 spare items alone, every bad copy of the spare tile on its own item, and
+the dont_touch check on release 1.1's tile and on a copy with dont_touch
+taken off one gate.

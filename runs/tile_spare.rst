@@ -111,3 +111,30 @@ spares add cells, since the layout and its clock tree are new. The spares
 themselves add leakage and no switching, since every input is tied. The drop's worst point on each rail is beside a clock
 buffer at the south edge, as in release 1.1, and stays within the tile's 1%
 share.
+
+Own checks
+----------
+
+``make own-checks-spare`` passed on these layouts in the working checkout,
+on 4 threads, with the cluster's checks (``cluster_spare.rst``):
+
+.. code-block:: text
+
+   check_floorplan: build/cst_tile_spare/6_place.def meets the floorplan, scan and spare cell targets
+   check_floorplan: build/cst_tile_spare/11_eco.def meets the pin, layer, outline, scan and spare cell targets that an ECO keeps
+   SPARE PASS dont_touch: 480 gates and ties with their tie nets carry dont_touch, 32 flip-flops are free
+   PINS PASS cst_tile: outline, origin and every pin equal
+   SCAN PASS chain lengths 1244 1245 1244 1245, each pattern out intact over at least 1310 cycles
+   XCHECK PASS cst_tile: 5 valid outputs known for 400 cycles after reset
+   SLVT PASS 0.0% of 27939 cells are SLVT, at most 25%
+   CLOCK PASS tile_slow: insertion 230.0 ps, skew 60.1 ps
+   CLOCK PASS tile_fast: insertion 146.4 ps, skew 52.7 ps
+
+The floorplan check's spare items on both DEFs: 32 groups with all their
+cells, each group's centre in its own grid cell, the largest distance
+14.283 um, 960 spare inputs on their groups' ties, 416 outputs open, every
+spare fixed, and 8 spare flip-flops on each chain. The tile's latest register
+at SS, timed alone, is 230.0 ps against the 291 ps that the cluster leaves
+it. Equivalence (``make spare-tile-equivalence``) proved the stitched netlist
+with its spares equal to release 1.1's RTL, with ``scan_en`` held low, in
+14 s; sign-off's ``equiv`` and ``rtl`` checks passed on the routed netlist.
