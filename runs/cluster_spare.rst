@@ -67,7 +67,9 @@ Sign-off
 --------
 
 ``signoff run signoff/cst_cluster_spare.toml --record`` in the working
-checkout, on the layout of commit 7dd4c37, with the tile's run above:
+checkout, on the layout of commit 7dd4c37, with the tile's run above. The
+Release 1.3 sign-off run (``release.rst``), on a clean clone of commit
+5a7b031, rebuilt the same layout and recorded the same figures:
 
 .. code-block:: text
 

@@ -1,3 +1,84 @@
+Release 1.3 sign-off run
+========================
+
+``make -j3 signoff THREADS=12 SIGNOFF_FLAGS=--record`` ran on a clean clone
+of commit 5a7b031, with the specification's lock folder beside it and a build
+folder of its own, from 13:18 to 15:29 UTC: 131 minutes, exit 0.
+It built all eight levels from synthesis, the builds one after the other,
+then ran the eight sign-offs and the four sets of own checks on 4 threads
+each, up to three parts at a time, the sets of own checks after every build.
+Nothing else ran on the machine while it ran. The cluster sign-offs' DRC
+took 38 to 42 minutes of their runs on 4 threads and the tiles' 11 to 12,
+against 75 to 92 minutes for the clusters' in the release 1.2.1 run. ``lock`` was judged in every run.
+
+.. code-block:: text
+
+   SIGNOFF PASS cst_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_tile_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_tile_1ghz: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_tile_spare: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cst_cluster_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS cst_cluster_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   ECO tile checks passed
+   own checks passed
+   SIGNOFF PASS cst_cluster_spare: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   own checks of the ECO passed
+   own checks of the 1 GHz grade passed
+   own checks of release 1.3 passed
+
+The run rewrote ``runs/signoff.csv`` equal to the committed file, with every
+row of the eight levels unchanged, release 1.3's cluster rows included.
+
+The placed and routed DEFs of both release 1.3 levels, with their date lines
+left out, have the checksums of those that the recorded part on commit
+19d0495 built (below), and every figure recorded for the eight levels came out
+unchanged. The earlier attempt on commit 19d0495, whose stage scripts and
+settings are these, had found every routed DEF of releases 1.0, 1.1 and 1.2
+equal to the previous build's, so those releases rebuild bit for bit from the
+changed stage scripts, whose spare steps run only where a level's settings
+name spares. The six older levels' DEFs of this run were not compared
+themselves, since no earlier build of them was left on the machine.
+Release 1.3's figures in the run records (``tile_spare.rst``,
+``cluster_spare.rst``) are this run's too.
+
+On the same clone, ``make handoff`` gathered release 1.3's views in
+``build/handoff_spare``: 21 lines in its manifest, the clean commit 5a7b031
+in each, with the chain lengths (tile 1,244, 1,245, 1,244 and 1,245 flops;
+cluster 9,952 or 9,960, 3,736 and 72) and both spare maps.
+
+On the same build, ``signoff run --release`` then passed on both release 1.3
+levels, record included, from 15:30 to 15:54 UTC on 12 threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS cst_tile_spare: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cst_cluster_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The earlier attempt
+-------------------
+
+The first whole run, the same command on a clean clone of commit 19d0495,
+ran from 08:07 UTC on the previous session's machine beside that session's
+own sign-offs, own checks and a CI run, which kept 20 to 30 threads on 15
+cores for its first two hours. By 12:29 it had passed seven sign-offs and
+all four sets of own checks, with ``own checks of release 1.3 passed``,
+while two sets of own checks held two of the three slots and the grade's
+builds waited. The session ended during its last part, the cluster's sign-off
+of release 1.3, and its log went with the machine. That part was then run on
+its own on a fresh clean clone of commit 19d0495, ``make signoff-spare-cluster
+THREADS=12 SIGNOFF_FLAGS=--record``, from 12:42 to 13:05 UTC, exit 0; the
+tile's sign-off that it waits for ran in it too:
+
+.. code-block:: text
+
+   SIGNOFF PASS cst_tile_spare: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_cluster_spare: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its ``runs/signoff.csv`` came out equal to the committed file. Commits
+between 19d0495 and 5a7b031 changed run records, documents and the order of
+``make signoff``'s parts, and no RTL, constraint, stage script or setting.
+
 Release 1.2.1 sign-off run
 ==========================
 

@@ -54,6 +54,8 @@ release 1.1 run, cluster ECO  sign-off PASS    +121.6  0      +12.7   0         
 1.3 tile, rows slid           floorplan FAIL   +22.7   0      +9.9    0         0      --      --
 1.3 tile, rows centred        sign-off PASS    +42.5   0      +10.0   0         0      4,213   --
 1.3 cluster                   sign-off PASS    +106.6  0      +6.9    0         0      2,469   107,031
+release 1.3 run, tile         sign-off PASS    +42.5   0      +10.0   0         0      4,213   --
+release 1.3 run, cluster      sign-off PASS    +106.6  0      +6.9    0         0      2,469   107,031
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
@@ -101,3 +103,6 @@ was kept. The second failed the floorplan check on its largest distance from
 a site to a spare group, 15.174 um against 15 um, and the third, with each
 group's rows centred on its grid point, passed it at 14.283 um and signed
 off, as the cluster built on it did.
+The release 1.3 rows are the sign-offs of ``make -j3 signoff`` on a clean
+clone of commit 5a7b031 (``release.rst``, Release 1.3 sign-off run), which
+rebuilt the same layouts.

@@ -77,8 +77,9 @@ Sign-off
 --------
 
 ``signoff run signoff/cst_tile_spare.toml --record`` on the kept layout, in the
-working checkout with the layout of commit 7dd4c37 (the release run below
-rebuilt the same layout):
+working checkout with the layout of commit 7dd4c37. The Release 1.3
+sign-off run (``release.rst``), on a clean clone of commit 5a7b031, rebuilt
+the same layout and recorded the same figures:
 
 .. code-block:: text
 
