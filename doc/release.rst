@@ -1,3 +1,79 @@
+Release 1.3
+===========
+
+Release 1.3 lays out release 1.1's function again at 900 MHz with spare
+cells at both levels, ``cst_tile_spare`` and ``cst_cluster_spare``, so that
+the next functional change can be made in metal only and keep the base
+masks. It is a drop-in for release 1.1 in layout, pins and timing, and not in
+chain lengths. No RTL, model or bench changed, and releases 1.0, 1.1 and 1.2
+rebuild bit for bit.
+
+What changed
+------------
+
+- Spare groups: two NAND2, two NOR2, AND2, OR2, two inverters, a buffer,
+  AOI21, OAI21, AO22 and XOR2, all RVT at drive 1 or 2, each input tied to the
+  group's own tie and each output open, with dont_touch on the gates, ties and
+  tie nets; and, where the group has one, a scan flip-flop on the ungated
+  clock of the logic around it, stitched into that logic's chain
+  (Specification, section Spare cells). Names follow ``spare_<group>_<function>``.
+- The tile carries 32 groups on a 4 x 8 grid, every site within 15 um of one
+  (14.283 um at most), and its placed utilization is 62.4% (Tile floorplan,
+  section Spare cells). The cluster carries 98 groups along its west, east and
+  north strips and its channel, with scan flip-flops only in the strips'
+  guides, on their branch and chain, and a pair of asynchronous-reset
+  flip-flops in each strip (Cluster floorplan, section Spare cells).
+- Each tile chain gains 8 flops and each cluster chain 0 to 7 gains 64, chain
+  8 gains 34 and chain 9 gains 8; every chain keeps release 1.1's polarity
+  (Integration notes, section Release 1.3).
+- The tile's clock tree is built from LVT buffers, as the 1 GHz grade's is,
+  since the spare flip-flops took its latest register at SS past the 291 ps
+  that the cluster leaves it (Clocks, resets and timing budgets, section
+  Release 1.3).
+- Every layout writes a spare map, and ``make handoff`` gathers release 1.3's
+  views in ``build/handoff_spare`` with both maps and the chain lengths in
+  the manifest.
+- The floorplan check holds the spares on the placed and routed layouts of
+  both levels, and a check of the layout database holds their dont_touch
+  (Checks, section Spare cells).
+
+Verdicts
+--------
+
+One ``make -j3 signoff THREADS=12 SIGNOFF_FLAGS=--record`` on a clean clone
+of commit 5a7b031, with the specification's lock beside it, built all eight
+levels and ended in SIGNOFF PASS at all eight with all four sets of own
+checks passing, exit 0 after 131 minutes (Release 1.3 sign-off run). Every
+figure recorded for the eight levels came out unchanged, and release 1.3's
+layouts equal those of a recorded part on commit 19d0495. ``signoff run
+--release`` then passed on both release 1.3 levels on the same build, record
+included, and ``make handoff`` gathered release 1.3's views there.
+``make ci`` passed in 18 minutes on a clean clone of commit 5a7b031 with an
+empty HOME, within its aim of 20 with release 1.3's tile in it; an earlier CI
+run on commit 19d0495, on a machine loaded by the first attempt at the
+release run, took 36.
+
+==============================  ======================  ======================
+figure                          cst_tile_spare          cst_cluster_spare
+==============================  ======================  ======================
+setup, SS; hold, FF             +42.5 ps; +10.0 ps      +106.6 ps; +6.9 ps
+spares                          32 groups, 512 cells    98 groups, 1,518 cells
+largest distance to a group     14.283 um               10.773 um
+clock insertion, skew, SS       230.0 ps, 60.1 ps       531.2 ps, 69.1 ps
+workload power, TT              7.34 mW                 123.9 mW
+static drop, worst rail         0.74%                   0.60%, 1.35% with the
+                                                        tile's, of 3%
+chains                          1,244 and 1,245 flops   9,952 or 9,960; 3,736;
+                                                        72
+==============================  ======================  ======================
+
+Open
+----
+
+- The cluster's strips have no utilization band in the specification, so
+  their placed utilization is quoted and not judged.
+- The cluster mutants that survive are release 1.1's, as in release 1.2.1.
+
 Release 1.2.1
 =============
 

@@ -9,13 +9,55 @@ solve of the 4 x 4 switch system, the compensation and the trapezoidal history
 updates, bit-exact against the reference model. It is hardened once in ASAP7
 and placed sixteen times in the cluster `cst_cluster`, which adds the APB3
 slave, the step timer, the gate-state and source capture and the DAC result
-stream.
+stream. Release 1.3 lays both levels out again with spare cells, so that the
+next functional change can be made in metal only.
 
 <img src="runs/cst_cluster.png" alt="routed cluster" width="400"> <img src="runs/cst_tile.png" alt="routed tile" width="64">
 
 ## Targets and results
 
-Release 1.2.1 is current: release 1.1 at 900 MHz, which is release 1.0's
+### Release 1.3
+
+Release 1.3 is current. It is release 1.1's function at 900 MHz laid out
+anew with spare cells at both levels, `cst_tile_spare` and
+`cst_cluster_spare`, as a drop-in for release 1.1 in layout, pins and timing
+but not in chain lengths (Specification, Spare cells; Integration notes,
+Release 1.3). The spares serve the next functional change, which can then be
+a metal-only ECO that keeps the base masks: each tile carries 32 groups on a
+4 x 8 grid, every site within 15 um of one, and the cluster 98 along its
+strips and channel, each group with two NAND2, two NOR2, AND2, OR2, two
+inverters, a buffer, AOI21, OAI21, AO22 and XOR2, tied and left open, its own
+ties, and in the strips a scan flip-flop on the strip's clock and chain, with
+a pair of asynchronous-reset flip-flops in each strip. Every layout writes a
+spare map for the ECO scripts. The figures below are those of the Release 1.3
+sign-off run, `make -j3 signoff` on a clean clone of commit 5a7b031
+(`runs/release.rst`), which rebuilt the layouts first made at commit 7dd4c37
+and described in `runs/tile_spare.rst` and `runs/cluster_spare.rst`, and
+recorded the same figures.
+
+<img src="runs/cst_tile_spare.png" alt="release 1.3 tile, spares marked" width="64"> <img src="runs/cst_cluster_spare.png" alt="release 1.3 cluster, spares marked" width="300">
+
+| target | specification | release 1.3 | release 1.1 | run |
+|---|---|---|---|---|
+| tile clock, SS | 1.111 ns, 33 ps setup uncertainty | +42.5 ps | +27.1 ps | tile sign-off |
+| tile hold, FF | >= 0 | +10.0 ps | +8.6 ps | tile sign-off |
+| tile spares | 32 groups, every site within 15 um | 32 groups, 512 cells, 14.283 um | none | `make spare-tile-check-routed` |
+| tile placed utilization | 60 +- 3% | 62.4% (65.1% routed) | 61.5% (64%) | `make spare-tile-check-floorplan` |
+| tile latest register, skew, SS | 291 ps, 80 ps | 230.0 ps, 60.1 ps | 286.0 ps, 57.6 ps | `make clock-figures-tile` |
+| tile chains | even number of spares each | 1,244, 1,245, 1,244, 1,245 flops | 1,236, 1,237, 1,236, 1,237 | `make scan-shift-tile` |
+| tile workload power, TT; static drop | 1% a rail | 7.34 mW; 0.68% VDD, 0.74% VSS | 7.47 mW; 0.78%, 0.65% | tile sign-off |
+| cluster clock, SS | 1.111 ns | +106.6 ps | +121.6 ps | cluster sign-off |
+| cluster hold, FF | >= 0 | +6.9 ps | +12.7 ps | cluster sign-off |
+| cluster spares | strips and channel, none in a tile | 98 groups, 1,518 cells, 10.773 um | none | `make spare-cluster-check-routed` |
+| cluster insertion, skew, tiles included | 595 ps, 100 ps | SS 531.2 ps, 69.1 ps; FF 329.4 ps, 57.2 ps | SS 589.6 ps, 66.8 ps | `make clock-figures-cluster` |
+| cluster chains 0 to 7, 8, 9 | even, uninverted | 9,952 or 9,960; 3,736; 72 | 9,888 or 9,896; 3,702; 64 | `make scan-shift-cluster` |
+| cluster workload power, TT; static drop | 2% a rail, 3% with the tile's | 123.9 mW; 0.60% VDD, 0.57% VSS, 1.35% with the tile's | 125.7 mW; 1.46% | cluster sign-off |
+| views against flat timing | within 10 ps | tile pins within 7.3 ps at SS and 3.0 ps at FF, joints' hold +19.2 ps at FF; cluster classes within 6.9 ps at SS and 3.6 ps at FF | within 2.1 ps | `make flat-timing`, `make cluster-liberty-check` |
+| pins and outline | release 1.1's | equal at both levels | -- | `make grade-pins-tile`, `grade-pins-cluster` |
+
+### Release 1.1 and the releases before it
+
+Release 1.2.1 was current before release 1.3: release 1.1 at 900 MHz, which is release 1.0's
 layouts with ECO 1, a functional change made on the routed tile, and the
 1 GHz grade, both levels signed off (see Status). Every level's layout is the one
 judged by the Release 1.2.1 sign-off run, `make -j3 signoff THREADS=12
@@ -100,7 +142,38 @@ run on a clean clone of commit fbd5f8f, which repeated every other figure.
 
 ## Status
 
-Release 1.2.1 is current: release 1.1 and the 1 GHz grade, all six levels
+Release 1.3 is current: release 1.1's function with spare cells at both
+levels, beside release 1.1 and the 1 GHz grade. One `make -j3 signoff
+THREADS=12 SIGNOFF_FLAGS=--record` on a clean clone of commit 5a7b031, with
+the specification's lock folder beside it, built all eight levels and ended
+in SIGNOFF PASS at all eight, with all four sets of own checks passing, exit
+0 after 131 minutes (`runs/release.rst`, Release 1.3 sign-off run). Every
+figure recorded for the eight levels came out of it unchanged, and the first
+attempt at the run, on commit 19d0495 with the same stage scripts and
+settings, found the layouts of releases 1.0, 1.1 and 1.2 byte for byte as
+before. On the same build `signoff run --release` then passed on both
+release 1.3 levels, record included, and `make handoff` gathered release
+1.3's views with both spare maps and the chain lengths in
+`build/handoff_spare`.
+
+Open in release 1.3:
+
+- The cluster's strips have no utilization band in the specification; the
+  floorplan check quotes their placed utilization (64.6% west, 64.7% east,
+  40.5% north) and does not judge it.
+- dont_touch is read from the layout database, since a DEF does not carry
+  it; the floorplan check, which reads DEFs, says so and leaves it to
+  `make spare-tile-dont-touch` and `spare-cluster-dont-touch`.
+- The cluster's surviving mutants are release 1.1's, as in release 1.2.1.
+
+Closed in release 1.3: the spares in the specification, both floorplan
+documents, the clocking document and the integration notes; rows S1 to S5 of
+the design review; both spare levels signed off, `--release` included, with
+their own checks; the floorplan check's spare items, seen failing on release
+1.1's layouts; CI with the spare tile within 20 minutes; the hand-off of
+release 1.3; and one whole `make signoff` of all eight levels.
+
+Release 1.2.1 was: release 1.1 and the 1 GHz grade, all six levels
 signed off. One `make -j3 signoff THREADS=12
 SIGNOFF_FLAGS=--record` on a clean clone of commit fbd5f8f, with the
 specification's lock folder beside it, ended in SIGNOFF PASS at all six
@@ -244,9 +317,9 @@ share, floorplan, clock figures, view read-back), the design review table.
 | `model/` | the bit-exact reference model, its convention checks and the case generator |
 | `tests/cases/` | generated bench cases (`make cases`) |
 | `constraints/` | SDC of both levels, modes func and shift |
-| `flow/` | layout stages of the tile and the cluster, what they share, and the 1 GHz grade's settings and make targets |
+| `flow/` | layout stages of the tile and the cluster, what they share, the 1 GHz grade's settings and make targets, and release 1.3's spare settings, spare placement and make targets |
 | `checks/`, `scripts/` | the project's own checks (`doc/checks.rst`) |
-| `signoff/`, `designs/` | sign-off configurations and design descriptions of the six levels |
+| `signoff/`, `designs/` | sign-off configurations of the eight levels and design descriptions (release 1.3 reads release 1.1's) |
 | `doc/` | specification, interface, clocking, floorplans, integration notes, review |
 | `eco/` | the ECO patch of release 1.1, applied by `make eco-source` to a copy of the sources |
 | `runs/` | run records and pictures |
@@ -256,23 +329,28 @@ share, floorplan, clock figures, view read-back), the design review table.
 level's layout, GDS and views (LEF, Liberty at SS, TT and FF, netlist, SPEF)
 under `build/`, the cluster on the tile's views; `make eco-tile-build` and
 `make eco-cluster-build` build release 1.1's ECO levels under `build/eco1`,
-and `make grade-tile-build` and `make grade-cluster-build` the 1 GHz grade
-under `build/cst_tile_1ghz` and `build/cst_cluster_1ghz`.
-`make handoff` builds release 1.1's levels and the grade's and gathers the
-hand-off under `build/handoff` and `build/handoff_1ghz`: each level's GDS, LEF,
-netlist, SPEF, SDC of modes func and shift and Liberty at SS, TT and FF, with
-a manifest of stage, commit and checksum (doc/integration.rst).
+`make grade-tile-build` and `make grade-cluster-build` the 1 GHz grade
+under `build/cst_tile_1ghz` and `build/cst_cluster_1ghz`, and
+`make spare-tile-build` and `make spare-cluster-build` release 1.3 under
+`build/cst_tile_spare` and `build/cst_cluster_spare`.
+`make handoff` builds release 1.1's levels, the grade's and release 1.3's
+and gathers the hand-off under `build/handoff`, `build/handoff_1ghz` and
+`build/handoff_spare`: each level's GDS, LEF, netlist, SPEF, SDC of modes
+func and shift and Liberty at SS, TT and FF, with a manifest of stage, commit
+and checksum, and for release 1.3 both spare maps and the chain lengths in
+the manifest (doc/integration.rst).
 `make signoff` builds both and runs `signoff run signoff/cst_tile.toml`,
 `signoff run signoff/cst_cluster.toml` and `make own-checks`, then builds the
 ECO's levels and runs `signoff run` on `signoff/cst_tile_eco1.toml` and
 `signoff/cst_cluster_eco1.toml` and `make own-checks-eco`, then the grade's
 with `signoff/cst_tile_1ghz.toml`, `signoff/cst_cluster_1ghz.toml` and
-`make own-checks-grade`. Run it as
+`make own-checks-grade`, then release 1.3's with `signoff/cst_tile_spare.toml`,
+`signoff/cst_cluster_spare.toml` and `make own-checks-spare`. Run it as
 
     make -j3 signoff THREADS=12
 
-which took 217 minutes on a clean clone (Release 1.2.1 sign-off run in
-`runs/release.rst`). Under `make -j N` the patched copies of the sources are
+which took 131 minutes for the eight levels on a clean clone of commit
+5a7b031 (Release 1.3 sign-off run in `runs/release.rst`). Under `make -j N` the patched copies of the sources are
 made once, before any build or sign-off that reads them; the builds run one
 after the other, each one recipe at a time; each sign-off and each set of
 own checks runs on `THREADS / N` threads; and a cluster's sign-off follows its
@@ -307,8 +385,11 @@ benches, coverage and mutants on it. Last it runs
 `signoff run --only lock,design,bench` on both 1 GHz configurations, on the
 grade's own copy of the sources with its bench patch, takes the grade's tile
 through placement with the floorplan check and the SLVT share, and runs
-`signoff run --early` on it. On a clean clone of commit 7cf2b05, with an empty HOME, `make ci THREADS=6`
-passed in 34 minutes beside the release run. `make -j3 signoff THREADS=12` is the long
-run: it builds and signs off the six levels and runs the three sets of own
-checks, and took 217 minutes on a clean clone of commit fbd5f8f
-(`runs/release.rst`, Release 1.2.1 sign-off run).
+`signoff run --early` on it. Beside the grade, it takes release 1.3's tile
+through placement with its spares, holds it to the floorplan check with the
+spare items, proves the stitched netlist with its spares equal to the RTL,
+and runs `signoff run --early` on it. On a clean clone of commit 5a7b031, with an empty HOME, `make ci THREADS=6`
+passed in 18 minutes beside a recorded sign-off part. `make -j3 signoff THREADS=12` is the long
+run: it builds and signs off the eight levels and runs the four sets of own
+checks, and took 131 minutes on a clean clone of commit 5a7b031
+(`runs/release.rst`, Release 1.3 sign-off run).
