@@ -8,10 +8,11 @@ flag and line-link behaviour of the Interface document. The testbenches compare
 the design with the cases that the model writes into ``tests/cases/``. The
 model needs Python 3.11 and NumPy, and nothing else.
 
-This document describes the model of release 1.1. The released tree holds
-release 1.0's model, and the patch in ``eco/`` changes it in the copy of the
-tree that make writes to ``build/eco1/src``. Only the tile step differs, in a
-step in which a pivot faults.
+This document describes the model of release 1.4. The released tree holds
+release 1.0's model. The patch ``eco/eco1.patch`` changes it in the copy of
+the tree that make writes to ``build/eco1/src``, where only the tile step
+differs, in a step in which a pivot faults. The patch ``eco/eco2.patch``,
+applied after it in ``build/eco2/src``, adds command 3, clear and hold.
 
 Organisation
 ------------
@@ -42,11 +43,14 @@ the tile from 6 to 10. The cases use 6, set by the constant ``NODES`` in
 A tile keeps its branch histories, node voltages, the last west and east line
 words, a pending bit for each side and the two sticky flags. A received word
 sets the pending bit, and a word that arrives while the bit is set raises
-flag 3. A step or a clear-and-step clears both pending bits. A hold leaves
-them set, so a word that arrives after a hold and before the next step raises
-flag 3. A clear-and-step sets the branch histories and both line words to 0
-before the step runs. A dropped strobe raises flag 2. Flags 2 and 3 go into
-the next result beat and are then cleared.
+flag 3. A step, a clear-and-step and a clear and hold clear both pending
+bits. A hold leaves them set, so a word that arrives after a hold and before
+the next step raises flag 3. A clear-and-step sets the branch histories and
+both line words to 0 before the step runs. A clear and hold (command 3, from
+release 1.4) does the same clear and is then a hold, with flags 4 and 5 in
+its beat. Bit 0 of the command is the clear and bit 1 the hold. A dropped
+strobe raises flag 2. Flags 2 and 3 go into the next result beat and are then
+cleared.
 
 A step or clear-and-step in which a pivot faults returns as soon as the node
 voltages are formed. Its result has ``sent`` false and no line words, the
@@ -125,6 +129,11 @@ compensation                        the converter network against a direct nodal
 series RL on the wrong step         the series RL check on 200 ns coefficients run     the check must fail,
                                     every 180 ns, once                                 by 3% to 5%
 pivot reciprocal                    every mantissa from 2^22 to 2^23 - 1               error below 2^-16
+clear and hold                      each clear and hold of case clear_and_hold that    equal bit for bit,
+                                    is followed by a step, against a twin that holds   flag 5 aside
+                                    and then clears and steps there
+clear and hold on release 1.3       the same comparison on a tile that takes command   the check must fail
+                                    3 as a hold
 fixed against floating point        the converter network for 60 steps, both on the    64 LSB, no flag
                                     same quantised coefficients
 parallel switches                   every Zth entry 1018, Ron 1, Roff 131071, all      sign kept where
@@ -200,7 +209,8 @@ saturation      47     configuration with large gains and a Zth whose first pivo
 floating        40     every branch between two nodes except three: one with both codes
                        ground (9 and 12), one to node code 8 and one from code 15;
                        both branch types
-clear_hold      32     clear and hold commands between steps, command 3 as a hold, two
+clear_hold      32     clear and hold commands between steps, command 3 in step 14 (a
+                       hold until release 1.3, a clear and hold from release 1.4), two
                        holds followed by a clear, and line words left unused by a hold
 overrun         24     two words on the west, the east and both sides, extra strobes,
                        and words that meet an unused word across a hold
@@ -237,6 +247,13 @@ fault_flags     16     the spare switch of the faults case in a network with the
                        good step whose only clamps are in its write-backs; the other
                        steps and the clear-and-steps in steps 4, 6, 10 and 12 have
                        small inputs, and step 9 is a hold; new in release 1.1
+clear_and_hold  32     random network with the spare switch of the faults case; clear
+                       and hold after steps with histories and pending words (step 3),
+                       with words arriving in its clear cycle (7, 23, 25), after a
+                       faulted step (19), twice in a row (13, 14), with its strobe
+                       dropped while busy (13, 25), and after a plain hold (29); a
+                       plain hold with words pending through it (10); new in release
+                       1.4
 ==============  =====  =================================================================
 
 ==============  =====  =================================================================
@@ -253,6 +270,9 @@ faults          24     networks of the workload's kind, with the spare switch of
                        holds in steps 9 and 18, each after a faulted step, and clears
                        in step 20, a faulted clear-and-step of tile 7; new in
                        release 1.1
+clear_hold      16     networks of the workload's kind; clear and hold in steps 6 and
+                       11, a plain hold in step 7 (COMMAND reads 2 after the launch of
+                       3), restarts in steps 8 and 12; new in release 1.4
 ==============  =====  =================================================================
 
 The files in ``tests/cases/`` are written by ``model/gen_cases.py`` and are
@@ -265,4 +285,7 @@ histories of both kinds. In fault_flags, the faulted steps must have no clamp
 while their write-backs would have clamped all three kinds between them. In
 the cluster case faults, flag 1 must be set in exactly tile 7's faulted steps,
 and every tile must send its line words in exactly the steps that are neither
-a hold nor one of its faults.
+a hold nor one of its faults. For release 1.4, every clear and hold of the
+tile case clear_and_hold must leave J, both words and both pending bits at 0,
+and each that is followed by a step, and each of the cluster case clear_hold,
+must equal its twin (a hold, then a clear-and-step) with flag 5 masked.
