@@ -7,9 +7,13 @@ the order of events that can meet on one resource, and the effect of each
 reset. Cycle numbers count rising edges of ``clk``. "At the pin in cycle t"
 means that the value is sampled by the edge that ends cycle t.
 
-This document describes release 1.1. Its ports, registers, frames and
-latencies are those of release 1.0. Only a step in which a pivot faults is
-seen differently at the ports (section Pivot faults).
+This document describes release 1.4. Its ports, frames and latencies are
+those of release 1.0. Release 1.1 changed what a step in which a pivot faults
+shows at the ports (section Pivot faults). Release 1.4 gives command 3 a
+meaning, clear and hold, at the tile and in the cluster's COMMAND register
+(section Clear and hold), and bounds the wait states of the first core access
+after a transfer cut by a core reset (section Crossing and resets). Releases
+1.2 and 1.3 change nothing at the ports.
 
 Tile
 ----
@@ -57,7 +61,7 @@ Step frame beat
 bits    field
 ======  =====================================================
 95      strobe
-94:93   command: 0 step, 1 clear histories and step, 2 hold, 3 hold
+94:93   command: 0 step, 1 clear histories and step, 2 hold, 3 clear and hold
 92:89   switch states sw[3:0], 1 = conducting
 88      reserved, 0
 87:64   source sample 0 (node 1)
@@ -86,7 +90,7 @@ flag   meaning
 2      strobe overrun: a strobe was dropped since the last beat
 3      line-word overrun: a line word was replaced before use
 4      the beat belongs to a hold command
-5      the beat belongs to a clear-and-step command
+5      the beat belongs to a command with a clear (1 or 3)
 6, 7   0
 =====  ============================================================
 
@@ -116,12 +120,35 @@ decides the step:
   histories are set to 0 first, then the step runs. The clear takes effect
   whether or not a pivot of the step faults;
 - hold: no state, history or received line word changes and no line word is
-  sent. A result beat is still sent with the current node voltages and flag 4.
+  sent. A result beat is still sent with the current node voltages and flag 4;
+- clear and hold: the clear of a clear-and-step in cycle 0, and otherwise a
+  hold. The result beat carries flags 4 and 5 (section Clear and hold).
 
 A strobe that reaches the input register while the tile is busy is dropped.
 It is still consumed and the strobe still moves to the next forwarded beat,
 so the tiles to the east are not disturbed, and flag 2 is set. The tile is
 busy from cycle 0 until its result beat has been sent, at most 150 cycles.
+
+Clear and hold
+~~~~~~~~~~~~~~
+
+Command 3 takes a tile out of service with its histories at zero, for example
+when a breaker opens on the whole subnetwork or when the host reloads
+coefficients between two runs. In cycle 0 it clears what a clear-and-step
+clears: every branch history J, the branch injection and both received line
+words are set to 0, and no received word stays pending. From then on it is a
+hold. No node voltage or other state changes, no line word is sent on either
+link, and the result beat leaves in the cycle of any step's beat with the node
+voltages as they stand, flags 4 and 5 set and flags 0 and 1 clear.
+
+A line word that arrives in cycle 0 of a clear and hold is kept and is
+pending for the next step, as for a clear-and-step, and sets no overrun flag.
+A command-3 strobe that is dropped because the tile is busy clears nothing
+and sets flag 2, as any dropped strobe does. The step after a clear and hold
+starts from zero histories and, when every tile of the row was given the same
+command, from zero line words: its beats equal, bit for bit, those of a
+clear-and-step in that step, apart from flag 5. Command 3 is new in release
+1.4. Before it, a tile took command 3 as a hold.
 
 Line links
 ~~~~~~~~~~
@@ -251,8 +278,8 @@ APB registers
 APB3 with wait states. The slave takes a transfer in its setup cycle, when it
 sees ``apb_psel``, and holds ``apb_pready`` low until it has the answer, so it
 has no use for ``apb_penable``. No writable register is wider than 18 bits.
-Every access to an unmapped address, a write to a read-only register and a
-write of a reserved value ends with PSLVERR and has no effect. Reads of write-only registers return 0. Registers marked core live
+Every access to an unmapped address and every write to a read-only register
+ends with PSLVERR and has no effect. Reads of write-only registers return 0. Registers marked core live
 in the ``clk`` domain and are reached through the crossing.
 
 =======  ================  ======  ======  ==========================================
@@ -261,7 +288,7 @@ offset   name              access  domain  content
 0x000    ID                RO      APB     0x43535400 + NODES
 0x004    CTRL              RW      core    write: bit 0 start, bit 1 stop; read: bit 0 start pending, bit 1 stop pending
 0x008    STATUS            RO      core    see below
-0x00C    COMMAND           RW      core    bits 1:0 command of launched steps: 0 step, 1 clear and step (once), 2 hold; 3 is reserved
+0x00C    COMMAND           RW      core    bits 1:0 command of launched steps: 0 step, 1 clear and step (once), 2 hold, 3 clear and hold (once, then 2)
 0x010    CFG_BEGIN         WO      core    bit 0 row 0, bit 1 row 1: begin a load
 0x014    CFG_PUSH0         WO      core    bits 17:0 pushed into row 0
 0x018    CFG_PUSH1         WO      core    bits 17:0 pushed into row 1
@@ -274,9 +301,9 @@ offset   name              access  domain  content
 
 Accesses to APB-side registers take no wait state. An access to a core
 register takes three wait states, four when it follows another core access
-at once, and a configuration push five. Unmapped addresses, writes to
-read-only registers and the reserved COMMAND value are refused on the APB
-side at once, also while the core is in reset. Reads of write-only
+at once, and a configuration push five. Unmapped addresses and writes to
+read-only registers are refused on the APB side at once, also while the core
+is in reset. Reads of write-only
 registers go through the crossing and return 0.
 
 A transfer lasts its setup cycle, its access cycle and its wait states: two
@@ -318,6 +345,13 @@ leaves no stop pending. A start while a start is pending or while running
 has no effect and no error. A start or stop performed at a boundary edge
 takes effect at the next boundary. A COMMAND write performed at a launch
 edge is used from the next launch.
+
+COMMAND applies a clear to one launched step. At the launch that carries it,
+bit 0 is cleared and bit 1 is kept, so 1 becomes 0 and 3 becomes 2: a clear
+and hold leaves the cluster holding, and the host writes 0 or 1 to restart.
+Until release 1.3 the value 3 was refused with PSLVERR. Writing 3 is accepted
+from release 1.4, and the DAC headers and FLAGS carry flags 4 and 5 as the
+tiles send them.
 
 STATUS:
 
@@ -370,8 +404,8 @@ Launch
 
 At a boundary edge E_B the cluster samples ``gate_state`` and sends each row
 eight beats on consecutive cycles, column 0's beat first with the strobe set,
-carrying the command in COMMAND (a clear is applied to one step and
-COMMAND then returns to 0), tile t's four gate states, its three source
+carrying the command in COMMAND (a clear is applied to one step, and
+COMMAND then loses bit 0), tile t's four gate states, its three source
 samples and the step number.
 
 A source beat is taken when ``src_valid`` and ``src_ready`` are both high. It
@@ -443,7 +477,8 @@ its synchronizer. Each reset acts on its own domain alone.
   is never performed later. The request of a cut transfer stays up until that
   acknowledge has crossed, which the APB side accepts only once it has seen
   the core out of reset for a cycle. The next access to a core register waits
-  until the handshake is idle again.
+  until the handshake is idle again, for the wait states of section First
+  access after a cut.
 - A core reset stops the timer, clears both counts, the loaded bits, COMMAND,
   FLAGS, the sample buffer and the packer, and resets every tile.
 - An APB reset during a transfer leaves the core to finish its half of the
@@ -451,6 +486,60 @@ its synchronizer. Each reset acts on its own domain alone.
 - ``apb_pready`` is low while the APB side is in reset. After it, an access
   that is already waiting with PSEL and PENABLE high is served normally once
   the handshake is idle.
+
+First access after a cut
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer cut by a core reset delays the first core access after that
+reset, because the cut request is answered from reset and its acknowledge must
+fall again before a new request can rise. Let P0 be the first rising edge of
+``pclk`` at which ``rst_n`` is high at the pin (E0 is the same edge of
+``clk``, section Step timer). The APB side sees the core alive from P0 + 2, so
+a core access whose setup cycle ends at P0 + 1 or earlier ends at once with
+PSLVERR, and one whose setup cycle ends at P0 + 2 or later is served.
+
+With ``pclk`` at 100 MHz, and at any ``pclk`` period of at least four ``clk``
+periods (4.444 ns at 900 MHz), the handshake is idle again at P0 + 6 whatever
+the phase of the two clocks. The access whose setup cycle ends at P0 + 2 then
+has exactly 7 wait states and lasts 9 ``pclk`` periods. One whose setup cycle
+ends k cycles later has 7 - k wait states, and never fewer than the 3 of any
+core access.
+
+At shorter ``pclk`` periods the count depends on the phase of the two clocks.
+It follows from these edges, for a core reset that holds ``rst_n`` low for at
+least two ``pclk`` periods:
+
+1. The core gives the marked error acknowledge at ``clk`` edge E0 + 2.
+2. The cut request falls at ``pclk`` edge X, the later of P0 + 3 and the
+   second ``pclk`` edge after the first one that follows E0 + 2.
+3. The core drops the acknowledge at its third edge after X.
+4. The handshake is idle at I, the second ``pclk`` edge after the first one
+   that follows that ``clk`` edge.
+5. An access whose setup cycle ends at S, at or after P0 + 2, is taken at the
+   later of S and I. The core answers it at its fourth edge after that, and
+   ``apb_pready`` is high from the second ``pclk`` edge after the first one
+   that follows. The wait states are the ``pclk`` edges from S to that edge.
+
+Steps 1 to 5 describe every access but a configuration push, which is taken at
+the same edge and then lasts as a push does. After a shorter reset the request
+can be released earlier, never later. Where an edge of one clock falls within a
+synchronizer's setup window of the other, the count of either neighbouring
+phase can occur. Over all phases, the access whose setup cycle ends at P0 + 2
+has these counts:
+
+=====================================  ===============  ===========
+``pclk`` period, in ``clk`` periods     I                wait states
+=====================================  ===============  ===========
+4 or more (100 MHz included)           P0 + 6           7
+3 to 4                                 P0 + 6           7 or 8
+2 to 3                                 P0 + 6 to 8      8 to 10
+1.5 to 2                               P0 + 7 or 8      9 to 11
+1 to 1.5                               P0 + 7 to 10     10 to 14
+=====================================  ===============  ===========
+
+The ranges are those of steps 1 to 5 over a grid of both clocks' phases.
+This bound is new in release 1.4. The logic is release 1.0's, and earlier
+releases left the count open.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

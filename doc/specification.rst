@@ -19,13 +19,16 @@ frames, registers and the ordering of events are given in the Interface
 document. The reference model implements both documents, and the RTL must
 match it bit for bit.
 
-This document describes release 1.1. Release 1.1 changes only the outcome of
+This document describes release 1.4. Release 1.1 changed only the outcome of
 a step in which a pivot faults (section Pivot fault). A step without a fault
 computes exactly as in release 1.0 from the state that it starts with. The
-released tree holds release 1.0's RTL and model. The patch in ``eco/``
+released tree holds release 1.0's RTL and model. The patch ``eco/eco1.patch``
 changes the sequencer, the model and the testbenches, and make applies it to
 a copy of the tree in ``build/eco1/src``. The change adds no port or
-register, and the cluster's RTL is unchanged.
+register, and the cluster's RTL is unchanged. Release 1.4 gives command 3 a
+meaning, clear and hold (section Clear and hold), by the patch
+``eco/eco2.patch``, which make applies after the first to a copy in
+``build/eco2/src``.
 
 Speed grades
 ------------
@@ -377,6 +380,48 @@ another on, a factor of about 0.008 keeps only about nine significant bits in
 Q2.16, and the switch voltage, a difference of two values about 1000 times
 larger, differs from floating point by up to 23% while keeping its sign.
 
+Clear and hold
+--------------
+
+Release 1.4 is the first change made on release 1.3, and it is made in metal
+only. Its levels are ``cst_tile_eco2`` and ``cst_cluster_eco2``, whose cells
+keep the names ``cst_tile`` and ``cst_cluster``. Every cell of release 1.3
+keeps its master and its place, spare cells take the new logic, and only the
+wires of the changed nets move, on M1 to M4 and their vias. The clocks, modes,
+ports, outline, pins, scan chains and timing budgets are release 1.3's. The
+1 GHz grade carries no spares, so it stays release 1.1's function.
+
+Until release 1.3 a host had three commands for a launched step: step, clear
+and step, and hold. To take the simulated network out of service with its
+histories at zero, it could only issue a clear and step and then holds. That
+step injects the sources and line words of its own cycle, so the tile was
+left with histories that were not zero, and the next run did not start from
+rest. Command 3 was reserved: the cluster refused it with PSLVERR, and a tile
+took it as a hold. In release 1.4 command 3 is clear and hold. In cycle 0 it
+clears what a clear and step clears, and it is otherwise a hold (Interface,
+section Clear and hold). The next step then starts from rest: with every tile
+of the row given the same command, its result beats equal bit for bit those
+of a clear and step in that step, apart from flag 5.
+
+In the tile only the sequencer changes. Its ``clear`` register takes bit 0 of
+the command, where it compared the command with 1, and its ``consume``
+register is set for every accepted command but a plain hold (2), where it was
+set for commands 0 and 1 only. The state registers are release 1.3's, so the
+first cycle of a clear and hold is exactly that of a clear and step: the
+histories, the received line words and the branch injection sum are cleared,
+pending words are taken, and a word that arrives in that cycle is kept, is
+pending and is not an overrun. The sequencer's ``hold`` still blocks the
+history, voltage and line issues and flags 0 and 1. The clears of the state
+registers must not be qualified by ``form`` instead. The branch injection sum
+is cleared only by ``consume`` and rebuilt by the history write-backs, which
+a hold does not issue, so the step after a clear and hold would inject the old
+histories, and a plain hold would lose its pending line words and their
+overrun flag.
+
+In the cluster, the APB slave's term that refused the value 3 is removed, and
+the core registers' update of COMMAND at a launch clears bit 0 alone (1
+becomes 0, 3 becomes 2). No register, port or clock is added at either level.
+
 Pivot fault
 -----------
 
@@ -446,7 +491,8 @@ the W pins (``line_latency_cycles``), and the result beat 93 cycles after it,
 or later by one cycle for each forwarded beat in its way. The e words reach
 the solver at least 17 cycles before it needs them, so the solver never waits
 for them. A hold runs the same schedule without writing state or sending line
-words, so its beat leaves at the same time as a step's.
+words, so its beat leaves at the same time as a step's. A clear and hold runs
+it too, after its clear in cycle 0.
 
 A step in which a pivot faults runs the same schedule too, with the same
 latencies. The solver's fault bit is cleared when the solver starts and is
