@@ -101,6 +101,21 @@ cst_tile_eco1,setup_slack_ns,0.027068
 cst_tile_eco1,synth_cells,24663
 cst_tile_eco1,timed_endpoints,20236
 cst_tile_eco1,wire_length_um,180348
+cst_tile_eco2,bench_frame_hop_cycles,2
+cst_tile_eco2,bench_line_latency_cycles,72
+cst_tile_eco2,cell_area_um2,4212.57
+cst_tile_eco2,core_area_um2,6528.11
+cst_tile_eco2,die_area_um2,6528.11
+cst_tile_eco2,excepted_endpoints,0
+cst_tile_eco2,exceptions,1
+cst_tile_eco2,hold_slack_ns,0.010029
+cst_tile_eco2,outline_aspect,2.00758
+cst_tile_eco2,period_ns,1.111
+cst_tile_eco2,power_mw,7.34343
+cst_tile_eco2,setup_slack_ns,0.042469
+cst_tile_eco2,synth_cells,24917
+cst_tile_eco2,timed_endpoints,20300
+cst_tile_eco2,wire_length_um,177289
 cst_tile_spare,bench_frame_hop_cycles,2
 cst_tile_spare,bench_line_latency_cycles,72
 cst_tile_spare,cell_area_um2,4212.57

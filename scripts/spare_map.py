@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--level", choices=("tile", "cluster"), default="tile")
     parser.add_argument("--settings", help="default flow/tile/settings.tcl or flow/cluster/settings.tcl")
     parser.add_argument("--over", metavar="SETTINGS", help="the spare settings, sourced over the first")
+    parser.add_argument("--used", metavar="LIST", help="spares that an ECO used, one a line, which get a last column 'used'")
     args = parser.parse_args()
 
     tcl = read_settings(args.settings or f"flow/{args.level}/settings.tcl", args.over)
@@ -65,14 +66,26 @@ def main():
             if words[k] == "(" and words[k + 1] in cells and words[k + 2] in cells[words[k + 1]][7]:
                 cells[words[k + 1]][7][words[k + 2]] = words[1]
 
+    used = None
+    if args.used:
+        with open(args.used) as listing:
+            used = {line.strip() for line in listing if line.strip() and not line.startswith("#")}
+        unknown = sorted(used - set(cells))
+        if unknown:
+            print(f"spare_map: {args.used} names cells that are not spares of {args.def_file}: {' '.join(unknown)}")
+            return 1
+
     rows.sort(key=lambda row: (row[1], row[2]))
     with open(args.csv_file, "w", newline="") as table:
         writer = csv.writer(table)
-        writer.writerow(["name", "group", "function", "master", "x_um", "y_um", "orientation", "pins"])
+        writer.writerow(["name", "group", "function", "master", "x_um", "y_um", "orientation", "pins"]
+                        + (["used"] if used is not None else []))
         for row in rows:
-            writer.writerow(row[:7] + [" ".join(f"{pin}={net}" for pin, net in sorted(row[7].items()))])
+            mark = (["yes" if row[0] in used else "no"] if used is not None else [])
+            writer.writerow(row[:7] + [" ".join(f"{pin}={net}" for pin, net in sorted(row[7].items()))] + mark)
     groups = len({row[1] for row in rows})
-    print(f"spare_map: {len(rows)} spare cells of {groups} groups from {args.def_file} to {args.csv_file}")
+    marked = f", {len(used)} marked used" if used is not None else ""
+    print(f"spare_map: {len(rows)} spare cells of {groups} groups from {args.def_file} to {args.csv_file}{marked}")
     return 0
 
 
