@@ -7,12 +7,19 @@ Interface documents bit for bit. Its generator writes the benches' cases into
 ``make cases``. The testbenches in ``tb/`` read the cases with ``$readmemh``,
 drive the design and compare every output with them.
 
-This document describes the benches of release 1.1. The released tree holds
-release 1.0's benches and cases, and the patch in ``eco/`` changes them in the
-copy that make writes to ``build/eco1/src``. The ECO's sign-off configurations
-run that copy from the project's root, so each of their runs that reads a case
-passes ``+case_dir=build/eco1/src/tests/cases`` in place of the default
-``tests/cases``.
+This document describes the benches of releases 1.1 and 1.4. The released
+tree holds release 1.0's benches and cases, and the patch ``eco/eco1.patch``
+changes them in the copy that make writes to ``build/eco1/src``. The ECO's
+sign-off configurations run that copy from the project's root, so each of their
+runs that reads a case passes ``+case_dir=build/eco1/src/tests/cases`` in place
+of the default ``tests/cases``. Release 1.3 runs release 1.1's benches.
+
+Release 1.4 changes the benches, the model and the cases with the patch
+``eco/eco2.patch``, which ``make eco2-source`` applies after
+``eco/eco1.patch`` in the copy ``build/eco2/src``. Its sign-off
+configurations, ``signoff/cst_tile_eco2.toml`` and
+``signoff/cst_cluster_eco2.toml``, run that copy and pass
+``+case_dir=build/eco2/src/tests/cases`` (section Release 1.4).
 
 Case files
 ----------
@@ -46,12 +53,16 @@ bits     hex    field
 23:0     6      second east word
 =======  =====  ==========================================================
 
-The line words of step k are delivered after step k-1's result beat and
-before step k's strobe. When two words come on one side, the second replaces
-the first and sets flag 3. An extra strobe is sent after the step's strobe
-and before its result beat, so flag 2 appears in that step's beat. A clear
-discards words that have not been used, without setting flag 3. For a hold
-step the two expected bits are 0 and both line fields are 0.
+The line words of step k are delivered after step k-1's result beat and before
+step k's strobe. From release 1.4, when step k-1 is a clear and hold with the
+same configuration, the first word of each side of step k comes instead in the
+cycle after step k-1's strobe beat is at the pins, which is the cycle in which
+the clear acts on the held words. When two words come on one side, the second
+replaces the first and sets flag 3. An extra strobe is sent after the step's
+strobe and before its result beat, so flag 2 appears in that step's beat. A
+clear discards words that have not been used, without setting flag 3. For a
+hold or a clear and hold step the two expected bits are 0 and both line fields
+are 0.
 
 A step whose configuration differs from the one in the store is preceded by a
 load of its whole configuration, pushed while the tile is idle. The tile keeps its histories, node voltages, line words and
@@ -95,39 +106,47 @@ Tile bench runs
 ---------------
 
 The tile bench runs once for each entry below. Release 1.1 adds the cases
-faults and fault_flags to three runs; every other entry is release 1.0's.
+faults and fault_flags to three runs, and release 1.4 changes three entries
+(section Release 1.4). Every other entry is release 1.0's.
 
-==================================================  ==================================================
-run                                                 checks
-==================================================  ==================================================
-``+test=workload +case=workload``                   a strobe every 180 cycles, seven plain beats after
-                                                    each and result beats from the west around each
-                                                    result beat; prints ``line_latency_cycles`` and
-                                                    ``frame_hop_cycles``
-``+test=case +case=switches,parallel``              each case with every strobe 2 to 6 cycles after
-                                                    the previous step's outputs
-``+test=case +case=pivots,reciprocal``              the same
-``+test=case +case=saturation,faults,fault_flags``  the same; faults and fault_flags are new in
-                                                    release 1.1
-``+test=case +case=floating,overrun``               the same
-``+test=case +case=clear_hold``                     the same
-``+test=case +case=shifts``                         the same
-``+test=reset +case=workload,faults``               for each case, its first six steps, a core reset
-                                                    of several cycles in the next step that is not a
-                                                    hold and one of a single cycle in the same step
-                                                    again, each followed by step 0 with its strobe
-                                                    and words in the first cycle after the reset,
-                                                    then a reset inside a reload; faults is new in
-                                                    release 1.1
-``+test=frames``                                    the workload case with plain beats on both
-                                                    frames, dropped strobes, early line words and
-                                                    result beats all through each step
-``+test=config +case=clear_hold``                   a reload read back through the store, a
-                                                    configuration word while busy, and a reload with
-                                                    other result selects
-``+test=frames +case=overrun,faults``               as ``+test=frames``; faults is new in release 1.1
-``+test=frames +case=shifts,reciprocal``            as ``+test=frames``
-==================================================  ==================================================
+=======================================================  ==================================================
+run                                                      checks
+=======================================================  ==================================================
+``+test=workload +case=workload``                        a strobe every 180 cycles, seven plain beats after
+                                                         each and result beats from the west around each
+                                                         result beat; prints ``line_latency_cycles`` and
+                                                         ``frame_hop_cycles``
+``+test=case +case=switches,parallel``                   each case with every strobe 2 to 6 cycles after
+                                                         the previous step's outputs
+``+test=case +case=pivots,reciprocal``                   the same
+``+test=case +case=saturation,faults,fault_flags``       the same; faults and fault_flags are new in
+                                                         release 1.1
+``+test=case +case=floating,overrun``                    the same
+``+test=clear_and_hold +case=clear_and_hold``            new in release 1.4: the case with every dropped
+                                                         strobe carrying command 3, then twice a core
+                                                         reset inside its first clear and hold, each
+                                                         followed by step 0 with its strobe and words in
+                                                         the first cycle after the reset
+``+test=case +case=shifts,clear_hold``                   as the other case runs; one run from release
+                                                         1.4, where releases 1.0 to 1.3 run
+                                                         ``+case=clear_hold`` and ``+case=shifts`` apart
+``+test=reset +case=workload,faults``                    for each case, its first six steps, a core reset
+                                                         of several cycles in the next step that is not a
+                                                         hold and one of a single cycle in the same step
+                                                         again, each followed by step 0 with its strobe
+                                                         and words in the first cycle after the reset,
+                                                         then a reset inside a reload; faults is new in
+                                                         release 1.1
+``+test=frames``                                         the workload case with plain beats on both
+                                                         frames, dropped strobes, early line words and
+                                                         result beats all through each step
+``+test=config +case=clear_hold``                        a reload read back through the store, a
+                                                         configuration word while busy, and a reload with
+                                                         other result selects
+``+test=frames +case=overrun,faults``                    as ``+test=frames``; faults is new in release 1.1
+``+test=frames +case=shifts,reciprocal,clear_and_hold``  as ``+test=frames``; clear_and_hold is new in
+                                                         release 1.4
+=======================================================  ==================================================
 
 In the faults case the reset run's step is the faulted step 6. Its reset of
 several cycles falls after the fault is final and before the line slot, and
@@ -139,41 +158,51 @@ Cluster bench runs
 
 The cluster bench runs once for each entry below, with the core clock period
 given by ``+period_ns``. Every run checks its own outputs and ends with
-``BENCH PASS`` or ``BENCH FAIL``.
+``BENCH PASS`` or ``BENCH FAIL``. Release 1.4 adds tests to the workload,
+errors and stress runs (section Release 1.4).
 
-========================================  ================================================================
-run                                       checks
-========================================  ================================================================
-``+test=workload +case=workload,faults``  the workload case, then the faults case, every DAC word
-                                          against the model and FLAGS before every step; prints
-                                          ``step_cycles``
-``+test=core_reset +pclk_ns=2.3``         core resets swept over a configuration push and over the first
-                                          APB cycles after ``rst_n`` rises, starts refused until both rows
-                                          are loaded again, and a one-cycle reset at a burst's header
-``+test=stop_config +pclk_ns=3.1``        a stop that cancels a pending start, a start while running, and
-                                          configuration writes refused until STATUS shows stopped
-``+test=reset_reads``                     reads cut by core resets, accesses refused at once through a long
-                                          core reset, and a start in it that has no effect
-``+test=apb_reset +pclk_ns=2.7``          pushes and reads cut by APB resets, an access waiting across
-                                          ``presetn``, and steps that go on through APB resets
-``+test=start_recheck +pclk_ns=1.9``      a load refused while a start is pending, and starts refused once
-                                          a push has passed a full row
-``+test=dac_cut +pclk_ns=2.3``            saturation and pivot-fault flags in the headers, FLAGS cleared by
-                                          writing ones, and a core reset inside a burst
-``+test=sources +pclk_ns=2.1``            source beats at the last edge that reaches a step and the first
-                                          that misses it, the beat in the first cycle after ``rst_n``
-                                          rises, and beats through a core reset
-``+test=readback +pclk_ns=1.7``           CFG_RB0 and CFG_RB1 over a second pass of a row and past a full
-                                          row
-``+test=errors +pclk_ns=2.3``             ID, the reset values, every PSLVERR case, COMMAND's clear, hold
-                                          and step, FLAGS, and a run across the wrap of the beats' step
-                                          byte with a STATUS read ending near each boundary
-``+test=stress +pclk_ns=1.3 +seed=1``     random accesses against random core and APB resets, each outcome
-                                          checked against every register state that the earlier outcomes
-                                          allow; then APB reset pulses inside one pclk cycle, just after a
-                                          core read is taken, each followed at once by a read of COMMAND
-``+test=stress +pclk_ns=4.7 +seed=2``     the same with another seed and APB clock
-========================================  ================================================================
+====================================================  ============================================================
+run                                                   checks
+====================================================  ============================================================
+``+test=workload +case=workload,faults,clear_hold``   the workload case, then the faults case and the clear_hold
+                                                      case, every DAC word against the model and FLAGS before
+                                                      every step; prints ``step_cycles``. With
+                                                      ``+reset_case=clear_hold`` the clear_hold case is first cut
+                                                      by an APB reset and a core reset and then run again whole.
+                                                      The case clear_hold and the resets are new in release 1.4
+``+test=core_reset +pclk_ns=2.3``                     core resets swept over a configuration push and over the
+                                                      first APB cycles after ``rst_n`` rises, starts refused
+                                                      until both rows are loaded again, and a one-cycle reset at
+                                                      a burst's header
+``+test=stop_config +pclk_ns=3.1``                    a stop that cancels a pending start, a start while running,
+                                                      and configuration writes refused until STATUS shows stopped
+``+test=reset_reads``                                 reads cut by core resets, accesses refused at once through
+                                                      a long core reset, and a start in it that has no effect
+``+test=apb_reset +pclk_ns=2.7``                      pushes and reads cut by APB resets, an access waiting
+                                                      across ``presetn``, and steps that go on through APB resets
+``+test=start_recheck +pclk_ns=1.9``                  a load refused while a start is pending, and starts refused
+                                                      once a push has passed a full row
+``+test=dac_cut +pclk_ns=2.3``                        saturation and pivot-fault flags in the headers, FLAGS
+                                                      cleared by writing ones, and a core reset inside a burst
+``+test=sources +pclk_ns=2.1``                        source beats at the last edge that reaches a step and the
+                                                      first that misses it, the beat in the first cycle after
+                                                      ``rst_n`` rises, and beats through a core reset
+``+test=readback +pclk_ns=1.7``                       CFG_RB0 and CFG_RB1 over a second pass of a row and past a
+                                                      full row
+``+test=errors +pclk_ns=2.3``                         ID, the reset values, every PSLVERR case, COMMAND's clear,
+                                                      hold and step, FLAGS, and a run across the wrap of the
+                                                      beats' step byte with a STATUS read ending near each
+                                                      boundary; from release 1.4 also COMMAND written with 3, and
+                                                      3 written around a launch edge
+``+test=stress +pclk_ns=1.3 +seed=1``                 random accesses against random core and APB resets, each
+                                                      outcome checked against every register state that the
+                                                      earlier outcomes allow; then APB reset pulses inside one
+                                                      ``pclk`` cycle, just after a core read is taken, each
+                                                      followed at once by a read of COMMAND; from release 1.4
+                                                      then 60 core accesses after cuts, each against the bound of
+                                                      the Interface document
+``+test=stress +pclk_ns=4.7 +seed=2``                 the same with another seed and APB clock
+====================================================  ============================================================
 
 The runs that read a case, workload and core_reset, also pass ``+case_dir``.
 In release 1.0 the workload run had the workload case alone and did not read
@@ -332,7 +361,9 @@ which the held acknowledge gives within a few cycles. The tag keeps the late
 acknowledge out either way, so only the number of wait states of the next
 access to a core register changes, and the Interface document does not bound
 that number. This is a weakness of the specification rather than of the bench:
-a bound on those wait states would let a test catch both.
+a bound on those wait states would let a test catch both. Release 1.4 adds
+that bound, and the stress run at 1.3 ns, which holds its test, catches both
+(section Mutants of release 1.4).
 
 The 1 GHz grade's cluster draw, made on the grade's copy of the sources
 with the grade's bench, leaves five survivors, 27 of 30 caught and 18 of 20
@@ -384,3 +415,452 @@ case fault_flags makes such a clamp.
 The fault register's missing reset is not caught, and no port can show it.
 The solver's start clears the register in cycle 1 of every step, and the
 register is first used by the line slot in cycle 64.
+
+Release 1.4
+-----------
+
+Release 1.4 gives command 3 a meaning, clear and hold (Interface document,
+section Clear and hold), and bounds the wait states of the first core access
+after a transfer cut by a core reset (Interface document, section First access
+after a cut). The tile bench tests the first, and the cluster bench both.
+
+The released benches are locked. Releases 1.0 to 1.3 must sign off on their
+benches and cases as before, so release 1.4 changes the benches, the model and
+the cases only through ``eco/eco2.patch``, and its runs are those of the
+patched copy in ``build/eco2/src``, as listed in ``designs/cst_tile_eco2.json``
+and ``designs/cst_cluster_eco2.json``. The sign-off allows a bench twelve runs
+at most, and release 1.1's lists already hold twelve at both levels. The new
+tests therefore go into runs whose subject they share. In the tile, the runs of
+the cases shifts and clear_hold are merged into one, which frees the entry
+for the new run clear_and_hold, and the case clear_and_hold is appended to the
+last frames run. In the cluster, the workload run gains a case and
+``+reset_case``, and the errors and stress runs gain tests under their
+released plusargs. A case appended to a run leaves the stimulus of the cases
+before it as it was.
+
+Two cases are new, the tile case clear_and_hold (32 steps) and the cluster case
+clear_hold (16 steps), both described in the Reference model document, section
+Cases. The generator appends them to its lists, so every earlier case keeps
+its seed. Of the released case files only ``tile_clear_hold_out.hex``
+changes. Its step 14, the only command 3 among the released cases, carries
+flags 4 and 5 (0x30, where release 1.3 gave 0x10) with the same values, and
+its step 15 starts from zero histories and line words. On release 1.4's model,
+``python3 model/gen_cases.py --check`` ends with CASES PASS for 68 files and
+``python3 model/check_conventions.py`` with CONVENTIONS PASS for 21 checks.
+
+Tile tests
+~~~~~~~~~~
+
+The run ``+test=clear_and_hold +case=clear_and_hold`` powers the tile up,
+loads the case's single configuration with gaps between the pushes and runs
+all 32 steps with strobes 2 to 6 cycles after the previous step's outputs.
+Every output is compared bit for bit with the model's, and each of the four
+strobes that the case drops while the tile is busy (steps 6, 13, 22 and 25)
+carries command 3. The case has a clear and hold in these places:
+
+- after steps with histories and held words, with words pending at the clear
+  (step 3), and after a faulted step (step 19);
+- with both words of the next step arriving in its clear cycle (steps 7, 23
+  and 25), and with two words a side pending before it, which set flag 3 in
+  its own beat (step 23);
+- twice in a row (steps 13 and 14), after a plain hold (step 29), and followed
+  by a clear and step (step 26);
+- with its own strobe dropped while a clear and hold is busy (steps 13 and
+  25).
+
+A plain hold with words pending through it (step 10) and the overrun of the
+second word after it (step 11) check that a plain hold keeps its pending words
+as released. Each clear and hold followed by a step without words (steps 3,
+14, 19 and 29) is checked by the generator against a twin with a hold there
+and a clear and step in the next step. The outputs of both are equal, flag 5
+aside, or the case is not written.
+
+The bench sends the first word of each side of the step after a clear and hold
+in the cycle after the clear and hold's strobe is at the pins, which is the
+cycle in which the clear acts on the held words, and a second word in the
+usual window before the next strobe. The workload, case, reset, config and
+clear_and_hold tests do so. Among the released cases only clear_hold has a
+command 3, and its step 15 has no words, so the stimulus of the released runs
+is unchanged.
+
+No line word may leave in a clear and hold. The bench's line-link check runs
+in every cycle and expects ``w_line_out_valid`` and ``e_line_out_valid`` low
+throughout a step whose expected bits are 0, as in every hold and clear and
+hold.
+
+After the whole case the run resets the core twice in the middle of the first
+clear and hold (step 3), 12 to 87 cycles after its strobe, with a dropped
+command-3 strobe two cycles after that strobe and two east words pending.
+The first reset holds ``rst_n`` low for 2 to 5 cycles and the second for one.
+After each, step 0 is run again with its strobe and words in the first cycle
+with ``rst_n`` high, and the run goes on through step 8, the step after the
+second clear and hold, against the model.
+
+The case also runs in ``+test=frames +case=shifts,reciprocal,clear_and_hold``,
+where the early line words of the next step are sent during a clear and hold
+as they are during a step or a clear and step.
+
+Cluster tests
+~~~~~~~~~~~~~
+
+=============================================  ========================================================
+test                                           run
+=============================================  ========================================================
+COMMAND written with 3                         ``+test=errors +pclk_ns=2.3``
+3 written around a launch edge                 ``+test=errors +pclk_ns=2.3``
+case clear_hold against the model              ``+test=workload``
+an APB reset and a core reset in the case      ``+test=workload`` with ``+reset_case=clear_hold``
+first core access after a cut                  ``+test=stress`` with ``+pclk_ns=1.3`` and ``+pclk_ns=4.7``
+=============================================  ========================================================
+
+COMMAND written with 3 ends without PSLVERR and reads 3. After one launch it
+reads 2, the burst of that step carries header flags 0x30 and the next burst
+0x10, and FLAGS reads 0x30 and, after a clear, 0x10. Bits 31:2 of a write are
+dropped, so 0xFFFFFFFE reads 2 and 7 reads 3.
+
+For the launch edge, COMMAND holds 1 and 3 is written so that the core
+performs the write one cycle before a launch edge, at the edge and one cycle
+after it, each twice. Written before the edge, 3 is taken by that launch and
+COMMAND then reads 2. Written at the edge or after it, the launch takes the 1,
+COMMAND still reads 3, and the next launch takes the 3. The headers of every
+burst are checked against the command that each launch must take.
+
+The workload run compares every DAC word of the case clear_hold, and FLAGS
+before every step, with the model, as for its other cases. With
+``+reset_case=clear_hold`` the case is first run with two resets, each alone
+in its domain:
+
+- before the burst of step 9 an APB reset cuts a FLAGS read, and the FLAGS
+  read set up in the first cycle after ``presetn`` rises must return the
+  model's value;
+- before the burst of step 11, the second clear and hold, a core reset of 40
+  ``clk`` periods cuts a FLAGS read. A read set up in the first cycle after
+  ``rst_n`` rises must end with PSLVERR and no wait state, and the next read
+  must return 0 after the wait states of the Interface's bound, which are
+  checked unless two clock edges fall within 2 ps of each other.
+
+Both rows are then loaded again and the case runs from the start against the
+model.
+
+In both stress runs, after the released sweeps, 60 cuts follow. Each cuts a
+read of CFG_COUNT or a write of COMMAND with a core reset that falls 0.2 to
+1.5 ``pclk`` periods after the request rises and holds ``rst_n`` low for 2 to
+4 ``pclk`` periods, and every seventh reset is 40 ``clk`` periods longer.
+Every reset is moved off the clock edges. The next access reads FLAGS or
+COMMAND, set up from P0 + 1, from P0 + 3 or from P0 + 7, or after a read in
+the first cycle that must end with PSLVERR. The bench records the edges of
+both clocks, computes each access's wait states by steps 1 to 5 of the
+Interface document, section First access after a cut, and requires that exact
+count. An access near two edges within 2 ps of each other, whose order the
+simulator chooses, is skipped. The run fails if it skips more than a quarter
+of the accesses or checks none.
+
+The bench also has a test ``+test=cut_bound [+trials=N]``, the same sweep
+alone, which is used for measurement and is not one of the sign-off runs.
+
+Checks changed by the new rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes these released checks, each of which expected release
+1.3's treatment of command 3:
+
+=================================================  ==============================================================
+check                                              release 1.4
+=================================================  ==============================================================
+tile case clear_hold, steps 14 and 15              step 14 carries flags 4 and 5, and step 15 starts from zero
+                                                   histories and line words, where release 1.3 held at step 14
+tile bench, kind of a beat                         command 3 is a clear and hold, where it was a hold. It is timed
+                                                   as a hold (a result beat, no line words), the next step's
+                                                   first words come in its clear cycle, the frames test sends
+                                                   early words during it, and the config test does not resume
+                                                   at one
+cluster errors run, COMMAND written with 3         accepted and read back, where it ended with PSLVERR and
+                                                   COMMAND kept 2
+cluster local accesses, an access refused at once  a write to CFG_RB1, which is read-only, where it was a write of
+                                                   7 to COMMAND
+cluster stress model                               every COMMAND value is written, where 3 in bits 1:0 was
+                                                   refused
+cluster crafted launches                           bit 0 of COMMAND falls at every launch, and a COMMAND write
+                                                   performed at the same edge wins, where only 1 returned to 0
+cluster crafted header flags                       flag 4 is COMMAND bit 1 and flag 5 bit 0, where flag 5 was set
+                                                   for 1 alone
+=================================================  ==============================================================
+
+Figures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.4 come from two runs made on the working copy of
+``eco/eco2.patch``, each after ``make eco2-source``: ``signoff run
+signoff/cst_tile_eco2.toml -j 3 --only lock,design,bench,coverage,mutants
+--out build/signoff/vt_tile``, finished at 18:02 UTC, and the same command on
+``signoff/cst_cluster_eco2.toml`` with ``--out build/signoff/vc_cluster``,
+started at 18:21 UTC. Both end with SIGNOFF PARTIAL, as ``--only`` gives, with
+all five checks passing.
+
+=============================  =========================  ==========================
+figure                         tile, ``vt_tile``          cluster, ``vc_cluster``
+=============================  =========================  ==========================
+lock, design                   2 of 2, 14 of 14           2 of 2, 14 of 14
+bench items                    15 of 15                   16 of 16
+bench runs, run time           12, 0.319 s                12, 20.3 s
+line-word latency, frame hop   72 cycles, 2 cycles        --
+``step_cycles``                --                         180
+lines covered                  99.9% (949 of 950)         99.1% (1263 of 1275)
+branches covered               98.5% (383 of 389)         97.0% (526 of 542)
+mutants caught, all modules    30 of 30 (3 equivalent)    28 of 30 (1 equivalent)
+mutants caught, control        19 of 20 (1 equivalent)    18 of 20
+bench, coverage, mutants time  80 s, 81 s, 205 s          150 s, 152 s, 322 s
+=============================  =========================  ==========================
+
+The mutant counts leave out the mutants that the sign-off proved equivalent,
+given in parentheses. The run time is the simulator's CPU time summed over the
+twelve runs. The runs that release 1.4 changes give, in the same two run
+folders:
+
+=====================================================  ==============================  =========  ========
+run                                                    result                          simulated  CPU time
+=====================================================  ==============================  =========  ========
+tile ``clear_and_hold``                                52 steps, 269 outputs           6 us       0.014 s
+tile ``case`` with shifts,clear_hold                   92 steps, 1051 outputs          11 us      0.035 s
+tile ``frames`` with shifts,reciprocal,clear_and_hold  112 steps, 12161 outputs        15 us      0.053 s
+cluster ``workload``                                   62 bursts, 0 words wrong        443 us     8.36 s
+cluster ``errors`` at 2.3 ns                           285 bursts, 0 words wrong       85 us      2.35 s
+cluster ``stress`` at 1.3 ns                           4187 accesses, 59 of 60 cuts    36 us      0.65 s
+cluster ``stress`` at 4.7 ns                           1756 accesses, 59 of 60 cuts    66 us      1.81 s
+=====================================================  ==============================  =========  ========
+
+Every tile run compares its outputs with 0 mismatches, and every cluster run
+ends with 0 errors. The workload run simulates 443 us, where release 1.1's
+simulated 222 us, because the case clear_hold is added and is loaded and run
+twice, each load at a ``pclk`` period of 10 ns. In its three cases every DAC
+header comes at most 121 cycles after its step boundary. In the errors run the
+writes of 3 around a launch hit each of the three cycles twice in 11 steps.
+The four tile runs that carry the overrun and fault cases, whose files and
+plusargs are unchanged, compare 437, 687, 6522 and 618 outputs with 0
+mismatches.
+
+The cuts of the stress runs, each checked against the bound:
+
+=========  ===============  ===========================  ======================  ============================
+``pclk``   cuts checked     first served access, waits   handshake idle at       Interface, waits and idle
+=========  ===============  ===========================  ======================  ============================
+1.3 ns     59 of 60         12 to 14                     P0 + 8 to 10            10 to 14, P0 + 7 to 10
+4.7 ns     59 of 60         7                            P0 + 6                  7, P0 + 6
+=========  ===============  ===========================  ======================  ============================
+
+One cut in each run was skipped for edges within 2 ps. Runs of
+``+test=cut_bound +trials=400``, made outside the sign-off with ``clk`` at
+1.111 ns, checked 393 to 400 accesses at each of 15 ``pclk`` periods, with 0
+errors and 0 to 7 skipped at each. The first served access waited:
+
+============  ==============================  ====================================
+``pclk`` ns   first served access, waits      Interface document, waits
+============  ==============================  ====================================
+1.12          13 to 14                        10 to 14
+1.3           12 to 14                        10 to 14
+1.5           10 to 12                        10 to 14
+1.7           10 to 11                        9 to 11
+1.9           9 to 11                         9 to 11
+2.1           9 to 11                         9 to 11
+2.3           8 to 10                         8 to 10
+2.7           8 to 10                         8 to 10
+3.1           8 to 9                          8 to 10
+3.5           7 to 8                          7 or 8
+4.0           7 to 8                          7 or 8
+4.7           7                               7
+6.0           7                               7
+10            7                               7
+20            7                               7
+============  ==============================  ====================================
+
+Every count lies within the Interface document's range for its period.
+
+The tile's twelve runs, the new ones included, also pass on the synthesized
+and routed netlists of the tile's ECO layout, in the sign-off's gate-level
+check of ``build/signoff/pt_tile`` (24 of 24 items, run record Tile ECO 2 on
+release 1.3's routed layout). The cluster's runs have not been run on a
+netlist of release 1.4.
+
+Probes of release 1.4's tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new test was run on release 1.3's RTL and on RTL with one part of the
+change undone or altered, with release 1.4's benches and cases. The benches
+were built outside the sign-off with its options, the tile with
+``+period_ns=1.111``. Every run was made on each RTL, and every run not listed
+passed, except where the table says otherwise. Runs are named by their test
+and cases, and messages are given without their cycle or time.
+
+Tile:
+
+============================================  ================================  ==========================================
+RTL                                           runs that fail (mismatches)       first failing message
+============================================  ================================  ==========================================
+release 1.3's                                 clear_and_hold (126), case        ``step 3 flags: got 00010000 expected
+                                              shifts,clear_hold (5), config     00110000`` in clear_and_hold, ``step 3
+                                              clear_hold (1), frames            flags: got 00010100 expected 00110100`` in
+                                              shifts,reciprocal,clear_and_hold  frames, and ``step 14 flags: got 00010000
+                                              (86)                              expected 00110000`` in the other two
+``clear`` loaded on the raw strobe            clear_and_hold (4), and           ``step 6 flags: got 00101100 expected
+                                              saturation,faults,fault_flags,    00001100``, the dropped command-3 strobe
+                                              floating,overrun,                 of step 6, and elsewhere dropped strobes
+                                              shifts,clear_hold and the three   with bit 0 set, such as ``step 22 flags:
+                                              frames runs                       got 00101110 expected 00001110``
+the held words' clear ahead of a new word     clear_and_hold (36), frames       ``step 8 h_west: got 000d4c expected
+                                              shifts,reciprocal,clear_and_hold  00fc17``, the word of step 7's clear cycle
+                                              (14)                              lost
+release 1.3's ``clear`` (``command == 1``)    clear_and_hold, case              ``step 3 flags: got 00010000 expected
+                                              shifts,clear_hold, config         00110000``
+                                              clear_hold, frames
+                                              shifts,reciprocal,clear_and_hold
+release 1.3's ``consume`` (``!command[1]``)   clear_and_hold, case              ``step 4 h_west: got 01342c expected
+                                              shifts,clear_hold, frames         000062``
+                                              shifts,reciprocal,clear_and_hold
+``consume`` in a plain hold too               10 of 12, all but                 ``step 11 h_west: got fef6c7 expected
+                                              switches,parallel and reset       fec97b`` in clear_and_hold
+============================================  ================================  ==========================================
+
+With every mismatch shown, the 126 mismatches of the run clear_and_hold on
+release 1.3's RTL fall in the whole case (86, steps 3 to 31) and in each of
+the two restarts after the resets (20 each, steps 3 to 8). The reset part of
+the run therefore fails on release 1.3 only through the clear and holds that
+it replays. The probe with the held words' clear first shows that the bench's
+early word comes in exactly the clear's cycle.
+
+Cluster, with the runs named by their test and ``pclk`` period:
+
+============================================  ============================  ============================================
+RTL                                           runs that fail                first failing message
+============================================  ============================  ============================================
+release 1.3's                                 workload, errors 2.3, stress  ``write of 00000003 to COMMAND: PSLVERR 1,
+                                              1.3, stress 4.7               expected 0`` in workload and errors, then
+                                                                            ``DAC step 6 word 0: 00060000, expected
+                                                                            00060030`` in workload (508 errors), and
+                                                                            ``write of 59cab0b3 to COMMAND refused with
+                                                                            the core out of reset`` in stress 1.3, of
+                                                                            00000003 in stress 4.7
+release 1.3's, release 1.4's APB slave        workload, errors 2.3          ``COMMAND reads 00000003, expected
+                                                                            00000002`` in errors, ``DAC step 6 word 0:
+                                                                            00060010, expected 00060030`` in workload
+release 1.4's, release 1.3's core registers   workload, errors 2.3          ``COMMAND reads 00000003, expected
+                                                                            00000002`` in errors, ``DAC step 7 word 0:
+                                                                            00070030, expected 00070010`` in both passes
+                                                                            of clear_hold in workload
+release 1.4's, release 1.3's tile sequencer   workload, errors 2.3          ``DAC step 5 word 0: 00050010, expected
+                                                                            00050030`` in errors, ``DAC step 6 word 0:
+                                                                            00060010, expected 00060030`` in workload
+release 1.4's, write loses to the launch      errors 2.3, the only run      ``COMMAND reads 00000000, expected
+                                              made                          00000003`` in the launch-edge test
+the ``release_cut`` mutant                    stress 1.3                    ``read of FLAGS set up 2.264 ns after rst_n
+                                                                            rose from a cut: 12 wait states, the bound
+                                                                            gives 13 (idle at P0 + 9)``
+release 1.3's, ``+test=cut_bound`` alone      none, at 1.3, 2.3 and 10 ns   --
+============================================  ============================  ============================================
+
+Every new test fails on release 1.3's RTL, where the refused write of 3 comes
+first in each run and the clear_hold words fail after it. The finer checks
+were seen to fail on their own probes: COMMAND reading 2 after a launch on
+release 1.3's core registers, flags 4 and 5 and the comparison with the model
+on release 1.3's sequencer, and the write at a launch edge on the copy that
+gives the launch priority. The bound passes on release 1.3's RTL, whose release
+of a cut request is release 1.4's, and fails only on ``release_cut``.
+
+Two tests cannot fail on release 1.3's RTL, because release 1.3 already
+behaves there as the new rule says (Design review, row M4), and each was seen
+to fail on a probe instead. A command-3 strobe dropped while the tile is busy
+clears nothing and sets flag 2 in release 1.3 as well. The run clear_and_hold
+fails on the sequencer that loads ``clear`` on the raw strobe, at the dropped
+strobe of step 6 (table above). The first core access after a cut describes
+the APB slave's unchanged release of a cut request, and the stress run at 1.3
+ns fails on the ``release_cut`` mutant, in the sign-off's draw and on its own
+copy (section The cut release).
+
+On the model, the convention check that runs the twin comparison on a tile
+taking command 3 as a hold fails as it must, with 4 of 4 clear and holds
+differing from their twins, the first from step 4 on. With the model itself
+taking 3 as a hold, the generator stops with ``clear_and_hold case step 3
+leaves state behind`` and ``cluster clear_hold case differs from its twin in
+steps [8, 9, 10, 11, 12, 13, 14, 15]``.
+
+The cut release
+~~~~~~~~~~~~~~~
+
+The mutant ``release_cut`` holds the term ``answer && ack_reject &&
+core_alive`` of ``cst_apb_slave.sv`` at 1, so that a cut request is released
+as soon as the core is seen settled, at P0 + 3, without waiting for the
+marked acknowledge. It survived releases 1.1 to 1.3, since it changes only
+the wait states of the next core access (section Mutants). In release 1.4 it
+is mutant 14 of the cluster's draw and is caught by ``+test=stress
++pclk_ns=1.3`` in ``vc_cluster``.
+
+The correct release falls at the later of P0 + 3 and the second ``pclk`` edge
+after the first one that follows ``clk`` edge E0 + 2 (Interface document,
+section First access after a cut, step 2). With ``pclk`` at three ``clk``
+periods or more the marked acknowledge has crossed by P0 + 3 at every phase,
+so both release at P0 + 3 and no port can tell the mutant from the design.
+At 100 MHz it is equivalent at the ports. Only a ``pclk`` period under three
+``clk`` periods shows it, as fewer wait states than the bound gives.
+``+test=cut_bound +trials=400`` on the mutant fails at each period from 1.12
+to 3.1 ns, with 399, 305, 209, 184, 91, 100, 53, 14 and 4 errors at 1.12,
+1.3, 1.5, 1.7, 1.9, 2.1, 2.3, 2.7 and 3.1 ns, and finds none at 3.5 ns and
+above. At 2.3 ns the mutant gives 7 wait states, below the range of 8 to 10.
+The stress run at 1.3 ns is the sign-off run that catches it, and the stress
+run at 4.7 ns cannot.
+
+Mutants of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both draws are made on release 1.4's RTL in ``build/eco2/src``. The cluster's
+moves slightly from release 1.3's because of the edited lines, so its mutant
+numbers differ.
+
+The tile's draw (``vt_tile``) places no mutant on the new lines of
+``cst_sequencer.sv``. The one on the use of ``clear`` in the state registers,
+mutant 32 (``clear`` inverted in ``clear ? '0 : west_held``), is caught by
+``+test=config +case=clear_hold``. The three hand mutants of the new ``clear``
+and ``consume`` lines are caught, as the tile table of section Probes of
+release 1.4's tests shows. The one survivor is mutant 103, the load enable of
+the reciprocal's seed register held at 1, which is release 1.1's equivalent
+survivor (section Mutants).
+
+The cluster's draw (``vc_cluster``) catches every mutant on the changed lines
+and on the cut release:
+
+====  ===================================================  ===================================
+#     mutant                                               caught by
+====  ===================================================  ===================================
+2     ``read_only`` inverted in ``local_error``            ``+test=reset_reads``
+24    COMMAND's reset value                                ``+test=reset_reads``
+93    COMMAND's write condition held at 0                  ``+test=stress +pclk_ns=1.3``
+14    ``release_cut``                                      ``+test=stress +pclk_ns=1.3``
+94    ``ack_reject`` inverted                              ``+test=stress +pclk_ns=1.3``
+====  ===================================================  ===================================
+
+Mutant 94 is the second weakness of section Mutants, a release that waits for
+an inverted mark, which survived release 1.3's draw. Four mutants survive,
+none in the logic that release 1.4 changes, and all four are the equivalent
+ones of section Mutants: a tile's scan input at 0 (6), ``withdrawn`` kept in
+ACCESS (30), the packer loading when busy (92) and no reject mark in the
+release (105). No port can show them, so they get no new test.
+
+Open points
+~~~~~~~~~~~
+
+- The reset parts of the new runs were not seen to fail on their own. On
+  release 1.3's RTL the tile's restarts fail only through the clear and holds
+  that they replay, and no fault was found that only they catch. On every
+  cluster probe the APB and core resets of the workload run come after the
+  case has already failed.
+- The bound is tested only for resets that hold ``rst_n`` low for at least two
+  ``pclk`` periods, and never with a configuration push as the first access.
+  Both rest on the reasoning of the Interface document alone.
+- The bound is exact in simulation only where the edges of the two clocks are
+  more than 2 ps apart. Near a coincidence either neighbouring count can occur
+  in silicon.
+- ``release_cut`` is caught only with ``pclk`` under three ``clk`` periods. At
+  100 MHz it is equivalent at the ports.
+- The case clear_hold now runs after the case shifts in one run, so its random
+  draws, such as the strobe spacing, follow those of shifts and differ from
+  release 1.3's run of it alone.
+- The cluster's runs of release 1.4 have not been run on a netlist, and the
+  whole sign-off of ``cst_cluster_eco2`` has not been run.
