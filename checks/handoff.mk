@@ -51,6 +51,17 @@ SPARE_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff_spare HANDOFF_TILE=$(SPARE_TILE) HA
     HANDOFF_TILE_STAGE=spare-tile-build HANDOFF_CLUSTER_STAGE=spare-cluster-build HANDOFF_SPARES=1 \
     HANDOFF_RELEASE="release 1.3, cst_tile_spare and cst_cluster_spare"
 HANDOFF_SPARES ?=
+HANDOFF_SPARE_STAGE_TILE ?= spare-map-tile
+HANDOFF_SPARE_STAGE_CLUSTER ?= spare-map-cluster
+
+# release 1.4 goes into a folder of its own, with the spare maps that mark the spares ECO 2
+# used, and its manifest lists the masks that differ from release 1.3's, as the GDS comparison of
+# make eco2-masks found them
+ECO2_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff_eco2 HANDOFF_TILE=$(ECO2_TILE) HANDOFF_CLUSTER=$(ECO2_CLUSTER) \
+    HANDOFF_TILE_STAGE=eco2-tile-build HANDOFF_CLUSTER_STAGE=eco2-cluster-build HANDOFF_SPARES=1 \
+    HANDOFF_SPARE_STAGE_TILE=eco2-tile-build HANDOFF_SPARE_STAGE_CLUSTER=eco2-cluster-build \
+    HANDOFF_MASKS=$(ECO2_CHECKS)/masks HANDOFF_RELEASE="release 1.4, cst_tile_eco2 and cst_cluster_eco2 after ECO 2"
+HANDOFF_MASKS ?=
 define HANDOFF_SPARE_NOTE
 scan chains, traced in the netlists handed off; the spare flip-flops lengthen them from release 1.1's
 spare maps: each spare's name, group, function, cell, place and the nets on its pins, for metal-only ECOs
@@ -64,6 +75,9 @@ handoff:
 	$(MAKE) spare-cluster-build
 	$(MAKE) spare-map-tile spare-map-cluster
 	$(MAKE) handoff-gather $(SPARE_HANDOFF)
+	$(MAKE) eco2-cluster-build
+	$(MAKE) eco2-masks
+	$(MAKE) handoff-gather $(ECO2_HANDOFF)
 
 # each mode's constraints as the timer reads them on the routed layout at SS: the level's
 # netlist and parasitics, the tree built, the tile a macro of its view inside the cluster
@@ -127,6 +141,12 @@ handoff-gather:
 	@$(if $(HANDOFF_SPARES),for file in $(HANDOFF_TILE)/spare_map.csv $(HANDOFF_CLUSTER)/spare_map.csv; do \
 	  [ -s $$file ] || { echo "HANDOFF FAIL: missing $$file"; exit 1; }; \
 	done,true)
+	@$(if $(HANDOFF_MASKS),for pair in cst_tile:$(HANDOFF_TILE) cst_cluster:$(HANDOFF_CLUSTER); do \
+	  level=$${pair%%:*}; folder=$${pair#*:}; masks=$(HANDOFF_MASKS)/$$level.txt; \
+	  [ "$$(grep -v '^#' $$masks 2>/dev/null | cut -f1)" = $$level ] && grep -q -F " $$folder/$$level.gds " $$masks \
+	    && [ $$masks -nt $$folder/$$level.gds ] \
+	    || { echo "HANDOFF FAIL: no mask list of $$folder/$$level.gds in $(HANDOFF_MASKS) written after it (make eco2-masks)"; exit 1; }; \
+	done)
 	@cmp -s $(HANDOFF_TILE)/views/cst_tile.v $(HANDOFF_TILE)/11_eco.v && \
 	  cmp -s $(HANDOFF_TILE)/views/cst_tile.spef $(HANDOFF_TILE)/11_eco.spef && \
 	  cmp -s $(HANDOFF_CLUSTER)/views/cst_cluster.v $(HANDOFF_CLUSTER)/8_eco.v && \
@@ -162,7 +182,10 @@ handoff-gather:
 	  echo "# constraints: each mode's as the timer reads them at SS on the routed netlist and parasitics"; \
 	  if [ -n "$$HANDOFF_CHANGE_LINES" ]; then printf '%s\n' "$$HANDOFF_CHANGE_LINES" | sed 's/^/# /'; fi; \
 	  if [ -n "$$HANDOFF_SPARE_LINES" ]; then printf '%s\n' "$$HANDOFF_SPARE_LINES" | head -1 | sed 's/^/# /'; \
-	    sed 's/^/# /' $(HANDOFF_WORK)/chains.txt; printf '%s\n' "$$HANDOFF_SPARE_LINES" | tail -n +2 | sed 's/^/# /'; fi; \
+	    sed 's/^/# /' $(HANDOFF_WORK)/chains.txt; printf '%s\n' "$$HANDOFF_SPARE_LINES" | tail -n +2 | sed 's/^/# /'; fi;$(if $(HANDOFF_MASKS),\
+	    echo "# masks against release 1.3's GDS: the base layers and every layer above M4 and V3 are equal"; \
+	    grep -h -v '^#' $(HANDOFF_MASKS)/cst_tile.txt $(HANDOFF_MASKS)/cst_cluster.txt \
+	      | awk -F '\t' '{ print "#   " $$1 ($$2 == "none" ? " is equal on M1 to M4 and V0 to V3" : " differs on " $$2 " of M1 to M4 and V0 to V3") }';) \
 	  printf 'file\tlevel\tview\tstage\tsource\tsource_time\tcommit\ttree\tsha256\n'; \
 	} > $(HANDOFF_DIR).new/MANIFEST.tsv; \
 	$(call handoff_entry,cst_tile/cst_tile.gds,cst_tile,gds,$(HANDOFF_TILE_STAGE),$(HANDOFF_TILE)/cst_tile.gds) && \
@@ -182,8 +205,8 @@ handoff-gather:
 	$(foreach mode,$(HANDOFF_MODES),\
 	  $(call handoff_entry,cst_cluster/cst_cluster_$(mode).sdc,cst_cluster,sdc_$(mode),handoff-gather,$(CLUSTER_SDC)) &&) \
 	$(if $(HANDOFF_SPARES),\
-	  $(call handoff_entry,cst_tile/cst_tile_spare_map.csv,cst_tile,spare_map,spare-map-tile,$(HANDOFF_TILE)/spare_map.csv) && \
-	  $(call handoff_entry,cst_cluster/cst_cluster_spare_map.csv,cst_cluster,spare_map,spare-map-cluster,$(HANDOFF_CLUSTER)/spare_map.csv) &&) \
+	  $(call handoff_entry,cst_tile/cst_tile_spare_map.csv,cst_tile,spare_map,$(HANDOFF_SPARE_STAGE_TILE),$(HANDOFF_TILE)/spare_map.csv) && \
+	  $(call handoff_entry,cst_cluster/cst_cluster_spare_map.csv,cst_cluster,spare_map,$(HANDOFF_SPARE_STAGE_CLUSTER),$(HANDOFF_CLUSTER)/spare_map.csv) &&) \
 	true
 	@rm -rf $(HANDOFF_DIR) && mv $(HANDOFF_DIR).new $(HANDOFF_DIR)
 	@echo "hand-off in $(HANDOFF_DIR): $$(grep -vc '^#' $(HANDOFF_DIR)/MANIFEST.tsv) lines in MANIFEST.tsv, logs in $(HANDOFF_WORK)"

@@ -662,3 +662,186 @@ the router, all into ``COMPARE_DIR/probes``.
    * - ``floorplan_chain_cut``
      - the first scan input of chain 0 cut from its net
      - fail
+
+ECO 2
+-----
+
+Release 1.4 changes release 1.3's routed tile and cluster in metal only, so
+its own checks hold both ECO layouts to release 1.3's. ``make own-checks-eco2``
+runs them in ``build/eco2/checks`` with release 1.1's constraints and
+read-back wrapper. Each ECO flow writes a list of the spares that it used
+(``build/eco2/tile/used_spares.txt`` and ``build/eco2/cluster/used_spares.txt``,
+one instance a line, ``#`` lines being comments), and the floorplan and
+dont_touch checks take that list. The targets are defined in
+``checks/eco2.mk``. The set runs after release 1.3's own checks, whose clock
+figures it compares against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - check
+     - judges
+     - command
+   * - floorplan with used spares
+     - The items that an ECO keeps on the routed DEF, and the spare items
+       with the used spares of the list, described below.
+     - ``make eco2-tile-check-floorplan``,
+       ``make eco2-cluster-check-floorplan``
+   * - dont_touch with used spares (``SPARE``)
+     - As for release 1.3, except that a used spare and the tie nets of its
+       group may lack dont_touch, and that every listed spare must drive a
+       load.
+     - ``make eco2-tile-dont-touch``, ``make eco2-cluster-dont-touch``
+   * - spare maps (``SPARE``)
+     - Each spare of the ECO layout keeps release 1.3's row of the spare map,
+       its place and orientation included. Only a used spare's pins may be
+       on other nets, and the map that the ECO flow writes marks exactly the
+       spares of the list in its ``used`` column.
+     - ``make eco2-spare-map-tile``, ``make eco2-spare-map-cluster``
+   * - pins and outline (``PINS``)
+     - ``checks/compare_pins.py`` on each level's LEF against release 1.3's.
+     - ``make eco2-pins-tile``, ``make eco2-pins-cluster``
+   * - chain lengths (``CHAINS``)
+     - The chains that the scan shift check traces, with their lengths,
+       latches and polarity and the count of flops, equal to those traced in
+       release 1.3's netlists at both levels.
+     - ``make eco2-chain-lengths``
+   * - tile views (``VIEWS``)
+     - ``checks/eco_views.py`` on the tile's LEF and Liberty views against
+       release 1.3's, with the arcs of the pins in ``ECO2_VIEW_CHANGES``
+       allowed to move by more than 1 ps.
+     - ``make eco2-compare-views``
+   * - port latency (``LATENCY``)
+     - ``make eco-port-latency`` with release 1.3's tile as the release.
+     - ``make eco2-port-latency``
+   * - register latency (``LATENCY``)
+     - The clock arrival at every register of each level, early and late,
+       of both edges, within 1 ps of release 1.3's, at SS and FF.
+     - ``make eco2-register-latency``
+   * - clock figures (``CLOCK``)
+     - The clock figures check's counts, least, mean and latest arrival and
+       skew of every group within 1 ps of release 1.3's reports in
+       ``build/checks_spare``. The tile's latest register is also held to
+       291 ps at SS by the clock figures check itself.
+     - ``make eco2-clock-compare``
+   * - masks (``MASKS``)
+     - The GDS of each level against release 1.3's: the base layers and
+       every layer above M4 and V3 equal. The layers of M1 to M4 and V0 to
+       V3 that differ are listed for the hand-off.
+     - ``make eco2-masks``
+
+The reset X checks, the scan shift, the SLVT share, the clock figures, flat
+timing, the view read-back and the cluster Liberty check run on the ECO
+layouts as for release 1.3. Flat timing compares the tile's Liberty views
+with flat timing at SS (setup) and FF (hold) only, so the TT view is not
+compared. The cluster's views are judged against flat timing by the cluster
+Liberty check and are not compared with release 1.3's views.
+
+Used spares
+~~~~~~~~~~~
+
+``scripts/check_floorplan.py --used FILE`` judges each spare of the list as
+used and every other spare as before. A used spare must be named by the
+pattern of a planned group and function with its planned master, be fixed
+at release 1.3's place and orientation (taken from the placed DEF given with
+``--eco``), drive at least one other pin from its output, and have each
+input on a net that something drives or on a tie net of its own group. A
+used spare is left out of the spare inputs and spare outputs items. A tie of
+a used spare's group may also drive pins of the logic, since the change ties
+a released gate's input from it, and each such pin is printed. Each used
+spare adds a line:
+
+.. code-block:: text
+
+   used: spare_g26_or2 Y on eco2_consume_command, which reaches 1 pin
+   ok: spare used: 1 spares of build/eco2/tile/used_spares.txt in place, of their planned functions, each output driving a load and each input on a driven net or its group's ties
+
+A list that cannot be read fails, and so does a listed name that is no spare
+of the layout or is listed twice. A list without a name passes with the line
+``used: FILE names no spare``, as the cluster's does, since its change
+rewires released gates only. Without ``--used`` the output is unchanged: the
+check gives the same output as before on release 1.3's placed and routed
+layouts of both levels, and on the inputs of ``make spare-check-probes``.
+
+``checks/spare_dont_touch.tcl`` takes the same list in ``SPARE_USED``. A
+spare's own faults are printed before those of the nets on its pins.
+Without the list the output on release 1.3's databases is unchanged.
+
+Bad inputs of ECO 2
+~~~~~~~~~~~~~~~~~~~
+
+``make eco2-spare-probes`` requires both checks to fail on a list that leaves
+out the first used spare of a level, on the ECO layout, and on a list that
+names a spare that release 1.3 leaves unused (``spare_g05_buf``,
+``spare_c05_buf``), on release 1.3's layout. Where a level's list names no
+spare, a copy of its ECO layout takes ``spare_c05_buf`` into use in front of
+a flop's D (``tests/cases/eco2_spare_in_use.py`` for the DEF and
+``tests/cases/eco2_spare_in_use.tcl`` for the database, with its dont_touch
+and its group's low tie net's lifted). The copy must pass both checks with its
+own list before the probe leaves the spare out. The inputs go to
+``build/eco2/checks/probes``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - probe
+     - input
+     - fails on
+   * - ``tile_floorplan_left_out``
+     - the ECO tile, its list without ``spare_g26_or2``
+     - spare inputs
+   * - ``tile_dont_touch_left_out``
+     - the same
+     - ``spare_g26_or2 lacks dont_touch``
+   * - ``tile_floorplan_unused``
+     - release 1.3's tile, a list naming ``spare_g05_buf``
+     - spare used
+   * - ``tile_dont_touch_unused``
+     - the same
+     - ``spare_g05_buf drives nothing``
+   * - ``cluster_floorplan_left_out``
+     - the copy of the ECO cluster with ``spare_c05_buf`` in use, a list
+       without it
+     - spare inputs
+   * - ``cluster_dont_touch_left_out``
+     - the same
+     - ``spare_c05_buf lacks dont_touch``
+   * - ``cluster_floorplan_unused``
+     - release 1.3's cluster, a list naming ``spare_c05_buf``
+     - spare used
+   * - ``cluster_dont_touch_unused``
+     - the same
+     - ``spare_c05_buf drives nothing``
+
+The comparisons of ECO 2 were each seen to fail once on a bad input, by hand
+and not in the probe target: the clock figures comparison on a report whose
+latest tile register was 1.5 ps later, the register latency on a table with
+one arrival moved by 2.5 ps, the chain lengths on release 1.1's tile, the
+view comparison on a copy of release 1.3's views with one hold arc of
+``w_step_data[93]`` 2 ps later (it passes when that pin is listed in
+``ECO2_VIEW_CHANGES``), the spare maps on a list that leaves out the used
+spare, and the masks on release 1.1's tile against release 1.0's, whose ECO
+added cells:
+
+.. code-block:: text
+
+   MASKS FAIL cst_tile: Active GCut LIG LISD M5 M6 SDT V4 V5 differ, which a metal-only change keeps
+
+Masks
+~~~~~
+
+The mask comparison reads both GDS files with KLayout and compares them cell
+by cell, the shapes of each layer and the instances, each differing
+instance marking the layers of its cell. A layer so found is then compared on
+its merged shapes over the whole level, since a via placed on an unchanged
+wire marks that wire's layer while its mask stays the same. Layers are named
+from the kit's layer properties. The result is written only when the check
+passes, to ``build/eco2/checks/masks/cst_tile.txt`` and ``cst_cluster.txt``,
+which ``make handoff`` reads. It gathers release 1.4's views into
+``build/handoff_eco2`` with both levels' spare maps as the ECO flows mark
+them, and the manifest's header gives the chains and, for each level, the
+layers of M1 to M4 and V0 to V3 that differ. The cluster's comparison holds the tile cell
+merged into its GDS, so its list includes the tile's layers once the cluster
+is built on the ECO tile's GDS.

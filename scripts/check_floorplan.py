@@ -225,8 +225,11 @@ def check_cluster(args):
 
     # spare cells
     if spares:
+        placed = layout
+        if args.eco is not None:
+            placed = read_layout(args.eco)
         rules = spare_items.SpareRules(tcl, "cluster")
-        check = spare_items.SpareCheck(rules, layout, good, miss, print)
+        check = spare_items.SpareCheck(rules, layout, good, miss, print, args.used or ())
         check.check_groups()
         check.check_places(tile_boxes)
         check.check_distance(tile_boxes)
@@ -234,14 +237,13 @@ def check_cluster(args):
         check.check_outputs()
         check.check_chains(chains, chain_clocks)
         check.check_fixed()
+        if args.used is not None:
+            check.check_used(args.used, args.used_file, placed if args.eco is not None else None)
 
         # utilization of the strip guides
         # the settings size the strips at strip_utilization and give no band, so the figures are
         # quoted; the guides are drawn from the tile array as the floorplan draws them, since the
         # DEF holds their groups without their regions
-        placed = layout
-        if args.eco is not None:
-            placed = read_layout(args.eco)
         if placed is None:
             miss(f"{args.eco} has no die area or no rows to quote utilization from")
         else:
@@ -261,6 +263,9 @@ def check_cluster(args):
                 print(f"quoted: strip guide {name} ({box[0]:.3f}..{box[2]:.3f} x {box[1]:.3f}..{box[3]:.3f} um) "
                       f"at {100 * utilization:.1f}% in {args.eco or args.def_file}, not judged: the settings size "
                       f"the strips at {target:.0f}% and give no band")
+
+    if args.used is not None and not spares:
+        miss(f"the settings plan no spare cells, so the used spares of {args.used_file} cannot be judged")
 
     if misses:
         print(f"check_floorplan: {len(misses)} misses in {args.def_file}")
@@ -282,6 +287,9 @@ def main():
     parser.add_argument("--eco", metavar="RELEASE_PLACED_DEF",
                         help="judge a routed ECO layout on its pins, layers, outline and chains only, and quote "
                              "utilization from the release's placed DEF")
+    parser.add_argument("--used", metavar="FILE", dest="used_file",
+                        help="the spares that an ECO used, one instance a line: judged as used, and the rest as "
+                             "unused spares")
     args = parser.parse_args()
     if args.settings is None:
         args.settings = f"flow/{args.level}/settings.tcl"
@@ -290,6 +298,13 @@ def main():
             print(f"FAIL: no DEF {path}")
             print(f"check_floorplan: 1 misses in {args.def_file}")
             return 1
+    args.used = None
+    if args.used_file is not None:
+        if not os.path.isfile(args.used_file):
+            print(f"FAIL: no list of used spares {args.used_file}")
+            print(f"check_floorplan: 1 misses in {args.def_file}")
+            return 1
+        args.used = spare_items.read_used(args.used_file)
     if args.level == "cluster":
         return check_cluster(args)
 
@@ -591,7 +606,8 @@ def main():
     if spares:
         pins, sites = spare_items.read_lef_pins(cell_lefs(tcl))
         layout = spare_items.Layout(sections, dbu, die, rows, masters, pins, sites)
-        check = spare_items.SpareCheck(spare_items.SpareRules(tcl, "tile"), layout, good, miss, print)
+        check = spare_items.SpareCheck(spare_items.SpareRules(tcl, "tile"), layout, good, miss, print,
+                                       args.used or ())
         check.check_groups()
         check.check_places()
         check.check_distance()
@@ -599,6 +615,13 @@ def main():
         check.check_outputs()
         check.check_chains(chains, {chain: "clk" for chain in chains})
         check.check_fixed()
+        if args.used is not None:
+            reference = None
+            if args.eco is not None:
+                reference = spare_items.Layout(release_sections, release_dbu, die, release_rows, masters, pins, sites)
+            check.check_used(args.used, args.used_file, reference)
+    if args.used is not None and not spares:
+        miss(f"the settings plan no spare cells, so the used spares of {args.used_file} cannot be judged")
 
     if misses:
         print(f"check_floorplan: {len(misses)} misses in {args.def_file}")

@@ -156,6 +156,17 @@ class Layout:
                 yield xs[keep], ys[keep], site[0] * site[1]
 
 
+# instance names of a list of used spares, one a line, with # comment lines
+def read_used(path):
+    names = []
+    with open(path) as listing:
+        for line in listing:
+            text = line.strip()
+            if text and not text.startswith("#"):
+                names.extend(text.split())
+    return names
+
+
 def pairs(tcl, value):
     items = tcl.splitlist(value)
     return list(zip(items[0::2], items[1::2]))
@@ -214,12 +225,14 @@ def group_range(names):
 
 
 class SpareCheck:
-    def __init__(self, rules, layout, good, miss, quote):
+    def __init__(self, rules, layout, good, miss, quote, used=()):
         self.rules = rules
         self.layout = layout
         self.good = good
         self.miss = miss
         self.quote = quote
+        self.used = set(used)
+        self.used_groups = {match.group(1) for match in map(SPARE_NAME.fullmatch, self.used) if match}
         self.found = {}
         self.strays = []
         for name in layout.components:
@@ -439,7 +452,7 @@ class SpareCheck:
         scan_function = rules.scan_flop[0]
         reset_functions = set(rules.reset_flops)
         for group, function, cell in self.cells():
-            if function in rules.ties:
+            if function in rules.ties or cell in self.used:
                 continue
             master = layout.master(cell)
             inputs = [p for p, d in layout.pins.get(master, {}).items() if d == "INPUT"]
@@ -488,7 +501,10 @@ class SpareCheck:
         tie_faults = []
         gates = 0
         ties = 0
+        excused = 0
         for group, function, cell in self.cells():
+            if cell in self.used:
+                continue
             if function in rules.gates or function in rules.reset_flops:
                 kind = "gate"
             elif function in rules.ties:
@@ -502,7 +518,12 @@ class SpareCheck:
                 foreign = [(c, p) for c, p in others if not c.startswith("spare_")]
                 if kind == "tie":
                     ties += 1
-                    if foreign:
+                    if foreign and group in self.used_groups:
+                        # the change may tie a pin of the logic from a used spare's group
+                        excused += 1
+                        for other in foreign:
+                            self.quote(f"used: {cell} {pin} on {net} also drives {' '.join(other)}")
+                    elif foreign:
                         more = f", and {len(foreign) - 1} more" if len(foreign) > 1 else ""
                         tie_faults.append(f"{cell} {pin} drives {' '.join(foreign[0])}, a pin of no spare{more}")
                     elif not others:
@@ -518,7 +539,11 @@ class SpareCheck:
         if ties == 0:
             tie_faults.insert(0, "no spare tie to check")
         self.judge("spare outputs", open_faults, f"{gates} gate and reset flip-flop outputs connected to nothing")
-        self.judge("spare ties", tie_faults, f"{ties} ties drive spare pins only")
+        if excused:
+            self.judge("spare ties", tie_faults, f"{ties} ties drive spare pins only, but {excused} of used spares' "
+                                                 f"groups that also drive pins of the logic")
+        else:
+            self.judge("spare ties", tie_faults, f"{ties} ties drive spare pins only")
 
     # spare flip-flops on the chains
     # chains gives each chain's flops in order, and chain_clocks each chain's clock
@@ -564,6 +589,70 @@ class SpareCheck:
             faults.insert(0, "the layout holds no spare cell")
         self.judge("spare status", faults, f"{len(spares)} spare cells FIXED")
         self.quote("not judged: dont_touch on the spare gates and ties, which a DEF does not hold")
+
+
+    # spares that an ECO took into the logic
+    # reference is the release's layout, where each used spare must stand as it does here
+    def check_used(self, names, source, reference=None):
+        rules = self.rules
+        layout = self.layout
+        faults = []
+        tie_groups = {}
+        for group, function, cell in self.cells(set(rules.ties)):
+            for pin, direction in layout.pins.get(layout.master(cell), {}).items():
+                net = layout.cell_nets.get((cell, pin))
+                if direction == "OUTPUT" and net is not None:
+                    tie_groups[net] = group
+
+        def driven(net):
+            return any(c == "PIN" or layout.direction(c, p) == "OUTPUT" for c, p in layout.net_pins.get(net, []))
+
+        seen = set()
+        for name in names:
+            if name in seen:
+                faults.append(f"{name} is listed twice in {source}")
+                continue
+            seen.add(name)
+            match = SPARE_NAME.fullmatch(name)
+            if name not in layout.components or match is None:
+                faults.append(f"{name} of {source} is not a spare cell of the layout")
+                continue
+            group, function = match.groups()
+            cell = layout.components[name]
+            plan = rules.groups.get(group, {}).get("functions", {})
+            if function not in plan:
+                faults.append(f"{name} is of no function that a planned group {group} holds")
+            elif cell.master != plan[function]:
+                faults.append(f"{name} is {cell.master}, planned {plan[function]} for {function}")
+            if cell.status != "FIXED":
+                faults.append(f"{name} is {cell.status}, not FIXED")
+            if reference is not None:
+                before = reference.components.get(name)
+                if before is None:
+                    faults.append(f"{name} is not in the release's layout")
+                elif (before.location, before.orientation) != (cell.location, cell.orientation):
+                    faults.append(f"{name} moved from {before.location} {before.orientation} to {cell.location} "
+                                  f"{cell.orientation}")
+            for pin, direction in sorted(layout.pins.get(cell.master, {}).items()):
+                net = layout.cell_nets.get((name, pin))
+                if direction == "OUTPUT":
+                    others = [(c, p) for c, p in layout.net_pins.get(net, []) if (c, p) != (name, pin)]
+                    if not others:
+                        faults.append(f"{name} {pin} drives nothing, so the spare is not in use")
+                    else:
+                        self.quote(f"used: {name} {pin} on {net}, which reaches {len(others)} "
+                                   f"{'pin' if len(others) == 1 else 'pins'}")
+                elif net is None:
+                    faults.append(f"{name} {pin} is on no net")
+                elif net in tie_groups and tie_groups[net] != group:
+                    faults.append(f"{name} {pin} is on {net}, a tie net of group {tie_groups[net]}")
+                elif net not in tie_groups and not driven(net):
+                    faults.append(f"{name} {pin} is on {net}, which nothing drives")
+        if not names:
+            self.quote(f"used: {source} names no spare")
+        self.judge("spare used", faults, f"{len(seen)} spares of {source} in place, of their planned functions, "
+                                         f"each output driving a load and each input on a driven net or its "
+                                         f"group's ties")
 
 
 # placed utilization of a box: cells whose centre lies in it, over its sites
