@@ -164,5 +164,8 @@ eco2-tile-equivalence: $(ECO2_TILE)/$(ECO2_TILE_STAGE).odb $(ECO2_TILE)/synth/cs
 	$(MAKE) equivalence-tile TILE_RTL="$(ECO2_TILE_RTL)" TILE_SYNTH_DIR=$(ECO2_TILE)/synth THREADS=$(ECO2_TILE_THREADS) \
 	  NETLIST=$(ECO2_TILE)/$(ECO2_TILE_STAGE).v EQUIVALENCE_DIR=$(ECO2_TILE)/equivalence
 
-eco2-tile-build: $(ECO2_TILE)/synth/cst_tile.v $(ECO2)/start/cst_tile.odb eco2-tile eco2-tile-views \
-    $(ECO2_TILE)/spare_map.csv eco2-tile-picture
+# the whole level in a make of its own, one recipe at a time, as the other levels' builds are;
+# the picture is drawn apart, since it writes into runs/
+eco2-tile-build: spare-tile-build eco2-source
+	$(BUILD_MAKE) $(ECO2_TILE)/synth/cst_tile.v $(ECO2)/start/cst_tile.odb eco2-tile eco2-tile-views \
+	  $(ECO2_TILE)/spare_map.csv
