@@ -87,6 +87,8 @@ include flow/eco.mk
 include flow/eco_cluster.mk
 include flow/grade.mk
 include flow/spare.mk
+include flow/eco2.mk
+-include flow/eco2_cluster.mk
 include checks/grade.mk
 include checks/spare.mk
 include checks/eco.mk
@@ -101,7 +103,7 @@ CI_THREADS = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 
 .PHONY: ci ci-model ci-function ci-layout ci-grade ci-spare signoff-tile
 ci: ci-model
-	$(MAKE) eco-source
+	$(MAKE) eco-source eco2-source
 	$(MAKE) -j 2 ci-function ci-layout THREADS=$(CI_THREADS)
 	$(MAKE) grade-source
 	$(MAKE) -j 2 ci-grade ci-spare THREADS=$(CI_THREADS)
@@ -110,14 +112,17 @@ ci-model:
 	python3 model/check_conventions.py
 	python3 model/gen_cases.py --check
 
-# release 1.0's benches, then release 1.1's on the patched copy
+# release 1.0's benches, then ECO 2's on its patched copy, which holds ECO 1's patch too; release
+# 1.1's benches run in make signoff only, since ECO 2's runs read every file that they read but
+# release 1.1's RTL, which is frozen, and both together exceed the 20 minutes that CI aims at
 ci-function:
 	signoff run signoff/cst_tile.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_tile
 	signoff run signoff/cst_cluster.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_cluster
-	$(MAKE) eco-source
+	$(MAKE) eco-source eco2-source
 	cd $(ECO_SRC) && python3 model/gen_cases.py --check
-	signoff run signoff/cst_tile_eco1.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_tile_eco1
-	signoff run signoff/cst_cluster_eco1.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_cluster_eco1
+	cd $(ECO2_SRC) && python3 model/gen_cases.py --check
+	signoff run signoff/cst_tile_eco2.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_tile_eco2
+	signoff run signoff/cst_cluster_eco2.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_cluster_eco2
 
 ci-layout:
 	$(MAKE) tile-layout-ci
@@ -151,23 +156,26 @@ ci-spare:
 
 # every level from a clean checkout to GDS and views, its whole sign-off, and the
 # project's own checks on the final netlists and layouts, for release 1.0, for the
-# ECO of release 1.1 and for the 1 GHz grade; the tile goes first, since the cluster is
-# built and judged on its views, and the ECO starts from release 1.0's routed tile and cluster
+# ECO of release 1.1, for the 1 GHz grade, for release 1.3 and for ECO 2 (release 1.4);
+# the tile goes first, since the cluster is built and judged on its views, ECO 1 starts
+# from release 1.0's routed tile and cluster, and ECO 2 from release 1.3's
 # each sign-off and each set of own checks waits for the builds it judges, and a cluster's
 # sign-off for its tile's sign-off and views too
 .PHONY: signoff signoff-tile signoff-cluster own-checks handoff tile-build cluster-build sources builds \
         eco-tile-build eco-cluster-build signoff-eco-tile signoff-eco-cluster own-checks-eco \
         signoff-grade-tile signoff-grade-cluster own-checks-grade \
-        signoff-spare-tile signoff-spare-cluster own-checks-spare
+        signoff-spare-tile signoff-spare-cluster own-checks-spare \
+        signoff-eco2-tile signoff-eco2-cluster own-checks-eco2
 signoff: builds signoff-tile signoff-cluster own-checks signoff-eco-tile signoff-eco-cluster own-checks-eco \
          signoff-grade-tile signoff-grade-cluster own-checks-grade \
-         signoff-spare-tile signoff-spare-cluster own-checks-spare
+         signoff-spare-tile signoff-spare-cluster own-checks-spare \
+         signoff-eco2-tile signoff-eco2-cluster own-checks-eco2
 
 # the builds come first among the parts, and the sets of own checks wait for all of them, since
 # two long sets of checks can hold the slots while a build that the last sign-offs wait for
 # stands ready
 builds: tile-build cluster-build eco-tile-build eco-cluster-build grade-tile-build grade-cluster-build \
-        spare-tile-build spare-cluster-build
+        spare-tile-build spare-cluster-build eco2-tile-build eco2-cluster-build
 
 # make -j N signoff runs its parts side by side, and these rules keep that safe:
 # - each patched copy of the sources is made once, by its own target, before any build or
@@ -194,10 +202,13 @@ grade-tile-build: | eco-cluster-build
 grade-cluster-build: | grade-tile-build
 spare-tile-build: | grade-cluster-build
 spare-cluster-build: | spare-tile-build
-own-checks own-checks-eco own-checks-grade own-checks-spare: | builds
+eco2-tile-build: | spare-cluster-build
+eco2-cluster-build: | eco2-tile-build
+own-checks own-checks-eco own-checks-grade own-checks-spare own-checks-eco2: | builds
+own-checks-eco2: | own-checks-spare
 endif
 
-sources: eco-source grade-source
+sources: eco-source grade-source eco2-source
 
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, and --release
 # judges against them with the release bars
@@ -239,6 +250,12 @@ signoff-spare-tile: spare-tile-build sources
 
 signoff-spare-cluster: spare-cluster-build signoff-spare-tile
 	signoff run signoff/cst_cluster_spare.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
+
+signoff-eco2-tile: eco2-tile-build sources
+	signoff run signoff/cst_tile_eco2.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
+
+signoff-eco2-cluster: eco2-cluster-build signoff-eco2-tile
+	signoff run signoff/cst_cluster_eco2.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
 
 # each check runs whatever the others gave, and the target fails if any of them failed
 # the floorplan check reads the placed tile as built, with -o, so that it never rebuilds the
@@ -302,6 +319,28 @@ OWN_CHECKS_SPARE = spare-tile-check-floorplan spare-tile-check-routed spare-clus
     "slvt-tile NETLIST=$(SPARE_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(SPARE_CLUSTER)/8_eco.v" \
     clock-figures-tile clock-figures-cluster flat-timing view-readback cluster-liberty-check
 
+# the same checks on ECO 2's layouts, in a folder of their own, against release 1.3's: the
+# floorplan check's ECO items and spare items with the used spares, the dont_touch check with the
+# used list, the spare maps and the probes of both checks, pins and outlines, chain lengths and
+# polarity, the tile's views, the clock latency of the port registers and of every register, and
+# the masks; the clock figures are compared with release 1.3's own checks, so these run after them
+include checks/eco2.mk
+ECO2_CHECK_PATHS = CHECKS_DIR=$(ECO2_CHECKS) \
+    FLAT_TILE_NETLIST=$(ECO2_TILE)/11_eco.v FLAT_TILE_SPEF=$(ECO2_TILE)/11_eco.spef FLAT_TILE_VIEWS=$(ECO2_TILE_VIEWS) \
+    FLAT_CLUSTER_NETLIST=$(ECO2_CLUSTER)/8_eco.v FLAT_CLUSTER_SPEF=$(ECO2_CLUSTER)/8_eco.spef \
+    SCAN_CLUSTER_NETLIST=$(ECO2_CLUSTER)/8_eco.v SCAN_CLUSTER_TILE_NETLIST=$(ECO2_TILE_VIEWS)/cst_tile.v \
+    SCAN_CLUSTER_UNCHAINED="$(SCAN_CLUSTER_UNCHAINED) spare_*_rsta spare_*_rstb" \
+    READBACK_VIEWS=$(ECO2_CLUSTER_VIEWS) TILE_CLOCK_INSERTION=$(GRADE_TILE_LATEST) \
+    LIBERTY_TILE_VIEWS=$(ECO2_TILE_VIEWS) LIBERTY_CLUSTER=$(ECO2_CLUSTER)
+OWN_CHECKS_ECO2 = eco2-tile-equivalence eco2-tile-check-floorplan eco2-cluster-check-floorplan eco2-tile-dont-touch eco2-cluster-dont-touch \
+    eco2-spare-map-tile eco2-spare-map-cluster eco2-spare-probes eco2-pins-tile eco2-pins-cluster \
+    eco2-compare-views eco2-port-latency eco2-register-latency eco2-masks \
+    "xcheck-tile-netlist NETLIST=$(ECO2_TILE)/11_eco.v" \
+    "xcheck-cluster-netlist NETLIST=$(ECO2_TILE)/11_eco.v CHECKED_CLUSTER_NETLIST=$(ECO2_CLUSTER)/8_eco.v" \
+    "scan-shift-tile SCAN_NETLIST=$(ECO2_TILE)/11_eco.v" scan-shift-cluster eco2-chain-lengths \
+    "slvt-tile NETLIST=$(ECO2_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(ECO2_CLUSTER)/8_eco.v" \
+    clock-figures-tile clock-figures-cluster eco2-clock-compare flat-timing view-readback cluster-liberty-check
+
 define run_own_checks
 	@failed=""; \
 	for check in $(1); do \
@@ -325,3 +364,7 @@ own-checks-grade: grade-cluster-build eco-cluster-build
 # check's probe reads release 1.1's routed tile
 own-checks-spare: spare-cluster-build eco-cluster-build
 	$(call run_own_checks,$(OWN_CHECKS_SPARE),$(SPARE_CHECK_PATHS),own checks of release 1.3)
+
+# ECO 2's layouts are compared with release 1.3's layouts, views and clock figures
+own-checks-eco2: eco2-cluster-build spare-cluster-build
+	$(call run_own_checks,$(OWN_CHECKS_ECO2),$(ECO2_CHECK_PATHS),own checks of ECO 2)
