@@ -12,7 +12,9 @@ runs records give. Rows E1 to E5 come from the review of release 1.1's change
 (Specification, section Pivot fault), in which cases were worked by reading
 through the change and through the ECO that builds its layout. Rows G1 to G4
 come from the review of the 1 GHz grade's plan, also by reading. Rows S1 to
-S5 come from the review of release 1.3's plan, by reading too.
+S5 come from the review of release 1.3's plan, by reading too. Rows M1 to M4
+come from the review of release 1.4's plan (Specification, section Clear and
+hold), by reading.
 
 .. list-table::
    :header-rows: 1
@@ -354,6 +356,66 @@ S5 come from the review of release 1.3's plan, by reading too.
        asynchronous-reset flops in each strip, kept off the chains.
      - The spare map and the floorplan check (kinds per strip); scan shift of
        chain 9 (72 flops), ``make scan-shift-cluster`` on release 1.3.
+   * - M1
+     - Qualifying the state registers' clears by ``form`` breaks clear and
+       hold and the plain hold. Step k-1 writes J' and rebuilds the branch
+       injection sum, and step k is command 3. The histories clear, but the
+       sum is cleared only by ``consume`` and a hold issues no write-back, so
+       step k+1 (command 0) injects the old histories while every J is 0.
+       Clearing the sum on ``form`` instead makes every plain hold lose its
+       injection, and ``!form`` in the pending term drops the overrun flag of
+       a word pending through a hold.
+     - serious
+     - The state registers stay as released. In the sequencer ``clear``
+       takes command bit 0 and ``consume`` is set for every accepted command
+       but 2, so the first cycle of command 3 is a clear and step's while
+       ``hold`` blocks the issues and flags 0 and 1.
+     - Tile run ``clear_and_hold``: case clear_and_hold bit-exact against
+       the model, each clear and hold followed by a step equal to a hold and
+       a clear and step there, flag 5 aside, also checked by the model's
+       convention checks; the overrun and fault runs unchanged; cluster run
+       ``workload`` with case clear_hold (Verification, section Release
+       1.4). Release 1.3's ``consume`` fails the tile run at step 4.
+   * - M2
+     - The spare gates, ties and tie nets carry dont_touch, which refuses to
+       connect or disconnect their pins, so the first edit of a spare's
+       input stops the change, and the dont_touch check then flags every used
+       spare.
+     - moderate
+     - The change lifts dont_touch from the used spares and the tie nets it
+       edits, makes the edits and sets it again on the unused spares. The
+       dont_touch check and the floorplan check's spare items take the
+       change's list of used spares.
+     - ECO runs at both levels (Tile and Cluster ECO 2 on release 1.3's routed layout); the dont_touch
+       and floorplan checks with ``--used`` on the ECO layouts, each failing
+       on the tile's list without ``spare_g26_or2``, ``make
+       eco2-spare-probes`` (Checks, section ECO 2).
+   * - M3
+     - Spares chosen by distance alone can have no pin access under the held
+       wires. Release 1.3 was routed over its spares and those wires stay in
+       the held-net session. Release 1.1's new gate in the sequencer's rows
+       met eight M2 violations for that reason and was cleared only by moving
+       it, which a metal-only change cannot do.
+     - moderate
+     - Each candidate spare's pins are tested against the held M2 wires and
+       V1 and V2 cuts before timing, and the next group is taken when the
+       test fails.
+     - The spare choice report of each ECO run (``1_change_spares.rpt``);
+       router DRC 0 after the held-net route at both levels. The test
+       refused no candidate here, and refused ``spare_g26_or2`` on a bad
+       copy with another net's M2 over its row (Tile ECO 2, section Spare
+       choice).
+   * - M4
+     - Two of the planned tests cannot fail on release 1.3's RTL: a dropped
+       command-3 strobe already clears nothing and sets flag 2, and the first
+       core access after a cut exercises the unchanged APB slave.
+     - minor
+     - Both are exempt from failing on release 1.3 and are shown failing on
+       a probe instead: a sequencer that loads ``clear`` on the raw strobe,
+       and the ``release_cut`` mutant.
+     - The raw-strobe probe fails tile run ``clear_and_hold`` at step 6, and
+       the ``release_cut`` mutant fails cluster runs ``stress`` at ``pclk``
+       periods from 1.12 to 3.1 ns (Verification, section Release 1.4).
 
 Of the serious findings, two have been seen to fail without their fix. The
 convention checks fail with the histories added to the injection (row 2), and
@@ -392,3 +454,12 @@ functional inverter and a clock inverter (``CKINVDCx20``), which the check's
 walk of a routed layout did not follow, and now does. S4's even count fails on
 a bad copy with 7 spares on chain 0. S2 and S5 have not been seen to fail
 without their fix.
+
+M1 to M4 were found by reading. M1's fix was seen to matter: release 1.3's
+``consume`` with the new ``clear`` (command 3 not consuming) fails the tile
+run ``clear_and_hold`` at the step after a clear and hold, and ``consume``
+set in a plain hold fails 10 of the tile's 12 runs. M2's failure was not
+provoked on purpose, since the change lifts dont_touch before its first
+edit, but the checks fail on a list with a used spare left out. M3's test
+refused no real candidate, since the nearest spare OR2 of the tile had free
+access, and the cluster used no spare. M4's two tests fail on their probes.
