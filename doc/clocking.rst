@@ -292,3 +292,17 @@ asynchronous reset, ``DFFASRHQNx1`` as in the reset synchronizers, in
 ``w08`` and ``e08`` on ``clk`` and in ``n04`` on ``pclk``. Their D is tied low,
 SETN and RESETN are tied high and their output is open. Like the reset
 synchronizers they have no scan twin and stay off the chains.
+
+Release 1.4
+-----------
+
+Release 1.4 (Specification, section Clear and hold) is a metal-only change of
+release 1.3 and keeps its clocks, modes, constraints, port budgets and trees.
+No clock net is rerouted, the clock nets keep their wires and non-default rule
+in the change's routing, and the sign-off's frozen check holds the clock tree
+at both levels. The changed paths run from the port registers of the command
+bits to the sequencer's ``clear`` and ``consume`` registers in the tile, and
+inside the APB slave (``pclk``) and the core registers (``clk``) in the
+cluster. Each met setup by more than 500 ps and hold by more than 20 ps on
+estimated wires before it was routed (Tile ECO 2 and Cluster ECO 2 on release
+1.3's routed layout), so no spare buffer was needed for hold.

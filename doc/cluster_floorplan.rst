@@ -241,6 +241,11 @@ site of a strip or of the channel to its nearest group, measured on the
 placed cluster, is 10.773 um, within the 15 um rule that the cluster keeps as
 the tile does.
 
+Release 1.4's change uses no spare of the cluster: each of its two edits
+moves one pin of a released gate in the north strip's APB slave and in the
+core registers to a net that the same gate already reads. The spare map
+written after the change marks no spare as used.
+
 Routing and eco
 ---------------
 

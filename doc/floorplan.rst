@@ -178,6 +178,16 @@ flops. They are shared out by height, eight to each chain, chain 0 taking
 those of grid rows 0 and 1, and take their place in the band's serpentine
 by column like any other flop.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps every cell of release 1.3 in its place and uses one spare,
+``spare_g26_or2``, the nearest OR2 to the sequencer's ``consume`` register,
+12.04 um from its load. A sequencer gate's input is tied high from group
+``g26``'s tie. Every other spare stays tied, with its output open and
+dont_touch set. The spare map written after the change marks the used spare
+in its last column.
+
 Checks
 ------
 

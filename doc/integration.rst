@@ -174,6 +174,52 @@ column                content
                       pin is open
 ====================  ==============================================================
 
+Release 1.4
+-----------
+
+Release 1.4, levels ``cst_tile_eco2`` and ``cst_cluster_eco2``, is release
+1.3 with command 3 made a clear and hold (Specification, section Clear and
+hold). It was made in metal only on release 1.3's routed layouts, so for an
+integrator it is release 1.3 in every respect but the function of command 3
+and the masks below: the outline, pins, pin order, supply, routing layers,
+timing budgets, clock trees and chain lengths are release 1.3's, and the
+sections that hold for release 1.3 hold for it as written.
+
+For the host, three things change (Interface document):
+
+- COMMAND accepts 3, where release 1.3 refused it with PSLVERR. The launch
+  that carries it clears bit 0, so COMMAND then reads 2 and the cluster
+  holds. The host writes 0 or 1 to restart.
+- Flag 5 of a result beat, of the DAC header and of FLAGS now marks any
+  command with a clear, 1 or 3. A clear and hold's beat carries flags 4 and
+  5, and flags 0 and 1 are never set in it.
+- The first access to a core register after a transfer cut by a core reset
+  has a stated number of wait states: 7 with ``pclk`` at 100 MHz (section
+  Crossing and resets, First access after a cut).
+
+Every cell keeps its master and place, so the base layers, V0 and M1 are
+release 1.3's masks, and so are V4 and every layer above it. The changed nets
+move only M2 to M4 and the cuts V1 to V3:
+
+=========================  ==================================  ==============================
+layout                     masks that change                   unchanged
+=========================  ==================================  ==============================
+tile                       M2, M3, M4, V1, V2, V3              base layers, V0, M1, V4 to M6
+cluster, its own layout    M2, M3, V1, V2                      base layers, V0, M1, V3, M4,
+                                                               V4 to M9
+cluster with its tiles     M2, M3, M4, V1, V2, V3              base layers, V0, M1, V4 to M9
+=========================  ==================================  ==============================
+
+``make handoff`` gathers release 1.4 in ``build/handoff_eco2``, with a manifest
+like release 1.3's whose header lists the masks that change, read from the
+GDS of both releases, and both spare maps with a last column ``used`` that
+marks the spares that the change took. The tile uses one, ``spare_g26_or2``,
+and the cluster none. The tile's Liberty views differ from release 1.3's by at
+most 0.07 ps and its registers' clock latencies by at most 0.063 ps (Checks,
+section ECO 2), so the chip's timing of release 1.3 holds for release 1.4
+within those figures. The 1 GHz grade carries no spares and keeps release
+1.1's function, where command 3 is still refused.
+
 Outline and pins
 ----------------
 
