@@ -386,8 +386,9 @@ Clear and hold
 Release 1.4 is the first change made on release 1.3, and it is made in metal
 only. Its levels are ``cst_tile_eco2`` and ``cst_cluster_eco2``, whose cells
 keep the names ``cst_tile`` and ``cst_cluster``. Every cell of release 1.3
-keeps its master and its place, spare cells take the new logic, and only the
-wires of the changed nets move, on M1 to M4 and their vias. The clocks, modes,
+keeps its master and its place, spare cells take the new logic where the
+released gates cannot, and only the wires of the changed nets move, on M2 to
+M4 and the cuts V1 to V3 (Integration notes, section Release 1.4). The clocks, modes,
 ports, outline, pins, scan chains and timing budgets are release 1.3's. The
 1 GHz grade carries no spares, so it stays release 1.1's function.
 
