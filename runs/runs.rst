@@ -12,7 +12,8 @@ Records: ``sizing.rst``, ``tile_layout.rst``, ``tile_signoff.rst``,
 ``view_readback.rst``, ``flat_timing.rst``, ``release.rst``,
 ``cluster_port_timing.rst``, ``cluster_liberty.rst``, ``eco1_tile.rst``,
 ``eco1_cluster.rst``, ``tile_1ghz.rst``, ``cluster_1ghz.rst``,
-``cluster_liberty_eco1.rst``, ``tile_spare.rst``, ``cluster_spare.rst``.
+``cluster_liberty_eco1.rst``, ``tile_spare.rst``, ``cluster_spare.rst``,
+``tile_eco2.rst``, ``cluster_eco2.rst``.
 
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 run                           stage reached    WNS     TNS    hold    overflow  DRC    own     tiles in
@@ -56,6 +57,9 @@ release 1.1 run, cluster ECO  sign-off PASS    +121.6  0      +12.7   0         
 1.3 cluster                   sign-off PASS    +106.6  0      +6.9    0         0      2,469   107,031
 release 1.3 run, tile         sign-off PASS    +42.5   0      +10.0   0         0      4,213   --
 release 1.3 run, cluster      sign-off PASS    +106.6  0      +6.9    0         0      2,469   107,031
+ECO 2 tile, first mapping     read-back FAIL   --      --     --      --        0      4,213   --
+ECO 2 tile                    sign-off PASS    +42.5   0      +10.0   0         0      4,213   --
+ECO 2 cluster                 sign-off PASS    +106.6  0      +6.9    0         0      2,469   107,031
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
@@ -106,3 +110,14 @@ off, as the cluster built on it did.
 The release 1.3 rows are the sign-offs of ``make -j3 signoff`` on a clean
 clone of commit 5a7b031 (``release.rst``, Release 1.3 sign-off run), which
 rebuilt the same layouts.
+
+The ECO 2 rows are release 1.4's metal-only change on release 1.3's routed
+layouts (``tile_eco2.rst``, ``cluster_eco2.rst``). The tile's first mapping
+moved a sequencer gate's input to a net with wires on M5 and M6, and the
+router, extending that net, moved one of its V4 cuts and shortened an M5 wire,
+so the read-back stage failed on the upper layers. The second mapping ties
+that input high and signed off, with 5 nets rerouted. The cluster's change
+needed no spare and rerouted 4 nets. Both sign-offs are the whole runs with
+``--record`` on the working tree at 18:37 (tile) and 20:00 (cluster) UTC, in
+``build/signoff/cst_tile_eco2`` and ``build/signoff/cst_cluster_eco2``, and
+their slacks, power and drop equal release 1.3's to the figure shown.

@@ -42,6 +42,20 @@ cst_cluster_eco1,setup_slack_ns,0.121585
 cst_cluster_eco1,synth_cells,9133
 cst_cluster_eco1,timed_endpoints,22532
 cst_cluster_eco1,wire_length_um,129954
+cst_cluster_eco2,bench_step_cycles,180
+cst_cluster_eco2,cell_area_um2,2468.57
+cst_cluster_eco2,core_area_um2,113872
+cst_cluster_eco2,die_area_um2,113872
+cst_cluster_eco2,excepted_endpoints,310
+cst_cluster_eco2,exceptions,10
+cst_cluster_eco2,hold_slack_ns,0.006869
+cst_cluster_eco2,max_delays_ns,11.111
+cst_cluster_eco2,period_ns,1.111
+cst_cluster_eco2,power_mw,123.864
+cst_cluster_eco2,setup_slack_ns,0.106574
+cst_cluster_eco2,synth_cells,9139
+cst_cluster_eco2,timed_endpoints,22616
+cst_cluster_eco2,wire_length_um,132167
 cst_cluster_spare,bench_step_cycles,180
 cst_cluster_spare,cell_area_um2,2468.57
 cst_cluster_spare,core_area_um2,113872
