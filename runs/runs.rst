@@ -118,6 +118,6 @@ router, extending that net, moved one of its V4 cuts and shortened an M5 wire,
 so the read-back stage failed on the upper layers. The second mapping ties
 that input high and signed off, with 5 nets rerouted. The cluster's change
 needed no spare and rerouted 4 nets. Both sign-offs are the whole runs with
-``--record`` on the working tree at 18:37 (tile) and 20:00 (cluster) UTC, in
+``--record`` on the working tree at 18:37 (tile) and 20:15 (cluster) UTC, in
 ``build/signoff/cst_tile_eco2`` and ``build/signoff/cst_cluster_eco2``, and
 their slacks, power and drop equal release 1.3's to the figure shown.
