@@ -80,7 +80,7 @@ eco2-spare-map-tile: export ECO2_MAP_COMPARE = $(value eco2_map_compare)
 eco2-spare-map-tile:
 	@mkdir -p $(ECO2_CHECKS)/spares
 	$(PYTHON) scripts/spare_map.py --over flow/tile/settings_spare.tcl $(ECO2_TILE)/11_eco.def $(ECO2_CHECKS)/spares/spare_map_tile.csv
-	$(PYTHON) -c "$$ECO2_MAP_COMPARE" $(SPARE_TILE)/spare_map.csv $(ECO2_CHECKS)/spares/spare_map_tile.csv $(ECO2_TILE_USED) \
+	$(PYTHON) -c "$$ECO2_MAP_COMPARE" $(ECO2_TILE_RELEASE_MAP) $(ECO2_CHECKS)/spares/spare_map_tile.csv $(ECO2_TILE_USED) \
 	    $(ECO2_TILE)/spare_map.csv
 
 eco2-spare-map-cluster: export ECO2_MAP_COMPARE = $(value eco2_map_compare)
@@ -88,7 +88,7 @@ eco2-spare-map-cluster:
 	@mkdir -p $(ECO2_CHECKS)/spares
 	$(PYTHON) scripts/spare_map.py --level cluster --over flow/cluster/settings_spare.tcl \
 	    $(ECO2_CLUSTER)/8_eco.def $(ECO2_CHECKS)/spares/spare_map_cluster.csv
-	$(PYTHON) -c "$$ECO2_MAP_COMPARE" $(SPARE_CLUSTER)/spare_map.csv $(ECO2_CHECKS)/spares/spare_map_cluster.csv \
+	$(PYTHON) -c "$$ECO2_MAP_COMPARE" $(ECO2_CLUSTER_RELEASE_MAP) $(ECO2_CHECKS)/spares/spare_map_cluster.csv \
 	    $(ECO2_CLUSTER_USED) $(ECO2_CLUSTER)/spare_map.csv
 
 # bad inputs

@@ -60,7 +60,7 @@ $(ECO2_TILE)/%: LAYOUT_THREADS = $(ECO2_TILE_THREADS)
 ECO2_TILE_ENV = RESULTS_DIR=$(ECO2_TILE) REPORTS_DIR=$(ECO2_TILE)/reports NETLIST=$(ECO2_RELEASE_TILE)/$(ECO2_TILE_STAGE).v \
     SDC_FILE=$(TILE_SDC) THREADS=$(ECO2_TILE_THREADS) GRADE_SETTINGS=$(ECO2_TILE_SETTINGS) \
     ECO2_LEVEL_COMMON=flow/tile/common.tcl ECO2_RELEASE_DIR=$(ECO2_RELEASE_TILE) ECO2_RELEASE_STAGE=$(ECO2_TILE_STAGE) \
-    ECO2_SPARE_MAP=$(ECO2_RELEASE_TILE)/spare_map.csv ECO2_CHANGE=flow/tile_eco2/change.tcl ECO2_LAYERS=$(ECO2_LAYERS)
+    ECO2_SPARE_MAP=$(ECO2_TILE_RELEASE_MAP) ECO2_CHANGE=flow/tile_eco2/change.tcl ECO2_LAYERS=$(ECO2_LAYERS)
 
 .PHONY: eco2-tile-change eco2-tile-route eco2-tile eco2-tile-views eco2-tile-picture eco2-tile-build
 
@@ -76,10 +76,17 @@ endef
 
 # release 1.3's layout is read by content, so that make never rebuilds it from here
 $(ECO2_TILE)/release.sha256: FORCE
-	$(call stamp,$(addprefix $(ECO2_RELEASE_TILE)/$(ECO2_TILE_STAGE).,odb def v spef) $(ECO2_RELEASE_TILE)/spare_map.csv \
-	  $(ECO2_RELEASE_TILE)/cst_tile.gds,)
+	$(call stamp,$(addprefix $(ECO2_RELEASE_TILE)/$(ECO2_TILE_STAGE).,odb def v spef) $(ECO2_RELEASE_TILE)/cst_tile.gds,)
 
-$(ECO2_TILE)/1_change.odb: flow/eco2/1_change.tcl flow/tile_eco2/change.tcl $(ECO2_TILE_FLOW) $(ECO2_TILE)/release.sha256
+# release 1.3's spare map, written here from its routed layout, since release 1.3 writes its own
+# only among its checks
+ECO2_TILE_RELEASE_MAP = $(ECO2_TILE)/release_spare_map.csv
+$(ECO2_TILE_RELEASE_MAP): scripts/spare_map.py $(ECO2_TILE)/release.sha256
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py --over $(ECO2_TILE_SETTINGS) $(ECO2_RELEASE_TILE)/$(ECO2_TILE_STAGE).def $@
+
+$(ECO2_TILE)/1_change.odb: flow/eco2/1_change.tcl flow/tile_eco2/change.tcl $(ECO2_TILE_FLOW) $(ECO2_TILE)/release.sha256 \
+    $(ECO2_TILE_RELEASE_MAP)
 	$(call eco2_tile_stage,1_change,$<)
 
 # routed only once the changed paths meet timing with margin on estimated wires

@@ -49,7 +49,7 @@ ECO2_CLUSTER_ENV = RESULTS_DIR=$(ECO2_CLUSTER) REPORTS_DIR=$(ECO2_CLUSTER)/repor
     NETLIST=$(ECO2_RELEASE_CLUSTER)/$(ECO2_CLUSTER_STAGE).v SDC_FILE=$(CLUSTER_SDC) THREADS=$(ECO2_CLUSTER_THREADS) \
     TILE_LEF=$(ECO2_CLUSTER_TILE_VIEWS)/cst_tile.lef TILE_VIEWS=$(ECO2_CLUSTER_TILE_VIEWS) GRADE_SETTINGS=$(ECO2_CLUSTER_SETTINGS) \
     ECO2_LEVEL_COMMON=flow/cluster/common.tcl ECO2_RELEASE_DIR=$(ECO2_RELEASE_CLUSTER) \
-    ECO2_RELEASE_STAGE=$(ECO2_CLUSTER_STAGE) ECO2_SPARE_MAP=$(ECO2_RELEASE_CLUSTER)/spare_map.csv \
+    ECO2_RELEASE_STAGE=$(ECO2_CLUSTER_STAGE) ECO2_SPARE_MAP=$(ECO2_CLUSTER_RELEASE_MAP) \
     ECO2_CHANGE=flow/cluster_eco2/change.tcl ECO2_LAYERS=$(ECO2_LAYERS)
 
 .PHONY: eco2-cluster-change
@@ -68,11 +68,19 @@ endef
 # release 1.3 from here
 $(ECO2_CLUSTER)/release.sha256: FORCE
 	$(call stamp,$(addprefix $(ECO2_RELEASE_CLUSTER)/$(ECO2_CLUSTER_STAGE).,odb def v spef) \
-	  $(ECO2_RELEASE_CLUSTER)/spare_map.csv $(ECO2_CLUSTER_TILE_VIEWS)/cst_tile.lef \
+	  $(ECO2_CLUSTER_TILE_VIEWS)/cst_tile.lef \
 	  $(foreach corner,SS FF,$(ECO2_CLUSTER_TILE_VIEWS)/cst_tile_$(corner).lib),)
 
+# release 1.3's spare map, written here from its routed layout, since release 1.3 writes its own
+# only among its checks
+ECO2_CLUSTER_RELEASE_MAP = $(ECO2_CLUSTER)/release_spare_map.csv
+$(ECO2_CLUSTER_RELEASE_MAP): scripts/spare_map.py $(ECO2_CLUSTER)/release.sha256
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py --level cluster --over $(ECO2_CLUSTER_SETTINGS) \
+	  $(ECO2_RELEASE_CLUSTER)/$(ECO2_CLUSTER_STAGE).def $@
+
 $(ECO2_CLUSTER)/1_change.odb: flow/eco2/1_change.tcl flow/cluster_eco2/change.tcl $(ECO2_CLUSTER_FLOW) \
-    $(ECO2_CLUSTER)/release.sha256
+    $(ECO2_CLUSTER)/release.sha256 $(ECO2_CLUSTER_RELEASE_MAP)
 	$(call eco2_cluster_stage,1_change,$<)
 
 # routed only once the changed paths meet timing with margin on estimated wires
