@@ -135,7 +135,7 @@ $(ECO2_CLUSTER)/cst_cluster.gds: flow/gds.py $(ECO2_CLUSTER)/$(ECO2_CLUSTER_STAG
 # remaking the views after it, so the views are cleared here whenever the stage is newer; the
 # stamp has a name of its own, since the release's rules name every view file
 $(ECO2_CLUSTER)/views.stamp: $(ECO2_CLUSTER)/$(ECO2_CLUSTER_STAGE).odb flow/cluster/views_abstract.tcl \
-    flow/cluster/views_liberty.tcl $(CLUSTER_FLOW_COMMON) $(ECO2_CLUSTER_SETTINGS)
+    flow/cluster/views_liberty.tcl $(CLUSTER_FLOW_COMMON) $(ECO2_CLUSTER_SETTINGS) $(ECO2_CLUSTER_NETLIST)
 	rm -rf $(ECO2_CLUSTER)/views
 	$(MAKE) $(ECO2_CLUSTER_VARIABLES) $(foreach file,$(ECO2_CLUSTER_FINAL),-o $(file)) cluster-views
 	touch $@
@@ -190,5 +190,5 @@ runs/cst_cluster_eco2.png: $(ECO2_CLUSTER)/8_eco_change.png
 eco2-cluster-picture: runs/cst_cluster_eco2.png
 
 eco2-cluster-build: spare-cluster-build eco2-tile-build
-	$(BUILD_MAKE) $(ECO2_CLUSTER)/cst_cluster.gds eco2-cluster-views eco2-cluster-masks eco2-cluster-spare-map \
-	  $(ECO2_CLUSTER_NETLIST) $(ECO2)/start/cst_cluster.odb
+	$(BUILD_MAKE) $(ECO2_CLUSTER_NETLIST) $(ECO2_CLUSTER)/cst_cluster.gds eco2-cluster-views eco2-cluster-masks \
+	  eco2-cluster-spare-map $(ECO2)/start/cst_cluster.odb
