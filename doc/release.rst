@@ -1,3 +1,67 @@
+Release 1.4
+===========
+
+Release 1.4 gives the step command 3, reserved until now, a meaning: clear
+and hold. A host can take the simulated network out of service with every
+history and line word at zero, so that the next run starts from rest
+(Specification, section Clear and hold; Interface document, section Clear
+and hold). The change is ECO 2, made in metal only on release 1.3's routed
+layouts at both levels, ``cst_tile_eco2`` and ``cst_cluster_eco2``: every cell
+keeps its master and place, and only M2 to M4 and the cuts V1 to V3 change.
+Releases 1.0 to 1.3 rebuild bit for bit. The 1 GHz grade carries no spares and
+keeps release 1.1's function.
+
+What changed
+------------
+
+- The tile: a frame with command 3 clears what a clear and step clears, in
+  the same cycle, and is otherwise a hold, with flags 4 and 5 in its beat.
+  Flag 5 now marks any command with a clear. In the RTL only the sequencer's
+  ``clear`` and ``consume`` registers take new inputs (Design review, row
+  M1).
+- The cluster: COMMAND accepts 3, and a launch clears bit 0 alone, so 3
+  becomes 2. The DAC headers and FLAGS carry flags 4 and 5.
+- The Interface document bounds the wait states of the first core access
+  after a transfer cut by a core reset, 7 with ``pclk`` at 100 MHz, and the
+  cluster bench tests it, which catches the ``release_cut`` mutant that
+  survived releases 1.1 to 1.3.
+- The RTL, model, bench and case changes are one patch, ``eco/eco2.patch``,
+  applied after ``eco/eco1.patch`` to a copy in ``build/eco2/src``.
+- The tile's change takes one spare, the OR2 of group ``g26``, and ties one
+  input of a sequencer gate from that group; the cluster's moves one pin of
+  each of two released gates and takes no spare. The changed nets, 5 in the
+  tile and 4 in the cluster, are routed with every other net held, on M2 to
+  M4 (``runs/tile_eco2.rst``, ``runs/cluster_eco2.rst``).
+
+==========================  ==================================  ==================================
+masks                       tile                                cluster with its tiles
+==========================  ==================================  ==================================
+changed                     M2, M3, M4, V1, V2, V3              M2, M3, M4, V1, V2, V3 (its own
+                                                                layout: M2, M3, V1, V2)
+unchanged                   base layers, V0, M1, V4, M5, V5,    base layers, V0, M1, V4 to M9
+                            M6
+==========================  ==================================  ==================================
+
+Verdicts
+--------
+
+Both ECO levels ended in SIGNOFF PASS, then ``signoff run --release`` PASS,
+and all five sets of own checks passed. The release run was made in two parts
+in one clone, on commits 6922de6 and f43dd21, whose difference touches only
+ECO 2's make files (Release 1.4 sign-off run). The eight older levels signed
+off again and rebuilt bit for bit. ECO 2's figures equal release 1.3's: tile
++42.5 ps setup, +10.0 ps hold, 7.34 mW; cluster +106.6 ps, +6.9 ps, 123.9 mW;
+5 and 4 nets rerouted; no cell added, removed, resized or moved.
+
+Open
+----
+
+- The release run is in two parts on two commits, not one whole run.
+- ``flow/eco2/`` repeats about a hundred lines of release 1.1's ECO scripts,
+  left unchanged so that release 1.1 rebuilds from its own.
+- The reset parts of the new bench runs were not seen to fail alone, and the
+  cut bound is untested for resets shorter than two ``pclk`` periods.
+
 Release 1.3
 ===========
 

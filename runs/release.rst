@@ -1,3 +1,73 @@
+Release 1.4 sign-off run
+========================
+
+The run was made in two parts, because the first whole run stopped at ECO 2's
+tile build and the time left in the session did not allow a second whole run
+of about three hours.
+
+Part 1. ``make -j3 signoff THREADS=15 SIGNOFF_FLAGS=--record`` ran on a clean
+clone of commit 6922de6, with the specification's lock folder beside it and a
+build folder of its own, from 20:29 to 22:12 UTC. It built the eight levels of
+releases 1.0 to 1.3 from synthesis and signed each off:
+
+.. code-block:: text
+
+   SIGNOFF PASS cst_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_tile_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_tile_1ghz: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_tile_spare: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cst_cluster_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS cst_cluster_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cst_cluster_spare: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+ECO 2's tile build then stopped at its first stage::
+
+   Error: 1_change.tcl, 8 couldn't open "build/cst_tile_spare/spare_map.csv": no such file or directory
+
+Release 1.3 writes its spare maps only among its own checks, which wait for
+every build, and the ECO's stages read the tile's map. Earlier builds had
+found the map written by release 1.3's checks in the same build folder. make
+ended with exit 2 once the running sign-offs had passed, before any set of own
+checks. The run rewrote ``runs/signoff.csv`` equal to the committed file. The
+routed DEFs of the eight levels, and the placed ones of release 1.3, with their
+date lines left out, equal those of the Release 1.3 sign-off run on commit
+5a7b031, so releases 1.0 to 1.3 rebuild bit for bit with release 1.4's tree.
+
+Commit f404cd0 makes ECO 2's builds write release 1.3's maps from its routed
+layouts into their own folders, byte for byte as release 1.3's checks write
+them. It changes ``flow/eco2.mk``, ``flow/eco2_cluster.mk`` and
+``checks/eco2.mk`` only, whose rules no build, sign-off or check of the eight
+older levels uses.
+
+Part 2. The same clone, fast-forwarded to the fix, ran the rest. A first
+start at f404cd0 ran the four older sets of own checks first, which held the
+three slots; ECO 2's tile build passed there, equal to the working build, and
+the run was stopped so that the ECO levels came first. A second start at
+f404cd0 stopped at the cluster's views, which read the resynthesized netlist
+before it was made; commit f43dd21 orders them. From 22:39 to 00:23 UTC,
+``make -j3 signoff-eco2-tile signoff-eco2-cluster own-checks-spare THREADS=15
+SIGNOFF_FLAGS=--record`` and then ``make -j3 own-checks-eco2 own-checks
+own-checks-eco own-checks-grade THREADS=15`` ended with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS cst_tile_eco2: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   own checks of release 1.3 passed
+   SIGNOFF PASS cst_cluster_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   ECO tile checks passed
+   ECO 2 spare probes: both checks failed on a used spare left out of the list and on an unused spare listed
+   own checks passed
+   own checks of the ECO passed
+   own checks of ECO 2 passed
+   own checks of the 1 GHz grade passed
+
+Both parts left ``runs/signoff.csv`` equal to the committed file. The ECO
+layouts (routed DEFs, netlists, changed-net lists, spare maps, the tile's
+views) equal, date lines aside, those of the working builds on which
+``signoff run --release`` passed on both ECO levels (tile 18:54 to 19:04 UTC,
+29 passed; cluster 20:50 to 22:01 UTC, 31 passed).
+
 Release 1.3 sign-off run
 ========================
 

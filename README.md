@@ -9,16 +9,61 @@ solve of the 4 x 4 switch system, the compensation and the trapezoidal history
 updates, bit-exact against the reference model. It is hardened once in ASAP7
 and placed sixteen times in the cluster `cst_cluster`, which adds the APB3
 slave, the step timer, the gate-state and source capture and the DAC result
-stream. Release 1.3 lays both levels out again with spare cells, so that the
-next functional change can be made in metal only.
+stream. Release 1.3 lays both levels out again with spare cells, and release
+1.4 uses them: command 3 becomes clear and hold, made in metal only.
 
 <img src="runs/cst_cluster.png" alt="routed cluster" width="400"> <img src="runs/cst_tile.png" alt="routed tile" width="64">
 
 ## Targets and results
 
+### Release 1.4
+
+Release 1.4 is current. It gives the step command 3, reserved until now, a
+meaning: clear and hold. The tile clears every branch history, the branch
+injection and both received line words, as a clear and step does, and then
+holds, so a host can take the simulated network out of service with its
+histories at zero and start the next run from rest; before, it could only
+clear and step and then hold, which left the histories of that step's
+sources and line words behind. COMMAND accepts 3 and turns it into 2 at its
+launch, and the DAC headers and FLAGS carry the beats' flags 4 and 5
+(Specification, Clear and hold; Interface, Clear and hold and First access
+after a cut; Integration notes, Release 1.4).
+
+The change is ECO 2, made in metal only on release 1.3's routed layouts,
+`cst_tile_eco2` and `cst_cluster_eco2`: every cell keeps its master and place,
+the tile takes one spare OR2 and a tie, the cluster moves one pin of each of
+two released gates, and only the changed nets are routed, with every other net
+held. The masks that change are M2, M3, M4 and the cuts V1, V2 and V3; the base
+layers, V0, M1 and every layer from V4 up are release 1.3's. The 1 GHz grade
+carries no spares and stays release 1.1's function. The figures below are
+those of the Release 1.4 sign-off run (`runs/release.rst`), made in parts on
+clean clones of commits 6922de6 and f43dd21, which rebuilt the ECO layouts
+byte for byte as first made for `runs/tile_eco2.rst` and
+`runs/cluster_eco2.rst`.
+
+<img src="runs/cst_tile_eco2.png" alt="release 1.4 tile, used spare and changed nets marked" width="64"> <img src="runs/cst_cluster_eco2.png" alt="release 1.4 cluster, changed nets marked" width="300">
+
+| target | specification | release 1.4 | release 1.3 | run |
+|---|---|---|---|---|
+| SIGNOFF PASS, then `--release` | both ECO levels | PASS, then `--release` PASS, at both levels | PASS | both ECO sign-offs |
+| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 at both levels | -- | ECO sign-offs, goals and frozen |
+| nets rerouted | at most the first held-net routing | tile 5 of 5, cluster 4 of 4 | -- | ECO sign-offs, goals |
+| base layers, ports, pins, pin order, outline, clock tree, layers from V4 up | unchanged | unchanged at both levels | -- | ECO sign-offs, frozen; `flow/eco2/mask_compare.py` |
+| tile clock, SS; hold, FF | 1.111 ns; >= 0 | +42.5 ps; +10.0 ps | +42.5 ps; +10.0 ps | tile ECO sign-off |
+| cluster clock, SS; hold, FF | 1.111 ns; >= 0 | +106.6 ps; +6.9 ps | +106.6 ps; +6.9 ps | cluster ECO sign-off |
+| clock latencies against release 1.3's | within 1 ps | within 1 ps, own checks of ECO 2 passed | -- | `make eco2-port-latency eco2-register-latency` |
+| tile latest register, SS; cluster insertion, skew | 291 ps; 595 ps, 100 ps | 230.0 ps; 531.2 ps, 69.1 ps | 230.0 ps; 531.2 ps, 69.1 ps | `make clock-figures-tile clock-figures-cluster` |
+| tile views against release 1.3's | within 1 ps off the changed paths | within 0.07 ps | -- | `make eco2-compare-views` |
+| views against flat timing | within 10 ps; joints' hold at FF >= 0 | passed in the own checks of ECO 2 | within 7.3 ps; +19.2 ps | `make flat-timing cluster-liberty-check` |
+| workload power, TT; static drop | -- ; 1% and 2% a rail | tile 7.34 mW, 0.68% / 0.74%; cluster 123.9 mW, 0.60% / 0.57% | the same | both ECO sign-offs |
+| chains, pins and outline | release 1.3's | equal at both levels | -- | `make eco2-chain-lengths eco2-pins-tile eco2-pins-cluster` |
+| spares | used ones marked, the rest tied | tile 1 of 512 used, cluster 0 of 1,518 | -- | `make eco2-tile-check-floorplan eco2-cluster-check-floorplan` |
+| first core access after a cut | the Interface's bound | 7 wait states at 100 MHz, swept over phases at 15 `pclk` periods | not bounded | cluster bench `stress`, `workload` |
+| mutants | 85% and 70% | tile 30 of 30, 19 of 20; cluster 28 of 30, 18 of 20, `release_cut` caught | cluster 27 of 30, 17 of 20 | both ECO sign-offs, mutants |
+
 ### Release 1.3
 
-Release 1.3 is current. It is release 1.1's function at 900 MHz laid out
+Release 1.3 was current before release 1.4. It is release 1.1's function at 900 MHz laid out
 anew with spare cells at both levels, `cst_tile_spare` and
 `cst_cluster_spare`, as a drop-in for release 1.1 in layout, pins and timing
 but not in chain lengths (Specification, Spare cells; Integration notes,
@@ -142,7 +187,40 @@ run on a clean clone of commit fbd5f8f, which repeated every other figure.
 
 ## Status
 
-Release 1.3 is current: release 1.1's function with spare cells at both
+Release 1.4 is current: release 1.3 with command 3 made clear and hold,
+in metal only, beside release 1.3, release 1.1 and the 1 GHz grade. Both ECO
+levels ended in SIGNOFF PASS and then `signoff run --release` PASS, on the
+layouts that a clean build rebuilds byte for byte. The release run was made
+in two recorded parts (`runs/release.rst`, Release 1.4 sign-off run): a whole
+`make -j3 signoff THREADS=15 SIGNOFF_FLAGS=--record` on a clean clone of
+commit 6922de6 signed off the eight older levels, rebuilt them bit for bit
+and recorded every figure unchanged, and stopped at ECO 2's first build,
+which read a spare map that release 1.3 wrote only among its checks; after
+the fix (f404cd0, and f43dd21 for the cluster views' order) the same clone
+built and signed off the two ECO levels and ran the own checks. It ended with exit 0: both ECO sign-offs
+passed and all five sets of own checks passed.
+
+Open in release 1.4:
+
+- The release run is in two parts on two commits, whose difference touches
+  only ECO 2's make files, not one whole run on one commit.
+- `flow/eco2/` repeats about a hundred lines of release 1.1's ECO scripts
+  (`flow/tile_eco/`), which are left unchanged so that release 1.1 rebuilds
+  from its own scripts.
+- The reset parts of the new bench runs were not seen to fail on their own,
+  and the bound on the first access after a cut is not tested for resets
+  shorter than two `pclk` periods or for a push as that access
+  (`doc/verification.rst`, Release 1.4).
+- `make ci` was not timed on release 1.4's commit.
+
+Closed in release 1.4: the Interface, specification, model, verification,
+integration, clocking and floorplan documents; rows M1 to M4 of the design
+review; `eco/eco2.patch` with its tests, each seen to fail on release 1.3's
+RTL or its probe, and `release_cut` caught; both metal-only ECO levels with
+their frozen tables and goals, signed off with `--release`; the hand-off of
+release 1.4 with the masks that change.
+
+Release 1.3 was: release 1.1's function with spare cells at both
 levels, beside release 1.1 and the 1 GHz grade. One `make -j3 signoff
 THREADS=12 SIGNOFF_FLAGS=--record` on a clean clone of commit 5a7b031, with
 the specification's lock folder beside it, built all eight levels and ended
@@ -247,10 +325,11 @@ Open:
   constraints' bound leaves out (`runs/cluster_liberty.rst`). Release 1.0 is
   no longer handed off; release 1.1's and the grade's views model the reset
   inputs, and `make cluster-liberty-check` is one of their own checks.
-- Two mutants of the cluster's control draw survive at every level because
-  the Interface document bounds no wait-state count for the access after a
-  cut transfer; the others that survive are equivalent (`doc/verification.rst`,
-  Mutants). The grade's bench adds no test for them.
+- Two mutants of the cluster's control draw survive at releases 1.1 to 1.3
+  and the grade because the Interface document bounded no wait-state count
+  for the access after a cut transfer; the others that survive are equivalent
+  (`doc/verification.rst`, Mutants). Release 1.4 states the bound and its
+  bench catches `release_cut`.
 - `signoff run --record` rewrites `runs/signoff.csv` at the end of each run;
   under `make -j` two runs that end at the same moment could each write the
   file. The release run's rows came out equal to the serial runs' rows, and
@@ -317,11 +396,11 @@ share, floorplan, clock figures, view read-back), the design review table.
 | `model/` | the bit-exact reference model, its convention checks and the case generator |
 | `tests/cases/` | generated bench cases (`make cases`) |
 | `constraints/` | SDC of both levels, modes func and shift |
-| `flow/` | layout stages of the tile and the cluster, what they share, the 1 GHz grade's settings and make targets, and release 1.3's spare settings, spare placement and make targets |
+| `flow/` | layout stages of the tile and the cluster, what they share, the 1 GHz grade's settings and make targets, release 1.3's spare settings, spare placement and make targets, and ECO 2's metal-only stages (`flow/eco2/`) with each level's change file (`flow/tile_eco2/`, `flow/cluster_eco2/`) |
 | `checks/`, `scripts/` | the project's own checks (`doc/checks.rst`) |
-| `signoff/`, `designs/` | sign-off configurations of the eight levels and design descriptions (release 1.3 reads release 1.1's) |
+| `signoff/`, `designs/` | sign-off configurations of the ten levels and design descriptions (release 1.3 reads release 1.1's) |
 | `doc/` | specification, interface, clocking, floorplans, integration notes, review |
-| `eco/` | the ECO patch of release 1.1, applied by `make eco-source` to a copy of the sources |
+| `eco/` | the ECO patches: release 1.1's, applied by `make eco-source` to a copy of the sources, and release 1.4's, applied after it by `make eco2-source` to a copy of its own |
 | `runs/` | run records and pictures |
 | `tools/` | tool-specific scripts, make variables and versions (`tools/README.rst`) |
 
@@ -332,25 +411,31 @@ under `build/`, the cluster on the tile's views; `make eco-tile-build` and
 `make grade-tile-build` and `make grade-cluster-build` the 1 GHz grade
 under `build/cst_tile_1ghz` and `build/cst_cluster_1ghz`, and
 `make spare-tile-build` and `make spare-cluster-build` release 1.3 under
-`build/cst_tile_spare` and `build/cst_cluster_spare`.
-`make handoff` builds release 1.1's levels, the grade's and release 1.3's
-and gathers the hand-off under `build/handoff`, `build/handoff_1ghz` and
-`build/handoff_spare`: each level's GDS, LEF, netlist, SPEF, SDC of modes
+`build/cst_tile_spare` and `build/cst_cluster_spare`, and
+`make eco2-tile-build` and `make eco2-cluster-build` release 1.4 under
+`build/eco2` from release 1.3's routed layouts.
+`make handoff` builds release 1.1's levels, the grade's, release 1.3's and
+release 1.4's and gathers the hand-off under `build/handoff`,
+`build/handoff_1ghz`, `build/handoff_spare` and `build/handoff_eco2`: each level's GDS, LEF, netlist, SPEF, SDC of modes
 func and shift and Liberty at SS, TT and FF, with a manifest of stage, commit
 and checksum, and for release 1.3 both spare maps and the chain lengths in
-the manifest (doc/integration.rst).
+the manifest, and for release 1.4 the spare maps with the used spares marked
+and the masks that change (doc/integration.rst).
 `make signoff` builds both and runs `signoff run signoff/cst_tile.toml`,
 `signoff run signoff/cst_cluster.toml` and `make own-checks`, then builds the
 ECO's levels and runs `signoff run` on `signoff/cst_tile_eco1.toml` and
 `signoff/cst_cluster_eco1.toml` and `make own-checks-eco`, then the grade's
 with `signoff/cst_tile_1ghz.toml`, `signoff/cst_cluster_1ghz.toml` and
 `make own-checks-grade`, then release 1.3's with `signoff/cst_tile_spare.toml`,
-`signoff/cst_cluster_spare.toml` and `make own-checks-spare`. Run it as
+`signoff/cst_cluster_spare.toml` and `make own-checks-spare`, then release
+1.4's with `signoff/cst_tile_eco2.toml`, `signoff/cst_cluster_eco2.toml` and
+`make own-checks-eco2`. Run it as
 
-    make -j3 signoff THREADS=12
+    make -j3 signoff THREADS=15
 
-which took 131 minutes for the eight levels on a clean clone of commit
-5a7b031 (Release 1.3 sign-off run in `runs/release.rst`). Under `make -j N` the patched copies of the sources are
+which built and signed off the eight older levels in 103 minutes on a clean
+clone of commit 6922de6 before it stopped at ECO 2's first build (Release 1.4
+sign-off run in `runs/release.rst`). Under `make -j N` the patched copies of the sources are
 made once, before any build or sign-off that reads them; the builds run one
 after the other, each one recipe at a time; each sign-off and each set of
 own checks runs on `THREADS / N` threads; and a cluster's sign-off follows its
@@ -379,9 +464,12 @@ levels, takes the tile through synthesis, floorplan, scan, placement and
 stitching, holds the placed tile to the floorplan and scan targets, proves
 the stitched netlist equal to the RTL, runs the reset X checks, the scan shift
 and the SLVT share, builds the tile's views, and runs `signoff run --early`
-on the placed tile and the synthesized cluster. It applies the ECO patch to
-a copy of the sources, checks its cases and runs the ECO configurations'
-benches, coverage and mutants on it. Last it runs
+on the placed tile and the synthesized cluster. It applies the ECO patches to
+copies of the sources, checks the cases of both copies and runs release 1.4's
+configurations' benches, coverage and mutants on release 1.4's copy, which
+holds release 1.1's patch too; release 1.1's own function runs are left to
+`make signoff`, since both sets together would take CI past its 20 minutes.
+Last it runs
 `signoff run --only lock,design,bench` on both 1 GHz configurations, on the
 grade's own copy of the sources with its bench patch, takes the grade's tile
 through placement with the floorplan check and the SLVT share, and runs
@@ -389,7 +477,11 @@ through placement with the floorplan check and the SLVT share, and runs
 through placement with its spares, holds it to the floorplan check with the
 spare items, proves the stitched netlist with its spares equal to the RTL,
 and runs `signoff run --early` on it. On a clean clone of commit 5a7b031, with an empty HOME, `make ci THREADS=6`
-passed in 18 minutes beside a recorded sign-off part. `make -j3 signoff THREADS=12` is the long
-run: it builds and signs off the eight levels and runs the four sets of own
-checks, and took 131 minutes on a clean clone of commit 5a7b031
-(`runs/release.rst`, Release 1.3 sign-off run).
+passed in 18 minutes beside a recorded sign-off part. Release 1.4's
+function checks take the place of release 1.1's in it, since both sets
+together would pass the 20 minutes; on 3 threads they took 3.5 minutes for
+the tile and 5.4 for the cluster. `make ci` itself was not timed on release
+1.4's commit.
+`make -j3 signoff THREADS=15` is the long run: it builds and signs off the
+ten levels and runs the five sets of own checks (`runs/release.rst`, Release
+1.4 sign-off run).
