@@ -482,8 +482,8 @@ port                                  ``rst_n`` low, and just after             
 ``src_valid``, ``src_tile``,          no beat taken while ``src_ready`` is low,    not affected
 ``src_data``                          and the sample buffer is cleared
 ``gate_state``                        read only at a step launch                   not affected
-``dac_valid``, ``dac_data``           a burst ends at once, no burst until a       not affected
-                                      step is launched
+``dac_valid``, ``dac_data``           ``dac_valid`` falls as soon as ``rst_n``     not affected
+                                      falls, no burst until a step is launched
 ``apb_pready``, ``apb_pslverr``,      core registers end at once with PSLVERR,     ``apb_pready`` low, an access waiting with
 ``apb_prdata``                        APB-side registers are served; a request     PSEL and PENABLE is served once the
                                       cut by the reset gets an error acknowledge   handshake is idle

@@ -279,8 +279,10 @@ APB3 with wait states. The slave takes a transfer in its setup cycle, when it
 sees ``apb_psel``, and holds ``apb_pready`` low until it has the answer, so it
 has no use for ``apb_penable``. No writable register is wider than 18 bits.
 Every access to an unmapped address and every write to a read-only register
-ends with PSLVERR and has no effect. Reads of write-only registers return 0. Registers marked core live
-in the ``clk`` domain and are reached through the crossing.
+ends with PSLVERR and has no effect. Reads of write-only registers return 0.
+Bits that a register does not name are ignored on a write and read as 0.
+Registers marked core live in the ``clk`` domain and are reached through the
+crossing.
 
 =======  ================  ======  ======  ==========================================
 offset   name              access  domain  content
@@ -296,27 +298,32 @@ offset   name              access  domain  content
 0x020    CFG_COUNT         RO      core    15:0 row 0 count, 31:16 row 1 count, saturating
 0x024    CFG_RB0           RO      core    17:0 the word that left row 0 at the last push
 0x028    CFG_RB1           RO      core    17:0 the same for row 1
-0x02C    FLAGS             RW1C    core    7:0 OR of the flags of every DAC header since cleared
+0x02C    FLAGS             RW1C    core    7:0 OR of the flags of every DAC header since cleared, each from the cycle after the header is at the DAC pins
 =======  ================  ======  ======  ==========================================
 
-Accesses to APB-side registers take no wait state. An access to a core
+Accesses to APB-side registers take no wait state. With ``pclk`` at 100 MHz,
+or at any period of at least four ``clk`` periods, an access to a core
 register takes three wait states, four when it follows another core access
-at once, and a configuration push five. Unmapped addresses and writes to
+at once, and a configuration push five. At shorter periods an access to a
+core register follows steps 1 to 5 of section First access after a cut, with
+the handshake idle. A push that is refused because the timer is not stopped
+takes the wait states of any core access. Unmapped addresses and writes to
 read-only registers are refused on the APB side at once, also while the core
-is in reset. Reads of write-only
-registers go through the crossing and return 0.
+is in reset. Reads of write-only registers go through the crossing and
+return 0.
 
-A transfer lasts its setup cycle, its access cycle and its wait states: two
-``pclk`` periods for an APB-side register, five for a core register, six for
-a core access that follows another at once, and seven for a configuration
-push (eight when it follows another core access at once). A host that makes
-n core accesses one after the other, none of them a push, is busy for
-6n - 1 ``pclk`` periods from its first setup. A step is 180 cycles: 200 ns
-at 900 MHz and 180 ns at 1 GHz (Specification, section Speed grades). With
-``pclk`` at 10 ns, the accesses that belong to one step, such as a FLAGS read,
-a FLAGS clear or the COMMAND of the next step, fit between a launch and the
-next boundary as follows, where d is the time from the launch to the host's
-first setup:
+A transfer lasts its setup cycle, its access cycle and its wait states, so two
+``pclk`` periods for an APB-side register. With ``pclk`` at 100 MHz, or at any
+period of at least four ``clk`` periods, it lasts five for a core register,
+six for a core access that follows another at once, and seven for a
+configuration push (eight when it follows another core access at once). A host
+that makes n core accesses one after the other, none of them a push, is then
+busy for 6n - 1 ``pclk`` periods from its first setup. A step is 180 cycles:
+200 ns at 900 MHz and 180 ns at 1 GHz (Specification, section Speed grades).
+With ``pclk`` at 10 ns, the accesses that belong to one step, such as a FLAGS
+read, a FLAGS clear or the COMMAND of the next step, fit between a launch and
+the next boundary as follows, where d is the time from the launch to the
+host's first setup:
 
 =========  ========  ==============  =====================  =====================  ==============
 grade      step      ``pclk``        1 access               2 accesses             3 accesses
@@ -339,19 +346,20 @@ to the ``clk`` period), or spread the accesses over two steps: clear FLAGS in
 a step in which COMMAND does not change, or read FLAGS every other step,
 since it holds the OR of every header since it was cleared.
 
-Writes to CTRL follow these rules. A write with both bits set is a stop. A
-stop while stopped does nothing, and a stop that cancels a pending start
-leaves no stop pending. A start while a start is pending or while running
-has no effect and no error. A start or stop performed at a boundary edge
-takes effect at the next boundary. A COMMAND write performed at a launch
-edge is used from the next launch.
+Writes to CTRL follow these rules. A write with neither bit set does nothing,
+and one with both bits set is a stop. A stop while stopped does nothing, and a
+stop that cancels a pending start leaves no stop pending. A start while a
+start is pending or while running has no effect and no error. A start or stop
+performed at a boundary edge takes effect at the next boundary. A COMMAND
+write performed at a launch edge is used from the next launch.
 
 COMMAND applies a clear to one launched step. At the launch that carries it,
 bit 0 is cleared and bit 1 is kept, so 1 becomes 0 and 3 becomes 2: a clear
 and hold leaves the cluster holding, and the host writes 0 or 1 to restart.
-Until release 1.3 the value 3 was refused with PSLVERR. Writing 3 is accepted
-from release 1.4, and the DAC headers and FLAGS carry flags 4 and 5 as the
-tiles send them.
+Release 1.4 accepts the value 3, and the DAC headers and FLAGS carry flags 4
+and 5 as the tiles send them. Releases 1.0 to 1.3 and the 1 GHz grade refuse a
+COMMAND write of 3 on the APB side at once, with PSLVERR, no wait state and no
+effect.
 
 STATUS:
 
@@ -419,8 +427,8 @@ synchronizer's delay.
 
 Beat c of both rows is at column 0's pins in the cycle that ends at edge
 E_B + 3 + c, so tile (r, c) takes its strobe beat into its input register at
-E_B + 3 + 3c. The header of a burst leaves four cycles after column 7's last
-beat of both rows is at its pins.
+E_B + 3 + 3c. The header of the step's DAC burst is at the DAC pins in cycle
+E_B + 121.
 
 DAC stream
 ~~~~~~~~~~
@@ -445,7 +453,8 @@ result      31:28   tile t
 
 The header's step number is that of the launched step. The 32 result words follow in the order tile 0 channel 0, tile 0 channel 1,
 tile 1 channel 0, and so on to tile 15. The burst starts once all sixteen
-beats of the step have arrived. A core reset ends a burst at once.
+beats of the step have arrived. A core reset ends a burst, since
+``dac_valid`` falls as soon as ``rst_n`` falls.
 
 Line ring
 ~~~~~~~~~
@@ -467,11 +476,16 @@ error acknowledge given from reset (below). The APB side takes an acknowledge
 as a transfer's answer only if it has the transfer's tag. The crossing needs a
 ``pclk`` period no shorter than the ``clk`` period (10 ns against 1.111 ns),
 because the APB side waits one ``pclk`` cycle for a stale acknowledge to leave
-its synchronizer. Each reset acts on its own domain alone.
+its synchronizer. ``pclk`` may stop between transfers. Each reset acts on its
+own domain alone.
 
 - While the APB side sees the core in reset, every access to a core register
   ends at once with PSLVERR. A transfer that is waiting for the core when the
-  core reset begins also ends with PSLVERR.
+  core reset begins also ends with PSLVERR, within three ``pclk`` edges of
+  ``rst_n`` falling.
+- A transfer is cut when its request is up as the core reset begins. One that
+  is still waiting for the handshake to go idle has raised no request, so it
+  ends with PSLVERR and delays no later access.
 - A request that is still up when the core leaves reset is answered with a
   marked error acknowledge and does nothing, so a transfer cut by a core reset
   is never performed later. The request of a cut transfer stays up until that
@@ -485,14 +499,15 @@ its synchronizer. Each reset acts on its own domain alone.
   handshake and return to idle. The write may or may not have been performed.
 - ``apb_pready`` is low while the APB side is in reset. After it, an access
   that is already waiting with PSEL and PENABLE high is served normally once
-  the handshake is idle.
+  the handshake is idle, and not before the fourth ``pclk`` edge after
+  ``presetn`` rises.
 
 First access after a cut
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A transfer cut by a core reset delays the first core access after that
-reset, because the cut request is answered from reset and its acknowledge must
-fall again before a new request can rise. Let P0 be the first rising edge of
+A transfer cut by a core reset (section Crossing and resets) delays the
+first core access after that reset, because the cut request is answered from
+reset and its acknowledge must fall again before a new request can rise. Let P0 be the first rising edge of
 ``pclk`` at which ``rst_n`` is high at the pin (E0 is the same edge of
 ``clk``, section Step timer). The APB side sees the core alive from P0 + 2, so
 a core access whose setup cycle ends at P0 + 1 or earlier ends at once with
@@ -558,4 +573,5 @@ APB access while the core is in reset                  PSLVERR at once
 request up when the core leaves reset                  error acknowledge, no effect
 APB access in the first cycle after presetn rises      served once the handshake is idle
 source beat in the first cycle after rst_n rises       not taken, src_ready is low
+FLAGS clear performed in a DAC header's cycle          that header's flags stay set
 =====================================================  ==========================================
