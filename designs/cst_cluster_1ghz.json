@@ -15,6 +15,7 @@
     "build/grade_1ghz/src/rtl/cst_cluster_pkg.sv",
     "build/grade_1ghz/src/rtl/cst_sync.sv",
     "build/grade_1ghz/src/rtl/cst_reset_sync.sv",
+    "build/grade_1ghz/src/rtl/cst_reset_stage.sv",
     "build/grade_1ghz/src/rtl/cst_apb_cdc.sv",
     "build/grade_1ghz/src/rtl/cst_apb_slave.sv",
     "build/grade_1ghz/src/rtl/cst_cfg_ctrl.sv",

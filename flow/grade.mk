@@ -12,14 +12,17 @@ GRADE_CLUSTER_VIEWS = $(GRADE_CLUSTER)/views
 GRADE_CHECKS = $(BUILD)/checks_1ghz
 GRADE_WRAPPER_SDC = tests/cases/cst_cluster_wrapper_1ghz.sdc
 
-# the grade's sources: release 1.1's, with the grade's bench patch applied after the ECO's,
-# in a copy of their own that the grade's design descriptions read; the layouts read the
-# ECO's copy, whose RTL is the same
+# the grade's sources: release 1.1's, with the grade's bench patch and then release 1.5's two
+# mends and their tests applied after the ECO's, in a copy of their own that the grade's design
+# descriptions and layouts read
 GRADE_SRC = $(BUILD)/grade_1ghz/src
 GRADE_PATCH = tb/grade_1ghz.patch
+GRADE_MEND_PATCH = eco/grade_r15.patch
+GRADE_TILE_RTL = $(addprefix $(GRADE_SRC)/,$(TILE_RTL))
+GRADE_CLUSTER_RTL = $(addprefix $(GRADE_SRC)/,$(R15_CLUSTER_FILES))
 
 $(BUILD)/grade_1ghz/source.sha256: FORCE
-	$(call stamp,$(ECO_PATCH) $(GRADE_PATCH) $(ECO_SOURCES),$(ECO_SOURCES))
+	$(call stamp,$(ECO_PATCH) $(GRADE_PATCH) $(GRADE_MEND_PATCH) $(ECO_SOURCES),$(ECO_SOURCES))
 
 $(GRADE_SRC)/.patched: $(BUILD)/grade_1ghz/source.sha256
 	rm -rf $(GRADE_SRC).new
@@ -27,6 +30,7 @@ $(GRADE_SRC)/.patched: $(BUILD)/grade_1ghz/source.sha256
 	cp -r rtl model tb tests $(GRADE_SRC).new/
 	patch -s -p1 -d $(GRADE_SRC).new < $(ECO_PATCH)
 	patch -s -p1 -d $(GRADE_SRC).new < $(GRADE_PATCH)
+	patch -s -p1 -d $(GRADE_SRC).new < $(GRADE_MEND_PATCH)
 	rm -rf $(GRADE_SRC)
 	mv $(GRADE_SRC).new $(GRADE_SRC)
 	touch $@
@@ -41,36 +45,36 @@ GRADE_TILE_LATEST = 291
 # synthesis may take SLVT cells, which the SLVT check holds to the specification's share
 GRADE_SYNTH_VT = SLVT LVT RVT
 
-GRADE_TILE_VARIABLES = TILE_RTL="$(ECO_TILE_RTL)" TILE_SDC=$(GRADE_TILE_SDC) SYNTH_VT="$(GRADE_SYNTH_VT)" \
+GRADE_TILE_VARIABLES = TILE_RTL="$(GRADE_TILE_RTL)" TILE_SDC=$(GRADE_TILE_SDC) SYNTH_VT="$(GRADE_SYNTH_VT)" \
     TILE_SYNTH_DIR=$(GRADE_TILE)/synth TILE_NETLIST=$(GRADE_TILE)/synth/cst_tile.v \
     TILE_LAYOUT=$(GRADE_TILE) TILE_SETTINGS=flow/tile/settings_1ghz.tcl
 
 .PHONY: grade-tile-synth grade-tile-place grade-tile-route grade-tile-build grade-tile-check-floorplan
 
-grade-tile-synth: eco-source
+grade-tile-synth: grade-source
 	$(MAKE) synth-tile $(GRADE_TILE_VARIABLES)
 
-grade-tile-place: eco-source
+grade-tile-place: grade-source
 	$(MAKE) tile-place $(GRADE_TILE_VARIABLES)
 
-grade-tile-route: eco-source
+grade-tile-route: grade-source
 	$(MAKE) tile-global-route $(GRADE_TILE_VARIABLES)
 
-grade-tile-build: eco-source
+grade-tile-build: grade-source
 	$(BUILD_MAKE) tile-eco tile-gds tile-views $(GRADE_TILE_VARIABLES)
 
 # reads the placement as built, so that the own checks never place the tile again
 grade-tile-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(GRADE_TILE)/6_place.def
 
-GRADE_CLUSTER_VARIABLES = $(GRADE_TILE_VARIABLES) CLUSTER_RTL="$(addprefix $(ECO_SRC)/,$(CLUSTER_RTL))" \
+GRADE_CLUSTER_VARIABLES = $(GRADE_TILE_VARIABLES) CLUSTER_RTL="$(GRADE_CLUSTER_RTL)" \
     CLUSTER_SDC=$(GRADE_CLUSTER_SDC) CLUSTER_SYNTH_DIR=$(GRADE_CLUSTER)/synth \
     CLUSTER_NETLIST=$(GRADE_CLUSTER)/synth/cst_cluster.v CLUSTER_LAYOUT=$(GRADE_CLUSTER) \
     CLUSTER_SETTINGS=flow/cluster/settings_1ghz.tcl TILE_VIEWS=$(GRADE_TILE_VIEWS) TILE_GDS=$(GRADE_TILE)/cst_tile.gds
 
 .PHONY: grade-cluster-synth grade-cluster-place grade-cluster-route grade-cluster-build
 
-grade-cluster-synth: eco-source
+grade-cluster-synth: grade-source
 	$(MAKE) synth-cluster $(GRADE_CLUSTER_VARIABLES)
 
 grade-cluster-place: grade-tile-build

@@ -116,7 +116,7 @@ reason = "held by the core while its acknowledge is up; the APB side reads them 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asserts the core, DAC port and source port reset synchronizers and the core-alive flag on pclk asynchronously, and is released through them"
+reason = "asserts the core and APB-side core-alive reset synchronizers and the DAC and source port stages asynchronously; released through the synchronizers, the stages one cycle after the core's"
 
 [[crossing]]
 scheme = "reset"
