@@ -88,57 +88,54 @@ include flow/eco_cluster.mk
 include flow/grade.mk
 include flow/spare.mk
 include flow/eco2.mk
+include flow/r15.mk
 -include flow/eco2_cluster.mk
 include checks/grade.mk
 include checks/spare.mk
 include checks/eco.mk
 
 # continuous integration
-# the function checks of both levels run beside the layout, each on half the
-# threads; the layout runs through placement and stitching, so that the
-# chains, the floorplan targets and the stitched netlist's equivalence are all
-# judged, and on to the tile's views, which the cluster's early run reads
+# release 1.5's function checks beside its tile's layout, each on half the threads; the layout
+# runs through placement and stitching, so that the chains, the floorplan and spare targets and
+# the stitched netlist's equivalence are all judged, and on to the tile's views, which the
+# cluster's early run reads; then the 1 GHz grade's benches and its tile through placement
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 CI_THREADS = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
+R15_CI_PATHS = CHECKS_DIR=$(R15_CHECKS) SPARE_TILE=$(R15_TILE) SPARE_CLUSTER=$(R15_CLUSTER) \
+    SPARE_TILE_LEF=$(R15_TILE_VIEWS)/cst_tile.lef SPARE_PROBE_DIR=$(R15_CHECKS)/spare_probes
 
-.PHONY: ci ci-model ci-function ci-layout ci-grade ci-spare signoff-tile
+.PHONY: ci ci-model ci-function ci-layout ci-grade
 ci: ci-model
-	$(MAKE) eco-source eco2-source
+	$(MAKE) r15-source grade-source
 	$(MAKE) -j 2 ci-function ci-layout THREADS=$(CI_THREADS)
-	$(MAKE) grade-source
-	$(MAKE) -j 2 ci-grade ci-spare THREADS=$(CI_THREADS)
+	$(MAKE) ci-grade THREADS=$(THREADS)
 
-ci-model:
-	python3 model/check_conventions.py
-	python3 model/gen_cases.py --check
+ci-model: r15-source grade-source
+	cd $(R15_SRC) && python3 model/check_conventions.py
+	cd $(R15_SRC) && python3 model/gen_cases.py --check
+	cd $(GRADE_SRC) && python3 model/gen_cases.py --check
 
-# release 1.0's benches, then ECO 2's on its patched copy, which holds ECO 1's patch too; release
-# 1.1's benches run in make signoff only, since ECO 2's runs read every file that they read but
-# release 1.1's RTL, which is frozen, and both together exceed the 20 minutes that CI aims at
 ci-function:
-	signoff run signoff/cst_tile.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_tile
-	signoff run signoff/cst_cluster.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_cluster
-	$(MAKE) eco-source eco2-source
-	cd $(ECO_SRC) && python3 model/gen_cases.py --check
-	cd $(ECO2_SRC) && python3 model/gen_cases.py --check
-	signoff run signoff/cst_tile_eco2.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_tile_eco2
-	signoff run signoff/cst_cluster_eco2.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_cluster_eco2
+	signoff run signoff/cst_tile_r15.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_tile_r15
+	signoff run signoff/cst_cluster_r15.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_cluster_r15
 
 ci-layout:
-	$(MAKE) tile-layout-ci
-	$(MAKE) equivalence-tile NETLIST=$(BUILD)/cst_tile/5_stitch.v
-	$(MAKE) xcheck-tile xcheck-cluster scan-shift-tile
-	$(MAKE) slvt-tile NETLIST=$(BUILD)/cst_tile/6_place.def
-	signoff run signoff/cst_tile.toml -j $(THREADS) --early $(BUILD)/cst_tile/6_place.def --out $(BUILD)/signoff/ci_tile_early
-	$(MAKE) tile-views
-	$(MAKE) synth-cluster
-	$(MAKE) slvt-cluster
-	signoff run signoff/cst_cluster.toml -j $(THREADS) --early $(CLUSTER_NETLIST) --out $(BUILD)/signoff/ci_cluster_early
+	$(MAKE) r15-tile-place
+	$(MAKE) spare-tile-check-floorplan $(R15_CI_PATHS)
+	$(MAKE) r15-tile-equivalence
+	$(MAKE) xcheck-tile xcheck-cluster scan-shift-tile $(R15_CLUSTER_VARIABLES) CHECKS_DIR=$(R15_CHECKS) \
+	    SCAN_NETLIST=$(R15_TILE)/5_stitch.v
+	$(MAKE) slvt-tile NETLIST=$(R15_TILE)/6_place.def
+	signoff run signoff/cst_tile_r15.toml -j $(THREADS) --early $(R15_TILE)/6_place.def --out $(BUILD)/signoff/ci_tile_r15_early
+	$(MAKE) tile-views $(R15_TILE_VARIABLES)
+	$(MAKE) r15-cluster-synth
+	$(MAKE) slvt-cluster CHECKED_CLUSTER_NETLIST=$(R15_CLUSTER)/synth/cst_cluster.v
+	signoff run signoff/cst_cluster_r15.toml -j $(THREADS) --early $(R15_CLUSTER)/synth/cst_cluster.v \
+	    --out $(BUILD)/signoff/ci_cluster_r15_early
 
-# the 1 GHz grade: its benches, which are release 1.1's, and its tile through placement
-# with the floorplan check and the early sign-off
+# the 1 GHz grade: its benches and its tile through placement with the floorplan check and the
+# early sign-off
 ci-grade:
-	$(MAKE) grade-source
 	signoff run signoff/cst_tile_1ghz.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_tile_1ghz
 	signoff run signoff/cst_cluster_1ghz.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_cluster_1ghz
 	$(MAKE) grade-tile-place
@@ -146,36 +143,22 @@ ci-grade:
 	$(MAKE) slvt-tile NETLIST=$(GRADE_TILE)/6_place.def
 	signoff run signoff/cst_tile_1ghz.toml -j $(THREADS) --early $(GRADE_TILE)/6_place.def --out $(BUILD)/signoff/ci_tile_1ghz_early
 
-# release 1.3's tile through placement with its spares, the floorplan check's spare items, the
-# stitched netlist's equivalence and the early sign-off
-ci-spare:
-	$(MAKE) spare-tile-place
-	$(MAKE) spare-tile-check-floorplan
-	$(MAKE) spare-tile-equivalence
-	signoff run signoff/cst_tile_spare.toml -j $(THREADS) --early $(SPARE_TILE)/6_place.def --out $(BUILD)/signoff/ci_tile_spare_early
-
-# every level from a clean checkout to GDS and views, its whole sign-off, and the
-# project's own checks on the final netlists and layouts, for release 1.0, for the
-# ECO of release 1.1, for the 1 GHz grade, for release 1.3 and for ECO 2 (release 1.4);
-# the tile goes first, since the cluster is built and judged on its views, ECO 1 starts
-# from release 1.0's routed tile and cluster, and ECO 2 from release 1.3's
+# release 1.5 and the 1 GHz grade from a clean checkout to GDS and views, each level's whole
+# sign-off, and the project's own checks on the final netlists and layouts; the tile goes first,
+# since the cluster is built and judged on its views. Release 1.3's layouts are built too, as
+# the reference of both releases' pins and outlines, and are not signed off here. The earlier
+# releases and their ECOs are signed off by make signoff at commit 4eb5a71
 # each sign-off and each set of own checks waits for the builds it judges, and a cluster's
 # sign-off for its tile's sign-off and views too
-.PHONY: signoff signoff-tile signoff-cluster own-checks handoff tile-build cluster-build sources builds \
-        eco-tile-build eco-cluster-build signoff-eco-tile signoff-eco-cluster own-checks-eco \
-        signoff-grade-tile signoff-grade-cluster own-checks-grade \
-        signoff-spare-tile signoff-spare-cluster own-checks-spare \
-        signoff-eco2-tile signoff-eco2-cluster own-checks-eco2
-signoff: builds signoff-tile signoff-cluster own-checks signoff-eco-tile signoff-eco-cluster own-checks-eco \
-         signoff-grade-tile signoff-grade-cluster own-checks-grade \
-         signoff-spare-tile signoff-spare-cluster own-checks-spare \
-         signoff-eco2-tile signoff-eco2-cluster own-checks-eco2
+.PHONY: signoff sources builds signoff-r15-tile signoff-r15-cluster own-checks-r15 \
+        signoff-grade-tile signoff-grade-cluster own-checks-grade handoff
+signoff: builds signoff-r15-tile signoff-r15-cluster own-checks-r15 \
+         signoff-grade-tile signoff-grade-cluster own-checks-grade
 
 # the builds come first among the parts, and the sets of own checks wait for all of them, since
-# two long sets of checks can hold the slots while a build that the last sign-offs wait for
+# a long set of checks can hold the slots while a build that the last sign-offs wait for
 # stands ready
-builds: tile-build cluster-build eco-tile-build eco-cluster-build grade-tile-build grade-cluster-build \
-        spare-tile-build spare-cluster-build eco2-tile-build eco2-cluster-build
+builds: r15-tile-build r15-cluster-build grade-tile-build grade-cluster-build spare-tile-build spare-cluster-build
 
 # make -j N signoff runs its parts side by side, and these rules keep that safe:
 # - each patched copy of the sources is made once, by its own target, before any build or
@@ -195,49 +178,27 @@ PART_THREADS = $(shell echo $$(( $(THREADS) / $(PARTS) > 0 ? $(THREADS) / $(PART
 BUILD_MAKE = $(MAKE) -j1
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-cluster-build: | tile-build
-eco-tile-build: | cluster-build
-eco-cluster-build: | eco-tile-build
-grade-tile-build: | eco-cluster-build
+r15-cluster-build: | r15-tile-build
+grade-tile-build: | r15-cluster-build
 grade-cluster-build: | grade-tile-build
 spare-tile-build: | grade-cluster-build
 spare-cluster-build: | spare-tile-build
-eco2-tile-build: | spare-cluster-build
-eco2-cluster-build: | eco2-tile-build
-own-checks own-checks-eco own-checks-grade own-checks-spare own-checks-eco2: | builds
-own-checks-eco2: | own-checks-spare
+own-checks-r15 own-checks-grade: | builds
 endif
 
-sources: eco-source grade-source eco2-source
+sources: eco-source r15-source grade-source
 
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, and --release
 # judges against them with the release bars
 SIGNOFF_FLAGS ?=
-tile-build:
-	$(BUILD_MAKE) tile-eco tile-gds tile-views
-
-cluster-build: tile-build
-	$(BUILD_MAKE) cluster-gds cluster-views
-
-signoff-tile: tile-build
-	signoff run signoff/cst_tile.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
 
 # the cluster's sign-off takes the tile's level, power and DRC and LVS verdicts from the tile's
 # own run under build/signoff, which that run empties when it starts and writes when it ends
-signoff-cluster: cluster-build signoff-tile
-	signoff run signoff/cst_cluster.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
+signoff-r15-tile: r15-tile-build sources
+	signoff run signoff/cst_tile_r15.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
 
-eco-tile-build: tile-build sources
-	$(BUILD_MAKE) eco-tile eco-tile-views $(ECO)/start/cst_tile.odb
-
-eco-cluster-build: cluster-build eco-tile-build
-	$(BUILD_MAKE) eco-cluster $(ECO)/start/cst_cluster.odb
-
-signoff-eco-tile: eco-tile-build sources
-	signoff run signoff/cst_tile_eco1.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
-
-signoff-eco-cluster: eco-cluster-build signoff-eco-tile
-	signoff run signoff/cst_cluster_eco1.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
+signoff-r15-cluster: r15-cluster-build signoff-r15-tile
+	signoff run signoff/cst_cluster_r15.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-grade-tile: grade-tile-build sources
 	signoff run signoff/cst_tile_1ghz.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
@@ -245,45 +206,30 @@ signoff-grade-tile: grade-tile-build sources
 signoff-grade-cluster: grade-cluster-build signoff-grade-tile
 	signoff run signoff/cst_cluster_1ghz.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-spare-tile: spare-tile-build sources
-	signoff run signoff/cst_tile_spare.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
-
-signoff-spare-cluster: spare-cluster-build signoff-spare-tile
-	signoff run signoff/cst_cluster_spare.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
-
-signoff-eco2-tile: eco2-tile-build sources
-	signoff run signoff/cst_tile_eco2.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
-
-signoff-eco2-cluster: eco2-cluster-build signoff-eco2-tile
-	signoff run signoff/cst_cluster_eco2.toml -j $(PART_THREADS) $(SIGNOFF_FLAGS)
-
-# each check runs whatever the others gave, and the target fails if any of them failed
-# the floorplan check reads the placed tile as built, with -o, so that it never rebuilds the
-# placement while the sign-offs and the ECO's checks read the tile
-OWN_CHECKS = "tile-check-floorplan -o $(BUILD)/cst_tile/6_place.odb" \
-    "xcheck-tile-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v" \
-    "xcheck-cluster-netlist NETLIST=$(BUILD)/cst_tile/11_eco.v CHECKED_CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v" \
-    "scan-shift-tile SCAN_NETLIST=$(BUILD)/cst_tile/11_eco.v" scan-shift-cluster \
-    "slvt-tile NETLIST=$(BUILD)/cst_tile/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(BUILD)/cst_cluster/8_eco.v" \
-    clock-figures-tile clock-figures-cluster flat-timing view-readback
-
-# the same checks on the ECO's layouts, in a folder of their own, with the checks that
-# only an ECO has: its views and port registers' clock latency against release 1.0's, and its cluster
-# Liberty views against flat timing, whose reset inputs release 1.2.1's views model
-ECO_CHECK_PATHS = CHECKS_DIR=$(ECO)/checks FLAT_TILE_NETLIST=$(ECO_TILE)/11_eco.v FLAT_TILE_SPEF=$(ECO_TILE)/11_eco.spef \
-    FLAT_TILE_VIEWS=$(ECO_TILE)/views FLAT_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v FLAT_CLUSTER_SPEF=$(ECO_CLUSTER)/8_eco.spef \
-    SCAN_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v SCAN_CLUSTER_TILE_NETLIST=$(ECO_TILE)/views/cst_tile.v \
-    READBACK_VIEWS=$(ECO_CLUSTER)/views LIBERTY_TILE_VIEWS=$(ECO_TILE)/views LIBERTY_CLUSTER=$(ECO_CLUSTER)
-OWN_CHECKS_ECO = eco-tile-checks \
-    "xcheck-tile-netlist NETLIST=$(ECO_TILE)/11_eco.v" \
-    "xcheck-cluster-netlist NETLIST=$(ECO_TILE)/11_eco.v CHECKED_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v" \
-    "scan-shift-tile SCAN_NETLIST=$(ECO_TILE)/11_eco.v" scan-shift-cluster \
-    "slvt-tile NETLIST=$(ECO_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(ECO_CLUSTER)/8_eco.v" \
+# release 1.5's own checks, in a folder of their own: the floorplan check's spare items on the
+# placed and routed layouts of both levels, dont_touch, the spare maps, both levels' pins and
+# outlines against release 1.3's, the stitched tile's equivalence, and the tile's latest register
+# against the 291 ps that the cluster leaves it; the reset pairs among the spares stay off the chains
+R15_CHECK_PATHS = $(R15_CI_PATHS) \
+    FLAT_TILE_NETLIST=$(R15_TILE)/11_eco.v FLAT_TILE_SPEF=$(R15_TILE)/11_eco.spef FLAT_TILE_VIEWS=$(R15_TILE_VIEWS) \
+    FLAT_CLUSTER_NETLIST=$(R15_CLUSTER)/8_eco.v FLAT_CLUSTER_SPEF=$(R15_CLUSTER)/8_eco.spef \
+    SCAN_CLUSTER_NETLIST=$(R15_CLUSTER)/8_eco.v SCAN_CLUSTER_TILE_NETLIST=$(R15_TILE_VIEWS)/cst_tile.v \
+    SCAN_CLUSTER_UNCHAINED="$(SCAN_CLUSTER_UNCHAINED) spare_*_rsta spare_*_rstb" \
+    READBACK_VIEWS=$(R15_CLUSTER_VIEWS) TILE_CLOCK_INSERTION=$(GRADE_TILE_LATEST) \
+    LIBERTY_TILE_VIEWS=$(R15_TILE_VIEWS) LIBERTY_CLUSTER=$(R15_CLUSTER) \
+    GRADE_TILE_VIEWS=$(R15_TILE_VIEWS) GRADE_CLUSTER_VIEWS=$(R15_CLUSTER_VIEWS)
+OWN_CHECKS_R15 = spare-tile-check-floorplan spare-tile-check-routed spare-cluster-check-floorplan \
+    spare-cluster-check-routed spare-tile-dont-touch spare-cluster-dont-touch \
+    spare-map-tile spare-map-cluster grade-pins-tile grade-pins-cluster r15-tile-equivalence \
+    "xcheck-tile-netlist NETLIST=$(R15_TILE)/11_eco.v" \
+    "xcheck-cluster-netlist NETLIST=$(R15_TILE)/11_eco.v CHECKED_CLUSTER_NETLIST=$(R15_CLUSTER)/8_eco.v" \
+    "scan-shift-tile SCAN_NETLIST=$(R15_TILE)/11_eco.v" scan-shift-cluster \
+    "slvt-tile NETLIST=$(R15_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(R15_CLUSTER)/8_eco.v" \
     clock-figures-tile clock-figures-cluster flat-timing view-readback cluster-liberty-check
 
 # the same checks on the 1 GHz grade's layouts, in a folder of their own, with the grade's
 # constraints, its tile's latest register against the 291 ps that the cluster leaves it,
-# both levels' pins and outlines against release 1.1's, and the cluster's Liberty views
+# both levels' pins and outlines against release 1.3's, and the cluster's Liberty views
 # against flat timing, whose reset inputs the grade's views model
 GRADE_CHECK_PATHS = CHECKS_DIR=$(GRADE_CHECKS) TILE_SDC=$(GRADE_TILE_SDC) CLUSTER_SDC=$(GRADE_CLUSTER_SDC) \
     FLAT_TILE_NETLIST=$(GRADE_TILE)/11_eco.v FLAT_TILE_SPEF=$(GRADE_TILE)/11_eco.spef FLAT_TILE_VIEWS=$(GRADE_TILE_VIEWS) \
@@ -298,49 +244,6 @@ OWN_CHECKS_GRADE = grade-tile-check-floorplan grade-pins-tile grade-pins-cluster
     "slvt-tile NETLIST=$(GRADE_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(GRADE_CLUSTER)/8_eco.v" \
     clock-figures-tile clock-figures-cluster flat-timing view-readback cluster-liberty-check
 
-# the same checks on release 1.3's layouts, in a folder of their own, with the spare items of
-# the floorplan check on the placed and routed layouts of both levels, both levels' pins and
-# outlines against release 1.1's, and the tile's latest register against the 291 ps that the
-# cluster leaves it; the reset pairs among the spares stay off the chains
-SPARE_CHECK_PATHS = CHECKS_DIR=$(SPARE_CHECKS) \
-    FLAT_TILE_NETLIST=$(SPARE_TILE)/11_eco.v FLAT_TILE_SPEF=$(SPARE_TILE)/11_eco.spef FLAT_TILE_VIEWS=$(SPARE_TILE_VIEWS) \
-    FLAT_CLUSTER_NETLIST=$(SPARE_CLUSTER)/8_eco.v FLAT_CLUSTER_SPEF=$(SPARE_CLUSTER)/8_eco.spef \
-    SCAN_CLUSTER_NETLIST=$(SPARE_CLUSTER)/8_eco.v SCAN_CLUSTER_TILE_NETLIST=$(SPARE_TILE_VIEWS)/cst_tile.v \
-    SCAN_CLUSTER_UNCHAINED="$(SCAN_CLUSTER_UNCHAINED) spare_*_rsta spare_*_rstb" \
-    READBACK_VIEWS=$(SPARE_CLUSTER_VIEWS) TILE_CLOCK_INSERTION=$(GRADE_TILE_LATEST) \
-    LIBERTY_TILE_VIEWS=$(SPARE_TILE_VIEWS) LIBERTY_CLUSTER=$(SPARE_CLUSTER) \
-    GRADE_TILE_VIEWS=$(SPARE_TILE_VIEWS) GRADE_CLUSTER_VIEWS=$(SPARE_CLUSTER_VIEWS)
-OWN_CHECKS_SPARE = spare-tile-check-floorplan spare-tile-check-routed spare-cluster-check-floorplan \
-    spare-cluster-check-routed spare-check-probes spare-tile-dont-touch spare-cluster-dont-touch spare-dont-touch-probe \
-    spare-map-tile spare-map-cluster grade-pins-tile grade-pins-cluster \
-    "xcheck-tile-netlist NETLIST=$(SPARE_TILE)/11_eco.v" \
-    "xcheck-cluster-netlist NETLIST=$(SPARE_TILE)/11_eco.v CHECKED_CLUSTER_NETLIST=$(SPARE_CLUSTER)/8_eco.v" \
-    "scan-shift-tile SCAN_NETLIST=$(SPARE_TILE)/11_eco.v" scan-shift-cluster \
-    "slvt-tile NETLIST=$(SPARE_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(SPARE_CLUSTER)/8_eco.v" \
-    clock-figures-tile clock-figures-cluster flat-timing view-readback cluster-liberty-check
-
-# the same checks on ECO 2's layouts, in a folder of their own, against release 1.3's: the
-# floorplan check's ECO items and spare items with the used spares, the dont_touch check with the
-# used list, the spare maps and the probes of both checks, pins and outlines, chain lengths and
-# polarity, the tile's views, the clock latency of the port registers and of every register, and
-# the masks; the clock figures are compared with release 1.3's own checks, so these run after them
-include checks/eco2.mk
-ECO2_CHECK_PATHS = CHECKS_DIR=$(ECO2_CHECKS) \
-    FLAT_TILE_NETLIST=$(ECO2_TILE)/11_eco.v FLAT_TILE_SPEF=$(ECO2_TILE)/11_eco.spef FLAT_TILE_VIEWS=$(ECO2_TILE_VIEWS) \
-    FLAT_CLUSTER_NETLIST=$(ECO2_CLUSTER)/8_eco.v FLAT_CLUSTER_SPEF=$(ECO2_CLUSTER)/8_eco.spef \
-    SCAN_CLUSTER_NETLIST=$(ECO2_CLUSTER)/8_eco.v SCAN_CLUSTER_TILE_NETLIST=$(ECO2_TILE_VIEWS)/cst_tile.v \
-    SCAN_CLUSTER_UNCHAINED="$(SCAN_CLUSTER_UNCHAINED) spare_*_rsta spare_*_rstb" \
-    READBACK_VIEWS=$(ECO2_CLUSTER_VIEWS) TILE_CLOCK_INSERTION=$(GRADE_TILE_LATEST) \
-    LIBERTY_TILE_VIEWS=$(ECO2_TILE_VIEWS) LIBERTY_CLUSTER=$(ECO2_CLUSTER)
-OWN_CHECKS_ECO2 = eco2-tile-equivalence eco2-tile-check-floorplan eco2-cluster-check-floorplan eco2-tile-dont-touch eco2-cluster-dont-touch \
-    eco2-spare-map-tile eco2-spare-map-cluster eco2-spare-probes eco2-pins-tile eco2-pins-cluster \
-    eco2-compare-views eco2-port-latency eco2-register-latency eco2-masks \
-    "xcheck-tile-netlist NETLIST=$(ECO2_TILE)/11_eco.v" \
-    "xcheck-cluster-netlist NETLIST=$(ECO2_TILE)/11_eco.v CHECKED_CLUSTER_NETLIST=$(ECO2_CLUSTER)/8_eco.v" \
-    "scan-shift-tile SCAN_NETLIST=$(ECO2_TILE)/11_eco.v" scan-shift-cluster eco2-chain-lengths \
-    "slvt-tile NETLIST=$(ECO2_TILE)/11_eco.v" "slvt-cluster CHECKED_CLUSTER_NETLIST=$(ECO2_CLUSTER)/8_eco.v" \
-    clock-figures-tile clock-figures-cluster eco2-clock-compare flat-timing view-readback cluster-liberty-check
-
 define run_own_checks
 	@failed=""; \
 	for check in $(1); do \
@@ -350,21 +253,8 @@ define run_own_checks
 	echo "$(3) passed"
 endef
 
-own-checks: cluster-build
-	$(call run_own_checks,$(OWN_CHECKS),,own checks)
+own-checks-r15: r15-cluster-build spare-cluster-build
+	$(call run_own_checks,$(OWN_CHECKS_R15),$(R15_CHECK_PATHS),own checks of release 1.5)
 
-own-checks-eco: eco-cluster-build
-	$(call run_own_checks,$(OWN_CHECKS_ECO),$(ECO_CHECK_PATHS),own checks of the ECO)
-
-# the grade's pins and outlines are compared with release 1.1's views
-own-checks-grade: grade-cluster-build eco-cluster-build
+own-checks-grade: grade-cluster-build spare-cluster-build
 	$(call run_own_checks,$(OWN_CHECKS_GRADE),$(GRADE_CHECK_PATHS),own checks of the 1 GHz grade)
-
-# the spare levels' pins and outlines are compared with release 1.1's views, and the floorplan
-# check's probe reads release 1.1's routed tile
-own-checks-spare: spare-cluster-build eco-cluster-build
-	$(call run_own_checks,$(OWN_CHECKS_SPARE),$(SPARE_CHECK_PATHS),own checks of release 1.3)
-
-# ECO 2's layouts are compared with release 1.3's layouts, views and clock figures
-own-checks-eco2: eco2-cluster-build spare-cluster-build
-	$(call run_own_checks,$(OWN_CHECKS_ECO2),$(ECO2_CHECK_PATHS),own checks of ECO 2)

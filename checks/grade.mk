@@ -1,8 +1,11 @@
-# a speed grade is a drop-in for release 1.1, with the same outline and pins at both levels
+# a speed grade or a release laid out anew is a drop-in for release 1.1, with the same outline
+# and pins at both levels; the reference is release 1.3's layouts, whose own checks found them
+# equal to release 1.1's
 GRADE_TILE_VIEWS ?= $(BUILD)/cst_tile_1ghz/views
 GRADE_CLUSTER_VIEWS ?= $(BUILD)/cst_cluster_1ghz/views
-GRADE_RELEASE_CLUSTER_VIEWS = $(ECO_CLUSTER)/views
-PIN_PROBE_REFERENCE = $(ECO_TILE_VIEWS)/cst_tile.lef
+PIN_REFERENCE_TILE_LEF = $(BUILD)/cst_tile_spare/views/cst_tile.lef
+PIN_REFERENCE_CLUSTER_LEF = $(BUILD)/cst_cluster_spare/views/cst_cluster.lef
+PIN_PROBE_REFERENCE = $(PIN_REFERENCE_TILE_LEF)
 PIN_PROBE_DIR = $(BUILD)/cst_tile_1ghz/checks/pin_probes
 COMPARE_PINS = $(PYTHON) checks/compare_pins.py
 
@@ -11,10 +14,10 @@ COMPARE_PINS = $(PYTHON) checks/compare_pins.py
 # pins and outline
 # the views are only read, so that a grade not yet built fails here and is not built
 grade-pins-tile:
-	$(COMPARE_PINS) $(ECO_TILE_VIEWS)/cst_tile.lef $(GRADE_TILE_VIEWS)/cst_tile.lef
+	$(COMPARE_PINS) $(PIN_REFERENCE_TILE_LEF) $(GRADE_TILE_VIEWS)/cst_tile.lef
 
 grade-pins-cluster:
-	$(COMPARE_PINS) $(GRADE_RELEASE_CLUSTER_VIEWS)/cst_cluster.lef $(GRADE_CLUSTER_VIEWS)/cst_cluster.lef
+	$(COMPARE_PINS) $(PIN_REFERENCE_CLUSTER_LEF) $(GRADE_CLUSTER_VIEWS)/cst_cluster.lef
 
 # bad inputs
 # name, expected exit status, candidate LEF, and one or two texts that the output must hold

@@ -39,45 +39,33 @@ READBACK_UNREAD = $(shell $(PYTHON) -c 'import tomllib; \
 .PHONY: handoff handoff-gather view-readback view-wrapper
 
 # hand-off
-# release 1.0's levels are built first, then the ECO's on them; the 1 GHz grade goes into a
-# folder of its own, with its own manifest
+# the 1 GHz grade goes into a folder of its own, with its own manifest
 GRADE_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff_1ghz HANDOFF_TILE=$(GRADE_TILE) HANDOFF_CLUSTER=$(GRADE_CLUSTER) \
     TILE_SDC=$(GRADE_TILE_SDC) CLUSTER_SDC=$(GRADE_CLUSTER_SDC) HANDOFF_TILE_STAGE=grade-tile-build \
     HANDOFF_CLUSTER_STAGE=grade-cluster-build HANDOFF_RELEASE="the 1 GHz grade, cst_tile_1ghz and cst_cluster_1ghz"
 
-# release 1.3 goes into a folder of its own too, with both levels' spare maps, and its manifest
-# gives the chain lengths, which its spare flip-flops change from release 1.1's
-SPARE_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff_spare HANDOFF_TILE=$(SPARE_TILE) HANDOFF_CLUSTER=$(SPARE_CLUSTER) \
-    HANDOFF_TILE_STAGE=spare-tile-build HANDOFF_CLUSTER_STAGE=spare-cluster-build HANDOFF_SPARES=1 \
-    HANDOFF_RELEASE="release 1.3, cst_tile_spare and cst_cluster_spare"
 HANDOFF_SPARES ?=
 HANDOFF_SPARE_STAGE_TILE ?= spare-map-tile
 HANDOFF_SPARE_STAGE_CLUSTER ?= spare-map-cluster
 
-# release 1.4 goes into a folder of its own, with the spare maps that mark the spares ECO 2
-# used, and its manifest lists the masks that differ from release 1.3's, as the GDS comparison of
-# make eco2-masks found them
-ECO2_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff_eco2 HANDOFF_TILE=$(ECO2_TILE) HANDOFF_CLUSTER=$(ECO2_CLUSTER) \
-    HANDOFF_TILE_STAGE=eco2-tile-build HANDOFF_CLUSTER_STAGE=eco2-cluster-build HANDOFF_SPARES=1 \
-    HANDOFF_SPARE_STAGE_TILE=eco2-tile-build HANDOFF_SPARE_STAGE_CLUSTER=eco2-cluster-build \
-    HANDOFF_MASKS=$(ECO2_CHECKS)/masks HANDOFF_RELEASE="release 1.4, cst_tile_eco2 and cst_cluster_eco2 after ECO 2"
 HANDOFF_MASKS ?=
 define HANDOFF_SPARE_NOTE
-scan chains, traced in the netlists handed off; the spare flip-flops lengthen them from release 1.1's
+scan chains, traced in the netlists handed off, whose lengths differ from release 1.1's
 spare maps: each spare's name, group, function, cell, place and the nets on its pins, for metal-only ECOs
 endef
 
+# release 1.5 goes into a folder of its own, with both levels' spare maps, and its manifest gives
+# the chain lengths; the earlier releases are gathered by make handoff at commit 4eb5a71
+R15_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff_r15 HANDOFF_TILE=$(R15_TILE) HANDOFF_CLUSTER=$(R15_CLUSTER) \
+    HANDOFF_TILE_STAGE=r15-tile-build HANDOFF_CLUSTER_STAGE=r15-cluster-build HANDOFF_SPARES=1 \
+    HANDOFF_RELEASE="release 1.5, cst_tile_r15 and cst_cluster_r15"
+
 handoff:
-	$(MAKE) eco-cluster-build
-	$(MAKE) handoff-gather
+	$(MAKE) r15-cluster-build
+	$(MAKE) spare-map-tile spare-map-cluster SPARE_TILE=$(R15_TILE) SPARE_CLUSTER=$(R15_CLUSTER)
+	$(MAKE) handoff-gather $(R15_HANDOFF)
 	$(MAKE) grade-cluster-build
 	$(MAKE) handoff-gather $(GRADE_HANDOFF)
-	$(MAKE) spare-cluster-build
-	$(MAKE) spare-map-tile spare-map-cluster
-	$(MAKE) handoff-gather $(SPARE_HANDOFF)
-	$(MAKE) eco2-cluster-build
-	$(MAKE) eco2-masks
-	$(MAKE) handoff-gather $(ECO2_HANDOFF)
 
 # each mode's constraints as the timer reads them on the routed layout at SS: the level's
 # netlist and parasitics, the tree built, the tile a macro of its view inside the cluster
