@@ -14,7 +14,9 @@ through the change and through the ECO that builds its layout. Rows G1 to G4
 come from the review of the 1 GHz grade's plan, also by reading. Rows S1 to
 S5 come from the review of release 1.3's plan, by reading too. Rows M1 to M4
 come from the review of release 1.4's plan (Specification, section Clear and
-hold), by reading.
+hold), by reading. Rows R1 to R3 belong to release 1.5 (Specification,
+section Release 1.5): R1 and R2 are the two defects that it mends in every
+earlier release and in the 1 GHz grade's first layout, and R3 stands open.
 
 .. list-table::
    :header-rows: 1
@@ -416,6 +418,60 @@ hold), by reading.
      - The raw-strobe probe fails tile run ``clear_and_hold`` at step 6, and
        the ``release_cut`` mutant fails cluster runs ``stress`` at ``pclk``
        periods from 1.12 to 3.1 ns (Verification, section Release 1.4).
+   * - R1
+     - A step leaves a nonzero history x on branch 0, whose node codes are
+       a = 0 and b = 1. A reload between steps changes b to 2 and nothing
+       else, and the next step is a plain step (command 0). Releases 1.0 to
+       1.4 built the injection as a sum per node when each J' was written
+       back, with the branch word of that moment, so that step injects x at
+       node 1 where the Specification and the model inject it at node 2. Its
+       node voltages, and through them every later history, differ from the
+       model's with no flag. A clear in that step (command 1 or 3) avoids
+       it.
+     - serious
+     - The injection is formed at every step from the standing histories and
+       the node codes in the store, one node a cycle in cycles 1 to
+       ``NODES``, each ready the cycle before the e phase first reads it, so
+       the schedule keeps every figure. The sums and their update path are
+       removed, 277 registers of the tile.
+     - The tile bench's reload case and the cluster bench's reload test.
+   * - R2
+     - In releases 1.0 to 1.4, ``rst_n`` rises at the pin just before edge
+       E0. ``u_port_reset``, a synchronizer of its own, takes the release at
+       E0, while
+       ``u_core_reset``, sampling the same release apart, takes it at
+       E0 + 1. ``src_ready`` is high after E0 + 1 but ``core_rst_n`` only
+       after E0 + 2. A beat waiting with ``src_valid`` high is taken at
+       E0 + 2, when ``source_taken`` in ``u_frame_launch`` is still held in
+       reset, so the source sees its beat acknowledged and the sample buffer
+       never writes it. Row 15's fix left this case.
+     - serious
+     - ``u_port_reset`` and ``u_dac_reset`` are one-flop stages
+       (``cst_reset_stage``) that ``rst_n`` clears at once and that load
+       ``core_rst_n``, so ``src_ready`` and the DAC enable rise one cycle
+       after the core logic leaves reset, however the core's synchronizer
+       resolves the release. When it takes the release at E0, ``src_ready``
+       rises after E0 + 2 and the first beat is taken at E0 + 3. The sign-off
+       configuration's reset crossing names the stages. Every other reset
+       of the core domain already came from ``core_rst_n``.
+     - The cluster bench's reset-release test.
+   * - R3
+     - ``u_core_alive``, the APB side's ``pclk`` synchronizer of the same
+       ``rst_n``, samples the release apart from ``u_core_reset``. With
+       ``pclk`` at the ``clk`` period and the two resolving a release near
+       their edges in opposite ways, a new request raised at P0 + 2 would be
+       answered as a cut transfer, with PSLVERR, if it reached the core in
+       its first cycle out of reset. The transfer would never be performed
+       and never be lost silently. By edge count it reaches the core in that
+       cycle only if the release reaches ``u_core_reset`` more than one
+       ``clk`` period after ``u_core_alive``, which the ``rst_n`` bound of
+       one period from the pin does not allow, so the case rests on that
+       bound.
+     - minor
+     - None, open: deriving the APB side's view of the core from the core's
+       own reset would change the published timing of the first access after
+       a core reset (Interface, section First access after a cut).
+     - Not covered. Found by reasoning, and no run provokes it.
 
 Of the serious findings, two have been seen to fail without their fix. The
 convention checks fail with the histories added to the injection (row 2), and
@@ -463,3 +519,7 @@ provoked on purpose, since the change lifts dont_touch before its first
 edit, but the checks fail on a list with a used spare left out. M3's test
 refused no real candidate, since the nearest spare OR2 of the tile had free
 access, and the cluster used no spare. M4's two tests fail on their probes.
+
+The rows of R1 and R2 name their tests. The runs of those tests, and whether
+they fail on release 1.4's RTL, are not yet recorded here. R3 stays
+open without a fix.

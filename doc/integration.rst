@@ -4,17 +4,24 @@ Integration notes
 The cluster ``cst_cluster`` is handed to the chip as a hardened block, and the
 chip places it four times. It holds sixteen tiles in two rows of eight with a
 channel between them, and its own logic in strips to the west, east and north
-of the rows. ``make handoff`` builds both levels and gathers their GDS, LEF,
-netlist, SPEF, SDC of modes func and shift, and Liberty at SS, TT and FF in
-``build/handoff``, listed with their stage, source, commit and sha256 in
-``MANIFEST.tsv``. ``make view-readback`` checks the cluster's views against
-each other at the three corners (Read-back of the cluster's views).
+of the rows. ``make handoff`` builds release 1.5 and the 1 GHz grade at both
+levels and gathers, for each, the GDS, LEF, netlist, SPEF, SDC of modes func
+and shift, and Liberty at SS, TT and FF in a folder of its own,
+``build/handoff_r15`` and ``build/handoff_1ghz``, listed with their stage,
+source, commit and sha256 in ``MANIFEST.tsv``. Releases 1.0 to 1.4 and the
+grade's first layout carry the two defects that release 1.5 mends (section
+Release 1.5). ``make handoff`` at commit 4eb5a71 gathers releases 1.1, 1.3
+and 1.4 and the grade's first layout. ``make view-readback`` checks the
+cluster's views against each other at the three corners (Read-back of the
+cluster's views). Unless a section says otherwise, the figures of these notes
+that come from a run are release 1.1's.
 
 Release 1.1
 -----------
 
-``make handoff`` gathers release 1.1: the ECO tile's GDS and views, and the
-cluster's GDS and views written with the ECO tile's views. The cluster's own
+At commit 4eb5a71 ``make handoff`` gathers release 1.1 in ``build/handoff``:
+the ECO tile's GDS and views, and the cluster's GDS and views written with the
+ECO tile's views. The cluster's own
 layout, outline, pins, power grid and clock tree are release 1.0's, unchanged
 (the ECO cluster sign-off's frozen table found no change). The ECO tile keeps
 its outline, pins, pin order and clock tree; its LEF equals release 1.0's,
@@ -42,8 +49,9 @@ The 1 GHz grade
 
 The 1 GHz grade, levels ``cst_tile_1ghz`` and ``cst_cluster_1ghz``, computes
 release 1.1's function with ``clk`` at 1.000 ns (Specification, section Speed
-grades). It is a drop-in for release 1.1 at both levels: the ports, pin
-positions, pin layers and order, outline, routing layers and supply interface
+grades). Its present layout carries release 1.5's two mends (section Release
+1.5). It is a drop-in for release 1.1 at both levels: the ports, pin positions,
+pin layers and order, outline, routing layers and supply interface
 are release 1.1's, so the sections Outline and pins, Power (its grid, straps
 and bump plan), Resets and Scan hold for it as written. The figures of those
 sections that come from a sign-off run are release 1.1's; the grade keeps the
@@ -127,10 +135,10 @@ release 1.3's own are those of its views. The chain lengths change, because
 each tile carries 32 spare scan flip-flops and the cluster's strips 42 more,
 so the section Scan holds with the lengths below.
 
-``make handoff`` gathers release 1.3 in a folder of its own,
-``build/handoff_spare``, with a manifest of its own like ``MANIFEST.tsv``. Its
-views and netlists are its own, since the layout is new, and the chip times
-release 1.3 with them. The manifest's header gives the chain lengths as
+At commit 4eb5a71 ``make handoff`` gathers release 1.3 in a folder of its
+own, ``build/handoff_spare``, with a manifest of its own like
+``MANIFEST.tsv``. Its views and netlists are its own, since the layout is
+new, and the chip times release 1.3 with them. The manifest's header gives the chain lengths as
 traced in the netlists handed off:
 
 =======  =============  ========================  ========================  ====================
@@ -210,8 +218,9 @@ cluster, its own layout    M2, M3, V1, V2                      base layers, V0, 
 cluster with its tiles     M2, M3, M4, V1, V2, V3              base layers, V0, M1, V4 to M9
 =========================  ==================================  ==============================
 
-``make handoff`` gathers release 1.4 in ``build/handoff_eco2``, with a manifest
-like release 1.3's whose header lists the masks that change, read from the
+At commit 4eb5a71 ``make handoff`` gathers release 1.4 in
+``build/handoff_eco2``, with a manifest like release 1.3's whose header lists
+the masks that change, read from the
 GDS of both releases, and both spare maps with a last column ``used`` that
 marks the spares that the change took. The tile uses one, ``spare_g26_or2``,
 and the cluster none. The tile's Liberty views differ from release 1.3's by at
@@ -219,6 +228,56 @@ most 0.07 ps and its registers' clock latencies by at most 0.063 ps (Checks,
 section ECO 2), so the chip's timing of release 1.3 holds for release 1.4
 within those figures. The 1 GHz grade carries no spares and keeps release
 1.1's function, where command 3 is still refused.
+
+Release 1.5
+-----------
+
+Release 1.5, levels ``cst_tile_r15`` and ``cst_cluster_r15``, is release
+1.4's function with two mends, laid out anew at 900 MHz with the spare cells
+of release 1.3 (Specification, section Release 1.5). For an integrator it is
+a drop-in for release 1.4 in outline, pins, pin order, supply, routing layers
+and timing budgets, so the sections Outline and pins, Power, Clocks, Port
+budgets and Resets hold for it as written. The figures in them that come
+from a run are release 1.1's. The layout is new, so its views, netlists and
+spare maps are its own, and the chip times release 1.5 with its own views.
+The chain lengths are not release 1.4's.
+
+For the host, nothing changes in the registers, the commands or the frames.
+Two things change in what the block does (Interface document):
+
+- The first step after a reload that changes a branch's node codes injects
+  the standing histories at the new nodes, as the reference model does.
+  Earlier releases injected them at the old nodes in that step unless its
+  command cleared the histories (1 or 3).
+- ``src_ready`` rises one cycle later after a core reset, after edge E0 + 2,
+  and the first source beat can be taken at E0 + 3 (Interface, section
+  Launch).
+
+The 1 GHz grade is laid out again with the same two mends and keeps release
+1.1's function otherwise, so both points hold for it too. ``make handoff``
+gathers release 1.5 in ``build/handoff_r15``, with a manifest like release
+1.3's, whose header gives the chain lengths as traced in the netlists handed
+off, and both spare maps. It gathers the grade in ``build/handoff_1ghz``.
+Releases 1.0 to 1.4 and the grade's first layout carry both defects. The
+hand-offs of releases 1.1, 1.3 and 1.4 and of the grade's first layout are
+those that ``make handoff`` gathers at commit 4eb5a71.
+
+The tile holds 277 fewer flip-flops than release 1.4's in synthesis
+(Specification, section Release 1.5), so its chains are shorter, and the
+cluster's chains 0 to 7, which pass the tiles, shorten with them. In the cluster the two port reset stages, like the three reset
+synchronizers, have an asynchronous reset and stay off the chains, eight flops
+where release 1.4's five synchronizers have ten. The lengths of release 1.5's
+chains are to be entered in this table from its hand-off's manifest:
+
+=======  =============  ========================  ========================
+level    chain          flops, release 1.5        flops, release 1.4
+=======  =============  ========================  ========================
+tile     0, 2           not yet traced            1,244
+tile     1, 3           not yet traced            1,245
+cluster  0 to 7         not yet traced            9,952 or 9,960
+cluster  8              not yet traced            3,736
+cluster  9              not yet traced            72
+=======  =============  ========================  ========================
 
 Outline and pins
 ----------------
@@ -478,7 +537,9 @@ first rising edge of ``clk`` at which ``rst_n`` is high at the pin.
 port                                  ``rst_n`` low, and just after                ``presetn`` low, and just after
 ====================================  ===========================================  ===========================================
 ``src_ready``                         low as soon as ``rst_n`` falls, rises        not affected
-                                      after E0 + 1, first beat taken at E0 + 2
+                                      after E0 + 2, first beat taken at E0 + 3;
+                                      in releases 1.0 to 1.4 after E0 + 1, first
+                                      beat at E0 + 2
 ``src_valid``, ``src_tile``,          no beat taken while ``src_ready`` is low,    not affected
 ``src_data``                          and the sample buffer is cleared
 ``gate_state``                        read only at a step launch                   not affected
@@ -495,7 +556,9 @@ APB inputs                            APB-side registers served, core registers 
 
 A core reset also stops the step timer and clears both configuration counts,
 the loaded bits, COMMAND, FLAGS, the sample buffer and the packer, and resets
-every tile, and the tiles leave reset one cycle after the core logic. The
+every tile, and the tiles leave reset one cycle after the core logic. In
+release 1.5 and the 1 GHz grade so do ``src_ready`` and the enable of
+``dac_valid``, through one-flop stages loaded from the core's synchronizer. The
 coefficient stores keep their contents. After release the step boundaries
 fall at E0 + 2 + 180k, but no step is launched until both rows are loaded and
 a start is written. An APB reset

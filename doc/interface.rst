@@ -7,13 +7,17 @@ the order of events that can meet on one resource, and the effect of each
 reset. Cycle numbers count rising edges of ``clk``. "At the pin in cycle t"
 means that the value is sampled by the edge that ends cycle t.
 
-This document describes release 1.4. Its ports, frames and latencies are
+This document describes release 1.5. Its ports, frames and latencies are
 those of release 1.0. Release 1.1 changed what a step in which a pivot faults
 shows at the ports (section Pivot faults). Release 1.4 gives command 3 a
 meaning, clear and hold, at the tile and in the cluster's COMMAND register
 (section Clear and hold), and bounds the wait states of the first core access
 after a transfer cut by a core reset (section Crossing and resets). Releases
-1.2 and 1.3 change nothing at the ports.
+1.2 and 1.3 change nothing at the ports. Release 1.5 makes the first step
+after a reload inject the histories at the node codes of the new
+configuration (section Configuration ring), and raises ``src_ready`` one
+cycle later after a core reset (section Launch). The 1 GHz grade as laid out
+again has both changes and keeps release 1.1's commands.
 
 Tile
 ----
@@ -116,9 +120,9 @@ decides the step:
 - step: the operations of the Specification, with the histories as they
   stand. If a pivot faults, the step writes no history and sends no line
   word (section Pivot faults);
-- clear histories and step: J, the branch injection and both received line
-  histories are set to 0 first, then the step runs. The clear takes effect
-  whether or not a pivot of the step faults;
+- clear histories and step: J and both received line histories are set to 0
+  first, so the step injects no branch or line history, then the step runs.
+  The clear takes effect whether or not a pivot of the step faults;
 - hold: no state, history or received line word changes and no line word is
   sent. A result beat is still sent with the current node voltages and flag 4;
 - clear and hold: the clear of a clear-and-step in cycle 0, and otherwise a
@@ -135,11 +139,11 @@ Clear and hold
 Command 3 takes a tile out of service with its histories at zero, for example
 when a breaker opens on the whole subnetwork or when the host reloads
 coefficients between two runs. In cycle 0 it clears what a clear-and-step
-clears: every branch history J, the branch injection and both received line
-words are set to 0, and no received word stays pending. From then on it is a
-hold. No node voltage or other state changes, no line word is sent on either
-link, and the result beat leaves in the cycle of any step's beat with the node
-voltages as they stand, flags 4 and 5 set and flags 0 and 1 clear.
+clears: every branch history J and both received line words are set to 0,
+and no received word stays pending. From then on it is a hold. No node
+voltage or other state changes, no line word is sent on either link, and the
+result beat leaves in the cycle of any step's beat with the node voltages as
+they stand, flags 4 and 5 set and flags 0 and 1 clear.
 
 A line word that arrives in cycle 0 of a clear and hold is kept and is
 pending for the next step, as for a clear-and-step, and sets no overrun flag.
@@ -219,6 +223,15 @@ in column 7 and the row's push order is column 7's words in ring order, then
 column 6's, down to column 0's. Pushing a row again returns its previous
 contents at column 7's E pins, in push order.
 
+A word that is at the W pins no later than a strobe beat is in the store from
+cycle 1 of that step, before the step reads any coefficient, so the step reads
+every coefficient and node code from the store as it stands after the word.
+The injection of the first step after a reload therefore puts each standing
+history J at the nodes that the new branch words name. Releases 1.0 to 1.4
+injected it at the nodes that the branch words named when J was written, so
+the first step after a reload that changed a branch's node codes differs from
+the Specification, unless its command clears the histories.
+
 A configuration word that arrives while the tile is busy shifts the store at
 once. The step in progress then reads a mixture of old and new coefficients
 and its results are not specified, but it completes on schedule. The cluster
@@ -231,10 +244,10 @@ Reset
 synchronously from it. While ``rst_n`` is low at the pins, nothing is
 accepted. A beat, word or strobe at the pins in the first cycle in which
 ``rst_n`` is high is accepted. Reset clears every valid, the sequencer, the
-flags, the branch histories and injection, the received line words and the
-node voltages. The coefficient store keeps its contents. All outputs are
-invalid from the second cycle in which ``rst_n`` is low at the pins until the
-tile has new data.
+flags, the branch histories, the received line words and the node voltages.
+The coefficient store keeps its contents. All outputs are invalid from the
+second cycle in which ``rst_n`` is low at the pins until the tile has new
+data.
 
 Cluster
 -------
@@ -421,9 +434,11 @@ writes the sample buffer entry of tile ``src_tile``. A beat taken at edge E
 is carried by tile (r, c)'s frame beat of the step launched at E_B when
 E <= E_B + c. One taken later goes to the next step. Entries keep their value
 until they are written again, and a core reset sets them to 0.
-``src_ready`` falls as soon as ``rst_n`` falls and rises after edge E0 + 1,
-so the first beat can be taken at E0 + 2 and no beat is lost to the
-synchronizer's delay.
+``src_ready`` falls as soon as ``rst_n`` falls and rises after edge E0 + 2,
+one cycle after the core logic leaves reset, so the first beat can be taken
+at E0 + 3. In releases 1.0 to 1.4 and the 1 GHz grade's first layout it rises
+after E0 + 1, first beat at E0 + 2, from a synchronizer of its own that can
+release one edge before the source capture and lose that beat.
 
 Beat c of both rows is at column 0's pins in the cycle that ends at edge
 E_B + 3 + c, so tile (r, c) takes its strobe beat into its input register at

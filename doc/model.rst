@@ -8,11 +8,13 @@ flag and line-link behaviour of the Interface document. The testbenches compare
 the design with the cases that the model writes into ``tests/cases/``. The
 model needs Python 3.11 and NumPy, and nothing else.
 
-This document describes the model of release 1.4. The released tree holds
-release 1.0's model. The patch ``eco/eco1.patch`` changes it in the copy of
-the tree that make writes to ``build/eco1/src``, where only the tile step
-differs, in a step in which a pivot faults. The patch ``eco/eco2.patch``,
-applied after it in ``build/eco2/src``, adds command 3, clear and hold.
+This document describes the model of release 1.4, which release 1.5 uses
+unchanged. The released tree holds release 1.0's model. The patch
+``eco/eco1.patch`` changes it in the copy of the tree that make writes to
+``build/eco1/src``, where only the tile step differs, in a step in which a
+pivot faults. The patch ``eco/eco2.patch``, applied after it in
+``build/eco2/src``, adds command 3, clear and hold. Release 1.5 changes the
+RTL alone.
 
 Organisation
 ------------
@@ -59,9 +61,10 @@ flag of the clamps made up to then (injection, e, v0, the solver and the node
 voltages) and the step's other flags. This is new in release 1.1. The model of
 release 1.0 went on to the line and branch histories of a faulted step and
 sent both words. The tile keeps its histories by writing each J back
-unchanged, which also rebuilds its branch injection (Specification, section
-Schedule). The model has no branch injection to rebuild, so that write-back
-is checked only by the results of the steps that follow a fault.
+unchanged (Specification, section Schedule), and the model simply keeps them,
+so that write-back is checked by the results of the steps that follow a
+fault. The model forms each step's injection from the histories and the node
+codes of the configuration in use, as the tile of release 1.5 does.
 
 The cluster holds sixteen tiles, tile t = 8 row + column. After each step every
 line word that was sent is delivered to its receiver, to be used at the next

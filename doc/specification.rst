@@ -19,7 +19,7 @@ frames, registers and the ordering of events are given in the Interface
 document. The reference model implements both documents, and the RTL must
 match it bit for bit.
 
-This document describes release 1.4. Release 1.1 changed only the outcome of
+This document describes release 1.5. Release 1.1 changed only the outcome of
 a step in which a pivot faults (section Pivot fault). A step without a fault
 computes exactly as in release 1.0 from the state that it starts with. The
 released tree holds release 1.0's RTL and model. The patch ``eco/eco1.patch``
@@ -28,7 +28,12 @@ a copy of the tree in ``build/eco1/src``. The change adds no port or
 register, and the cluster's RTL is unchanged. Release 1.4 gives command 3 a
 meaning, clear and hold (section Clear and hold), by the patch
 ``eco/eco2.patch``, which make applies after the first to a copy in
-``build/eco2/src``.
+``build/eco2/src``. Release 1.5 forms the branch injection of every step from
+the configuration that the step reads and releases ``src_ready`` from the
+core's own reset (section Release 1.5). Its RTL change, ``eco/r15.patch``, is
+applied after the first two patches in ``build/r15/src``, and the same change,
+``eco/grade_r15.patch``, after the first patch alone in the 1 GHz grade's
+copy, ``build/grade_1ghz/src``.
 
 Speed grades
 ------------
@@ -45,7 +50,9 @@ release 1.1      ``cst_tile``, ``cst_cluster``        900 MHz,        200 ns    
                  ``cst_cluster_1ghz``                 1.000 ns
 ===============  ===================================  ==============  =========  ===================
 
-The 1 GHz grade computes release 1.1's function bit for bit, and keeps every
+The 1 GHz grade computes release 1.1's function bit for bit. Its present
+layout carries the two mends of release 1.5 (section Release 1.5), and its
+first layout carries the defects that they mend. The grade keeps every
 cycle figure of this document and of the Interface document: a step of 180
 cycles, the line words 72 cycles after the strobe beat, the result beat 93
 cycles after it and a frame hop of 2 cycles. It keeps every port, pin and
@@ -273,7 +280,10 @@ after reset or a clear). N below stands for ``NODES``.
                   - hw         (n = 0)
                   - he         (n = N-1) )
 
-   Then the lanes form::
+   The node codes a_k and b_k are those of the configuration that the step
+   reads, so a branch whose codes were changed by a reload between two steps
+   injects its history at its new nodes in the first step after the reload.
+   A branch with a_k = b_k injects nothing. Then the lanes form::
 
       e[w]  = wb( sum_n T[n][w] * i[n] )        w = 0..3
       v0[n] = wb( sum_m R[n][m] * i[m] )        n = 0..N-1
@@ -407,21 +417,84 @@ of a clear and step in that step, apart from flag 5.
 In the tile only the sequencer changes. Its ``clear`` register takes bit 0 of
 the command, where it compared the command with 1, and its ``consume``
 register is set for every accepted command but a plain hold (2), where it was
-set for commands 0 and 1 only. The state registers are release 1.3's, so the
-first cycle of a clear and hold is exactly that of a clear and step: the
-histories, the received line words and the branch injection sum are cleared,
-pending words are taken, and a word that arrives in that cycle is kept, is
-pending and is not an overrun. The sequencer's ``hold`` still blocks the
-history, voltage and line issues and flags 0 and 1. The clears of the state
-registers must not be qualified by ``form`` instead. The branch injection sum
-is cleared only by ``consume`` and rebuilt by the history write-backs, which
-a hold does not issue, so the step after a clear and hold would inject the old
-histories, and a plain hold would lose its pending line words and their
-overrun flag.
+set for commands 0 and 1 only. The state registers clear the histories and
+the received line words on ``consume`` with ``clear``, so the first cycle of a
+clear and hold is exactly that of a clear and step: the histories and the
+received line words are cleared, pending words are taken, and a word that
+arrives in that cycle is kept, is pending and is not an overrun. The
+sequencer's ``hold`` still blocks the history, voltage and line issues and
+flags 0 and 1. The state registers must not take ``form`` in place of
+``consume``, because a plain hold sets ``form`` too and would then end the
+pending state of a word that waits through it, and with it the word's overrun
+flag. In release 1.4 ``consume`` also cleared the branch injection sum, which
+only the history write-backs rebuilt and a hold does not issue.
 
 In the cluster, the APB slave's term that refused the value 3 is removed, and
 the core registers' update of COMMAND at a launch clears bit 0 alone (1
 becomes 0, 3 becomes 2). No register, port or clock is added at either level.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function with two mends, laid out anew at
+900 MHz with the spare cells of release 1.3. Its levels are ``cst_tile_r15``
+and ``cst_cluster_r15``, whose cells keep the names ``cst_tile`` and
+``cst_cluster``. It is a drop-in for release 1.4 in outline, pins and timing
+budgets, but not in chain lengths (Integration notes, section Release 1.5).
+The 1 GHz grade is laid out again with the same two mends and otherwise keeps
+release 1.1's function, so it still refuses command 3. Releases 1.0 to 1.4
+and the grade's first layout carry both defects.
+
+The tile forms the injection of each step from the branch histories as they
+stand and from the node codes that the store holds in that step (section Step
+operations). Releases 1.0 to 1.4 kept an injection sum for each node instead,
+built as each J' was written back with the branch word of that moment and
+cleared by ``consume``. After a reload between steps that changed a branch's
+node codes, the first step therefore injected the standing histories at the
+old nodes.
+
+In release 1.5 ``cst_state_regs`` forms the injection one node a cycle. The
+injection register of node n is written at the end of cycle 1 + n (``form``
+is cycle 1). Each of the 2 ``NODES`` branches gives J[k] when b_k = n and
+a_k differs, -J[k] when a_k = n and b_k differs, and 0 otherwise. Each
+negation is taken as the complement of J[k], and a count of the leaving
+branches adds their ones, so that every term adds in one adder tree. The tree
+adds the source sample of nodes 1 to 3, captured with the strobe, and
+subtracts the west word held in cycle 1 at node 0 and the east word snapshot
+taken in cycle 1 at node ``NODES - 1``. The sum is clamped to 24 bits as
+before, and a clamp sets flag 0. A clear (commands 1 and 3, command 1 alone in the grade) zeroes the
+branch and line terms. The coefficient store gives its ``NODES`` branch words
+in parallel (``branch_words``) in place of the one word that the write-back
+selected, and the history write-backs write the histories and nothing else.
+After a pivot fault each lane still writes J back unchanged.
+
+The schedule keeps every figure. The e phase first reads node n's injection
+in cycle 2 + n, the cycle after it is written and the cycle in which release
+1.4 first read it too, so no cycle is added. The line words still leave 72
+cycles after the strobe beat and the result beat 93 cycles after it, a frame
+hop is 2 cycles and a step 180. A configuration word at the W pins no later than the strobe beat is
+in the store from cycle 1, so the whole step reads the new node codes. A word
+that arrives later reaches a busy tile, and the step's results are not
+specified, as before. The tile has 277 fewer registers than release 1.4, 4,669
+against 4,946, and 24,206 cells against 24,663 at 900 MHz (the tile's
+synthesis of release 1.5 and that of release 1.3, whose registers release 1.4
+keeps).
+
+In the cluster, no port may accept a transfer while the logic behind it is in
+reset. Releases 1.0 to 1.4 took ``src_ready`` from ``u_port_reset``, a second
+two-flop synchronizer of ``rst_n``, while the source capture
+(``source_taken`` in ``u_frame_launch`` and the sample buffer) leaves reset on
+``core_rst_n`` from ``u_core_reset``. The two first stages sample the same
+asynchronous release each on its own, so ``src_ready`` could rise one edge
+before the capture left reset, and a waiting beat was acknowledged and never
+written. In release 1.5 and the grade, ``u_port_reset`` and ``u_dac_reset``
+are one-flop stages (``cst_reset_stage``) that ``rst_n`` clears at once and
+that load ``core_rst_n``. ``src_ready`` and the enable of ``dac_valid`` fall
+as soon as ``rst_n`` falls and rise one cycle after the core logic leaves
+reset (Interface, section Launch). Every other reset of the core domain
+comes from ``core_rst_n``, the tiles' two reset registers included. The APB
+side's ``u_core_alive`` is a ``pclk`` synchronizer of the same ``rst_n`` and
+is unchanged (Design review, row R3).
 
 Pivot fault
 -----------
@@ -467,13 +540,16 @@ The tile runs one fixed schedule for every step, whatever its data, command
 or configuration: the sequencer counts from the strobe, and the solver's
 currents are ready in a fixed cycle. Cycle 0 is the cycle in which the strobe
 beat is in the west input register (see the Interface document). An op issued
-to a lane in cycle c writes its result in cycle c + 6. At ``NODES`` = 6:
+to a lane in cycle c reads its operands in cycle c + 2 and writes its result
+in cycle c + 6. At ``NODES`` = 6:
 
 ==============  ======================================================================
 cycle           event
 ==============  ======================================================================
 0 to 11         e = T' i issued, one node a cycle, e[0] and e[1] first
 1               the solver starts and forms z from the step's switch states
+1 to 6          i[n] formed, node n in cycle 1 + n, from the histories and the node
+                codes that the store holds
 2, 14, 26, 38   the reciprocals of pivots 0 to 3 start, each ready five cycles later
 12 to 29        v0 = R i issued
 12, 13, 18, 19  e[0], e[1], e[2] and e[3] reach the solver
@@ -499,19 +575,20 @@ A step in which a pivot faults runs the same schedule too, with the same
 latencies. The solver's fault bit is cleared when the solver starts and is
 final in cycle 43, when pivot 3's reciprocal is ready. The first op that it
 changes is the line slot in cycle 64, whose valid it removes, as a hold does.
-The branch injection of the next step is cleared in cycle 0, before a fault
-can be known, and is rebuilt as each J' is written back, so the history ops
-cannot simply be dropped. In a faulted step they are issued with the voltage
-terms replaced by zero and the history taken with a positive sign, so each
-lane writes back rnd(J << s, s) = J, no clamp can occur, and the injection is
-rebuilt from the unchanged histories. In the RTL only the sequencer differs
-from release 1.0. The fault bit was already one of its inputs, so no register
-or port is added.
+The history ops are still issued, with the voltage terms replaced by zero and
+the history taken with a positive sign, so each lane writes back
+rnd(J << s, s) = J and no clamp can occur. In releases 1.1 to 1.4 these
+write-backs also rebuilt the branch injection sum of the next step, which is
+why they could not be dropped. In the RTL of release 1.1 only the sequencer
+differs from release 1.0. The fault bit was already one of its inputs, so no
+register or port is added.
 
-For other values of ``NODES``, the e phase takes 2 ``NODES`` cycles, the v0
-phase ``NODES`` x ceil(``NODES`` / 2), the node voltages 4 ceil(``NODES`` / 2) + 1
-and the branch histories 2 ``NODES``. The node voltages start in cycle 56, or in
-cycle 2 ``NODES`` + ``NODES`` x ceil(``NODES`` / 2) + 4 if that is later; the
+For other values of ``NODES``, the injection is formed in cycles 1 to
+``NODES``, node n in cycle 1 + n, and the e phase first reads node n in cycle
+2 + n. The e phase takes 2 ``NODES`` cycles, the v0 phase ``NODES`` x
+ceil(``NODES`` / 2), the node voltages 4 ceil(``NODES`` / 2) + 1 and the branch
+histories 2 ``NODES``. The node voltages start in cycle 56, or in cycle
+2 ``NODES`` + ``NODES`` x ceil(``NODES`` / 2) + 4 if that is later; the
 line histories are issued 8 cycles after that start, the branch histories
 follow the node voltages after a gap of four cycles, and the result beat is
 ready after a further gap of six cycles. The solver's schedule does not
