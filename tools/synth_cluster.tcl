@@ -17,7 +17,7 @@ read_rtl -top cst_cluster -blackbox cst_tile {*}$argv
 set_reset_inputs {rst_n presetn}
 
 # units kept as modules, so that the floorplan finds them by instance path
-set units {cst_apb_slave cst_apb_cdc cst_cfg_ctrl cst_step_timer cst_frame_launch cst_result_packer cst_reset_sync}
+set units {cst_apb_slave cst_apb_cdc cst_cfg_ctrl cst_step_timer cst_frame_launch cst_result_packer cst_reset_sync cst_reset_stage}
 set modules [lmap file $argv { file rootname [file tail $file] }]
 set_keep_hierarchy {*}[lmap unit $units { if {$unit ni $modules} continue; set unit }]
 
