@@ -125,6 +125,7 @@ ci-layout:
 	$(MAKE) r15-tile-equivalence
 	$(MAKE) xcheck-tile xcheck-cluster scan-shift-tile $(R15_CLUSTER_VARIABLES) CHECKS_DIR=$(R15_CHECKS) \
 	    SCAN_NETLIST=$(R15_TILE)/5_stitch.v
+	$(MAKE) r15-late-release r15-late-release-probe CHECKS_DIR=$(R15_CHECKS)
 	$(MAKE) slvt-tile NETLIST=$(R15_TILE)/6_place.def
 	signoff run signoff/cst_tile_r15.toml -j $(THREADS) --early $(R15_TILE)/6_place.def --out $(BUILD)/signoff/ci_tile_r15_early
 	$(MAKE) tile-views $(R15_TILE_VARIABLES)
@@ -138,6 +139,7 @@ ci-layout:
 ci-grade:
 	signoff run signoff/cst_tile_1ghz.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_tile_1ghz
 	signoff run signoff/cst_cluster_1ghz.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_cluster_1ghz
+	$(MAKE) grade-late-release CHECKS_DIR=$(GRADE_CHECKS)
 	$(MAKE) grade-tile-place
 	$(MAKE) grade-tile-check-floorplan
 	$(MAKE) slvt-tile NETLIST=$(GRADE_TILE)/6_place.def
@@ -221,6 +223,7 @@ R15_CHECK_PATHS = $(R15_CI_PATHS) \
 OWN_CHECKS_R15 = spare-tile-check-floorplan spare-tile-check-routed spare-cluster-check-floorplan \
     spare-cluster-check-routed spare-tile-dont-touch spare-cluster-dont-touch \
     spare-map-tile spare-map-cluster grade-pins-tile grade-pins-cluster r15-tile-equivalence \
+    r15-late-release r15-late-release-probe \
     "xcheck-tile-netlist NETLIST=$(R15_TILE)/11_eco.v" \
     "xcheck-cluster-netlist NETLIST=$(R15_TILE)/11_eco.v CHECKED_CLUSTER_NETLIST=$(R15_CLUSTER)/8_eco.v" \
     "scan-shift-tile SCAN_NETLIST=$(R15_TILE)/11_eco.v" scan-shift-cluster \
@@ -237,7 +240,7 @@ GRADE_CHECK_PATHS = CHECKS_DIR=$(GRADE_CHECKS) TILE_SDC=$(GRADE_TILE_SDC) CLUSTE
     SCAN_CLUSTER_NETLIST=$(GRADE_CLUSTER)/8_eco.v SCAN_CLUSTER_TILE_NETLIST=$(GRADE_TILE_VIEWS)/cst_tile.v \
     READBACK_VIEWS=$(GRADE_CLUSTER_VIEWS) READBACK_WRAPPER_SDC=$(GRADE_WRAPPER_SDC) TILE_CLOCK_INSERTION=$(GRADE_TILE_LATEST) \
     LIBERTY_TILE_VIEWS=$(GRADE_TILE_VIEWS) LIBERTY_CLUSTER=$(GRADE_CLUSTER)
-OWN_CHECKS_GRADE = grade-tile-check-floorplan grade-pins-tile grade-pins-cluster grade-pin-probes \
+OWN_CHECKS_GRADE = grade-tile-check-floorplan grade-pins-tile grade-pins-cluster grade-pin-probes grade-late-release \
     "xcheck-tile-netlist NETLIST=$(GRADE_TILE)/11_eco.v" \
     "xcheck-cluster-netlist NETLIST=$(GRADE_TILE)/11_eco.v CHECKED_CLUSTER_NETLIST=$(GRADE_CLUSTER)/8_eco.v" \
     "scan-shift-tile SCAN_NETLIST=$(GRADE_TILE)/11_eco.v" scan-shift-cluster \

@@ -56,3 +56,19 @@ scan-shift-cluster:
 	    --plusargs $(CHECKS_DIR)/scan_shift_cluster/chains.f $(SCAN_CLUSTER_NETLIST) $(SCAN_CLUSTER_TILE_NETLIST)
 	$(CHECK_SIMULATE) $(CHECKS_DIR)/scan_shift_cluster scan_shift_cluster SCAN -n $(SCAN_CLUSTER_NETLIST) \
 	    -n $(SCAN_CLUSTER_TILE_NETLIST) -f $(CHECKS_DIR)/scan_shift_cluster/chains.f checks/scan_shift_cluster.sv
+
+# a source beat waiting across a core reset whose synchronizer releases one edge late, forced on
+# its first stage: the cluster bench's sources test built with LATE_CORE_RELEASE, which the
+# sign-off's bench runs cannot set, since the force reaches inside the design; the beat that
+# src_ready takes must be in the next step's frame
+LATE_RELEASE_BENCH ?= tb/cst_cluster_tb.sv
+LATE_RELEASE_PERIOD ?= 1.111
+LATE_RELEASE_DIR ?= $(CHECKS_DIR)/late_release
+
+.PHONY: late-release-check
+late-release-check:
+	@mkdir -p $(LATE_RELEASE_DIR)
+	@printf '%s\n' +define+LATE_CORE_RELEASE +test=sources +pclk_ns=2.1 +period_ns=$(LATE_RELEASE_PERIOD) \
+	    > $(LATE_RELEASE_DIR)/arguments.f
+	$(CHECK_SIMULATE) $(LATE_RELEASE_DIR)/run cst_cluster_tb BENCH -f $(LATE_RELEASE_DIR)/arguments.f \
+	    $(TILE_RTL) $(CLUSTER_RTL) $(LATE_RELEASE_BENCH)

@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload +case=workload,faults +case_dir=build/grade_1ghz/src/tests/cases",
       "+test=core_reset +pclk_ns=2.3 +case_dir=build/grade_1ghz/src/tests/cases",
-      "+test=stop_config +pclk_ns=3.1",
+      "+test=stop_config +pclk_ns=3.1 +case=reload +case_dir=build/grade_1ghz/src/tests/cases",
       "+test=reset_reads",
       "+test=apb_reset +pclk_ns=2.7",
       "+test=start_recheck +pclk_ns=1.9",

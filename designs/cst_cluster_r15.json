@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload +case=workload,faults,clear_hold +reset_case=clear_hold +case_dir=build/r15/src/tests/cases",
       "+test=core_reset +pclk_ns=2.3 +case_dir=build/r15/src/tests/cases",
-      "+test=stop_config +pclk_ns=3.1",
+      "+test=stop_config +pclk_ns=3.1 +case=reload +case_dir=build/r15/src/tests/cases",
       "+test=reset_reads",
       "+test=apb_reset +pclk_ns=2.7",
       "+test=start_recheck +pclk_ns=1.9",

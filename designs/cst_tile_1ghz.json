@@ -42,13 +42,13 @@
       "+test=case +case=switches,parallel +case_dir=build/grade_1ghz/src/tests/cases",
       "+test=case +case=pivots,reciprocal +case_dir=build/grade_1ghz/src/tests/cases",
       "+test=case +case=saturation,faults,fault_flags +case_dir=build/grade_1ghz/src/tests/cases",
-      "+test=case +case=floating,overrun +case_dir=build/grade_1ghz/src/tests/cases",
+      "+test=case +case=floating,overrun,reload +case_dir=build/grade_1ghz/src/tests/cases",
       "+test=case +case=clear_hold +case_dir=build/grade_1ghz/src/tests/cases",
       "+test=case +case=shifts +case_dir=build/grade_1ghz/src/tests/cases",
       "+test=reset +case=workload,faults +case_dir=build/grade_1ghz/src/tests/cases",
       "+test=frames +case_dir=build/grade_1ghz/src/tests/cases",
       "+test=config +case=clear_hold +case_dir=build/grade_1ghz/src/tests/cases",
-      "+test=frames +case=overrun,faults +case_dir=build/grade_1ghz/src/tests/cases",
+      "+test=frames +case=overrun,faults,reload +case_dir=build/grade_1ghz/src/tests/cases",
       "+test=frames +case=shifts,reciprocal +case_dir=build/grade_1ghz/src/tests/cases"
     ]
   },

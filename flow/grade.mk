@@ -85,3 +85,9 @@ grade-cluster-route: grade-tile-build
 
 grade-cluster-build: grade-tile-build
 	$(BUILD_MAKE) cluster-gds cluster-views $(GRADE_CLUSTER_VARIABLES)
+
+# a source beat across a core reset whose synchronizer releases one edge late
+.PHONY: grade-late-release
+grade-late-release: grade-source
+	$(MAKE) late-release-check TILE_RTL="$(GRADE_TILE_RTL)" CLUSTER_RTL="$(GRADE_CLUSTER_RTL)" \
+	    LATE_RELEASE_BENCH=$(GRADE_SRC)/tb/cst_cluster_tb.sv LATE_RELEASE_PERIOD=1.0

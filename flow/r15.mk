@@ -75,3 +75,22 @@ r15-cluster-build: r15-tile-build
 .PHONY: r15-tile-equivalence
 r15-tile-equivalence: r15-source
 	$(MAKE) equivalence-tile $(R15_TILE_VARIABLES) NETLIST=$(R15_TILE)/5_stitch.v EQUIVALENCE_DIR=$(R15_TILE)/equivalence
+
+# a source beat across a core reset whose synchronizer releases one edge late
+.PHONY: r15-late-release r15-late-release-probe
+r15-late-release: r15-source
+	$(MAKE) late-release-check TILE_RTL="$(R15_TILE_RTL)" CLUSTER_RTL="$(R15_CLUSTER_RTL)" \
+	    LATE_RELEASE_BENCH=$(R15_SRC)/tb/cst_cluster_tb.sv
+
+# release 1.4's RTL lets src_ready take the beat while the capture is in reset, so the check must
+# fail on it, with the beat missing from the frame
+R15_PROBE_DIR = $(CHECKS_DIR)/late_release_probe
+r15-late-release-probe: r15-source eco2-source
+	@if $(MAKE) late-release-check TILE_RTL="$(ECO2_TILE_RTL)" CLUSTER_RTL="$(ECO2_CLUSTER_RTL)" \
+	    LATE_RELEASE_BENCH=$(R15_SRC)/tb/cst_cluster_tb.sv LATE_RELEASE_DIR=$(R15_PROBE_DIR) > $(R15_PROBE_DIR).out 2>&1; then \
+	  echo "PROBE MISSED late_release: the check passed on release 1.4's RTL"; exit 1; \
+	elif grep -q "is not in the frame of step 0" $(R15_PROBE_DIR)/run/sim.log; then \
+	  echo "probe late_release: failed as expected on release 1.4's RTL, $$(grep -m1 'is not in the frame' $(R15_PROBE_DIR)/run/sim.log)"; \
+	else \
+	  echo "PROBE MISSED late_release: the check failed on release 1.4's RTL without the lost beat"; tail -5 $(R15_PROBE_DIR).out; exit 1; \
+	fi
