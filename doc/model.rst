@@ -8,13 +8,16 @@ flag and line-link behaviour of the Interface document. The testbenches compare
 the design with the cases that the model writes into ``tests/cases/``. The
 model needs Python 3.11 and NumPy, and nothing else.
 
-This document describes the model of release 1.4, which release 1.5 uses
-unchanged. The released tree holds release 1.0's model. The patch
-``eco/eco1.patch`` changes it in the copy of the tree that make writes to
-``build/eco1/src``, where only the tile step differs, in a step in which a
-pivot faults. The patch ``eco/eco2.patch``, applied after it in
-``build/eco2/src``, adds command 3, clear and hold. Release 1.5 changes the
-RTL alone.
+This document describes the model of release 1.5. The released tree holds
+release 1.0's model. The patch ``eco/eco1.patch`` changes it in the copy of
+the tree that make writes to ``build/eco1/src``, where only the tile step
+differs, in a step in which a pivot faults. The patch ``eco/eco2.patch``,
+applied after it in ``build/eco2/src``, adds command 3, clear and hold. The
+patch ``eco/r15.patch``, applied after both in ``build/r15/src``, gives the
+branch injection a method of its own with the same results, and adds the
+reload cases of both levels, in which a case may hold several configurations.
+The 1 GHz grade's copy in ``build/grade_1ghz/src`` takes release 1.1's model
+with the same change (``eco/grade_r15.patch``).
 
 Organisation
 ------------
