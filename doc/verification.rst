@@ -7,12 +7,13 @@ Interface documents bit for bit. Its generator writes the benches' cases into
 ``make cases``. The testbenches in ``tb/`` read the cases with ``$readmemh``,
 drive the design and compare every output with them.
 
-This document describes the benches of releases 1.1 and 1.4. The released
-tree holds release 1.0's benches and cases, and the patch ``eco/eco1.patch``
-changes them in the copy that make writes to ``build/eco1/src``. The ECO's
-sign-off configurations run that copy from the project's root, so each of their
-runs that reads a case passes ``+case_dir=build/eco1/src/tests/cases`` in place
-of the default ``tests/cases``. Release 1.3 runs release 1.1's benches.
+This document describes the benches of releases 1.1, 1.4 and 1.5 and of the
+1 GHz grade. The released tree holds release 1.0's benches and cases, and the
+patch ``eco/eco1.patch`` changes them in the copy that make writes to
+``build/eco1/src``. The ECO's sign-off configurations run that copy from the
+project's root, so each of their runs that reads a case passes
+``+case_dir=build/eco1/src/tests/cases`` in place of the default
+``tests/cases``. Release 1.3 runs release 1.1's benches.
 
 Release 1.4 changes the benches, the model and the cases with the patch
 ``eco/eco2.patch``, which ``make eco2-source`` applies after
@@ -20,6 +21,14 @@ Release 1.4 changes the benches, the model and the cases with the patch
 configurations, ``signoff/cst_tile_eco2.toml`` and
 ``signoff/cst_cluster_eco2.toml``, run that copy and pass
 ``+case_dir=build/eco2/src/tests/cases`` (section Release 1.4).
+
+Release 1.5 changes them again with ``eco/r15.patch``, which ``make
+r15-source`` applies after the two earlier patches in ``build/r15/src``. The
+grade's copy in ``build/grade_1ghz/src`` takes the same change as
+``eco/grade_r15.patch`` (section Release 1.5). Their sign-off configurations,
+``signoff/cst_tile_r15.toml``, ``signoff/cst_cluster_r15.toml``,
+``signoff/cst_tile_1ghz.toml`` and ``signoff/cst_cluster_1ghz.toml``, pass the
+``+case_dir`` of their own copy.
 
 Case files
 ----------
@@ -92,22 +101,30 @@ Cluster case ``NAME``:
 ============================  ======================================================
 file                          content
 ============================  ======================================================
-``cluster_NAME_meta.hex``     line 0: number of steps S; line 1: NODES; line 2: W
-``cluster_NAME_cfg.hex``      16 W words: row 0's push order, then row 1's
+``cluster_NAME_meta.hex``     line 0: number of steps S; line 1: NODES; line 2: W;
+                              line 3: number of configurations C (2 to 4), present
+                              only from release 1.5 and only when C is above 1
+``cluster_NAME_cfg.hex``      C times 16 W words: each configuration's row 0 in
+                              push order, then its row 1, configuration 0 first
 ``cluster_NAME_in.hex``       S lines of 1220 bits, one for each step
 ``cluster_NAME_dac.hex``      33 S words of 32 bits, each step's burst in order
 ============================  ======================================================
 
-A step's input line, from the most significant end: the command (4 bits,
-COMMAND's value for the step), ``gate_state`` (64 bits), then the three
-samples of tile 0 (72 bits, as on ``src_data``), tile 1 and so on to tile 15.
+A step's input line, from the most significant end: the command field (4
+bits), ``gate_state`` (64 bits), then the three samples of tile 0 (72 bits, as
+on ``src_data``), tile 1 and so on to tile 15. Bits 1:0 of the command field
+are COMMAND's value for the step. From release 1.5, bits 3:2 give the step's
+configuration, and a step whose configuration differs from the one before it
+is preceded by a stop and a load of both rows (section Release 1.5). The
+tiles keep their state across the load.
 
 Tile bench runs
 ---------------
 
 The tile bench runs once for each entry below. Release 1.1 adds the cases
-faults and fault_flags to three runs, and release 1.4 changes three entries
-(section Release 1.4). Every other entry is release 1.0's.
+faults and fault_flags to three runs, release 1.4 changes three entries
+(section Release 1.4), and release 1.5 adds the case reload to two (section
+Release 1.5). Every other entry is release 1.0's.
 
 =======================================================  ==================================================
 run                                                      checks
@@ -121,15 +138,16 @@ run                                                      checks
 ``+test=case +case=pivots,reciprocal``                   the same
 ``+test=case +case=saturation,faults,fault_flags``       the same; faults and fault_flags are new in
                                                          release 1.1
-``+test=case +case=floating,overrun``                    the same
+``+test=case +case=floating,overrun,reload``             the same; reload is new in release 1.5
 ``+test=clear_and_hold +case=clear_and_hold``            new in release 1.4: the case with every dropped
                                                          strobe carrying command 3, then twice a core
                                                          reset inside its first clear and hold, each
                                                          followed by step 0 with its strobe and words in
                                                          the first cycle after the reset
 ``+test=case +case=shifts,clear_hold``                   as the other case runs; one run from release
-                                                         1.4, where releases 1.0 to 1.3 run
-                                                         ``+case=clear_hold`` and ``+case=shifts`` apart
+                                                         1.4, where releases 1.0 to 1.3 and the 1 GHz
+                                                         grade run ``+case=clear_hold`` and
+                                                         ``+case=shifts`` apart
 ``+test=reset +case=workload,faults``                    for each case, its first six steps, a core reset
                                                          of several cycles in the next step that is not a
                                                          hold and one of a single cycle in the same step
@@ -143,7 +161,8 @@ run                                                      checks
 ``+test=config +case=clear_hold``                        a reload read back through the store, a
                                                          configuration word while busy, and a reload with
                                                          other result selects
-``+test=frames +case=overrun,faults``                    as ``+test=frames``; faults is new in release 1.1
+``+test=frames +case=overrun,faults,reload``             as ``+test=frames``; faults is new in release
+                                                         1.1 and reload in release 1.5
 ``+test=frames +case=shifts,reciprocal,clear_and_hold``  as ``+test=frames``; clear_and_hold is new in
                                                          release 1.4
 =======================================================  ==================================================
@@ -159,7 +178,10 @@ Cluster bench runs
 The cluster bench runs once for each entry below, with the core clock period
 given by ``+period_ns``. Every run checks its own outputs and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. Release 1.4 adds tests to the workload,
-errors and stress runs (section Release 1.4).
+errors and stress runs (section Release 1.4). Release 1.5 adds a case to the
+stop_config run and a test to the sources run, and every run checks
+``src_ready`` after each core reset one cycle later than before (section
+Release 1.5).
 
 ====================================================  ============================================================
 run                                                   checks
@@ -174,8 +196,10 @@ run                                                   checks
                                                       first APB cycles after ``rst_n`` rises, starts refused
                                                       until both rows are loaded again, and a one-cycle reset at
                                                       a burst's header
-``+test=stop_config +pclk_ns=3.1``                    a stop that cancels a pending start, a start while running,
-                                                      and configuration writes refused until STATUS shows stopped
+``+test=stop_config +pclk_ns=3.1 +case=reload``       a stop that cancels a pending start, a start while running,
+                                                      and configuration writes refused until STATUS shows stopped;
+                                                      from release 1.5 then the case reload, stopped, loaded
+                                                      again with other branch words and started
 ``+test=reset_reads``                                 reads cut by core resets, accesses refused at once through
                                                       a long core reset, and a start in it that has no effect
 ``+test=apb_reset +pclk_ns=2.7``                      pushes and reads cut by APB resets, an access waiting
@@ -186,7 +210,10 @@ run                                                   checks
                                                       cleared by writing ones, and a core reset inside a burst
 ``+test=sources +pclk_ns=2.1``                        source beats at the last edge that reaches a step and the
                                                       first that misses it, the beat in the first cycle after
-                                                      ``rst_n`` rises, and beats through a core reset
+                                                      ``rst_n`` rises, and beats through a core reset; from
+                                                      release 1.5 also a beat waiting across a core reset, which
+                                                      is released one edge late only in a build with
+                                                      ``LATE_CORE_RELEASE``, outside the sign-off
 ``+test=readback +pclk_ns=1.7``                       CFG_RB0 and CFG_RB1 over a second pass of a row and past a
                                                       full row
 ``+test=errors +pclk_ns=2.3``                         ID, the reset values, every PSLVERR case, COMMAND's clear,
@@ -204,7 +231,8 @@ run                                                   checks
 ``+test=stress +pclk_ns=4.7 +seed=2``                 the same with another seed and APB clock
 ====================================================  ============================================================
 
-The runs that read a case, workload and core_reset, also pass ``+case_dir``.
+The runs that read a case (workload, core_reset and, from release 1.5,
+stop_config) also pass ``+case_dir``.
 In release 1.0 the workload run had the workload case alone and did not read
 FLAGS. The dac_cut run starts with a configuration in which every pivot
 faults, and in release 1.0 it expected row 0 to write back its branch history
@@ -222,7 +250,7 @@ this run's activity. Most of the run's simulated time is taken by the two
 loads at a ``pclk`` period of 10 ns.
 
 The 1 GHz grade runs these benches with ``+period_ns=1``, with the two
-changes of section The 1 GHz grade's bench.
+changes of section The 1 GHz grade's bench and the tests of release 1.5.
 
 The faults case (Reference model, section Cases) has tile 7 fault in every
 third step while the other tiles run, and is new in release 1.1. Tile 7 ends
@@ -298,6 +326,10 @@ step 23 found no step with APB time for it`` (the last step also carries the
 stop) and ``+flags_clear=18,19`` with ``FLAGS clear of step 18 still waits
 at step 19``, each with ``BENCH FAIL``.
 
+The grade's copy then takes ``eco/grade_r15.patch``, which brings release
+1.5's mends and tests to the grade's RTL and to both of its benches (section
+Release 1.5).
+
 Figures
 -------
 
@@ -365,16 +397,16 @@ a bound on those wait states would let a test catch both. Release 1.4 adds
 that bound, and the stress run at 1.3 ns, which holds its test, catches both
 (section Mutants of release 1.4).
 
-The 1 GHz grade's cluster draw, made on the grade's copy of the sources
-with the grade's bench, leaves five survivors, 27 of 30 caught and 18 of 20
-control mutants: a tile's scan input at 0, ``withdrawn`` kept in ACCESS,
-the packer loading when busy and no reject mark in the release, which are
-equivalent as above, and the release of a cut request without waiting for
-the marked acknowledge (``cst_apb_slave.sv``, ``release_cut``), the
-weakness above. None is in the accesses that the grade's bench moves. The
-grade's bench adds no test for them: the first four cannot be seen at a
-port, and the fifth changes only a wait-state count that the Interface
-document leaves open.
+The 1 GHz grade's cluster draw, made on the grade's copy of the sources with
+the grade's bench before release 1.5's mends, leaves five survivors, 27 of 30
+caught and 18 of 20 control mutants: a tile's scan input at 0, ``withdrawn``
+kept in ACCESS, the packer loading when busy and no reject mark in the
+release, which are equivalent as above, and the release of a cut request
+without waiting for the marked acknowledge (``cst_apb_slave.sv``,
+``release_cut``), the weakness above. None is in the accesses that the grade's
+bench moves. The grade's bench adds no test for them: the first four cannot be
+seen at a port, and the fifth changes only a wait-state count that the
+Interface document leaves open.
 
 Probes of the new tests
 -----------------------
@@ -864,3 +896,241 @@ Open points
   release 1.3's run of it alone.
 - The cluster's runs of release 1.4 have not been run on a netlist, and the
   whole sign-off of ``cst_cluster_eco2`` has not been run.
+
+Release 1.5
+-----------
+
+Release 1.5 mends two defects of every earlier release (Specification,
+section Release 1.5). The tile forms each step's branch injection from the
+standing histories and the node codes in the store, so the first step after a
+reload of changed branch words injects every history at its new nodes. The
+cluster raises ``src_ready`` one cycle after the core logic leaves reset, so
+no source beat is taken while the capture is still in reset. The tile bench
+tests the first mend, and the cluster bench both. The 1 GHz grade takes the
+same mends and the same tests.
+
+Release 1.5's benches, model and cases are those of ``eco/r15.patch``, which
+``make r15-source`` applies after ``eco/eco1.patch`` and ``eco/eco2.patch`` in
+``build/r15/src``. The grade's copy, ``build/grade_1ghz/src``, takes the same
+change as ``eco/grade_r15.patch`` after ``eco/eco1.patch`` and
+``tb/grade_1ghz.patch``, on release 1.1's benches and model. The runs are
+listed in ``designs/cst_tile_r15.json`` and ``designs/cst_cluster_r15.json``,
+and for the grade in ``designs/cst_tile_1ghz.json`` and
+``designs/cst_cluster_1ghz.json``. Every bench keeps twelve runs, so the new
+tests go into runs whose subject they share:
+
+=======  ===============================================  ==================================================
+bench    run                                              added in release 1.5
+=======  ===============================================  ==================================================
+tile     ``+test=case +case=floating,overrun,reload``     the case reload
+tile     ``+test=frames +case=overrun,faults,reload``     the case reload
+cluster  ``+test=stop_config +pclk_ns=3.1 +case=reload``  the case reload, after the released tests
+cluster  ``+test=sources +pclk_ns=2.1``                   a beat across a late core release, built only
+                                                          with ``LATE_CORE_RELEASE`` and not part of the
+                                                          sign-off
+cluster  every run                                        ``src_ready`` low up to E0 + 2 and first high at
+                                                          E0 + 3 after every core reset
+=======  ===============================================  ==================================================
+
+Both copies add the same entries, with the grade's core clock at 1 ns. The
+cluster's case runs in stop_config with ``pclk`` at 3.1 ns rather than in the
+workload run, because two loads of both rows at that run's ``pclk`` period of
+10 ns would cost about 8 s of CPU time.
+
+Reload cases
+~~~~~~~~~~~~
+
+The generator appends a case reload to the tile's list and to the cluster's,
+so every earlier case keeps its seed and its files. The cluster case format
+gains configurations for it (section Case files). Meta line 3 gives their
+number, and bits 3:2 of each step's command field the step's configuration.
+
+The tile case reload has 23 steps over three configurations, each built from
+a real network:
+
+=========  =============  ==================================================================
+steps      configuration  reload before the first step
+=========  =============  ==================================================================
+0 to 5     0              --
+6 to 10    1              branch 0, an inductor from node 2 to ground, moves to run from
+                          node 3 to ground
+11 to 16   2              every branch moves, and step 11 is a hold
+17 to 22   0              back to the first configuration
+=========  =============  ==================================================================
+
+Step 20 is a hold too, and every other step a plain step. The generator stops
+unless every branch history is nonzero at each reload.
+
+The cluster case reload has 8 steps on the ring's networks. Steps 0 to 3 run
+configuration A. Steps 4 to 7 run configuration B, whose words are A's but for
+the six branch words of each tile. In B every branch takes another node a,
+and a branch between two nodes also another node b. R, T and Zth stay those
+of A, so after the reload the tiles' networks are not physical. The model and
+the RTL still compute every step bit for bit from the same words. The grade's
+case saturates in tile 3 at its last step, whose header carries flags 0x01,
+and the RTL matches it bit for bit. The generator stops unless every tile has
+a nonzero branch history at the reload.
+
+The generator refuses to write a reload case unless a copy of the tile that
+keeps its injection sum from before a reload, as releases 1.0 to 1.4 did,
+gives outputs different from the model's after every reload. For the tile
+case the copy is compared in the first step after each reload that is not a
+hold, and for the cluster case in the two result words of every tile in the
+first burst after the reload. The refusal was seen in copies of the
+generator. With the first reload leaving branch 0 at node 2, it stops with
+``reload case: a held injection sum goes unseen after the reloads at steps
+[6]``. With B equal to A, it stops with ``cluster reload case: tiles [0, 1,
+2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15] show no held injection
+sum``.
+
+On release 1.5's copy ``python3 model/gen_cases.py --check`` ends with
+``CASES PASS: 76 files current`` and ``python3 model/check_conventions.py``
+with CONVENTIONS PASS. On the grade's copy the case check ends with ``CASES
+PASS: 68 files current``. In both copies the eight files of the reload cases
+are new, and no other case file changes.
+
+Tile tests
+~~~~~~~~~~
+
+The tile bench loads a step's configuration before the step whenever it
+differs from the one in the store, pushing the whole configuration while the
+tile is idle (section Case files). The configuration is in the store before
+the next strobe beat, so that step reads the new node codes from cycle 1
+(Interface document, section Configuration ring). Every output is compared
+bit for bit with the model's. A mismatch in the first step after a reload is
+reported with ``in the first step after a reload``, and each run's closing
+line gives the number of reloads, 3 for the case reload. In ``+test=frames``
+the case runs with plain beats on both frames, dropped strobes, early line
+words and result beats all through each step, as the other cases of that run.
+
+Cluster tests
+~~~~~~~~~~~~~
+
+After its released tests, the run ``+test=stop_config +pclk_ns=3.1
++case=reload`` takes each case of ``+case`` in turn. It resets the core for
+four cycles, loads both rows with the case's first configuration and runs the
+case with every DAC word compared with the model and FLAGS read before every
+step. Before each step whose configuration differs from the one before it,
+the bench reloads as a host must (Interface document, section
+Configuration):
+
+1. write a stop in the last step of the old configuration and wait for its
+   burst;
+2. read STATUS until bit 1 shows the timer stopped;
+3. write CFG_BEGIN with 3 and push both rows, a word equal in both rows with
+   one push to both;
+4. check both counts and STATUS, and write a start.
+
+The tiles keep their state through the stop and the load. The run fails if a
+case has no reload.
+
+The bench's monitor of the source port checks after every rise of ``rst_n``,
+in every run, that ``src_ready`` is low up to edge E0 + 2 and first high at
+E0 + 3 (Interface document, section Launch). The benches of earlier releases
+required it low up to E0 + 1 and high at E0 + 2.
+
+The late core release
+~~~~~~~~~~~~~~~~~~~~~
+
+The core's reset synchronizer, ``u_core_reset``, can resolve the rise of
+``rst_n`` one edge late, and the core logic then stays in reset up to E0 + 2.
+In release 1.5 ``src_ready`` follows it one cycle behind, where in release 1.4
+it rose from a synchronizer of its own and could take a beat that the capture,
+still in reset, never wrote (Design review, row R2).
+
+At the end of the sources test, the bench holds ``src_valid`` high with a
+beat for tile 11 across a core reset of four cycles. Built with
+``LATE_CORE_RELEASE``, it forces the first stage of ``u_core_reset`` low over
+the first edge with ``rst_n`` high, so the core logic leaves reset one edge
+late, and it moves its ``src_ready`` check by the same edge. ``src_ready``
+must then stay low while the core logic is in reset and one cycle more. Once
+``src_ready`` has taken the beat, the bench loads the crafted configuration
+and runs one step, and the beat must be in that step's frame, checked with
+every DAC word against the model.
+
+This test is not part of the sign-off and does not run on netlists. The
+sign-off's bench runs cannot set ``LATE_CORE_RELEASE``: its design check
+refuses a bench that reaches inside ``dut``, and its netlist runs have no
+instance ``u_core_reset``. Its sources runs print ``sources: the core reset is
+released with src_ready's synchronizer, since the bench was built without
+LATE_CORE_RELEASE`` and run the rest of the test, in which the beat still
+waits across a core reset released at the usual edge and must reach the
+frame.
+
+The project runs the test on RTL in the simulator with ``make
+r15-late-release`` on release 1.5's copy and ``make grade-late-release`` on
+the grade's, with ``pclk`` at 2.1 ns and the core clock at 1.111 ns and at
+1 ns. ``make r15-late-release-probe`` builds the same test on release 1.4's
+RTL in ``build/eco2/src``, where it must fail with the beat missing from the
+frame. The probe fails if the test passes there, or fails without the message
+of the missing beat. The three targets run in CI and among the project's own
+checks of release 1.5 and of the grade.
+
+Runs on the released RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new tests were run with release 1.5's benches and cases on release 1.4's
+RTL, and with the grade's on the grade's first RTL, which is release 1.1's.
+Every run with a new test fails there:
+
+=====================  ================================================  ================================================
+run                    release 1.4's RTL                                 the grade's first RTL
+=====================  ================================================  ================================================
+tile case reload       64 mismatches, first ``step 6 h_west: got         64 mismatches, first ``step 6 h_west: got
+                       015809 expected 013b15, in the first step after   025a39 expected 026209, in the first step after
+                       a reload``                                        a reload``
+tile frames reload     64 mismatches                                     64 mismatches
+cluster reload         ``DAC step 4 word 1: 00ffb4f3, expected           ``DAC step 4 word 1: 00ffe003, expected
+                       00ff83bd``, 128 words wrong                       000064da``, 129 words wrong
+every cluster run      ``src_ready high at E0 + 2``                      ``src_ready high at E0 + 2``
+cluster late release   ``the beat for tile 11 that src_ready took at     --
+                       E0 + 2, with the core logic in reset up to
+                       E0 + 2, is not in the frame of step 0``
+=====================  ================================================  ================================================
+
+The tile runs are ``+test=case +case=floating,overrun,reload`` and
+``+test=frames +case=overrun,faults,reload``, the cluster's reload run is
+``+test=stop_config +pclk_ns=3.1 +case=reload``, and the late-release run is
+the sources test built with ``LATE_CORE_RELEASE``. Messages are given without
+their cycle or time.
+
+The tile runs fail from the first step after the first reload, step 6. In the
+cluster run on release 1.4's RTL the 128 wrong words are every result word of
+the four bursts after the restart. On the grade's first RTL the header of the
+last step is wrong as well, without the saturation flag (``DAC step 7 word 0:
+00070000, expected 00070001``), and FLAGS reads 0 where 1 is expected. The
+late-release run on release 1.4's RTL is ``make r15-late-release-probe``. It
+takes the beat at E0 + 2, while the core logic is in reset, and tile 11's two
+words in the burst of step 0 differ from the model's. No make target runs the
+late-release test on the grade's first RTL, and no such run is recorded here.
+
+On release 1.5's RTL every one of these runs passes. The tile's two runs with
+the case reload compare 898 and 9184 outputs with 0 mismatches, and their
+counts follow the run's random seed. With seed 1 the same runs compare 872
+and 9193. The cluster's reload run ends with 0 errors. In ``make
+r15-late-release`` and ``make grade-late-release`` the beat is taken at
+E0 + 4, with the core logic in reset up to E0 + 2, and is in the frame.
+
+Mutants of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's draw on release 1.5's RTL leaves one new survivor, in the
+injection clamp of ``cst_state_regs.sv``: bit 20 of ``injection_sum``
+inverted in ``injection_sum > STATE_MAX``. It is equivalent by reasoning.
+The sum is signed and 31 bits wide, and STATE_MAX is 2^23 - 1. A value at or
+below the limit is either negative or has no bit set from bit 23 up, and a
+value above it has a bit set from bit 23 up. Inverting bit 20 changes neither
+the sign nor any bit from 23 up, so it never moves a value across the limit,
+and no port can tell the mutant from the design.
+
+Open points
+~~~~~~~~~~~
+
+- The late core release is tested only on RTL with a forced synchronizer
+  stage, outside the sign-off. The sign-off's runs and every netlist run
+  check the beat across a core reset only at the usual release.
+- The late-release test has not been seen to fail on the grade's first RTL.
+- The cluster's reload moves only branch words, so its networks after the
+  reload are not physical. A reload of a whole real network is tested only
+  in the tile case.
+- Row R3 of the Design review stays open, and no run provokes it.
