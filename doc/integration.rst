@@ -266,18 +266,26 @@ The tile holds 277 fewer flip-flops than release 1.4's in synthesis
 (Specification, section Release 1.5), so its chains are shorter, and the
 cluster's chains 0 to 7, which pass the tiles, shorten with them. In the cluster the two port reset stages, like the three reset
 synchronizers, have an asynchronous reset and stay off the chains, eight flops
-where release 1.4's five synchronizers have ten. The lengths of release 1.5's
-chains are to be entered in this table from its hand-off's manifest:
+where release 1.4's five synchronizers have ten. ``make scan-shift-tile`` and
+``make scan-shift-cluster`` traced and shifted release 1.5's chains on its
+layouts (own checks of release 1.5):
 
-=======  =============  ========================  ========================
-level    chain          flops, release 1.5        flops, release 1.4
-=======  =============  ========================  ========================
-tile     0, 2           not yet traced            1,244
-tile     1, 3           not yet traced            1,245
-cluster  0 to 7         not yet traced            9,952 or 9,960
-cluster  8              not yet traced            3,736
-cluster  9              not yet traced            72
-=======  =============  ========================  ========================
+=======  =============  ==================  ==================  =====================
+level    chain          flops, release 1.5  flops, release 1.4  bits at the pins, 1.5
+=======  =============  ==================  ==================  =====================
+tile     0, 2           1,175               1,244               inverted
+tile     1              1,175               1,245               inverted
+tile     3              1,176               1,245               uninverted
+cluster  0 to 7         9,400 or 9,408      9,952 or 9,960      uninverted
+cluster  8              3,736               3,736               uninverted
+cluster  9              72                  72                  uninverted
+=======  =============  ==================  ==================  =====================
+
+Chains 0, 1 and 2 of release 1.5's tile hold an odd number of inverting scan
+flops and return their bits inverted at the tile's own pins, and chain 3
+returns them uninverted, where release 1.4's chains 1 and 3 were the inverted
+ones. Eight tiles in a row make every cluster chain even, so the cluster's
+chains return their bits uninverted, as before.
 
 Outline and pins
 ----------------
