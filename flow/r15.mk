@@ -94,3 +94,17 @@ r15-late-release-probe: r15-source eco2-source
 	else \
 	  echo "PROBE MISSED late_release: the check failed on release 1.4's RTL without the lost beat"; tail -5 $(R15_PROBE_DIR).out; exit 1; \
 	fi
+
+# pictures of release 1.5's layouts, with the spare groups marked, and of the grade's
+.PHONY: r15-pictures grade-pictures
+r15-pictures:
+	$(MAKE) spare-tile-picture spare-cluster-picture SPARE_TILE=$(R15_TILE) SPARE_CLUSTER=$(R15_CLUSTER) \
+	    SPARE_TILE_VIEWS=$(R15_TILE_VIEWS)
+	cp $(R15_TILE)/11_eco_spares.png runs/cst_tile_r15.png
+	cp $(R15_CLUSTER)/8_eco_spares.png runs/cst_cluster_r15.png
+
+grade-pictures:
+	$(MAKE) tile-picture $(GRADE_TILE_VARIABLES)
+	$(MAKE) cluster-picture $(GRADE_CLUSTER_VARIABLES)
+	cp $(GRADE_TILE)/11_eco.png runs/cst_tile_1ghz.png
+	cp $(GRADE_CLUSTER)/8_eco.png runs/cst_cluster_1ghz.png
