@@ -87,19 +87,19 @@ cst_tile,timed_endpoints,20236
 cst_tile,wire_length_um,180037
 cst_tile_1ghz,bench_frame_hop_cycles,2
 cst_tile_1ghz,bench_line_latency_cycles,72
-cst_tile_1ghz,cell_area_um2,4129.68
+cst_tile_1ghz,cell_area_um2,3976.77
 cst_tile_1ghz,core_area_um2,6528.11
 cst_tile_1ghz,die_area_um2,6528.11
 cst_tile_1ghz,excepted_endpoints,0
 cst_tile_1ghz,exceptions,1
-cst_tile_1ghz,hold_slack_ns,0.00819
+cst_tile_1ghz,hold_slack_ns,0.004157
 cst_tile_1ghz,outline_aspect,2.00758
 cst_tile_1ghz,period_ns,1
-cst_tile_1ghz,power_mw,8.02397
-cst_tile_1ghz,setup_slack_ns,0.036077
-cst_tile_1ghz,synth_cells,25014
-cst_tile_1ghz,timed_endpoints,20236
-cst_tile_1ghz,wire_length_um,177679
+cst_tile_1ghz,power_mw,7.54008
+cst_tile_1ghz,setup_slack_ns,0.036438
+cst_tile_1ghz,synth_cells,23817
+cst_tile_1ghz,timed_endpoints,19128
+cst_tile_1ghz,wire_length_um,178153
 cst_tile_eco1,bench_frame_hop_cycles,2
 cst_tile_eco1,bench_line_latency_cycles,72
 cst_tile_eco1,cell_area_um2,4156.71
@@ -130,6 +130,21 @@ cst_tile_eco2,setup_slack_ns,0.042469
 cst_tile_eco2,synth_cells,24917
 cst_tile_eco2,timed_endpoints,20300
 cst_tile_eco2,wire_length_um,177289
+cst_tile_r15,bench_frame_hop_cycles,2
+cst_tile_r15,bench_line_latency_cycles,72
+cst_tile_r15,cell_area_um2,4131.01
+cst_tile_r15,core_area_um2,6528.11
+cst_tile_r15,die_area_um2,6528.11
+cst_tile_r15,excepted_endpoints,0
+cst_tile_r15,exceptions,1
+cst_tile_r15,hold_slack_ns,0.008241
+cst_tile_r15,outline_aspect,2.00758
+cst_tile_r15,period_ns,1.111
+cst_tile_r15,power_mw,6.67875
+cst_tile_r15,setup_slack_ns,0.050228
+cst_tile_r15,synth_cells,24206
+cst_tile_r15,timed_endpoints,19192
+cst_tile_r15,wire_length_um,184583
 cst_tile_spare,bench_frame_hop_cycles,2
 cst_tile_spare,bench_line_latency_cycles,72
 cst_tile_spare,cell_area_um2,4212.57
