@@ -4,7 +4,7 @@ set corner $::env(LIBERTY_CORNER)
 set level $::env(LIBERTY_LEVEL)
 set out_dir $::env(LIBERTY_OUT)
 set run ${level}_$corner
-set liberty_corner [dict get {slow SS fast FF} $corner]
+set liberty_corner [dict get {slow SS typical TT fast FF} $corner]
 set limit $::env(LIBERTY_LIMIT)
 set cluster_views $::env(LIBERTY_CLUSTER_VIEWS)
 set wrapper $::env(LIBERTY_WRAPPER)

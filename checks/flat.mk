@@ -6,7 +6,7 @@ FLAT_CLUSTER_SPEF ?= $(BUILD)/cst_cluster/8_eco.spef
 FLAT_TILE_NETLIST ?= $(BUILD)/cst_tile/11_eco.v
 FLAT_TILE_SPEF ?= $(BUILD)/cst_tile/11_eco.spef
 FLAT_TILE_VIEWS ?= $(BUILD)/cst_tile/views
-FLAT_CORNERS ?= slow fast
+FLAT_CORNERS ?= slow typical fast
 FLAT_DIR ?= $(CHECKS_DIR)/flat_timing
 CLOCK_DIR ?= $(CHECKS_DIR)/clock_figures
 
@@ -83,7 +83,7 @@ LIBERTY_CLUSTER ?= $(BUILD)/cst_cluster
 LIBERTY_CLUSTER_VIEWS ?= $(LIBERTY_CLUSTER)/views
 LIBERTY_SDC ?= $(CLUSTER_SDC)
 LIBERTY_DIR ?= $(CHECKS_DIR)/cluster_liberty
-LIBERTY_CORNERS ?= slow fast
+LIBERTY_CORNERS ?= slow typical fast
 LIBERTY_LIMIT ?= 10
 
 LIBERTY_ENV = LIBERTY_TILE_VIEWS=$(LIBERTY_TILE_VIEWS) LIBERTY_CLUSTER_VIEWS=$(LIBERTY_CLUSTER_VIEWS) LIBERTY_SDC=$(LIBERTY_SDC) \

@@ -4,9 +4,8 @@ set corner $::env(FLAT_CORNER)
 set level $::env(FLAT_LEVEL)
 set out_dir $::env(FLAT_DIR)
 set run ${level}_$corner
-set liberty_corner [dict get {slow SS fast FF} $corner]
-set judged_side [dict get {slow max fast min} $corner]
-set judged_check [dict get {max setup min hold} $judged_side]
+set liberty_corner [dict get {slow SS typical TT fast FF} $corner]
+set judged_sides [dict get {slow max typical {max min} fast min} $corner]
 set boundary_limit $::env(BOUNDARY_LIMIT)
 set tile_cell cst_tile
 set tile_clock_pin clk
@@ -178,7 +177,6 @@ proc worst_slack {paths} {
 # that OpenSTA lists to an endpoint can miss their pessimism removal. A pin that shares an endpoint
 # with another pin of its class gets a search of its own.
 set path_limit 1000000
-set own_searches 0
 proc class_slacks {class pins side} {
   set owners {}
   foreach pin $pins {
@@ -230,22 +228,26 @@ proc class_slacks {class pins side} {
 
 set by_class {}
 foreach pin $boundary { dict lappend by_class [pin_class [get_full_name $pin]] $pin }
-set started [clock seconds]
 set slacks {}
 set table [open $out_dir/$run.pins w]
-dict for {class pins} $by_class {
-  set found [class_slacks $class $pins $judged_side]
-  foreach pin $pins {
-    set name [get_full_name $pin]
-    set slack INF
-    if {[dict exists $found $name]} { set slack [dict get $found $name] }
-    dict set slacks $name $slack
-    puts $table "$name [get_property $pin direction] $slack"
+foreach side $judged_sides {
+  set check [dict get {max setup min hold} $side]
+  set started [clock seconds]
+  set own_searches 0
+  dict for {class pins} $by_class {
+    set found [class_slacks $class $pins $side]
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set slack INF
+      if {[dict exists $found $name]} { set slack [dict get $found $name] }
+      dict set slacks $name $side $slack
+      puts $table "$name [get_property $pin direction] $check $slack"
+    }
   }
+  say [format "%s slack of %d pins from their worst paths, %d classes and %d pins searched, in %d s" \
+    $check [llength $boundary] [dict size $by_class] $own_searches [expr {[clock seconds] - $started}]]
 }
 close $table
-say [format "%s slack of %d pins from their worst paths, %d classes and %d pins searched, in %d s" \
-  $judged_check [dict size $slacks] [dict size $by_class] $own_searches [expr {[clock seconds] - $started}]]
 
 # the model level only serves as the reference of the flat one, which judges
 if {$level eq "model"} {
@@ -257,65 +259,74 @@ if {$level eq "model"} {
 set channel [open $model_table]
 set model {}
 foreach line [split [string trim [read $channel]] \n] {
-  if {[llength $line] != 3} { fail "unreadable line in $model_table: $line" }
-  dict set model [lindex $line 0] [lindex $line 2]
+  if {[llength $line] != 4 || [lindex $line 2] ni {setup hold}
+      || !([string is double -strict [lindex $line 3]] || [lindex $line 3] eq "INF")} {
+    fail "unreadable line in $model_table: $line"
+  }
+  dict set model [lindex $line 0] [dict get {setup max hold min} [lindex $line 2]] [lindex $line 3]
 }
 close $channel
 if {[dict size $model] != [dict size $slacks]} {
   fail "$model_table holds [dict size $model] pins, the flat level [dict size $slacks]"
 }
 
-set classes {}
-set one_sided {}
-set compared 0
-set worst_difference 0
-set worst_pin ""
 set differences [open $out_dir/boundary_$corner.txt w]
-puts $differences "pin flat_$judged_check model_$judged_check difference"
-dict for {name flat} $slacks {
-  if {![dict exists $model $name]} { fail "$name is missing from $model_table" }
-  set modelled [dict get $model $name]
-  if {$flat eq "INF" && $modelled eq "INF"} { continue }
-  if {$flat eq "INF" || $modelled eq "INF"} {
-    lappend one_sided $name
-    continue
+puts $differences "pin check flat model difference"
+set worst_overall 0
+foreach side $judged_sides {
+  set check [dict get {max setup min hold} $side]
+  set classes {}
+  set one_sided {}
+  set compared 0
+  set worst_difference 0
+  set worst_pin ""
+  dict for {name sides} $slacks {
+    if {![dict exists $model $name $side]} { fail "$name $check is missing from $model_table" }
+    set flat [dict get $sides $side]
+    set modelled [dict get $model $name $side]
+    if {$flat eq "INF" && $modelled eq "INF"} { continue }
+    if {$flat eq "INF" || $modelled eq "INF"} {
+      lappend one_sided $name
+      continue
+    }
+    set difference [expr {$flat - $modelled}]
+    puts $differences [format "%s %s %.1f %.1f %+.1f" $name $check $flat $modelled $difference]
+    incr compared
+    set class [pin_class $name]
+    if {![dict exists $classes $class]} { dict set classes $class [list 0 1e9 1e9 0 ""] }
+    lassign [dict get $classes $class] count flat_worst model_worst largest largest_pin
+    incr count
+    set flat_worst [expr {min($flat_worst, $flat)}]
+    set model_worst [expr {min($model_worst, $modelled)}]
+    if {abs($difference) > abs($largest)} {
+      set largest $difference
+      set largest_pin $name
+    }
+    dict set classes $class [list $count $flat_worst $model_worst $largest $largest_pin]
+    if {abs($difference) > abs($worst_difference)} {
+      set worst_difference $difference
+      set worst_pin $name
+    }
   }
-  set difference [expr {$flat - $modelled}]
-  puts $differences [format "%s %.1f %.1f %+.1f" $name $flat $modelled $difference]
-  incr compared
-  set class [pin_class $name]
-  if {![dict exists $classes $class]} { dict set classes $class [list 0 1e9 1e9 0 ""] }
-  lassign [dict get $classes $class] count flat_worst model_worst largest largest_pin
-  incr count
-  set flat_worst [expr {min($flat_worst, $flat)}]
-  set model_worst [expr {min($model_worst, $modelled)}]
-  if {abs($difference) > abs($largest)} {
-    set largest $difference
-    set largest_pin $name
+  if {$compared == 0} { fail "no tile pin is timed for $check at both levels" }
+
+  say [format "%-18s %5s %11s %11s %9s %8s  %s" "pin class" pins "flat $check" "model" "largest" "margin" "at"]
+  foreach class [lsort [dict keys $classes]] {
+    lassign [dict get $classes $class] count flat_worst model_worst largest largest_pin
+    say [format "%-18s %5d %11.1f %11.1f %+9.1f %8.1f  %s" $class $count $flat_worst $model_worst $largest \
+      [expr {$boundary_limit - abs($largest)}] $largest_pin]
   }
-  dict set classes $class [list $count $flat_worst $model_worst $largest $largest_pin]
-  if {abs($difference) > abs($worst_difference)} {
-    set worst_difference $difference
-    set worst_pin $name
+  say [format "boundary %s %s: %d pins compared, worst difference %+.1f ps at %s, limit %g ps" \
+    $check $liberty_corner $compared $worst_difference $worst_pin $boundary_limit]
+  if {abs($worst_difference) > $boundary_limit} {
+    lappend failures [format "boundary %s slack differs from the model by %+.1f ps at %s" $check $worst_difference $worst_pin]
   }
+  if {[llength $one_sided] > 0} {
+    lappend failures "[llength $one_sided] pins timed for $check at one level only, first [lindex $one_sided 0]"
+  }
+  if {abs($worst_difference) > abs($worst_overall)} { set worst_overall $worst_difference }
 }
 close $differences
-if {$compared == 0} { fail "no tile pin is timed at both levels" }
-
-say [format "%-18s %5s %11s %11s %9s %8s  %s" "pin class" pins "flat $judged_check" "model" "largest" "margin" "at"]
-foreach class [lsort [dict keys $classes]] {
-  lassign [dict get $classes $class] count flat_worst model_worst largest largest_pin
-  say [format "%-18s %5d %11.1f %11.1f %+9.1f %8.1f  %s" $class $count $flat_worst $model_worst $largest \
-    [expr {$boundary_limit - abs($largest)}] $largest_pin]
-}
-say [format "boundary %s %s: %d pins compared, worst difference %+.1f ps at %s, limit %g ps" \
-  $judged_check $liberty_corner $compared $worst_difference $worst_pin $boundary_limit]
-if {abs($worst_difference) > $boundary_limit} {
-  lappend failures [format "boundary %s slack differs from the model by %+.1f ps at %s" $judged_check $worst_difference $worst_pin]
-}
-if {[llength $one_sided] > 0} {
-  lappend failures "[llength $one_sided] pins timed at one level only, first [lindex $one_sided 0]"
-}
 
 if {[llength $failures] > 0} { fail [join $failures {; }] }
-say [format "FLAT PASS %s: boundary within %g ps (%+.1f), joints hold %+.1f ps at worst" $run $boundary_limit $worst_difference $joint_worst]
+say [format "FLAT PASS %s: boundary within %g ps (%+.1f), joints hold %+.1f ps at worst" $run $boundary_limit $worst_overall $joint_worst]

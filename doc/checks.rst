@@ -56,17 +56,19 @@ read, a crash or a time-out of the simulator. The make targets are defined in
      - timing, routing, DRC; whether the chains shift
    * - flat timing (``FLAT``)
      - The cluster timed flat with every tile's routed netlist and
-       parasitics, at SS and at FF: worst setup and hold over all paths and
+       parasitics, at SS, TT and FF: worst setup and hold over all paths and
        across the tiles' edges; setup and hold at each of the 14 abutted
        joints and the 4 row ends, where hold must not be negative; the
        slack through each tile pin within 10 ps of the same through the
-       tile's timing view.
+       tile's timing view of the corner, setup at SS, hold at FF and both
+       at TT.
      - ``make flat-timing`` (``FLAT_CLUSTER_NETLIST=`` and
        ``FLAT_CLUSTER_SPEF=``, by default ``build/cst_cluster/8_eco.v`` and
        ``.spef``; ``FLAT_TILE_NETLIST=`` and ``FLAT_TILE_SPEF=``, by default
        ``build/cst_tile/11_eco.v`` and ``.spef``)
      - worst slacks other than at the joints, which are printed only; the
-       shift mode and the typical corner; port paths in the comparison
+       shift mode; hold at SS and setup at FF through the tile pins; port
+       paths in the comparison
    * - clock figures (``CLOCK``)
      - Insertion and skew of ``clk`` over every edge-triggered register at
        SS and at FF: the tile alone within 350 and 80 ps, the cluster flat,
@@ -160,13 +162,29 @@ Flat timing
 ``THREADS`` threads, since the flat cluster holds over 450,000 cells; the
 targets are defined in ``checks/flat.mk``. Each corner runs at two levels. The
 model level reads the cluster netlist with the tile as a macro of its timing
-view of the corner (``cst_tile_SS.lib`` or ``cst_tile_FF.lib`` in
-``FLAT_TILE_VIEWS``) and the cluster's parasitics. The flat level reads the
-tile netlist as well, links the cluster flat and annotates each of the 16
-instances with the tile's parasitics. Both read the kit's cells of the corner
-and ``constraints/cst_cluster.sdc`` in mode ``func`` with the tree built, so
-clocks are propagated. The views are compared with the latest routed tile, so
-a view that was not rewritten after a tile run shows up as a difference.
+view of the corner (``cst_tile_SS.lib``, ``cst_tile_TT.lib`` or
+``cst_tile_FF.lib`` in ``FLAT_TILE_VIEWS``) and the cluster's parasitics. The
+flat level reads the tile netlist as well, links the cluster flat and
+annotates each of the 16 instances with the tile's parasitics. Both read the
+kit's cells of the corner and ``constraints/cst_cluster.sdc`` in mode
+``func`` with the tree built, so clocks are propagated. The views are compared
+with the latest routed tile, so a view that was not rewritten after a tile
+run shows up as a difference.
+
+The corners are those at which the tile's views are written:
+
+======  ================  =============  =====================
+corner  ``FLAT_CORNERS``  conditions     compared at tile pins
+======  ================  =============  =====================
+SS      ``slow``          0.63 V, 100 C  setup
+TT      ``typical``       0.70 V, 25 C   setup and hold
+FF      ``fast``          0.77 V, 0 C    hold
+======  ================  =============  =====================
+
+Each corner takes the kit's libraries of that corner for every threshold
+flavour in the netlists. The layouts are extracted once, with the kit's one set
+of extraction rules, so the views and both levels read the same parasitics at
+every corner.
 
 Each level prints the register from which the port budgets count, the worst
 setup and hold slack over all paths and through any tile pin, and the worst
@@ -184,26 +202,29 @@ pin can take its pessimism removal from another path and read better. One
 search through each pin class of all 16 tiles (the port name without its
 index) gives the worst path to each endpoint, and the path belongs to the tile
 pin whose net it crosses; a pin that shares an endpoint with another of its
-class gets a search of its own. Setup is compared at SS and hold at FF. The
+class gets a search of its own. For each check compared at the corner the
 report lists each pin class with its worst slack at both levels, its largest
 difference, flat less model, and the margin left of the limit. The flat level
 fails when a difference exceeds ``BOUNDARY_LIMIT`` (10 ps) or a pin is timed
-at one level only:
+at one level only. The line names every check that failed:
 
 .. code-block:: text
 
    FLAT FAIL flat_slow: boundary setup slack differs from the model by +10.6 ps at u_tile_r1_c5/e_scan_out[0]
+   FLAT FAIL flat_typical: boundary setup slack differs from the model by +25.5 ps at u_tile_r1_c7/e_res_data[30]; boundary hold slack differs from the model by -22.3 ps at u_tile_r1_c7/e_res_data[30]
 
 A level that cannot run fails as well: a missing input, a netlist that does
 not link, an instance ``u_tile_rR_cC`` that is missing or not of the view
 asked for, a driven net without parasitics (unused inputs and unconnected
 adder outputs aside), a joint or a scope without a path, or no pin timed at
 both levels. The reports, logs and pin tables are written to ``FLAT_DIR``
-(``build/checks/flat_timing``), with every compared pin in
-``boundary_slow.txt`` and ``boundary_fast.txt``. A model session takes about
-a minute; a flat one about 15 minutes and 9 GB, most of it in the search for
-the port budgets' reference register over every register of the cluster, and
-2.5 to 4 minutes in the searches by pin class.
+(``build/checks/flat_timing``), with every compared pin and check in
+``boundary_slow.txt``, ``boundary_typical.txt`` and ``boundary_fast.txt``. A
+model session takes about a minute; a flat one about 15 minutes and 9 GB,
+most of it in the search for the port budgets' reference register over every
+register of the cluster, and 2.5 to 4 minutes in the searches by pin class.
+At TT the pin classes are searched once for setup and once for hold, which
+adds about a minute.
 
 Clock figures
 -------------
@@ -269,7 +290,7 @@ Cluster Liberty against flat timing
 
 ``make cluster-liberty-check`` (``checks/cluster_liberty.tcl``) compares
 the cluster's Liberty views with flat timing of the cluster, port by port, at
-SS and FF, in two OpenSTA sessions a corner. The view level times the
+SS, TT and FF, in two OpenSTA sessions a corner. The view level times the
 read-back wrapper on the view with the cluster's 5% derates; the flat level
 times the cluster's and every tile's netlist and parasitics with the
 cluster's constraints of mode func and the wrapper's drivers, loads and port

@@ -318,3 +318,89 @@ Not run: the TT view, which the check does not read. The failures for an
 unreadable model table, a table of another pin count, a class with more than
 4,096 paths to one endpoint and a pin that shares an endpoint were not
 triggered. The per-pin comparison covered 33 pins flat and was run at SS only.
+
+The typical corner
+------------------
+
+The cluster's sign-off reads the tile's TT view as its typical model, and the
+check now compares that view as well. It is written as the SS and FF views
+are, at 0.70 V and 25 C from the kit's TT libraries of every threshold flavour
+in the tile and from the routed tile's parasitics, which are extracted once for
+all corners. At TT the check compares setup and hold at every tile pin, each
+within 10 ps, and judges hold at the joints as at the other corners.
+
+The run judged release 1.4's ECO levels as built: the tile's ``11_eco``
+netlist, parasitics and views in ``build/eco2/tile`` and the cluster's
+``8_eco`` netlist and parasitics in ``build/eco2/cluster``. It took the paths
+of ECO 2's own checks with a checks folder of its own:
+
+.. code-block:: text
+
+   make flat-timing FLAT_TILE_NETLIST=build/eco2/tile/11_eco.v FLAT_TILE_SPEF=build/eco2/tile/11_eco.spef \
+     FLAT_TILE_VIEWS=build/eco2/tile/views FLAT_CLUSTER_NETLIST=build/eco2/cluster/8_eco.v \
+     FLAT_CLUSTER_SPEF=build/eco2/cluster/8_eco.spef CHECKS_DIR=build/checks_tt THREADS=4
+
+The three corners ran in 28.6 minutes and passed:
+
+.. code-block:: text
+
+   boundary setup SS: 7188 pins compared, worst difference +7.3 ps at u_tile_r0_c0/w_line_out_data[12], limit 10 ps
+   FLAT PASS flat_slow: boundary within 10 ps (+7.3), joints hold +43.4 ps at worst
+   boundary setup TT: 7188 pins compared, worst difference +5.2 ps at u_tile_r0_c0/w_line_out_data[12], limit 10 ps
+   boundary hold TT: 7188 pins compared, worst difference +4.1 ps at u_tile_r1_c7/e_line_in_data[15], limit 10 ps
+   FLAT PASS flat_typical: boundary within 10 ps (+5.2), joints hold +26.3 ps at worst
+   boundary hold FF: 7188 pins compared, worst difference -3.0 ps at u_tile_r1_c7/e_line_out_valid, limit 10 ps
+   FLAT PASS flat_fast: boundary within 10 ps (-3.0), joints hold +19.2 ps at worst
+
+======  =====  ===========  ==========  ====================================  ========  =======
+corner  check  largest, ps  margin, ps  at                                    model, s  flat, s
+======  =====  ===========  ==========  ====================================  ========  =======
+SS      setup  +7.3         2.7         ``u_tile_r0_c0/w_line_out_data[12]``  20        524
+TT      setup  +5.2         4.8         ``u_tile_r0_c0/w_line_out_data[12]``  29        584
+TT      hold   +4.1         5.9         ``u_tile_r1_c7/e_line_in_data[15]``
+FF      hold   -3.0         7.0         ``u_tile_r1_c7/e_line_out_valid``     23        535
+======  =====  ===========  ==========  ====================================  ========  =======
+
+The TT session's model level ran both searches in 16 s, its flat level 109 s
+for setup and 51 s for hold. TT lies between the other corners, with the same
+pattern: outputs to the strips read up to 5.2 ps better flat in setup, inputs
+from the strips 3.3 to 3.5 ps worse, and hold differs by -4.0 to +4.1 ps
+against -3.0 to +3.0 ps at FF. The joints hold +26.3 ps at TT, at the
+cluster's ``scan_in[2]`` into ``u_tile_r0_c0``, and at least +152.1 ps between
+tiles. The SS and FF figures are those recorded for release 1.4.
+
+``make cluster-liberty-check`` takes TT in the same way, and ran on the same
+levels with ``LIBERTY_TILE_VIEWS=build/eco2/tile/views
+LIBERTY_CLUSTER=build/eco2/cluster CHECKS_DIR=build/checks_tt THREADS=4``. It
+passed at every corner in 25.0 minutes, the flat sessions taking 470, 496 and
+514 s:
+
+======  ==========================  ===========================
+corner  largest setup difference    largest hold difference
+======  ==========================  ===========================
+SS      +6.9 ps at ``scan_out[0]``  +6.0 ps at ``apb_paddr[8]``
+TT      +5.1 ps at ``scan_out[0]``  +4.3 ps at ``apb_paddr[8]``
+FF      +3.6 ps at ``scan_out[0]``  +3.1 ps at ``apb_paddr[8]``
+======  ==========================  ===========================
+
+To see the TT comparison fail, the TT view was copied with every value of
+the four delay tables of both arcs from ``clk`` to ``e_res_data[30]`` raised by
+20 ps (121 values), and the typical corner alone was run against the copy
+(``FLAT_CORNERS=typical``, ``FLAT_TILE_VIEWS`` and ``FLAT_DIR`` in a scratch
+folder). The flat session failed after 9.7 minutes, on setup and on hold,
+at ``e_res_data[30]`` and at the ``w_res_data[30]`` that it drives in the
+next tile east:
+
+.. code-block:: text
+
+   e_res_data          1016       687.5       687.2     +25.5    -15.5  u_tile_r1_c7/e_res_data[30]
+   w_res_data           896       687.5       687.2     +21.7    -11.7  u_tile_r0_c6/w_res_data[30]
+   e_res_data          1016        67.2        70.4     -22.3    -12.3  u_tile_r1_c7/e_res_data[30]
+   w_res_data           896       152.3       150.7     -17.9     -7.9  u_tile_r0_c6/w_res_data[30]
+   FLAT FAIL flat_typical: boundary setup slack differs from the model by +25.5 ps at u_tile_r1_c7/e_res_data[30]; boundary hold slack differs from the model by -22.3 ps at u_tile_r1_c7/e_res_data[30]
+
+Not run: the shift mode, hold at SS and setup at FF through the tile pins,
+and the typical corner on the levels of releases 1.0 to 1.3 and the 1 GHz
+grade, whose own checks take it from their next run. The failures for an
+unreadable line in the four-column model table and for a check missing from it
+were not triggered.
