@@ -88,6 +88,17 @@ read, a crash or a time-out of the simulator. The make targets are defined in
        ``build/cst_cluster/views``)
      - timing values, which flat timing judges for the tile only; the GDS,
        netlist and SPEF views; mode shift
+   * - late core release (``BENCH``)
+     - The cluster bench's ``sources`` test on RTL, built with
+       ``LATE_CORE_RELEASE``: ``u_core_reset``'s first stage is held low one
+       edge longer while a source beat waits with ``src_valid`` high;
+       ``src_ready`` must stay low while the core logic is in reset, and the
+       beat that it takes must be in the next step's frame.
+     - ``make r15-late-release``, ``make grade-late-release``;
+       ``make r15-late-release-probe`` runs it on release 1.4's RTL, where it
+       must fail with the beat missing
+     - netlists; a release of the synchronizers by more than one edge apart;
+       metastability itself
 
 Reset check
 -----------
@@ -866,3 +877,34 @@ them, and the manifest's header gives the chains and, for each level, the
 layers of M1 to M4 and V0 to V3 that differ. The cluster's comparison holds the tile cell
 merged into its GDS, so its list includes the tile's layers once the cluster
 is built on the ECO tile's GDS.
+
+Release 1.5
+-----------
+
+Release 1.5's layouts and the 1 GHz grade's new ones take the checks of
+release 1.3's and the grade's: ``make own-checks-r15`` runs the floorplan
+check with the spare items on the placed and routed layouts of both levels,
+dont_touch, the spare maps, both levels' pins and outlines against release
+1.3's (``PIN_REFERENCE_TILE_LEF`` and ``PIN_REFERENCE_CLUSTER_LEF``, whose own
+checks found them equal to release 1.1's), the stitched tile's equivalence,
+the reset X checks, scan shift, the SLVT share, the clock figures with the
+tile's latest register against 291 ps, flat timing at SS, TT and FF, view
+read-back and the cluster's Liberty check, and the late core release with
+its probe. ``make own-checks-grade`` runs the grade's set, with the late core
+release at 1.000 ns.
+
+The late core release stands in for a test that the sign-off's benches
+cannot hold: the sign-off's design check refuses a bench that reaches inside
+the design, and its netlist runs have no ``u_core_reset``. Without the define,
+the ``sources`` test prints that the core reset synchronizer releases on its
+own edge and runs the rest. The probe failed on release 1.4's RTL with:
+
+.. code-block:: text
+
+   ERROR sources: the beat for tile 11 that src_ready took at E0 + 2, with the core logic in reset up to E0 + 2, is not in the frame of step 0
+   probe late_release: failed as expected on release 1.4's RTL
+
+The simulator forces the first stage's register rather than the
+synchronizer's reset input, because a force on an instance's input there
+also drove the other synchronizers on the same net, so that both released
+late and the check passed on release 1.4's RTL.
