@@ -434,7 +434,8 @@ earlier release and in the 1 GHz grade's first layout, and R3 stands open.
        ``NODES``, each ready the cycle before the e phase first reads it, so
        the schedule keeps every figure. The sums and their update path are
        removed, 277 registers of the tile.
-     - The tile bench's reload case and the cluster bench's reload test.
+     - The tile bench's case ``reload`` and the cluster bench's case
+       ``reload`` (run ``stop_config``).
    * - R2
      - In releases 1.0 to 1.4, ``rst_n`` rises at the pin just before edge
        E0. ``u_port_reset``, a synchronizer of its own, takes the release at
@@ -454,7 +455,9 @@ earlier release and in the 1 GHz grade's first layout, and R3 stands open.
        rises after E0 + 2 and the first beat is taken at E0 + 3. The sign-off
        configuration's reset crossing names the stages. Every other reset
        of the core domain already came from ``core_rst_n``.
-     - The cluster bench's reset-release test.
+     - Every cluster run's check of ``src_ready`` after a reset, and the
+       late core release (``make r15-late-release``,
+       ``make grade-late-release``), which the sign-off's benches cannot run.
    * - R3
      - ``u_core_alive``, the APB side's ``pclk`` synchronizer of the same
        ``rst_n``, samples the release apart from ``u_core_reset``. With
@@ -520,6 +523,9 @@ edit, but the checks fail on a list with a used spare left out. M3's test
 refused no real candidate, since the nearest spare OR2 of the tile had free
 access, and the cluster used no spare. M4's two tests fail on their probes.
 
-The rows of R1 and R2 name their tests. The runs of those tests, and whether
-they fail on release 1.4's RTL, are not yet recorded here. R3 stays
-open without a fix.
+R1 and R2 were seen to fail without their fix. On release 1.4's RTL and on
+the grade's first RTL the tile's reload runs fail at the first step after a
+reload, the cluster's reload run fails every result word of the four bursts
+after the restart, every cluster run fails the ``src_ready`` check, and the
+late core release loses the beat for tile 11 (Verification, section Release
+1.5; ``make r15-late-release-probe``). R3 stays open without a fix.
