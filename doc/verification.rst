@@ -1123,6 +1123,17 @@ value above it has a bit set from bit 23 up. Inverting bit 20 changes neither
 the sign nor any bit from 23 up, so it never moves a value across the limit,
 and no port can tell the mutant from the design.
 
+The control draw of release 1.5's sign-off (``signoff run
+signoff/cst_tile_r15.toml``, and the grade's with the same RTL) leaves
+mutant 103, release 1.1's equivalent survivor, and mutant 110, bit 1 of
+``count - 1'b1`` inverted in the wait after the voltage phase of
+``cst_sequencer.sv``, which the draw on release 1.4's RTL did not pick. It is
+equivalent too: the wait starts at ``LANE_DEPENDENCY`` - 1 = 4 and only its
+arrival at zero is read, and the mutant counts 4, 1, 2, 3, 0 where the design
+counts 4, 3, 2, 1, 0, so the history phase starts in the same cycle. The tile
+kills 29 of 30 mutants of the whole draw and 18 of 20 of the control draw in
+both tile sign-offs, release 1.5's and the grade's.
+
 Open points
 ~~~~~~~~~~~
 
