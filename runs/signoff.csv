@@ -14,20 +14,20 @@ cst_cluster,synth_cells,9133
 cst_cluster,timed_endpoints,22532
 cst_cluster,wire_length_um,129954
 cst_cluster_1ghz,bench_step_cycles,180
-cst_cluster_1ghz,cell_area_um2,2321.72
+cst_cluster_1ghz,cell_area_um2,2315.86
 cst_cluster_1ghz,core_area_um2,113872
 cst_cluster_1ghz,die_area_um2,113872
-cst_cluster_1ghz,excepted_endpoints,310
+cst_cluster_1ghz,excepted_endpoints,302
 cst_cluster_1ghz,exceptions,10
-cst_cluster_1ghz,hold_slack_ns,0.003437
+cst_cluster_1ghz,hold_slack_ns,0.008497
 cst_cluster_1ghz,max_delays_ns,11
 cst_cluster_1ghz,period_ns,1
-cst_cluster_1ghz,power_mw,135.389
-cst_cluster_1ghz,setup_slack_ns,0.050375
+cst_cluster_1ghz,power_mw,127.57
+cst_cluster_1ghz,setup_slack_ns,0.051636
 cst_cluster_1ghz,step_time_ns,180
-cst_cluster_1ghz,synth_cells,9491
-cst_cluster_1ghz,timed_endpoints,22532
-cst_cluster_1ghz,wire_length_um,131163
+cst_cluster_1ghz,synth_cells,9480
+cst_cluster_1ghz,timed_endpoints,22528
+cst_cluster_1ghz,wire_length_um,131841
 cst_cluster_eco1,bench_step_cycles,180
 cst_cluster_eco1,cell_area_um2,2355.03
 cst_cluster_eco1,core_area_um2,113872
@@ -56,6 +56,20 @@ cst_cluster_eco2,setup_slack_ns,0.106574
 cst_cluster_eco2,synth_cells,9139
 cst_cluster_eco2,timed_endpoints,22616
 cst_cluster_eco2,wire_length_um,132167
+cst_cluster_r15,bench_step_cycles,180
+cst_cluster_r15,cell_area_um2,2490.21
+cst_cluster_r15,core_area_um2,113872
+cst_cluster_r15,die_area_um2,113872
+cst_cluster_r15,excepted_endpoints,302
+cst_cluster_r15,exceptions,10
+cst_cluster_r15,hold_slack_ns,0.009112
+cst_cluster_r15,max_delays_ns,11.111
+cst_cluster_r15,period_ns,1.111
+cst_cluster_r15,power_mw,113.195
+cst_cluster_r15,setup_slack_ns,0.120677
+cst_cluster_r15,synth_cells,9137
+cst_cluster_r15,timed_endpoints,22612
+cst_cluster_r15,wire_length_um,131681
 cst_cluster_spare,bench_step_cycles,180
 cst_cluster_spare,cell_area_um2,2468.57
 cst_cluster_spare,core_area_um2,113872
