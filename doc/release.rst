@@ -1,3 +1,70 @@
+Release 1.5
+===========
+
+Release 1.5 mends two faults of every earlier release and lays release 1.4's
+function out anew with them, at 900 MHz with release 1.3's spare cells, as
+``cst_tile_r15`` and ``cst_cluster_r15``. It is a drop-in for release 1.4 in
+outline, pins and budgets, and not in chain lengths. The 1 GHz grade is laid
+out again with the same mends and keeps release 1.1's function otherwise.
+Releases 1.0 to 1.4 and the grade's first layout carry both faults; their
+builds, ECO scripts and sign-offs run at commit 4eb5a71, and ``make handoff``
+there gathers their views.
+
+What changed
+------------
+
+- The tile forms each step's injection from the standing branch histories
+  with the node codes that the step reads, one node a cycle in cycles 1 to
+  6, each in the cycle before the lanes first read it. The sum per node that
+  the history write-backs built, which a reload of moved branch words left at
+  the old nodes for one step, is gone with its 277 registers (Design review,
+  row R1). Every cycle figure stays.
+- ``src_ready`` and the DAC enable are one-flop stages that ``rst_n`` clears at
+  once and that load the core's own ``core_rst_n``, so no source beat is taken
+  while the capture is in reset, however the synchronizers resolve the release
+  (row R2). ``src_ready`` rises after edge E0 + 2, one cycle later than
+  before.
+- The RTL, model, bench and case changes are ``eco/r15.patch``, applied after
+  ``eco/eco1.patch`` and ``eco/eco2.patch`` in ``build/r15/src``, and the same
+  changes on the grade's copy are ``eco/grade_r15.patch``.
+- ``make signoff``, ``make ci`` and ``make handoff`` cover release 1.5 and the
+  grade; release 1.3's layouts are built as the pins' reference.
+
+Verdicts
+--------
+
+All four levels ended in SIGNOFF PASS in whole runs with ``--record`` in the
+working checkout, the tiles' at commit 39ab59e and the clusters' at commit
+9a602dd, whose sources differ only in one message of the cluster bench
+(``runs/r15.rst``, ``runs/runs.rst``):
+
+==============================  ======================  ======================
+figure                          cst_tile_r15            cst_cluster_r15
+==============================  ======================  ======================
+setup, SS; hold, FF             +50.2 ps; +8.2 ps       +120.7 ps; +9.1 ps
+workload power, TT              6.68 mW                 113.2 mW
+static drop, worst rail         0.77%                   0.66%
+coverage, lines and branches    99.9%, 98.4%            99.0%, 97.0%
+mutants, all and control        29 of 30, 18 of 20      29 of 30, 18 of 20
+==============================  ======================  ======================
+
+==============================  ======================  ======================
+figure                          cst_tile_1ghz           cst_cluster_1ghz
+==============================  ======================  ======================
+setup, SS; hold, FF             +36.4 ps; +4.2 ps       +51.6 ps; +8.5 ps
+workload power, TT              7.54 mW                 127.6 mW
+static drop, worst rail         0.81%                   0.69%
+coverage, lines and branches    99.9%, 98.4%            99.4%, 97.6%
+mutants, all and control        29 of 30, 18 of 20      27 of 30, 18 of 20
+==============================  ======================  ======================
+
+Open
+----
+
+- The late core release is tested outside the sign-off, on RTL only, since
+  a sign-off bench may not reach inside the design.
+- Row R3 of the design review stays open.
+
 Release 1.4
 ===========
 

@@ -13,7 +13,7 @@ Records: ``sizing.rst``, ``tile_layout.rst``, ``tile_signoff.rst``,
 ``cluster_port_timing.rst``, ``cluster_liberty.rst``, ``eco1_tile.rst``,
 ``eco1_cluster.rst``, ``tile_1ghz.rst``, ``cluster_1ghz.rst``,
 ``cluster_liberty_eco1.rst``, ``tile_spare.rst``, ``cluster_spare.rst``,
-``tile_eco2.rst``, ``cluster_eco2.rst``.
+``tile_eco2.rst``, ``cluster_eco2.rst``, ``r15.rst``.
 
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 run                           stage reached    WNS     TNS    hold    overflow  DRC    own     tiles in
@@ -60,6 +60,12 @@ release 1.3 run, cluster      sign-off PASS    +106.6  0      +6.9    0         
 ECO 2 tile, first mapping     read-back FAIL   --      --     --      --        0      4,213   --
 ECO 2 tile                    sign-off PASS    +42.5   0      +10.0   0         0      4,213   --
 ECO 2 cluster                 sign-off PASS    +106.6  0      +6.9    0         0      2,469   107,031
+1.5 tile, chained adders      clock tree       -1092   --     --      --        --     --      --
+1.5 tile                      sign-off PASS    +50.2   0      +8.2    0         0      4,131   --
+1.5 cluster, flat stages      scan shift FAIL  --      --     --      0         0      --      --
+1.5 cluster                   sign-off PASS    +120.7  0      +9.1    0         0      2,490   107,053
+grade 1.5 tile                sign-off PASS    +36.4   0      +4.2    0         0      3,977   --
+grade 1.5 cluster             sign-off PASS    +51.6   0      +8.5    0         0      2,316   106,878
 ============================  ===============  ======  =====  ======  ========  =====  ======  ========
 
 The sizing row gives the synthesis of ``NODES`` = 6 before repair, with ideal
@@ -121,3 +127,11 @@ needed no spare and rerouted 4 nets. Both sign-offs are the whole runs with
 ``--record`` on the working tree at 18:37 (tile) and 20:15 (cluster) UTC, in
 ``build/signoff/cst_tile_eco2`` and ``build/signoff/cst_cluster_eco2``, and
 their slacks, power and drop equal release 1.3's to the figure shown.
+
+The 1.5 rows are release 1.5's and the grade's layouts with the two mends
+(``r15.rst``). The first tile netlist summed the injection's terms through a
+chain of conditional adders, and its layout was stopped at the tree. The first
+clusters flattened the new reset stages, whose flops the scan check found on
+no chain; synthesis now keeps the module. The sign-offs are whole runs with
+``--record`` on the working tree, the tiles' at commit 39ab59e and the
+clusters' at commit 9a602dd.
