@@ -287,6 +287,12 @@ returns them uninverted, where release 1.4's chains 1 and 3 were the inverted
 ones. Eight tiles in a row make every cluster chain even, so the cluster's
 chains return their bits uninverted, as before.
 
+The 1 GHz grade, laid out again with the same mends and without spares, has
+tile chains of 1,167, 1,167, 1,167 and 1,168 flops, where its first layout
+had release 1.1's 1,236 and 1,237, and cluster chains of 9,336 or 9,344
+(0 to 7), 3,702 (8) and 64 (9), with the same polarities as release 1.5's
+(own checks of the grade, ``make scan-shift-tile scan-shift-cluster``).
+
 Outline and pins
 ----------------
 
