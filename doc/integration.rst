@@ -78,19 +78,18 @@ grade's own registers' mean arrival in the table below.
 ==================================  ====================  ====================
 figure                              tile                  cluster
 ==================================  ====================  ====================
-setup SS, hold FF                   +36.1 ps, +8.2 ps     +50.4 ps, +3.4 ps
-``clk`` mean arrival SS, FF         207.5 ps, 122.5 ps    541.0 ps, 320.1 ps
-``pclk`` mean arrival SS, FF        --                    299.7 ps, 176.6 ps
-insertion SS, skew SS               244.5 ps, 56.7 ps     545.3 ps, 66.1 ps
-workload power, TT                  8.02 mW               not measured
-static drop, VDD                    0.87%                 not measured
+setup SS, hold FF                   +36.4 ps, +4.2 ps     +51.6 ps, +8.5 ps
+``clk`` mean arrival SS, FF         187.4 ps, 112.0 ps    526.3 ps, 308.7 ps
+``pclk`` mean arrival SS, FF        --                    310.1 ps, 178.2 ps
+insertion SS, skew SS               250.7 ps, 77.8 ps     553.5 ps, 88.9 ps
+workload power, TT                  7.54 mW               127.6 mW
+static drop, worst rail             0.81%                 0.69%
 ==================================  ====================  ====================
 
-Slacks, mean arrivals and the tile's power and drop are the sign-off's, the
-insertion and skew the project's clock figures, all on the grade's first
-layouts (Tile of the 1 GHz grade, Cluster of the 1 GHz grade). The cluster's
-power and drop are not measured, because the workload run that gives the
-activity stands open at 1 GHz (below).
+Slacks, mean arrivals, power and drop are the sign-off's, the insertion and
+skew the project's clock figures, all on the grade's layouts with release
+1.5's mends (Release 1.5 and the 1 GHz grade laid out with the two mends, in
+the run records).
 
 ``clk`` runs at 1 GHz and ``pclk`` at 100 MHz, so the ratio of the clocks is
 10, against 9 in release 1.1; the APB crossing is unchanged. A step is 180
@@ -240,7 +239,24 @@ and timing budgets, so the sections Outline and pins, Power, Clocks, Port
 budgets and Resets hold for it as written. The figures in them that come
 from a run are release 1.1's. The layout is new, so its views, netlists and
 spare maps are its own, and the chip times release 1.5 with its own views.
-The chain lengths are not release 1.4's.
+The chain lengths are not release 1.4's. Its own registers' mean arrivals,
+from its sign-offs, give the port times of section Port budgets as follows:
+
+======================================  ================================  =====================
+figure                                  release 1.5                       derivation
+======================================  ================================  =====================
+tile ``clk`` mean arrival, SS / FF      195.7 / 118.1 ps                  sign-off
+cluster ``clk`` mean arrival, SS / FF   507.4 / 298.2 ps                  sign-off
+cluster ``pclk`` mean arrival, SS / FF  302.0 / 163.0 ps                  sign-off
+``gate_state``, ``src_*``, latest in    1,117.4 ps at SS                  own SS + 610
+``gate_state``, ``src_*``, earliest     298.2 ps at FF                    own FF + 0
+``dac_*``, ``src_ready``, valid by      1,063.4 ps at SS, launching edge  1111 + own SS - 555
+``dac_*``, ``src_ready``, held until    298.2 ps at FF, next edge         own FF + 0
+``apb_*`` inputs, latest in             5,302.0 ps at SS                  apb SS + 5000
+``apb_*`` inputs, earliest              163.0 ps at FF                    apb FF + 0
+``apb_*`` outputs, valid by             5,302.0 ps at SS, launching edge  10000 + apb SS - 5000
+``apb_*`` outputs, held until           163.0 ps at FF, next edge         apb FF + 0
+======================================  ================================  =====================
 
 For the host, nothing changes in the registers, the commands or the frames.
 Two things change in what the block does (Interface document):
