@@ -404,3 +404,28 @@ and the typical corner on the levels of releases 1.0 to 1.3 and the 1 GHz
 grade, whose own checks take it from their next run. The failures for an
 unreadable line in the four-column model table and for a check missing from it
 were not triggered.
+
+Release 1.5 and the grade at three corners
+------------------------------------------
+
+The own checks of release 1.5 and of the 1 GHz grade (``make own-checks-r15``
+and ``make own-checks-grade`` in the working checkout, on the layouts of
+``runs/r15.rst``) ran the comparison at SS, TT and FF on every tile view that
+is handed off. Every corner passed:
+
+===========  ======  =====  ===========  ===============================  ============
+level        corner  check  largest, ps  at                               joints' hold
+===========  ======  =====  ===========  ===============================  ============
+release 1.5  SS      setup  +6.7         ``u_tile_r0_c7/e_cfg_data[0]``   +96.0 ps
+release 1.5  TT      setup  +5.2         ``u_tile_r0_c7/e_cfg_data[4]``   +60.7 ps
+release 1.5  TT      hold   -4.1         ``u_tile_r0_c7/e_cfg_data[4]``
+release 1.5  FF      hold   +2.8         ``u_tile_r0_c0/w_cfg_data[8]``   +42.2 ps
+1 GHz grade  SS      setup  +6.7         ``u_tile_r0_c7/e_cfg_data[10]``  +60.2 ps
+1 GHz grade  TT      setup  +4.9         ``u_tile_r1_c7/e_cfg_data[8]``   +34.3 ps
+1 GHz grade  TT      hold   -3.7         ``u_tile_r0_c7/e_cfg_valid``
+1 GHz grade  FF      hold   -2.9         ``u_tile_r0_c7/e_cfg_data[17]``  +19.1 ps
+===========  ======  =====  ===========  ===============================  ============
+
+The cluster's Liberty views of release 1.5 agree with flat timing within
+5.6 ps at SS, 4.4 ps at TT and 3.3 ps at FF, each at ``scan_out[0]`` in setup,
+and the grade's within 5.9, 4.5 and 3.3 ps.
