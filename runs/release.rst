@@ -1,3 +1,33 @@
+Release 1.5 sign-off run
+========================
+
+``make -j3 signoff THREADS=15 SIGNOFF_FLAGS=--record`` ran on a clean clone of
+commit 2d297c2, with the specification's lock folder beside it and a build
+folder of its own, from 18:17 to 19:49 UTC: 93 minutes, exit 0. It built
+release 1.5's tile and cluster, the 1 GHz grade's and release 1.3's (the pins'
+reference) from synthesis, signed off the four levels and ran both sets of own
+checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS cst_tile_r15: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_tile_1ghz: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cst_cluster_r15: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cst_cluster_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   own checks of release 1.5 passed
+   own checks of the 1 GHz grade passed
+
+The routed DEFs of the four levels came out byte for byte equal to those of
+the working builds first signed off for ``runs/r15.rst``, and
+``runs/signoff.csv`` came out equal to the committed file. ``--release`` was
+not run on the new levels. Release 1.3's layouts were built and not signed off
+here; releases 1.0 to 1.4 were not rebuilt (their run is the Release 1.4
+sign-off run below, at commits 6922de6 and f43dd21).
+
+``.ci/run`` on a clean clone of commit 2b92900, whose tree differs from
+2d297c2's only in run records and the release note, with an empty HOME and the environment
+cleared but for ``PATH``, passed in 9.4 minutes.
+
 Release 1.4 sign-off run
 ========================
 
