@@ -36,7 +36,10 @@ Verdicts
 All four levels ended in SIGNOFF PASS in whole runs with ``--record`` in the
 working checkout, the tiles' at commit 39ab59e and the clusters' at commit
 9a602dd, whose sources differ only in one message of the cluster bench
-(``runs/r15.rst``, ``runs/runs.rst``):
+(``runs/r15.rst``, ``runs/runs.rst``). ``make -j3 signoff`` on a clean clone
+of commit 2d297c2 rebuilt the four layouts byte for byte, signed them off
+again with both sets of own checks passing, and ``signoff run --release``
+then passed at all four levels (Release 1.5 sign-off run):
 
 ==============================  ======================  ======================
 figure                          cst_tile_r15            cst_cluster_r15

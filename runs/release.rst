@@ -19,8 +19,19 @@ checks:
 
 The routed DEFs of the four levels came out byte for byte equal to those of
 the working builds first signed off for ``runs/r15.rst``, and
-``runs/signoff.csv`` came out equal to the committed file. ``--release`` was
-not run on the new levels. Release 1.3's layouts were built and not signed off
+``runs/signoff.csv`` came out equal to the committed file. On the same build
+``signoff run --release`` passed at all four levels from 20:02 to 21:00 UTC,
+each tile's before its cluster's, on 6 threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS cst_tile_r15: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cst_tile_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cst_cluster_r15: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cst_cluster_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` then gathered release 1.5 in ``build/handoff_r15`` and the
+grade in ``build/handoff_1ghz``, each with its manifest. Release 1.3's layouts were built and not signed off
 here; releases 1.0 to 1.4 were not rebuilt (their run is the Release 1.4
 sign-off run below, at commits 6922de6 and f43dd21).
 

@@ -47,7 +47,7 @@ off again (`runs/release.rst`, Release 1.5 sign-off run).
 
 | target | specification | release 1.5 | release 1.4 | run |
 |---|---|---|---|---|
-| SIGNOFF PASS | both levels | PASS at both levels | PASS, `--release` PASS | `signoff/cst_tile_r15.toml`, `cst_cluster_r15.toml` |
+| SIGNOFF PASS, then `--release` | both levels | PASS, then `--release` PASS, at both levels | PASS, `--release` PASS | `signoff/cst_tile_r15.toml`, `cst_cluster_r15.toml` |
 | tile clock, SS; hold, FF | 1.111 ns, 33 ps setup uncertainty; >= 0 | +50.2 ps; +8.2 ps | +42.5 ps; +10.0 ps | tile sign-off |
 | tile cells, registers | 25,000, ceiling 50,000 | 24,206 synthesized, 4,669 registers, 27,547 placed | 24,663, 4,946 | tile sign-off |
 | tile outline, utilization | 57.024 x 114.480 um; 60 +- 3% placed | equal; 61.3% placed | 62.4% | `make spare-tile-check-floorplan` |
@@ -70,7 +70,7 @@ off again (`runs/release.rst`, Release 1.5 sign-off run).
 
 | target | specification | grade, release 1.5's mends | grade's first layout | run |
 |---|---|---|---|---|
-| SIGNOFF PASS | both levels | PASS at both levels | PASS | `signoff/cst_tile_1ghz.toml`, `cst_cluster_1ghz.toml` |
+| SIGNOFF PASS, then `--release` | both levels | PASS, then `--release` PASS, at both levels | PASS | `signoff/cst_tile_1ghz.toml`, `cst_cluster_1ghz.toml` |
 | tile clock, SS; hold, FF | 1.000 ns; >= 0 | +36.4 ps; +4.2 ps | +36.1 ps; +8.2 ps | tile sign-off |
 | tile cells | ceiling 50,000 | 23,817 synthesized, 26,477 placed | 25,014, 27,420 | tile sign-off |
 | tile workload power, TT; static drop | 1% a rail | 7.54 mW; 0.81% | 8.02 mW; 0.87% | tile sign-off |
@@ -110,8 +110,9 @@ SIGNOFF_FLAGS=--record` on a clean clone of commit 2d297c2 then ended in
 SIGNOFF PASS at all four levels with both sets of own checks passing, exit 0
 after 93 minutes; it rebuilt the four layouts byte for byte and recorded
 every figure unchanged (`runs/release.rst`, Release 1.5 sign-off run).
-`signoff run --release` was not run on the new levels, and `make handoff` was
-not run at this commit.
+On that build, `signoff run --release` then passed at all four levels, record
+included, and `make handoff` gathered release 1.5 in `build/handoff_r15` and
+the grade in `build/handoff_1ghz`.
 
 Open:
 
